@@ -1,0 +1,377 @@
+Interface of babahoyo-mce
+=========================
+
+This note gives everything that can be seen at the ports and in the registers of ``mce``. The arithmetic behind the
+pixels and coefficients is in the specification (Plan of babahoyo-mce, sections Arithmetic and Schedule). A testbench
+can be written from these two documents alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 75 MHz (13.333 ns). Every port except the ring ports is sampled and driven on its rising edge.
+   * - ``ring_clk``
+     - in
+     - Register ring clock, 20 MHz (50 ns), asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - Core reset, active low. Asserts asynchronously, released through a synchronizer in ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Ring reset, active low. Asserts asynchronously, released through a synchronizer in ``ring_clk``.
+
+Each reset may be asserted alone, at any time, for at least two cycles of its own clock. While ``rst_n`` is low and
+for two ``clk`` cycles after it rises, ``pix_in_ready``, ``prior_ready``, ``pix_out_valid`` and ``wb_valid`` are low.
+While ``ring_rst_n`` is low and for two ``ring_clk`` cycles after it rises, ``ring_out_valid`` is low and
+``ring_in_valid`` is ignored. A transfer offered in the first cycle in which a ready or valid may be high again is
+taken normally.
+
+What a reset of one domain alone does:
+
+- Core reset alone: the pipeline, the registers and the tables return to their reset values, and every pixel,
+  coefficient and write-back word in flight is lost. The ring keeps running. A ring access that reaches the block
+  while the core is in reset is answered at once with status ``CORE_RESET``. An access that was in progress when the
+  core reset asserted is answered with status ``CORE_RESET`` and never replayed. After the reset the block waits for
+  a stripe start (``pix_in_data[15]``), and the prior stream is out of step until a frame mark (see Frame store).
+- Ring reset alone: the ring node returns to idle, any access in progress is dropped without a response, and a
+  register write that the core had not yet performed is not performed. The pipeline, the registers and the tables
+  are not touched, so pixel traffic continues unchanged.
+
+Pixel streams
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Description
+   * - ``pix_in_data[15:0]``
+     - in
+     - west
+     - Bits 13:0 pixel, bit 14 frame start, bit 15 stripe start.
+   * - ``pix_in_valid``
+     - in
+     - west
+     - The source offers ``pix_in_data``.
+   * - ``pix_in_ready``
+     - out
+     - west
+     - The block takes the word in a cycle where valid and ready are both high. Driven from a flop.
+   * - ``pix_out_data[15:0]``
+     - out
+     - east
+     - Bits 13:0 pixel, bit 14 frame start, bit 15 stripe start, with the same meaning as at the input.
+   * - ``pix_out_valid``
+     - out
+     - east
+     - The block offers ``pix_out_data``. Once high, valid and data hold until taken.
+   * - ``pix_out_ready``
+     - in
+     - east
+     - The sink takes the word in a cycle where valid and ready are both high.
+
+A stripe is 128 columns by H lines, sent line by line, each line from column 0 to 127. H is the value of the
+``HEIGHT`` register when the frame's first stripe started. The first pixel of a stripe carries bit 15. The first
+pixel of a frame's first stripe carries bits 15 and 14. Bit 14 without bit 15 is ignored. A stripe ends by count,
+after 128 x H pixels. The output stripe has the same size, and its first pixel carries bit 15, and bit 14 as well if
+its input stripe carried it.
+
+Input cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A pixel without bit 15 while no stripe is open
+     - Taken and dropped. ``STATUS.OUTSIDE_STRIPE`` is set.
+   * - A pixel with bit 15 inside an open stripe (a misplaced stripe start)
+     - Not taken yet. ``STATUS.EARLY_STRIPE`` is set. The open stripe is completed with zero pixels, then flushed,
+       and the held pixel then starts a new stripe.
+   * - A stripe whose first pixel lacks bit 15 (a missing flag)
+     - Each of its pixels is taken and dropped as above, until a pixel with bit 15 arrives.
+   * - ``HEIGHT`` or ``CONTROL`` written during a frame
+     - The running frame keeps the values latched at its first stripe. The new values apply from the next pixel
+       that carries bit 14.
+
+After the last pixel of a stripe, the block runs 14 more line-times without input (the flush) to bring out the
+stripe's last 14 output lines. A flush line-time starts one measured line period after the previous line-time
+started, where the period is the number of cycles between the first pixels of the stripe's last two input lines, and
+its 128 steps then run back to back. The block takes no pixel of the next stripe into the pipeline until the flush
+has ended, although up to four pixels may be buffered at the input.
+
+Latency. The pipeline advances in steps: a step takes one input position and gives one output position. Output pixel
+(line n, column c) of a stripe is produced by the step that takes input position (line n + 14, column c), flush
+positions included, and leaves a fixed number of cycles later when the output is ready. For a source that sends
+every line of a stripe with the same period P and the same pattern of cycles within the line, and an output that is
+always ready, each output pixel therefore leaves exactly 14 P plus a fixed number of cycles after its input pixel.
+
+Throughput. Within a stripe, with every stream ready and the prior stream keeping up, the block takes one pixel and
+gives one pixel every cycle.
+
+Frame store streams
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Description
+   * - ``prior_data[63:0]``
+     - in
+     - west
+     - Four prior coefficients, coefficient i in bits 16i+15 to 16i, coefficient 0 first in stream order.
+   * - ``prior_first``
+     - in
+     - west
+     - The word is the first of a stripe's coefficients.
+   * - ``prior_frame``
+     - in
+     - west
+     - The word is the first of a frame's coefficients. Set together with ``prior_first``.
+   * - ``prior_valid``
+     - in
+     - west
+     - The frame store offers a word.
+   * - ``prior_ready``
+     - out
+     - west
+     - The block takes the word when valid and ready are both high. Driven from a flop.
+   * - ``wb_data[63:0]``
+     - out
+     - east
+     - Four filtered coefficients, packed as ``prior_data``.
+   * - ``wb_first``
+     - out
+     - east
+     - The word is the first of a stripe's coefficients.
+   * - ``wb_frame``
+     - out
+     - east
+     - The word is the first of a frame's coefficients. Set together with ``wb_first``.
+   * - ``wb_valid``
+     - out
+     - east
+     - The block offers a word. Once high, valid, data and marks hold until taken.
+   * - ``wb_ready``
+     - in
+     - east
+     - The frame store takes the word when valid and ready are both high.
+
+Every stripe of a frame with the temporal filter on produces 168 x H filtered coefficients, 42 x H words, in the
+frame-store order of the specification (section Schedule). The order needs no addresses. The frame store outside is
+expected to keep, for each frame written back, its words and marks, and to offer them on the prior stream during the
+next frame, in the same order, starting at the word marked ``wb_frame``. When it sees ``wb_frame`` it must move its
+read side to the frame that this mark starts as soon as the words still queued for the running frame have been
+offered, so that the next ``prior_frame`` it offers is that frame's. It may offer a frame's words as soon as they have
+been written. A frame with the filter off writes nothing back and reads nothing.
+
+The block reads priors only in a frame that continues a written-back one: the filter is on in this frame and was on
+in the previous frame, the height is the same, and no core reset came in between. Such a frame starts with its
+first prior word marked ``prior_frame``. In every other frame with the filter on, each coefficient is taken as it is
+(no prior), the block writes back normally, and it discards prior words, keeping a ``prior_frame`` word that arrives
+after the frame's first write-back word has been taken. That word waits at the input until the next frame start.
+
+Prior cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - The frame's first prior word lacks ``prior_frame``
+     - Words are discarded until a ``prior_frame`` word arrives. The pipeline waits. ``STATUS.PRIOR_DISCARDED``.
+   * - A later stripe's first prior word lacks ``prior_first``
+     - Words are discarded until a ``prior_first`` word arrives. The pipeline waits. ``STATUS.PRIOR_DISCARDED``.
+   * - A marked word arrives before the stripe's priors are complete (the stored stripe was shorter)
+     - The marked word is held. The rest of the stripe runs without priors. ``STATUS.PRIOR_SHORT``. The held word
+       starts the next stripe's priors if it carries only ``prior_first``.
+   * - A ``prior_frame`` word where a later stripe of the frame starts (the stored frame had fewer stripes)
+     - It is held, and the rest of the frame runs without priors. ``STATUS.PRIOR_SHORT``.
+   * - The frame has fewer stripes than the stored one
+     - At the next frame start the rest of the stored frame is discarded up to its ``prior_frame`` word, as in the
+       first case.
+   * - The prior stream is slower than the pipeline
+     - The pipeline waits, no data is lost. The prefetch buffers hide about 256 cycles of read latency at peak demand.
+   * - The write-back sink is not ready
+     - The pipeline waits once the write-back buffer is full.
+
+Register ring
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Description
+   * - ``ring_in_data[7:0]``
+     - in
+     - north
+     - Byte from the previous node, sampled on ``ring_clk``.
+   * - ``ring_in_valid``
+     - in
+     - north
+     - The byte is valid.
+   * - ``ring_out_data[7:0]``
+     - out
+     - north
+     - Byte to the next node, driven from a flop.
+   * - ``ring_out_valid``
+     - out
+     - north
+     - The byte is valid, driven from a flop.
+
+A packet is six bytes on six consecutive cycles with ``ring_in_valid`` high. A cycle with valid low ends any
+partial packet, which is then dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - Hop count
+     - 0
+   * - 1
+     - Bit 6 write, bit 7 zero
+     - Bit 7 one, bit 6 as in the request, bits 1:0 status
+   * - 2, 3
+     - Address, high byte first
+     - Address
+   * - 4, 5
+     - Write data, high byte first
+     - Read data, or the write data
+
+A request with a non-zero hop count is passed on with the count less one, one cycle after each byte arrived.
+Responses, and any packet with bit 7 of byte 1 set, are passed on unchanged. A request with a hop count of zero is
+taken by this block, which performs the access and then sends the response as the next packet it drives. The ring
+carries one request at a time: the master sends a request only after the previous response has returned. Bytes that
+arrive while the block sends a response are dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Name
+     - Meaning
+   * - 0
+     - ``OK``
+     - Performed.
+   * - 1
+     - ``CORE_RESET``
+     - The core was in reset, or a core reset cut the access. Not performed, never replayed.
+   * - 2
+     - ``NO_REGISTER``
+     - No register at this address. A write does nothing, a read returns 0.
+
+Registers
+---------
+
+Registers are 16 bits wide. Bits not listed read as 0 and ignore writes. A register write takes effect in the core
+cycle in which the core performs it. A table entry that is looked up in that same cycle gives its old value, and
+every later lookup gives the new one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x0000
+     - ``ID``
+     - 15:0
+     - 0x4D43
+     - Read only. Writes are ignored with status ``OK``.
+   * - 0x0001
+     - ``CONTROL``
+     - 0 ``FILTER_ON``
+     - 0
+     - Temporal filter and frame store on. Latched at each frame start.
+   * - 0x0002
+     - ``HEIGHT``
+     - 10:0
+     - 1024
+     - Stripe height H in lines. A written value is rounded down to a multiple of 4 and clamped to 16 to 1024, and
+       reads back as stored. Latched at each frame start.
+   * - 0x0003
+     - ``STATUS``
+     - 3:0
+     - 0
+     - Sticky events, each cleared by writing 1 to it: bit 0 ``EARLY_STRIPE``, bit 1 ``OUTSIDE_STRIPE``, bit 2
+       ``PRIOR_DISCARDED``, bit 3 ``PRIOR_SHORT``. An event in the cycle of the clearing write sets the bit again.
+   * - 0x0100 + 0x100 b + i
+     - ``NOISE[b][i]``
+     - 8:0
+     - 256
+     - Blend weight of band b (0 for L0, 1 for L1, 2 for G2) for motion segment i (0 to 15), in 1/256. A written
+       value above 256 is stored as 256.
+   * - 0x0110 + 0x100 b + i
+     - ``SLOPE[b][i]``
+     - 11:0
+     - 256
+     - Gain slope of band b for amplitude segment i, in 1/256.
+   * - 0x0120 + 0x100 b + i
+     - ``INTERCEPT[b][i]``
+     - 15:0
+     - 0
+     - Gain intercept of band b for amplitude segment i, two's complement.
+   * - 0x0130 + 0x100 b
+     - ``THRESHOLD_LOW[b]``
+     - 8:0
+     - 64
+     - Lower weight threshold of the motion decay.
+   * - 0x0131 + 0x100 b
+     - ``THRESHOLD_HIGH[b]``
+     - 8:0
+     - 192
+     - Upper weight threshold of the motion decay.
+   * - 0x0132 + 0x100 b
+     - ``SHIFTS[b]``
+     - 11:0
+     - 0x421
+     - Decay shifts: bits 3:0 below the lower threshold, 7:4 between, 11:8 at or above the upper threshold.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Description
+   * - ``scan_en``
+     - in
+     - south
+     - Shift enable. Also the test enable of every clock gate.
+   * - ``test_mode``
+     - in
+     - south
+     - Bypasses the reset synchronizers and holds the SRAM chip selects inactive.
+   * - ``scan_in[16:0]``
+     - in
+     - south
+     - Chain inputs: 0 to 15 on ``clk``, 16 on ``ring_clk``.
+   * - ``scan_out[16:0]``
+     - out
+     - south
+     - Chain outputs. Low in functional mode before the chains are stitched.
+
+In functional mode ``scan_en`` and ``test_mode`` are held low.

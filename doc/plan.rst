@@ -1,0 +1,366 @@
+Plan of babahoyo-mce
+====================
+
+babahoyo-mce is the multiscale temporal contrast engine of a fluoroscopy image processor. It splits each corrected
+detector image into a three-level Laplacian pyramid, blends every coefficient with the same coefficient of the
+previous frame under the control of a motion detector, applies a piecewise-linear gain to each band and rebuilds the
+image. It is one flat block, ``mce``, on sky130hd at 75 MHz, with eight SRAM macros. This document is its
+specification. The ports and registers are in Interface of babahoyo-mce, and the review of this plan is in Design
+review of babahoyo-mce.
+
+Data flow
+---------
+
+Pixels arrive in vertical stripes of 128 columns by H lines, one pixel a cycle at most. We build one line-locked
+pipeline. A single step enable advances every unit by one pixel position, so a step takes one input position and
+gives one output position. Every datapath register that belongs to a position is clocked through a clock gate whose
+enable is the step, and every delay in the pipeline is counted in steps, not cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Input
+     - ``mce_stream_in``
+     - port registers, input buffer, stripe and frame flags, line-time and column counters, flush and filler pacing
+   * - Decomposition
+     - ``mce_decompose``
+     - 5-tap reduce and expand, levels G0, G1 and G2; forms L0, L1 and the residual G2
+   * - Frame store, read side
+     - ``mce_prefetch``
+     - prior stream into the ping-pong buffers PP0 and PP1, one prior FIFO per band, stream alignment
+   * - Temporal filtering
+     - ``mce_temporal`` (three)
+     - one recursive filter per band, each with its motion detector ``mce_motion``
+   * - Frame store, write side
+     - ``mce_writeback``
+     - packs four filtered coefficients into each 64-bit word, stripe and frame marks
+   * - Gain
+     - ``mce_gain`` (three)
+     - 16-segment piecewise-linear gain per band
+   * - Band alignment
+     - ``mce_align``
+     - holds L0 in AL2 and AL3 until the coarser bands are rebuilt
+   * - Reconstruction
+     - ``mce_reconstruct``
+     - expands and sums the bands, clamps to 14 bits
+   * - Output
+     - ``mce_stream_out``
+     - output buffer and port registers
+   * - Register ring
+     - ``mce_ring_node``, ``mce_config``
+     - ring node in the ring domain; registers and tables in the core domain
+   * - Wrappers
+     - ``mce_sram_512x32``, ``mce_sram_256x32``, ``mce_clock_gate``, ``mce_sync``, ``mce_reset_sync``
+     - macros, clock gates, two-flop synchronizers, reset synchronizers
+
+The step is the AND of four registered conditions: the input unit has the step's pixel (or the step is a flush or
+filler step whose time has come), the output buffer has room, the write-back buffer has room, and each prior FIFO
+that the step reads holds a coefficient. SRAM read data is captured in the cycle after the read was issued, whether
+or not the next step comes, so a stall never loses a read.
+
+Arithmetic
+----------
+
+Samples are integers. ``>>`` is an arithmetic shift right (floor), ``|x|`` the magnitude, ``min`` and ``max`` as
+usual. For a non-negative integer v, ``seg(v)`` is 0 for v = 0 and floor(log2 v) + 1 otherwise, limited to 15.
+
+Reduce
+~~~~~~
+
+A level Y of N rows by W columns gives the next level G of N/2 rows by W/2 columns. Each line is first reduced
+horizontally and rounded to an integer, then the lines are reduced vertically:
+
+| h[y][c] = (Y[y][2c-2] + 4 Y[y][2c-1] + 6 Y[y][2c] + 4 Y[y][2c+1] + Y[y][2c+2] + 8) >> 4
+| G[r][c] = (h[2r-2][c] + 4 h[2r-1][c] + 6 h[2r][c] + 4 h[2r+1][c] + h[2r+2][c] + 8) >> 4
+
+Indices outside the level are mirrored about the edge sample: -1 reads 1, -2 reads 2, W reads W-2 and W+1 reads
+W-3, and rows likewise with N. G1 = reduce(G0) is 64 columns by H/2 rows, G2 = reduce(G1) 32 columns by H/4 rows.
+All of G0, h, G1 and G2 lie in 0 to 16383.
+
+Expand
+~~~~~~
+
+A coarse level X of M rows by K columns expands to 2M rows by 2K columns. The one-dimensional weights are
+(1, 6, 1) about sample m for an even output 2m, and (4, 4) on samples m and m+1 for an odd output 2m+1:
+
+| E[i][j] = (sum over the vertical and horizontal weights of wv wh X[..][..] + 32) >> 6
+
+The sum is exact, with no rounding between the two directions. Coarse indices outside the level are mirrored:
+-1 reads 1 and M reads M-2 (K and K-2 for columns).
+
+Bands
+~~~~~
+
+| L0 = G0 - E(G1), 128 columns by H rows
+| L1 = G1 - E(G2), 64 columns by H/2 rows
+| G2, the residual, 32 columns by H/4 rows
+
+All three fit 16-bit two's complement. Band b is 0 for L0, 1 for L1 and 2 for G2.
+
+Temporal filter
+~~~~~~~~~~~~~~~
+
+Each band has its own filter, which sees its coefficients c in the band's own order, row by row and column 0 first.
+It keeps a motion measure m of 15 bits, which is 0 before the first coefficient of every band row. For a coefficient
+with a prior p (the filtered coefficient of the same band, row and column in the previous frame):
+
+| diff = c - p
+| d = min(|diff|, 32767)
+| w = NOISE[b][seg(m)]                      (weight of the measure before this coefficient)
+| s = SHIFTS[b] field 0 if w < THRESHOLD_LOW[b], field 1 if w < THRESHOLD_HIGH[b], else field 2
+| m = min(m - (m >> s) + d, 32767)
+| k = NOISE[b][seg(m)]                      (weight of the updated measure)
+| f = p + ((k diff + 128) >> 8)
+
+f lies between p and c, so it needs no saturation. With k = 256 it equals c. A coefficient without a prior (filter
+off, or a frame or stripe part without priors, see Frame store) passes as f = c and sets m to 0. The filtered
+coefficient f is written back and goes on to the gain.
+
+The update of m is the motion loop. It must take one cycle, because L0 gives a coefficient every step. We compute
+the three candidates m - (m >> s_i) + d side by side with the weight lookup and the two comparisons, and select and
+saturate at the end.
+
+Gain
+~~~~
+
+| a = |f|                                   (0 to 32768)
+| i = seg(min(a, 32767))
+| g_mag = min(max(((SLOPE[b][i] a + 128) >> 8) + INTERCEPT[b][i], 0), 32767)
+| g = -g_mag if f < 0, else g_mag
+
+With SLOPE 256 and INTERCEPT 0 the gain is unity. Segment i covers one octave of amplitude, so all 16 segments are
+reachable by the coefficients of every band.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+With g0, g1 and g2 the gained bands:
+
+| R1 = min(max(g1 + E(g2), -32768), 32767)  (saturated to 16 bits before it is stored)
+| out = min(max(g0 + E(R1), 0), 16383)
+
+With the filter off and unity gain, R1 = G1 and out = G0 exactly, because the reconstruction expands the same
+integers that the decomposition subtracted. The testbench uses this identity.
+
+Schedule
+--------
+
+A line-time is the 128 steps in which one input line is taken. Line-times of a stripe are numbered t = 0 to H + 13
+from its first pixel, and step j = 0 to 127 within a line-time takes input column j. The step index of a stripe is
+S = 128 t + j. Input pixel (n, c) is taken at S = 128 n + c. The line-times H to H + 13 are the flush.
+
+Each level's vertical filters need lines that arrive later, which fixes when each row can be formed:
+
+- G1 row k is complete in line-time 2k + 2, when input line 2k + 2 arrives.
+- The level-1 vertical reduce runs one line-time late, in the odd line-time, so G2 row r is complete in line-time
+  4r + 7. DLB then never serves both vertical reduces in one line-time.
+- L0 row n is formed in line-time n + 4, so G0 is held four lines in AL0.
+- L1 row k is formed in line-time 2k + 11, when G2 row k/2 + 1 (rounded down) is formed, and G1 is held in AL1 from
+  line-time 2k + 2 to 2k + 11.
+- The level-1 rebuilt row k, R1, is made in line-time 2k + 11, from g1 and the gained G2 rows held in RLB.
+- Output line n is made in line-time n + 14: thirteen line-times of filter support and one for horizontal filter lags
+  and pipeline stages.
+
+So every pixel has the same latency of D = 14 line-times, against the limit of 28 stripe lines. Output pixel (n, c)
+is produced at step S = 128 (n + 14) + c.
+
+Three levels are the only depth that meets both the latency limit and the memory list. Four levels need 28 line-times
+of filter support alone. Two levels form L0 and rebuild it in the same line-time, and leave two alignment macros
+without work. The RTL keeps ``LEVELS`` as a parameter, and only 3 is built.
+
+Coefficient slots and frame-store order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each coefficient has a slot, the step index at which it is due:
+
+| L0 row n, column c: 128 (n + 4) + c
+| L1 row k, column c: 128 (2k + 11) + 2c + 1
+| G2 row r, column c: 128 (4r + 7) + 4c + 3
+
+Every coefficient reaches its band's filter a fixed number of steps (``FILTER_LAG``, the same for all bands) after
+its slot. The frame-store order of a stripe is the order of the slots, and at one slot L0 comes before L1 and L1
+before G2. The write-back packs the filtered coefficients in that order, four to a word, and the prior stream must
+give them back in the same order. A stripe has 168 H coefficients, 42 H words, and its first word holds L0 row 0
+columns 0 to 3.
+
+Peak demand is 1.75 coefficients a step, in the line-times in which all three bands have a row, and the average
+is 1.3125.
+
+Stripe end and errors
+~~~~~~~~~~~~~~~~~~~~~
+
+After the last input line the input unit issues the 14 flush line-times with no data. Each level's vertical filters
+mirror their own stored lines at the stripe bottom by addressing, as at the top, and rows past a level's last row
+are neither filtered nor written back. A flush line-time starts one measured input line period after the previous
+line-time started (the cycles between the first pixels of lines H - 2 and H - 1), so the last lines keep the same
+offset in time as the rest. Its steps then run back to back.
+
+A misplaced stripe start ends the open stripe early: the input unit completes the stripe with zero pixels (filler
+steps, paced as flush steps from the current line on, with the line period measured so far, or 128 cycles if fewer
+than two lines have arrived), then flushes it, and the held pixel starts the next stripe. The stripe's coefficients
+are written back in full, so the frame store stays in step.
+
+Stripes do not overlap: the next stripe's first pixel is taken only after the flush has ended. This costs 14
+line-times per stripe, 1.4% at H = 1024, and is listed as open in Design review of babahoyo-mce.
+
+Frame store
+-----------
+
+With ``CONTROL.FILTER_ON`` latched at a frame start, every stripe of the frame writes back its filtered coefficients,
+and the frame's first word carries ``wb_frame`` and each stripe's first word ``wb_first``. The prefetch takes prior
+words at up to one 64-bit word every two cycles, writes them as 32-bit words into the ping-pong half being filled
+(PP0 or PP1, 1024 coefficients each), and drains the other half into three small FIFOs, one per band, in
+frame-store order.
+
+A frame reads priors only if it continues a written-back frame: the filter was on in the previous frame, the height
+is the same and no core reset came in between. The prefetch then expects ``prior_frame`` on the frame's first word and
+``prior_first`` on the first word of each later stripe. Otherwise the frame runs without priors, and the prefetch
+discards prior words, except that it keeps the first ``prior_frame`` word that arrives after the frame's first
+write-back word was taken, which then waits for the next frame start. The cases of words out of step are listed in
+Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
+for good, and every stripe either uses exactly its own priors or runs from some coefficient on without priors.
+
+A ping-pong half fills at one 32-bit word (two coefficients) a cycle, 1.52 times the average demand. A half can drain
+in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. A
+longer latency stalls the step without losing data.
+
+Register ring
+-------------
+
+The ring node lives in ``ring_clk`` and holds no register of the design. A request for this block is decoded in the
+ring domain, and the access crosses to the core by a four-phase request and acknowledge handshake whose idle state is
+the reset state of both halves. The address, write flag and write data are held in ring-domain flops that have no
+reset, and are stable from before the request rises until the acknowledge has been seen. The core performs the access
+in one cycle after its synchronized request rises, captures read data in a held core-domain register and raises the
+acknowledge. The ring side takes the read data after its synchronized acknowledge rises, drops the request and waits
+for the acknowledge to fall before it answers.
+
+Each reset is synchronized into the other domain as well. A core reset seen in the ring domain returns the ring side
+to idle, answers an access in progress with ``CORE_RESET``, and answers every new access with ``CORE_RESET`` until the
+core has left reset and its acknowledge is low. A ring reset seen in the core domain returns the acknowledge to idle.
+An access cut by either reset is never replayed.
+
+The registers and tables live in ``mce_config`` in the core domain. ``CONTROL`` and ``HEIGHT`` are latched by the
+input unit at each frame start and travel with the stripe. Gain and noise tables, thresholds and shifts are read
+directly by the units that use them, so a write applies from the next lookup.
+
+Memories
+--------
+
+All eight are kit macros behind wrappers. A word is 32 bits and holds two 16-bit samples (two 14-bit pixels in AL0).
+Row macros use port 0 only, with reads and writes on alternate steps, because their port 1 faces the die edge. Their
+port 1 is tied off (``csb1`` high, ``clk1`` low). The two band macros, DLB and RLB, read on both ports and write on
+port 0. Each wrapper asserts its port rules in simulation: at most one write a cycle, no port-1 access on a row macro,
+and no read and write of one address in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Kit cell
+     - Unit
+     - Contents
+     - Words used
+     - Accesses per cycle
+   * - DLB
+     - 512x32
+     - decomposition
+     - level-0 vertical reduce (lines of 64 after the horizontal reduce), level-1 vertical reduce (lines of 32),
+       G2 lines for the level-1 expand
+     - about 290
+     - up to 1.375, both ports, writes on port 0
+   * - AL0
+     - 512x32
+     - decomposition
+     - G0 held four lines plus the lag
+     - about 270
+     - 1.0, port 0
+   * - AL1
+     - 512x32
+     - decomposition
+     - G1 lines for the level-0 expand and for L1
+     - about 290
+     - up to 0.75, port 0
+   * - AL2, AL3
+     - 512x32
+     - alignment
+     - gained L0 held ten lines, words interleaved over both macros
+     - about 640 of 1024
+     - 0.5 each, port 0
+   * - PP0, PP1
+     - 512x32
+     - prefetch
+     - prior coefficients, ping-pong, 1024 each
+     - 512 each
+     - fill 1.0, drain up to 0.875, port 0
+   * - RLB
+     - 256x32
+     - reconstruction
+     - R1 lines for the level-0 expand, gained G2 lines for the level-1 expand
+     - about 170
+     - up to 1.2, both ports, writes on port 0
+
+The exact line slots and addresses of each macro are given with the unit in section Memory map.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk`` clocks everything but the ring node. Clock gates (``sky130_fd_sc_hd__sdlclkp``, inside ``mce_clock_gate``)
+  sit on every unit's step registers, with the test enable on ``scan_en``.
+- ``ring_clk`` is asynchronous to ``clk``. Ring accesses reach the core as qualified crossings with held data.
+- Each reset asserts asynchronously and is released through its two-flop synchronizer. ``test_mode`` bypasses the
+  synchronizers so that scan controls the resets.
+- Shift mode: ``test_mode`` and ``scan_en`` high, both clocks at 40 ns from their own pins, SRAM chip selects held
+  inactive. Chains never mix clocks: 16 core chains and one ring chain, about 600 flops or fewer each.
+
+Port timing and electrical assumptions
+--------------------------------------
+
+Every port is registered next to its pin, and ``pix_in_ready``, ``prior_ready`` and the ring outputs come straight
+from flops. The budgets are the specification's: pixels 5.3 ns outside the block in both directions, the prior and
+write-back streams 6.7 ns, ring ports 20 ns of their 50 ns period. Inputs are driven by a
+``sky130_fd_sc_hd__buf_4`` and outputs see 10 fF.
+
+Floorplan
+---------
+
+Starting utilization is the synthesized standard-cell area with scan flops, without taps or fill, over the core area
+less the macro footprints. Seven 512x32 macros (683.1 x 416.5 um) and one 256x32 (479.8 x 397.5 um) cover 2.18 mm2.
+The die follows from the trial synthesis at 40% and 1.6:1 (section Sizes and margins).
+
+- North row (west to east): AL0, PP0, AL2. South row: AL1, PP1, AL3. Each row is flush with its core edge, with its
+  port-0 edge facing the middle.
+- The band between the rows holds all logic, DLB in its west third and RLB in its east third, each with room on both
+  port edges.
+- Data flows west to east along the band. The prior stream crosses the west third at 32 bits after the west pin
+  registers, and the write-back leaves the middle for the east edge. Both are registered at the pin and once on the
+  way.
+- West and east pins stand within the band's height in both revisions. North pins spread across the north edge,
+  south pins at the row gaps.
+- Met1 to met4 carry signals and the block grid. Met5 belongs to the chip.
+
+The narrowed revision takes 4% of the die height from the north edge. The north row moves down by that much and the
+band loses it. The netlist, the latency and the west, east and south pin positions stay. North pins keep their order.
+
+Power
+-----
+
+The block grid is met1 rails and met4 straps. The SRAM supply rings are sealed by obstructions on met1 to met4, so
+only a via from met5 reaches them, and the chip's met5 straps cross every macro. The block exports the macros' met4
+ring stripes as supply pins beside its own met4 straps. For static IR drop each SRAM counts as 4 mW, and the supplies
+are fed where the chip's met5 straps cross our met4 straps and the macro rings.
+
+Timing budget
+-------------
+
+- Motion loop: 13.333 ns less 0.4 ns uncertainty, setup, the scan mux and 5% derate leaves about 11.5 ns at ss,
+  1.60 V, 100 C for about 7 ns of logic.
+- SRAM reads: data comes about 0.45 ns after the falling edge (typical view plus 10% derate), so a capture flop beside
+  the pins has over 5 ns. Nothing sits between a macro output and its capture flop.
+- Unit boundaries and the two cross-die streams are registered, so no path carries logic and more than about 1.2 mm
+  of wire.
+- Ports: an input with 5.3 ns outside has about 7.6 ns to its first flop. The write-back and prior ports have about
+  6.2 ns.

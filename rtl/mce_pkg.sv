@@ -1,0 +1,25 @@
+// Shared sizes and pipeline lags of the contrast engine.
+package mce_pkg;
+
+  // GEOMETRY
+  localparam int COLUMNS = 128;
+  localparam int LEVELS = 3;
+  localparam int BANDS = 3;
+  localparam int LINE_DELAY = 14;       // line-times from input line to output line
+  localparam int HEIGHT_BITS = 11;
+  localparam int LINE_TIME_BITS = 11;
+  localparam int COLUMN_BITS = 7;
+
+  // PIPELINE LAGS IN STEPS
+  localparam int FILTER_LAG = 16;       // coefficient slot to temporal filter input
+  localparam int TEMPORAL_LAG = 6;      // through mce_temporal
+  localparam int GAIN_LAG = 4;          // through mce_gain
+
+  // TABLES
+  localparam int SEGMENTS = 16;
+  localparam int WEIGHT_BITS = 9;
+  localparam int SLOPE_BITS = 12;
+  localparam int INTERCEPT_BITS = 16;
+  localparam int SHIFT_BITS = 4;
+
+endpackage
