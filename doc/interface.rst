@@ -38,11 +38,15 @@ What a reset of one domain alone does:
 - Core reset alone: the pipeline, the registers and the tables return to their reset values, and every pixel,
   coefficient and write-back word in flight is lost. The ring keeps running. A ring access that reaches the block
   while the core is in reset is answered at once with status ``CORE_RESET``. An access that was in progress when the
-  core reset asserted is answered with status ``CORE_RESET`` and never replayed. After the reset the block waits for
-  a stripe start (``pix_in_data[15]``), and the prior stream is out of step until a frame mark (see Frame store).
-- Ring reset alone: the ring node returns to idle, any access in progress is dropped without a response, and a
-  register write that the core had not yet performed is not performed. The pipeline, the registers and the tables
-  are not touched, so pixel traffic continues unchanged.
+  core reset asserted, and whose response had not started, is answered with status ``CORE_RESET`` and never
+  replayed. A response that had started is completed unchanged. After the reset the block drops pixels until a
+  frame start (a pixel with bits 15 and 14), and reads no priors until a frame has been written back.
+- Ring reset alone: the ring node returns to idle and any access in progress is dropped without a response. A
+  write whose request the core had already seen may have been performed. The pipeline, the registers and the
+  tables are not touched, so pixel traffic continues unchanged.
+
+Each reset reaches the other domain through a copy that asserts asynchronously and is released through that
+domain's synchronizer, so a core reset of any length is seen by the ring side.
 
 Pixel streams
 -------------
@@ -79,8 +83,10 @@ Pixel streams
      - east
      - The sink takes the word in a cycle where valid and ready are both high.
 
-A stripe is 128 columns by H lines, sent line by line, each line from column 0 to 127. H is the value of the
-``HEIGHT`` register when the frame's first stripe started. The first pixel of a stripe carries bit 15. The first
+A stripe is 128 columns by H lines, sent line by line, each line from column 0 to 127. H and the filter mode are
+the values of ``HEIGHT`` and ``CONTROL`` in the cycle in which the block accepts the frame's first pixel at its
+port. A write that the core performs in an earlier cycle applies to that frame, one in the same cycle or later to
+the next frame. Software that waits for the write's response before it lets the frame start is always in time. The first pixel of a stripe carries bit 15. The first
 pixel of a frame's first stripe carries bits 15 and 14. Bit 14 without bit 15 is ignored. A stripe ends by count,
 after 128 x H pixels. The output stripe has the same size, and its first pixel carries bit 15, and bit 14 as well if
 its input stripe carried it.
@@ -95,25 +101,30 @@ Input cases:
    * - A pixel without bit 15 while no stripe is open
      - Taken and dropped. ``STATUS.OUTSIDE_STRIPE`` is set.
    * - A pixel with bit 15 inside an open stripe (a misplaced stripe start)
-     - Not taken yet. ``STATUS.EARLY_STRIPE`` is set. The open stripe is completed with zero pixels, then flushed,
-       and the held pixel then starts a new stripe.
+     - Held at the input. ``STATUS.EARLY_STRIPE`` is set. The block takes no further pixel until the open stripe
+       has been completed with zero pixels and flushed. The held pixel then starts a new stripe.
    * - A stripe whose first pixel lacks bit 15 (a missing flag)
      - Each of its pixels is taken and dropped as above, until a pixel with bit 15 arrives.
    * - ``HEIGHT`` or ``CONTROL`` written during a frame
-     - The running frame keeps the values latched at its first stripe. The new values apply from the next pixel
-       that carries bit 14.
+     - The running frame keeps the values latched at its first pixel. The new values apply from the next frame
+       start.
+   * - A stripe start without bit 14 after a core reset
+     - Dropped with the rest of its stripe, as pixels outside a stripe, until a frame start arrives.
 
 After the last pixel of a stripe, the block runs 14 more line-times without input (the flush) to bring out the
 stripe's last 14 output lines. A flush line-time starts one measured line period after the previous line-time
 started, where the period is the number of cycles between the first pixels of the stripe's last two input lines, and
 its 128 steps then run back to back. The block takes no pixel of the next stripe into the pipeline until the flush
-has ended, although up to four pixels may be buffered at the input.
+has ended, although up to four pixels may be accepted into the input buffer.
 
 Latency. The pipeline advances in steps: a step takes one input position and gives one output position. Output pixel
 (line n, column c) of a stripe is produced by the step that takes input position (line n + 14, column c), flush
 positions included, and leaves a fixed number of cycles later when the output is ready. For a source that sends
-every line of a stripe with the same period P and the same pattern of cycles within the line, and an output that is
-always ready, each output pixel therefore leaves exactly 14 P plus a fixed number of cycles after its input pixel.
+each line of a stripe as one burst of 128 pixels, with the same period P from line to line, an output and a
+write-back that are always ready and a prior stream that keeps up, each output pixel therefore leaves exactly 14 P
+plus a fixed number of cycles after its input pixel. A source that leaves gaps inside a line keeps a fixed offset
+between output and input line starts, but pixels of flushed lines then leave up to P - 128 cycles early, because
+flush steps run back to back.
 
 Throughput. Within a stripe, with every stream ready and the prior stream keeping up, the block takes one pixel and
 gives one pixel every cycle.
@@ -140,6 +151,10 @@ Frame store streams
      - in
      - west
      - The word is the first of a frame's coefficients. Set together with ``prior_first``.
+   * - ``prior_tag[3:0]``
+     - in
+     - west
+     - The frame tag that the frame's words carried on ``wb_tag``. Read with ``prior_frame``.
    * - ``prior_valid``
      - in
      - west
@@ -160,10 +175,15 @@ Frame store streams
      - out
      - east
      - The word is the first of a frame's coefficients. Set together with ``wb_first``.
+   * - ``wb_tag[3:0]``
+     - out
+     - east
+     - Frame tag, the same on every word of a frame: the number of frames written back since the core reset,
+       modulo 16, starting at 0.
    * - ``wb_valid``
      - out
      - east
-     - The block offers a word. Once high, valid, data and marks hold until taken.
+     - The block offers a word. Once high, valid, data, marks and tag hold until taken.
    * - ``wb_ready``
      - in
      - east
@@ -171,17 +191,19 @@ Frame store streams
 
 Every stripe of a frame with the temporal filter on produces 168 x H filtered coefficients, 42 x H words, in the
 frame-store order of the specification (section Schedule). The order needs no addresses. The frame store outside is
-expected to keep, for each frame written back, its words and marks, and to offer them on the prior stream during the
-next frame, in the same order, starting at the word marked ``wb_frame``. When it sees ``wb_frame`` it must move its
-read side to the frame that this mark starts as soon as the words still queued for the running frame have been
-offered, so that the next ``prior_frame`` it offers is that frame's. It may offer a frame's words as soon as they have
-been written. A frame with the filter off writes nothing back and reads nothing.
+expected to keep, for each frame written back, its words, marks and tag, and to offer the frames on the prior
+stream in the order in which they were written, each from its ``wb_frame`` word on. It may offer a frame's words
+as soon as they have been written, and may drop the rest of an older frame once a newer one has started. When a
+``wb_frame`` word carries a tag that does not follow the previous frame's tag by one (modulo 16), the block has been
+reset, and the store drops every frame still queued for reading. A frame with the filter off writes nothing back and
+reads nothing.
 
 The block reads priors only in a frame that continues a written-back one: the filter is on in this frame and was on
 in the previous frame, the height is the same, and no core reset came in between. Such a frame starts with its
-first prior word marked ``prior_frame``. In every other frame with the filter on, each coefficient is taken as it is
-(no prior), the block writes back normally, and it discards prior words, keeping a ``prior_frame`` word that arrives
-after the frame's first write-back word has been taken. That word waits at the input until the next frame start.
+first prior word marked ``prior_frame`` and tagged with the previous frame's tag. In every other frame with the
+filter on, each coefficient is taken as it is (no prior) and the block writes back normally. In every frame, a
+``prior_frame`` word whose tag is that of the running frame is the start of the next frame's priors: it is held at
+the input until the next frame start. Every other word that the block does not expect is discarded.
 
 Prior cases:
 
@@ -190,15 +212,17 @@ Prior cases:
 
    * - Case
      - Outcome
-   * - The frame's first prior word lacks ``prior_frame``
-     - Words are discarded until a ``prior_frame`` word arrives. The pipeline waits. ``STATUS.PRIOR_DISCARDED``.
+   * - The frame's first prior word lacks ``prior_frame``, or carries another tag (an older frame)
+     - Words are discarded until a ``prior_frame`` word with the expected tag arrives. The pipeline waits.
+       ``STATUS.PRIOR_DISCARDED``.
    * - A later stripe's first prior word lacks ``prior_first``
      - Words are discarded until a ``prior_first`` word arrives. The pipeline waits. ``STATUS.PRIOR_DISCARDED``.
    * - A marked word arrives before the stripe's priors are complete (the stored stripe was shorter)
      - The marked word is held. The rest of the stripe runs without priors. ``STATUS.PRIOR_SHORT``. The held word
        starts the next stripe's priors if it carries only ``prior_first``.
    * - A ``prior_frame`` word where a later stripe of the frame starts (the stored frame had fewer stripes)
-     - It is held, and the rest of the frame runs without priors. ``STATUS.PRIOR_SHORT``.
+     - If it carries the running frame's tag it is held, otherwise it is discarded. The rest of the frame runs
+       without priors. ``STATUS.PRIOR_SHORT``.
    * - The frame has fewer stripes than the stored one
      - At the next frame start the rest of the stored frame is discarded up to its ``prior_frame`` word, as in the
        first case.
@@ -244,11 +268,11 @@ partial packet, which is then dropped.
      - Request
      - Response
    * - 0
-     - Hop count
-     - 0
+     - Bit 7 zero, bits 6:0 hop count
+     - Bit 7 one, bits 6:0 zero
    * - 1
-     - Bit 6 write, bit 7 zero
-     - Bit 7 one, bit 6 as in the request, bits 1:0 status
+     - Bit 6 write
+     - Bit 6 as in the request, bits 1:0 status
    * - 2, 3
      - Address, high byte first
      - Address
@@ -257,7 +281,7 @@ partial packet, which is then dropped.
      - Read data, or the write data
 
 A request with a non-zero hop count is passed on with the count less one, one cycle after each byte arrived.
-Responses, and any packet with bit 7 of byte 1 set, are passed on unchanged. A request with a hop count of zero is
+Responses (bit 7 of byte 0 set) are passed on unchanged, one cycle after each byte arrived. A request with a hop count of zero is
 taken by this block, which performs the access and then sends the response as the next packet it drives. The ring
 carries one request at a time: the master sends a request only after the previous response has returned. Bytes that
 arrive while the block sends a response are dropped.
@@ -281,9 +305,12 @@ arrive while the block sends a response are dropped.
 Registers
 ---------
 
-Registers are 16 bits wide. Bits not listed read as 0 and ignore writes. A register write takes effect in the core
-cycle in which the core performs it. A table entry that is looked up in that same cycle gives its old value, and
-every later lookup gives the new one.
+Registers are 16 bits wide. Bits not listed read as 0 and ignore writes, except that the clamping of ``HEIGHT`` and
+``NOISE`` applies to the whole 16-bit value written. A register write takes effect in the core cycle in which the
+core performs it. A table entry that is looked up in that same cycle gives its old value, and every later lookup
+gives the new one. Lookups happen inside the pipeline, so the first coefficient that sees a new value cannot be
+told from the ports, and one coefficient can see the old weight in its decay and the new one in its blend. Software
+that needs an exact boundary changes a table while no frame is running.
 
 .. list-table::
    :header-rows: 1

@@ -126,13 +126,14 @@ saturate at the end.
 Gain
 ~~~~
 
-| a = |f|                                   (0 to 32768)
-| i = seg(min(a, 32767))
+| a = |f|                                   (0 to 16383 in practice)
+| i = seg(a) for a < 8192, 14 for 8192 <= a < 12288, 15 for a >= 12288
 | g_mag = min(max(((SLOPE[b][i] a + 128) >> 8) + INTERCEPT[b][i], 0), 32767)
 | g = -g_mag if f < 0, else g_mag
 
-With SLOPE 256 and INTERCEPT 0 the gain is unity. Segment i covers one octave of amplitude, so all 16 segments are
-reachable by the coefficients of every band.
+With SLOPE 256 and INTERCEPT 0 the gain is unity. Segments 1 to 13 cover one octave of amplitude each and the top
+octave is split in two, so all 16 segments are reachable by the coefficients of every band, which stay within
+16383 in magnitude.
 
 Reconstruction
 ~~~~~~~~~~~~~~
@@ -192,7 +193,9 @@ is 1.3125.
 Stripe end and errors
 ~~~~~~~~~~~~~~~~~~~~~
 
-After the last input line the input unit issues the 14 flush line-times with no data. Each level's vertical filters
+After a core reset the input unit drops pixels until a frame start, so every stripe runs with the height and mode
+latched at its frame's first pixel. After the last input line the input unit issues the 14 flush line-times with no
+data. Each level's vertical filters
 mirror their own stored lines at the stripe bottom by addressing, as at the top, and rows past a level's last row
 are neither filtered nor written back. A flush line-time starts one measured input line period after the previous
 line-time started (the cycles between the first pixels of lines H - 2 and H - 1), so the last lines keep the same
@@ -203,7 +206,7 @@ steps, paced as flush steps from the current line on, with the line period measu
 than two lines have arrived), then flushes it, and the held pixel starts the next stripe. The stripe's coefficients
 are written back in full, so the frame store stays in step.
 
-Stripes do not overlap: the next stripe's first pixel is taken only after the flush has ended. This costs 14
+Stripes do not overlap: the next stripe's first pixel is taken into the pipeline only after the flush has ended. This costs 14
 line-times per stripe, 1.4% at H = 1024, and is listed as open in Design review of babahoyo-mce.
 
 Frame store
@@ -215,11 +218,17 @@ words at up to one 64-bit word every two cycles, writes them as 32-bit words int
 (PP0 or PP1, 1024 coefficients each), and drains the other half into three small FIFOs, one per band, in
 frame-store order.
 
-A frame reads priors only if it continues a written-back frame: the filter was on in the previous frame, the height
-is the same and no core reset came in between. The prefetch then expects ``prior_frame`` on the frame's first word and
-``prior_first`` on the first word of each later stripe. Otherwise the frame runs without priors, and the prefetch
-discards prior words, except that it keeps the first ``prior_frame`` word that arrives after the frame's first
-write-back word was taken, which then waits for the next frame start. The cases of words out of step are listed in
+Each frame written back carries a four-bit tag, the count of frames written back since the core reset. A frame
+reads priors only if it continues a written-back frame: the filter was on in the previous frame, the height is the
+same and no core reset came in between. The prefetch then expects ``prior_frame`` with the previous frame's tag on
+the frame's first word, and ``prior_first`` on the first word of each later stripe. Otherwise the frame runs without
+priors. In every frame, a ``prior_frame`` word that carries the running frame's own tag is the next frame's first
+prior word, and it waits at the input for the next frame start. Every other word that is not expected is
+discarded. The tag keeps an older frame, still queued in a slow frame store or left over from before a reset, from
+being taken for the previous one.
+
+A ping-pong half is handed to the drain when it is full or when it holds the last word of a stripe (a stripe has
+84 H 32-bit words), and the next stripe starts in the other half. The cases of words out of step are listed in
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
 for good, and every stripe either uses exactly its own priors or runs from some coefficient on without priors.
 
@@ -251,7 +260,7 @@ Memories
 --------
 
 All eight are kit macros behind wrappers. A word is 32 bits and holds two 16-bit samples (two 14-bit pixels in AL0).
-Row macros use port 0 only, with reads and writes on alternate steps, because their port 1 faces the die edge. Their
+Row macros use port 0 only, one access a cycle, because their port 1 faces the die edge. Their
 port 1 is tied off (``csb1`` high, ``clk1`` low). The two band macros, DLB and RLB, read on both ports and write on
 port 0. Each wrapper asserts its port rules in simulation: at most one write a cycle, no port-1 access on a row macro,
 and no read and write of one address in one cycle.
@@ -329,7 +338,7 @@ Floorplan
 
 Starting utilization is the synthesized standard-cell area with scan flops, without taps or fill, over the core area
 less the macro footprints. Seven 512x32 macros (683.1 x 416.5 um) and one 256x32 (479.8 x 397.5 um) cover 2.18 mm2.
-The die follows from the trial synthesis at 40% and 1.6:1 (section Sizes and margins).
+The die follows from the trial synthesis at 40% and 1.6:1 (section Sizes and margins below).
 
 - North row (west to east): AL0, PP0, AL2. South row: AL1, PP1, AL3. Each row is flush with its core edge, with its
   port-0 edge facing the middle.
@@ -344,6 +353,15 @@ The die follows from the trial synthesis at 40% and 1.6:1 (section Sizes and mar
 
 The narrowed revision takes 4% of the die height from the north edge. The north row moves down by that much and the
 band loses it. The netlist, the latency and the west, east and south pin positions stay. North pins keep their order.
+
+Sizes and margins
+-----------------
+
+With a synthesized cell area C, macro area A = 2.18 mm2 and 40% starting utilization, the core area is
+A + C / 0.4 at an aspect of 1.6. The narrowed revision keeps the width and loses 4% of the die height, so its
+starting utilization is C over (0.96 core area less A). It stays within 48% only while C is at least 275,400 um2,
+which is about 31,000 cells at 8.9 um2. Below that we size the base outline so that the narrowed revision comes to
+48% and report the base's lower starting utilization.
 
 Power
 -----

@@ -1,0 +1,218 @@
+Design review of babahoyo-mce
+=============================
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and again
+after the specification changed the frame store and the input rules. Each row gives the case that failed, how
+serious it was, what we changed, and the run or assertion that covers it. Runs are those of the top-level testbench
+(``+test=NAME``).
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - G1, G2 and L1 all fell in one line-time: DLB saw 224 reads and 64 writes in 128 steps, and the step would
+       stall 32 cycles every fourth line.
+     - serious
+     - Level-1 vertical reduce in the odd line-time 4r + 7, L1 and the level-1 rebuild in 2k + 11, D = 14. DLB peaks
+       at 176 accesses a line-time.
+     - Wrapper assertions on port use in every run; throughput figures of ``workload``.
+   * - DR-2
+     - The stripe-bottom flush needed mirrored input lines that no memory still held.
+     - serious
+     - Flush steps carry no data; each level mirrors its own stored lines at the stripe bottom by addressing.
+     - ``latency`` (bottom-edge pattern, every line of each stripe against the model).
+   * - DR-3
+     - A gain index from the top bits of a 16-bit magnitude reached only 4 of its 16 segments.
+     - serious
+     - The segment is the leading-one position of the magnitude.
+     - ``gains`` (every segment of every band against the model); branch coverage of the segment select.
+   * - DR-4
+     - The rebuilt level 1 wrapped in its 16-bit store at high detail and residual gain (36000 became -29536).
+     - serious
+     - R1 saturated to 16 bits before the RLB write, in the RTL and the model.
+     - ``gains`` (bright edge at maximum gains).
+   * - DR-5
+     - A two-phase ring handshake replayed or invented an access after a reset of one side.
+     - serious
+     - Four-phase handshake with both halves idle at reset, each reset synchronized into the other domain, held
+       data without reset, a cut access answered as failed.
+     - ``core_reset`` and ``ring_reset`` (after odd and even access counts, then an access in the first cycle).
+   * - DR-6
+     - The prior stream had no marker, so a mode change in a flush or a mid-frame reset shifted every later frame's
+       priors.
+     - serious
+     - Stripe and frame marks on both frame-store streams, mode registers applied at frame start, filter off after
+       reset, priors read only in a frame that continues a written-back one.
+     - ``stripe_errors`` (mode change near a stripe end), ``core_reset``, ``prior_cases``.
+   * - DR-7
+     - A height change in mid-stripe lost the stripe end, and a misplaced or missing flag had no outcome.
+     - serious
+     - Height latched at frame start, stripes end by count, stated outcomes for a misplaced and a missing flag.
+     - ``stripe_errors``.
+   * - DR-8
+     - The narrowed band could not carry the traffic past DLB.
+     - serious
+     - Prior path 32 bits after the pin registers, shared L1 and G2 bus, soft blockages in the channels, narrowed
+       outline taken through global routing with the first netlist.
+     - Global routing run of the narrowed floorplan (runs table).
+   * - DR-9
+     - The SRAM supply rings cannot be reached below met5.
+     - serious
+     - The chip's met5 straps cross every macro; the macros' met4 ring stripes are exported as supply pins.
+     - Grid, macro and IR checks of the first full sign-off run.
+   * - DR-10
+     - The ping-pong hides about 256 cycles of read latency, not several hundred.
+     - moderate
+     - The plan and the interface state 256 cycles; a longer latency stalls the step without loss.
+     - ``stalls`` (prior latency under and over 256 cycles).
+   * - DR-11
+     - Flush lines at one step a cycle left about 1200 cycles early, so latency was fixed in steps but not in time.
+     - moderate
+     - Flush line-times paced at the stripe's measured input line period.
+     - ``latency`` (throttled source, every output line start against 14 input line periods).
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - With the filter on, a height change from 512 to 1024 left the prefetch waiting for a stripe mark that had
+       already passed, and the step never fired again. A stray stripe flag did the same a frame later.
+     - serious
+     - Priors are read only in a frame that continues a written-back one with the same height. An early mark is
+       held and the rest of the stripe runs without priors. A misplaced flag completes its stripe with zero pixels,
+       so the stored stripe keeps its length.
+     - ``prior_cases``, ``stripe_errors``.
+   * - SR-2
+     - Stripe marks did not say which stripe, so after a core reset near a stripe end the frame store stayed one
+       stripe out of step for good, with no error.
+     - serious
+     - Frame marks ``prior_frame`` and ``wb_frame``. After a reset or a filter restart the prefetch realigns only at
+       a frame mark that follows the frame's own first write-back word, and the frame store moves its read side at
+       ``wb_frame``.
+     - ``core_reset``, ``prior_cases``.
+   * - SR-3
+     - The 14 flush line-times after every stripe cost 1.4% of the frame time at H = 1024 and halve the input rate
+       at H = 16, which the in-stripe throughput figure does not show.
+     - moderate
+     - None yet: stripes do not overlap. The workload run also reports throughput across stripe boundaries.
+       Overlapping the next stripe with the flush is open.
+     - ``workload`` (both figures).
+   * - SR-4
+     - The plan both latched the height at each stripe start and applied it at the next frame start.
+     - moderate
+     - The height is latched at frame start only and holds for every stripe of the frame.
+     - ``stripe_errors`` (height written in mid-stripe and in mid-frame).
+
+Review of the specification
+---------------------------
+
+The specification that added frame marks, frame-start latching and the filler rule was reviewed in the same way,
+by a reviewer who had only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - After a core reset in stripe 4 of a frame, the next frame without priors kept the old frame's
+       ``prior_frame`` word, which arrived 400,000 cycles later, and every later frame then filtered against a frame
+       two frames old with no error.
+     - serious
+     - A four-bit frame tag on both streams. Only a frame mark with the expected tag is taken, and the frame store
+       drops its queue when the tag sequence restarts.
+     - ``core_reset``, ``prior_cases``.
+   * - SP-2
+     - A response and a request for this node were alike until byte 1, but byte 0 had to be forwarded before byte 1
+       was seen.
+     - moderate
+     - The response flag moved to bit 7 of byte 0.
+     - ``registers`` (pass-through of a response and of a request with a hop count).
+   * - SP-3
+     - A core reset of two ``clk`` cycles fell between two ``ring_clk`` edges, so the ring side never saw it and
+       the core replayed the write.
+     - moderate
+     - Each cross-domain reset copy asserts asynchronously and releases through the destination's synchronizer.
+     - ``core_reset`` (a two-cycle reset pulse during an access).
+   * - SP-4
+     - With a source that leaves a gap after every pixel, flushed pixels left up to 127 cycles early.
+     - moderate
+     - None yet. The latency is stated for sources that send each line as one burst; replaying the last line's
+       pattern in the flush is open.
+     - ``latency`` (burst lines at a fixed period).
+   * - SP-5
+     - A ping-pong half that never fills, at the end of a stripe, was never drained, and the flush deadlocked.
+     - moderate
+     - A half goes to the drain when full or when it holds the stripe's last word.
+     - ``workload``, ``prior_cases`` (H = 20 leaves a part-filled half).
+   * - SP-6
+     - The condition that keeps the narrowed revision within 48% had been dropped. A cell area of 260,000 um2 gives
+       48.4%.
+     - moderate
+     - Restored in section Sizes and margins of the plan: at least 275,400 um2, else the base outline is sized for
+       48% narrowed.
+     - Trial synthesis record in runs/.
+   * - SP-7
+     - After a core reset in mid-frame, stripes without a frame flag ran with the reset height, so every stripe of
+       the frame ended early and was filled with zeros.
+     - moderate
+     - After a core reset the input drops pixels until a frame start.
+     - ``core_reset``.
+   * - SP-8
+     - The instant at which a frame latches ``HEIGHT`` and ``CONTROL`` was not defined, and a misplaced flag was
+       "not taken" although ready comes from a flop.
+     - minor
+     - Latched when the frame's first pixel is accepted at the port; a misplaced flag is held at the input.
+     - ``stripe_errors``.
+   * - SP-9
+     - Clamping of ``HEIGHT`` and ``NOISE`` conflicted with writes ignoring unlisted bits (512 could store 0 or 256).
+     - minor
+     - Clamping applies to the whole written value.
+     - ``registers``.
+   * - SP-10
+     - Gain segment 15 was unreachable, because coefficients stay within 16383 in magnitude.
+     - minor
+     - The top octave is split into segments 14 and 15.
+     - ``gains``.
+   * - SP-11
+     - "Reads and writes on alternate steps" did not fit AL1 (96 reads in some line-times) or the ping-pong fill.
+     - minor
+     - One access a cycle on port 0.
+     - Wrapper assertions.
+   * - SP-12
+     - The first coefficient that sees a table write cannot be told from the ports.
+     - minor
+     - Stated as free; software changes tables between frames for an exact boundary.
+     - ``registers`` (a table write during traffic that the running frame does not reach).
+   * - SP-13
+     - The latency statement left out stalls from the frame-store streams.
+     - minor
+     - Condition added.
+     - ``latency``.
+   * - SP-14
+     - A core reset while a response was being sent had no outcome.
+     - minor
+     - A response that has started completes unchanged.
+     - ``core_reset``.
