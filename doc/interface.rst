@@ -216,7 +216,8 @@ Prior cases:
      - Words are discarded until a ``prior_frame`` word with the expected tag arrives. The pipeline waits.
        ``STATUS.PRIOR_DISCARDED``.
    * - A later stripe's first prior word lacks ``prior_first``
-     - Words are discarded until a ``prior_first`` word arrives. The pipeline waits. ``STATUS.PRIOR_DISCARDED``.
+     - The stripe runs without priors. Words are discarded up to the next marked word, which is held for the next
+       stripe. ``STATUS.PRIOR_DISCARDED``.
    * - A marked word arrives before the stripe's priors are complete (the stored stripe was shorter)
      - The marked word is held. The rest of the stripe runs without priors. ``STATUS.PRIOR_SHORT``. The held word
        starts the next stripe's priors if it carries only ``prior_first``.
@@ -226,6 +227,8 @@ Prior cases:
    * - The frame has fewer stripes than the stored one
      - At the next frame start the rest of the stored frame is discarded up to its ``prior_frame`` word, as in the
        first case.
+   * - The frame store never offers the expected frame mark
+     - The pipeline waits for it. The frame store must offer every frame written back, in order.
    * - The prior stream is slower than the pipeline
      - The pipeline waits, no data is lost. The prefetch buffers hide about 256 cycles of read latency at peak demand.
    * - The write-back sink is not ready

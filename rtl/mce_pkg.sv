@@ -11,7 +11,7 @@ package mce_pkg;
   localparam int COLUMN_BITS = 7;
 
   // PIPELINE LAGS IN STEPS
-  localparam int FILTER_LAG = 16;       // coefficient slot to temporal filter input
+  localparam int FILTER_LAG = 20;       // coefficient slot to temporal filter input
   localparam int TEMPORAL_LAG = 6;      // through mce_temporal
   localparam int GAIN_LAG = 4;          // through mce_gain
 
