@@ -178,8 +178,8 @@ Frame store streams
    * - ``wb_tag[3:0]``
      - out
      - east
-     - Frame tag, the same on every word of a frame: the number of frames written back since the core reset,
-       modulo 16, starting at 0.
+     - Frame tag, the same on every word of a frame. The first frame written back after a core reset has tag 0,
+       and each later one the next tag in the sequence 1, 2, ..., 15, 1, 2, ..., so 0 marks a restart.
    * - ``wb_valid``
      - out
      - east
@@ -194,16 +194,17 @@ frame-store order of the specification (section Schedule). The order needs no ad
 expected to keep, for each frame written back, its words, marks and tag, and to offer the frames on the prior
 stream in the order in which they were written, each from its ``wb_frame`` word on. It may offer a frame's words
 as soon as they have been written, and may drop the rest of an older frame once a newer one has started. When a
-``wb_frame`` word carries a tag that does not follow the previous frame's tag by one (modulo 16), the block has been
-reset, and the store drops every frame still queued for reading. A frame with the filter off writes nothing back and
+``wb_frame`` word carries tag 0, the block has been reset, and the store drops every frame still queued for
+reading. A frame with the filter off writes nothing back and
 reads nothing.
 
 The block reads priors only in a frame that continues a written-back one: the filter is on in this frame and was on
 in the previous frame, the height is the same, and no core reset came in between. Such a frame starts with its
 first prior word marked ``prior_frame`` and tagged with the previous frame's tag. In every other frame with the
 filter on, each coefficient is taken as it is (no prior) and the block writes back normally. In every frame, a
-``prior_frame`` word whose tag is that of the running frame is the start of the next frame's priors: it is held at
-the input until the next frame start. Every other word that the block does not expect is discarded.
+``prior_frame`` word whose tag is that of the running frame, and that arrives after the running frame's first
+write-back word was taken, is the start of the next frame's priors: it is held at the input until the next frame
+start. Every other word that the block does not expect is discarded.
 
 Prior cases:
 
@@ -219,8 +220,8 @@ Prior cases:
      - The stripe runs without priors. Words are discarded up to the next marked word, which is held for the next
        stripe. ``STATUS.PRIOR_DISCARDED``.
    * - A marked word arrives before the stripe's priors are complete (the stored stripe was shorter)
-     - The marked word is held. The rest of the stripe runs without priors. ``STATUS.PRIOR_SHORT``. The held word
-       starts the next stripe's priors if it carries only ``prior_first``.
+     - The marked word is held. The priors taken so far are used, and the rest of the stripe runs without priors.
+       ``STATUS.PRIOR_SHORT``. The held word starts the next stripe's priors if it carries only ``prior_first``.
    * - A ``prior_frame`` word where a later stripe of the frame starts (the stored frame had fewer stripes)
      - If it carries the running frame's tag it is held, otherwise it is discarded. The rest of the frame runs
        without priors. ``STATUS.PRIOR_SHORT``.

@@ -218,17 +218,18 @@ words at up to one 64-bit word every two cycles, writes them as 32-bit words int
 (PP0 or PP1, 1024 coefficients each), and drains the other half into three small FIFOs, one per band, in
 frame-store order.
 
-Each frame written back carries a four-bit tag, the count of frames written back since the core reset. A frame
+Each frame written back carries a four-bit tag: 0 for the first frame after a core reset, then 1 to 15 in turn. A frame
 reads priors only if it continues a written-back frame: the filter was on in the previous frame, the height is the
 same and no core reset came in between. The prefetch then expects ``prior_frame`` with the previous frame's tag on
 the frame's first word, and ``prior_first`` on the first word of each later stripe. Otherwise the frame runs without
-priors. In every frame, a ``prior_frame`` word that carries the running frame's own tag is the next frame's first
-prior word, and it waits at the input for the next frame start. Every other word that is not expected is
+priors. In every frame, a ``prior_frame`` word that carries the running frame's own tag, and arrives after the
+frame's own first write-back word was taken, is the next frame's first prior word, and it waits at the input for
+the next frame start. Every other word that is not expected is
 discarded. The tag keeps an older frame, still queued in a slow frame store or left over from before a reset, from
 being taken for the previous one.
 
-A ping-pong half is handed to the drain when it is full or when it holds the last word of a stripe (a stripe has
-84 H 32-bit words), and the next stripe starts in the other half. The cases of words out of step are listed in
+A ping-pong half is handed to the drain when it is full, when it holds the last word of a stripe (a stripe has
+84 H 32-bit words), or when a marked word ends the stripe early, and the next stripe starts in the other half. The cases of words out of step are listed in
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
 for good, and every stripe either uses exactly its own priors or runs from some coefficient on without priors.
 
@@ -312,7 +313,206 @@ and no read and write of one address in one cycle.
      - about 170
      - up to 1.2, both ports, writes on port 0
 
-The exact line slots and addresses of each macro are given with the unit in section Memory map.
+The exact line slots and addresses of each macro are given in section Memory map.
+
+Memory map
+----------
+
+Every access is tied to a step. A step S = 128 t + j takes line-time t and column j. An access stream
+belongs to one line-time but can run past its end. In the tables, the column of an access may be 128 or more,
+which means column j - 128 of the next line-time. The line index of an access stream is latched from t one step
+before the first access of the line, so a stream that runs into the next line-time keeps its own line.
+
+A read is issued in a step cycle. The wrapper captures the data in the next cycle, and the unit copies it into
+a return register in the cycle after that, whatever the step does, by a tag that travels with the read. The data
+can then be used from step S + 3 until the step at which the next read into the same return register is issued.
+Back-to-back reads on one port therefore survive a stall. Writes are issued in step cycles only.
+
+A word holds two samples: the even column in bits 15:0 and the odd column in bits 31:16. Samples of 14 bits
+(G0, h0, G1, h1, G2) are zero-extended to 16 bits. Line slots are the line number modulo the slot count.
+
+DLB (u_decompose.u_dlb, 512 x 32)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Address
+   * - 0 to 255
+     - h0 line y (level 0 after the horizontal reduce), 8 slots of 32 words
+     - 32 (y mod 8) + w
+   * - 256 to 383
+     - h1 line k (G1 after the horizontal reduce), 8 slots of 16 words
+     - 256 + 16 (k mod 8) + v
+   * - 384 to 447
+     - G2 line r, 4 slots of 16 words
+     - 384 + 16 (r mod 4) + v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Line-times
+     - Port
+     - Columns of word w or v
+   * - write h0 line t
+     - t < H
+     - 0 write
+     - 4w + 9
+   * - read h0 lines t-4 and t-3 (G1 reduce)
+     - t even, 2 to H
+     - 0 and 1
+     - 4w + 3
+   * - read h0 lines t-2 and t-1 (G1 reduce)
+     - t even, 2 to H
+     - 0 and 1
+     - 4w + 4
+   * - write h1 line (t-2)/2
+     - t even, 2 to H
+     - 0 write
+     - 8v + 22
+   * - read h1 lines 2r-2, 2r-1, 2r (G2 reduce, r = (t-7)/4)
+     - t = 4r + 7, up to H + 3
+     - 1
+     - 8v + 1, 8v + 2, 8v + 3
+   * - read h1 lines 2r+1, 2r+2 (G2 reduce)
+     - t = 4r + 7
+     - 0
+     - 8v + 2, 8v + 3
+   * - write G2 line r
+     - t = 4r + 7
+     - 0 write
+     - 8v + 8
+   * - read G2 lines m-1, m (L1 line 2m, m = (t-11)/4)
+     - t = 4m + 11, up to H + 7
+     - 1
+     - 8v + 4, 8v + 5
+   * - read G2 lines m, m+1 (L1 line 2m+1; m-1 instead of m+1 at t = H + 9)
+     - t = 4m + 13, up to H + 9
+     - 1
+     - 8v + 4, 8v + 5
+
+Port 0 takes at most 112 accesses and port 1 at most 80 in a line-time, and both together at most 176. The h0 line just made is
+the fifth tap of the G1 reduce and is not read back. At the top (t = 2) the taps of lines -2 and -1 take lines 2
+and 1, and at the bottom (t = H) the tap of line H takes line H-2. The G2 reduce mirrors the same way at t = 7 and
+t = H + 3.
+
+AL0 (u_decompose.u_al0, 512 x 32, port 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G0 line n, pair i (columns 2i and 2i+1) is at 64 (n mod 8) + i. Line t is written at column 2i + 3 for t < H
+(odd steps). Line t - 4 is read at column 2i + 14 for t from 4 to H + 3 (even steps), for L0 line t - 4.
+
+AL1 (u_decompose.u_al1, 512 x 32, port 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G1 line k, word w is at 32 (k mod 8) + w (256 words). Each step phase j mod 4 has one stream, so the macro
+takes at most one access a step and 96 in a line-time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Line-times
+     - Column of word w
+   * - write G1 line (t-2)/2
+     - t even, 2 to H
+     - 4w + 12
+   * - read G1 line m-1, then m (L0 line 2m, m = (t-4)/2)
+     - t even, 4 to H + 2
+     - 4w + 5, 4w + 6
+   * - read G1 line m, then m+1 (L0 line 2m+1; m-1 instead of m+1 at t = H + 3)
+     - t odd, 5 to H + 3
+     - 4w + 5, 4w + 6
+   * - read G1 line (t-11)/2 (L1)
+     - t odd, 11 to H + 9
+     - 4w + 15
+
+For an even L0 line the third G1 line (m+1) is the line that the G1 reduce is making in the same line-time. At
+t = 4 it also stands for line -1, and at t = H + 2, where no G1 line is made, line m-1 stands for it.
+
+AL2 and AL3 (u_align.u_al2, u_align.u_al3, 512 x 32, port 0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gained L0 line n, pair i is in AL2 for even i and AL3 for odd i, at 32 (n mod 16) + floor(i/2). Line n = t - 4 is
+written at column 2i + 31 for t from 4 to H + 3, and is read at column 2i + 124 of line-time n + 13, that is,
+2i - 4 before output line-time n + 14. Each macro takes one write and one read every four steps.
+
+RLB (u_reconstruct.u_rlb, 256 x 32)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Address
+   * - 0 to 127
+     - R1 line k, 4 slots of 32 words
+     - 32 (k mod 4) + w
+   * - 128 to 191
+     - gained G2 line r, 4 slots of 16 words
+     - 128 + 16 (r mod 4) + v
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Line-times
+     - Port
+     - Columns of word w or v
+   * - read gained G2 lines for R1 line k (as for L1 in DLB)
+     - t = 2k + 11
+     - 1
+     - 8v + 33, 8v + 34
+   * - write gained G2 line r
+     - t = 4r + 7
+     - 0 write
+     - 8v + 41
+   * - write R1 line (t-11)/2
+     - t odd, 11 to H + 9
+     - 0 write
+     - 4w + 54
+   * - read R1 lines m+1 (port 0) and m-1 (port 1, even n only) for output line n = t - 13
+     - t from 13 to H + 12
+     - 0 and 1
+     - 4w + 115
+   * - read R1 line m for output line n
+     - t from 13 to H + 12
+     - 1
+     - 4w + 116
+
+For output line n, m = floor(n/2). Line -1 reads line 1 at n = 0, and line m+1 reads line m-1 for n = H - 2 and
+H - 1. Port 0 takes at most 80 accesses and port 1 at most 96 in a line-time.
+
+Band timing
+~~~~~~~~~~~
+
+With FILTER_LAG = 20, the decomposition presents L0 line n column c for step 128 (n + 4) + c + 20, L1 line k column
+c for step 128 (2k + 11) + 2c + 21, and G2 line r column c for step 128 (4r + 7) + 4c + 23. The gained bands
+arrive TEMPORAL_LAG + GAIN_LAG = 10 steps later. Output pixel (n, c) is presented to the output unit for step
+128 (n + 14) + c.
+
+Input pacing
+~~~~~~~~~~~~
+
+- The input buffer holds four pixels after the pin register. pix_in_ready is high for the next cycle when the
+  words held after this cycle, plus one if ready is high now, are at most three.
+- A pixel with bit 15 while no stripe is open opens a stripe in one cycle without being taken; the step at
+  line-time 0, column 0 then takes it. If it also has bit 14, the stripe takes the HEIGHT and CONTROL.FILTER_ON
+  values that were captured with the pixel when the port accepted it.
+- A pixel without bit 15 while no stripe is open is taken and dropped, one a cycle.
+- The line period is counted in cycles from the step at column 0 of one line-time to the step at column 0 of the
+  next, and is measured at every input line from line 1 on. A 16-bit counter saturates.
+- A flush or filler line-time may start (its column 0 step) once the cycles since the previous line-time started
+  reach the last measured period, or 128 if no period has been measured in the stripe. Its other steps run back
+  to back.
+- A pixel with bit 15 at an input position other than line 0 column 0 stops the stripe's input. The rest of the
+  current line-time runs back to back with zero pixels, later line-times are paced as flush line-times, and the
+  held pixel opens the next stripe after the last flush step.
+- input_ok is registered and computed from the position and the buffer after the current cycle.
 
 Clocks, resets and modes
 ------------------------
