@@ -1,0 +1,71 @@
+{
+  "top": "mce",
+  "files": [
+    "rtl/mce_pkg.sv",
+    "rtl/mce.sv",
+    "rtl/mce_align.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_config.sv",
+    "rtl/mce_decompose.sv",
+    "rtl/mce_expand.sv",
+    "rtl/mce_gain.sv",
+    "rtl/mce_motion.sv",
+    "rtl/mce_prefetch.sv",
+    "rtl/mce_reconstruct.sv",
+    "rtl/mce_reduce.sv",
+    "rtl/mce_reset_sync.sv",
+    "rtl/mce_ring_node.sv",
+    "rtl/mce_sram_256x32.sv",
+    "rtl/mce_sram_512x32.sv",
+    "rtl/mce_stream_in.sv",
+    "rtl/mce_stream_out.sv",
+    "rtl/mce_sync.sv",
+    "rtl/mce_temporal.sv",
+    "rtl/mce_writeback.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50,
+      "target_ns": 50
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/mce_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

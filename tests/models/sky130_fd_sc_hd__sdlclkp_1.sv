@@ -1,0 +1,20 @@
+// Behavioural model of the scan clock gate for simulation of the RTL.
+module sky130_fd_sc_hd__sdlclkp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // latch open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
