@@ -1,0 +1,114 @@
+THREADS ?= 8
+DESIGN ?= design.json
+VARIANT ?= base
+FLOW ?= build/flow
+NARROW := $(filter narrow,$(VARIANT))
+# Each stage writes STAGES/STAGE/mce.odb and mce.def; the narrowed revision has a folder of its own.
+STAGES := $(FLOW)$(if $(NARROW),/narrow)
+CONFIG := signoff/mce$(if $(NARROW),_narrow).toml
+
+include tools/tools.mk
+
+# DESIGN
+json = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); v=d$(1); print(" ".join(v) if isinstance(v,list) else v)' $(DESIGN) 2>/dev/null)
+export TOP := $(call json,["top"])
+export RTL_FILES := $(call json,["files"])
+export RTL_INCLUDES := $(call json,["inc"] or [])
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export PLATFORM_DIR
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export MACRO_LIBS := $(MACROS:%=$(FLOW)/views/%.lib)
+export MACRO_LEFS := $(MACROS:%=$(FLOW)/views/%.lef)
+export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+
+# CONSTRAINTS
+# The port budgets use the clock-arrival script that the sign-off command installs beside itself.
+export SDC := constraints/func.sdc
+export SIGNOFF_SDC := $(realpath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
+export SIGNOFF_SDC_DIR := $(patsubst %/,%,$(dir $(SIGNOFF_SDC)))
+
+export THREADS
+export FLOW
+export STAGES
+export VARIANT
+export SYNTH_DIR := $(FLOW)/synth
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+all: groute
+
+# RUN-TIME MACRO VIEWS
+# The Liberty copy raises the 0.04 ns slew limit of address and mask pins, which no cell meets, to the view's
+# default of 0.5 ns. The LEF copy gives each input pin a gate area, so that antenna repair sees the macros' nets.
+$(FLOW)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+$(FLOW)/views/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+views: $(MACRO_LIBS) $(MACRO_LEFS)
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/mce.v
+$(SYNTH_DIR)/mce.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS) $(DESIGN)
+	@test -n "$(TOP)" || { echo "no design in $(DESIGN)"; exit 1; }
+	@mkdir -p $(@D)
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "" $(@D)/area.rpt
+
+# LAYOUT STAGES
+floorplan: $(STAGES)/floorplan/mce.odb
+place: $(STAGES)/place/mce.odb
+groute: $(STAGES)/groute/mce.odb
+
+SETUP := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
+FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/taps.tcl flow/power.tcl
+$(STAGES)/floorplan/mce.odb: $(SYNTH_DIR)/mce.v $(SETUP) $(FLOORPLAN)
+$(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(SETUP) flow/place.tcl
+$(STAGES)/groute/mce.odb: $(STAGES)/place/mce.odb $(SETUP) flow/groute.tcl
+$(STAGES)/%/mce.odb:
+	@mkdir -p $(@D)
+	$(PNR_RUN) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 \
+		|| { tail -30 $(@D)/$*.log; exit 1; }
+	@grep -h "^FLOW " $(@D)/$*.log || true
+
+# NARROWED REVISION
+# Same netlist and scripts, with 4% of the die height taken off the north edge.
+narrow:
+	$(MAKE) groute VARIANT=narrow
+
+# PICTURES
+pictures: $(STAGES)/floorplan/mce.png $(STAGES)/place/mce.png
+$(STAGES)/%/mce.png: $(STAGES)/%/mce.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(<D)/mce.def PICTURE=$(abspath $@) openroad -exit -no_init -no_splash flow/picture.tcl \
+		> $(<D)/picture.log 2>&1 || { tail -20 $(<D)/picture.log; exit 1; }
+
+# CHECKS
+# The narrowed revision is also held to the pins and die of the base revision.
+check-floorplan: $(STAGES)/place/mce.odb
+	$(if $(NARROW),$(MAKE) place VARIANT=base)
+	scripts/check_floorplan $(STAGES) $(VARIANT) $(if $(NARROW),$(FLOW))
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and open supplies fail it.
+ci-flow: $(STAGES)/place/mce.odb
+	for mode in func shift; do \
+		MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(PNR_RUN) -log $(STAGES)/place/checks_$$mode.log flow/checks.tcl > /dev/null 2>&1; \
+		status=$$?; grep -h "^FLOW" $(STAGES)/place/checks_$$mode.log; test $$status = 0 || exit 1; \
+	done
+	$(MAKE) check-floorplan
+
+# Constraints and taps of the placed design, as the sign-off command judges them before routing
+early: $(STAGES)/place/mce.odb
+	signoff run $(CONFIG) --early $(STAGES)/place/mce.def
+
+clean-flow:
+	rm -rf $(addprefix $(FLOW)/,views synth floorplan place groute narrow)
+
+.PHONY: all views synth floorplan place groute narrow pictures check-floorplan ci-flow early clean-flow
+.DELETE_ON_ERROR:

@@ -1,0 +1,117 @@
+source flow/setup.tcl
+source flow/scan.tcl
+read_views
+read_verilog $synth_dir/mce.v
+link_design mce
+read_constraints
+
+set block [ord::get_db_block]
+proc master_area {name} {
+    set master [[ord::get_db] findMaster $name]
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# CELL AREA
+# Standard cells as synthesis reports them, with every flop counted as its scan twin.
+set cell_area 0.0
+set report [open $synth_dir/cells.rpt]
+foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*(\d+)\s+([\d.]+)\s+(sky130_fd_sc_hd__\S+)\s*$} $line -> count area cell]} continue
+    set cell_area [expr {$cell_area + $area}]
+    set twin [scan_twin $cell]
+    if {$twin ne ""} {
+        set cell_area [expr {$cell_area + $count * ([master_area $twin] - [master_area $cell])}]
+    }
+}
+close $report
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [master_area [[$inst getMaster] getName]]}]
+    }
+}
+report_figure cell_area_um2 [format %.0f $cell_area]
+report_figure macro_area_um2 [format %.0f $macro_area]
+
+# DIE
+set core_area [expr {$cell_area / $utilization + $macro_area}]
+set m $core_margin
+set site_width 0.46
+set row_height 2.72
+set sram_512 sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_256 sky130_sram_1kbyte_1rw1r_32x256_8
+set height_512 [microns [[[ord::get_db] findMaster $sram_512] getHeight]]
+set width_512 [microns [[[ord::get_db] findMaster $sram_512] getWidth]]
+set height_256 [microns [[[ord::get_db] findMaster $sram_256] getHeight]]
+set width_256 [microns [[[ord::get_db] findMaster $sram_256] getWidth]]
+
+# Distance of a macro's top edge from the routing-friendly position above the SRAM grid step.
+proc sram_offset_error {top} {
+    set rest [expr {fmod($top - $::sram_offset, $::sram_step)}]
+    expr {min($rest, $::sram_step - $rest)}
+}
+
+# Rows start at whole row heights. The south row sits on the core's bottom edge, and that margin grows by whole
+# rows until the row's top edge is on the SRAM grid.
+set core_y0 [expr {ceil($m / $row_height) * $row_height}]
+while {[sram_offset_error [expr {$core_y0 + $height_512}]] > 0.25} {
+    set core_y0 [expr {$core_y0 + $row_height}]
+}
+# A die of height h is aspect h wide, and its core (aspect h - 2m) by (h - core_y0 - m) holds the core area.
+set a $aspect
+set b [expr {$a * ($core_y0 + $m) + 2 * $m}]
+set c [expr {2 * $m * ($core_y0 + $m) - $core_area}]
+set die_height [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+# The north row sits on the core's top edge: of the row counts near the size, the one nearest to the grid is taken.
+set rows [expr {round(($die_height - $core_y0 - $m) / $row_height)}]
+set best $rows
+foreach count [list [expr {$rows - 1}] [expr {$rows + 1}] [expr {$rows - 2}] [expr {$rows + 2}]] {
+    if {[sram_offset_error [expr {$core_y0 + $count * $row_height}]] <
+        [sram_offset_error [expr {$core_y0 + $best * $row_height}]]} {
+        set best $count
+    }
+}
+set core_y1 [expr {$core_y0 + $best * $row_height}]
+set die_y1 [expr {$core_y1 + $m}]
+# The width then gives the utilization; two rows more or less move the aspect by under 1%.
+set core_x0 [expr {ceil($m / $site_width) * $site_width}]
+set core_x1 [expr {$core_x0 + round($core_area / ($core_y1 - $core_y0) / $site_width) * $site_width}]
+set die_x1 [expr {$core_x1 + $core_x0}]
+
+# The narrowed revision loses a strip of the die at the north edge; the core loses whole rows with it.
+set strip [expr {round($narrow_share * $die_y1 / 0.005) * 0.005}]
+set narrow_die_y1 [expr {$die_y1 - $strip}]
+set narrow_rows [expr {int(($narrow_die_y1 - $m - $core_y0) / $row_height)}]
+set best $narrow_rows
+foreach count [list [expr {$narrow_rows - 1}] [expr {$narrow_rows - 2}]] {
+    if {[sram_offset_error [expr {$core_y0 + $count * $row_height}]] <
+        [sram_offset_error [expr {$core_y0 + $best * $row_height}]]} {
+        set best $count
+    }
+}
+set narrow_core_y1 [expr {$core_y0 + $best * $row_height}]
+if {$::env(VARIANT) eq "narrow"} {
+    set die_y1 $narrow_die_y1
+    set core_y1 $narrow_core_y1
+}
+
+initialize_floorplan -site unithd -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+report_figure die_um "[format %.2f $die_x1] x [format %.2f $die_y1]"
+report_figure aspect [format %.3f [expr {$die_x1 / $die_y1}]]
+report_figure core_um "[format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]]"
+report_figure utilization_pct [format %.2f [expr {100 * $cell_area /
+    (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]]
+
+# The band between the rows, and the part of it that both revisions share
+set band_y0 [expr {$core_y0 + $height_512}]
+set band_y1 [expr {$core_y1 - $height_512}]
+set shared_band_y1 [expr {$narrow_core_y1 - $height_512}]
+
+source flow/macros.tcl
+source flow/pins.tcl
+report_figure scan_flops [swap_scan_flops]
+source flow/taps.tcl
+source flow/power.tcl
+save_stage floorplan
