@@ -502,7 +502,8 @@ Input pacing
   words held after this cycle, plus one if ready is high now, are at most three.
 - A pixel with bit 15 while no stripe is open opens a stripe in one cycle without being taken; the step at
   line-time 0, column 0 then takes it. If it also has bit 14, the stripe takes the HEIGHT and CONTROL.FILTER_ON
-  values that were captured with the pixel when the port accepted it.
+  values that were captured with the pixel when the port accepted it. Until the first frame start after a core
+  reset, a pixel with bit 15 but not bit 14 is dropped instead, as in the next case.
 - A pixel without bit 15 while no stripe is open is taken and dropped, one a cycle.
 - The line period is counted in cycles from the step at column 0 of one line-time to the step at column 0 of the
   next, and is measured at every input line from line 1 on. A 16-bit counter saturates.
