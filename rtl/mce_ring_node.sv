@@ -46,10 +46,9 @@ module mce_ring_node (
   end
 
   // CORE RESET AND ACKNOWLEDGE
-  // The core reset clears the request at once, so the core never sees a request that was raised before it.
+  // The core reset copy asserts at once, so even a reset shorter than a ring_clk period clears the request
+  // before the core can see it again.
   logic core_reset_n;
-  logic core_running;
-  logic core_in_reset;
   logic handshake_reset_n;
   logic acknowledge_synced;
 
@@ -60,17 +59,6 @@ module mce_ring_node (
     .reset_n     (core_reset_n)
   );
 
-  // The synchronized reset asserts asynchronously, so the state machine takes it through a second synchronizer.
-  mce_sync #(
-    .WIDTH (1)
-  ) u_core_state_sync (
-    .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
-    .data_in  (core_reset_n),
-    .data_out (core_running)
-  );
-
-  assign core_in_reset = ~core_running;
   assign handshake_reset_n = ring_rst_n & core_reset_n;
 
   mce_sync #(
@@ -82,12 +70,17 @@ module mce_ring_node (
     .data_out (acknowledge_synced)
   );
 
-  // PACKET POSITION
+  // PACKET DECODE
+  // Byte 0 alone decides: a response goes on unchanged, a request with a hop count goes on with the count less
+  // one, and a request with a zero count belongs to this node and is never passed on.
   logic [2:0]  byte_index;                // position of in_data in its packet
+  logic        packet_start;
   logic        hop_zero;
+  logic        own_start;
+  logic        pass_start;
+  logic        node_free;
   logic        forward_packet;            // later bytes of this packet go on
-  logic        own_packet;
-  logic        own_byte;
+  logic        own_packet;                // later bytes of this packet are held
   logic        request_complete;
   node_state_t state;
   logic        response_active;
@@ -105,24 +98,24 @@ module mce_ring_node (
     end
   end
 
-  // byte 1 of a request with a zero hop count
-  assign own_byte = byte_index == 3'd1 && hop_zero && !in_data[7];
+  assign packet_start = in_valid && byte_index == 3'd0;
+  assign hop_zero = in_data[6:0] == 7'd0;
+  assign own_start = packet_start && !in_data[7] && hop_zero;
+  assign pass_start = packet_start && (in_data[7] || !hop_zero);
+
+  // a request that follows the last one without a gap finds the node busy
+  assign node_free = state == IDLE && !request_complete;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      hop_zero <= 1'b0;
       forward_packet <= 1'b0;
       own_packet <= 1'b0;
     end else if (!in_valid) begin
       forward_packet <= 1'b0;
       own_packet <= 1'b0;
     end else if (byte_index == 3'd0) begin
-      hop_zero <= in_data == 8'h00;
-      forward_packet <= !response_active;
-      own_packet <= 1'b0;
-    end else if (byte_index == 3'd1) begin
-      forward_packet <= forward_packet && !own_byte;
-      own_packet <= forward_packet && own_byte && state == IDLE;
+      forward_packet <= pass_start && !response_active;
+      own_packet <= own_start && node_free;
     end
   end
 
@@ -135,53 +128,69 @@ module mce_ring_node (
   end
 
   // FORWARDING
-  // A request with a zero hop count is known only at byte 1, so its byte 0 has already gone on by then. That
-  // single byte is followed by a cycle without valid, and the next node drops it as a partial packet.
-  always_comb begin
-    if (byte_index == 3'd0) begin
-      forward_now = in_valid;
-    end else if (byte_index == 3'd1) begin
-      forward_now = in_valid && forward_packet && !own_byte;
-    end else begin
-      forward_now = in_valid && forward_packet;
-    end
-  end
-
-  assign forward_byte = (byte_index == 3'd0 && in_data != 8'h00) ? in_data - 8'd1 : in_data;
+  assign forward_now = byte_index == 3'd0 ? pass_start : in_valid && forward_packet;
+  assign forward_byte = (byte_index == 3'd0 && !in_data[7] && !hop_zero) ? in_data - 8'd1 : in_data;
 
   // HELD ACCESS
   // No reset here, so that neither reset can change the address or data while the core may be sampling them.
   always_ff @(posedge ring_clk) begin
-    if (in_valid && state == IDLE) begin
-      if (own_byte && forward_packet) begin
+    if (in_valid && own_packet) begin
+      if (byte_index == 3'd1) begin
         access_write <= in_data[6];
       end
 
-      if (own_packet && byte_index == 3'd2) begin
+      if (byte_index == 3'd2) begin
         access_address[15:8] <= in_data;
       end
 
-      if (own_packet && byte_index == 3'd3) begin
+      if (byte_index == 3'd3) begin
         access_address[7:0] <= in_data;
       end
 
-      if (own_packet && byte_index == 3'd4) begin
+      if (byte_index == 3'd4) begin
         access_write_data[15:8] <= in_data;
       end
 
-      if (own_packet && byte_index == 3'd5) begin
+      if (byte_index == 3'd5) begin
         access_write_data[7:0] <= in_data;
       end
     end
   end
 
+  // CUT ACCESS
+  // The core reset copy sets this flag at once and only the next own packet clears it, so it stays set while
+  // the core is in reset. The state machine reads it through a synchronizer.
+  logic access_cut;
+  logic cut_synced;
+
+  always_ff @(posedge ring_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      access_cut <= 1'b1;
+    end else if (own_start && node_free) begin
+      access_cut <= 1'b0;
+    end
+  end
+
+  mce_sync #(
+    .WIDTH (1)
+  ) u_cut_sync (
+    .clk      (ring_clk),
+    .rst_n    (ring_rst_n),
+    .data_in  (access_cut),
+    .data_out (cut_synced)
+  );
+
   // REQUEST
+  logic request_refused;
+
+  assign request_refused = cut_synced || acknowledge_synced;
+
   always_ff @(posedge ring_clk or negedge handshake_reset_n) begin
     if (!handshake_reset_n) begin
       access_request <= 1'b0;
-    end else if (state == IDLE && request_complete && !core_in_reset && !acknowledge_synced) begin
+    end else if (state == IDLE && request_complete && !request_refused) begin
       access_request <= 1'b1;
-    end else if (state == REQUEST && (acknowledge_synced || core_in_reset)) begin
+    end else if (state == REQUEST && acknowledge_synced) begin
       access_request <= 1'b0;
     end
   end
@@ -190,10 +199,9 @@ module mce_ring_node (
   logic [1:0]  response_status;
   logic [15:0] response_data;
   logic [2:0]  send_index;
-  logic [15:0] cut_data;
-
-  // a cut write echoes its data, a cut read returns 0
-  assign cut_data = access_write ? access_write_data : 16'h0000;
+  logic        response_cut;
+  logic [1:0]  status_sent;
+  logic [15:0] data_sent;
 
   // The output is free unless a forwarded packet is half way through. A packet that starts with the
   // response is dropped.
@@ -209,9 +217,9 @@ module mce_ring_node (
     end else begin
       unique case (state)
         IDLE: begin
-          if (request_complete && (core_in_reset || acknowledge_synced)) begin
+          if (request_complete && request_refused) begin
             response_status <= STATUS_CORE_RESET;
-            response_data <= cut_data;
+            response_data <= 16'h0000;
             state <= ANSWER;
           end else if (request_complete) begin
             state <= REQUEST;
@@ -219,33 +227,22 @@ module mce_ring_node (
         end
 
         REQUEST: begin
-          if (core_in_reset) begin
-            response_status <= STATUS_CORE_RESET;
-            response_data <= cut_data;
+          if (cut_synced) begin
             state <= ANSWER;
           end else if (acknowledge_synced) begin
             response_status <= access_status;
-            response_data <= access_write ? access_write_data : access_read_data;
+            response_data <= access_read_data;
             state <= RELEASE;
           end
         end
 
         RELEASE: begin
-          if (core_in_reset) begin
-            response_status <= STATUS_CORE_RESET;
-            response_data <= cut_data;
-            state <= ANSWER;
-          end else if (!acknowledge_synced) begin
+          if (cut_synced || !acknowledge_synced) begin
             state <= ANSWER;
           end
         end
 
         ANSWER: begin
-          if (core_in_reset) begin
-            response_status <= STATUS_CORE_RESET;
-            response_data <= cut_data;
-          end
-
           if (answer_start) begin
             send_index <= 3'd1;
             state <= SEND;
@@ -253,12 +250,6 @@ module mce_ring_node (
         end
 
         SEND: begin
-          // a core reset seen before the status byte leaves still cuts the access
-          if (send_index == 3'd1 && core_in_reset) begin
-            response_status <= STATUS_CORE_RESET;
-            response_data <= cut_data;
-          end
-
           if (send_index == 3'd5) begin
             state <= IDLE;
           end
@@ -269,22 +260,43 @@ module mce_ring_node (
     end
   end
 
+  // The cut flag is taken once, in the cycle in which byte 0 leaves, and the status byte leaves a cycle later,
+  // so this flop has a whole ring_clk period to settle. A core reset that asserts after byte 0 has left does not
+  // change the response.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      response_cut <= 1'b0;
+    end else if (state == ANSWER && answer_start) begin
+      response_cut <= access_cut;
+    end
+  end
+
+  // a write echoes its data, a cut read returns 0
+  assign status_sent = response_cut ? STATUS_CORE_RESET : response_status;
+
+  always_comb begin
+    if (access_write) begin
+      data_sent = access_write_data;
+    end else if (response_cut) begin
+      data_sent = 16'h0000;
+    end else begin
+      data_sent = response_data;
+    end
+  end
+
   // RESPONSE BYTES
   logic [7:0] response_byte;
-  logic [1:0] status_now;
-
-  assign status_now = core_in_reset ? STATUS_CORE_RESET : response_status;
 
   always_comb begin
     if (state == ANSWER) begin
-      response_byte = 8'h00;
+      response_byte = 8'h80;
     end else begin
       case (send_index)
-        3'd1: response_byte = {1'b1, access_write, 4'b0000, status_now};
+        3'd1: response_byte = {1'b0, access_write, 4'b0000, status_sent};
         3'd2: response_byte = access_address[15:8];
         3'd3: response_byte = access_address[7:0];
-        3'd4: response_byte = response_data[15:8];
-        default: response_byte = response_data[7:0];
+        3'd4: response_byte = data_sent[15:8];
+        default: response_byte = data_sent[7:0];
       endcase
     end
   end
