@@ -228,10 +228,14 @@ the next frame start. Every other word that is not expected is
 discarded. The tag keeps an older frame, still queued in a slow frame store or left over from before a reset, from
 being taken for the previous one.
 
-A ping-pong half is handed to the drain when it is full, when it holds the last word of a stripe (a stripe has
-84 H 32-bit words), or when a marked word ends the stripe early, and the next stripe starts in the other half. The cases of words out of step are listed in
+The fill enters a half only when that half is empty, and writes one 32-bit word a cycle at most. The drain reads
+either half in any cycle in which that half is not being written, so the words of a half that is still filling,
+such as the last words of a stripe (a stripe has 84 H 32-bit words), are drained without waiting for it to fill.
+Each macro still takes one access a cycle. The cases of words out of step are listed in
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
-for good, and every stripe either uses exactly its own priors or runs from some coefficient on without priors.
+for good while the frame store offers every frame that was written back, and every stripe either uses exactly its
+own priors or runs from some coefficient on without priors, unless the frame store loses words inside a stripe,
+which no mark can show.
 
 A ping-pong half fills at one 32-bit word (two coefficients) a cycle, 1.52 times the average demand. A half can drain
 in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. A
