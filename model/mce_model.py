@@ -26,7 +26,7 @@ NO_REGISTER = 2
 
 ID_VALUE = 0x4D43
 
-TAG_MODULO = 16
+TAG_MODULO = 16                     # tags 1 to 15 repeat; 0 marks the first frame after a reset
 PING_PONG_WORDS = 256
 DISCARD_CYCLES_PER_WORD = 2
 DISCARD_MARGIN = 1500
@@ -444,11 +444,15 @@ class Prefetch:
             if cut_frame.continuing or DISCARD_CYCLES_PER_WORD * discarded + 1000 > cycles_in_cut_frame:
                 raise ModelError("core reset before frame %d (tag 0) can have taken its own frame mark"
                                  % cut_frame.number)
-        if store_last_tag == TAG_MODULO - 1 and (leftover or cut_frame.filter_on):
-            raise ModelError("core reset after a frame with tag 15: tag 0 follows it, so the frame store cannot see "
-                             "the restart and keeps the old frames")
         self.position = len(self.stream)
         self.own_mark = None
+
+
+def frame_tag(written_frames):
+    """Tag of the frame written back after written_frames others since the core reset: 0, then 1 to 15 in turn."""
+    if written_frames == 0:
+        return 0
+    return (written_frames - 1) % (TAG_MODULO - 1) + 1
 
 
 def process_stripe(stripe, stripe_number, prefetch):
@@ -600,7 +604,7 @@ def run_stream(words, accesses=(), resets=(), prior_transform=identity_transform
     previous = None
     for frame in frames:
         if frame.filter_on:
-            frame.tag = written_frames % TAG_MODULO
+            frame.tag = frame_tag(written_frames)
             written_frames += 1
         if frame.continuing:
             frame.previous_tag = previous.tag
@@ -874,14 +878,14 @@ def self_test():
                                                     [(0, "write", 0x0002, 16)])["output"][5], 3)
 
     def scenario_frame_tags():
-        # frame tags: frames written back since the reset, modulo 16, from 0, the same on every word of a frame
+        # frame tags: 0 for the first frame written back after the reset, then 1 to 15 in turn, on every word
         words, starts = stimulus([(1, 16)] * 19, 11)
         accesses = base + [(starts[2], "write", 0x0001, 0), (starts[3], "write", 0x0001, 1)]
         result = run_stream(words, accesses)
         tags = [sorted({tag for tag, _, _, _ in result["writeback"][672 * n:672 * (n + 1)]}) for n in range(18)]
-        check("frame tags", tags, [[0], [1]] + [[n % 16] for n in range(2, 18)])
+        check("frame tags", tags, [[0], [1]] + [[(n - 1) % 15 + 1] for n in range(2, 18)])
         check("frame tags of the frames", [f.tag for f in result["frames"]],
-              [0, 1, None] + [n % 16 for n in range(2, 18)])
+              [0, 1, None] + [(n - 1) % 15 + 1 for n in range(2, 18)])
         check("continuing across tag 15", [f.continuing for f in result["frames"]][15:], [True] * 4)
         check("frame tag marks", [(w[1], w[2]) for w in result["writeback"][::672]], [(True, True)] * 18)
 
