@@ -37,8 +37,8 @@ set_input_delay {*}$core -min 0.0 $pixel_in
 set_output_delay {*}$core -max 5.3 $pixel_out
 set_output_delay {*}$core -min 0.0 $pixel_out
 
-set stream_in [get_ports {prior_data[*] prior_first prior_frame prior_valid wb_ready}]
-set stream_out [get_ports {prior_ready wb_data[*] wb_first wb_frame wb_valid}]
+set stream_in [get_ports {prior_data[*] prior_first prior_frame prior_tag[*] prior_valid wb_ready}]
+set stream_out [get_ports {prior_ready wb_data[*] wb_first wb_frame wb_tag[*] wb_valid}]
 set_input_delay {*}$core -max 6.7 $stream_in
 set_input_delay {*}$core -min 0.0 $stream_in
 set_output_delay {*}$core -max 6.7 $stream_out

@@ -20,6 +20,7 @@ module mce
   input  logic [63:0] prior_data,
   input  logic        prior_first,
   input  logic        prior_frame,
+  input  logic [3:0]  prior_tag,
   input  logic        prior_valid,
   output logic        prior_ready,
 
@@ -32,6 +33,7 @@ module mce
   output logic [63:0] wb_data,
   output logic        wb_first,
   output logic        wb_frame,
+  output logic [3:0]  wb_tag,
   output logic        wb_valid,
   input  logic        wb_ready,
 
@@ -214,6 +216,7 @@ module mce
     .prior_data            (prior_data),
     .prior_first           (prior_first),
     .prior_frame           (prior_frame),
+    .prior_tag             (prior_tag),
     .prior_valid           (prior_valid),
     .prior_ready           (prior_ready),
     .band_valid            (band_valid),
@@ -302,6 +305,7 @@ module mce
     .wb_data               (wb_data),
     .wb_first              (wb_first),
     .wb_frame              (wb_frame),
+    .wb_tag                (wb_tag),
     .wb_valid              (wb_valid),
     .wb_ready              (wb_ready),
     .writeback_ok          (writeback_ok),

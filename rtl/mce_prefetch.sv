@@ -11,6 +11,7 @@ module mce_prefetch
   input  logic [63:0]               prior_data,
   input  logic                      prior_first,
   input  logic                      prior_frame,
+  input  logic [3:0]                prior_tag,
   input  logic                      prior_valid,
   output logic                      prior_ready,
   input  logic [BANDS-1:0]          band_valid,
@@ -33,7 +34,8 @@ module mce_prefetch
     FILL_CURRENT,
     FILL_DONE,                                                         // current stripe complete or cut short
     FILL_AHEAD,                                                        // filling the next stripe
-    FILL_AHEAD_DONE
+    FILL_AHEAD_DONE,
+    FILL_SKIP                                                          // current stripe without priors
   } fill_state_t;
 
   localparam int HALF_WORDS = 512;
@@ -49,11 +51,23 @@ module mce_prefetch
   logic [HEIGHT_BITS-1:0]  last_height;
   logic [HEIGHT_BITS-1:0]  height;
   logic [WORD_COUNT_BITS-1:0] stripe_words;
+  logic                    continuing;
+  logic                    running_filter_on;
+  logic                    filter_on_next;
+
+  // FRAME TAGS
+  logic                    tag_started;
+  logic [3:0]              own_tag;                                    // tag of the running frame's write-back
+  logic [3:0]              expected_tag;                               // tag of the previous frame
+  logic                    own_taken;                                  // running frame's first word written back
 
   // FILL SIDE
   logic [63:0]  pin_data;
   logic         pin_first;
   logic         pin_frame;
+  logic [3:0]   pin_tag;
+  logic         pin_after_taken;
+  logic         pin_own;
   logic         pin_valid;
   logic         pin_high_half;
   logic         pin_load;
@@ -61,10 +75,10 @@ module mce_prefetch
   logic         pin_valid_next;
   logic         pin_marked;
   fill_state_t  fill_state;
-  logic         keep_frame_mark;
   logic         accept;
   logic         discard;
   logic         hold_short;
+  logic         skip_stripe;
   logic         discard_counted;
   logic         space_for_word;
   logic [WORD_COUNT_BITS-1:0] current_words;
@@ -125,20 +139,54 @@ module mce_prefetch
   assign frame_start = stripe_start && stripe_frame_first;
 
   // A frame reads priors only when it continues a written-back frame of the same height.
+  assign continuing = stripe_filter_on && last_filter_on && last_frame_known && stripe_height == last_height;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_frame_known <= 1'b0;
       last_filter_on <= 1'b0;
       last_height <= '0;
       height <= HEIGHT_BITS'(16);
+      running_filter_on <= 1'b0;
     end else begin
       if (frame_start) begin
         last_frame_known <= 1'b1;
         last_filter_on <= stripe_filter_on;
         last_height <= stripe_height;
+        running_filter_on <= stripe_filter_on;
       end
       if (stripe_start) begin
         height <= stripe_height;
+      end
+    end
+  end
+
+  assign filter_on_next = frame_start ? stripe_filter_on : running_filter_on;
+
+  // FRAME TAGS
+  // The tags follow the write-back's own count: 0 for the first frame written back after reset, then 1 to 15.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_started <= 1'b0;
+      own_tag <= 4'd0;
+      expected_tag <= 4'd0;
+      own_taken <= 1'b0;
+    end else begin
+      if (frame_start && stripe_filter_on) begin
+        tag_started <= 1'b1;
+        expected_tag <= own_tag;
+        if (!tag_started) begin
+          own_tag <= 4'd0;
+        end else if (own_tag == 4'd15) begin
+          own_tag <= 4'd1;
+        end else begin
+          own_tag <= own_tag + 4'd1;
+        end
+      end
+      if (frame_start) begin
+        own_taken <= 1'b0;
+      end else if (writeback_frame_taken) begin
+        own_taken <= 1'b1;
       end
     end
   end
@@ -156,8 +204,23 @@ module mce_prefetch
       pin_data <= prior_data;
       pin_first <= prior_first;
       pin_frame <= prior_frame;
+      pin_tag <= prior_tag;
     end
   end
+
+  // The running frame's own frame mark is kept for the next frame only if it came after the frame's first
+  // write-back word. An older frame with the same tag, queued before a reset, comes earlier and is dropped.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_after_taken <= 1'b0;
+    end else if (frame_start) begin
+      pin_after_taken <= 1'b0;
+    end else if (pin_load) begin
+      pin_after_taken <= own_taken || writeback_frame_taken;
+    end
+  end
+
+  assign pin_own = pin_frame && pin_after_taken && pin_tag == own_tag;
 
   // A word leaves the pin register at most every second cycle, so ready can be decided a cycle ahead.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -168,7 +231,7 @@ module mce_prefetch
     end else begin
       pin_valid <= pin_valid_next;
       pin_high_half <= accept;
-      prior_ready <= !pin_valid_next || accept;
+      prior_ready <= filter_on_next && (!pin_valid_next || accept);
     end
   end
 
@@ -181,30 +244,37 @@ module mce_prefetch
     accept = 1'b0;
     discard = 1'b0;
     hold_short = 1'b0;
+    skip_stripe = 1'b0;
     discard_counted = 1'b0;
-    if (pin_valid && !pin_high_half && !stripe_start && !flush) begin
+    if (pin_valid && !pin_high_half && !stripe_start && !flush && running_filter_on) begin
       case (fill_state)
         FILL_IDLE: begin
-          discard = !(pin_frame && keep_frame_mark);
+          discard = !pin_own;
         end
         FILL_WAIT: begin
           if (stripe_frame_first) begin
-            accept = pin_frame && space_for_word;
-            discard = !pin_frame;
-            discard_counted = !pin_frame;
+            accept = pin_frame && pin_tag == expected_tag && space_for_word;
+            discard = !(pin_frame && pin_tag == expected_tag) && !pin_own;
+            discard_counted = discard;
           end else if (pin_frame) begin
             hold_short = 1'b1;
+          end else if (pin_first) begin
+            accept = space_for_word;
           end else begin
-            accept = pin_first && space_for_word;
-            discard = !pin_first;
-            discard_counted = !pin_first;
+            discard = 1'b1;
+            discard_counted = 1'b1;
+            skip_stripe = 1'b1;
           end
         end
         FILL_CURRENT, FILL_AHEAD: begin
           accept = !pin_marked && space_for_word;
           hold_short = pin_marked;
         end
+        // After a complete stripe any other word waits for the next stripe start, which judges it.
         FILL_DONE: begin
+          accept = pin_first && !pin_frame && space_for_word;
+        end
+        FILL_SKIP: begin
           accept = pin_first && !pin_frame && space_for_word;
           discard = !pin_marked;
           discard_counted = !pin_marked;
@@ -219,7 +289,6 @@ module mce_prefetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_state <= FILL_IDLE;
-      keep_frame_mark <= 1'b0;
       current_words <= '0;
       current_closed <= 1'b1;
       ahead_words <= '0;
@@ -230,18 +299,14 @@ module mce_prefetch
       flush <= 1'b0;
       event_prior_discarded <= discard_counted;
       event_prior_short <= hold_short;
-      if (writeback_frame_taken) begin
-        keep_frame_mark <= 1'b1;
-      end
       if (frame_start) begin
-        keep_frame_mark <= 1'b0;
         current_words <= '0;
         ahead_words <= '0;
         flush <= 1'b1;
-        if (reserved_count != '0 || stage_valid || pin_high_half) begin
+        if (continuing && (reserved_count != '0 || stage_valid || pin_high_half)) begin
           event_prior_discarded <= 1'b1;
         end
-        if (stripe_filter_on && last_filter_on && last_frame_known && stripe_height == last_height) begin
+        if (continuing) begin
           fill_state <= FILL_WAIT;
           current_closed <= 1'b0;
         end else begin
@@ -250,7 +315,7 @@ module mce_prefetch
         end
       end else if (stripe_start) begin
         case (fill_state)
-          FILL_DONE: begin
+          FILL_DONE, FILL_SKIP: begin
             fill_state <= FILL_WAIT;
             current_words <= '0;
             current_closed <= 1'b0;
@@ -289,8 +354,10 @@ module mce_prefetch
               fill_state <= FILL_CURRENT;
             end else if (hold_short) begin
               current_closed <= 1'b1;
-              keep_frame_mark <= 1'b1;
               fill_state <= FILL_IDLE;
+            end else if (skip_stripe) begin
+              current_closed <= 1'b1;
+              fill_state <= FILL_SKIP;
             end
           end
           FILL_CURRENT: begin
@@ -305,7 +372,7 @@ module mce_prefetch
               fill_state <= FILL_DONE;
             end
           end
-          FILL_DONE: begin
+          FILL_DONE, FILL_SKIP: begin
             if (accept) begin
               ahead_words <= WORD_COUNT_BITS'(1);
               fill_state <= FILL_AHEAD;

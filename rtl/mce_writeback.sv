@@ -16,6 +16,7 @@ module mce_writeback
   output logic [63:0]             wb_data,
   output logic                    wb_first,
   output logic                    wb_frame,
+  output logic [3:0]              wb_tag,
   output logic                    wb_valid,
   input  logic                    wb_ready,
   output logic                    writeback_ok,
@@ -32,6 +33,8 @@ module mce_writeback
   logic                    stripe_frame;
   logic                    mark_pending;
   logic                    writing;
+  logic                    tag_started;
+  logic [3:0]              frame_tag;
 
   logic [2:0][15:0] pending;
   logic [1:0]       pending_count;
@@ -43,7 +46,7 @@ module mce_writeback
   logic [2:0][15:0] pending_next;
   logic [1:0]       pending_count_next;
 
-  logic [DEPTH-1:0][65:0]  buffer;
+  logic [DEPTH-1:0][69:0]  buffer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   buffer_count;
@@ -81,6 +84,24 @@ module mce_writeback
   end
 
   assign writing = stripe_first ? stripe_filter_on : stripe_writing;
+
+  // FRAME TAG
+  // Tag 0 is given only to the first frame written back after a reset, so the frame store can tell a restart.
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_started <= 1'b0;
+      frame_tag <= 4'd0;
+    end else if (stripe_first && stripe_frame_first && stripe_filter_on) begin
+      tag_started <= 1'b1;
+      if (!tag_started) begin
+        frame_tag <= 4'd0;
+      end else if (frame_tag == 4'd15) begin
+        frame_tag <= 4'd1;
+      end else begin
+        frame_tag <= frame_tag + 4'd1;
+      end
+    end
+  end
 
   // PACKER
   // Lanes hold the words' coefficients in stream order: the pending ones first, then this step's in band order.
@@ -131,13 +152,21 @@ module mce_writeback
     end
   end
 
+  // A stripe's first step brings three coefficients at most, so the tag is new before the frame's first word.
+  always_ff @(posedge clk) begin
+    if (step) begin
+      assert (!(stripe_first && word_complete));
+    end
+  end
+
   // WORD BUFFER
   assign push = step && word_complete;
   assign pop = buffer_count != '0 && (!wb_valid || wb_ready);
 
   always_ff @(posedge step_clk) begin
     if (word_complete) begin
-      buffer[write_pointer] <= {stripe_first || mark_pending,
+      buffer[write_pointer] <= {frame_tag,
+                                stripe_first || mark_pending,
                                 (stripe_first ? stripe_frame_first : stripe_frame) && (stripe_first || mark_pending),
                                 lanes[3], lanes[2], lanes[1], lanes[0]};
     end
@@ -180,7 +209,7 @@ module mce_writeback
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      {wb_first, wb_frame, wb_data} <= buffer[read_pointer];
+      {wb_tag, wb_first, wb_frame, wb_data} <= buffer[read_pointer];
     end
   end
 
