@@ -14,3 +14,5 @@ tool-versions:
 	@$(SYNTH_TOOL) --version
 	@$(PNR_TOOL) -version
 .PHONY: tool-versions
+
+include tools/eqcheck.mk
