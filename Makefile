@@ -107,8 +107,20 @@ ci-flow: $(STAGES)/place/mce.odb
 early: $(STAGES)/place/mce.odb
 	signoff run $(CONFIG) --early $(STAGES)/place/mce.def
 
-clean-flow:
-	rm -rf $(addprefix $(FLOW)/,views synth floorplan place groute narrow)
+# EQUIVALENCE
+# The placed netlist against the RTL, in functional mode. Only a proof passes, so no answer within the budget fails.
+equivalence: $(EQUIVALENCE_JOB)
+	$(EQUIVALENCE_RUN)
 
-.PHONY: all views synth floorplan place groute narrow pictures check-floorplan ci-flow early clean-flow
+clean-flow:
+	rm -rf $(addprefix $(FLOW)/,views synth floorplan place groute narrow equivalence)
+
+.PHONY: all views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
+
+# CONTINUOUS INTEGRATION
+# Model self-test, generated cases, the bench through the sign-off command, the flow through placement with its
+# checks, equivalence of the placed netlist and the early sign-off run.
+ci:
+	scripts/run_ci
+.PHONY: ci

@@ -40,9 +40,9 @@ proc place_edge {ports edge layer middle pitch} {
 
 # WEST AND EAST
 # Both revisions share these positions, so the pins stay within the band of the narrowed revision.
-set west [concat prior_ready prior_valid prior_frame prior_first [bits prior_data 63 0] \
+set west [concat prior_ready prior_valid prior_frame [bits prior_tag 3 0] prior_first [bits prior_data 63 0] \
     pix_in_ready pix_in_valid [bits pix_in_data 15 0]]
-set east [concat wb_ready wb_valid wb_frame wb_first [bits wb_data 63 0] \
+set east [concat wb_ready wb_valid wb_frame [bits wb_tag 3 0] wb_first [bits wb_data 63 0] \
     pix_out_ready pix_out_valid [bits pix_out_data 15 0]]
 set side_low [expr {$band_y0 + $macro_keep_out}]
 set side_high [expr {$shared_band_y1 - $macro_keep_out}]
