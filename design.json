@@ -48,7 +48,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mce_tb",
+    "files": [
+      "tb/mce_frame_store.sv",
+      "tb/mce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=identity +seed=1",
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=gains +seed=3",
+      "+test=latency",
+      "+test=core_reset +seed=4",
+      "+test=ring_reset +seed=5",
+      "+test=registers +seed=6",
+      "+test=stripe_errors +seed=7",
+      "+test=prior_cases +seed=8",
+      "+test=stalls +seed=9 +latency=256"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/mce_model.py",
   "macros": [
@@ -57,8 +81,10 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
   "goal": {
     "figure": "area",

@@ -20,7 +20,6 @@ module mce_gain
   logic        negative_1;
   logic        valid_1;
 
-  logic [14:0]               magnitude_limited;
   logic [3:0]                amplitude_segment;
   logic [15:0]               magnitude_2;
   logic [SLOPE_BITS-1:0]     slope_2;
@@ -53,14 +52,19 @@ module mce_gain
   end
 
   // STAGE 2 SEGMENT AND TABLE LOOKUP
-  assign magnitude_limited = magnitude_1[15] ? 15'h7fff : magnitude_1[14:0];
-
+  // One segment an octave up to 8191; the top octave is split at 12288 so that all 16 segments are reached.
   always_comb begin
     amplitude_segment = 4'd0;
-    for (int i = 0; i < 15; i++) begin
-      if (magnitude_limited[i]) begin
+    for (int i = 0; i < 13; i++) begin
+      if (magnitude_1[i]) begin
         amplitude_segment = 4'(i + 1);
       end
+    end
+    if (magnitude_1[13]) begin
+      amplitude_segment = magnitude_1[12] ? 4'd15 : 4'd14;
+    end
+    if (magnitude_1[15:14] != 2'b00) begin
+      amplitude_segment = 4'd15;
     end
   end
 

@@ -1,0 +1,159 @@
+module mce_frame_store (
+  input  logic        clk,
+
+  // write side, watched at the write-back port
+  input  logic [63:0] wb_data,
+  input  logic        wb_first,
+  input  logic        wb_frame,
+  input  logic [3:0]  wb_tag,
+  input  logic        wb_valid,
+  input  logic        wb_ready,
+
+  // read side, driving the prior port
+  output logic [63:0] prior_data,
+  output logic        prior_first,
+  output logic        prior_frame,
+  output logic [3:0]  prior_tag,
+  output logic        prior_valid,
+  input  logic        prior_ready,
+
+  // settings from the bench
+  input  int unsigned latency,          // cycles from a read to its word being offered
+  input  int unsigned stall_percent,    // chance that an offer is held back one more cycle
+  input  int unsigned seed,
+  input  logic        scripted,         // offer the loaded script instead of the write-back words
+  input  int unsigned taken_writes,     // write-back words taken so far, for the script
+
+  output int unsigned stored_words,
+  output int unsigned offered_words,
+  output int unsigned taken_words,
+  output int unsigned dropped_words
+);
+
+  localparam int STORE_SIZE = 1 << 17;
+  localparam int QUEUE_SIZE = 1 << 12;
+
+  // STORE: every word taken at the write-back port, {tag, frame mark, stripe mark, data}
+  logic [69:0] store [STORE_SIZE];
+  int unsigned read_pointer;             // next stored word to read
+
+  // SCRIPTED STREAM: {source write-back index, tag, frame mark, stripe mark, data}
+  logic [95:0] script [STORE_SIZE];
+  int unsigned script_words;
+
+  // READ PIPELINE
+  logic [69:0] queue_word [QUEUE_SIZE];
+  longint      queue_due [QUEUE_SIZE];
+  int unsigned queue_head;
+  int unsigned queue_tail;
+  longint      cycle;
+  int unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  task automatic load_script(input string path, output int unsigned words);
+    for (int i = 0; i < STORE_SIZE; i++) begin
+      script[i] = '1;
+    end
+    $readmemh(path, script);
+    script_words = 0;
+    while (script_words < STORE_SIZE && script[script_words] != '1) begin
+      script_words = script_words + 1;
+    end
+    words = script_words;
+  endtask
+
+  initial begin
+    stored_words = 0;
+    offered_words = 0;
+    taken_words = 0;
+    dropped_words = 0;
+    script_words = 0;
+    read_pointer = 0;
+    queue_head = 0;
+    queue_tail = 0;
+    cycle = 0;
+    random_state = 32'h1234_5678;
+    prior_valid = 1'b0;
+    prior_data = '0;
+    prior_first = 1'b0;
+    prior_frame = 1'b0;
+    prior_tag = '0;
+  end
+
+  always @(posedge clk) begin
+    logic        taken;
+    int unsigned in_flight;
+    logic [95:0] entry;
+    logic [69:0] word;
+
+    if (cycle == 0) begin
+      random_state = seed * 32'h9e37_79b9 + 32'h2545_f491;
+      if (random_state == 0) begin
+        random_state = 1;
+      end
+    end
+    cycle = cycle + 1;
+
+    // WRITE
+    // A frame mark with tag 0 comes from a block that has been reset: every frame still queued for reading is
+    // dropped, the words already read among them too, except a word that is on the port.
+    if (wb_valid && wb_ready && stored_words < STORE_SIZE) begin
+      if (!scripted && wb_frame && wb_tag == 4'd0) begin
+        dropped_words = dropped_words + (stored_words - read_pointer) + (queue_tail - queue_head);
+        read_pointer = stored_words;
+        queue_head = queue_tail;
+      end
+      store[stored_words] = {wb_tag, wb_frame, wb_first, wb_data};
+      stored_words = stored_words + 1;
+    end
+
+    // OFFER
+    taken = prior_valid && prior_ready;
+    if (taken) begin
+      taken_words = taken_words + 1;
+    end
+    if (taken || !prior_valid) begin
+      if (queue_head != queue_tail && queue_due[queue_head % QUEUE_SIZE] <= cycle
+          && next_random() % 100 >= stall_percent) begin
+        word = queue_word[queue_head % QUEUE_SIZE];
+        queue_head = queue_head + 1;
+        prior_valid <= 1'b1;
+        prior_tag <= word[69:66];
+        prior_frame <= word[65];
+        prior_first <= word[64];
+        prior_data <= word[63:0];
+        offered_words = offered_words + 1;
+      end else begin
+        prior_valid <= 1'b0;
+      end
+    end
+
+    // READ
+    // A read is issued only while the block is ready, and at most latency / 2 + 4 words are read and not yet
+    // taken, so a long latency shows wherever the stream restarts.
+    in_flight = (queue_tail - queue_head) + ((prior_valid && !taken) ? 1 : 0);
+    if (prior_ready && in_flight < latency / 2 + 4) begin
+      if (scripted) begin
+        entry = script[read_pointer];
+        if (read_pointer < script_words && entry[95:70] < taken_writes) begin
+          queue_word[queue_tail % QUEUE_SIZE] = entry[69:0];
+          queue_due[queue_tail % QUEUE_SIZE] = cycle + longint'(latency);
+          queue_tail = queue_tail + 1;
+          read_pointer = read_pointer + 1;
+        end
+      end else if (read_pointer < stored_words) begin
+        queue_word[queue_tail % QUEUE_SIZE] = store[read_pointer];
+        queue_due[queue_tail % QUEUE_SIZE] = cycle + longint'(latency);
+        queue_tail = queue_tail + 1;
+        read_pointer = read_pointer + 1;
+      end
+    end
+  end
+
+endmodule

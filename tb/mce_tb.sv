@@ -1,0 +1,1123 @@
+`timescale 1ns / 1ps
+
+module mce_tb;
+
+  // SPECIFICATION FIGURES
+  localparam int COLUMNS = 128;
+  localparam int LINE_DELAY = 14;                 // output line n leaves with input line n + 14
+  localparam logic [15:0] ID_VALUE = 16'h4d43;
+
+  // STATUS CODES
+  localparam logic [1:0] STATUS_OK = 2'd0;
+  localparam logic [1:0] STATUS_CORE_RESET = 2'd1;
+
+  // CASE SIZES
+  localparam int META_SIZE = 64;
+  localparam int REGISTER_SIZE = 8192;
+  localparam int STREAM_SIZE = 1 << 19;
+  localparam int WRITEBACK_SIZE = 1 << 17;
+  localparam int TRAFFIC_SIZE = 4096;
+  localparam int MARK_SIZE = 1024;
+
+  // RING TIMING
+  localparam int RESPONSE_TIMEOUT = 2000;         // ring cycles from the last request byte
+  localparam int PASS_LATENCY = 3;                // ring edges from driving a byte to seeing it passed on
+
+  // PLUSARGS
+  string       test_name;
+  int unsigned seed;
+  real         clk_period_ns;
+  int unsigned error_limit;
+  longint      max_cycles;
+  int unsigned idle_limit;
+  int unsigned gap_percent;
+  int unsigned latency_override;
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  longint cycle = 0;
+  longint ring_cycle = 0;
+
+  // PORTS
+  logic [15:0] pix_in_data = '0;
+  logic        pix_in_valid = 1'b0;
+  logic        pix_in_ready;
+  logic [15:0] pix_out_data;
+  logic        pix_out_valid;
+  logic        pix_out_ready = 1'b0;
+  logic [63:0] prior_data;
+  logic        prior_first;
+  logic        prior_frame;
+  logic [3:0]  prior_tag;
+  logic        prior_valid;
+  logic        prior_ready;
+  logic [63:0] wb_data;
+  logic        wb_first;
+  logic        wb_frame;
+  logic [3:0]  wb_tag;
+  logic        wb_valid;
+  logic        wb_ready = 1'b0;
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_valid;
+  logic [16:0] scan_out;
+
+  // CASE FILES
+  string       case_folder;
+  logic [31:0] meta [META_SIZE];
+  logic [39:0] register_entry [REGISTER_SIZE];
+  logic [15:0] input_word [STREAM_SIZE];
+  logic [15:0] output_word [STREAM_SIZE];
+  logic [69:0] writeback_word [WRITEBACK_SIZE];   // {wb_tag, wb_frame, wb_first, wb_data}
+  logic [39:0] readback_entry [REGISTER_SIZE];
+  logic [71:0] traffic_entry [TRAFFIC_SIZE];
+  int unsigned input_total;
+  int unsigned output_total;
+  int unsigned writeback_total;
+  int unsigned register_total;
+  int unsigned readback_total;
+  int unsigned traffic_total;
+  int unsigned frame_total;
+  int unsigned line_period;                       // 0: source not throttled
+  int unsigned script_words;
+
+  // STRUCTURE OF THE CASE
+  int unsigned input_frame_start [MARK_SIZE];
+  int unsigned input_frames;
+  int unsigned output_frame_start [MARK_SIZE];
+  int unsigned output_frames;
+  int unsigned input_stripe_start [MARK_SIZE * 8];
+  int unsigned input_stripes;
+  int unsigned output_stripe_start [MARK_SIZE * 8];
+  int unsigned output_stripes;
+
+  // RESULTS
+  int unsigned error_count = 0;
+  string       first_error = "";
+  logic        checks_armed = 1'b0;
+  logic        run_done = 1'b0;
+
+  // SOURCE
+  int unsigned source_index = 0;                  // words taken
+  int unsigned source_limit = 0;                  // words the source may send
+  longint      input_time [STREAM_SIZE];
+  longint      stripe_base = 0;                   // throttled: cycle of the stripe's first word
+  int unsigned stripe_first_index = 0;
+  int unsigned stripe_words = 0;
+  int unsigned stripe_number = 0;
+  logic        stripe_armed = 1'b0;
+  int unsigned source_random = 1;
+
+  // SINKS
+  int unsigned output_index = 0;                  // next expected output.hex word
+  longint      output_time [STREAM_SIZE];
+  int unsigned sink_random = 1;
+  int unsigned writeback_index = 0;               // next expected writeback.hex word
+  int unsigned writeback_random = 1;
+  longint      latency_constant = 0;
+  logic        latency_known = 1'b0;
+  longint      last_progress = 0;
+  logic        stall_pix_out = 1'b0;
+  logic        stall_writeback = 1'b0;
+
+  // FRAME STORE
+  int unsigned prior_latency = 0;
+  int unsigned prior_stall_percent = 0;
+  logic        prior_scripted = 1'b0;
+  int unsigned stored_words;
+  int unsigned offered_words;
+  int unsigned taken_prior_words;
+  int unsigned dropped_words;
+
+  // RING
+  logic [47:0] ring_received [$];
+  longint      ring_received_time [$];
+  logic [7:0]  ring_fill_bytes [6];
+  int unsigned ring_fill = 0;
+  logic        ring_awaiting = 1'b0;
+  longint      ring_drive_edge = 0;
+  int unsigned ring_partial_packets = 0;
+  int unsigned ring_ignore_after = 0;             // ring edges since ring_rst_n was seen high
+  int unsigned core_after = 0;                    // clk edges since rst_n was seen high
+  int unsigned sequence_random = 1;
+
+  // DESIGN
+  mce dut (
+    .clk            (clk),
+    .ring_clk       (ring_clk),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .pix_in_data    (pix_in_data),
+    .pix_in_valid   (pix_in_valid),
+    .pix_in_ready   (pix_in_ready),
+    .prior_data     (prior_data),
+    .prior_first    (prior_first),
+    .prior_frame    (prior_frame),
+    .prior_tag      (prior_tag),
+    .prior_valid    (prior_valid),
+    .prior_ready    (prior_ready),
+    .pix_out_data   (pix_out_data),
+    .pix_out_valid  (pix_out_valid),
+    .pix_out_ready  (pix_out_ready),
+    .wb_data        (wb_data),
+    .wb_first       (wb_first),
+    .wb_frame       (wb_frame),
+    .wb_tag         (wb_tag),
+    .wb_valid       (wb_valid),
+    .wb_ready       (wb_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (17'd0),
+    .scan_out       (scan_out)
+  );
+
+  mce_frame_store u_frame_store (
+    .clk            (clk),
+    .wb_data        (wb_data),
+    .wb_first       (wb_first),
+    .wb_frame       (wb_frame),
+    .wb_tag         (wb_tag),
+    .wb_valid       (wb_valid),
+    .wb_ready       (wb_ready),
+    .prior_data     (prior_data),
+    .prior_first    (prior_first),
+    .prior_frame    (prior_frame),
+    .prior_tag      (prior_tag),
+    .prior_valid    (prior_valid),
+    .prior_ready    (prior_ready),
+    .latency        (prior_latency),
+    .stall_percent  (prior_stall_percent),
+    .seed           (seed),
+    .scripted       (prior_scripted),
+    .taken_writes   (writeback_index),
+    .stored_words   (stored_words),
+    .offered_words  (offered_words),
+    .taken_words    (taken_prior_words),
+    .dropped_words  (dropped_words)
+  );
+
+  // ERRORS
+  function automatic void fail(input string text);
+    error_count = error_count + 1;
+    if (error_count == 1) begin
+      first_error = text;
+    end
+    if (error_count <= error_limit) begin
+      $display("ERROR at cycle %0d (%0t): %s", cycle, $time, text);
+    end
+  endfunction
+
+  function automatic int unsigned xorshift(input int unsigned state);
+    int unsigned value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
+  endfunction
+
+  function automatic int unsigned seeded(input int unsigned salt);
+    int unsigned value;
+    value = seed * 32'h9e37_79b9 + salt * 32'h85eb_ca6b + 32'h2545_f491;
+    return (value == 0) ? 1 : value;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 13.333;
+    end
+    #(clk_period_ns / 2.0);
+    forever begin
+      clk = ~clk;
+      #(clk_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    int unsigned phase_seed;
+    if (!$value$plusargs("seed=%d", phase_seed)) begin
+      phase_seed = 1;
+    end
+    #(3.1 + (phase_seed % 41));
+    forever begin
+      ring_clk = ~ring_clk;
+      #25.0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+  end
+
+  // RESET CHECKS
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_after = 0;
+    end else if (core_after < 1000) begin
+      core_after = core_after + 1;
+    end
+    if (checks_armed && core_after <= 2) begin
+      if (pix_in_ready) fail("pix_in_ready high in core reset or in the two cycles after it");
+      if (prior_ready) fail("prior_ready high in core reset or in the two cycles after it");
+      if (pix_out_valid) fail("pix_out_valid high in core reset or in the two cycles after it");
+      if (wb_valid) fail("wb_valid high in core reset or in the two cycles after it");
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_ignore_after = 0;
+    end else if (ring_ignore_after < 1000) begin
+      ring_ignore_after = ring_ignore_after + 1;
+    end
+    if (checks_armed && ring_ignore_after <= 2 && ring_out_valid) begin
+      fail("ring_out_valid high in ring reset or in the two ring cycles after it");
+    end
+  end
+
+  // PIXEL SOURCE
+  always @(posedge clk) begin
+    logic        taken;
+    logic        offer;
+    int unsigned position;
+    longint      planned;
+
+    taken = pix_in_valid && pix_in_ready;
+    if (taken) begin
+      input_time[source_index] = cycle;
+      if (line_period != 0 && source_index - stripe_first_index < stripe_words) begin
+        position = source_index - stripe_first_index;
+        planned = stripe_base + longint'(position / COLUMNS) * line_period + longint'(position % COLUMNS);
+        if (cycle != planned) begin
+          fail($sformatf("throttled input word %0d (line %0d, column %0d) taken at cycle %0d, %0d cycles after its slot",
+                         source_index, position / COLUMNS, position % COLUMNS, cycle, cycle - planned));
+        end
+      end
+      source_index = source_index + 1;
+      last_progress = cycle;
+    end
+
+    if (taken || !pix_in_valid) begin
+      offer = source_index < source_limit && source_index < input_total;
+      if (offer && line_period != 0) begin
+        // a throttled stripe starts once the previous stripe has left, then follows its line grid
+        if (input_word[source_index][15] && !stripe_armed) begin
+          offer = 1'b0;
+          if (stripe_number >= output_stripes || output_index >= output_stripe_start[stripe_number]) begin
+            stripe_armed = 1'b1;
+            stripe_first_index = source_index;
+            stripe_words = input_total - source_index;
+            for (int unsigned s = 0; s < input_stripes; s++) begin
+              if (input_stripe_start[s] > source_index && input_stripe_start[s] - source_index < stripe_words) begin
+                stripe_words = input_stripe_start[s] - source_index;
+              end
+            end
+            stripe_base = cycle + 8;
+            stripe_number = stripe_number + 1;
+          end
+        end
+        if (stripe_armed) begin
+          position = source_index - stripe_first_index;
+          planned = stripe_base + longint'(position / COLUMNS) * line_period + longint'(position % COLUMNS);
+          offer = cycle + 1 >= planned;
+        end
+      end else if (offer && gap_percent != 0) begin
+        source_random = xorshift(source_random);
+        offer = source_random % 100 >= gap_percent;
+      end
+      if (offer) begin
+        pix_in_valid <= 1'b1;
+        pix_in_data <= input_word[source_index];
+        if (line_period != 0 && source_index + 1 < input_total && input_word[source_index + 1][15]) begin
+          stripe_armed = 1'b0;
+        end
+      end else begin
+        pix_in_valid <= 1'b0;
+      end
+    end
+  end
+
+  // PIXEL SINK
+  logic        pix_out_held = 1'b0;
+  logic [15:0] pix_out_held_data = '0;
+
+  always @(posedge clk) begin
+    longint distance;
+
+    if (checks_armed && rst_n && pix_out_held) begin
+      if (!pix_out_valid) fail("pix_out_valid fell before the word was taken");
+      else if (pix_out_data != pix_out_held_data) fail($sformatf("pix_out_data changed from %h to %h before it was taken",
+                                                                 pix_out_held_data, pix_out_data));
+    end
+    pix_out_held = rst_n && pix_out_valid && !pix_out_ready;
+    pix_out_held_data = pix_out_data;
+
+    if (pix_out_valid && pix_out_ready) begin
+      last_progress = cycle;
+      if (output_index >= output_total) begin
+        fail($sformatf("output word %0d (%h) beyond the %0d expected", output_index, pix_out_data, output_total));
+      end else begin
+        if (pix_out_data != output_word[output_index]) begin
+          fail($sformatf("output word %0d at cycle %0d: expected %h, got %h", output_index, cycle,
+                         output_word[output_index], pix_out_data));
+        end
+        output_time[output_index] = cycle;
+        if (line_period != 0 && output_index < source_index) begin
+          distance = cycle - input_time[output_index] - longint'(LINE_DELAY) * line_period;
+          if (!latency_known) begin
+            latency_known = 1'b1;
+            latency_constant = distance;
+            $display("latency: output word 0 leaves %0d cycles after its input word (%0d line periods of %0d plus %0d)",
+                     cycle - input_time[output_index], LINE_DELAY, line_period, distance);
+          end else if (distance != latency_constant) begin
+            fail($sformatf("output word %0d leaves %0d cycles after its input word, expected %0d",
+                           output_index, cycle - input_time[output_index],
+                           longint'(LINE_DELAY) * line_period + latency_constant));
+          end
+        end
+      end
+      output_index = output_index + 1;
+    end
+
+    // nothing is taken before the first reset has acted
+    if (!checks_armed) begin
+      pix_out_ready <= 1'b0;
+    end else if (stall_pix_out) begin
+      sink_random = xorshift(sink_random);
+      pix_out_ready <= sink_random % 100 >= 30;
+    end else begin
+      pix_out_ready <= 1'b1;
+    end
+  end
+
+  // WRITE-BACK SINK
+  logic        wb_held = 1'b0;
+  logic [69:0] wb_held_word = '0;
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n && wb_held) begin
+      if (!wb_valid) fail("wb_valid fell before the word was taken");
+      else if ({wb_tag, wb_frame, wb_first, wb_data} != wb_held_word) begin
+        fail($sformatf("write-back word changed from %h to %h before it was taken", wb_held_word,
+                       {wb_tag, wb_frame, wb_first, wb_data}));
+      end
+    end
+    wb_held = rst_n && wb_valid && !wb_ready;
+    wb_held_word = {wb_tag, wb_frame, wb_first, wb_data};
+
+    if (wb_valid && wb_ready) begin
+      last_progress = cycle;
+      if (writeback_index >= writeback_total) begin
+        fail($sformatf("write-back word %0d (%h) beyond the %0d expected", writeback_index,
+                       {wb_tag, wb_frame, wb_first, wb_data}, writeback_total));
+      end else if ({wb_tag, wb_frame, wb_first, wb_data} != writeback_word[writeback_index]) begin
+        fail($sformatf("write-back word %0d at cycle %0d: expected %h, got %h", writeback_index, cycle,
+                       writeback_word[writeback_index], {wb_tag, wb_frame, wb_first, wb_data}));
+      end
+      writeback_index = writeback_index + 1;
+    end
+
+    if (!checks_armed) begin
+      wb_ready <= 1'b0;
+    end else if (stall_writeback) begin
+      writeback_random = xorshift(writeback_random);
+      wb_ready <= writeback_random % 100 >= 30;
+    end else begin
+      wb_ready <= 1'b1;
+    end
+  end
+
+  // RING MONITOR
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n || !checks_armed) begin
+      ring_fill = 0;
+    end else if (ring_out_valid) begin
+      ring_fill_bytes[ring_fill] = ring_out_data;
+      ring_fill = ring_fill + 1;
+      if (ring_fill == 6) begin
+        ring_received.push_back({ring_fill_bytes[0], ring_fill_bytes[1], ring_fill_bytes[2], ring_fill_bytes[3],
+                                 ring_fill_bytes[4], ring_fill_bytes[5]});
+        ring_received_time.push_back(ring_cycle - 4);    // edge of the first byte
+        last_progress = cycle;
+        if (!ring_awaiting) begin
+          fail($sformatf("unexpected packet on ring_out: %h", {ring_fill_bytes[0], ring_fill_bytes[1],
+                         ring_fill_bytes[2], ring_fill_bytes[3], ring_fill_bytes[4], ring_fill_bytes[5]}));
+        end
+        ring_fill = 0;
+      end
+    end else if (ring_fill != 0) begin
+      // the next node drops a partial packet, and so does the bench
+      ring_partial_packets = ring_partial_packets + 1;
+      ring_fill = 0;
+    end
+  end
+
+  // RING MASTER
+  // The bytes change 1 ns after the edge. Verilator lets a process resumed at an edge update its variables
+  // before the design's flops at that edge have sampled them, so a nonblocking drive at the edge would race.
+  task automatic ring_put(input logic valid, input logic [7:0] data);
+    @(posedge ring_clk);
+    #1.0;
+    ring_in_valid = valid;
+    ring_in_data = data;
+  endtask
+
+  // ring_drive_edge is the number of the edge after which the first byte is on the pins. A monitor running at edge
+  // n still reads ring_cycle as n - 1.
+  task automatic ring_drive(input logic [47:0] packet);
+    for (int i = 0; i < 6; i++) begin
+      ring_put(1'b1, packet[47 - 8 * i -: 8]);
+      if (i == 0) ring_drive_edge = ring_cycle;
+    end
+    ring_put(1'b0, 8'h00);
+  endtask
+
+  // next packet on ring_out, or arrived low after the time-out
+  task automatic ring_wait_packet(input int unsigned timeout, output logic [47:0] packet, output longint when,
+                                  output logic arrived);
+    int unsigned waited;
+    waited = 0;
+    arrived = 1'b0;
+    while (ring_received.size() == 0 && waited < timeout) begin
+      @(posedge ring_clk);
+      waited = waited + 1;
+    end
+    if (ring_received.size() != 0) begin
+      packet = ring_received.pop_front();
+      when = ring_received_time.pop_front();
+      arrived = 1'b1;
+    end
+  endtask
+
+  // one access with hop count 0, and the form of its response
+  task automatic ring_access(input logic write, input logic [15:0] address, input logic [15:0] data,
+                             output logic [1:0] status, output logic [15:0] read_data, output logic answered);
+    logic [47:0] response;
+    longint      when;
+    ring_awaiting = 1'b1;
+    ring_drive({8'h00, 1'b0, write, 6'h00, address, data});
+    ring_wait_packet(RESPONSE_TIMEOUT, response, when, answered);
+    ring_awaiting = 1'b0;
+    status = response[33:32];
+    read_data = response[15:0];
+    if (!answered) begin
+      fail($sformatf("no ring response to the %s of address %h within %0d ring cycles", write ? "write" : "read",
+                     address, RESPONSE_TIMEOUT));
+      return;
+    end
+    if (response[47:40] != 8'h80 || response[38] != write || response[31:16] != address) begin
+      fail($sformatf("ring response %h does not answer the %s of address %h", response, write ? "write" : "read",
+                     address));
+    end
+    if (write && response[15:0] != data) begin
+      fail($sformatf("ring response %h to the write of %h at %h does not carry the write data", response, data,
+                     address));
+    end
+  endtask
+
+  task automatic ring_expect(input logic write, input logic [15:0] address, input logic [15:0] data,
+                             input logic [1:0] expected_status, input logic check_data);
+    logic [1:0]  status;
+    logic [15:0] read_data;
+    logic        answered;
+    ring_access(write, address, data, status, read_data, answered);
+    if (!answered) return;
+    if (status != expected_status) begin
+      fail($sformatf("ring %s of %h: status %0d, expected %0d", write ? "write" : "read", address, status,
+                     expected_status));
+    end else if (!write && check_data && read_data != data) begin
+      fail($sformatf("ring read of %h: data %h, expected %h", address, read_data, data));
+    end
+  endtask
+
+  // A packet that is not for this block must come back on ring_out one cycle after each byte arrived.
+  task automatic ring_pass_through(input logic [47:0] packet, input logic [47:0] expected);
+    logic [47:0] seen;
+    longint      sent;
+    longint      when;
+    logic        arrived;
+    ring_awaiting = 1'b1;
+    ring_drive(packet);
+    sent = ring_drive_edge;
+    ring_wait_packet(40, seen, when, arrived);
+    ring_awaiting = 1'b0;
+    if (!arrived) begin
+      fail($sformatf("ring packet %h was not passed on", packet));
+    end else if (seen != expected) begin
+      fail($sformatf("ring packet %h passed on as %h, expected %h", packet, seen, expected));
+    end else if (when - sent != PASS_LATENCY) begin
+      fail($sformatf("ring packet %h passed on %0d ring cycles after it was sent, expected %0d", packet, when - sent,
+                     PASS_LATENCY));
+    end
+  endtask
+
+  // CASE LOADING
+  function automatic logic file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) return 1'b0;
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string path;
+    case_folder = {"tests/cases/", test_name, "/"};
+    path = {case_folder, "meta.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    for (int i = 0; i < META_SIZE; i++) meta[i] = '0;
+    $readmemh(path, meta);
+    input_total = meta[0];
+    output_total = meta[1];
+    writeback_total = meta[2];
+    register_total = meta[3];
+    frame_total = meta[4];
+    line_period = meta[12];
+    if (input_total > STREAM_SIZE || output_total > STREAM_SIZE || writeback_total > WRITEBACK_SIZE
+        || register_total > REGISTER_SIZE) begin
+      fail("case is larger than the bench's arrays");
+      return;
+    end
+    if (input_total != 0) $readmemh({case_folder, "input.hex"}, input_word);
+    if (output_total != 0) $readmemh({case_folder, "output.hex"}, output_word);
+    if (writeback_total != 0) $readmemh({case_folder, "writeback.hex"}, writeback_word);
+    if (register_total != 0) $readmemh({case_folder, "registers.hex"}, register_entry);
+    readback_total = 0;
+    path = {case_folder, "readback.hex"};
+    if (file_exists(path)) begin
+      for (int i = 0; i < REGISTER_SIZE; i++) readback_entry[i] = '1;
+      $readmemh(path, readback_entry);
+      while (readback_total < REGISTER_SIZE && readback_entry[readback_total] != '1) begin
+        readback_total = readback_total + 1;
+      end
+    end
+    traffic_total = 0;
+    path = {case_folder, "ring_traffic.hex"};
+    if (file_exists(path)) begin
+      for (int i = 0; i < TRAFFIC_SIZE; i++) traffic_entry[i] = '1;
+      $readmemh(path, traffic_entry);
+      while (traffic_total < TRAFFIC_SIZE && traffic_entry[traffic_total] != '1) begin
+        traffic_total = traffic_total + 1;
+      end
+    end
+    script_words = 0;
+    if (meta[8] == 1) begin
+      path = {case_folder, "prior.hex"};
+      if (!file_exists(path)) begin
+        fail($sformatf("case file %s is missing", path));
+        return;
+      end
+      u_frame_store.load_script(path, script_words);
+    end
+
+    // frames and stripes of the input and of the expected output
+    input_frames = 0;
+    input_stripes = 0;
+    for (int unsigned i = 0; i < input_total; i++) begin
+      if (input_word[i][15] && input_word[i][14] && input_frames < MARK_SIZE) begin
+        input_frame_start[input_frames] = i;
+        input_frames = input_frames + 1;
+      end
+      if (input_word[i][15] && input_stripes < MARK_SIZE * 8) begin
+        input_stripe_start[input_stripes] = i;
+        input_stripes = input_stripes + 1;
+      end
+    end
+    output_frames = 0;
+    output_stripes = 0;
+    for (int unsigned i = 0; i < output_total; i++) begin
+      if (output_word[i][15] && output_word[i][14] && output_frames < MARK_SIZE) begin
+        output_frame_start[output_frames] = i;
+        output_frames = output_frames + 1;
+      end
+      if (output_word[i][15] && output_stripes < MARK_SIZE * 8) begin
+        output_stripe_start[output_stripes] = i;
+        output_stripes = output_stripes + 1;
+      end
+    end
+    $display("case %s: %0d input, %0d output, %0d write-back words, %0d register writes, %0d frames (%0d found), H %0d",
+             test_name, input_total, output_total, writeback_total, register_total, frame_total, input_frames, meta[5]);
+    if (input_frames != frame_total) begin
+      fail($sformatf("meta.hex gives %0d frames, input.hex starts %0d", frame_total, input_frames));
+    end
+  endtask
+
+  // RESETS
+  task automatic wait_clk(input int unsigned count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic assert_core_reset();
+    // asserted at a random point of the cycle, since the reset is asynchronous
+    @(posedge clk);
+    sequence_random = xorshift(sequence_random);
+    #(clk_period_ns * real'(sequence_random % 90 + 5) / 100.0);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_ring_reset();
+    @(posedge ring_clk);
+    sequence_random = xorshift(sequence_random);
+    #(50.0 * real'(sequence_random % 90 + 5) / 100.0);
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic release_ring_reset();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // WAITS WITH A WATCHDOG
+  task automatic wait_outputs(input int unsigned output_target, input int unsigned writeback_target, input string what);
+    while ((output_index < output_target || writeback_index < writeback_target) && error_count == 0) begin
+      @(posedge clk);
+      if (cycle - last_progress > idle_limit) begin
+        fail($sformatf("watchdog: no progress for %0d cycles while waiting for %s (output %0d of %0d, write-back %0d of %0d)",
+                       idle_limit, what, output_index, output_target, writeback_index, writeback_target));
+      end
+    end
+  endtask
+
+  task automatic wait_source(input int unsigned target, input string what);
+    while (source_index < target && error_count == 0) begin
+      @(posedge clk);
+      if (cycle - last_progress > idle_limit) begin
+        fail($sformatf("watchdog: no progress for %0d cycles while waiting for %s (input %0d of %0d taken)", idle_limit,
+                       what, source_index, target));
+      end
+    end
+  endtask
+
+  // The write-back words of the frames before the next one end at the next frame mark of writeback.hex.
+  function automatic int unsigned writeback_frame_end(input int unsigned from);
+    int unsigned index;
+    index = from;
+    while (index < writeback_total && !writeback_word[index][65]) begin
+      index = index + 1;
+    end
+    return index;
+  endfunction
+
+  // SEQUENCE OF A CASE
+  int unsigned traffic_next = 0;
+  int unsigned reset_next = 0;
+  int unsigned frame_next = 0;
+
+  task automatic perform_traffic(input int unsigned entry_number);
+    logic [71:0] entry;
+    entry = traffic_entry[entry_number];
+    case (entry[47:40])
+      8'd0: ring_expect(1'b1, entry[31:16], entry[15:0], entry[33:32], 1'b1);
+      8'd1: ring_expect(1'b0, entry[31:16], entry[15:0], entry[33:32], 1'b1);
+      default: fail($sformatf("ring_traffic.hex entry %0d of kind %0d outside a reset", entry_number, entry[47:40]));
+    endcase
+  endtask
+
+  task automatic perform_frame_writes(input int unsigned frame);
+    logic        any;
+    int unsigned output_target;
+    any = 1'b0;
+    for (int unsigned i = 0; i < register_total; i++) begin
+      if (register_entry[i][39:32] == frame[7:0]) any = 1'b1;
+    end
+    if (!any) return;
+    if (frame != 0 && frame != 255) begin
+      output_target = frame < output_frames ? output_frame_start[frame] : output_total;
+      wait_outputs(output_target, 0, $sformatf("the output of the frames before frame %0d", frame));
+      wait_outputs(output_target, writeback_frame_end(writeback_index),
+                   $sformatf("the write-back of the frames before frame %0d", frame));
+      if (error_count != 0) return;
+    end
+    for (int unsigned i = 0; i < register_total && error_count == 0; i++) begin
+      if (register_entry[i][39:32] == frame[7:0]) begin
+        ring_expect(1'b1, register_entry[i][31:16], register_entry[i][15:0], STATUS_OK, 1'b0);
+      end
+    end
+  endtask
+
+  task automatic perform_reset(input int unsigned event_number);
+    int unsigned kind;
+    int unsigned base;
+    logic [71:0] entry;
+    logic        coupled;
+    logic [1:0]  status;
+    logic [15:0] read_data;
+    logic        answered;
+    base = 14 + 6 * event_number;
+    kind = meta[base];
+    coupled = traffic_next < traffic_total && traffic_entry[traffic_next][71:48] == meta[base + 1]
+              && traffic_entry[traffic_next][47:40] == (kind == 1 ? 8'd3 : 8'd2);
+    entry = traffic_entry[traffic_next];
+    if (coupled) traffic_next = traffic_next + 1;
+    $display("reset event %0d: %s reset after %0d input words, at cycle %0d", event_number, kind == 1 ? "core" : "ring",
+             meta[base + 1], cycle);
+
+    if (kind == 1) begin
+      // the words before the cut stripe must all have arrived
+      wait_outputs(meta[base + 2], meta[base + 4], "the words before the cut stripe");
+      if (error_count != 0) return;
+      if (coupled) begin
+        ring_awaiting = 1'b1;
+        ring_drive({8'h00, 2'b01, 6'h00, entry[31:16], entry[15:0]});
+        rst_n = 1'b0;
+      end else begin
+        assert_core_reset();
+      end
+      if (output_index > meta[base + 2] + meta[base + 3]) begin
+        fail($sformatf("%0d words of the cut stripe arrived, more than its %0d", output_index - meta[base + 2],
+                       meta[base + 3]));
+      end
+      if (writeback_index > meta[base + 4] + meta[base + 5]) begin
+        fail($sformatf("%0d write-back words of the cut stripe arrived, more than its %0d",
+                       writeback_index - meta[base + 4], meta[base + 5]));
+      end
+      $display("core reset cut the stripe after %0d of %0d output and %0d of %0d write-back words",
+               output_index - meta[base + 2], meta[base + 3], writeback_index - meta[base + 4], meta[base + 5]);
+      output_index = meta[base + 2] + meta[base + 3];
+      writeback_index = meta[base + 4] + meta[base + 5];
+      fork
+        begin
+          wait_clk(4);
+          source_limit = next_limit(1);
+          release_core_reset();
+        end
+        begin
+          if (coupled) begin
+            logic [47:0] response;
+            longint      when;
+            ring_wait_packet(RESPONSE_TIMEOUT, response, when, answered);
+            ring_awaiting = 1'b0;
+            if (!answered) fail("no ring response to the write cut by the core reset");
+            else if (response[33:32] != STATUS_CORE_RESET || response[31:16] != entry[31:16]) begin
+              fail($sformatf("response %h to the write cut by the core reset, expected status CORE_RESET", response));
+            end
+          end
+        end
+      join
+      // the next access, if any, is driven at the first ring edge after the release
+    end else begin
+      if (coupled) begin
+        ring_awaiting = 1'b0;
+        ring_drive({8'h00, 2'b01, 6'h00, entry[31:16], entry[15:0]});
+        #5.0;
+        ring_rst_n = 1'b0;
+      end else begin
+        assert_ring_reset();
+      end
+      // The previous node keeps sending. Its bytes (a request for a node further on) must be ignored in reset
+      // and in the two ring cycles after it, and the next request follows them without a gap.
+      ring_put(1'b1, 8'h05);
+      repeat (2) @(posedge ring_clk);
+      source_limit = next_limit(1);
+      release_ring_reset();
+      @(posedge ring_clk);
+      if (traffic_next < traffic_total && traffic_entry[traffic_next][71:48] == meta[base + 1]) begin
+        logic [71:0] first;
+        first = traffic_entry[traffic_next];
+        traffic_next = traffic_next + 1;
+        ring_expect(first[47:40] == 0, first[31:16], first[15:0], first[33:32], 1'b1);
+      end else begin
+        ring_put(1'b0, 8'h00);
+      end
+    end
+  endtask
+
+  // The source may run up to the next frame start or reset that has not been handled.
+  function automatic int unsigned next_limit(input logic reset_done);
+    int unsigned limit;
+    limit = input_total;
+    if (frame_next < input_frames && input_frame_start[frame_next] < limit) begin
+      limit = input_frame_start[frame_next];
+    end
+    if (reset_next + (reset_done ? 1 : 0) < meta[13]) begin
+      if (meta[14 + 6 * (reset_next + (reset_done ? 1 : 0)) + 1] < limit) begin
+        limit = meta[14 + 6 * (reset_next + (reset_done ? 1 : 0)) + 1];
+      end
+    end
+    return limit;
+  endfunction
+
+  task automatic run_case();
+    int unsigned index;
+    int unsigned frame_index;
+    logic        is_reset;
+    logic        is_frame;
+    logic        is_traffic;
+
+    // accesses at index 0 come first: reset values
+    while (traffic_next < traffic_total && traffic_entry[traffic_next][71:48] == 0
+           && traffic_entry[traffic_next][47:40] <= 1 && error_count == 0) begin
+      perform_traffic(traffic_next);
+      traffic_next = traffic_next + 1;
+    end
+
+    while (error_count == 0) begin
+      // the earliest of: next reset, next traffic entry, next frame start
+      index = 32'hffff_ffff;
+      if (reset_next < meta[13]) index = meta[14 + 6 * reset_next + 1];
+      if (traffic_next < traffic_total && traffic_entry[traffic_next][71:48] < index) begin
+        index = traffic_entry[traffic_next][71:48];
+      end
+      if (frame_next < input_frames && input_frame_start[frame_next] < index) index = input_frame_start[frame_next];
+      if (index == 32'hffff_ffff) break;
+      is_reset = reset_next < meta[13] && meta[14 + 6 * reset_next + 1] == index;
+      is_traffic = traffic_next < traffic_total && traffic_entry[traffic_next][71:48] == index;
+      is_frame = frame_next < input_frames && input_frame_start[frame_next] == index;
+      source_limit = next_limit(1'b0);
+      wait_source(index, "the input");
+      if (error_count != 0) break;
+      if (is_reset) begin
+        perform_reset(reset_next);
+        reset_next = reset_next + 1;
+        source_limit = next_limit(1'b0);
+      end else if (is_traffic) begin
+        perform_traffic(traffic_next);
+        traffic_next = traffic_next + 1;
+      end else if (is_frame) begin
+        frame_index = frame_next;
+        perform_frame_writes(frame_index);
+        if (frame_index == meta[11] && (meta[10] != 0 || meta[11] != 0) && latency_override == 32'hffff_ffff) begin
+          prior_latency = meta[10];
+        end
+        frame_next = frame_next + 1;
+        source_limit = next_limit(1'b0);
+        $display("frame %0d starts at input word %0d, cycle %0d", frame_index, index, cycle);
+      end
+    end
+
+    if (error_count != 0) return;
+    source_limit = input_total;
+    wait_source(input_total, "the input");
+    wait_outputs(output_total, writeback_total, "the last words");
+    if (error_count != 0) return;
+    perform_frame_writes(255);
+    for (int unsigned i = 0; i < readback_total && error_count == 0; i++) begin
+      ring_expect(1'b0, readback_entry[i][31:16], readback_entry[i][15:0], readback_entry[i][33:32],
+                  readback_entry[i][33:32] != STATUS_CORE_RESET);
+    end
+  endtask
+
+  // CHECKS AFTER THE CASE
+  // Packets for other nodes, and a partial packet, which must be dropped.
+  task automatic ring_epilogue();
+    ring_pass_through({8'h02, 8'h40, 16'h0001, 16'h1234}, {8'h01, 8'h40, 16'h0001, 16'h1234});
+    ring_pass_through({8'h01, 8'h00, 16'h0002, 16'h0000}, {8'h00, 8'h00, 16'h0002, 16'h0000});
+    ring_pass_through({8'h7f, 8'h40, 16'h0003, 16'h000f}, {8'h7e, 8'h40, 16'h0003, 16'h000f});
+    ring_pass_through({8'h80, 8'h01, 16'h0003, 16'h00ff}, {8'h80, 8'h01, 16'h0003, 16'h00ff});
+    ring_pass_through({8'h80, 8'h42, 16'h0100, 16'h8000}, {8'h80, 8'h42, 16'h0100, 16'h8000});
+    for (int i = 0; i < 3; i++) begin
+      ring_put(1'b1, i == 1 ? 8'h40 : 8'h00);
+    end
+    ring_put(1'b0, 8'h00);
+    repeat (4) @(posedge ring_clk);
+    if (ring_received.size() != 0) fail("a partial packet was answered");
+    ring_expect(1'b0, 16'h0000, ID_VALUE, STATUS_OK, 1'b1);
+    $display("ring: packets for other nodes and a partial packet checked at cycle %0d", cycle);
+  endtask
+
+  // Core resets after the case: accesses cut by the reset or made during it are answered with CORE_RESET, and
+  // the registers come back with their reset values.
+  task automatic core_reset_epilogue();
+    logic [47:0] response;
+    longint      when;
+    logic        answered;
+
+    // the shortest core reset, two cycles, cuts a write whose response has not started
+    ring_awaiting = 1'b1;
+    ring_drive({8'h00, 8'h40, 16'h0002, 16'h0020});
+    #20.0;
+    rst_n = 1'b0;
+    wait_clk(2);
+    release_core_reset();
+    ring_wait_packet(RESPONSE_TIMEOUT, response, when, answered);
+    ring_awaiting = 1'b0;
+    if (!answered) fail("no ring response to the write cut by a two-cycle core reset");
+    else if (response[33:32] != STATUS_CORE_RESET) begin
+      fail($sformatf("response %h to the write cut by a two-cycle core reset, expected status CORE_RESET", response));
+    end
+    ring_expect(1'b0, 16'h0002, 16'd1024, STATUS_OK, 1'b1);
+
+    // a core reset long enough for whole accesses
+    assert_core_reset();
+    ring_expect(1'b0, 16'h0000, ID_VALUE, STATUS_CORE_RESET, 1'b0);
+    ring_expect(1'b1, 16'h0002, 16'h0020, STATUS_CORE_RESET, 1'b0);
+    release_core_reset();
+    ring_expect(1'b0, 16'h0000, ID_VALUE, STATUS_OK, 1'b1);
+    ring_expect(1'b0, 16'h0001, 16'h0000, STATUS_OK, 1'b1);
+    ring_expect(1'b0, 16'h0002, 16'd1024, STATUS_OK, 1'b1);
+    ring_expect(1'b0, 16'h0003, 16'h0000, STATUS_OK, 1'b1);
+    ring_expect(1'b0, 16'h0201, 16'd256, STATUS_OK, 1'b1);
+    $display("core resets after the case checked at cycle %0d", cycle);
+  endtask
+
+  // FIGURES OF THE WORKLOAD
+  // The input figure of a stripe starts at its fifth word, because up to four words of a stripe may be taken
+  // into the input buffer while the previous stripe is still being flushed.
+  task automatic print_throughput();
+    longint      span;
+    int unsigned words;
+    int unsigned first;
+    int unsigned figure;
+    int unsigned in_figure;
+    int unsigned out_figure;
+    int unsigned frame_figure;
+    in_figure = 32'hffff_ffff;
+    out_figure = 32'hffff_ffff;
+    frame_figure = 32'hffff_ffff;
+    for (int unsigned s = 0; s < input_stripes; s++) begin
+      first = input_stripe_start[s] + 4;
+      words = (s + 1 < input_stripes ? input_stripe_start[s + 1] : input_total) - first;
+      span = input_time[first + words - 1] - input_time[first] + 1;
+      figure = 1000 * longint'(words) / span;
+      $display("stripe %0d: input words %0d to %0d in %0d cycles, %0d per kcycle", s, first, first + words - 1, span,
+               figure);
+      if (figure < in_figure) in_figure = figure;
+    end
+    for (int unsigned s = 0; s < output_stripes; s++) begin
+      first = output_stripe_start[s];
+      words = (s + 1 < output_stripes ? output_stripe_start[s + 1] : output_total) - first;
+      span = output_time[first + words - 1] - output_time[first] + 1;
+      figure = 1000 * longint'(words) / span;
+      $display("stripe %0d: output words %0d to %0d in %0d cycles, %0d per kcycle", s, first, first + words - 1, span,
+               figure);
+      if (figure < out_figure) out_figure = figure;
+    end
+    for (int unsigned f = 0; f < input_frames; f++) begin
+      first = input_frame_start[f];
+      words = (f + 1 < input_frames ? input_frame_start[f + 1] : input_total) - first;
+      span = input_time[first + words - 1] - input_time[first] + 1;
+      figure = 1000 * longint'(words) / span;
+      if (figure < frame_figure) frame_figure = figure;
+    end
+    $display("FIGURE in_pixels_per_kcycle %0d", in_figure);
+    $display("FIGURE out_pixels_per_kcycle %0d", out_figure);
+    $display("FIGURE in_pixels_per_kcycle_frame %0d", frame_figure);
+    $display("FIGURE stream_start_ns %0d", longint'(real'(input_time[0]) * clk_period_ns));
+    $display("FIGURE stream_end_ns %0d", longint'(real'(output_time[output_total - 1]) * clk_period_ns));
+  endtask
+
+  // MAIN
+  initial begin
+    logic check_pass_through;
+    logic check_long_reset;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "identity";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 4;
+    if (!$value$plusargs("idle_cycles=%d", idle_limit)) idle_limit = 60000;
+    if (!$value$plusargs("latency=%d", latency_override)) latency_override = 32'hffff_ffff;
+    source_random = seeded(1);
+    sink_random = seeded(2);
+    writeback_random = seeded(3);
+    sequence_random = seeded(4);
+
+    // the mode of each run
+    gap_percent = 0;
+    check_pass_through = 1'b0;
+    check_long_reset = 1'b0;
+    case (test_name)
+      "identity": gap_percent = 20;
+      "stalls": begin
+        gap_percent = 25;
+        stall_pix_out = 1'b1;
+        stall_writeback = 1'b1;
+        prior_stall_percent = 25;
+      end
+      "gains": begin
+        gap_percent = 15;
+        prior_stall_percent = 10;
+      end
+      "core_reset": begin
+        gap_percent = 10;
+        check_long_reset = 1'b1;
+      end
+      "ring_reset": begin
+        gap_percent = 10;
+        check_pass_through = 1'b1;
+      end
+      "registers": check_pass_through = 1'b1;
+      "stripe_errors": gap_percent = 10;
+      "prior_cases": begin
+        gap_percent = 10;
+        prior_stall_percent = 10;
+      end
+      default: ;
+    endcase
+
+    load_case();
+    prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
+    prior_scripted = meta[8] == 1;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 40 * longint'(input_total) + 400000;
+
+    // Both resets together first, held long enough for the synchronizers to act. The clocks run a few cycles
+    // before, so that the synchronized resets fall too, as flops with a gated clock see only that edge.
+    repeat (4) @(posedge ring_clk);
+    #7.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_clk(3);
+    checks_armed = 1'b1;
+    wait_clk(5);
+    fork
+      release_core_reset();
+      release_ring_reset();
+    join
+    repeat (3) @(posedge ring_clk);
+
+    if (error_count == 0) run_case();
+    if (check_pass_through && error_count == 0) ring_epilogue();
+    if (check_long_reset && error_count == 0) core_reset_epilogue();
+
+    // nothing more may come out
+    wait_clk(2000);
+    run_done = 1'b1;
+    if (error_count == 0 && ring_received.size() != 0) fail("ring packets left over");
+    if (test_name == "workload" && error_count == 0) print_throughput();
+    $display("prior stream: %0d words stored, %0d offered, %0d taken, %0d dropped at a restart", stored_words,
+             offered_words, taken_prior_words, dropped_words);
+    $display("ring: %0d partial packets on ring_out, dropped", ring_partial_packets);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count != 0) begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (!run_done && cycle > max_cycles) begin
+      $display("ERROR watchdog: run not done after %0d cycles (input %0d of %0d, output %0d of %0d, write-back %0d of %0d)",
+               cycle, source_index, input_total, output_index, output_total, writeback_index, writeback_total);
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH FAIL watchdog after %0d cycles%s", cycle, error_count != 0 ? {": ", first_error} : "");
+      $finish;
+    end
+    if (!run_done && error_count >= error_limit) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
+      $finish;
+    end
+  end
+
+endmodule
