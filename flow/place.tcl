@@ -64,4 +64,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement
 report_design_area
+
+# TIMING AT PLACEMENT
+# No timing repair runs here, so the figures show the RTL's own long paths.
+estimate_parasitics -placement
+report_figure setup_wns_ns [format %.3f [sta::worst_slack -max]]
+report_figure setup_tns_ns [format %.3f [sta::total_negative_slack -max]]
+file mkdir $stages/place
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $stages/place/endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 3 > $stages/place/paths.rpt
 save_stage place
