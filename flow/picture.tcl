@@ -4,4 +4,4 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-save_image -width 1600 -display_option {Layers/* false} -display_option {Instances/Physical/* false} $::env(PICTURE)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] -display_option {Layers/* false} -display_option {Instances/Physical/* false} $::env(PICTURE)
