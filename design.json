@@ -16,6 +16,7 @@
     "rtl/mce_reset_sync.sv",
     "rtl/mce_ring_node.sv",
     "rtl/mce_sram_256x32.sv",
+    "rtl/mce_sram_ports.sv",
     "rtl/mce_sram_512x32.sv",
     "rtl/mce_stream_in.sv",
     "rtl/mce_stream_out.sv",
