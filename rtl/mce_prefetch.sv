@@ -38,22 +38,28 @@ module mce_prefetch
     FILL_SKIP                                                          // current stripe without priors
   } fill_state_t;
 
-  localparam int HALF_WORDS = 512;
-  localparam int WORD_COUNT_BITS = 16;                                 // 42 H words
-  localparam int INDEX_BITS = 18;                                      // 168 H coefficients
+  localparam int LINE_WORDS = 42;                                      // 64-bit words of a stripe line
+  localparam int POINTER_BITS = 11;                                    // both halves and a wrap bit
+  localparam int UNPACK_DEPTH = 16;
+  localparam int UNPACK_BITS = $clog2(UNPACK_DEPTH);
   localparam int BAND_POINTER_BITS = $clog2(BAND_DEPTH);
+  localparam int PAIRS = COLUMNS / 2;
 
   // STRIPE CONTEXT
-  logic                    stripe_start;
-  logic                    frame_start;
-  logic                    last_frame_known;
-  logic                    last_filter_on;
-  logic [HEIGHT_BITS-1:0]  last_height;
-  logic [HEIGHT_BITS-1:0]  height;
-  logic [WORD_COUNT_BITS-1:0] stripe_words;
-  logic                    continuing;
-  logic                    running_filter_on;
-  logic                    filter_on_next;
+  logic                       first_position;
+  logic                       stripe_start;
+  logic                       frame_start;
+  logic                       stripe_started;                          // cycle after the stripe's first step
+  logic                       frame_started;
+  logic                       started_continuing;
+  logic                       last_frame_known;
+  logic                       last_filter_on;
+  logic [HEIGHT_BITS-1:0]     last_height;
+  logic [LINE_TIME_BITS-1:0]  last_l0_line;                            // H + 3
+  logic [LINE_TIME_BITS-1:0]  last_l1_line;                            // H + 9
+  logic                       continuing;
+  logic                       running_filter_on;
+  logic                       filter_on_next;
 
   // FRAME TAGS
   logic                    tag_started;
@@ -62,71 +68,97 @@ module mce_prefetch
   logic                    own_taken;                                  // running frame's first word written back
 
   // FILL SIDE
-  logic [63:0]  pin_data;
-  logic         pin_first;
-  logic         pin_frame;
-  logic [3:0]   pin_tag;
-  logic         pin_after_taken;
-  logic         pin_own;
-  logic         pin_valid;
-  logic         pin_high_half;
-  logic         pin_load;
-  logic         pin_done;
-  logic         pin_valid_next;
-  logic         pin_marked;
-  fill_state_t  fill_state;
-  logic         accept;
-  logic         discard;
-  logic         hold_short;
-  logic         skip_stripe;
-  logic         discard_counted;
-  logic         space_for_word;
-  logic [WORD_COUNT_BITS-1:0] current_words;
-  logic                       current_closed;
-  logic [WORD_COUNT_BITS-1:0] ahead_words;
-  logic         flush;
+  logic [63:0]              pin_data;
+  logic                     pin_first;
+  logic                     pin_frame;
+  logic [3:0]               pin_tag;
+  logic                     pin_after_taken;
+  logic                     pin_own;
+  logic                     pin_expected;
+  logic                     pin_valid;
+  logic                     pin_high_half;
+  logic                     pin_load;
+  logic                     pin_done;
+  logic                     pin_valid_next;
+  logic                     pin_marked;
+  logic                     decide;
+  fill_state_t              fill_state;
+  logic                     accept;
+  logic                     accept_current;
+  logic                     discard;
+  logic                     hold_short;
+  logic                     skip_stripe;
+  logic                     discard_counted;
+  logic                     space_for_word;
+  logic                     accept_ahead;
+  logic                     accept_ahead_first;
+  logic                     current_taken;                             // accepts counted a cycle late
+  logic                     ahead_taken;
+  logic                     ahead_first_taken;
+  logic [HEIGHT_BITS-1:0]   current_lines;                             // lines of the current stripe still due
+  logic [5:0]               current_word;                              // words taken of the line
+  logic                     current_last;                              // the next word completes the stripe
+  logic [HEIGHT_BITS-1:0]   ahead_lines;
+  logic [5:0]               ahead_word;
+  logic                     ahead_last;
+  logic                     ahead_handover;                            // next stripe's words become current
+  logic                     current_closed;
+  logic                     flush;
 
-  logic [31:0]  stage_data;
-  logic [9:0]   stage_address;
-  logic         stage_valid;
-  logic [9:0]   reserve_pointer;
-  logic [10:0]  reserved_count;
-  logic [10:0]  written_count;
+  logic [31:0]             stage_data;
+  logic [9:0]              stage_address;
+  logic                    stage_valid;
+  logic [POINTER_BITS-1:0] reserve_pointer;
+  logic [POINTER_BITS-1:0] reserve_pointer_next;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] current_end;                                // end of the current stripe's words
+  logic [POINTER_BITS-1:0] ahead_end;
+  logic [1:0]              read_half_next;
+  logic                    buffers_empty;
 
   // DRAIN SIDE
-  logic [9:0]              read_pointer;
-  logic [16:0]             drain_halves;
-  logic                    read_issue;
-  logic                    read_macro_free;
-  logic                    unpack_room;
-  logic                    read_macro;
-  logic [1:0]              read_pending;
-  logic [1:0]              read_pending_macro;
-  logic [31:0]             pp0_read_data;
-  logic [31:0]             pp1_read_data;
-  logic [31:0]             pp0_port1_unused;
-  logic [31:0]             pp1_port1_unused;
-  logic [31:0]             read_data;
-  logic [7:0][15:0]        unpack;
-  logic [2:0]              unpack_read;
-  logic [2:0]              unpack_write;
-  logic [3:0]              unpack_count;
-  logic [1:0]              inflight_reads;
+  logic [POINTER_BITS-1:0]   read_pointer;
+  logic                      read_issue;
+  logic                      read_macro_free;
+  logic                      read_macro;
+  logic [1:0]                read_pending;
+  logic [1:0]                read_pending_macro;
+  logic [31:0]               pp0_read_data;
+  logic [31:0]               pp1_read_data;
+  logic [31:0]               pp0_port1_unused;
+  logic [31:0]               pp1_port1_unused;
+  logic [31:0]               read_data;
+  logic [UNPACK_DEPTH-1:0][15:0] unpack;
+  logic [UNPACK_BITS-1:0]    unpack_read;
+  logic [UNPACK_BITS-1:0]    unpack_write;
+  logic [UNPACK_BITS:0]      unpack_count;
+  logic [UNPACK_BITS:0]      unpack_credit;                            // free entries less reads in flight
 
   logic                      drain_active;
   logic [LINE_TIME_BITS-1:0] drain_line;
-  logic [COLUMN_BITS-1:0]    drain_column;
-  logic [INDEX_BITS-1:0]     drain_index;
-  logic [HEIGHT_BITS:0]      last_l0_line;                            // H + 3
-  logic [HEIGHT_BITS:0]      last_l1_line;                            // H + 9
-  logic [BANDS-1:0]          position_bands;
-  logic [1:0]                position_count;
-  logic signed [INDEX_BITS+1:0] available_coefficients;
-  logic [1:0]                present_count;
-  logic                      position_ready;
-  logic                      position_advance;
-  logic [BANDS-1:0]          band_push;
-  logic [BANDS-1:0][16:0]    band_entry;
+  logic [COLUMN_BITS-2:0]    drain_pair;
+  logic                      line_l0;
+  logic                      line_l1;
+  logic                      line_g2;
+  logic                      next_l0;
+  logic                      next_l1;
+  logic                      next_g2;
+  logic                      pair_g2;
+  logic [2:0]                pair_count;
+  logic [LINE_TIME_BITS-1:0] drain_line_next;
+  logic                      drain_last_line;
+  logic                      pair_complete;                            // the unpack buffer holds the whole pair
+  logic                      stripe_drained;                           // every word of the stripe has landed
+  logic [2:0]                present_count;
+  logic                      pair_ready;
+  logic                      pair_advance;
+  logic [2:0]                l1_slot;
+  logic [2:0]                g2_slot;
+  logic [BANDS-1:0][BAND_POINTER_BITS:0] band_room;
+  logic [BANDS-1:0][1:0]     band_pushes;
+  logic [1:0][16:0]          l0_entry;
+  logic [16:0]               l1_entry;
+  logic [16:0]               g2_entry;
 
   logic [BANDS-1:0][BAND_DEPTH-1:0][16:0]      band_fifo;
   logic [BANDS-1:0][BAND_POINTER_BITS-1:0]     band_read;
@@ -135,7 +167,10 @@ module mce_prefetch
   logic [BANDS-1:0]                            band_pop;
 
   // STRIPE AND FRAME STARTS
-  assign stripe_start = step && line_time == '0 && column == '0;
+  // The fill and drain take a new stripe in the cycle after its first step, from registers, so that the late
+  // step reaches only enables here. Fill decisions wait from the stripe's opening until then.
+  assign first_position = line_time == '0 && column == '0;
+  assign stripe_start = step && first_position;
   assign frame_start = stripe_start && stripe_frame_first;
 
   // A frame reads priors only when it continues a written-back frame of the same height.
@@ -146,19 +181,27 @@ module mce_prefetch
       last_frame_known <= 1'b0;
       last_filter_on <= 1'b0;
       last_height <= '0;
-      height <= HEIGHT_BITS'(16);
       running_filter_on <= 1'b0;
+      stripe_started <= 1'b0;
+      frame_started <= 1'b0;
+      started_continuing <= 1'b0;
     end else begin
+      stripe_started <= stripe_start;
+      frame_started <= frame_start;
+      started_continuing <= continuing;
       if (frame_start) begin
         last_frame_known <= 1'b1;
         last_filter_on <= stripe_filter_on;
         last_height <= stripe_height;
         running_filter_on <= stripe_filter_on;
       end
-      if (stripe_start) begin
-        height <= stripe_height;
-      end
     end
+  end
+
+  // The height only moves while no stripe runs.
+  always_ff @(posedge clk) begin
+    last_l0_line <= LINE_TIME_BITS'(stripe_height) + LINE_TIME_BITS'(3);
+    last_l1_line <= LINE_TIME_BITS'(stripe_height) + LINE_TIME_BITS'(9);
   end
 
   assign filter_on_next = frame_start ? stripe_filter_on : running_filter_on;
@@ -191,8 +234,6 @@ module mce_prefetch
     end
   end
 
-  assign stripe_words = WORD_COUNT_BITS'(42 * height);
-
   // PRIOR PIN REGISTERS
   assign pin_load = prior_valid && prior_ready;
   assign pin_marked = pin_first || pin_frame;
@@ -221,6 +262,7 @@ module mce_prefetch
   end
 
   assign pin_own = pin_frame && pin_after_taken && pin_tag == own_tag;
+  assign pin_expected = pin_frame && pin_tag == expected_tag;
 
   // A word leaves the pin register at most every second cycle, so ready can be decided a cycle ahead.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -236,9 +278,12 @@ module mce_prefetch
   end
 
   // FILL DECISION
-  // The decision waits while a stripe starts and while the buffers are flushed, so the new stripe's context is
-  // settled first.
-  assign space_for_word = reserve_pointer[8:0] != 9'd0 || reserved_count <= 11'(HALF_WORDS);
+  // A half is entered only once it has been read out: the read pointer is then in the half before it, or has
+  // caught up.
+  assign buffers_empty = read_pointer == reserve_pointer;
+  assign read_half_next = read_pointer[10:9] + 2'd1;
+  assign space_for_word = reserve_pointer[8:0] != 9'd0 || buffers_empty || read_half_next == reserve_pointer[10:9];
+  assign decide = pin_valid && !pin_high_half && !first_position && !stripe_started && !flush && running_filter_on;
 
   always_comb begin
     accept = 1'b0;
@@ -246,15 +291,15 @@ module mce_prefetch
     hold_short = 1'b0;
     skip_stripe = 1'b0;
     discard_counted = 1'b0;
-    if (pin_valid && !pin_high_half && !stripe_start && !flush && running_filter_on) begin
+    if (decide) begin
       case (fill_state)
         FILL_IDLE: begin
           discard = !pin_own;
         end
         FILL_WAIT: begin
           if (stripe_frame_first) begin
-            accept = pin_frame && pin_tag == expected_tag && space_for_word;
-            discard = !(pin_frame && pin_tag == expected_tag) && !pin_own;
+            accept = pin_expected && space_for_word;
+            discard = !pin_expected && !pin_own;
             discard_counted = discard;
           end else if (pin_frame) begin
             hold_short = 1'b1;
@@ -285,13 +330,23 @@ module mce_prefetch
     end
   end
 
+  assign accept_current = accept && (fill_state == FILL_WAIT || fill_state == FILL_CURRENT);
+  assign accept_ahead = accept && fill_state == FILL_AHEAD;
+  assign accept_ahead_first = accept && (fill_state == FILL_DONE || fill_state == FILL_SKIP);
+
   // FILL STATE
+  // A stripe has 42 words for each of its H lines.
+  assign current_last = current_lines == HEIGHT_BITS'(1) && current_word == 6'(LINE_WORDS - 1);
+  assign ahead_last = ahead_lines == HEIGHT_BITS'(1) && ahead_word == 6'(LINE_WORDS - 1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_state <= FILL_IDLE;
-      current_words <= '0;
+      current_lines <= '0;
+      current_word <= '0;
       current_closed <= 1'b1;
-      ahead_words <= '0;
+      ahead_lines <= '0;
+      ahead_word <= '0;
       flush <= 1'b0;
       event_prior_discarded <= 1'b0;
       event_prior_short <= 1'b0;
@@ -299,58 +354,77 @@ module mce_prefetch
       flush <= 1'b0;
       event_prior_discarded <= discard_counted;
       event_prior_short <= hold_short;
-      if (frame_start) begin
-        current_words <= '0;
-        ahead_words <= '0;
+      if (frame_started) begin
+        current_lines <= stripe_height;
+        current_word <= '0;
         flush <= 1'b1;
-        if (continuing && (reserved_count != '0 || stage_valid || pin_high_half)) begin
+        if (started_continuing && (!buffers_empty || stage_valid || pin_high_half)) begin
           event_prior_discarded <= 1'b1;
         end
-        if (continuing) begin
+        if (started_continuing) begin
           fill_state <= FILL_WAIT;
           current_closed <= 1'b0;
         end else begin
           fill_state <= FILL_IDLE;
           current_closed <= 1'b1;
         end
-      end else if (stripe_start) begin
+      end else if (stripe_started) begin
         case (fill_state)
           FILL_DONE, FILL_SKIP: begin
             fill_state <= FILL_WAIT;
-            current_words <= '0;
+            current_lines <= stripe_height;
+            current_word <= '0;
             current_closed <= 1'b0;
           end
           FILL_AHEAD: begin
             fill_state <= FILL_CURRENT;
-            current_words <= ahead_words;
+            current_lines <= ahead_lines;
+            current_word <= ahead_word;
             current_closed <= 1'b0;
           end
           FILL_AHEAD_DONE: begin
             fill_state <= FILL_DONE;
-            current_words <= ahead_words;
             current_closed <= 1'b1;
           end
           FILL_CURRENT: begin
             fill_state <= FILL_WAIT;
-            current_words <= '0;
+            current_lines <= stripe_height;
+            current_word <= '0;
             current_closed <= 1'b0;
             flush <= 1'b1;
           end
           FILL_WAIT: begin
-            current_words <= '0;
+            current_lines <= stripe_height;
+            current_word <= '0;
             current_closed <= 1'b0;
           end
           default: begin
-            current_words <= '0;
             current_closed <= 1'b1;
           end
         endcase
-        ahead_words <= '0;
       end else begin
+        if (current_taken) begin
+          if (current_word == 6'(LINE_WORDS - 1)) begin
+            current_word <= '0;
+            current_lines <= current_lines - 1'b1;
+          end else begin
+            current_word <= current_word + 1'b1;
+          end
+        end
+        if (ahead_first_taken) begin
+          ahead_lines <= stripe_height;
+          ahead_word <= 6'd1;
+        end else if (ahead_taken) begin
+          if (ahead_word == 6'(LINE_WORDS - 1)) begin
+            ahead_word <= '0;
+            ahead_lines <= ahead_lines - 1'b1;
+          end else begin
+            ahead_word <= ahead_word + 1'b1;
+          end
+        end
         case (fill_state)
           FILL_WAIT: begin
             if (accept) begin
-              current_words <= WORD_COUNT_BITS'(1);
               fill_state <= FILL_CURRENT;
             end else if (hold_short) begin
               current_closed <= 1'b1;
@@ -362,8 +436,7 @@ module mce_prefetch
           end
           FILL_CURRENT: begin
             if (accept) begin
-              current_words <= current_words + 1'b1;
-              if (current_words + 1'b1 == stripe_words) begin
+              if (current_last) begin
                 current_closed <= 1'b1;
                 fill_state <= FILL_DONE;
               end
@@ -374,14 +447,12 @@ module mce_prefetch
           end
           FILL_DONE, FILL_SKIP: begin
             if (accept) begin
-              ahead_words <= WORD_COUNT_BITS'(1);
               fill_state <= FILL_AHEAD;
             end
           end
           FILL_AHEAD: begin
             if (accept) begin
-              ahead_words <= ahead_words + 1'b1;
-              if (ahead_words + 1'b1 == stripe_words) begin
+              if (ahead_last) begin
                 fill_state <= FILL_AHEAD_DONE;
               end
             end else if (hold_short) begin
@@ -395,42 +466,75 @@ module mce_prefetch
     end
   end
 
-  // PING-PONG WRITES
-  // A write always goes ahead, and a read takes the macro that is not written in that cycle.
-  always_ff @(posedge clk) begin
-    if (accept || pin_high_half) begin
-      stage_data <= pin_high_half ? pin_data[63:32] : pin_data[31:0];
-      stage_address <= pin_high_half ? reserve_pointer - 10'd1 : reserve_pointer;
+  // The word counts follow the accepts a cycle late. Accepts are at least two cycles apart (the high half takes
+  // the cycle after one), and none comes in a stripe's first step cycle, so every decision and every takeover
+  // in the cycle after that step sees the counts up to date.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_taken <= 1'b0;
+      ahead_taken <= 1'b0;
+      ahead_first_taken <= 1'b0;
+    end else begin
+      current_taken <= accept_current;
+      ahead_taken <= accept_ahead;
+      ahead_first_taken <= accept_ahead_first;
     end
   end
 
+  // Words of the next stripe already taken, handed to the drain when that stripe starts.
+  assign ahead_handover = !frame_started && (fill_state == FILL_AHEAD || fill_state == FILL_AHEAD_DONE);
+
+  // PING-PONG WRITES
+  // A write always goes ahead, and a read takes the macro that is not written in that cycle. A 64-bit word
+  // takes an even address and the one after it.
+  always_ff @(posedge clk) begin
+    if (accept || pin_high_half) begin
+      stage_data <= pin_high_half ? pin_data[63:32] : pin_data[31:0];
+      stage_address <= pin_high_half ? {stage_address[9:1], 1'b1} : reserve_pointer[9:0];
+    end
+  end
+
+  assign reserve_pointer_next = reserve_pointer + POINTER_BITS'(2);
+
+  // The drain reads up to current_end, so the next stripe's words stay in the buffers until that stripe starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       reserve_pointer <= '0;
-      reserved_count <= '0;
-      written_count <= '0;
+      write_pointer <= '0;
+      current_end <= '0;
+      ahead_end <= '0;
     end else if (flush) begin
       stage_valid <= 1'b0;
       reserve_pointer <= '0;
-      reserved_count <= '0;
-      written_count <= '0;
+      write_pointer <= '0;
+      current_end <= '0;
+      ahead_end <= '0;
     end else begin
       stage_valid <= accept || pin_high_half;
       if (accept) begin
-        reserve_pointer <= reserve_pointer + 10'd2;
+        reserve_pointer <= reserve_pointer_next;
       end
-      reserved_count <= reserved_count + (accept ? 11'd2 : 11'd0) - 11'(read_issue);
-      written_count <= written_count + 11'(stage_valid) - 11'(read_issue);
+      if (stage_valid) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (stripe_started) begin
+        current_end <= ahead_handover ? ahead_end : reserve_pointer;
+      end else if (accept_current) begin
+        current_end <= reserve_pointer_next;
+      end
+      if (accept_ahead || accept_ahead_first) begin
+        ahead_end <= reserve_pointer_next;
+      end
     end
   end
 
-  assign read_macro_free = !(stage_valid && stage_address[9] == read_pointer[9]);
-  assign unpack_room = 5'(unpack_count) + {2'b0, inflight_reads, 1'b0} + 5'd2 <= 5'd8;
-  assign read_issue = !flush && written_count != '0 && drain_halves < {current_words, 1'b0} && read_macro_free
-                      && unpack_room;
-
+  // READ ISSUE
+  // Only the current stripe's words are read, so the unpack buffer never holds the next stripe's.
   assign read_macro = read_pointer[9];
+  assign read_macro_free = !(stage_valid && stage_address[9] == read_macro);
+  assign read_issue = !flush && !stripe_started && read_pointer != write_pointer && read_pointer != current_end
+                      && read_macro_free && unpack_credit >= (UNPACK_BITS+1)'(2);
 
   mce_sram_512x32 u_pp0 (
     .clk         (clk),
@@ -467,33 +571,25 @@ module mce_prefetch
       read_pointer <= '0;
       read_pending <= '0;
       read_pending_macro <= '0;
-      drain_halves <= '0;
     end else if (flush) begin
       read_pointer <= '0;
       read_pending <= '0;
-      drain_halves <= '0;
     end else begin
       if (read_issue) begin
-        read_pointer <= read_pointer + 10'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       read_pending <= {read_pending[0], read_issue};
       read_pending_macro <= {read_pending_macro[0], read_macro};
-      if (stripe_start) begin
-        drain_halves <= '0;
-      end else if (read_issue) begin
-        drain_halves <= drain_halves + 1'b1;
-      end
     end
   end
 
-  assign inflight_reads = 2'(read_pending[0]) + 2'(read_pending[1]);
   assign read_data = read_pending_macro[1] ? pp1_read_data : pp0_read_data;
 
   // UNPACK BUFFER
   always_ff @(posedge clk) begin
     if (read_pending[1]) begin
       unpack[unpack_write] <= read_data[15:0];
-      unpack[unpack_write + 3'd1] <= read_data[31:16];
+      unpack[unpack_write + 1'b1] <= read_data[31:16];
     end
   end
 
@@ -502,71 +598,76 @@ module mce_prefetch
       unpack_read <= '0;
       unpack_write <= '0;
       unpack_count <= '0;
+      unpack_credit <= (UNPACK_BITS+1)'(UNPACK_DEPTH);
     end else if (flush) begin
       unpack_read <= '0;
       unpack_write <= '0;
       unpack_count <= '0;
+      unpack_credit <= (UNPACK_BITS+1)'(UNPACK_DEPTH);
     end else begin
       if (read_pending[1]) begin
-        unpack_write <= unpack_write + 3'd2;
+        unpack_write <= unpack_write + UNPACK_BITS'(2);
       end
-      if (position_advance) begin
-        unpack_read <= unpack_read + 3'(present_count);
+      if (pair_advance) begin
+        unpack_read <= unpack_read + UNPACK_BITS'(present_count);
       end
-      unpack_count <= unpack_count + (read_pending[1] ? 4'd2 : 4'd0) - (position_advance ? 4'(present_count) : 4'd0);
+      unpack_count <= unpack_count + (read_pending[1] ? (UNPACK_BITS+1)'(2) : '0)
+                      - (pair_advance ? (UNPACK_BITS+1)'(present_count) : '0);
+      unpack_credit <= unpack_credit - (read_issue ? (UNPACK_BITS+1)'(2) : '0)
+                       + (pair_advance ? (UNPACK_BITS+1)'(present_count) : '0);
     end
   end
 
   // DRAIN SEQUENCER
-  // The sequencer walks the stripe's slots in frame-store order and gives each band its entries.
+  // The sequencer walks the stripe's slots two columns at a time in frame-store order, so it can run ahead of
+  // the step after a wait. A pair holds L0 of both columns, then L1 and G2 of the odd column. The unpack buffer
+  // holds only the current stripe's coefficients, so once the stripe is closed and read out, what it holds is
+  // all that is left, and the rest of the stripe goes without priors.
+  assign next_l0 = drain_line < last_l0_line;
+  assign next_l1 = !drain_line[0] && drain_line >= LINE_TIME_BITS'(10) && drain_line < last_l1_line;
+  assign next_g2 = drain_line[1:0] == 2'd2 && drain_line >= LINE_TIME_BITS'(6) && drain_line < last_l0_line;
+
+  assign pair_g2 = line_g2 && drain_pair[0];
+  assign pair_count = (line_l0 ? 3'd2 : 3'd0) + 3'(line_l1) + 3'(pair_g2);
+  assign pair_complete = unpack_count >= (UNPACK_BITS+1)'(pair_count);
+  assign present_count = pair_complete ? pair_count : unpack_count[2:0];
+
+  assign band_pushes[0] = line_l0 ? 2'd2 : 2'd0;
+  assign band_pushes[1] = 2'(line_l1);
+  assign band_pushes[2] = 2'(pair_g2);
+
   always_comb begin
-    position_bands[0] = drain_line >= LINE_TIME_BITS'(4) && {1'b0, drain_line} <= last_l0_line;
-    position_bands[1] = drain_line[0] && drain_line >= LINE_TIME_BITS'(11) && {1'b0, drain_line} <= last_l1_line
-                        && drain_column[0];
-    position_bands[2] = drain_line[1:0] == 2'd3 && drain_line >= LINE_TIME_BITS'(7)
-                        && {1'b0, drain_line} <= last_l0_line && drain_column[1:0] == 2'd3;
+    pair_ready = drain_active && !stripe_started && !flush && (pair_complete || current_closed && stripe_drained);
+    for (int b = 0; b < BANDS; b++) begin
+      band_room[b] = (BAND_POINTER_BITS+1)'(BAND_DEPTH) - band_count[b];
+      if (band_room[b] < (BAND_POINTER_BITS+1)'(band_pushes[b])) begin
+        pair_ready = 1'b0;
+      end
+    end
   end
 
-  assign position_count = 2'(position_bands[0]) + 2'(position_bands[1]) + 2'(position_bands[2]);
-  assign available_coefficients = $signed({2'b0, current_words, 2'b0}) - $signed({2'b0, drain_index});
+  assign pair_advance = pair_ready;
 
-  always_comb begin
-    if (available_coefficients >= $signed((INDEX_BITS+2)'(position_count))) begin
-      present_count = position_count;
-    end else if (available_coefficients > 0) begin
-      present_count = 2'(available_coefficients);
+  assign l1_slot = line_l0 ? 3'd2 : 3'd0;
+  assign g2_slot = line_l1 ? 3'd3 : 3'd2;
+  assign l0_entry[0] = {present_count > 3'd0, unpack[unpack_read]};
+  assign l0_entry[1] = {present_count > 3'd1, unpack[unpack_read + 1'b1]};
+  assign l1_entry = {present_count > l1_slot, unpack[unpack_read + UNPACK_BITS'(l1_slot)]};
+  assign g2_entry = {present_count > g2_slot, unpack[unpack_read + UNPACK_BITS'(g2_slot)]};
+
+  // A line lasts at least 64 cycles, so the next line number and the last-line flag are prepared a cycle late.
+  always_ff @(posedge clk) begin
+    drain_line_next <= drain_line + 1'b1;
+    drain_last_line <= drain_line == last_l1_line;
+  end
+
+  // The drained flag is taken a cycle late. It is cleared whenever the stripe's end moves, by an accept or a
+  // takeover, so it is never set while words of a closed stripe are still to land.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_drained <= 1'b0;
     end else begin
-      present_count = 2'd0;
-    end
-  end
-
-  always_comb begin
-    position_ready = drain_active && !stripe_start && !flush;
-    if (!current_closed && present_count != position_count) begin
-      position_ready = 1'b0;
-    end
-    if (unpack_count < 4'(present_count)) begin
-      position_ready = 1'b0;
-    end
-    for (int b = 0; b < BANDS; b++) begin
-      if (position_bands[b] && band_count[b] == (BAND_POINTER_BITS+1)'(BAND_DEPTH)) begin
-        position_ready = 1'b0;
-      end
-    end
-  end
-
-  assign position_advance = position_ready;
-
-  always_comb begin
-    logic [1:0] slot;
-    slot = 2'd0;
-    band_push = '0;
-    for (int b = 0; b < BANDS; b++) begin
-      band_entry[b] = {slot < present_count, unpack[unpack_read + 3'(slot)]};
-      if (position_bands[b]) begin
-        band_push[b] = position_advance;
-        slot = slot + 2'd1;
-      end
+      stripe_drained <= !stripe_started && !accept_current && read_pointer == current_end && read_pending == '0;
     end
   end
 
@@ -574,24 +675,28 @@ module mce_prefetch
     if (!rst_n) begin
       drain_active <= 1'b0;
       drain_line <= '0;
-      drain_column <= '0;
-      drain_index <= '0;
-      last_l0_line <= '0;
-      last_l1_line <= '0;
-    end else if (stripe_start) begin
+      drain_pair <= '0;
+      line_l0 <= 1'b0;
+      line_l1 <= 1'b0;
+      line_g2 <= 1'b0;
+    end else if (stripe_started) begin
       drain_active <= 1'b1;
       drain_line <= LINE_TIME_BITS'(4);
-      drain_column <= '0;
-      drain_index <= '0;
-      last_l0_line <= {1'b0, stripe_height} + (HEIGHT_BITS+1)'(3);
-      last_l1_line <= {1'b0, stripe_height} + (HEIGHT_BITS+1)'(9);
-    end else if (position_advance) begin
-      drain_index <= drain_index + INDEX_BITS'(position_count);
-      drain_column <= drain_column + 1'b1;
-      if (drain_column == '1) begin
-        drain_line <= drain_line + 1'b1;
-        if ({1'b0, drain_line} == last_l1_line) begin
-          drain_active <= 1'b0;
+      drain_pair <= '0;
+      line_l0 <= 1'b1;
+      line_l1 <= 1'b0;
+      line_g2 <= 1'b0;
+    end else begin
+      if (pair_advance) begin
+        drain_pair <= drain_pair + 1'b1;
+        if (drain_pair == (COLUMN_BITS-1)'(PAIRS - 1)) begin
+          drain_line <= drain_line_next;
+          line_l0 <= next_l0;
+          line_l1 <= next_l1;
+          line_g2 <= next_g2;
+          if (drain_last_line) begin
+            drain_active <= 1'b0;
+          end
         end
       end
     end
@@ -601,10 +706,15 @@ module mce_prefetch
   assign band_pop = step ? band_valid : '0;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < BANDS; b++) begin
-      if (band_push[b]) begin
-        band_fifo[b][band_write[b]] <= band_entry[b];
-      end
+    if (pair_advance && line_l0) begin
+      band_fifo[0][band_write[0]] <= l0_entry[0];
+      band_fifo[0][band_write[0] + 1'b1] <= l0_entry[1];
+    end
+    if (pair_advance && line_l1) begin
+      band_fifo[1][band_write[1]] <= l1_entry;
+    end
+    if (pair_advance && pair_g2) begin
+      band_fifo[2][band_write[2]] <= g2_entry;
     end
   end
 
@@ -615,13 +725,14 @@ module mce_prefetch
       band_count <= '0;
     end else begin
       for (int b = 0; b < BANDS; b++) begin
-        if (band_push[b]) begin
-          band_write[b] <= band_write[b] + 1'b1;
+        if (pair_advance) begin
+          band_write[b] <= band_write[b] + BAND_POINTER_BITS'(band_pushes[b]);
         end
         if (band_pop[b]) begin
           band_read[b] <= band_read[b] + 1'b1;
         end
-        band_count[b] <= band_count[b] + (BAND_POINTER_BITS+1)'(band_push[b]) - (BAND_POINTER_BITS+1)'(band_pop[b]);
+        band_count[b] <= band_count[b] + (pair_advance ? (BAND_POINTER_BITS+1)'(band_pushes[b]) : '0)
+                         - (BAND_POINTER_BITS+1)'(band_pop[b]);
       end
     end
   end

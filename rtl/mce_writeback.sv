@@ -207,9 +207,20 @@ module mce_writeback
     end
   end
 
+  // Marks and tag are reset, so that no control output is unknown after reset; the data needs no reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_tag <= '0;
+      wb_first <= 1'b0;
+      wb_frame <= 1'b0;
+    end else if (pop) begin
+      {wb_tag, wb_first, wb_frame} <= buffer[read_pointer][69:64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      {wb_tag, wb_first, wb_frame, wb_data} <= buffer[read_pointer];
+      wb_data <= buffer[read_pointer][63:0];
     end
   end
 
