@@ -68,3 +68,13 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - n/a
      - n/a
      - n/a
+   * - Prefetch fix
+     - Prefetch throughput and timing
+     - 0c75829
+     - bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

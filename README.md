@@ -27,8 +27,8 @@ whole sign-off run has been made yet, because the layout stops at global routing
 | Outline | 1.6:1, 40% starting utilization | 2276.5 x 1432.6 um (1.589:1), 40.00% | Trial synthesis |
 | Pin edges, layers | W, E, N, S as specified; met1 to met4 | floorplan check passes; routing not yet done | Base placement |
 | Static IR drop | 3% per rail, SRAMs at 4 mW | not yet measured | none |
-| Latency | fixed, at most 28 stripe lines | 14 lines by construction; the latency run misses its slot by one cycle in stripes with priors (pending) | First bench run |
-| Throughput | 1000 pixels per kilocycle in and out | 979 in, 978 out (pending); 1000 in stripes without priors | First bench run |
+| Latency | fixed, at most 28 stripe lines | 14 lines; every output word of the latency run leaves exactly 14 line periods plus a constant after its input | Prefetch fix |
+| Throughput | 1000 pixels per kilocycle in and out | 1000 in, 1000 out within stripes; 695 across stripe boundaries at H = 32, because stripes do not overlap the flush | Prefetch fix |
 | Cells | about 36,000 (limit 72,000) | 26,617 cells, 393,706 um2 with scan flops | Trial synthesis |
 | Narrowed revision | at most 48%; pins kept | 46.70%; all 238 pins where the base has them; global route overflows 6285 tracks | Narrowed global route |
 
