@@ -133,3 +133,44 @@ readme-picture: $(FLOW)/place/mce.odb flow/picture.tcl
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW)/place/readme_picture.log 2>&1 \
 		|| { tail -20 $(FLOW)/place/readme_picture.log; exit 1; }
 .PHONY: readme-picture
+
+# SCAN CHECKS
+# The chains are stitched inside the placement stage, which writes their order beside its database. The shift
+# check traces every chain in the netlist and shifts a pattern through all of them; the reset check starts the RTL
+# and the placed netlist unknown and looks for unknown control outputs after both resets. SCAN_NETLIST,
+# RESET_RTL_DIR and RESET_NETLIST take other inputs.
+include tools/scan.mk
+$(STAGES)/place/mce.odb: flow/stitch.tcl
+$(STAGES)/place/scan_chains.txt: $(STAGES)/place/mce.odb ;
+
+SCAN_NETLIST ?= $(STAGES)/place/mce.v
+SCAN_DIR ?= $(STAGES)/scan
+RESET_RTL_DIR ?= rtl
+RESET_RTL_FILES = $(RTL_FILES:rtl/%=$(RESET_RTL_DIR)/%)
+RESET_NETLIST ?= $(STAGES)/place/mce.v
+RESET_DIR ?= $(STAGES)/reset
+
+scan-shift: $(SCAN_NETLIST) $(STAGES)/place/scan_chains.txt scripts/scan_chains tests/scan/mce_scan_tb.sv
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/chains.svh
+	@start=$$(date +%s); scripts/scan_chains $(SCAN_NETLIST) $(STAGES)/place/scan_chains.txt $(SCAN_DIR)/chains.svh \
+		> $(SCAN_DIR)/trace.log 2>&1; trace=$$?; cat $(SCAN_DIR)/trace.log; \
+	$(SCAN_SHIFT_RUN) > $(SCAN_DIR)/shift.log 2>&1; shift=$$?; \
+	grep -E "^(chain|scan shift)|ERROR" $(SCAN_DIR)/shift.log; \
+	echo "scan shift: trace exit $$trace, simulation exit $$shift after $$(( $$(date +%s) - start )) s"; \
+	test $$trace = 0 && test $$shift = 0 && grep -q "^scan shift: all 17 chains passed" $(SCAN_DIR)/shift.log
+
+reset-x: $(RESET_RTL_FILES) tests/reset/mce_reset_tb.sv
+	@mkdir -p $(RESET_DIR)
+	@$(RESET_RTL_RUN) > $(RESET_DIR)/rtl.log 2>&1; status=$$?; grep "is unknown" $(RESET_DIR)/rtl.log | head -10; \
+		grep -E "^reset|ERROR" $(RESET_DIR)/rtl.log; echo "reset, RTL: simulation exit $$status"; \
+		test $$status = 0 && grep -q "^reset: no control output unknown" $(RESET_DIR)/rtl.log
+
+reset-x-netlist: $(RESET_NETLIST) tests/reset/mce_reset_tb.sv
+	@mkdir -p $(RESET_DIR)
+	@$(RESET_NETLIST_RUN) > $(RESET_DIR)/netlist.log 2>&1; status=$$?; grep "is unknown" $(RESET_DIR)/netlist.log | head -10; \
+		grep -E "^reset|ERROR" $(RESET_DIR)/netlist.log; echo "reset, netlist: simulation exit $$status"; \
+		test $$status = 0 && grep -q "^reset: no control output unknown" $(RESET_DIR)/netlist.log
+
+scan-checks: scan-shift reset-x reset-x-netlist
+.PHONY: scan-shift reset-x reset-x-netlist scan-checks

@@ -50,6 +50,7 @@ foreach box $band_macros {
 
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven
+source flow/stitch.tcl
 
 # The density limits have done their work once the cells are spread, and the legalizer takes them for hard.
 foreach channel $channels {

@@ -62,4 +62,9 @@ reason = "the SRAM view limits address and mask slew to 0.04 ns, which no cell d
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops become scan flops after the floorplan and the chains are stitched by location after placement"
+reason = "flops become scan flops after the floorplan, and the chains, their lockup latches and the scan_en buffer tree are added by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches, open while the launching clock is low, where a scan chain passes from one clock-gate branch to another, so that skew between the branches cannot break hold in shift"
