@@ -9,8 +9,8 @@ space := $(empty) $(empty)
 quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
 # EQUIVALENCE
-# The last netlist of the placement stage against the RTL. Scan flops are in, but the chains are not stitched, so
-# the test inputs are held in functional mode and the scan outputs are taken off both sides.
+# The last netlist of the placement stage against the RTL. The RTL has no scan chains, so the test inputs are held
+# in functional mode and the scan outputs are taken off both sides.
 EQUIVALENCE_STAGE ?= place
 EQUIVALENCE_NETLIST ?= $(STAGES)/$(EQUIVALENCE_STAGE)/mce.v
 EQUIVALENCE_DIR ?= $(STAGES)/equivalence
