@@ -403,6 +403,6 @@ Scan
    * - ``scan_out[16:0]``
      - out
      - south
-     - Chain outputs. Low in functional mode before the chains are stitched.
+     - Chain outputs, driven by the last flop of each chain.
 
 In functional mode ``scan_en`` and ``test_mode`` are held low.
