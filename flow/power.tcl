@@ -12,7 +12,23 @@ define_pdn_grid -name core -voltage_domains CORE -pins met4
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid core -layers {met1 met4}
+
+# The met4 straps stop at the macros' keep-out: a met4 obstruction over each keep-out holds them off while the grid
+# is drawn. Ending at the outline, they left 42 spacing faults against the SRAMs' met4 pins on the port edges that
+# no route could mend.
+set halo [dbu $macro_keep_out]
+set keep_outs {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_outs [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer met4] \
+            [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
 pdngen
+foreach keep_out $keep_outs {
+    odb::dbObstruction_destroy $keep_out
+}
 
 # MACRO SUPPLY PINS
 # Obstructions seal each SRAM's supply ring below met5, so the block grid cannot reach it. The ring's met4 stripes
