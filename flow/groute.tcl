@@ -1,12 +1,11 @@
 source flow/setup.tcl
 load_stage place
 
-# Met5 belongs to the chip. Lower layers give up more capacity, since pins and rails crowd them.
+# Met5 belongs to the chip.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 global_route -allow_congestion -congestion_report_file $stages/groute/congestion.rpt
 

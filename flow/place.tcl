@@ -5,8 +5,9 @@ set core [$block getCoreArea]
 set keep [dbu $macro_keep_out]
 
 # CHANNELS
-# The placer would fill the gaps between row macros, and global routing then overflows at their mouths, so soft
-# blockages keep logic out of them. The channels above and below DLB and RLB carry the traffic past them, so they
+# The placer would fill the gaps between row macros, and global routing then overflows at their mouths, so the gaps
+# are held to a low density. Emptied altogether they took a sixth of the free area and left the band too full to
+# route in the narrowed revision. The channels above and below DLB and RLB carry the traffic past them, so they
 # are held to a low density that leaves room for the cells at the macros' own pins.
 set row_macros {}
 set band_macros {}
@@ -20,12 +21,13 @@ foreach inst [$block getInsts] {
     }
 }
 set row_macros [lsort -integer -index 1 [lsort -integer -index 0 $row_macros]]
+set gaps {}
 foreach left [lrange $row_macros 0 end-1] right [lrange $row_macros 1 end] {
     lassign $left x0 y0 x1 y1
     lassign $right next_x0 next_y0
     if {$y0 != $next_y0} continue
-    create_blockage -soft -region [list [microns [expr {$x1 + $keep}]] [microns $y0] \
-        [microns [expr {$next_x0 - $keep}]] [microns $y1]]
+    lappend gaps [create_blockage -max_density $gap_density -region [list [microns [expr {$x1 + $keep}]] \
+        [microns $y0] [microns [expr {$next_x0 - $keep}]] [microns $y1]]]
 }
 set band_y0 [$core yMin]
 set band_y1 [$core yMax]
@@ -53,7 +55,7 @@ global_placement -density $place_density -timing_driven
 source flow/stitch.tcl
 
 # The density limits have done their work once the cells are spread, and the legalizer takes them for hard.
-foreach channel $channels {
+foreach channel [concat $channels $gaps] {
     odb::dbBlockage_destroy $channel
 }
 

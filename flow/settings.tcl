@@ -15,6 +15,9 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+# Global routing capacity held back for pin access and vias. Rails, straps and macro obstructions are taken off
+# the capacity already, so met1 and met2 keep the kit's 0.2 and met3 and met4, above the pins, keep 0.1.
+set routing_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
 
 # POWER
 set rail_width 0.48
@@ -24,7 +27,21 @@ set strap_pitch 40.48
 # PLACEMENT
 set place_density 0.55
 set channel_density 40          ;# percent allowed in the channels beside DLB and RLB
+set gap_density 30              ;# percent allowed in the gaps between row macros
+
+# CLOCK TREE
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_offset 10.0      ;# root buffers this far into the band above the keep-out
+set clock_max_skew 0.3          ;# ns, with what routing may add
+set clock_max_slew 0.25         ;# ns at the slow corner, for 150 ps at typical
+
+# TIMING REPAIR
+set setup_margin 0.1            ;# ns, for the wires to come
+set hold_margin 0.1             ;# ns at the fast corner, for extraction and the typical-only SRAM views
+set electrical_margin 10        ;# percent of the slew and capacitance limits
 
 # CELLS
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
