@@ -24,6 +24,7 @@ export PLATFORM_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export MACRO_LIBS := $(MACROS:%=$(FLOW)/views/%.lib)
 export MACRO_LEFS := $(MACROS:%=$(FLOW)/views/%.lef)
 export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
@@ -113,7 +114,7 @@ equivalence: $(EQUIVALENCE_JOB)
 	$(EQUIVALENCE_RUN)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW)/,views synth floorplan place groute narrow equivalence)
+	rm -rf $(addprefix $(FLOW)/,views synth floorplan place groute cts route final narrow equivalence)
 
 .PHONY: all views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
@@ -174,3 +175,37 @@ reset-x-netlist: $(RESET_NETLIST) tests/reset/mce_reset_tb.sv
 
 scan-checks: scan-shift reset-x reset-x-netlist
 .PHONY: scan-shift reset-x reset-x-netlist scan-checks
+
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the database of the one before; global routing above stays a check of the placement.
+cts: $(STAGES)/cts/mce.odb
+route: $(STAGES)/route/mce.odb
+final: $(STAGES)/final/mce.odb
+gds: $(STAGES)/final/mce.gds
+
+CORNERS := flow/corners.tcl
+$(STAGES)/cts/mce.odb: $(STAGES)/place/mce.odb $(SETUP) $(CORNERS) flow/cts.tcl
+$(STAGES)/route/mce.odb: $(STAGES)/cts/mce.odb $(SETUP) $(CORNERS) flow/route.tcl
+$(STAGES)/final/mce.odb: $(STAGES)/route/mce.odb $(SETUP) $(CORNERS) flow/finish.tcl
+	@mkdir -p $(@D)
+	$(PNR_RUN) -log $(@D)/final.log flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
+	@grep -h "^FLOW " $(@D)/final.log || true
+
+# The GDS is streamed from the final DEF with the kit's cell layouts and the SRAM layouts.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+STREAM_LEFS := $(TECH_LEF) $(CELL_LEF) $(abspath $(MACRO_LEFS))
+STREAM_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
+$(STAGES)/final/mce.gds: $(STAGES)/final/mce.odb flow/stream.py
+	$(PYTHON) flow/stream.py $(STAGES)/final/mce.def $@ mce $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS) \
+		> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@tail -1 $(@D)/stream.log
+
+# SIGN-OFF
+# From a clean flow folder to GDS, then the sign-off command and the project's own checks.
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds
+	signoff run $(CONFIG) --out build/signoff/$(VARIANT) -j $(THREADS)
+	$(MAKE) check-floorplan scan-checks
+
+.PHONY: cts route final gds signoff

@@ -1,0 +1,57 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corner_stage cts
+set_propagated_clock [all_clocks]
+file mkdir $stages/route
+
+# GLOBAL ROUTING
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -allow_congestion -congestion_report_file $stages/route/congestion.rpt
+set report [open $stages/route/congestion.rpt]
+set gcells 0
+set overflow 0
+foreach {- excess} [regexp -all -inline {congestion:(\d+)} [read $report]] {
+    incr gcells
+    incr overflow $excess
+}
+close $report
+report_figure congested_gcells $gcells
+report_figure overflow_tracks $overflow
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+estimate_parasitics -global_routing
+# Extraction reads some long nets above their estimate, so slew and load keep a tenth of their limits in hand.
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corner_figures
+
+# ANTENNAS
+# The SRAM abstracts carry gate areas, so their long input nets are protected here too.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+detailed_placement
+check_placement
+
+# DETAILED ROUTING
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $stages/route/drc.rpt
+
+# Rerouted long nets can break the antenna rules again, so one more round of repair follows on the routed wires.
+if {[check_antennas]} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_placement
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $stages/route/drc.rpt
+}
+set report [open $stages/route/drc.rpt]
+report_figure router_violations [regexp -all {violation type} [read $report]]
+close $report
+report_figure antenna_violations [check_antennas -report_file $stages/route/antenna.rpt]
+save_stage route
