@@ -200,6 +200,15 @@ $(STAGES)/final/mce.gds: $(STAGES)/final/mce.odb flow/stream.py
 		> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	@tail -1 $(@D)/stream.log
 
+# CLOCK FIGURES
+# Insertion delay, skew and clock-pin slew of both clocks at both corners, on the final database.
+clocks: $(STAGES)/clocks/clocks.rpt
+$(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/clocks.tcl
+	@mkdir -p $(@D)
+	$(PNR_RUN) -log $(@D)/clocks.log flow/clocks.tcl > /dev/null 2>&1 || { tail -30 $(@D)/clocks.log; exit 1; }
+	@grep -h "^FLOW " $(@D)/clocks.log
+.PHONY: clocks
+
 # SIGN-OFF
 # From a clean flow folder to GDS, then the sign-off command and the project's own checks.
 signoff:

@@ -1,0 +1,33 @@
+source flow/setup.tcl
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_corner_stage final
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# CLOCK FIGURES
+# Insertion delay and skew at the register clock pins for each clock and corner, from the timer's latency report,
+# and the worst slew at those pins. The report keeps the 5% derates, so the skew holds their spread as well.
+file mkdir $stages/clocks
+set report [open $stages/clocks/clocks.rpt w]
+foreach clock {clk ring_clk} {
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_clock_latency -clock $clock -corner $corner -digits 3
+        set text [sta::redirect_string_end]
+        puts $report "$clock $corner\n$text"
+        if {![regexp {rise -> rise.*?\n\s*([\d.]+)\s+([\d.]+)\s+latency} $text -> minimum maximum]} {
+            puts "ERROR no latency for $clock at $corner"
+            exit 1
+        }
+        report_figure ${clock}_${corner}_latency_min_ns $minimum
+        report_figure ${clock}_${corner}_latency_max_ns $maximum
+        report_figure ${clock}_${corner}_skew_ns [format %.3f [expr {$maximum - $minimum}]]
+    }
+    set worst 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    report_figure ${clock}_clock_pin_slew_ps [format %.0f [expr {1000 * $worst}]]
+}
+close $report
