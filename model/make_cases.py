@@ -163,7 +163,7 @@ def realistic_tables(variant=0):
             if noise[segment] != 256:
                 writes.append((noise_address(band, segment), noise[segment]))
         writes.append((threshold_low_address(band), 64 + 8 * band))
-        writes.append((threshold_high_address(band), 160))
+        writes.append((threshold_high_address(band), 180))
         writes.append((shifts_address(band), (0x134, 0x123, 0x023)[band]))
     slope0 = [192, 192, 192, 320, 320, 320, 448, 448, 448, 448, 448, 384, 384, 384, 256, 256]
     slope1 = [224, 224, 224, 320, 320, 320, 320, 320, 320, 320, 320, 320, 288, 288, 256, 256]
@@ -456,9 +456,11 @@ def case_gains():
 
 
 def case_latency():
-    """A source with a fixed line period of 160 cycles, bottom-edge pattern, filter on, two frames of two stripes."""
+    """A source with a fixed line period of 160 cycles, bottom-edge pattern, filter on, two frames of two stripes.
+    The L0 weight of motion segment 3 lies just above THRESHOLD_HIGH, so that the small motion of the quiet field
+    picks its decay shift by that comparison."""
     case = Case("latency", 505)
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + realistic_tables(2))
+    case.registers([(CONTROL, 1), (HEIGHT, 16)] + realistic_tables(2) + [(noise_address(0, 3), 184)])
     for frame in range(2):
         for stripe in range(2):
             case.stripe(bottom_edge_image(case.rng, 16), frame_first=stripe == 0)
@@ -468,15 +470,15 @@ def case_latency():
 
 
 def case_core_reset():
-    """Two core resets in mid-traffic. The first cuts frame 0 (tag 0) in its second stripe after three ring writes;
-    the second cuts frame 3, which continues frame 2, after an even number of ring accesses, with a write cut by it.
+    """Two core resets in mid-traffic. The first cuts frame 0 (tag 0) in its second stripe after three ring writes,
+    once the stripe's output has started, so that words wait in the output buffer; the second cuts frame 3, which continues frame 2, after an even number of ring accesses, with a write cut by it.
     After each reset ID is read first, and the first pixel offered is a stripe start without frame start, which is
     dropped with the rest of its partial stripe. The first frame after each reset runs without priors with tag 0 and
     the next one continues it."""
     case = Case("core_reset", 606)
     case.registers([(CONTROL, 1), (HEIGHT, 16), (noise_address(0, 4), 100)])
     case.stripe(workload_image(case.rng, 16, 0, 0), frame_first=True)
-    case.words.extend(partial_stripe(workload_image(case.rng, 16, 0, 1), 1000))
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, 0, 1), 1900))
     case.core_reset()
     case.traffic("read", 0x0000)
     case.words.extend(partial_stripe(workload_image(case.rng, 16, 9, 0), 300))
@@ -555,7 +557,8 @@ def case_registers():
                                                              (slope_address(1, 2), 256),
                                                              (intercept_address(2, 9), 0),
                                                              (threshold_low_address(2), 64 + 16),
-                                                             (threshold_high_address(1), 160),
+                                                             (threshold_high_address(1), dict(tables)[
+                                                                 threshold_high_address(1)]),
                                                              (noise_address(1, 7), dict(tables).get(
                                                                  noise_address(1, 7), 256)),
                                                              (noise_address(2, 0), dict(tables).get(

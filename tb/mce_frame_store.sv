@@ -20,6 +20,8 @@ module mce_frame_store (
   // settings from the bench
   input  int unsigned latency,          // cycles from a read to its word being offered
   input  int unsigned stall_percent,    // chance that an offer is held back one more cycle
+  input  int unsigned end_words,        // last words of a stripe that come starved
+  input  int unsigned end_spacing,      // cycles between taking one of those words and offering the next
   input  int unsigned seed,
   input  logic        scripted,         // offer the loaded script instead of the write-back words
   input  int unsigned taken_writes,     // write-back words taken so far, for the script
@@ -44,16 +46,45 @@ module mce_frame_store (
   // READ PIPELINE
   logic [69:0] queue_word [QUEUE_SIZE];
   longint      queue_due [QUEUE_SIZE];
+  logic        queue_starved [QUEUE_SIZE];   // one of the last words of a stripe
+  logic        queue_boundary [QUEUE_SIZE];  // first word of the stripe after them
   int unsigned queue_head;
   int unsigned queue_tail;
   longint      cycle;
   int unsigned random_state;
+  int unsigned junk_state;
+  longint      last_taken;
+  int unsigned boundaries;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 17);
     random_state = random_state ^ (random_state << 5);
     return random_state;
+  endfunction
+
+  function automatic int unsigned next_junk();
+    junk_state = junk_state ^ (junk_state << 13);
+    junk_state = junk_state ^ (junk_state >> 17);
+    junk_state = junk_state ^ (junk_state << 5);
+    return junk_state;
+  endfunction
+
+  // marks of the stored or scripted word at an index, if it is there yet
+  function automatic logic [1:0] marks_at(input int unsigned index);
+    if (scripted) begin
+      return index < script_words ? script[index][65:64] : 2'b00;
+    end
+    return index < stored_words ? store[index][65:64] : 2'b00;
+  endfunction
+
+  // A word is starved when the next stripe of the same frame starts within end_words words.
+  function automatic logic starved_at(input int unsigned index);
+    for (int unsigned k = 1; k <= end_words; k++) begin
+      if (marks_at(index + k) == 2'b01) return 1'b1;
+      if (marks_at(index + k) != 2'b00) return 1'b0;
+    end
+    return 1'b0;
   endfunction
 
   task automatic load_script(input string path, output int unsigned words);
@@ -79,6 +110,9 @@ module mce_frame_store (
     queue_tail = 0;
     cycle = 0;
     random_state = 32'h1234_5678;
+    junk_state = 32'h8765_4321;
+    last_taken = 0;
+    boundaries = 0;
     prior_valid = 1'b0;
     prior_data = '0;
     prior_first = 1'b0;
@@ -91,11 +125,16 @@ module mce_frame_store (
     int unsigned in_flight;
     logic [95:0] entry;
     logic [69:0] word;
+    logic        head_ready;
 
     if (cycle == 0) begin
       random_state = seed * 32'h9e37_79b9 + 32'h2545_f491;
       if (random_state == 0) begin
         random_state = 1;
+      end
+      junk_state = seed * 32'h85eb_ca6b + 32'h1b87_3593;
+      if (junk_state == 0) begin
+        junk_state = 1;
       end
     end
     cycle = cycle + 1;
@@ -114,13 +153,27 @@ module mce_frame_store (
     end
 
     // OFFER
+    // The last words of a stripe come starved when another stripe of the frame follows, and that stripe's first
+    // word then follows the last of them after 0 to 4 cycles, a different spacing at each boundary. Between words
+    // the bus carries junk, as a real one does.
     taken = prior_valid && prior_ready;
     if (taken) begin
       taken_words = taken_words + 1;
+      last_taken = cycle;
     end
     if (taken || !prior_valid) begin
-      if (queue_head != queue_tail && queue_due[queue_head % QUEUE_SIZE] <= cycle
-          && next_random() % 100 >= stall_percent) begin
+      head_ready = queue_head != queue_tail && queue_due[queue_head % QUEUE_SIZE] <= cycle;
+      if (head_ready && queue_boundary[queue_head % QUEUE_SIZE]) begin
+        head_ready = cycle - last_taken >= longint'(boundaries % 5);
+      end else if (head_ready && queue_starved[queue_head % QUEUE_SIZE]) begin
+        head_ready = cycle - last_taken >= longint'(end_spacing);
+      end else if (head_ready) begin
+        head_ready = next_random() % 100 >= stall_percent;
+      end
+      if (head_ready) begin
+        if (queue_boundary[queue_head % QUEUE_SIZE]) begin
+          boundaries = boundaries + 1;
+        end
         word = queue_word[queue_head % QUEUE_SIZE];
         queue_head = queue_head + 1;
         prior_valid <= 1'b1;
@@ -131,6 +184,10 @@ module mce_frame_store (
         offered_words = offered_words + 1;
       end else begin
         prior_valid <= 1'b0;
+        prior_tag <= 4'(next_junk());
+        prior_frame <= next_junk() % 2 == 1;
+        prior_first <= next_junk() % 2 == 1;
+        prior_data <= {next_junk(), next_junk()};
       end
     end
 
@@ -142,18 +199,22 @@ module mce_frame_store (
       if (scripted) begin
         entry = script[read_pointer];
         if (read_pointer < script_words && entry[95:70] < taken_writes) begin
-          queue_word[queue_tail % QUEUE_SIZE] = entry[69:0];
-          queue_due[queue_tail % QUEUE_SIZE] = cycle + longint'(latency);
-          queue_tail = queue_tail + 1;
-          read_pointer = read_pointer + 1;
+          push_word(entry[69:0]);
         end
       end else if (read_pointer < stored_words) begin
-        queue_word[queue_tail % QUEUE_SIZE] = store[read_pointer];
-        queue_due[queue_tail % QUEUE_SIZE] = cycle + longint'(latency);
-        queue_tail = queue_tail + 1;
-        read_pointer = read_pointer + 1;
+        push_word(store[read_pointer]);
       end
     end
   end
+
+  task automatic push_word(input logic [69:0] word);
+    queue_word[queue_tail % QUEUE_SIZE] = word;
+    queue_due[queue_tail % QUEUE_SIZE] = cycle + longint'(latency);
+    queue_starved[queue_tail % QUEUE_SIZE] = end_words != 0 && starved_at(read_pointer);
+    queue_boundary[queue_tail % QUEUE_SIZE] = end_words != 0 && word[65:64] == 2'b01 && read_pointer != 0
+                                             && starved_at(read_pointer - 1);
+    queue_tail = queue_tail + 1;
+    read_pointer = read_pointer + 1;
+  endtask
 
 endmodule

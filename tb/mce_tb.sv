@@ -19,6 +19,11 @@ module mce_tb;
   localparam int TRAFFIC_SIZE = 4096;
   localparam int MARK_SIZE = 1024;
 
+  // SINK STALLS
+  localparam int WRITEBACK_STALL_PERIOD = 6000;   // cycles
+  localparam int WRITEBACK_STALL_LENGTH = 400;
+  localparam int SINK_HOLD_WORDS = 3;             // input words taken while the sinks are held before a core reset
+
   // RING TIMING
   localparam int RESPONSE_TIMEOUT = 2000;         // ring cycles from the last request byte
   localparam int PASS_LATENCY = 3;                // ring edges from driving a byte to seeing it passed on
@@ -111,6 +116,7 @@ module mce_tb;
   int unsigned stripe_number = 0;
   logic        stripe_armed = 1'b0;
   int unsigned source_random = 1;
+  int unsigned junk_random = 1;
 
   // SINKS
   int unsigned output_index = 0;                  // next expected output.hex word
@@ -123,10 +129,13 @@ module mce_tb;
   longint      last_progress = 0;
   logic        stall_pix_out = 1'b0;
   logic        stall_writeback = 1'b0;
+  logic        hold_sinks = 1'b0;                 // both sinks stalled up to a core reset
 
   // FRAME STORE
   int unsigned prior_latency = 0;
   int unsigned prior_stall_percent = 0;
+  int unsigned prior_end_words = 0;
+  int unsigned prior_end_spacing = 0;
   logic        prior_scripted = 1'b0;
   int unsigned stored_words;
   int unsigned offered_words;
@@ -195,6 +204,8 @@ module mce_tb;
     .prior_ready    (prior_ready),
     .latency        (prior_latency),
     .stall_percent  (prior_stall_percent),
+    .end_words      (prior_end_words),
+    .end_spacing    (prior_end_spacing),
     .seed           (seed),
     .scripted       (prior_scripted),
     .taken_writes   (writeback_index),
@@ -344,7 +355,9 @@ module mce_tb;
           stripe_armed = 1'b0;
         end
       end else begin
+        junk_random = xorshift(junk_random);
         pix_in_valid <= 1'b0;
+        pix_in_data <= junk_random[15:0];
       end
     end
   end
@@ -392,7 +405,7 @@ module mce_tb;
     end
 
     // nothing is taken before the first reset has acted
-    if (!checks_armed) begin
+    if (!checks_armed || hold_sinks) begin
       pix_out_ready <= 1'b0;
     end else if (stall_pix_out) begin
       sink_random = xorshift(sink_random);
@@ -429,11 +442,12 @@ module mce_tb;
       writeback_index = writeback_index + 1;
     end
 
-    if (!checks_armed) begin
+    // A long stall now and then fills the write-back buffer, so that the step has to wait for it.
+    if (!checks_armed || hold_sinks) begin
       wb_ready <= 1'b0;
     end else if (stall_writeback) begin
       writeback_random = xorshift(writeback_random);
-      wb_ready <= writeback_random % 100 >= 30;
+      wb_ready <= cycle % WRITEBACK_STALL_PERIOD >= WRITEBACK_STALL_LENGTH && writeback_random % 100 >= 30;
     end else begin
       wb_ready <= 1'b1;
     end
@@ -458,8 +472,9 @@ module mce_tb;
         ring_fill = 0;
       end
     end else if (ring_fill != 0) begin
-      // the next node drops a partial packet, and so does the bench
+      // Only a ring reset may cut a packet on ring_out, and it clears the bytes gathered above.
       ring_partial_packets = ring_partial_packets + 1;
+      fail($sformatf("partial packet of %0d bytes on ring_out", ring_fill));
       ring_fill = 0;
     end
   end
@@ -471,7 +486,12 @@ module mce_tb;
     @(posedge ring_clk);
     #1.0;
     ring_in_valid = valid;
-    ring_in_data = data;
+    if (valid) begin
+      ring_in_data = data;
+    end else begin
+      junk_random = xorshift(junk_random);
+      ring_in_data = junk_random[23:16];
+    end
   endtask
 
   // ring_drive_edge is the number of the edge after which the first byte is on the pins. A monitor running at edge
@@ -783,6 +803,7 @@ module mce_tb;
       end else begin
         assert_core_reset();
       end
+      hold_sinks = 1'b0;
       if (output_index > meta[base + 2] + meta[base + 3]) begin
         fail($sformatf("%0d words of the cut stripe arrived, more than its %0d", output_index - meta[base + 2],
                        meta[base + 3]));
@@ -884,6 +905,12 @@ module mce_tb;
       is_traffic = traffic_next < traffic_total && traffic_entry[traffic_next][71:48] == index;
       is_frame = frame_next < input_frames && input_frame_start[frame_next] == index;
       source_limit = next_limit(1'b0);
+      if (is_reset && meta[14 + 6 * reset_next] == 1 && index >= SINK_HOLD_WORDS) begin
+        // Both sinks stop a few words before a core reset, so that the reset finds words in both buffers.
+        wait_source(index - SINK_HOLD_WORDS, "the input");
+        wait_outputs(meta[14 + 6 * reset_next + 2], meta[14 + 6 * reset_next + 4], "the words before the cut stripe");
+        hold_sinks = 1'b1;
+      end
       wait_source(index, "the input");
       if (error_count != 0) break;
       if (is_reset) begin
@@ -932,7 +959,33 @@ module mce_tb;
     repeat (4) @(posedge ring_clk);
     if (ring_received.size() != 0) fail("a partial packet was answered");
     ring_expect(1'b0, 16'h0000, ID_VALUE, STATUS_OK, 1'b1);
+    ring_pass_during_response();
     $display("ring: packets for other nodes and a partial packet checked at cycle %0d", cycle);
+  endtask
+
+  // A packet for a node further on that arrives while the response leaves is dropped, and only the response
+  // comes out.
+  task automatic ring_pass_during_response();
+    logic [47:0] response;
+    longint      when;
+    logic        answered;
+    int unsigned waited;
+    ring_awaiting = 1'b1;
+    ring_drive({8'h00, 8'h00, 16'h0000, 16'h0000});
+    waited = 0;
+    while (!ring_out_valid && waited < RESPONSE_TIMEOUT) begin
+      @(posedge ring_clk);
+      waited = waited + 1;
+    end
+    ring_drive({8'h03, 8'h40, 16'h0001, 16'h0001});
+    ring_wait_packet(RESPONSE_TIMEOUT, response, when, answered);
+    repeat (40) @(posedge ring_clk);
+    ring_awaiting = 1'b0;
+    if (!answered) fail("no ring response to the read of ID with a packet for another node behind it");
+    else if (response != {8'h80, 8'h00, 16'h0000, ID_VALUE}) begin
+      fail($sformatf("response %h to the read of ID, expected %h", response, {8'h80, 8'h00, 16'h0000, ID_VALUE}));
+    end
+    if (ring_received.size() != 0) fail("a packet that arrived during a response was passed on");
   endtask
 
   // Core resets after the case: accesses cut by the reset or made during it are answered with CORE_RESET, and
@@ -1026,6 +1079,7 @@ module mce_tb;
     if (!$value$plusargs("idle_cycles=%d", idle_limit)) idle_limit = 60000;
     if (!$value$plusargs("latency=%d", latency_override)) latency_override = 32'hffff_ffff;
     source_random = seeded(1);
+    junk_random = seeded(5);
     sink_random = seeded(2);
     writeback_random = seeded(3);
     sequence_random = seeded(4);
@@ -1041,6 +1095,8 @@ module mce_tb;
         stall_pix_out = 1'b1;
         stall_writeback = 1'b1;
         prior_stall_percent = 25;
+        prior_end_words = 64;
+        prior_end_spacing = 50;
       end
       "gains": begin
         gap_percent = 15;
@@ -1094,7 +1150,7 @@ module mce_tb;
     if (test_name == "workload" && error_count == 0) print_throughput();
     $display("prior stream: %0d words stored, %0d offered, %0d taken, %0d dropped at a restart", stored_words,
              offered_words, taken_prior_words, dropped_words);
-    $display("ring: %0d partial packets on ring_out, dropped", ring_partial_packets);
+    $display("ring: %0d partial packets on ring_out", ring_partial_packets);
     $display("FIGURE cycles %0d", cycle);
     if (error_count != 0) begin
       $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
