@@ -34,7 +34,7 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_offset 10.0      ;# root buffers this far into the band above the keep-out
 set clock_max_skew 0.3          ;# ns, with what routing may add
-set clock_max_slew 0.25         ;# ns at the slow corner, for 150 ps at typical
+set clock_max_slew 0.16         ;# ns at the slow corner: 0.25 gave 199 ps at typical, against 150
 
 # TIMING REPAIR
 set setup_margin 0.1            ;# ns, for the wires to come
