@@ -209,12 +209,23 @@ $(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/cl
 	@grep -h "^FLOW " $(@D)/clocks.log
 .PHONY: clocks
 
+# SUPPLY FEED POINTS
+# Met5 belongs to the chip, so the SRAM rings join the block grid only through the chip's met5 straps. Grid and IR
+# analysis feed each supply where those straps cross our met4 straps and the rings. The check judges the committed
+# points: the block grid in one piece, and every island and every macro fed.
+SOURCES := $(CONFIG:.toml=.sources.toml)
+power-sources: $(STAGES)/final/mce.def scripts/power_sources $(MACRO_LEFS)
+	python3 scripts/power_sources $(STAGES)/final/mce.def $(SOURCES) $(MACRO_LEFS)
+check-power-sources: $(STAGES)/final/mce.def scripts/power_sources $(MACRO_LEFS)
+	python3 scripts/power_sources --check $(STAGES)/final/mce.def $(SOURCES) $(MACRO_LEFS)
+.PHONY: power-sources check-power-sources
+
 # SIGN-OFF
 # From a clean flow folder to GDS, then the sign-off command and the project's own checks.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	signoff run $(CONFIG) --out build/signoff/$(VARIANT) -j $(THREADS)
-	$(MAKE) check-floorplan scan-checks
+	$(MAKE) check-floorplan scan-checks check-power-sources clocks
 
 .PHONY: cts route final gds signoff

@@ -1,4 +1,4 @@
-include = "signoff/mce.limits.toml"
+include = ["signoff/mce.limits.toml", "signoff/mce.sources.toml"]
 design = "design.json"
 
 [files]
