@@ -68,3 +68,41 @@ reason = "flops become scan flops after the floorplan, and the chains, their loc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches, open while the launching clock is low, where a scan chain passes from one clock-gate branch to another, so that skew between the branches cannot break hold in shift"
+
+# CROSSINGS
+# Ring accesses cross by a four-phase handshake: request and acknowledge are levels, each into a two-flop
+# synchronizer of the other domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_request", "u_config.access_acknowledge"]
+reason = "four-phase handshake levels of the ring access, each synchronized in the other domain"
+
+# Each raw reset reaches only the release stages of its synchronizers, in its own domain and in the other one.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.release_stage", "u_ring_node.u_core_reset_in_ring.release_stage"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.release_stage", "u_config.u_ring_reset_in_core.release_stage"]
+modes = ["func"]
+reason = "the ring reset asserts asynchronously and is released through a two-flop synchronizer in each domain"
+
+# The ring node holds address, write flag and data from before its request rises until the acknowledge is seen,
+# and the core takes them when its synchronized request rises.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data"]
+reason = "held access fields, taken in the core only after the synchronized request rises"
+
+# The core holds read data and status from before its acknowledge rises until the request falls, and the ring
+# node takes them when its synchronized acknowledge rises.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.access_read_data", "u_config.access_status"]
+to = ["u_ring_node.response_data", "u_ring_node.response_status"]
+reason = "held read data and status, taken in the ring domain only after the synchronized acknowledge rises"
