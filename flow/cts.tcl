@@ -91,7 +91,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 3 > $stages/cts/skew.rpt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -63,7 +63,7 @@ foreach channel [concat $channels $gaps] {
 estimate_parasitics -placement
 buffer_ports
 repair_design
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 report_design_area

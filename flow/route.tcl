@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 global_route -allow_congestion -congestion_report_file $stages/route/congestion.rpt
 set report [open $stages/route/congestion.rpt]
 set gcells 0

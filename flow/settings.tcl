@@ -42,6 +42,9 @@ set hold_margin 0.1             ;# ns at the fast corner, for extraction and the
 set electrical_margin 10        ;# percent of the slew and capacitance limits
 
 # CELLS
+# Cells whose poly cut layer breaks npc.2 when they abut certain neighbours: conb_1 (the kit's note) and o21ai_0,
+# which left two markers beside and2_0 in the first whole sign-off run. They keep one site free on each side.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
