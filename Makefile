@@ -225,7 +225,7 @@ check-power-sources: $(STAGES)/final/mce.def scripts/power_sources $(MACRO_LEFS)
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
-	signoff run $(CONFIG) --out build/signoff/$(VARIANT) -j $(THREADS)
+	signoff run $(CONFIG) --out build/signoff/$(VARIANT) -j $(THREADS) $(if $(RECORD),--record)
 	$(MAKE) check-floorplan scan-checks check-power-sources clocks
 
 .PHONY: cts route final gds signoff
