@@ -530,6 +530,14 @@ Clocks, resets and modes
 - Shift mode: ``test_mode`` and ``scan_en`` high, both clocks at 40 ns from their own pins, SRAM chip selects held
   inactive. Chains never mix clocks: 16 core chains and one ring chain, about 600 flops or fewer each.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c75829. The first whole sign-off run on it passed the bench, coverage (98.2% of lines,
+98.3% of branches), gate-level simulation, equivalence, the comparison with the RTL, structure, setup and hold in
+both modes at every corner, and the electrical checks, and none of its misses asked for an RTL change. Every later
+RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
+
 Port timing and electrical assumptions
 --------------------------------------
 
