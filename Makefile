@@ -44,6 +44,19 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 all: groute
 
+# CONTENT STAMPS
+# A stage is redone when the content of its sources changes, not their dates, since a fresh checkout gives every
+# file a new date while the build folder keeps its results. Each stamp holds the checksums of one group of
+# sources, and is rewritten only when one of them changes.
+STAMPS := $(FLOW)/stamps
+stamp = $(STAMPS)/$(1).sum
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+.PHONY: FORCE
+
 # RUN-TIME MACRO VIEWS
 # The Liberty copy raises the 0.04 ns slew limit of address and mask pins, which no cell meets, to the view's
 # default of 0.5 ns. The LEF copy gives each input pin a gate area, so that antenna repair sees the macros' nets.
@@ -57,7 +70,8 @@ views: $(MACRO_LIBS) $(MACRO_LEFS)
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/mce.v
-$(SYNTH_DIR)/mce.v: $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(MACRO_LIBS) $(MACRO_LEFS) $(DESIGN)
+STAMP_SOURCES_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(DESIGN)
+$(SYNTH_DIR)/mce.v: $(call stamp,synth) $(MACRO_LIBS) $(MACRO_LEFS)
 	@test -n "$(TOP)" || { echo "no design in $(DESIGN)"; exit 1; }
 	@mkdir -p $(@D)
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -70,9 +84,12 @@ groute: $(STAGES)/groute/mce.odb
 
 SETUP := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/taps.tcl flow/power.tcl
-$(STAGES)/floorplan/mce.odb: $(SYNTH_DIR)/mce.v $(SETUP) $(FLOORPLAN)
-$(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(SETUP) flow/place.tcl
-$(STAGES)/groute/mce.odb: $(STAGES)/place/mce.odb $(SETUP) flow/groute.tcl
+STAMP_SOURCES_floorplan = $(SETUP) $(FLOORPLAN)
+STAMP_SOURCES_place = $(SETUP) flow/place.tcl flow/stitch.tcl
+STAMP_SOURCES_groute = $(SETUP) flow/groute.tcl
+$(STAGES)/floorplan/mce.odb: $(SYNTH_DIR)/mce.v $(call stamp,floorplan)
+$(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(call stamp,place)
+$(STAGES)/groute/mce.odb: $(STAGES)/place/mce.odb $(call stamp,groute)
 $(STAGES)/%/mce.odb:
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 \
@@ -114,7 +131,7 @@ equivalence: $(EQUIVALENCE_JOB)
 	$(EQUIVALENCE_RUN)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW)/,views synth floorplan place groute cts route final narrow equivalence)
+	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route final narrow equivalence)
 
 .PHONY: all views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
@@ -141,7 +158,6 @@ readme-picture: $(FLOW)/place/mce.odb flow/picture.tcl
 # and the placed netlist unknown and looks for unknown control outputs after both resets. SCAN_NETLIST,
 # RESET_RTL_DIR and RESET_NETLIST take other inputs.
 include tools/scan.mk
-$(STAGES)/place/mce.odb: flow/stitch.tcl
 $(STAGES)/place/scan_chains.txt: $(STAGES)/place/mce.odb ;
 
 SCAN_NETLIST ?= $(STAGES)/place/mce.v
@@ -184,9 +200,13 @@ final: $(STAGES)/final/mce.odb
 gds: $(STAGES)/final/mce.gds
 
 CORNERS := flow/corners.tcl
-$(STAGES)/cts/mce.odb: $(STAGES)/place/mce.odb $(SETUP) $(CORNERS) flow/cts.tcl
-$(STAGES)/route/mce.odb: $(STAGES)/cts/mce.odb $(SETUP) $(CORNERS) flow/route.tcl
-$(STAGES)/final/mce.odb: $(STAGES)/route/mce.odb $(SETUP) $(CORNERS) flow/finish.tcl
+STAMP_SOURCES_cts = $(SETUP) $(CORNERS) flow/cts.tcl
+STAMP_SOURCES_route = $(SETUP) $(CORNERS) flow/route.tcl
+STAMP_SOURCES_final = $(SETUP) $(CORNERS) flow/finish.tcl
+STAMP_SOURCES_gds = flow/stream.py
+$(STAGES)/cts/mce.odb: $(STAGES)/place/mce.odb $(call stamp,cts)
+$(STAGES)/route/mce.odb: $(STAGES)/cts/mce.odb $(call stamp,route)
+$(STAGES)/final/mce.odb: $(STAGES)/route/mce.odb $(call stamp,final)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/final.log flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
 	@grep -h "^FLOW " $(@D)/final.log || true
@@ -195,7 +215,7 @@ $(STAGES)/final/mce.odb: $(STAGES)/route/mce.odb $(SETUP) $(CORNERS) flow/finish
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 STREAM_LEFS := $(TECH_LEF) $(CELL_LEF) $(abspath $(MACRO_LEFS))
 STREAM_GDS := $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(MACROS:%=$(SRAM_DIR)/gds/%.gds)
-$(STAGES)/final/mce.gds: $(STAGES)/final/mce.odb flow/stream.py
+$(STAGES)/final/mce.gds: $(STAGES)/final/mce.odb $(call stamp,gds)
 	$(PYTHON) flow/stream.py $(STAGES)/final/mce.def $@ mce $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS) \
 		> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
 	@tail -1 $(@D)/stream.log
