@@ -78,3 +78,43 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - n/a
      - n/a
      - n/a
+   * - Routed base revision
+     - Routing closure of the base revision
+     - 199aeb2
+     - final, GDS
+     - +0.402 slow, +4.688 fast (extracted)
+     - 0
+     - +0.358 slow, +0.112 fast
+     - 17 at global route
+     - 0 router faults
+     - 446,062
+   * - Narrowed, adopted settings
+     - Routing closure of the base revision
+     - 199aeb2
+     - global route
+     - -0.155
+     - not read
+     - not run
+     - 1510 (797 gcells)
+     - not run
+     - same netlist
+   * - First whole sign-off
+     - First whole sign-off run
+     - 199aeb2
+     - sign-off
+     - +0.582 func ss
+     - 0
+     - +0.121 ff
+     - n/a
+     - 2 (npc.2)
+     - 446,062
+   * - Second whole sign-off, recorded
+     - Second whole sign-off run
+     - 82a5290
+     - sign-off
+     - +0.841 func ss, +1.118 shift ss
+     - 0
+     - +0.086 ff
+     - 32 after the tree, router clean
+     - 0
+     - 456,341
