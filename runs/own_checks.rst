@@ -32,3 +32,17 @@ command's own and are not listed.
      - Broken stand-ins of the block and the RTL while it was written (wrong tags, ring format, timing of ready,
        latency slot)
      - Each check fired at least once
+   * - Scan chains and shift (``make scan-shift``)
+     - A netlist copy with one chain's scan input looped back to its own flop, and a wrong expected length
+     - The trace reports the loop and 485 unchained flops; the simulation shows chain 5 all unknown; exit 1
+   * - Reset with unknown start (``make reset-x reset-x-netlist``)
+     - An RTL copy without the reset of ``pix_in_ready``; before the fix, the real RTL with unreset write-back marks
+     - 216 unknown cycles reported, exit 1; 648 unknowns on ``wb_first``, ``wb_frame`` and ``wb_tag``
+   * - Supply feed points (``make check-power-sources``)
+     - Feed points of AL0's and AL1's west ring stripes removed; one rail's via stacks removed; every met4 strap removed
+     - "2 islands have no feed point"; "the block grid of VDD is in 114 pieces"; "no vertical met4 strap or ring",
+       each exit 1
+   * - Clock figures (``make clocks``)
+     - Not run on a bad input; it stops with an error when the latency report cannot be read
+     - Not shown failing
+
