@@ -50,8 +50,25 @@ foreach box $band_macros {
     }
 }
 
+# SYNCHRONIZER STAGES
+# Timing-driven placement may put a buffer between a synchronizer's two stages, which the stitch keeps next to each
+# other. Their nets are held until the stitch. scan_en is left free, because held unbuffered it misled the placer's
+# timing by about 3 ns. The stitch takes out whatever the placer put on scan_en and builds its own tree.
+set held_nets {}
+foreach inst [synchronizer_first_stages] {
+    lappend held_nets [[$inst findITerm Q] getNet]
+}
+set held_names [lmap net $held_nets {$net getName}]
+set_dont_touch $held_names
+foreach net $held_nets {
+    if {![$net isDoNotTouch]} {
+        error "[$net getName] is not held"
+    }
+}
+
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven
+unset_dont_touch $held_names
 source flow/stitch.tcl
 
 # The density limits have done their work once the cells are spread, and the legalizer takes them for hard.

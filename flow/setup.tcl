@@ -50,6 +50,17 @@ proc find_macro {master pattern} {
     return [lindex $found 0]
 }
 
+# A synchronizer's first stage, by its register name in the synchronizer and reset synchronizer wrappers
+proc synchronizer_first_stages {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {\.(first_stage|release_stage\\?\[0\\?\])} [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 proc microns {dbu} {
     expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }

@@ -29,6 +29,70 @@ proc output_net {inst name} {
     return $net
 }
 
+proc repeater_kind {inst} {
+    set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+    if {$cell eq "NULL" || $cell eq ""} {
+        return ""
+    }
+    if {[$cell is_buffer]} {
+        return buffer
+    }
+    if {[$cell is_inverter]} {
+        return inverter
+    }
+    return ""
+}
+
+# The loads behind a net's buffers and inverters, whatever their names. A load behind an odd number of inverters
+# cannot simply take the net, so it stops the stitch.
+proc loads_behind_repeaters {root net inverted} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set kind [repeater_kind $inst]
+        if {$kind eq ""} {
+            if {$inverted} {
+                error "[$inst getName] takes [$root getName] inverted"
+            }
+            lappend loads $iterm
+            continue
+        }
+        set next ""
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                set next [$output getNet]
+            }
+        }
+        if {$next ne "" && $next ne "NULL"} {
+            if {[llength [$next getBTerms]]} {
+                error "[$root getName] reaches a port through [$inst getName]"
+            }
+            lappend loads {*}[loads_behind_repeaters $root $next [expr {$inverted ^ ($kind eq "inverter")}]]
+        }
+        lappend ::repeaters $inst $next
+    }
+    return $loads
+}
+
+# Takes out the buffers and inverter pairs that placement repair put on a net, and returns their number and the
+# loads, which now sit on the net itself.
+proc remove_repeaters {net} {
+    set ::repeaters {}
+    set loads [loads_behind_repeaters $net $net 0]
+    foreach {inst next} $::repeaters {
+        odb::dbInst_destroy $inst
+        if {$next ne "" && $next ne "NULL"} {
+            odb::dbNet_destroy $next
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    list [expr {[llength $::repeaters] / 2}] $loads
+}
+
 # The port whose clock reaches a net, through clock gates, buffers and inverters
 proc clock_source {net} {
     if {[info exists ::clock_source_of($net)]} {
@@ -78,8 +142,10 @@ foreach inst [$block getInsts] {
     set in_pair($inst) 0
 }
 set first_stages 0
-foreach inst $scan_flops {
-    if {![regexp {\.(first_stage|release_stage\\?\[0\\?\])} [$inst getName]]} continue
+set stage_repeaters 0
+foreach inst [synchronizer_first_stages] {
+    if {![info exists clock_of($inst)]} continue
+    incr stage_repeaters [lindex [remove_repeaters [[$inst findITerm Q] getNet]] 0]
     set seconds {}
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
         set load [$iterm getInst]
@@ -102,6 +168,7 @@ foreach inst $scan_flops {
     }
 }
 report_figure scan_synchronizer_pairs $first_stages
+report_figure scan_synchronizer_removed_repeaters $stage_repeaters
 
 # CHAINS BY LOCATION
 # Core flops are cut into chains of equal length, west to east, and the ring flops form the last chain.
@@ -282,39 +349,11 @@ proc mean {values} {
     expr {round(double([tcl::mathop::+ {*}$values]) / [llength $values])}
 }
 
-# Timing-driven placement has already buffered the net with inverter pairs; those are taken out first.
-proc scan_enable_leaves {net inverted} {
-    set leaves {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![regexp {__(buf|inv|clkbuf|clkinv)_\d+$} [[$inst getMaster] getName] -> kind]} {
-            if {$inverted} {
-                error "[$inst getName] takes scan_en inverted"
-            }
-            lappend leaves $iterm
-            continue
-        }
-        set output [$inst findITerm [expr {[string match *inv $kind] ? "Y" : "X"}]]
-        set next [$output getNet]
-        lappend leaves {*}[scan_enable_leaves $next [expr {$inverted ^ [string match *inv $kind]}]]
-        lappend ::scan_enable_repeaters $inst $next
-    }
-    return $leaves
-}
-
 set scan_enable [port_net scan_en]
-set scan_enable_repeaters {}
-set leaves [scan_enable_leaves $scan_enable 0]
-foreach {inst net} $scan_enable_repeaters {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-}
-report_figure scan_enable_removed_repeaters [expr {[llength $scan_enable_repeaters] / 2}]
+lassign [remove_repeaters $scan_enable] removed leaves
+report_figure scan_enable_removed_repeaters $removed
 set loads {}
 foreach iterm $leaves {
-    $iterm disconnect
-    $iterm connect $scan_enable
     lappend loads [list $iterm {*}[centre [$iterm getInst]]]
 }
 report_figure scan_enable_loads [llength $loads]
