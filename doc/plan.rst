@@ -538,6 +538,22 @@ The RTL is frozen at commit 0c75829. The first whole sign-off run on it passed t
 both modes at every corner, and the electrical checks, and none of its misses asked for an RTL change. Every later
 RTL change needs a reason from a report, a review or a failing test, and is recorded in runs/.
 
+Clock tree and scan chains
+--------------------------
+
+The clk tree starts at the south clock pin. A clkbuf_16 root buffer stands where each south row gap opens into the
+band, the trunk from the pin up the gap has double width and spacing, and the tree below is built of clkbuf_4, 8
+and 16 for at most 0.16 ns of slew at the slow corner, which gives at most 150 ps at the typical one. The SRAM clock
+pins come off the clock before the tree is built and are hung on the nearest ungated leaf afterwards, so the macros
+are clocked with the registers beside them. ring_clk has its own small tree from its south pin. Once the tree
+stands, the constraints are read again, because the port budgets count from the mean clock arrival, and setup and
+hold are repaired at the slow and fast corners.
+
+The flops are swapped to scan flops after the floorplan and stitched by location after global placement: 16 core
+chains of about 490 flops cut west to east, and one ring chain. Within a chain the order is nearest neighbour, one
+clock-gate branch after another, with a lockup latch (dlxtn) at every change of branch. A synchronizer's first stage
+is always followed by its own second stage, so no chain ends on it. scan_en gets its own three-level buffer tree.
+
 Port timing and electrical assumptions
 --------------------------------------
 
