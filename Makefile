@@ -144,12 +144,11 @@ ci:
 .PHONY: ci
 
 # README PICTURE
-# The small layout picture at the head of the README, made from the placed database of the base revision.
-readme-picture: $(FLOW)/place/mce.odb flow/picture.tcl
+# The small layout picture at the head of the README, from the placed database of the base revision. It is drawn
+# at 1600 pixels, where the cells still show, and scaled down to 800 with ImageMagick.
+readme-picture: $(FLOW)/place/mce.png
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW)/place/mce.def PICTURE=$(abspath doc/images/mce_placed.png) PICTURE_WIDTH=800 \
-		openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW)/place/readme_picture.log 2>&1 \
-		|| { tail -20 $(FLOW)/place/readme_picture.log; exit 1; }
+	convert $< -resize 800x doc/images/mce_placed.png
 .PHONY: readme-picture
 
 # SCAN CHECKS

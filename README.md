@@ -10,7 +10,7 @@ daisy-chained register ring carries the configuration. It is one flat block, `mc
 
 ![Placed base revision: AL0, PP0, AL2 in the north row, AL1, PP1, AL3 in the south row, DLB and RLB in the band](doc/images/mce_placed.png)
 
-The picture is the placed base revision, made by `make readme-picture`.
+The picture is the placed base revision after scan stitching, made by `make readme-picture`.
 
 ## Targets
 
@@ -62,7 +62,7 @@ Open items stand in `signoff/pending` with their figures.
 - The sign-off command `signoff`, which is the project's sign-off and judges every result.
 - The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with the versions in
   use and the step each one runs.
-- OpenROAD (pictures), Verilator (the bench, through the sign-off command), Python 3 with NumPy (the reference
+- OpenROAD and ImageMagick (pictures), Verilator (the bench, through the sign-off command), Python 3 with NumPy (the reference
   model), and the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`, with
   OpenROAD-flow-scripts' sky130hd platform under `$FLOW_HOME`.
 
