@@ -118,3 +118,33 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - 32 after the tree, router clean
      - 0
      - 456,341
+   * - Scan chains
+     - Scan chains
+     - 728cc30
+     - placement, scan checks
+     - +0.094 placed
+     - 0
+     - not run
+     - not run
+     - not run
+     - about 400,000
+   * - Narrowed arrangement trials
+     - Macro arrangements for the narrowed revision
+     - scratch copy of 82a5290
+     - global route
+     - -1.701 best overflow, +0.211 best slack
+     - not read
+     - not run
+     - 265 best, 839 with slack met
+     - not run
+     - 400,330
+   * - Stitching fix
+     - Scan stitching against the placer's repeaters
+     - 57c3e19
+     - placement, 24 seed draws
+     - +0.094 at the committed seed, -0.82 to +0.41 over seeds
+     - 0 at the committed seed
+     - not run
+     - not run
+     - not run
+     - 400,330
