@@ -127,7 +127,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - not run
      - not run
      - not run
-     - about 400,000
+     - 400,330
    * - Narrowed arrangement trials
      - Macro arrangements for the narrowed revision
      - scratch copy of 82a5290
