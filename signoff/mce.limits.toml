@@ -72,3 +72,9 @@ min = 1000
 [[goal]]
 figure = "bench_out_pixels_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 40% starting utilization of the frozen netlist at 1.6:1 (2288.5 x 1432.6 um);
+# the narrowed revision lies inside it
+[[goal]]
+figure = "die_area_um2"
+max = 3280000
