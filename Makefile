@@ -83,9 +83,9 @@ place: $(STAGES)/place/mce.odb
 groute: $(STAGES)/groute/mce.odb
 
 SETUP := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
-FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/taps.tcl flow/power.tcl
+FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/channels.tcl flow/taps.tcl flow/power.tcl
 STAMP_SOURCES_floorplan = $(SETUP) $(FLOORPLAN)
-STAMP_SOURCES_place = $(SETUP) flow/place.tcl flow/stitch.tcl
+STAMP_SOURCES_place = $(SETUP) flow/place.tcl flow/channels.tcl flow/stitch.tcl
 STAMP_SOURCES_groute = $(SETUP) flow/groute.tcl
 $(STAGES)/floorplan/mce.odb: $(SYNTH_DIR)/mce.v $(call stamp,floorplan)
 $(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(call stamp,place)

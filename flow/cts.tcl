@@ -21,8 +21,9 @@ foreach iterm $macro_clock_pins {
 # Both clocks enter at the south edge in a gap of the south row. A root buffer stands where each gap opens into the
 # band, and the wire up the gap from the pin is a trunk with double width and spacing.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+set south_limit [expr {[[$block getCoreArea] yMin] + [dbu $macro_keep_out]}]
 set band_y0 [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [[$block getCoreArea] yMin] ?
+    expr {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] <= $south_limit ?
         [[$inst getBBox] yMax] : [continue]}}]]
 set tree_nets {}
 foreach port {clk ring_clk} {

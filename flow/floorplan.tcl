@@ -51,8 +51,10 @@ proc sram_offset_error {top} {
     expr {min($rest, $::sram_step - $rest)}
 }
 
-# Rows start at whole row heights. The south row sits on the core's bottom edge, and that margin grows by whole
-# rows until the row's top edge is on the SRAM grid.
+# OUTLINE
+# The outline was sized at RTL freeze with a core margin of m and the macro rows on the core's edges, and is kept as
+# it was. Rows start at whole row heights. The south row sat on the core's bottom edge, and that margin grew by whole
+# rows until the row's top edge was on the SRAM grid.
 set core_y0 [expr {ceil($m / $row_height) * $row_height}]
 while {[sram_offset_error [expr {$core_y0 + $height_512}]] > 0.25} {
     set core_y0 [expr {$core_y0 + $row_height}]
@@ -81,19 +83,15 @@ set die_x1 [expr {$core_x1 + $core_x0}]
 # The narrowed revision loses a strip of the die at the north edge; the core loses whole rows with it.
 set strip [expr {round($narrow_share * $die_y1 / 0.005) * 0.005}]
 set narrow_die_y1 [expr {$die_y1 - $strip}]
-set narrow_rows [expr {int(($narrow_die_y1 - $m - $core_y0) / $row_height)}]
-set best $narrow_rows
-foreach count [list [expr {$narrow_rows - 1}] [expr {$narrow_rows - 2}]] {
-    if {[sram_offset_error [expr {$core_y0 + $count * $row_height}]] <
-        [sram_offset_error [expr {$core_y0 + $best * $row_height}]]} {
-        set best $count
-    }
-}
-set narrow_core_y1 [expr {$core_y0 + $best * $row_height}]
 if {$::env(VARIANT) eq "narrow"} {
     set die_y1 $narrow_die_y1
-    set core_y1 $narrow_core_y1
 }
+
+# The outline above is frozen. Within it the core reaches to one row of the north and south edges, so that the
+# macro rows can stand close to the die edge and leave the band between them all the height there is.
+set core_y0 $row_height
+set core_y1 [expr {$core_y0 + floor(($die_y1 - 2 * $row_height) / $row_height) * $row_height}]
+set narrow_core_y1 [expr {$core_y0 + floor(($narrow_die_y1 - 2 * $row_height) / $row_height) * $row_height}]
 
 initialize_floorplan -site unithd -die_area [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -103,11 +101,6 @@ report_figure aspect [format %.3f [expr {$die_x1 / $die_y1}]]
 report_figure core_um "[format %.2f [expr {$core_x1 - $core_x0}]] x [format %.2f [expr {$core_y1 - $core_y0}]]"
 report_figure utilization_pct [format %.2f [expr {100 * $cell_area /
     (($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area)}]]
-
-# The band between the rows, and the part of it that both revisions share
-set band_y0 [expr {$core_y0 + $height_512}]
-set band_y1 [expr {$core_y1 - $height_512}]
-set shared_band_y1 [expr {$narrow_core_y1 - $height_512}]
 
 source flow/macros.tcl
 source flow/pins.tcl

@@ -6,8 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
-global_route -allow_congestion -congestion_report_file $stages/groute/congestion.rpt
+global_route -allow_congestion -congestion_iterations $groute_iterations -congestion_report_file $stages/groute/congestion.rpt
 
 # Overflow in tracks over the adjusted capacity, summed over the congested gcells
 set report [open $stages/groute/congestion.rpt]

@@ -38,25 +38,69 @@ proc place_edge {ports edge layer middle pitch} {
     }
 }
 
-# WEST AND EAST
-# Both revisions share these positions, so the pins stay within the band of the narrowed revision.
-set west [concat prior_ready prior_valid prior_frame [bits prior_tag 3 0] prior_first [bits prior_data 63 0] \
-    pix_in_ready pix_in_valid [bits pix_in_data 15 0]]
-set east [concat wb_ready wb_valid wb_frame [bits wb_tag 3 0] wb_first [bits wb_data 63 0] \
-    pix_out_ready pix_out_valid [bits pix_out_data 15 0]]
-set side_low [expr {$band_y0 + $macro_keep_out}]
-set side_high [expr {$shared_band_y1 - $macro_keep_out}]
-set side_middle [expr {($side_low + $side_high) / 2}]
-set side_pitch [expr {($side_high - $side_low) / ([llength $west] - 1)}]
-# Listed from north to south
-place_edge [lreverse $west] west $pin_layer_horizontal $side_middle $side_pitch
-place_edge [lreverse $east] east $pin_layer_horizontal $side_middle $side_pitch
+# WEST
+# West pins stand where the channels beside the west band macro open, each group at its channel, two tracks
+# apart: the upper group runs down from the top of the upper channel and the lower group up from the bottom of
+# the lower one. Both revisions share the positions.
+set prior_flags [concat prior_ready prior_valid prior_frame [bits prior_tag 3 0] prior_first]
+set prior [concat $prior_flags [bits prior_data 63 0]]
+set pixel [concat pix_in_ready pix_in_valid [bits pix_in_data 15 0]]
+if {$arrangement eq "column" && $dlb_orientation in {R180 MX}} {
+    set upper [concat $pixel $prior_flags]
+    set lower [bits prior_data 63 0]
+} elseif {$arrangement eq "column"} {
+    set upper [bits prior_data 63 0]
+    set lower [concat $pixel $prior_flags]
+} else {
+    set upper $prior
+    set lower $pixel
+}
+proc place_run {ports edge layer start step} {
+    set index 0
+    foreach port $ports {
+        set along [on_track [expr {$start + $index * $step}] $::horizontal_pitch $::horizontal_offset]
+        set x [expr {$edge eq "west" ? 0 : $::die_x1}]
+        place_pin -pin_name $port -layer $layer -location [list $x $along] -force_to_die_boundary
+        incr index
+    }
+}
+lassign $west_channels lower_low lower_high upper_low upper_high
+set pin_step [expr {$pin_tracks * $horizontal_pitch}]
+place_run $upper west $pin_layer_horizontal [expr {$upper_high - $macro_keep_out}] -$pin_step
+place_run $lower west $pin_layer_horizontal [expr {$lower_low + $macro_keep_out}] $pin_step
+
+# EAST
+if {$east_pins eq "split"} {
+    # Half at each channel beside RLB: the first half down from the top of the upper channel, the rest up from
+    # the bottom of the lower one.
+    set east [concat wb_ready wb_valid wb_frame [bits wb_tag 3 0] wb_first [bits wb_data 63 0] \
+        pix_out_ready pix_out_valid [bits pix_out_data 15 0]]
+    set half [expr {[llength $east] / 2}]
+    lassign $east_channels lower_low lower_high upper_low upper_high
+    place_run [lrange $east 0 [expr {$half - 1}]] east $pin_layer_horizontal [expr {$upper_high - $macro_keep_out}] -$pin_step
+    place_run [lreverse [lrange $east $half end]] east $pin_layer_horizontal [expr {$lower_low + $macro_keep_out}] $pin_step
+} elseif {$east_pins eq "grouped"} {
+    # Likewise at the channels beside RLB: the write-back above it and the pixel output below.
+    set writeback [concat wb_ready wb_valid wb_frame [bits wb_tag 3 0] wb_first [bits wb_data 63 0]]
+    set output [concat pix_out_ready pix_out_valid [bits pix_out_data 15 0]]
+    lassign $east_channels lower_low lower_high upper_low upper_high
+    place_run $writeback east $pin_layer_horizontal [expr {$upper_high - $macro_keep_out}] -$pin_step
+    place_run $output east $pin_layer_horizontal [expr {$lower_low + $macro_keep_out}] $pin_step
+} else {
+    # Spread over the band that both revisions share, listed from north to south.
+    set east [concat wb_ready wb_valid wb_frame [bits wb_tag 3 0] wb_first [bits wb_data 63 0] \
+        pix_out_ready pix_out_valid [bits pix_out_data 15 0]]
+    set side_low [expr {$band_y0 + $macro_keep_out}]
+    set side_high [expr {$band_y1 - $macro_keep_out}]
+    set side_pitch [expr {($side_high - $side_low) / ([llength $east] - 1)}]
+    place_edge [lreverse $east] east $pin_layer_horizontal [expr {($side_low + $side_high) / 2}] $side_pitch
+}
 
 # NORTH
-# The same x positions serve the north edge of either revision.
+# Over the gap between PP0 and AL2, where nothing else crosses the die edge, six tracks apart. The x positions
+# serve the north edge of either revision.
 set north [concat [bits ring_in_data 0 7] ring_in_valid ring_out_valid [bits ring_out_data 7 0]]
-set north_pitch [expr {($core_x1 - $core_x0) / [llength $north]}]
-place_edge $north north $pin_layer_vertical [expr {($core_x0 + $core_x1) / 2}] $north_pitch
+place_edge $north north $pin_layer_vertical [expr {($middle_x + $width_512 + $east_x) / 2}] 2.76
 
 # SOUTH
 # Clocks and resets in the middle of the two gaps of the south row, scan ports around them.

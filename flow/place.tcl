@@ -5,49 +5,17 @@ set core [$block getCoreArea]
 set keep [dbu $macro_keep_out]
 
 # CHANNELS
-# The placer would fill the gaps between row macros, and global routing then overflows at their mouths, so the gaps
-# are held to a low density. Emptied altogether they took a sixth of the free area and left the band too full to
-# route in the narrowed revision. The channels above and below DLB and RLB carry the traffic past them, so they
-# are held to a low density that leaves room for the cells at the macros' own pins.
-set row_macros {}
-set band_macros {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
-        lappend row_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-        lappend band_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-set row_macros [lsort -integer -index 1 [lsort -integer -index 0 $row_macros]]
-set gaps {}
-foreach left [lrange $row_macros 0 end-1] right [lrange $row_macros 1 end] {
-    lassign $left x0 y0 x1 y1
-    lassign $right next_x0 next_y0
-    if {$y0 != $next_y0} continue
-    lappend gaps [create_blockage -max_density $gap_density -region [list [microns [expr {$x1 + $keep}]] \
-        [microns $y0] [microns [expr {$next_x0 - $keep}]] [microns $y1]]]
-}
-set band_y0 [$core yMin]
-set band_y1 [$core yMax]
-foreach box $row_macros {
-    lassign $box x0 y0 x1 y1
-    if {$y0 == [$core yMin]} {
-        set band_y0 [expr {max($band_y0, $y1)}]
-    } else {
-        set band_y1 [expr {min($band_y1, $y0)}]
-    }
-}
+# The placer would fill the spaces between macros with logic, and global routing then overflows at their mouths.
+# Gaps between the ends of row macros are held to gap_density, which leaves room for the cells at the macros'
+# control pins, and channels along the macros' long sides to channel_density. The channels beside DLB have no
+# rows at all.
+source flow/channels.tcl
 set channels {}
-foreach box $band_macros {
-    lassign $box x0 y0 x1 y1
-    set below [list [expr {$band_y0 + $keep}] [expr {$y0 - $keep}]]
-    set above [list [expr {$y1 + $keep}] [expr {$band_y1 - $keep}]]
-    foreach {bottom top} [concat $below $above] {
-        lappend channels [create_blockage -max_density $channel_density \
-            -region [list [microns $x0] [microns $bottom] [microns $x1] [microns $top]]]
-    }
+foreach box [channels_elsewhere $empty_channels_beside] {
+    lappend channels [create_blockage -max_density $channel_density -region [lmap value $box {microns $value}]]
+}
+foreach box [macro_gaps] {
+    lappend channels [create_blockage -max_density $gap_density -region [lmap value $box {microns $value}]]
 }
 
 # SYNCHRONIZER STAGES
@@ -67,12 +35,12 @@ foreach net $held_nets {
 }
 
 # GLOBAL PLACEMENT
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}]
 unset_dont_touch $held_names
 source flow/stitch.tcl
 
 # The density limits have done their work once the cells are spread, and the legalizer takes them for hard.
-foreach channel [concat $channels $gaps] {
+foreach channel $channels {
     odb::dbBlockage_destroy $channel
 }
 

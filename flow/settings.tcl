@@ -4,7 +4,15 @@ set aspect 1.6                  ;# die width over die height
 set core_margin 10.0            ;# core to die on every side, at least
 set narrow_share 0.04           ;# share of the die height that the narrowed revision gives up at the north edge
 set macro_keep_out 5.0          ;# no rows or cells this close to a macro
-set band_column 60.0            ;# from the core's west and east edges to DLB and RLB
+set band_column 60.0            ;# from the core's east edge to RLB
+set arrangement column          ;# macros of the west column: column, outward or row
+set dlb_west_column 30.0        ;# from the core's west edge to DLB, for the pins on its west side
+set dlb_orientation R180        ;# column: port 0 up
+set dlb_shift -6.9              ;# column: DLB this far above the middle of the band
+set rlb_shift -6.9              ;# RLB this far above the middle of the band
+set east_pins grouped           ;# spread over the band, or grouped at the channels beside RLB
+set edge_channel 24.0           ;# outward: between AL0 or AL1 and the die edge that its port 0 faces
+set port1_channel 16.0          ;# row: between DLB and the die edge that its port 1 faces
 set macro_gap_min 60.0          ;# least channel between row macros
 # SRAM columns routed well with their top edge this far above a multiple of the grid step.
 set sram_step 6.9
@@ -15,9 +23,11 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+set pin_tracks 2                ;# west and east pins at their channels, this many tracks apart
 # Global routing capacity held back for pin access and vias. Rails, straps and macro obstructions are taken off
 # the capacity already, so met1 and met2 keep the kit's 0.2 and met3 and met4, above the pins, keep 0.1.
 set routing_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}
+set groute_iterations 50        ;# rip-up and reroute rounds against overflow
 
 # POWER
 set rail_width 0.48
@@ -26,7 +36,10 @@ set strap_pitch 40.48
 
 # PLACEMENT
 set place_density 0.55
-set channel_density 40          ;# percent allowed in the channels beside DLB and RLB
+set routability_driven 0
+set channel_limit 150.0         ;# um; narrower space between macros is a channel
+set channel_density 30          ;# percent allowed in the channels along macros
+set empty_channels_beside {*u_decompose?u_dlb?u_macro}  ;# channels without rows: the west pins pass here
 set gap_density 30              ;# percent allowed in the gaps between row macros
 
 # CLOCK TREE
