@@ -16,7 +16,7 @@ foreach clock {clk ring_clk} {
         report_clock_latency -clock $clock -corner $corner -digits 3
         set text [sta::redirect_string_end]
         puts $report "$clock $corner\n$text"
-        if {![regexp {rise -> rise.*?\n\s*([\d.]+)\s+([\d.]+)\s+latency} $text -> minimum maximum]} {
+        if {![regexp {rise -> rise.*?\n\s*([\d.]+)\s+([\d.]+)\s+latency} $text -> minimum maximum] || $maximum <= 0} {
             puts "ERROR no latency for $clock at $corner"
             exit 1
         }
@@ -24,9 +24,17 @@ foreach clock {clk ring_clk} {
         report_figure ${clock}_${corner}_latency_max_ns $maximum
         report_figure ${clock}_${corner}_skew_ns [format %.3f [expr {$maximum - $minimum}]]
     }
+    # A register clock pin on the port's own net means that no tree was built for that clock.
+    set pins [all_registers -clock $clock -clock_pins]
+    set on_port 0
     set worst 0.0
-    foreach pin [all_registers -clock $clock -clock_pins] {
+    foreach pin $pins {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
+        incr on_port [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]
+    }
+    if {[llength $pins] == 0 || $on_port} {
+        puts "ERROR $clock has $on_port of [llength $pins] register clock pins on its port net, no clock tree"
+        exit 1
     }
     report_figure ${clock}_clock_pin_slew_ps [format %.0f [expr {1000 * $worst}]]
 }
