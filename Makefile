@@ -97,15 +97,21 @@ $(STAGES)/%/mce.odb:
 	@grep -h "^FLOW " $(@D)/$*.log || true
 
 # NARROWED REVISION
-# Same netlist and scripts, with 4% of the die height taken off the north edge.
+# Same netlist and scripts, with 4% of the die height taken off the north edge, taken to GDS.
 narrow:
-	$(MAKE) groute VARIANT=narrow
+	$(MAKE) groute gds VARIANT=narrow
 
 # PICTURES
 pictures: $(STAGES)/floorplan/mce.png $(STAGES)/place/mce.png
 $(STAGES)/%/mce.png: $(STAGES)/%/mce.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(<D)/mce.def PICTURE=$(abspath $@) openroad -exit -no_init -no_splash flow/picture.tcl \
 		> $(<D)/picture.log 2>&1 || { tail -20 $(<D)/picture.log; exit 1; }
+
+# PIN COMPARISON
+# Both revisions are compared as their finished layouts stand. Neither is rebuilt first, and a missing one fails.
+compare-pins:
+	scripts/compare_pins $(FLOW)/final/mce.def $(FLOW)/narrow/final/mce.def
+.PHONY: compare-pins
 
 # CHECKS
 # The narrowed revision is also held to the pins and die of the base revision.
@@ -239,12 +245,118 @@ check-power-sources: $(STAGES)/final/mce.def scripts/power_sources $(MACRO_LEFS)
 	python3 scripts/power_sources --check $(STAGES)/final/mce.def $(SOURCES) $(MACRO_LEFS)
 .PHONY: power-sources check-power-sources
 
+# STATIC IR DROP
+# The sign-off drop analysis stops on the split supplies, so this check stands in for it. The block grid and each
+# SRAM ring are solved apart, fed only at the points in SOURCES. Each cell draws its power from the workload run
+# of the last whole sign-off run of the variant, and each SRAM draws the limits file's figure. The check fails
+# above the limit on either rail.
+IR_DIR := $(STAGES)/ir
+IR_POWER := build/signoff/$(VARIANT)/power/instances.tsv
+IR_LIMITS := signoff/mce.limits.toml
+check-ir: THREADS = 4
+check-ir: $(STAGES)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tcl $(MACRO_LEFS)
+	@mkdir -p $(IR_DIR)
+	@start=$$(date +%s); \
+	DEF=$(STAGES)/final/mce.def IR_DIR=$(IR_DIR) IR_SOURCES=$(SOURCES) IR_LIMITS=$(IR_LIMITS) IR_POWER=$(IR_POWER) \
+		$(PNR_RUN) -log $(IR_DIR)/ir.log flow/ir.tcl > /dev/null 2>&1; status=$$?; \
+	grep -h "^IR " $(IR_DIR)/ir.log; test $$status = 0 || tail -1 $(IR_DIR)/ir.log; \
+	echo "check-ir: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	test $$status = 0 && test $$(grep -c "^IR rail [A-Z]*: worst .*: pass$$" $(IR_DIR)/ir.log) = 2
+.PHONY: check-ir
+
 # SIGN-OFF
-# From a clean flow folder to GDS, then the sign-off command and the project's own checks.
+# From a clean flow folder both revisions are built to GDS, their feed points are regenerated (the files are
+# committed, so a change shows in git), the sign-off command runs on each, and then the project's own checks.
+OWN_CHECKS := check-floorplan scan-checks check-power-sources check-ir clocks
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
-	signoff run $(CONFIG) --out build/signoff/$(VARIANT) -j $(THREADS) $(if $(RECORD),--record)
-	$(MAKE) check-floorplan scan-checks check-power-sources clocks
+	$(MAKE) narrow
+	$(MAKE) power-sources
+	$(MAKE) power-sources VARIANT=narrow
+	signoff run signoff/mce.toml --out build/signoff/base -j $(THREADS) $(if $(RECORD),--record)
+	signoff run signoff/mce_narrow.toml --out build/signoff/narrow -j $(THREADS) $(if $(RECORD),--record)
+	$(MAKE) own-checks
+	$(MAKE) own-checks VARIANT=narrow
+	$(MAKE) compare-pins
 
-.PHONY: cts route final gds signoff
+own-checks: $(OWN_CHECKS)
+
+.PHONY: cts route final gds signoff own-checks
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final
+# database into STAGES/handoff. The run-time SRAM views above stay prerequisites of views as well.
+HANDOFF := $(STAGES)/handoff
+VIEWS_CHECK := $(STAGES)/views_check
+export HANDOFF VIEWS_CHECK
+VIEW_CORNERS := ss tt ff
+CORNER_LIB_ss := $(SLOW_LIB)
+CORNER_LIB_tt := $(CELL_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CORNER_LIB_ff := $(FAST_LIB)
+# The kit's extraction rules at their maximum, nominal and minimum, as the sign-off command pairs them with the
+# slow, typical and fast corner.
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+CORNER_RULES_ss := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+CORNER_RULES_tt := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+CORNER_RULES_ff := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+HANDOFF_SDC := $(HANDOFF)/sdc/func.sdc $(HANDOFF)/sdc/shift.sdc $(HANDOFF)/sdc/mce.sdc
+HANDOFF_VIEWS := $(HANDOFF)/mce.gds $(HANDOFF)/mce.lef $(HANDOFF)/mce.v $(HANDOFF)/mce_pg.v $(HANDOFF)/mce_pins.csv \
+	$(VIEW_CORNERS:%=$(HANDOFF)/mce_%.lib) $(VIEW_CORNERS:%=$(HANDOFF)/mce_%.spef) $(HANDOFF_SDC)
+views: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/mce.gds: $(STAGES)/final/mce.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mce.lef $(HANDOFF)/mce.v $(HANDOFF)/mce_pg.v &: $(STAGES)/final/mce.odb $(SETUP) flow/abstract.tcl
+	@mkdir -p $(HANDOFF)/log
+	$(PNR_RUN) -log $(HANDOFF)/log/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
+		|| { tail -30 $(HANDOFF)/log/abstract.log; exit 1; }
+
+# Each corner is a session of its own, with that corner's cells and extraction rules alone.
+$(HANDOFF)/mce_%.lib $(HANDOFF)/mce_%.spef: $(STAGES)/final/mce.odb $(SETUP) flow/timing_model.tcl
+	@mkdir -p $(HANDOFF)/log
+	CORNER=$* CORNER_LIB=$(CORNER_LIB_$*) CORNER_RULES=$(CORNER_RULES_$*) $(PNR_RUN) -log $(HANDOFF)/log/model_$*.log \
+		flow/timing_model.tcl > /dev/null 2>&1 || { tail -30 $(HANDOFF)/log/model_$*.log; exit 1; }
+	@grep -h "^FLOW " $(HANDOFF)/log/model_$*.log
+
+# The SDC of both modes as signed off, with the common file that they source beside them.
+$(HANDOFF)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/mce_pins.csv: $(STAGES)/final/mce.odb scripts/pin_list
+	@mkdir -p $(@D)
+	scripts/pin_list $(STAGES)/final/mce.def $@
+
+# Reads every view back with the open tools and compares the models' port timing with the netlist's at each
+# corner. It reads the views as they stand, so a missing one fails rather than being built.
+OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(THREADS)
+check-views:
+	@mkdir -p $(VIEWS_CHECK)
+	@rm -f $(VIEWS_CHECK)/*.log $(VIEWS_CHECK)/*.slack $(VIEWS_CHECK)/compare_*.txt
+	@failed=0; \
+	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "VIEWS failed missing view $$view"; failed=1; }; done; \
+	run() { log=$(VIEWS_CHECK)/$$1.log; shift; "$$@" > $$log 2>&1; status=$$?; \
+		grep -h "^VIEWS" $$log; grep -h "ERROR" $$log | head -5; \
+		test $$status = 0 || { echo "VIEWS failed $$(basename $$log .log) (exit $$status, see $$log)"; failed=1; }; }; \
+	run gds $(PYTHON) flow/gds_check.py $(HANDOFF)/mce.gds $(HANDOFF)/mce.lef mce; \
+	run layout env VIEW_CHECK=layout $(OPENROAD_CHECK) flow/views_check.tcl; \
+	$(foreach corner,$(VIEW_CORNERS),\
+	run model_$(corner) env VIEW_CHECK=model CORNER=$(corner) $(OPENROAD_CHECK) flow/views_check.tcl; \
+	run netlist_$(corner) env VIEW_CHECK=netlist CORNER=$(corner) CORNER_LIB=$(CORNER_LIB_$(corner)) \
+		$(OPENROAD_CHECK) flow/views_check.tcl;) \
+	run supply env VIEW_CHECK=supply CORNER=tt CORNER_LIB=$(CORNER_LIB_tt) $(OPENROAD_CHECK) flow/views_check.tcl; \
+	for mode in func shift; do \
+		run sdc_$$mode env VIEW_CHECK=sdc MODE=$$mode CORNER=ss CORNER_LIB=$(CORNER_LIB_ss) $(OPENROAD_CHECK) \
+			flow/views_check.tcl; \
+	done; \
+	echo "Port slack, model in a top against the netlist with its SPEF (ns)"; \
+	printf "%-6s  %-22s  %5s  %8s  %8s  %-15s  %6s  %s\n" corner path ports netlist model "worst at" diff "largest at"; \
+	cat $(VIEW_CORNERS:%=$(VIEWS_CHECK)/compare_%.txt) 2>/dev/null; \
+	echo "check-views: $$( [ $$failed = 0 ] && echo passed || echo FAILED )"; \
+	test $$failed = 0
+
+.PHONY: check-views
