@@ -88,7 +88,7 @@ STAMP_SOURCES_floorplan = $(SETUP) $(FLOORPLAN)
 STAMP_SOURCES_place = $(SETUP) flow/place.tcl flow/channels.tcl flow/stitch.tcl
 STAMP_SOURCES_groute = $(SETUP) flow/groute.tcl
 $(STAGES)/floorplan/mce.odb: $(SYNTH_DIR)/mce.v $(call stamp,floorplan)
-$(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(call stamp,place)
+$(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(call stamp,place) $(if $(NARROW),$(FLOW)/place/mce.odb)
 $(STAGES)/groute/mce.odb: $(STAGES)/place/mce.odb $(call stamp,groute)
 $(STAGES)/%/mce.odb:
 	@mkdir -p $(@D)
@@ -100,6 +100,13 @@ $(STAGES)/%/mce.odb:
 # Same netlist and scripts, with 4% of the die height taken off the north edge, taken to GDS.
 narrow:
 	$(MAKE) groute gds VARIANT=narrow
+
+# Its scan chains follow the base revision's, flop for flop.
+ifneq ($(NARROW),)
+$(FLOW)/place/mce.odb:
+	$(MAKE) place VARIANT=base
+export SCAN_ORDER := $(FLOW)/place/scan_chains.txt
+endif
 
 # PICTURES
 pictures: $(STAGES)/floorplan/mce.png $(STAGES)/place/mce.png

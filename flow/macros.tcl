@@ -38,9 +38,10 @@ switch $arrangement {
         # DLB in the band between AL0 and AL1, port 0 up; the channels share the traffic past it equally.
         set dlb_x [expr {$core_x0 + $dlb_west_column}]
         set dlb_y [expr {[top_under [expr {($band_y0 + $band_y1 + $height_512) / 2 + $dlb_shift}]] - $height_512}]
+        set column_x [expr {$west_aligned ? $dlb_x : $west_x}]
         set macros [list \
-            AL0 $sram_512 *u_decompose?u_al0?u_macro $west_x $narrow_north_y MY north \
-            AL1 $sram_512 *u_decompose?u_al1?u_macro $west_x $south_y R180 south \
+            AL0 $sram_512 *u_decompose?u_al0?u_macro $column_x $narrow_north_y MY north \
+            AL1 $sram_512 *u_decompose?u_al1?u_macro $column_x $south_y R180 south \
             DLB $sram_512 *u_decompose?u_dlb?u_macro $dlb_x $dlb_y $dlb_orientation band]
         set west_channels [list $band_y0 $dlb_y [expr {$dlb_y + $height_512}] $band_y1]
     }

@@ -45,9 +45,27 @@ proc place_edge {ports edge layer middle pitch} {
 set prior_flags [concat prior_ready prior_valid prior_frame [bits prior_tag 3 0] prior_first]
 set prior [concat $prior_flags [bits prior_data 63 0]]
 set pixel [concat pix_in_ready pix_in_valid [bits pix_in_data 15 0]]
+# Prior data bits i and i + 32 meet in one register after the pins, so they stand together. The lowest pairs go to
+# the south channel and the rest to the north one, as many as balance the two channels' load.
+proc prior_pairs {bits} {
+    set names {}
+    foreach bit $bits {
+        lappend names "prior_data\[$bit\]" "prior_data\[[expr {$bit + 32}]\]"
+    }
+    return $names
+}
+set south_bits {}
+set north_bits {}
+for {set bit 0} {$bit < 32} {incr bit} {
+    if {$bit < $prior_pairs_south} {
+        lappend south_bits $bit
+    } else {
+        set north_bits [linsert $north_bits 0 $bit]
+    }
+}
 if {$arrangement eq "column" && $dlb_orientation in {R180 MX}} {
-    set upper [concat $pixel $prior_flags]
-    set lower [bits prior_data 63 0]
+    set upper [concat $pixel $prior_flags [prior_pairs $north_bits]]
+    set lower [prior_pairs $south_bits]
 } elseif {$arrangement eq "column"} {
     set upper [bits prior_data 63 0]
     set lower [concat $pixel $prior_flags]
@@ -84,8 +102,9 @@ if {$east_pins eq "split"} {
     set writeback [concat wb_ready wb_valid wb_frame [bits wb_tag 3 0] wb_first [bits wb_data 63 0]]
     set output [concat pix_out_ready pix_out_valid [bits pix_out_data 15 0]]
     lassign $east_channels lower_low lower_high upper_low upper_high
-    place_run $writeback east $pin_layer_horizontal [expr {$upper_high - $macro_keep_out}] -$pin_step
-    place_run $output east $pin_layer_horizontal [expr {$lower_low + $macro_keep_out}] $pin_step
+    set east_step [expr {$east_pin_tracks * $horizontal_pitch}]
+    place_run $writeback east $pin_layer_horizontal [expr {$upper_high - $macro_keep_out}] -$east_step
+    place_run $output east $pin_layer_horizontal [expr {$lower_low + $macro_keep_out}] $east_step
 } else {
     # Spread over the band that both revisions share, listed from north to south.
     set east [concat wb_ready wb_valid wb_frame [bits wb_tag 3 0] wb_first [bits wb_data 63 0] \

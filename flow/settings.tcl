@@ -7,6 +7,9 @@ set macro_keep_out 5.0          ;# no rows or cells this close to a macro
 set band_column 60.0            ;# from the core's east edge to RLB
 set arrangement column          ;# macros of the west column: column, outward or row
 set dlb_west_column 30.0        ;# from the core's west edge to DLB, for the pins on its west side
+set west_aligned 0              ;# column: AL0 and AL1 stand over DLB, and the west column has no rows
+set mouth_keep_outs 3           ;# empty channels reach this many keep-outs past DLB's east end
+set pin_strip 5.44              ;# um of rows kept in an empty channel along each macro edge
 set dlb_orientation R180        ;# column: port 0 up
 set dlb_shift -6.9              ;# column: DLB this far above the middle of the band
 set rlb_shift -6.9              ;# RLB this far above the middle of the band
@@ -23,7 +26,9 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
-set pin_tracks 2                ;# west and east pins at their channels, this many tracks apart
+set pin_tracks 2                ;# west pins at their channels, this many tracks apart
+set east_pin_tracks 1           ;# east pins likewise
+set prior_pairs_south 28        ;# prior data bit pairs (i, i + 32) at the south channel beside DLB
 # Global routing capacity held back for pin access and vias. Rails, straps and macro obstructions are taken off
 # the capacity already, so met1 and met2 keep the kit's 0.2 and met3 and met4, above the pins, keep 0.1.
 set routing_adjustments {met1 0.2 met2 0.2 met3 0.1 met4 0.1}

@@ -205,6 +205,31 @@ foreach unit [lsort -command west_first $core_units] {
 }
 set members($core_chains) $ring_units
 
+# The narrowed revision keeps the chains of the base revision, flop for flop, so that both have the same netlist.
+# Its placement differs, so the order read from the base is kept as it stands.
+if {[info exists ::env(SCAN_ORDER)]} {
+    foreach unit $units {
+        set unit_named([[lindex $unit 0] getName]) $unit
+    }
+    set stream [open $::env(SCAN_ORDER)]
+    set chain -1
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^chain (\d+) } $line -> chain]} {
+            set members($chain) {}
+        } elseif {[regexp {^  (\S+)$} $line -> name] && [info exists unit_named($name)]} {
+            lappend members($chain) $unit_named($name)
+            unset unit_named($name)
+        } elseif {[regexp {^  (\S+)$} $line -> name] && ![string match scan_lockup_* $name] &&
+                  [$block findInst $name] eq "NULL"} {
+            error "scan order names $name, which the netlist does not have"
+        }
+    }
+    close $stream
+    if {$chain != $core_chains || [array size unit_named]} {
+        error "scan order from $::env(SCAN_ORDER) leaves [array size unit_named] units out"
+    }
+}
+
 # Nearest neighbour from the scan input, finishing each clock branch before the next is entered, so that a chain
 # crosses between branches as seldom as it can.
 proc order_chain {units x y} {
@@ -256,7 +281,8 @@ for {set chain 0} {$chain <= $core_chains} {incr chain} {
     set previous_net $scan_in
     set previous_branch ""
     set previous_flop ""
-    foreach unit [order_chain $members($chain) $x $y] {
+    set ordered [expr {[info exists ::env(SCAN_ORDER)] ? $members($chain) : [order_chain $members($chain) $x $y]}]
+    foreach unit $ordered {
         if {$previous_branch ne "" && $unit_branch($unit) ne $previous_branch} {
             lassign [centre $previous_flop] lockup_x lockup_y
             set lockup [new_cell $lockup_cell scan_lockup_${chain}_$lockups $lockup_x $lockup_y]
