@@ -66,7 +66,7 @@ $(FLOW)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 $(FLOW)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
-views: $(MACRO_LIBS) $(MACRO_LEFS)
+macro-views: $(MACRO_LIBS) $(MACRO_LEFS)
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/mce.v
@@ -88,7 +88,7 @@ STAMP_SOURCES_floorplan = $(SETUP) $(FLOORPLAN)
 STAMP_SOURCES_place = $(SETUP) flow/place.tcl flow/channels.tcl flow/stitch.tcl
 STAMP_SOURCES_groute = $(SETUP) flow/groute.tcl
 $(STAGES)/floorplan/mce.odb: $(SYNTH_DIR)/mce.v $(call stamp,floorplan)
-$(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(call stamp,place) $(if $(NARROW),$(FLOW)/place/mce.odb)
+$(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(call stamp,place) $(if $(NARROW),,$(FLOW)/narrow/place/mce.odb)
 $(STAGES)/groute/mce.odb: $(STAGES)/place/mce.odb $(call stamp,groute)
 $(STAGES)/%/mce.odb:
 	@mkdir -p $(@D)
@@ -101,11 +101,12 @@ $(STAGES)/%/mce.odb:
 narrow:
 	$(MAKE) groute gds VARIANT=narrow
 
-# Its scan chains follow the base revision's, flop for flop.
-ifneq ($(NARROW),)
-$(FLOW)/place/mce.odb:
-	$(MAKE) place VARIANT=base
-export SCAN_ORDER := $(FLOW)/place/scan_chains.txt
+# Both revisions have the same scan chains, flop for flop. They are stitched by location in the narrowed
+# placement, where wires are scarcer, and the base revision takes them from there.
+ifeq ($(NARROW),)
+$(FLOW)/narrow/place/mce.odb: $(SYNTH_DIR)/mce.v FORCE
+	env -u SCAN_ORDER $(MAKE) place VARIANT=narrow
+export SCAN_ORDER := $(FLOW)/narrow/place/scan_chains.txt
 endif
 
 # PICTURES
@@ -144,9 +145,9 @@ equivalence: $(EQUIVALENCE_JOB)
 	$(EQUIVALENCE_RUN)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route final narrow equivalence)
+	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final narrow equivalence)
 
-.PHONY: all views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
+.PHONY: all macro-views views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
 
 # CONTINUOUS INTEGRATION
@@ -208,17 +209,23 @@ scan-checks: scan-shift reset-x reset-x-netlist
 # Each stage starts from the database of the one before; global routing above stays a check of the placement.
 cts: $(STAGES)/cts/mce.odb
 route: $(STAGES)/route/mce.odb
+eco: $(STAGES)/eco/mce.odb
 final: $(STAGES)/final/mce.odb
 gds: $(STAGES)/final/mce.gds
 
 CORNERS := flow/corners.tcl
 STAMP_SOURCES_cts = $(SETUP) $(CORNERS) flow/cts.tcl
 STAMP_SOURCES_route = $(SETUP) $(CORNERS) flow/route.tcl
+STAMP_SOURCES_eco = $(SETUP) $(CORNERS) flow/eco.tcl
 STAMP_SOURCES_final = $(SETUP) $(CORNERS) flow/finish.tcl
 STAMP_SOURCES_gds = flow/stream.py
 $(STAGES)/cts/mce.odb: $(STAGES)/place/mce.odb $(call stamp,cts)
 $(STAGES)/route/mce.odb: $(STAGES)/cts/mce.odb $(call stamp,route)
-$(STAGES)/final/mce.odb: $(STAGES)/route/mce.odb $(call stamp,final)
+# The repair round on the routed wires, extracted with the kit's rules at their maximum and minimum
+$(STAGES)/eco/mce.odb: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(STAGES)/eco/mce.odb: export ECO_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+$(STAGES)/eco/mce.odb: $(STAGES)/route/mce.odb $(call stamp,eco)
+$(STAGES)/final/mce.odb: $(STAGES)/eco/mce.odb $(call stamp,final)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/final.log flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(@D)/final.log; exit 1; }
 	@grep -h "^FLOW " $(@D)/final.log || true
@@ -276,24 +283,30 @@ check-ir: $(STAGES)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tc
 # committed, so a change shows in git), the sign-off command runs on each, and then the project's own checks.
 OWN_CHECKS := check-floorplan scan-checks check-power-sources check-ir clocks
 signoff:
+	@mkdir -p build/signoff
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	$(MAKE) narrow
 	$(MAKE) power-sources
 	$(MAKE) power-sources VARIANT=narrow
-	signoff run signoff/mce.toml --out build/signoff/base -j $(THREADS) $(if $(RECORD),--record)
-	signoff run signoff/mce_narrow.toml --out build/signoff/narrow -j $(THREADS) $(if $(RECORD),--record)
+	signoff run signoff/mce.toml --out build/signoff/base -j $(THREADS) $(if $(RECORD),--record) \
+		> build/signoff/base.log 2>&1 & base=$$!; \
+	signoff run signoff/mce_narrow.toml --out build/signoff/narrow -j $(THREADS) $(if $(RECORD),--record) \
+		> build/signoff/narrow.log 2>&1 & narrow=$$!; \
+	wait $$base; base_status=$$?; wait $$narrow; narrow_status=$$?; \
+	tail -n 1 build/signoff/base.log build/signoff/narrow.log; \
+	test $$base_status = 0 && test $$narrow_status = 0
 	$(MAKE) own-checks
 	$(MAKE) own-checks VARIANT=narrow
 	$(MAKE) compare-pins
 
 own-checks: $(OWN_CHECKS)
 
-.PHONY: cts route final gds signoff own-checks
+.PHONY: cts route eco final gds signoff own-checks
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final
-# database into STAGES/handoff. The run-time SRAM views above stay prerequisites of views as well.
+# database into STAGES/handoff.
 HANDOFF := $(STAGES)/handoff
 VIEWS_CHECK := $(STAGES)/views_check
 export HANDOFF VIEWS_CHECK

@@ -90,7 +90,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3 > $stages/cts/skew.rpt
-repair_timing -setup -setup_margin $setup_margin
+# No pin swaps and no rebuilt logic, so that both revisions keep the same logic.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement

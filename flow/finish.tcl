@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 set ::clock_tree_built 1
-load_corner_stage route
+load_corner_stage eco
 set_propagated_clock [all_clocks]
 
 # FILL

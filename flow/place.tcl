@@ -17,6 +17,11 @@ foreach box [channels_elsewhere $empty_channels_beside] {
 foreach box [macro_gaps] {
     lappend channels [create_blockage -max_density $gap_density -region [lmap value $box {microns $value}]]
 }
+# The strips beside DLB keep room for the repairs to come: a flop that repair sizes up in a full strip is moved
+# hundreds of um by legalization, away from its clock leaf.
+foreach box [channels_beside $empty_channels_beside] {
+    lappend channels [create_blockage -max_density $strip_density -region [lmap value $box {microns $value}]]
+}
 
 # SYNCHRONIZER STAGES
 # Timing-driven placement may put a buffer between a synchronizer's two stages, which the stitch keeps next to each

@@ -28,7 +28,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 # Extraction reads some long nets above their estimate, so slew and load keep a tenth of their limits in hand.
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
-repair_timing -setup -setup_margin [expr {$setup_margin / 2}]
+repair_timing -setup -setup_margin [expr {$setup_margin / 2}] -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -45,6 +45,7 @@ set routability_driven 0
 set channel_limit 150.0         ;# um; narrower space between macros is a channel
 set channel_density 30          ;# percent allowed in the channels along macros
 set empty_channels_beside {*u_decompose?u_dlb?u_macro}  ;# channels without rows: the west pins pass here
+set strip_density 50            ;# percent allowed in the row strips of those channels
 set gap_density 30              ;# percent allowed in the gaps between row macros
 
 # CLOCK TREE
@@ -58,6 +59,7 @@ set clock_max_slew 0.16         ;# ns at the slow corner: 0.25 gave 199 ps at ty
 set setup_margin 0.1            ;# ns, for the wires to come
 set hold_margin 0.1             ;# ns at the fast corner, for extraction and the typical-only SRAM views
 set electrical_margin 10        ;# percent of the slew and capacitance limits
+set eco_rounds 3                ;# repair rounds on the routed wires at most
 
 # CELLS
 # Cells whose poly cut layer breaks npc.2 when they abut certain neighbours: conb_1 (the kit's note) and o21ai_0,

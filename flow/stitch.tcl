@@ -205,8 +205,8 @@ foreach unit [lsort -command west_first $core_units] {
 }
 set members($core_chains) $ring_units
 
-# The narrowed revision keeps the chains of the base revision, flop for flop, so that both have the same netlist.
-# Its placement differs, so the order read from the base is kept as it stands.
+# Both revisions have the same chains, flop for flop, so that they have the same netlist. The base revision takes
+# them from the narrowed one's placement as they stand.
 if {[info exists ::env(SCAN_ORDER)]} {
     foreach unit $units {
         set unit_named([[lindex $unit 0] getName]) $unit
