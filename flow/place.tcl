@@ -52,6 +52,45 @@ foreach channel $channels {
 # PORTS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports
+
+# PORT REGISTERS
+# The registers at the west and east ports keep their size. Repair sized some of them up to drive their long nets
+# east, and legalization then found no room in the strips beside DLB and moved them hundreds of um from their clock
+# leaf, whose slew went to 275 ps at typical. Their nets get buffers instead. They are found through the buffers
+# and inverter pairs that placement may have put on the port nets.
+proc port_registers {net} {
+    set found {}
+    set nets [list $net]
+    set seen [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[regexp {__s?e?dfx?[rbst]*p} $master] && $pin in {D Q}} {
+                lappend found $inst
+            } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|inv|clkinv)_} $master]} {
+                set next [[$inst findITerm [expr {$pin eq "A" ? "X" : "A"}]] getNet]
+                if {$next ne "NULL" && $next ni $seen} {
+                    lappend nets $next
+                    lappend seen $next
+                }
+            }
+        }
+    }
+    return $found
+}
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set pin [$bterm getBBox]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$pin xMax] > [$core xMin] && [$pin xMin] < [$core xMax]} continue
+    lappend port_registers {*}[port_registers $net]
+}
+set_dont_touch [lmap inst $port_registers {$inst getName}]
+report_figure side_port_registers [llength $port_registers]
 repair_design
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
