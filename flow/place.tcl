@@ -71,8 +71,11 @@ proc port_registers {net} {
             if {[regexp {__s?e?dfx?[rbst]*p} $master] && $pin in {D Q}} {
                 lappend found $inst
             } elseif {[regexp {__(buf|clkbuf|dlygate|clkdlybuf|inv|clkinv)_} $master]} {
-                set next [[$inst findITerm [expr {$pin eq "A" ? "X" : "A"}]] getNet]
-                if {$next ne "NULL" && $next ni $seen} {
+                foreach other [$inst getITerms] {
+                    set next [$other getNet]
+                    if {$other eq $iterm || [$other getSigType] ne "SIGNAL" || $next eq "NULL" || $next in $seen} {
+                        continue
+                    }
                     lappend nets $next
                     lappend seen $next
                 }
