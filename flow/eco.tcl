@@ -74,7 +74,7 @@ proc repair_round {round} {
     global_route -end_incremental
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $::stages/eco/drc.rpt
     if {[check_antennas]} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        repair_antennas $::antenna_diode -ratio_margin 30
         detailed_placement
         detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $::stages/eco/drc.rpt
     }

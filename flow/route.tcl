@@ -5,6 +5,41 @@ load_corner_stage cts
 set_propagated_clock [all_clocks]
 file mkdir $stages/route
 
+# SRAM INPUT DIODES
+# The router's own antenna check counts a driver's diffusion that is reached through another piece of the same
+# layer, and sign-off does not: on the first runs of this floorplan an SRAM write-data net passed the one and broke
+# the other's met4 side-area rule (ratio 463 of 400). Every SRAM input pin on met4 gets a diode beside it.
+set met4 [[ord::get_db_tech] findLayer met4]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set on_met4 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] eq $met4} {
+                    set on_met4 1
+                }
+            }
+        }
+        if {!$on_met4} continue
+        set diode [odb::dbInst_create [ord::get_db_block] $diode_master sram_diode_$diodes]
+        [$diode findITerm DIODE] connect $net
+        lassign [$iterm getAvgXY] - x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+global_connect
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+check_placement
+report_figure sram_diodes $diodes
+
 # GLOBAL ROUTING
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
@@ -37,7 +72,7 @@ report_corner_figures
 
 # ANTENNAS
 # The SRAM abstracts carry gate areas, so their long input nets are protected here too.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+repair_antennas $antenna_diode -ratio_margin 30
 detailed_placement
 check_placement
 
@@ -46,7 +81,7 @@ detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $s
 
 # Rerouted long nets can break the antenna rules again, so one more round of repair follows on the routed wires.
 if {[check_antennas]} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_antennas $antenna_diode -ratio_margin 30
     detailed_placement
     detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $stages/route/drc.rpt
 }

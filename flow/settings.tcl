@@ -53,7 +53,7 @@ set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_offset 10.0      ;# root buffers this far into the band above the keep-out
 set clock_max_skew 0.3          ;# ns, with what routing may add
-set clock_max_slew 0.16         ;# ns at the slow corner: 0.25 gave 199 ps at typical, against 150
+set clock_max_slew 0.15         ;# ns at the slow corner: 0.25 gave 199 ps at typical and 0.16 gave 153, against 150
 
 # TIMING REPAIR
 set setup_margin 0.1            ;# ns, for the wires to come
@@ -66,5 +66,6 @@ set eco_rounds 3                ;# repair rounds on the routed wires at most
 # which left two markers beside and2_0 in the first whole sign-off run. They keep one site free on each side.
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set antenna_diode sky130_fd_sc_hd__diode_2
 set tap_distance 14
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
