@@ -216,3 +216,78 @@ by a reviewer who had only the requirements and the specification.
      - minor
      - A response that has started completes unchanged.
      - ``core_reset``.
+
+Review of the narrowed floorplan
+--------------------------------
+
+The floorplan was designed again for the narrowed outline and reviewed from the requirements and the plan alone
+before it was adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - The core now reaches to one row of the die edges, so the frozen outline gives 38.1% starting utilization
+       (base) and 43.5% (narrowed), not 40% and about 47%. The plan's 40.0% for the first margins read 39.2% with
+       plain 10 um margins.
+     - moderate
+     - No change: the outline stays as frozen at 40%, and shrinking the core at the sides to read 40% again would
+       give no cell more room. The plan states the margins that gave 40.0%, and the floorplan check holds the base
+       to at most 40% and the narrowed revision to at most 48%.
+     - ``make check-floorplan`` in CI.
+   * - FR-2
+     - Pooled tracks hid a short channel: the south channel beside DLB (45.8 um, 168 tracks) carried AL1, DLB's
+       port 1 and all 64 prior data pins, about 187 nets, while the north one (66.5 um, 244 tracks) carried about
+       180.
+     - moderate
+     - West pins placed by load: 28 of the 32 prior data pairs at the south channel, the rest with the pixel input
+       at the north one, so both channels fill alike. With a row strip at each macro edge and the channels reaching
+       past DLB's end, the narrowed revision has no global-routing overflow.
+     - Global routing of the narrowed revision (runs/narrowed_floorplan.rst).
+   * - FR-3
+     - At two tracks the 64 prior data pins span 85.7 um and the write-back pins 91.1 um, more than the channels
+       they are placed at.
+     - moderate
+     - Intended: a group longer than its channel continues along the macro's face, within the band of the narrowed
+       revision. The plan now says so.
+     - ``make compare-pins``; detailed routing of both revisions.
+   * - FR-4
+     - With no rows beside DLB, the read-data capture flops of DLB, AL0 and AL1 stand 150 to 540 um from the pins,
+       where the budget assumed flops beside them.
+     - moderate
+     - A first sign-off run confirmed it: 108 read-data pins of AL0, AL1 and DLB were over their capacitance limit.
+       Each empty channel now keeps a 5.44 um strip of rows along each macro edge, where repair buffers every pin.
+       SRAM-side figures rest on the typical-only SRAM view and are estimates.
+     - Sign-off timing of both revisions.
+   * - FR-5
+     - Chains stitched by location give the narrowed revision another chain order, so its netlist differs from the
+       base's.
+     - moderate
+     - Both revisions have the same chains, flop for flop: they are stitched by location in the narrowed placement,
+       where wires are scarcer, and the base revision takes them from its chain list.
+     - ``[frozen]`` logic of ``mce_narrow``; ``make scan-shift VARIANT=narrow``.
+   * - FR-6
+     - The rows between DLB and the west core edge were closed in by DLB and the row-less channels, so their rails
+       formed a piece of the grid of their own.
+     - minor
+     - That column has no rows. The east column beside RLB keeps its straps.
+     - ``make check-power-sources`` (block grid in one piece).
+   * - FR-7
+     - Several sizes were inexact: the north row moves 55.2 um, not 57.3; the rows stand at grid positions 5.2 to
+       10.4 um from the die edges; the 91.4 um of channel in the first floorplan could not be derived from the plan
+       (the grid rule with plain 10 um margins gives 98.4).
+     - minor
+     - The plan gives the actual offsets, the macro table, and the 91.4 um as measured in the first floorplan.
+     - None needed.
+   * - FR-8
+     - Orientations and x positions were left open, and in the row macros two port-1 address bits and the chip
+       select are not on the far edge.
+     - minor
+     - The plan tabulates orientation and position of every macro and says how port 1 is tied off.
+     - ``make check-floorplan`` (orientation, port edges).

@@ -567,21 +567,106 @@ Floorplan
 
 Starting utilization is the synthesized standard-cell area with scan flops, without taps or fill, over the core area
 less the macro footprints. Seven 512x32 macros (683.1 x 416.5 um) and one 256x32 (479.8 x 397.5 um) cover 2.18 mm2.
-The die follows from the trial synthesis at 40% and 1.6:1 (section Sizes and margins below).
+The outline follows from the trial synthesis at 40% and 1.6:1 (section Sizes and margins below) and is frozen.
 
-- North row (west to east): AL0, PP0, AL2. South row: AL1, PP1, AL3. Each row is flush with its core edge, with its
-  port-0 edge facing the middle.
-- The band between the rows holds all logic, DLB in its west third and RLB in its east third, each with room on both
-  port edges.
-- Data flows west to east along the band. The prior stream crosses the west third at 32 bits after the west pin
-  registers, and the write-back leaves the middle for the east edge. Both are registered at the pin and once on the
-  way.
-- West and east pins stand within the band's height in both revisions. North pins spread across the north edge,
-  south pins at the row gaps.
+The floorplan is designed in the narrowed outline (2288.5 x 1375.3 um), which is the harder of the two, and the base
+revision is the same floorplan with the 57.3 um strip added at the north edge. The north row moves up by 55.2 um,
+eight steps of the SRAM grid, and the core's top edge by 57.12 um, 21 rows. Nothing else moves.
+
+- North row (west to east): AL0, PP0, AL2. South row: AL1, PP1, AL3. The core reaches to one row height of the
+  north and south die edges, and each row stands at the first grid position inside it, with its port-0 edge facing
+  the band and its port-0 controls facing the gaps between the row macros (table below).
+- The band between the rows holds all logic, 528.8 um high in the narrowed revision. DLB stands in it 30 um from the
+  west core edge, rotated so that port 0 faces north, and RLB 60 um from the east core edge with port 0 facing south.
+- The channels beside DLB carry AL0's and AL1's port-0 nets, DLB's own 121 nets and the west pins: about 360 nets.
+  They have no standard-cell rows but a 5.44 um strip along each macro edge, where repair buffers the SRAM pins,
+  so that met1 and met3 keep nearly all their tracks. They reach 15 um past DLB's east end, where the nets turn
+  into the band. DLB stands one grid step below the middle of the band, which gives 66.5 um to the north channel
+  (AL0, DLB port 0) and 45.8 um to the south one (AL1, DLB port 1).
+- West pins stand at the channels they feed, two tracks apart. Prior data bits i and i + 32 meet in one register
+  after the pins, so they stand as pairs: pairs 0 to 27 at the south channel, pairs 28 to 31 with the pixel input
+  and the prior flags at the north one. A group longer than its channel continues along DLB's west face. East pins
+  stand one track apart beside RLB: the write-back at the north channel and the pixel output at the south one. RLB
+  stands one grid step below the middle of the band.
+- The column between DLB and the west core edge has no rows either, so that no piece of the grid is cut off from
+  the straps.
+- The ring pins stand over the gap between PP0 and AL2, six tracks apart, where no other wire crosses the north edge.
+  Clocks, resets and scan ports stand at the two gaps of the south row.
+- Other channels and the gaps between row macros hold cells to 30% density during global placement.
 - Met1 to met4 carry signals and the block grid. Met5 belongs to the chip.
 
-The narrowed revision takes 4% of the die height from the north edge. The north row moves down by that much and the
-band loses it. The netlist, the latency and the west, east and south pin positions stay. North pins keep their order.
+Macro positions in the narrowed revision, lower-left corners in um (the north row is 55.2 um higher in the base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x
+     - y
+     - Port 0 data
+     - Port-0 controls
+   * - AL0
+     - MY
+     - 10.12
+     - 950.46
+     - south edge
+     - east edge, gap to PP0
+   * - PP0
+     - R0
+     - 802.70
+     - 950.46
+     - south edge
+     - west edge, gap to AL0
+   * - AL2
+     - R0
+     - 1595.28
+     - 950.46
+     - south edge
+     - west edge, gap to PP0
+   * - AL1
+     - R180
+     - 10.12
+     - 5.16
+     - north edge
+     - east edge, gap to PP1
+   * - PP1
+     - MX
+     - 802.70
+     - 5.16
+     - north edge
+     - west edge, gap to AL1
+   * - AL3
+     - MX
+     - 1595.28
+     - 5.16
+     - north edge
+     - west edge, gap to PP1
+   * - DLB
+     - R180
+     - 40.12
+     - 467.46
+     - north edge
+     - east edge, band
+   * - RLB
+     - R0
+     - 1738.80
+     - 479.60
+     - south edge
+     - west edge, band
+
+The gaps between row macros are 109.5 um. In the row macros port 1 is tied off (chip select high, clock and address
+low), and the tie cells stand in the gaps and the band. DLB's port 1 (read data on its south
+edge, address and select on its west edge) faces the south channel and the 30 um column.
+
+Every macro's top edge lies 0.8 um above a multiple of 6.9 um, a position where SRAM columns have routed well on this
+kit. Data flows west to east along the band. The prior stream crosses the west third at 32 bits after the west pin
+registers, and the write-back leaves the middle for the east edge. Both are registered at the pin and once on the way.
+
+The narrowed revision takes 4% of the die height from the north edge. The netlist, the latency and the west, east and
+south pin positions stay, and the north pins keep their x positions and order. Scan chains are stitched by location
+in the narrowed placement, where wires are scarcer, and the base revision takes the same chains flop for flop, so
+both revisions have one netlist.
 
 Sizes and margins
 -----------------
@@ -589,8 +674,19 @@ Sizes and margins
 With a synthesized cell area C, macro area A = 2.18 mm2 and 40% starting utilization, the core area is
 A + C / 0.4 at an aspect of 1.6. The narrowed revision keeps the width and loses 4% of the die height, so its
 starting utilization is C over (0.96 core area less A). It stays within 48% only while C is at least 275,400 um2,
-which is about 31,000 cells at 8.9 um2. Below that we size the base outline so that the narrowed revision comes to
-48% and report the base's lower starting utilization.
+which is about 31,000 cells at 8.9 um2.
+
+The frozen netlist has C = 400,330 um2, and with the first floorplan's margins (10 um, grown to put the row edges on
+the SRAM grid) the outline came to 2288.5 x 1432.6 um at 40.0%, and
+2288.5 x 1375.3 um narrowed. That outline is frozen. The margins were then given to the band: the core now reaches
+to one row height (2.72 um) from the north and south die edges, so the core is 2268.3 x 1425.3 um (base) and
+2268.3 x 1368.2 um (narrowed), and the starting utilization is 38.1% and 43.5%.
+
+The band of the narrowed revision is 1375.3 um less two rows of 416.5 um less the margins and grid steps, 528.8 um.
+Beside DLB that leaves 112.3 um of channel. Without rows, met1 (0.34 um pitch, 20% held back for vias) and met3
+(0.68 um, 10% held back) give 3.67 horizontal tracks per um, so 412 tracks for about 360 nets. With rows in them and the
+first floorplan's margins the same channels had 91.4 um and about 300 usable tracks, which is why that floorplan
+overflowed by 1,400 tracks.
 
 Power
 -----
