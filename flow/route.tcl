@@ -5,40 +5,40 @@ load_corner_stage cts
 set_propagated_clock [all_clocks]
 file mkdir $stages/route
 
-# SRAM INPUT DIODES
-# The router's own antenna check counts a driver's diffusion that is reached through another piece of the same
-# layer, and sign-off does not: on the first runs of this floorplan an SRAM write-data net passed the one and broke
-# the other's met4 side-area rule (ratio 463 of 400). Every SRAM input pin on met4 gets a diode beside it.
+# SRAM INPUT BUFFERS
+# The SRAM input pins are on met4, the top routing layer, and sign-off's antenna check gives such a gate no credit
+# for a driver's diffusion: on the first runs of this floorplan RLB write-data nets with 18 to 87 um of met4 broke
+# its side-area rule (ratio 463 to 2375 of 400), which the router's own check passed, and diodes beside the pins
+# did not change that. Every SRAM input pin on met4 gets a buffer beside it, so that the net into the pin is a
+# short stub and the long wire ends at a standard cell's gate.
 set met4 [[ord::get_db_tech] findLayer met4]
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diodes 0
+set sram_inputs {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set on_met4 0
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] eq $met4} {
-                    set on_met4 1
+                if {[$box getTechLayer] eq $met4 && $iterm ni $sram_inputs} {
+                    lappend sram_inputs $iterm
                 }
             }
         }
-        if {!$on_met4} continue
-        set diode [odb::dbInst_create [ord::get_db_block] $diode_master sram_diode_$diodes]
-        [$diode findITerm DIODE] connect $net
-        lassign [$iterm getAvgXY] - x y
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        incr diodes
     }
 }
-global_connect
+set index 0
+foreach iterm $sram_inputs {
+    lassign [$iterm getAvgXY] - x y
+    insert_buffer -load_pins [get_pins [get_full_name [$iterm getInst]]/[[$iterm getMTerm] getName]] \
+        -buffer_cell $sram_input_buffer -location [list [microns $x] [microns $y]] \
+        -buffer_name sram_input_$index -net_name sram_input_${index}_net
+    incr index
+}
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
-report_figure sram_diodes $diodes
+report_figure sram_input_buffers $index
 
 # GLOBAL ROUTING
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -62,10 +62,12 @@ set electrical_margin 10        ;# percent of the slew and capacitance limits
 set eco_rounds 3                ;# repair rounds on the routed wires at most
 
 # CELLS
-# Cells whose poly cut layer breaks npc.2 when they abut certain neighbours: conb_1 (the kit's note) and o21ai_0,
-# which left two markers beside and2_0 in the first whole sign-off run. They keep one site free on each side.
-set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+# Cells whose poly cut layer breaks npc.2 when they abut certain neighbours: conb_1 (the kit's note), o21ai_0,
+# which left two markers beside and2_0 in the first whole sign-off run, and and2_0 itself, which left one marker in
+# the base and two in the narrowed revision on the new floorplan. They keep one site free on each side.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set antenna_diode sky130_fd_sc_hd__diode_2
+set sram_input_buffer sky130_fd_sc_hd__buf_2
 set tap_distance 14
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
