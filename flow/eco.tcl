@@ -34,6 +34,33 @@ proc electrical_misses {} {
 extract_corners
 report_figure eco_electrical_misses_before [electrical_misses]
 
+# Register clock pins over the leaf slew at the slow corner. Sign-off holds them to 150 ps at typical, which the
+# tree builder's bound at the slow corner left 3 ps short on a few leaves.
+proc slow_clock_pins {} {
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $::clock_leaf_slew} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# The leaf buffer that drives such a pin takes the next size up.
+proc upsize_clock_leaves {} {
+    set resized 0
+    foreach pin [slow_clock_pins] {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} continue
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {![regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} $master -> size] || $size >= 16} continue
+        replace_cell $inst sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]
+        incr resized
+    }
+    return $resized
+}
+
 # Each round repairs, places and routes again what it changed, until extraction finds no miss or for eco_rounds.
 proc repair_round {round} {
     set block [ord::get_db_block]
@@ -43,6 +70,7 @@ proc repair_round {round} {
         set place([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
+    report_figure eco_round_${round}_clock_leaves_resized [upsize_clock_leaves]
     repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
     repair_timing -hold -hold_margin $::hold_margin
     set_placement_padding -masters $::padded_cells -left 1 -right 1
@@ -80,11 +108,14 @@ proc repair_round {round} {
     }
     extract_corners
     set misses [electrical_misses]
+    set clock_misses [llength [slow_clock_pins]]
     report_figure eco_round_${round}_electrical_misses $misses
-    return $misses
+    report_figure eco_round_${round}_clock_pins_over $clock_misses
+    return [expr {$misses + $clock_misses}]
 }
 
-set misses [electrical_misses]
+report_figure eco_clock_pins_over_before [llength [slow_clock_pins]]
+set misses [expr {[electrical_misses] + [llength [slow_clock_pins]]}]
 for {set round 1} {$round <= $eco_rounds && $misses > 0} {incr round} {
     set misses [repair_round $round]
 }
@@ -95,6 +126,6 @@ if {$round > 1} {
 }
 report_figure antenna_violations [check_antennas -report_file $stages/eco/antenna.rpt]
 report_check_types -max_slew -max_capacitance -violators > $stages/eco/electrical.rpt
-report_figure eco_electrical_misses_after $misses
+report_figure eco_misses_after $misses
 report_corner_figures
 save_stage eco

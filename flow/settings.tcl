@@ -54,6 +54,7 @@ set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky1
 set clock_root_offset 10.0      ;# root buffers this far into the band above the keep-out
 set clock_max_skew 0.3          ;# ns, with what routing may add
 set clock_max_slew 0.15         ;# ns at the slow corner: 0.25 gave 199 ps at typical and 0.16 gave 153, against 150
+set clock_leaf_slew 0.22        ;# ns at the slow corner, register clock pins after routing; 153 ps at typical stood near 0.24
 
 # TIMING REPAIR
 set setup_margin 0.1            ;# ns, for the wires to come
