@@ -248,6 +248,14 @@ $(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/cl
 	@grep -h "^FLOW " $(@D)/clocks.log
 .PHONY: clocks
 
+# SRAM INPUT SLEW
+# The worst slew at each kind of SRAM input pin on the final database, at the slow corner.
+sram-slew: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+sram-slew: $(STAGES)/final/mce.odb flow/sram_slew.tcl
+	$(PNR_RUN) -log $(STAGES)/final/sram_slew.log flow/sram_slew.tcl > /dev/null 2>&1 || { tail -5 $(STAGES)/final/sram_slew.log; exit 1; }
+	@grep -h "^FLOW " $(STAGES)/final/sram_slew.log
+.PHONY: sram-slew
+
 # SUPPLY FEED POINTS
 # Met5 belongs to the chip, so the SRAM rings join the block grid only through the chip's met5 straps. Grid and IR
 # analysis feed each supply where those straps cross our met4 straps and the rings. The check judges the committed
