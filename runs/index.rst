@@ -148,3 +148,73 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - not run
      - not run
      - 400,330
+   * - Narrowed floorplan, first round
+     - Floorplan for the narrowed outline
+     - 510d99c
+     - global route, 37 trials
+     - -0.224 (column) to -1.70
+     - not read
+     - not run
+     - 79 (column), 1045 (outward), 1654 (row); 16 best (c29)
+     - not run
+     - 400,330
+   * - Placement seeds
+     - Placement seeds
+     - trial c38 of 63471fd
+     - placement, 6 seeds, then cts and route for 4
+     - -0.506 to +0.113 placed; +0.385 to +0.440 routed
+     - -1.147 worst placed
+     - not run
+     - not read
+     - 0 (routed seeds)
+     - 400,330
+   * - Clock tree trials
+     - Clock tree insertion delay and skew
+     - trial c38 of 63471fd
+     - cts, 15 trials; route and final for 4
+     - +0.345 to +0.577 routed
+     - 0
+     - +0.044 to +0.103 at ff
+     - not read
+     - 0
+     - 400,330
+   * - Sign-off on the new floorplan, runs 1 to 3
+     - Sign-off on the new floorplan
+     - trial c38, 63471fd, 8bfa429
+     - whole sign-off, both revisions from run 2
+     - met in every mode and corner (slack check passed)
+     - 0
+     - met
+     - narrowed 0 at placement (run 2)
+     - 0; 1 npc.2 in the narrowed revision (run 3)
+     - 400,330
+   * - Narrowed floorplan, second round
+     - Floorplan for the narrowed outline
+     - 63471fd
+     - global route, 29 trials
+     - +0.244 (s1)
+     - not read
+     - not run
+     - 0 narrowed, 10 base (s1)
+     - not run
+     - 400,330
+   * - Sign-off on the new floorplan, runs 4 to 6
+     - Sign-off on the new floorplan
+     - e0b71e3, 7e17087, 5c1791e
+     - whole sign-off, both revisions
+     - met (slack check passed)
+     - 0
+     - met
+     - narrowed 3 to 5 at placement
+     - run 5: 1 and 2 npc.2; runs 4 and 6 stopped before DRC ended
+     - 400,330
+   * - Recorded sign-off
+     - Sign-off on the new floorplan
+     - 7fc3a39
+     - whole sign-off, both revisions
+     - +0.628 base, +0.529 narrowed (signed off, ss)
+     - 0
+     - +0.127 base, +0.091 narrowed (worst corner)
+     - narrowed 5 at placement, 11 at routing; base 30 at routing
+     - 0 base, 18 narrowed
+     - 400,330 (457,446 and 454,933 routed)

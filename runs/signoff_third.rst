@@ -75,4 +75,60 @@ and the narrowed revision's clocks.
 Recorded run
 ------------
 
-RESULT_RECORDED
+``make signoff RECORD=1`` at commit 7fc3a39, both revisions from a clean flow folder, about 37 minutes; the own
+checks ran after it by ``make own-checks`` for each revision, since the narrowed revision's failure stopped the
+target before them.
+
+::
+
+    SIGNOFF OPEN mce (not signed off): 25 passed; open: macros, grid, ir, lvs; not applicable: frozen, rebuilt,
+    levels, faults, record
+    SIGNOFF FAIL mce_narrow (not signed off): 25 passed; failed: drc; open: macros, grid, ir, lvs; not applicable:
+    rebuilt, levels, faults, record
+    FAIL  drc          3 of 4 items passed
+        fail rule/ct.1_b: 18 of 'ct.1_b : maximum length of mcon : 0.17um' at (1242.81, 450.42) in mce,
+        (1231.77, 455.69) in mce, (1231.77, 455.86) in mce and 15 more
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrowed
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +0.628 / +3.611 / +4.644
+     - +0.529 / +3.808 / +4.726
+   * - Setup slack, shift, ss (ns)
+     - +1.713
+     - +1.800
+   * - Hold slack, func, ss / tt / ff (ns)
+     - +0.526 / +0.239 / +0.127
+     - +0.318 / +0.091 / +0.121
+   * - Clock-pin slew at tt (ps, limit 150)
+     - 112.6
+     - 109.1
+   * - Port-register skew (ns, limit 0.5)
+     - 0.187
+     - 0.490
+   * - Mean clock arrival at ss (ns)
+     - 4.749
+     - 4.256
+   * - DRC markers, router violations
+     - 0, 0
+     - 18 (ct.1_b), 0
+   * - Cell area after routing (um2), cells placed
+     - 457,446, 33,204
+     - 454,933, 32,657
+   * - Power in the workload (mW)
+     - 94.1
+     - 93.1
+   * - Static IR drop, own check, VDD / VSS
+     - 30.4 mV (1.69%) / 7.2 mV (0.40%)
+     - 27.9 mV (1.55%) / 6.5 mV (0.36%)
+
+Electrical 19 of 19, antennas, routing, crossings, equivalence, the RTL against the final netlist, gate-level
+simulation and power passed in both; the narrowed revision's ``[frozen]`` check (logic, ports, pin order against
+the base) passed. The 18 ct.1_b markers sit in one spot beside a scan lockup latch; the router reported no
+violation there, and they were not mended in this session. The SRAM-side timing rests on the SRAMs'
+typical-only views with a 10% derate and is an estimate.
+

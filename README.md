@@ -6,36 +6,58 @@ coefficient with the same coefficient of the previous frame under the control of
 a 16-segment piecewise-linear gain to each band and rebuilds the image, one pixel a cycle in and out. Prior
 coefficients come from an outside frame store over a 64-bit stream and filtered ones go back over another, and a
 daisy-chained register ring carries the configuration. It is one flat block, `mce`, on sky130hd at 75 MHz, with about
-27,000 standard cells and eight SRAM macros, and a narrowed revision for the neighbour to the north.
+27,000 standard cells and eight SRAM macros, in two revisions: the base revision and a narrowed one that gives the
+neighbour to the north a strip of 4% of the height. Both have the same RTL, netlist, latency and west, east and
+south pins.
 
 ![Placed base revision: AL0, PP0, AL2 in the north row, AL1, PP1, AL3 in the south row, DLB and RLB in the band](doc/images/mce_placed.png)
 
-The picture is the placed base revision after scan stitching, made by `make readme-picture`.
+The picture is the placed base revision, made by `make readme-picture`.
+
+## Status
+
+Release 1.0 is the state of this repository at the commit that carries this README; its design sources, flow
+and constraints are those of commit 7fc3a39, on which the figures below were made by `make signoff RECORD=1`
+(recorded in `runs/signoff.csv`, described in `runs/signoff_third.rst`). The RTL is frozen at commit 0c75829.
+
+Neither revision is signed off. The sign-off command ends SIGNOFF OPEN (25 checks passed, and only the `tool:` rows below open) for the base revision and SIGNOFF FAIL (25 checks passed; DRC failed; the same `tool:` rows open) for the
+narrowed one. What stays open is listed in `signoff/pending` with its figure:
+
+- Grid, IR drop, LVS opens and the macros' supply reach, in both revisions, under `tool:` rows: each supply is the
+  block grid plus eight SRAM rings, which only the chip's met5 joins (plan, section Power), and the command's grid
+  walk starts from one node and does not read the feed points. `make check-power-sources` and `make check-ir`
+  stand in.
+- The narrowed revision's DRC: 18 ct.1_b markers (an mcon longer than 0.17 um) in one spot, x 1231 to 1243 and
+  y 450 to 456, near a scan lockup latch, which the router did not report. Not mended.
+- The narrowed placement keeps 5 tracks of global-routing overflow (goal 0), which detailed routing clears.
+- Clock insertion delay is 4.75 (mean; 4.10 to 4.95 over the registers) ns at ss, against an aim of about 3 ns (runs/clock_tree.rst).
+- Throughput across stripe boundaries is 695 pixels per kilocycle at H = 32, since stripes do not overlap the
+  flush (doc/design_review.rst, SR-3).
 
 ## Targets
 
-Figures from the second whole sign-off run (commit 82a5290, RTL frozen at 0c75829), recorded in
-`runs/signoff.csv` and described in `runs/signoff_second.rst`. The block is **not signed off**: the sign-off
-command ends SIGNOFF OPEN, with grid, drop and LVS open under tool rows, because each supply is the block grid
-plus eight SRAM rings joined only by the chip's met5 (see `signoff/pending`). The narrowed revision is not routed
-yet.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision | Narrowed revision |
 |---|---|---|---|
-| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.841 ns (func), +1.118 ns (shift), no TNS | Second whole sign-off |
-| Hold, also at ff | no violation, 50 ps uncertainty | hold slack +0.086 ns at ff -40 C 1.95 V, +0.256 ns at ss | Second whole sign-off |
-| Register ring clock | 20 MHz, asynchronous | met in both modes; crossings listed and judged (synchronizers, reset, qualified) | Second whole sign-off |
-| Scan shift | 25 MHz, full scan, 16 core chains and one ring chain | shift mode met at every corner; 17 chains of 493 flops or fewer, all shift in simulation | Second whole sign-off |
-| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.145 ns (limit 0.5) | Second whole sign-off |
-| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 electrical items pass; clock-pin slew 141 ps at tt (limit 150) | Second whole sign-off |
-| Outline | 1.6:1, 40% starting utilization | 2288.5 x 1432.6 um (1.597:1), 39.99% | Second whole sign-off |
-| Pin edges, layers | W, E, N, S as specified; met1 to met4 | floorplan check passes; no wire above met4 | Second whole sign-off |
-| Static IR drop | 3% per rail, SRAMs at 4 mW | not measured: the drop analysis stops on the split supplies (tool row) | Second whole sign-off |
-| DRC, LVS | clean | DRC clean; LVS clean but for the nine supply pieces (tool row) | Second whole sign-off |
-| Latency | fixed, at most 28 stripe lines | 14 lines; every output word of the latency run leaves 14 line periods plus a constant after its input | Second whole sign-off (bench) |
-| Throughput | 1000 pixels per kilocycle in and out | 1000 in, 1000 out within stripes; 695 across stripe boundaries at H = 32, since stripes do not overlap the flush | Second whole sign-off (bench) |
-| Cells | about 36,000 (limit 72,000) | 27,049 synthesized, 456,341 um2 placed and routed | Second whole sign-off |
-| Narrowed revision | at most 48%; pins kept | 46.6%; all 238 pins where the base has them; global route overflows 1510 tracks beside DLB, not routed | Routing closure |
+| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.628 ns (func), +1.713 ns (shift), no TNS | +0.529 ns (func), +1.800 ns (shift), no TNS |
+| Hold, also at ff | no violation, 50 ps uncertainty | +0.127 ns at ff, +0.526 ns at ss | +0.121 ns at ff, +0.318 (+0.091 at tt) ns at ss |
+| Register ring clock | 20 MHz, asynchronous | met; crossings judged | met; crossings judged |
+| Scan shift | 25 MHz, full scan | shift met at every corner; 17 chains shift in simulation | the same chains, flop for flop; all shift |
+| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.187 ns (limit 0.5) | met; 0.490 ns |
+| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 112.6 ps at tt (limit 150) | 19 of 19; 109.1 ps |
+| Outline | 1.6:1, 40% starting utilization; narrowed at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.1% | 2288.5 x 1375.3 um; 43.5% |
+| Pins | W, E, N, S as specified; W, E, S kept and N in order in the narrowed revision | floorplan check passes | `make compare-pins`: 0 differences over 240 pins |
+| Layers | met1 to met4; met5 is the chip's | no wire or pin above met4 | the same |
+| Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 30.4 mV (1.69%), VSS 7.2 mV (0.40%) (estimate) | VDD 27.9 mV (1.55%), VSS 6.5 mV (0.36%) (estimate) |
+| DRC, LVS, antennas | clean | DRC 0; antennas clean; LVS clean but for the supply pieces (tool row) | DRC 18 ct.1_b markers in one spot (listed); antennas clean; LVS as base |
+| Latency | fixed, at most 28 stripe lines | 14 lines (bench) | same netlist |
+| Throughput | 1000 pixels per kilocycle in and out | 1000 in, 1000 out within stripes; 695 across stripe boundaries at H = 32 | same netlist |
+| Cells | about 36,000 (limit 72,000) | 27,049 synthesized; 457,446 um2 placed and routed | 454,933 um2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.2% lines, 98.3% branches; mutants 90% and 85% (control) | same netlist |
+| Power | (workload) | 94.1 mW | 93.1 mW |
+
+Slack and slew are from the sign-off command with extracted parasitics; SRAM-side paths rest on the SRAMs'
+typical-only timing views with a 10% derate and are estimates. The IR figures are the project's own
+(`make check-ir`) and leave out the chip's met5.
 
 ## Checks
 
@@ -49,11 +71,15 @@ lock,design,bench,coverage,mutants`), runs the flow through placement with its c
 constraints that match nothing, illegal macros, open supplies, and the floorplan and scan targets), shifts a pattern
 through every scan chain, checks that no control output is unknown after reset, proves the placed netlist equal to
 the RTL, and runs the early sign-off on the placed design. It closes with a line `N passed, N failed` and takes about
-12 minutes. `.ci/run` installs what is missing and calls it.
+11 minutes. `.ci/run` installs what is missing and calls it. The narrowed revision's placement is built
+in CI too, since the base revision takes its scan chains from it; its own early sign-off run is not in CI.
 
-`make signoff` rebuilds the base revision from a clean flow folder to GDS, runs the whole sign-off command and then
-the project's own checks (floorplan and scan targets, scan shift, reset, supply feed points, clock figures). It takes
-about 35 minutes and runs outside CI. The RTL is frozen at commit 0c75829 (plan, section RTL freeze).
+`make signoff` rebuilds both revisions from a clean flow folder to GDS, regenerates their supply feed points, runs
+the whole sign-off command on each (`signoff/mce.toml`, `signoff/mce_narrow.toml`) and then the project's own checks
+on each: floorplan and scan targets, scan shift through every chain, four-state reset, supply feed points, static IR
+drop (`make check-ir`), clock figures (`make clocks`) and the pin comparison between the revisions
+(`make compare-pins`). It takes about 40 minutes and runs outside CI. `make views` and `make check-views` (each with
+`VARIANT=narrow` for the narrowed revision) build the hand-off views and read them back (doc/integration.rst).
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -62,22 +88,23 @@ Open items stand in `signoff/pending` with their figures.
 - The sign-off command `signoff`, which is the project's sign-off and judges every result.
 - The synthesis, place-and-route, simulation and equivalence tools named in `tools/README.rst`, with the versions in
   use and the step each one runs.
-- OpenROAD and ImageMagick (pictures), Verilator (the bench, through the sign-off command), Python 3 with NumPy (the reference
-  model), and the sky130A kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`, with
-  OpenROAD-flow-scripts' sky130hd platform under `$FLOW_HOME`.
+- OpenROAD (pictures and the read-back of the views), KLayout with Python (the GDS), ImageMagick (pictures),
+  Verilator (the bench, through the sign-off command), Python 3 with NumPy (the reference model), and the sky130A kit
+  with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`, with OpenROAD-flow-scripts' sky130hd platform
+  under `$FLOW_HOME`.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`), the interface, the design review |
+| `doc/` | the specification (`plan.rst`), the interface, the integration notes, the design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and its frame-store model |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tests/cases/` | bench cases written by the generator; `tests/models/` simulation models for the project's own runs |
 | `constraints/` | SDC by mode |
-| `flow/` | the layout scripts, by stage |
+| `flow/` | the layout scripts, by stage, and the scripts of the views and the IR check |
 | `tools/` | everything that names the team's tools |
-| `scripts/` | the floorplan check and the CI driver |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | the floorplan check, pin comparison, pin list, scan chain trace, feed points, congestion map, CI driver |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits and the pending list |
 | `runs/` | the runs table and a record of each run that decided something |
