@@ -20,8 +20,9 @@ Release 1.0 is the state of this repository at the commit that carries this READ
 and constraints are those of commit 7fc3a39, on which the figures below were made by `make signoff RECORD=1`
 (recorded in `runs/signoff.csv`, described in `runs/signoff_third.rst`). The RTL is frozen at commit 0c75829.
 
-Neither revision is signed off. The sign-off command ends SIGNOFF OPEN (25 checks passed, and only the `tool:` rows below open) for the base revision and SIGNOFF FAIL (25 checks passed; DRC failed; the same `tool:` rows open) for the
-narrowed one. What stays open is listed in `signoff/pending` with its figure:
+Neither revision is signed off. The sign-off command ends SIGNOFF OPEN for the base revision (25 checks passed,
+and only the `tool:` rows below open) and SIGNOFF FAIL for the narrowed one (25 checks passed; DRC failed; the
+same `tool:` rows open). What stays open is listed in `signoff/pending` with its figure:
 
 - Grid, IR drop, LVS opens and the macros' supply reach, in both revisions, under `tool:` rows: each supply is the
   block grid plus eight SRAM rings, which only the chip's met5 joins (plan, section Power), and the command's grid
@@ -30,7 +31,8 @@ narrowed one. What stays open is listed in `signoff/pending` with its figure:
 - The narrowed revision's DRC: 18 ct.1_b markers (an mcon longer than 0.17 um) in one spot, x 1231 to 1243 and
   y 450 to 456, near a scan lockup latch, which the router did not report. Not mended.
 - The narrowed placement keeps 5 tracks of global-routing overflow (goal 0), which detailed routing clears.
-- Clock insertion delay is 4.75 (mean; 4.10 to 4.95 over the registers) ns at ss, against an aim of about 3 ns (runs/clock_tree.rst).
+- Clock insertion delay is 4.75 ns at ss in the base revision (mean; 4.10 to 4.95 ns over the registers), against
+  an aim of about 3 ns (runs/clock_tree.rst).
 - Throughput across stripe boundaries is 695 pixels per kilocycle at H = 32, since stripes do not overlap the
   flush (doc/design_review.rst, SR-3).
 
@@ -39,7 +41,7 @@ narrowed one. What stays open is listed in `signoff/pending` with its figure:
 | Target | Specification | Base revision | Narrowed revision |
 |---|---|---|---|
 | Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.628 ns (func), +1.713 ns (shift), no TNS | +0.529 ns (func), +1.800 ns (shift), no TNS |
-| Hold, also at ff | no violation, 50 ps uncertainty | +0.127 ns at ff, +0.526 ns at ss | +0.121 ns at ff, +0.318 (+0.091 at tt) ns at ss |
+| Hold, also at ff | no violation, 50 ps uncertainty | +0.127 ns at ff, +0.526 ns at ss | +0.121 ns at ff, +0.091 ns at tt (worst), +0.318 ns at ss |
 | Register ring clock | 20 MHz, asynchronous | met; crossings judged | met; crossings judged |
 | Scan shift | 25 MHz, full scan | shift met at every corner; 17 chains shift in simulation | the same chains, flop for flop; all shift |
 | Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.187 ns (limit 0.5) | met; 0.490 ns |
@@ -53,6 +55,7 @@ narrowed one. What stays open is listed in `signoff/pending` with its figure:
 | Throughput | 1000 pixels per kilocycle in and out | 1000 in, 1000 out within stripes; 695 across stripe boundaries at H = 32 | same netlist |
 | Cells | about 36,000 (limit 72,000) | 27,049 synthesized; 457,446 um2 placed and routed | 454,933 um2 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.2% lines, 98.3% branches; mutants 90% and 85% (control) | same netlist |
+| SRAM input slew at ss | at most 0.5 ns in the flow (the views end at 0.04 ns) | address 0.383 ns, data 0.250 ns, mask 0.001 ns; select and write enable 0.697 and 0.730 ns | 0.359, 0.139, 0.001 ns; 0.749 and 0.867 ns |
 | Power | (workload) | 94.1 mW | 93.1 mW |
 
 Slack and slew are from the sign-off command with extracted parasitics; SRAM-side paths rest on the SRAMs'
@@ -78,7 +81,7 @@ in CI too, since the base revision takes its scan chains from it; its own early 
 the whole sign-off command on each (`signoff/mce.toml`, `signoff/mce_narrow.toml`) and then the project's own checks
 on each: floorplan and scan targets, scan shift through every chain, four-state reset, supply feed points, static IR
 drop (`make check-ir`), clock figures (`make clocks`) and the pin comparison between the revisions
-(`make compare-pins`). It takes about 40 minutes and runs outside CI. `make views` and `make check-views` (each with
+(`make compare-pins`). `make sram-slew` reports the worst slew at the SRAM inputs. It takes about 40 minutes and runs outside CI. `make views` and `make check-views` (each with
 `VARIANT=narrow` for the narrowed revision) build the hand-off views and read them back (doc/integration.rst).
 
 Open items stand in `signoff/pending` with their figures.
