@@ -288,7 +288,8 @@ check-ir: $(STAGES)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tc
 
 # SIGN-OFF
 # From a clean flow folder both revisions are built to GDS, their feed points are regenerated (the files are
-# committed, so a change shows in git), the sign-off command runs on each, and then the project's own checks.
+# committed, so a change shows in git), the sign-off command runs on each, and then the project's own checks,
+# which run whatever the command's verdict; the target fails at the end if the command failed.
 OWN_CHECKS := check-floorplan scan-checks check-power-sources check-ir clocks
 signoff:
 	@mkdir -p build/signoff
@@ -303,10 +304,11 @@ signoff:
 		> build/signoff/narrow.log 2>&1 & narrow=$$!; \
 	wait $$base; base_status=$$?; wait $$narrow; narrow_status=$$?; \
 	tail -n 1 build/signoff/base.log build/signoff/narrow.log; \
-	test $$base_status = 0 && test $$narrow_status = 0
+	echo "$$base_status $$narrow_status" > build/signoff/status
 	$(MAKE) own-checks
 	$(MAKE) own-checks VARIANT=narrow
 	$(MAKE) compare-pins
+	@test "$$(cat build/signoff/status)" = "0 0" || { echo "the sign-off command failed on a revision"; exit 1; }
 
 own-checks: $(OWN_CHECKS)
 
