@@ -68,22 +68,22 @@ layouts; on the recorded layouts it found no difference over the 240 pins.
    * - West
      - ``prior_*`` (72), ``pix_in_*`` (18)
      - met3, 1.36 um
-     - Prior data pairs (i, i + 32) for i = 0 to 27 from y = 431.66 up; the pixel input, the prior flags and the
-       pairs i = 28 to 31 from y = 940.46 down
+     - Prior data pairs (i, i + 32) for i = 0 to 27 from y = 426.7 up; the pixel input, the prior flags and the
+       pairs i = 28 to 31 from y = 945.5 down
    * - East
      - ``wb_*`` (72), ``pix_out_*`` (18)
      - met3, 0.68 um
-     - Write-back from y = 940.46 down; pixel output from y = 431.66 up
+     - Write-back from y = 945.5 down; pixel output from y = 426.7 up
    * - North
      - ``ring_*`` (18)
      - met2, 2.76 um
-     - x = 1508.9 to 1555.8, over the gap between PP0 and AL2
+     - x = 1521.0 to 1560.1, over the gap between PP0 and AL2
    * - South
      - clocks, resets, ``scan_*``, ``test_mode`` (40)
      - met2, 2.76 um
-     - the two gaps of the south row, around x = 748 and 1540
+     - the two gaps of the south row, x = 725.1 to 1561.5
 
-Every port is registered inside the block. Signal pins are 0.3 by 0.8 um (met3) or 0.3 by 0.8 um (met2) at the die
+Every port is registered inside the block. Signal pins are 0.8 by 0.3 um on met3 (west and east) and 0.14 by 0.49 um on met2 (north and south) at the die
 edge; ``mce_pins.csv`` gives each one.
 
 Power

@@ -2,8 +2,7 @@ Clock tree insertion delay and skew
 ===================================
 
 The tree of ``clk`` had 3.7 to 4.5 ns of insertion delay and 0.81 ns of skew at ss (1.4 to 1.7 ns and 0.32 ns at
-ff), measured by ``make clocks`` on the final database of the base revision on the new floorplan (trial c38 of
-runs/narrowed_floorplan.rst). The aim was about 3 ns and 0.5 ns. These runs took the cts stage of that database in
+ff), measured by ``make clocks`` on the final database of the base revision on the new floorplan (trial c29 of runs/narrowed_floorplan.rst, commit 510d99c). The aim was about 3 ns and 0.5 ns. These runs took the cts stage of that database in
 a scratch copy and changed one thing at a time; the figures after route are from the same measurement.
 
 Where the delay goes

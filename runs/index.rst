@@ -160,7 +160,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - 400,330
    * - Placement seeds
      - Placement seeds
-     - trial c38 of 63471fd
+     - trial c29 of 510d99c
      - placement, 6 seeds, then cts and route for 4
      - -0.506 to +0.113 placed; +0.385 to +0.440 routed
      - -1.147 worst placed
@@ -170,7 +170,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - 400,330
    * - Clock tree trials
      - Clock tree insertion delay and skew
-     - trial c38 of 63471fd
+     - trial c29 of 510d99c
      - cts, 15 trials; route and final for 4
      - +0.345 to +0.577 routed
      - 0

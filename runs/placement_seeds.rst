@@ -2,7 +2,7 @@ Placement seeds
 ===============
 
 Setup WNS after global placement moved between -0.82 and +0.41 ns from one placement to another. These runs find
-the path class that moves. They used the flow of trial c38 (runs/narrowed_floorplan.rst), with the placer's random
+the path class that moves. They used the flow of trial c29 (commit 510d99c with the settings of that trial, runs/narrowed_floorplan.rst), with the placer's random
 seed (``global_placement -random_seed``) set from 1 to 6 in a scratch copy; slack is at the slow corner with
 placement parasitics.
 

@@ -24,7 +24,7 @@ Runs before the recorded one
        port-1 clock hung on a leaf 650 um away
      - a 5.44 um strip of rows along each macro edge in the empty channels (commit 63471fd)
    * - 2, both
-     - commit 63471fd
+     - commit 63471fd with the chains stitched in the narrowed placement, as committed later in 8bfa429
      - electrical: 30 pins over their slew (worst 3.177 ns of 1.5 on a prior pin register's input), 6 over their
        capacitance; clocks: 790 ps at typical and port-register skew 0.825 ns (of 0.5) on the prior pin
        registers; narrowed ``[frozen]`` logic: 451 registers behind rebuilt gates

@@ -12,13 +12,15 @@ south pins.
 
 ![Placed base revision: AL0, PP0, AL2 in the north row, AL1, PP1, AL3 in the south row, DLB and RLB in the band](doc/images/mce_placed.png)
 
-The picture is the placed base revision, made by `make readme-picture`.
+The picture is the placed base revision of commit 7fc3a39, made by `make readme-picture`.
 
 ## Status
 
-Release 1.0 is the state of this repository at the commit that carries this README; its design sources, flow
-and constraints are those of commit 7fc3a39, on which the figures below were made by `make signoff RECORD=1`
-(recorded in `runs/signoff.csv`, described in `runs/signoff_third.rst`). The RTL is frozen at commit 0c75829.
+Release 1.0 is the state of this repository at the commit that carries this README. The layouts and the figures
+below come from commit 7fc3a39, built and judged by `make signoff RECORD=1` (recorded in `runs/signoff.csv`,
+described in `runs/signoff_third.rst`); the own checks, `make sram-slew` and the views ran on the same layouts.
+Later commits add the slew report and documents, and change only the order in which `make signoff` runs the own
+checks. The RTL is frozen at commit 0c75829.
 
 Neither revision is signed off. The sign-off command ends SIGNOFF OPEN for the base revision (25 checks passed,
 and only the `tool:` rows below open) and SIGNOFF FAIL for the narrowed one (25 checks passed; DRC failed; the
@@ -73,15 +75,16 @@ the testbench, coverage and mutants through the sign-off command (`signoff run s
 lock,design,bench,coverage,mutants`), runs the flow through placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, open supplies, and the floorplan and scan targets), shifts a pattern
 through every scan chain, checks that no control output is unknown after reset, proves the placed netlist equal to
-the RTL, and runs the early sign-off on the placed design. It closes with a line `N passed, N failed` and takes about
-11 minutes. `.ci/run` installs what is missing and calls it. The narrowed revision's placement is built
+the RTL, and runs the early sign-off on the placed design. It closes with a line `N passed, N failed` and took 9 minutes
+on a clean clone of commit 8b6a59f. `.ci/run` installs what is missing and calls it. The narrowed revision's placement is built
 in CI too, since the base revision takes its scan chains from it; its own early sign-off run is not in CI.
 
 `make signoff` rebuilds both revisions from a clean flow folder to GDS, regenerates their supply feed points, runs
 the whole sign-off command on each (`signoff/mce.toml`, `signoff/mce_narrow.toml`) and then the project's own checks
 on each: floorplan and scan targets, scan shift through every chain, four-state reset, supply feed points, static IR
 drop (`make check-ir`), clock figures (`make clocks`) and the pin comparison between the revisions
-(`make compare-pins`). `make sram-slew` reports the worst slew at the SRAM inputs. It takes about 40 minutes and runs outside CI. `make views` and `make check-views` (each with
+(`make compare-pins`). It took 37 minutes at commit 7fc3a39 and runs outside CI. `make sram-slew` reports the worst
+slew at the SRAM inputs. `make views` and `make check-views` (each with
 `VARIANT=narrow` for the narrowed revision) build the hand-off views and read them back (doc/integration.rst).
 
 Open items stand in `signoff/pending` with their figures.
