@@ -27,6 +27,7 @@ export SLOW_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export FAST_LIB := $(CELL_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export MACRO_LIBS := $(MACROS:%=$(FLOW)/views/%.lib)
 export MACRO_LEFS := $(MACROS:%=$(FLOW)/views/%.lef)
+export CELL_CONTACTS := $(FLOW)/views/cell_contacts.tcl
 export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 # CONSTRAINTS
@@ -215,16 +216,23 @@ gds: $(STAGES)/final/mce.gds
 
 CORNERS := flow/corners.tcl
 STAMP_SOURCES_cts = $(SETUP) $(CORNERS) flow/cts.tcl
-STAMP_SOURCES_route = $(SETUP) $(CORNERS) flow/route.tcl
-STAMP_SOURCES_eco = $(SETUP) $(CORNERS) flow/eco.tcl
+STAMP_SOURCES_route = $(SETUP) $(CORNERS) flow/route.tcl flow/contacts.tcl
+STAMP_SOURCES_eco = $(SETUP) $(CORNERS) flow/eco.tcl flow/contacts.tcl
+STAMP_SOURCES_contacts = flow/cell_contacts.py
 STAMP_SOURCES_final = $(SETUP) $(CORNERS) flow/finish.tcl
 STAMP_SOURCES_gds = flow/stream.py
 $(STAGES)/cts/mce.odb: $(STAGES)/place/mce.odb $(call stamp,cts)
-$(STAGES)/route/mce.odb: $(STAGES)/cts/mce.odb $(call stamp,route)
+$(STAGES)/route/mce.odb: $(STAGES)/cts/mce.odb $(call stamp,route) $(CELL_CONTACTS)
 # The repair round on the routed wires, extracted with the kit's rules at their maximum and minimum
 $(STAGES)/eco/mce.odb: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 $(STAGES)/eco/mce.odb: export ECO_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-$(STAGES)/eco/mce.odb: $(STAGES)/route/mce.odb $(call stamp,eco)
+$(STAGES)/eco/mce.odb: $(STAGES)/route/mce.odb $(call stamp,eco) $(CELL_CONTACTS)
+
+# Contacts inside cells that the cell LEF leaves out, added to the cells as obstructions before detailed routing
+# (flow/cell_contacts.py). The list is rewritten only when its script changes.
+$(CELL_CONTACTS): $(call stamp,contacts)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/cell_contacts.py $(CELL_LEF) $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $@
 $(STAGES)/final/mce.odb: $(STAGES)/eco/mce.odb $(call stamp,final)
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/final.log flow/finish.tcl > /dev/null 2>&1 || { tail -30 $(@D)/final.log; exit 1; }

@@ -5,6 +5,8 @@ load_corner_stage route
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $stages/eco
+source flow/contacts.tcl
+add_cell_contacts
 
 # Long nets through the rowless channels came out of extraction with far more load than their estimate, and
 # repair had no rows beside them: sign-off found read-data, pin-register and address nets over their slew and

@@ -77,6 +77,8 @@ detailed_placement
 check_placement
 
 # DETAILED ROUTING
+source flow/contacts.tcl
+add_cell_contacts
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $stages/route/drc.rpt
 
 # Rerouted long nets can break the antenna rules again, so one more round of repair follows on the routed wires.
