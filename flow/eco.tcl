@@ -63,6 +63,54 @@ proc upsize_clock_leaves {} {
     return $resized
 }
 
+# Registers on port paths must take the clock within 0.5 ns of the mean arrival at the slow corner, since the port
+# budgets count from that mean. In the narrowed revision the branch to the prior-data registers at the west edge runs
+# through clkbuf_4 buffers with 0.06 pF of wire each and arrived 0.50 ns after the mean at sign-off. A register
+# clock pin that arrives more than clock_late_aim after the mean (the flow's extraction reads such a branch about
+# a quarter below sign-off's) has the buffers of the last clock_late_levels levels above it sized up one step.
+set clock_late_aim 0.30
+set clock_late_levels 4
+proc late_clock_pins {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals $pin $arrival
+        }
+    }
+    if {[llength $arrivals] == 0} {
+        error "no clock arrival at the registers of clk"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set late {}
+    dict for {pin arrival} $arrivals {
+        if {$arrival - $mean > $::clock_late_aim} {
+            lappend late $pin
+        }
+    }
+    return $late
+}
+
+proc speed_late_clock_paths {} {
+    set resized {}
+    foreach pin [late_clock_pins] {
+        set sink $pin
+        for {set level 0} {$level < $::clock_late_levels} {incr level} {
+            set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $sink] -filter "direction == output"] 0]
+            if {$driver eq ""} break
+            set inst [get_cells -of_objects $driver]
+            set name [get_full_name $inst]
+            if {![regexp {^sky130_fd_sc_hd__clkbuf_(\d+)$} [get_property $inst ref_name] -> size]} break
+            if {$size < 16 && $name ni $resized && ![[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+                replace_cell $inst sky130_fd_sc_hd__clkbuf_[expr {$size * 2}]
+                lappend resized $name
+            }
+            set sink [get_pins $name/A]
+        }
+    }
+    return [llength $resized]
+}
+
 # Each round repairs, places and routes again what it changed, until extraction finds no miss or for eco_rounds.
 proc repair_round {round} {
     set block [ord::get_db_block]
@@ -73,6 +121,7 @@ proc repair_round {round} {
     }
     global_route -start_incremental
     report_figure eco_round_${round}_clock_leaves_resized [upsize_clock_leaves]
+    report_figure eco_round_${round}_late_clock_buffers_resized [speed_late_clock_paths]
     repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
     repair_timing -hold -hold_margin $::hold_margin
     set_placement_padding -masters $::padded_cells -left 1 -right 1
@@ -111,13 +160,16 @@ proc repair_round {round} {
     extract_corners
     set misses [electrical_misses]
     set clock_misses [llength [slow_clock_pins]]
+    set late_misses [llength [late_clock_pins]]
     report_figure eco_round_${round}_electrical_misses $misses
     report_figure eco_round_${round}_clock_pins_over $clock_misses
-    return [expr {$misses + $clock_misses}]
+    report_figure eco_round_${round}_late_clock_pins $late_misses
+    return [expr {$misses + $clock_misses + $late_misses}]
 }
 
 report_figure eco_clock_pins_over_before [llength [slow_clock_pins]]
-set misses [expr {[electrical_misses] + [llength [slow_clock_pins]]}]
+report_figure eco_late_clock_pins_before [llength [late_clock_pins]]
+set misses [expr {[electrical_misses] + [llength [slow_clock_pins]] + [llength [late_clock_pins]]}]
 for {set round 1} {$round <= $eco_rounds && $misses > 0} {incr round} {
     set misses [repair_round $round]
 }
