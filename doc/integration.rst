@@ -139,11 +139,11 @@ apart, since no current flows between islands that are held at the same voltage.
      - 7.2 mV, 0.40%
      - block grid: the row strips beside DLB at the west edge (``VDD``), the south channel (``VSS``)
    * - narrowed
-     - 27.9 mV, 1.55%
-     - 6.5 mV, 0.36%
+     - 27.8 mV, 1.54%
+     - 6.8 mV, 0.38%
      - the same places
 
-Each SRAM ring drops 1.7 to 2.7 mV. The worst drop sits in the short row strips beside DLB, which reach the grid
+Each SRAM ring drops 1.6 to 2.7 mV. The worst drop sits in the short row strips beside DLB, which reach the grid
 only through their rails. On the layout of an earlier floorplan the check was shown to fail on bad feed lists: cut
 to one crossing per net it stops with eight islands unfed, and fed at one crossing per island it reads 16%.
 
@@ -167,22 +167,22 @@ block's insertion delay, at each corner:
      - Earliest to latest register at ss, at ff (ns)
    * - base
      - ``clk``
-     - 4.749 / 2.610 / 1.728
-     - 4.097 to 4.950; 1.576 to 1.896
+     - 4.746 / 2.608 / 1.727
+     - 4.094 to 4.958; 1.575 to 1.894
    * - base
      - ``ring_clk``
-     - 1.822 / 1.029 / 0.692
-     - 1.583 to 1.799; 0.630 to 0.717
+     - 1.819 / 1.027 / 0.691
+     - 1.584 to 1.801; 0.630 to 0.718
    * - narrowed
      - ``clk``
-     - 4.256 / 2.357 / 1.572
-     - 3.672 to 4.678; 1.431 to 1.815
+     - 4.253 / 2.354 / 1.570
+     - 3.674 to 4.537; 1.431 to 1.770
    * - narrowed
      - ``ring_clk``
      - 1.834 / 1.035 / 0.695
      - 1.627 to 1.851; 0.641 to 0.743
 
-The means are those of the recorded sign-off run (commit 7fc3a39); the ranges are from ``make clocks`` on the same
+The means are those of the recorded sign-off run (commit 9c536aa); the ranges are from ``make clocks`` on the same
 layouts and hold the 5% derate on both sides. The tree's latency was not brought to the 3 ns aimed at
 (runs/clock_tree.rst).
 
@@ -239,13 +239,13 @@ output is unknown after reset, in the RTL and in the placed netlist.
 What was checked
 ----------------
 
-On the recorded layouts of both revisions (commit 7fc3a39), by ``make signoff`` and the checks after it:
+On the recorded layouts of both revisions (commit 9c536aa), by ``make signoff`` and the checks after it:
 
 - The sign-off command: bench, coverage and mutants; equivalence and the RTL against the final netlist; crossings;
   setup and hold in both modes at ss, tt and ff with extracted parasitics; port budgets and port-register skew;
-  clocks; slew, capacitance and fanout; placement, routing and antennas; DRC and LVS; power. The base revision
-  ends SIGNOFF OPEN; the narrowed revision ends SIGNOFF FAIL on 18 DRC markers of one kind in one spot. Grid, IR
-  drop, LVS opens and the SRAMs' supply reach are open in both under ``tool:`` rows (``signoff/pending``).
+  clocks; slew, capacitance and fanout; placement, routing and antennas; DRC and LVS; power. Both revisions end
+  SIGNOFF OPEN. Grid, IR drop, LVS opens and the SRAMs' supply reach are open in both under ``tool:`` rows
+  (``signoff/pending``).
 - The narrowed revision against the base under ``[frozen]``: logic, ports and pin order kept.
 - Own checks: floorplan and scan targets, scan shift through all 17 chains, no unknown control output after reset
   in the RTL and the placed netlist, every supply island fed, static IR drop, clock figures, pin comparison, and

@@ -208,7 +208,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 3 to 5 at placement
      - run 5: 1 and 2 npc.2; runs 4 and 6 stopped before DRC ended
      - 400,330
-   * - Recorded sign-off
+   * - First recorded sign-off
      - Sign-off on the new floorplan
      - 7fc3a39
      - whole sign-off, both revisions
@@ -218,3 +218,33 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 5 at placement, 11 at routing; base 30 at routing
      - 0 base, 18 narrowed
      - 400,330 (457,446 and 454,933 routed)
+   * - Narrowed rerouting, cell contacts
+     - Sign-off on the new floorplan
+     - f21c0ff
+     - routing and sign-off DRC, narrowed revision
+     - not judged
+     - not judged
+     - not judged
+     - 11 at routing
+     - 0 (ct.1_b gone)
+     - as above
+   * - Narrowed repair round, late clock buffers
+     - Sign-off on the new floorplan
+     - 9c536aa
+     - repair round and sign-off timing checks, narrowed revision
+     - +0.531 (signed off, ss)
+     - 0
+     - +0.131 (worst corner); port-register skew 0.347 ns
+     - as above
+     - not run
+     - as above
+   * - Second recorded sign-off
+     - Sign-off on the new floorplan
+     - 9c536aa
+     - whole sign-off, both revisions
+     - +0.628 base, +0.531 narrowed (signed off, ss)
+     - 0
+     - +0.127 base, +0.131 narrowed (worst corner)
+     - narrowed 5 at placement, 11 at routing; base 30 at routing
+     - 0 base, 0 narrowed
+     - 400,330 (457,414 and 455,031 routed)

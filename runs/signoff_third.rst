@@ -2,8 +2,9 @@ Sign-off on the new floorplan
 =============================
 
 Whole sign-off runs of both revisions on the floorplan of runs/narrowed_floorplan.rst, each on a flow built from a
-clean folder. The first three found the faults below, each mended at its cause before the next; the last one,
-from ``make signoff RECORD=1``, is recorded in runs/signoff.csv.
+clean folder. The first three found the faults below, each mended at its cause before the next. Two runs of
+``make signoff RECORD=1`` were recorded in runs/signoff.csv: the first, at commit 7fc3a39, left the narrowed
+revision's DRC failing; the second, after the mends described below it, is the release's.
 
 Runs before the recorded one
 ----------------------------
@@ -72,8 +73,8 @@ logic, ports and pin order. In run 4 the base revision's clocks and both revisio
 Runs 4 and 6 were stopped before their DRC ended. Run 6 passed antennas and electrical checks in both revisions,
 and the narrowed revision's clocks.
 
-Recorded run
-------------
+First recorded run
+------------------
 
 ``make signoff RECORD=1`` at commit 7fc3a39, both revisions from a clean flow folder, about 37 minutes; the own
 checks ran after it by ``make own-checks`` for each revision, since the narrowed revision's failure stopped the
@@ -128,7 +129,103 @@ target before them.
 
 Electrical 19 of 19, antennas, routing, crossings, equivalence, the RTL against the final netlist, gate-level
 simulation and power passed in both; the narrowed revision's ``[frozen]`` check (logic, ports, pin order against
-the base) passed. The 18 ct.1_b markers sit in one spot beside a scan lockup latch; the router reported no
-violation there, and they were not mended in this session. The SRAM-side timing rests on the SRAMs'
+the base) passed. The router reported no violation where the 18 ct.1_b markers stand. They were first described as
+one spot beside a scan lockup latch from the first three markers alone; the whole report shows nine places, two
+edges each, spread over the config tables and the stream input (below). The SRAM-side timing rests on the SRAMs'
 typical-only views with a 10% derate and is an estimate.
 
+The ct.1_b markers
+------------------
+
+Each of the nine places is one mcon of 0.295 by 0.17 um on the ``SET_B`` pin of a ``sdfstp`` scan flop (eight
+config-table registers that reset to one, and ``u_stream_in.first_position``): the router's own li1-to-met1 via
+(``L1M1_PR``) stands 0.125 um beside the contact that the cell draws under the pin's met1, and the two cuts merge.
+The platform's merged cell LEF draws that pin's li1 shape at x 6.64 to 7.065 um without its contact, so the router
+took the li1 shape as an access point and could not see the cut it was placing next to. Comparing every cell's
+mcon shapes in the kit's GDS with the LEF finds 23 such hidden contacts in 22 cells, among them ``sdfrtp``'s and
+``dfrtp``'s ``RESET_B``, ``mux4_1``, ``dlclkp`` and ``xor2_2``; the base revision had none of these vias by chance.
+``flow/cell_contacts.py`` now writes that list from the kit's files, and the routing and repair stages add each
+contact to its cell as an obstruction before detailed routing (``flow/contacts.tcl``). The narrowed revision,
+routed again from the same clock tree, had no merged contact left, and sign-off's DRC check on it found no ct.1_b
+marker (its only failure was the pending row that no longer matched anything).
+
+Port-register skew after rerouting
+----------------------------------
+
+On that rerouted narrowed layout the clocks check failed by 0.6 ps: ``u_prefetch.pin_data[12]`` and three other
+prior-data registers at the west edge took the clock 0.501 ns after the mean at ss (limit 0.5; 0.490 ns in the
+first recorded run on the same tree). Their branch runs through two ``clkbuf_4`` buffers that drive about 0.06 pF
+of wire each, with 0.29 ns of slew at their outputs. The repair round (``flow/eco.tcl``) now finds register clock
+pins more than 0.3 ns after the mean arrival, as the flow's own extraction reads them, and sizes up the clock
+buffers of the four levels above them by one step. On the narrowed layout it sized up three buffers in its second
+round, and sign-off's clocks check then read 0.347 ns, with setup and hold and the electrical checks still passing
+(``--only slack,clocks,electrical``).
+
+
+Second recorded run
+-------------------
+
+``make signoff RECORD=1`` at commit 9c536aa, with the cell contacts and the clock-buffer sizing above, both
+revisions from a clean flow folder, 35 minutes at ``THREADS=7``; the own checks ran inside the target and passed
+for both revisions. Placement and the clock trees are those of the first recorded run (no script before routing
+changed); the base revision's routing changed only by the contacts.
+
+::
+
+    SIGNOFF OPEN mce (not signed off): 25 passed; open: macros, grid, ir, lvs; not applicable: frozen, rebuilt,
+    levels, faults, record
+    SIGNOFF OPEN mce_narrow (not signed off): 26 passed; open: macros, grid, ir, lvs; not applicable: rebuilt,
+    levels, faults, record
+    compare_pins: 0 differences over 240 pins in both (90 west, 90 east, 40 south, 18 north, 2 supply)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Narrowed
+   * - Setup slack, func, ss / tt / ff (ns)
+     - +0.628 / +3.610 / +4.644
+     - +0.531 / +3.812 / +4.728
+   * - Setup slack, shift, ss (ns)
+     - +1.737
+     - +1.810
+   * - Hold slack, func, ss / tt / ff (ns)
+     - +0.526 / +0.239 / +0.127
+     - +0.468 / +0.159 / +0.131
+   * - Clock-pin slew at tt (ps, limit 150)
+     - 112.7
+     - 109.2
+   * - Port-register skew at ss (ns, limit 0.5)
+     - 0.187
+     - 0.347
+   * - Mean clock arrival, clk, ss / tt / ff (ns)
+     - 4.746 / 2.608 / 1.727
+     - 4.253 / 2.354 / 1.570
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+   * - Cell area after routing (um2), cells placed
+     - 457,414, 33,192
+     - 455,031, 32,679
+   * - Power in the workload (mW)
+     - 94.1
+     - 93.1
+   * - Static IR drop, own check, VDD / VSS
+     - 30.4 mV (1.69%) / 7.2 mV (0.40%)
+     - 27.8 mV (1.54%) / 6.8 mV (0.38%)
+   * - Clock arrival range, own check, ss; ff (ns)
+     - 4.094 to 4.958; 1.575 to 1.894
+     - 3.674 to 4.537; 1.431 to 1.770
+   * - Global-routing overflow, placement check / routing stage (tracks)
+     - not checked / 30
+     - 5 / 11
+
+Coverage (98.2% lines, 98.3% branches), mutants (90% and 85% in control), equivalence, the RTL against the final
+netlist, gate-level simulation, crossings, electrical 19 of 19, antennas, routing and power passed in both; the
+narrowed revision's ``[frozen]`` check (logic, ports, pin order against the base) passed. The repair round of the
+base revision left one register clock pin over the flow's 0.22 ns aim at ss after its three rounds; sign-off's
+clock-pin slew at typical read 112.7 ps. Grid, IR drop, LVS opens and the SRAMs' supply reach stay open in both
+under ``tool:`` rows: the same four checks, run with signoff 1.6d on the first recorded run's layouts at the start
+of this work, gave the same results as before. The SRAM-side timing rests on the SRAMs' typical-only views with a
+10% derate and is an estimate.

@@ -12,28 +12,27 @@ south pins.
 
 ![Placed base revision: AL0, PP0, AL2 in the north row, AL1, PP1, AL3 in the south row, DLB and RLB in the band](doc/images/mce_placed.png)
 
-The picture is the placed base revision of commit 7fc3a39, made by `make readme-picture`.
+The picture is the placed base revision of commit 7fc3a39, made by `make readme-picture`; drawn again from commit
+9c536aa, whose placement is the same, it has the same pixels.
 
 ## Status
 
 Release 1.0 is the state of this repository at the commit that carries this README. The layouts and the figures
-below come from commit 7fc3a39, built and judged by `make signoff RECORD=1` (recorded in `runs/signoff.csv`,
-described in `runs/signoff_third.rst`); the own checks, `make sram-slew` and the views ran on the same layouts.
-Later commits add the slew report and documents, and change only the order in which `make signoff` runs the own
-checks. The RTL is frozen at commit 0c75829.
+below come from commit 9c536aa, built and judged by `make signoff RECORD=1` (recorded in `runs/signoff.csv`,
+described in `runs/signoff_third.rst`, section Second recorded run); the own checks ran inside that target, and
+`make sram-slew`, `make views` and `make check-views` ran on the same layouts. Later commits change only documents
+and records. The RTL is frozen at commit 0c75829.
 
-Neither revision is signed off. The sign-off command ends SIGNOFF OPEN for the base revision (25 checks passed,
-and only the `tool:` rows below open) and SIGNOFF FAIL for the narrowed one (25 checks passed; DRC failed; the
-same `tool:` rows open). What stays open is listed in `signoff/pending` with its figure:
+Neither revision is signed off. The sign-off command ends SIGNOFF OPEN for both: the base revision with 25 checks
+passed, the narrowed one with 26 (its `[frozen]` check against the base included), and in each only the `tool:`
+rows below open. What stays open is listed in `signoff/pending` with its figure:
 
 - Grid, IR drop, LVS opens and the macros' supply reach, in both revisions, under `tool:` rows: each supply is the
   block grid plus eight SRAM rings, which only the chip's met5 joins (plan, section Power), and the command's grid
   walk starts from one node and does not read the feed points. `make check-power-sources` and `make check-ir`
-  stand in.
-- The narrowed revision's DRC: 18 ct.1_b markers (an mcon longer than 0.17 um) in one spot, x 1231 to 1243 and
-  y 450 to 456, near a scan lockup latch, which the router did not report. Not mended.
+  stand in. The command's version 1.6d gives the same result.
 - The narrowed placement keeps 5 tracks of global-routing overflow (goal 0), which detailed routing clears.
-- Clock insertion delay is 4.75 ns at ss in the base revision (mean; 4.10 to 4.95 ns over the registers), against
+- Clock insertion delay is 4.75 ns at ss in the base revision (mean; 4.09 to 4.96 ns over the registers), against
   an aim of about 3 ns (runs/clock_tree.rst).
 - Throughput across stripe boundaries is 695 pixels per kilocycle at H = 32, since stripes do not overlap the
   flush (doc/design_review.rst, SR-3).
@@ -42,22 +41,22 @@ same `tool:` rows open). What stays open is listed in `signoff/pending` with its
 
 | Target | Specification | Base revision | Narrowed revision |
 |---|---|---|---|
-| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.628 ns (func), +1.713 ns (shift), no TNS | +0.529 ns (func), +1.800 ns (shift), no TNS |
-| Hold, also at ff | no violation, 50 ps uncertainty | +0.127 ns at ff, +0.526 ns at ss | +0.121 ns at ff, +0.091 ns at tt (worst), +0.318 ns at ss |
+| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.628 ns (func), +1.737 ns (shift), no TNS | +0.531 ns (func), +1.810 ns (shift), no TNS |
+| Hold, also at ff | no violation, 50 ps uncertainty | +0.127 ns at ff, +0.239 ns at tt, +0.526 ns at ss | +0.131 ns at ff, +0.159 ns at tt, +0.468 ns at ss |
 | Register ring clock | 20 MHz, asynchronous | met; crossings judged | met; crossings judged |
 | Scan shift | 25 MHz, full scan | shift met at every corner; 17 chains shift in simulation | the same chains, flop for flop; all shift |
-| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.187 ns (limit 0.5) | met; 0.490 ns |
-| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 112.6 ps at tt (limit 150) | 19 of 19; 109.1 ps |
+| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.187 ns (limit 0.5) | met; 0.347 ns |
+| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 112.7 ps at tt (limit 150) | 19 of 19; 109.2 ps |
 | Outline | 1.6:1, 40% starting utilization; narrowed at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.1% | 2288.5 x 1375.3 um; 43.5% |
 | Pins | W, E, N, S as specified; W, E, S kept and N in order in the narrowed revision | floorplan check passes | `make compare-pins`: 0 differences over 240 pins |
 | Layers | met1 to met4; met5 is the chip's | no wire or pin above met4 | the same |
-| Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 30.4 mV (1.69%), VSS 7.2 mV (0.40%) (estimate) | VDD 27.9 mV (1.55%), VSS 6.5 mV (0.36%) (estimate) |
-| DRC, LVS, antennas | clean | DRC 0; antennas clean; LVS clean but for the supply pieces (tool row) | DRC 18 ct.1_b markers in one spot (listed); antennas clean; LVS as base |
+| Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 30.4 mV (1.69%), VSS 7.2 mV (0.40%) (estimate) | VDD 27.8 mV (1.54%), VSS 6.8 mV (0.38%) (estimate) |
+| DRC, LVS, antennas | clean | DRC 0; antennas clean; LVS clean but for the supply pieces (tool row) | DRC 0; antennas clean; LVS as base |
 | Latency | fixed, at most 28 stripe lines | 14 lines (bench) | same netlist |
 | Throughput | 1000 pixels per kilocycle in and out | 1000 in, 1000 out within stripes; 695 across stripe boundaries at H = 32 | same netlist |
-| Cells | about 36,000 (limit 72,000) | 27,049 synthesized; 457,446 um2 placed and routed | 454,933 um2 |
+| Cells | about 36,000 (limit 72,000) | 27,049 synthesized; 457,414 um2 placed and routed | 455,031 um2 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.2% lines, 98.3% branches; mutants 90% and 85% (control) | same netlist |
-| SRAM input slew at ss | at most 0.5 ns in the flow (the views end at 0.04 ns) | address 0.383 ns, data 0.250 ns, mask 0.001 ns; select and write enable 0.697 and 0.730 ns | 0.359, 0.139, 0.001 ns; 0.749 and 0.867 ns |
+| SRAM input slew at ss | at most 0.5 ns in the flow (the views end at 0.04 ns) | address 0.383 ns, data 0.248 ns, mask 0.001 ns; select and write enable 0.689 and 0.730 ns | 0.358, 0.139, 0.001 ns; 0.750 and 0.868 ns |
 | Power | (workload) | 94.1 mW | 93.1 mW |
 
 Slack and slew are from the sign-off command with extracted parasitics; SRAM-side paths rest on the SRAMs'
@@ -83,7 +82,7 @@ in CI too, since the base revision takes its scan chains from it; its own early 
 the whole sign-off command on each (`signoff/mce.toml`, `signoff/mce_narrow.toml`) and then the project's own checks
 on each: floorplan and scan targets, scan shift through every chain, four-state reset, supply feed points, static IR
 drop (`make check-ir`), clock figures (`make clocks`) and the pin comparison between the revisions
-(`make compare-pins`). It took 37 minutes at commit 7fc3a39 and runs outside CI. `make sram-slew` reports the worst
+(`make compare-pins`). It took 35 minutes at commit 9c536aa and runs outside CI. `make sram-slew` reports the worst
 slew at the SRAM inputs. `make views` and `make check-views` (each with
 `VARIANT=narrow` for the narrowed revision) build the hand-off views and read them back (doc/integration.rst).
 
