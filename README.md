@@ -74,9 +74,10 @@ the testbench, coverage and mutants through the sign-off command (`signoff run s
 lock,design,bench,coverage,mutants`), runs the flow through placement with its checks (unconstrained endpoints,
 constraints that match nothing, illegal macros, open supplies, and the floorplan and scan targets), shifts a pattern
 through every scan chain, checks that no control output is unknown after reset, proves the placed netlist equal to
-the RTL, and runs the early sign-off on the placed design. It closes with a line `N passed, N failed` and took 9 minutes
-on a clean clone of commit 8b6a59f. `.ci/run` installs what is missing and calls it. The narrowed revision's placement is built
-in CI too, since the base revision takes its scan chains from it; its own early sign-off run is not in CI.
+the RTL, and runs the early sign-off on the placed design. The narrowed revision's placement is built in CI too,
+since the base revision takes its scan chains from it, and gets the same placement checks and its own early sign-off
+run. CI closes with a line `N passed, N failed` (10 checks) and took 10 minutes on a clean clone of commit 222dc53.
+`.ci/run` installs what is missing and calls it.
 
 `make signoff` rebuilds both revisions from a clean flow folder to GDS, regenerates their supply feed points, runs
 the whole sign-off command on each (`signoff/mce.toml`, `signoff/mce_narrow.toml`) and then the project's own checks
