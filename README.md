@@ -20,8 +20,8 @@ The picture is the placed base revision of commit 7fc3a39, made by `make readme-
 Release 1.0 is the state of this repository at the commit that carries this README. The layouts and the figures
 below come from commit 9c536aa, built and judged by `make signoff RECORD=1` (recorded in `runs/signoff.csv`,
 described in `runs/signoff_third.rst`, section Second recorded run); the own checks ran inside that target, and
-`make sram-slew`, `make views` and `make check-views` ran on the same layouts. Later commits change only documents
-and records. The RTL is frozen at commit 0c75829.
+`make sram-slew`, `make views` and `make check-views` ran on the same layouts. Later commits change only documents,
+records and the CI script. The RTL is frozen at commit 0c75829.
 
 Neither revision is signed off. The sign-off command ends SIGNOFF OPEN for both: the base revision with 25 checks
 passed, the narrowed one with 26 (its `[frozen]` check against the base included), and in each only the `tool:`
@@ -47,7 +47,7 @@ rows below open. What stays open is listed in `signoff/pending` with its figure:
 | Scan shift | 25 MHz, full scan | shift met at every corner; 17 chains shift in simulation | the same chains, flop for flop; all shift |
 | Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.187 ns (limit 0.5) | met; 0.347 ns |
 | Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 112.7 ps at tt (limit 150) | 19 of 19; 109.2 ps |
-| Outline | 1.6:1, 40% starting utilization; narrowed at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.1% | 2288.5 x 1375.3 um; 43.5% |
+| Outline | 1.6:1, 40% starting utilization; narrowed about 47%, at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.1% | 2288.5 x 1375.3 um; 43.5%, below the 47% since the core margins went to the band (doc/design_review.rst, FR-1) |
 | Pins | W, E, N, S as specified; W, E, S kept and N in order in the narrowed revision | floorplan check passes | `make compare-pins`: 0 differences over 240 pins |
 | Layers | met1 to met4; met5 is the chip's | no wire or pin above met4 | the same |
 | Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 30.4 mV (1.69%), VSS 7.2 mV (0.40%) (estimate) | VDD 27.8 mV (1.54%), VSS 6.8 mV (0.38%) (estimate) |
