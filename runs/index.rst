@@ -218,13 +218,23 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 5 at placement, 11 at routing; base 30 at routing
      - 0 base, 18 narrowed
      - 400,330 (457,446 and 454,933 routed)
+   * - Tool rows again, signoff 1.6d
+     - Sign-off on the new floorplan
+     - a2abdf2 (layouts of 7fc3a39)
+     - grid, IR, LVS and macros checks, both revisions
+     - not judged
+     - not judged
+     - not judged
+     - as above
+     - not run
+     - as above
    * - Narrowed rerouting, cell contacts
      - Sign-off on the new floorplan
      - f21c0ff
-     - routing and sign-off DRC, narrowed revision
-     - not judged
-     - not judged
-     - not judged
+     - routing; sign-off DRC, routing, antennas, slack, clocks and electrical checks, narrowed revision
+     - +0.531 (signed off, ss)
+     - 0
+     - +0.083 (worst corner); port-register skew 0.501 ns, over 0.5
      - 11 at routing
      - 0 (ct.1_b gone)
      - as above

@@ -152,7 +152,8 @@ marker (its only failure was the pending row that no longer matched anything).
 Port-register skew after rerouting
 ----------------------------------
 
-On that rerouted narrowed layout the clocks check failed by 0.6 ps: ``u_prefetch.pin_data[12]`` and three other
+On that rerouted narrowed layout, sign-off's ``--only slack,clocks,electrical`` passed setup (+0.531 ns at ss) and
+hold (worst +0.083 ns at tt) and the electrical checks, and the clocks check failed by 0.6 ps: ``u_prefetch.pin_data[12]`` and three other
 prior-data registers at the west edge took the clock 0.501 ns after the mean at ss (limit 0.5; 0.490 ns in the
 first recorded run on the same tree). Their branch runs through two ``clkbuf_4`` buffers that drive about 0.06 pF
 of wire each, with 0.29 ns of slew at their outputs. The repair round (``flow/eco.tcl``) now finds register clock
@@ -167,8 +168,9 @@ Second recorded run
 
 ``make signoff RECORD=1`` at commit 9c536aa, with the cell contacts and the clock-buffer sizing above, both
 revisions from a clean flow folder, 35 minutes at ``THREADS=7``; the own checks ran inside the target and passed
-for both revisions. Placement and the clock trees are those of the first recorded run (no script before routing
-changed); the base revision's routing changed only by the contacts.
+for both revisions. Placement and the clock trees as the tree builder made them are those of the first recorded
+run (no script before routing changed); the repair round then sized up clock buffers in both (leaf buffers in the
+base, three buffers above the prior-data registers in the narrowed revision).
 
 ::
 
@@ -229,3 +231,31 @@ clock-pin slew at typical read 112.7 ps. Grid, IR drop, LVS opens and the SRAMs'
 under ``tool:`` rows: the same four checks, run with signoff 1.6d on the first recorded run's layouts at the start
 of this work, gave the same results as before. The SRAM-side timing rests on the SRAMs' typical-only views with a
 10% derate and is an estimate.
+
+``make sram-slew`` on the same final databases, at ss with the kit's extraction rules at their maximum (the SRAM
+views tabulate input slew only to 0.04 ns, so these are outside the SRAMs' own tables and SRAM-side figures rest on
+extrapolation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM input, worst pin
+     - Base (ns)
+     - Narrowed (ns)
+   * - address
+     - 0.383 (RLB ``addr1[3]``)
+     - 0.358 (DLB ``addr0[4]``)
+   * - data
+     - 0.248
+     - 0.139
+   * - write mask
+     - 0.001
+     - 0.001
+   * - chip select
+     - 0.689
+     - 0.750
+   * - write enable
+     - 0.730
+     - 0.868
+
+Chip select and write enable stand over the flow's 0.5 ns aim, which covers address, mask and data only.
