@@ -23,6 +23,7 @@ module mce_tb;
   localparam int WRITEBACK_STALL_PERIOD = 6000;   // cycles
   localparam int WRITEBACK_STALL_LENGTH = 400;
   localparam int SINK_HOLD_WORDS = 3;             // input words taken while the sinks are held before a core reset
+  localparam int WRITEBACK_HOLD_WORDS = 16;       // input words taken before that while only the write-back is held
 
   // RING TIMING
   localparam int RESPONSE_TIMEOUT = 2000;         // ring cycles from the last request byte
@@ -130,6 +131,7 @@ module mce_tb;
   logic        stall_pix_out = 1'b0;
   logic        stall_writeback = 1'b0;
   logic        hold_sinks = 1'b0;                 // both sinks stalled up to a core reset
+  logic        hold_writeback = 1'b0;             // the write-back sink stalled a little earlier
 
   // FRAME STORE
   int unsigned prior_latency = 0;
@@ -443,7 +445,7 @@ module mce_tb;
     end
 
     // A long stall now and then fills the write-back buffer, so that the step has to wait for it.
-    if (!checks_armed || hold_sinks) begin
+    if (!checks_armed || hold_sinks || hold_writeback) begin
       wb_ready <= 1'b0;
     end else if (stall_writeback) begin
       writeback_random = xorshift(writeback_random);
@@ -804,6 +806,7 @@ module mce_tb;
         assert_core_reset();
       end
       hold_sinks = 1'b0;
+      hold_writeback = 1'b0;
       if (output_index > meta[base + 2] + meta[base + 3]) begin
         fail($sformatf("%0d words of the cut stripe arrived, more than its %0d", output_index - meta[base + 2],
                        meta[base + 3]));
@@ -905,10 +908,13 @@ module mce_tb;
       is_traffic = traffic_next < traffic_total && traffic_entry[traffic_next][71:48] == index;
       is_frame = frame_next < input_frames && input_frame_start[frame_next] == index;
       source_limit = next_limit(1'b0);
-      if (is_reset && meta[14 + 6 * reset_next] == 1 && index >= SINK_HOLD_WORDS) begin
-        // Both sinks stop a few words before a core reset, so that the reset finds words in both buffers.
-        wait_source(index - SINK_HOLD_WORDS, "the input");
+      if (is_reset && meta[14 + 6 * reset_next] == 1 && index >= SINK_HOLD_WORDS + WRITEBACK_HOLD_WORDS) begin
+        // Both sinks stop a few words before a core reset, so that the reset finds words in both buffers. The
+        // write-back stops first, because a step gives it less than half a word.
+        wait_source(index - SINK_HOLD_WORDS - WRITEBACK_HOLD_WORDS, "the input");
         wait_outputs(meta[14 + 6 * reset_next + 2], meta[14 + 6 * reset_next + 4], "the words before the cut stripe");
+        hold_writeback = 1'b1;
+        wait_source(index - SINK_HOLD_WORDS, "the input");
         hold_sinks = 1'b1;
       end
       wait_source(index, "the input");
