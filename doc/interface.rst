@@ -73,7 +73,9 @@ Pixel streams
    * - ``pix_out_data[15:0]``
      - out
      - east
-     - Bits 13:0 pixel, bit 14 frame start, bit 15 stripe start, with the same meaning as at the input.
+     - Bits 13:0 pixel, bit 14 frame start, bit 15 stripe start, with the same meaning as at the input. Changes
+       only when a word is offered and holds its value while ``pix_out_valid`` is low, during and after a core
+       reset too, so that a word lost in the reset never appears on the pins.
    * - ``pix_out_valid``
      - out
      - east
@@ -166,7 +168,8 @@ Frame store streams
    * - ``wb_data[63:0]``
      - out
      - east
-     - Four filtered coefficients, packed as ``prior_data``.
+     - Four filtered coefficients, packed as ``prior_data``. Like ``pix_out_data``, changes only when a word is
+       offered and holds its value while ``wb_valid`` is low.
    * - ``wb_first``
      - out
      - east

@@ -376,6 +376,10 @@ module mce_tb;
       else if (pix_out_data != pix_out_held_data) fail($sformatf("pix_out_data changed from %h to %h before it was taken",
                                                                  pix_out_held_data, pix_out_data));
     end
+    // The data changes only with a word offered, so no word lost in a core reset shows at the port.
+    if (checks_armed && !pix_out_valid && pix_out_data != pix_out_held_data) begin
+      fail($sformatf("pix_out_data changed from %h to %h with pix_out_valid low", pix_out_held_data, pix_out_data));
+    end
     pix_out_held = rst_n && pix_out_valid && !pix_out_ready;
     pix_out_held_data = pix_out_data;
 
@@ -428,6 +432,9 @@ module mce_tb;
         fail($sformatf("write-back word changed from %h to %h before it was taken", wb_held_word,
                        {wb_tag, wb_frame, wb_first, wb_data}));
       end
+    end
+    if (checks_armed && !wb_valid && wb_data != wb_held_word[63:0]) begin
+      fail($sformatf("wb_data changed from %h to %h with wb_valid low", wb_held_word[63:0], wb_data));
     end
     wb_held = rst_n && wb_valid && !wb_ready;
     wb_held_word = {wb_tag, wb_frame, wb_first, wb_data};
