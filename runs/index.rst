@@ -258,3 +258,13 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 5 at placement, 11 at routing; base 30 at routing
      - 0 base, 0 narrowed
      - 400,330 (457,414 and 455,031 routed)
+   * - Mutant survivors
+     - Mutant survivors
+     - 068b221
+     - mutants, bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -1,0 +1,132 @@
+Mutant survivors
+================
+
+The mutant check of the last whole sign-off run (Second recorded sign-off, in Sign-off on the new floorplan) caught
+27 of 30 mutants over all modules and 17 of 20 in control logic. Both bars were met, but six mutants survived, and each asks for a better test.
+
+We worked each survivor through the RTL and then applied it by hand to a copy of the RTL outside the repository.
+The bench was built from that copy with the sign-off command's Verilator options, and all eleven runs of
+``design.json`` were run on it. To see whether a survivor changes anything at the ports at all, we also traced every
+output port at every edge of both clocks, for the mutated and the unmutated design, and compared the traces.
+
+Only mutant 13 changes the ports in a way that the interface can state. The others leave every port unchanged in
+every cycle of the eleven runs, or change only the time at which a ring response leaves.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Test that catches it, or why there is none
+     - Run that showed it
+   * - 13, ``mce_stream_out.sv:57``, the output buffer count is never reset
+     - A core reset no longer clears the count. The buffer still drains, one word a cycle, because
+       ``pix_out_valid`` is held low. Even the shortest core reset (two cycles and the two release stages) empties
+       a full buffer of four, so no lost word is offered after the reset. The lost words do pass through
+       ``pix_out_data`` while ``pix_out_valid`` is low.
+     - Caught. The interface now states that ``pix_out_data`` and ``wb_data`` change only when a word is offered
+       (Interface of babahoyo-mce, sections Pixel streams and Frame store streams), and every bench run checks it.
+       The ``core_reset`` run holds both sinks before each core reset, so the reset finds words in both buffers.
+     - ``core_reset``, seed 4, on the mutated copy, and in the mutant check of commit 068b221
+   * - 19, ``mce_sram_512x32.sv:50``, chip select of PP1 port 0 stuck active
+     - PP1 reads in every idle cycle. The capture flop takes read data only after a read that the prefetch asked
+       for, so no idle read reaches a flop. In shift mode the chip select is active too, against Plan of
+       babahoyo-mce, section Clocks, resets and modes.
+     - Miss. No port differs in functional mode. The change shows only at the macro pins, and the mutant check
+       flattens the design and reads it without assertions, so the wrapper's port rules are not in the mutated
+       design, and the bench sees only ports. Words written in shift mode are written again before they are read
+       after the reset that follows.
+     - All eleven traces equal to the unmutated design's
+   * - 27, ``mce_reconstruct.sv:95``, ``j == 7'd114`` decoded as 112
+     - ``out_read_active`` is loaded two steps earlier, from the same line-time and height. Steps 113 and 114
+       carry G2 reads and G2 and R1 writes, and none of them looks at it, so every RLB access stays the same.
+     - Miss. Equivalent, at the macro pins as well. The command's proof did not finish within its limit.
+     - All eleven traces equal
+   * - 95, ``mce_decompose.sv:726``, ``l1_band`` loaded at every step
+     - ``l1_band`` is loaded at odd steps too. The L1 filter takes its coefficient at odd steps, before that load,
+       so the extra value only fills pipeline slots without a valid flag. The write-back, the reconstruction and the
+       motion measure never use those slots.
+     - Miss. Equivalent at every port.
+     - All eleven traces equal
+   * - 96, ``mce_ring_node.sv:192``, ``access_request`` not held
+     - The request to the core becomes a pulse of one ring cycle instead of a level held until the acknowledge is
+       seen. At 75 MHz the core's synchronizer always takes a 50 ns pulse, performs the access once and holds the
+       acknowledge for three or four core cycles, which always spans a ring edge. Every access is performed and
+       answered with the same status and data, two ring cycles earlier. A reset cuts the pulse as it cuts the
+       level.
+     - Miss. The four-phase handshake is stated in Plan of babahoyo-mce, section Register ring, but it is
+       internal. The interface states no response time, and a lower bound on it would be a test made to fit the
+       mutant. Every bench run already reads registers back after ring writes, with and without resets.
+     - Traces: the same bytes on ``ring_out``, each response two ring cycles earlier (``identity``: byte 0 at ring
+       cycle 23 instead of 25)
+   * - 108, ``mce_reconstruct.sv:204``, middle-row read always active
+     - RLB port 1 also reads at phase 0 outside the line-times that read R1 for the output (t from 13 to H + 12).
+       The data lands in the middle-row return register, and the next scheduled read replaces it before the level-0
+       expand uses it.
+     - Miss. No port differs. The extra reads break only the RLB schedule in Plan of babahoyo-mce, section Memory
+       map, which the mutant check cannot see, as for mutant 19.
+     - All eleven traces equal
+
+Mutant 13 on the mutated copy::
+
+    test=core_reset,seed=4    BENCH FAIL pix_out_data changed from 0ec5 to 0dc6 with pix_out_valid low (3 errors)
+
+The other ten runs pass on that copy, and all eleven pass on the unmutated RTL.
+
+Write-back buffer at a core reset
+---------------------------------
+
+The same rule holds for ``wb_data``, so we check it as well. A lost reset of the write-back buffer count, applied
+like mutant 13, still passed all eleven runs with the new check in place. The ``core_reset`` run stopped both sinks
+three input words before each reset, and a step gives the write-back less than half a word, so its buffer was
+empty at both resets. The write-back sink now stops 16 input words before the pixel sink (commit ce52859), and the
+same mutation fails::
+
+    test=core_reset,seed=4    BENCH FAIL wb_data changed from ffaa0058ff98ff4c to 014afff40023ffd3 with wb_valid low (1 errors)
+
+The figure of 16 was found by trial on this case. With 12 the buffer was still empty at the first reset, and with
+20 it filled, the step stopped and the input never reached the reset point, so the run ended on its watchdog. A
+change of the case can empty the buffer again without any run failing.
+
+Results
+-------
+
+``signoff run signoff/mce.toml --only mutants --out build/so_mutants -j 4`` on commit 068b221, with the same draw as
+the whole run (only the verdict of mutant 13 changed in ``mutants.csv``)::
+
+    PASS  mutants      2 of 2 items passed, 433 s
+    all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent, 1 set aside)
+    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Before
+     - After (commit 068b221)
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 17 of 20
+     - 17 of 20
+   * - Survivors
+     - 13, 19, 27, 95, 96, 108
+     - 19, 27, 95, 96, 108
+   * - Bench check (``--only bench``, 4 threads)
+     - 33.6 s, 24.1 s of simulation (commit c569ee9)
+     - 29.5 s, 21.4 s of simulation
+
+The bench grew by no run, and the ``core_reset`` run still takes 48,737 cycles.
+
+Not run
+-------
+
+- Gate-level simulation, which runs the same bench and therefore the new checks on both netlists. This worktree has
+  no netlist of its own.
+- Coverage, and the rest of a whole sign-off run.
+- No proof was made for mutants 19, 27, 95, 108 and 96. Their equivalence at the ports rests on the reasoning above
+  and on the traces of the eleven runs, not on a proof over all inputs.
