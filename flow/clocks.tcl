@@ -38,4 +38,40 @@ foreach clock {clk ring_clk} {
     }
     report_figure ${clock}_clock_pin_slew_ps [format %.0f [expr {1000 * $worst}]]
 }
+
+# MEAN AND SPREAD OF CLK
+# Mean insertion delay over the register clock pins of clk, with the late derate as timing sees it, and the spread
+# of the pins' arrivals without the derates. The two corners are loaded together, so the latest arrival of a pin is
+# its slow one and the earliest its fast one.
+proc arrival_figures {key} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set arrival [get_property $pin arrival_${key}_rise]
+        if {abs($arrival) < 1e6} {
+            lappend arrivals $arrival
+        }
+    }
+    if {![llength $arrivals]} {
+        puts "ERROR no clk arrivals"
+        exit 1
+    }
+    set sum 0.0
+    foreach arrival $arrivals {
+        set sum [expr {$sum + $arrival}]
+    }
+    list [expr {$sum / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+        [llength $arrivals]
+}
+foreach {corner key} {slow max fast min} {
+    lassign [arrival_figures $key] mean
+    report_figure clk_${corner}_mean_derated_ns [format %.3f $mean]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach {corner key} {slow max fast min} {
+    lassign [arrival_figures $key] mean minimum maximum count
+    puts $report "clk $corner without derates: $count pins, mean $mean, $minimum to $maximum"
+    report_figure clk_${corner}_mean_ns [format %.3f $mean]
+    report_figure clk_${corner}_spread_ns [format %.3f [expr {$maximum - $minimum}]]
+}
 close $report

@@ -50,7 +50,7 @@ set gap_density 30              ;# percent allowed in the gaps between row macro
 
 # CLOCK TREE
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_buffer_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_offset 10.0      ;# root buffers this far into the band above the keep-out
 set clock_max_skew 0.3          ;# ns, with what routing may add
 set clock_max_slew 0.15         ;# ns at the slow corner: 0.25 gave 199 ps at typical and 0.16 gave 153, against 150
