@@ -291,3 +291,78 @@ before it was adopted.
      - minor
      - The plan tabulates orientation and position of every macro and says how port 1 is tied off.
      - ``make check-floorplan`` (orientation, port edges).
+
+Review of the clock structure after release 1.0
+-----------------------------------------------
+
+The designed top level of the clk tree (structure 3 in Designed top level of the clk tree, in the runs: a spine to
+32 taps of free registers, a spine below each clock gate, the step gates on a feed buffer in the middle of the band,
+and delay cells that bring every branch to the latest) was reviewed from the requirements and the plan alone, after
+it had been taken through routing and a sign-off timing run of the base revision. Two faults were known before it,
+from the review of the plan's clock paragraph (CR-1, CR-2). The structure was not adopted, and release 1.1 keeps the
+tree builder's tree without clkbuf_4, so CS-1 to CS-5 stand as conditions for any later designed top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - Copying the step gates moves 2,045 register clock pins to new nets, so the narrowed revision's ``[frozen]``
+       logic check against release 1.0 fails unless the base changes too, and the scan chains may need new lockup
+       latches.
+     - serious
+     - No gate is copied: structure 3 kept each step gate single and fed it early, and release 1.1 keeps the 1.0
+       netlist and chains. Both revisions are released again as 1.1, and 1.0 stays buildable from its commit.
+     - ``[frozen]`` check of ``mce_narrow`` and the scan shift run of both revisions in the 1.1 sign-off run.
+   * - CR-2
+     - Port budgets count from the mean arrival at the port registers, so a change of latency passes every block
+       check, while a chip balanced to 1.0 would clock the port registers early (about 1.25 ns at ss for a 3.5 ns
+       tree).
+     - serious
+     - The integration notes give each revision's mean latency per corner for 1.1 beside 1.0's, and the timing
+       models are rebuilt from the 1.1 layouts and compared with the block's timing.
+     - ``make views`` and ``make check-views`` on both 1.1 layouts; the latency table of Integration notes of
+       babahoyo-mce, from the 1.1 recorded run.
+   * - CS-1
+     - The core reset synchronizer and the configuration tables' registers share only the root, and the tables
+       sit a gate, a buffer and delay cells deeper: removal failed at every corner (65 to 209 of 2,492 reset pins,
+       worst -0.085 ns at ss). The ring reset's copy in the core is arranged the same way.
+     - serious
+     - Not adopted. A later structure must clock the reset synchronizers no earlier than the latest branch, or
+       repair removal with hold on extracted wires.
+     - Sign-off slack check of structure 3 (Designed top level of the clk tree, section Structure 3 through
+       routing).
+   * - CS-2
+     - The balance was chosen on placement parasitics at ss alone: the spread rose from 0.27 ns at the tree stage
+       to 0.51 ns after routing, and at ff from 0.15 to 0.24 ns, more than the 0.059 ns hold miss that followed
+       (33 endpoints, ``u_prefetch.band_fifo`` to ``u_temporal0.present_1``).
+     - serious
+     - Not adopted. A later structure must choose its delay cells on extracted wires with both corners, and repair
+       hold at ff in both modes after routing.
+     - The same run.
+   * - CS-3
+     - Every branch is padded to the step-gate branch (0.77 + 0.58 + 0.78 + 2.30 = 4.43 ns at the tree stage), so
+       3.5 ns would need the step gate's own tree over 1,312 registers to take 1.37 ns instead of 2.3; the narrowed
+       revision gained 0.003 ns, at the cost of 273 delay cells that toggle every cycle.
+     - serious
+     - Not adopted, for this reason among others. The insertion stays listed as open in signoff/pending.
+     - ``make clocks`` on both revisions (the same record).
+   * - CS-4
+     - Dedicated feed wires from the middle of the band to every gate raised global-routing overflow at the
+       routing stage from 30 to 78 tracks in the base revision and from 11 to 51 in the narrowed one, whose
+       floorplan was chosen around the tracks beside DLB.
+     - moderate
+     - Not adopted. A later structure takes each gate's clock from the spine near the gate.
+     - Routing stage of both revisions (the same record).
+   * - CS-5
+     - The ten SRAM clock pins hang on a nearby net of free registers but are outside the balance and the clock
+       figures, so a macro and the flop that captures its falling-edge read may sit on branches up to the spread
+       apart.
+     - moderate
+     - Not adopted. For the tree builder's tree that stays, the SRAM clock pins hang on the nearest ungated leaf
+       as in 1.0, and the read paths are timed by the sign-off command at every corner.
+     - Sign-off slack check of the 1.1 recorded run.

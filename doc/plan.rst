@@ -542,12 +542,19 @@ Clock tree and scan chains
 --------------------------
 
 The clk tree starts at the south clock pin. A clkbuf_16 root buffer stands where each south row gap opens into the
-band, the trunk from the pin up the gap has double width and spacing, and the tree below is built of clkbuf_4, 8
-and 16 for at most 0.16 ns of slew at the slow corner, which gives at most 150 ps at the typical one. The SRAM clock
+band, the trunk from the pin up the gap has double width and spacing, and the tree below is built of clkbuf_8 and
+16 for at most 0.15 ns of slew at the slow corner, which gives at most 150 ps at the typical one. The SRAM clock
 pins come off the clock before the tree is built and are hung on the nearest ungated leaf afterwards, so the macros
 are clocked with the registers beside them. ring_clk has its own small tree from its south pin. Once the tree
 stands, the constraints are read again, because the port budgets count from the mean clock arrival, and setup and
 hold are repaired at the slow and fast corners.
+
+The two step gates of the decomposition and the reconstruction drive 1,312 and 731 registers across the die, and
+their trees set the latency of the whole clock (about 4.6 ns at ss without derate, 4.8 ns with it). A designed top
+level, a spine from the root buffer to 32 taps with the tree builder below them and every branch brought to the
+step gates' latency by delay cells, came to 4.4 ns with derate in the base revision but not in the narrowed one, and
+failed removal and hold at sign-off, so it was not adopted (Designed top level of the clk tree, in the runs). The
+tree is the tree builder's own, and its insertion and spread are listed as open.
 
 The flops are swapped to scan flops after the floorplan and stitched by location after global placement: 16 core
 chains of about 490 flops cut west to east, and one ring chain. Within a chain the order is nearest neighbour, one
