@@ -250,6 +250,8 @@ $(STAGES)/final/mce.gds: $(STAGES)/final/mce.odb $(call stamp,gds)
 # CLOCK FIGURES
 # Insertion delay, skew and clock-pin slew of both clocks at both corners, on the final database.
 clocks: $(STAGES)/clocks/clocks.rpt
+$(STAGES)/clocks/clocks.rpt: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(STAGES)/clocks/clocks.rpt: export ECO_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 $(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/clocks.tcl
 	@mkdir -p $(@D)
 	$(PNR_RUN) -log $(@D)/clocks.log flow/clocks.tcl > /dev/null 2>&1 || { tail -30 $(@D)/clocks.log; exit 1; }

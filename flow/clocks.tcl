@@ -3,12 +3,20 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_corner_stage final
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Each corner with its own extraction, as sign-off pairs them: the kit's rules at their maximum for the slow
+# corner and at their minimum for the fast one.
+file mkdir $stages/clocks
+foreach {corner rules} [list slow $::env(ECO_RULES_MAX) fast $::env(ECO_RULES_MIN)] {
+    extract_parasitics -for_timing -ext_model_file $rules
+    write_spef $stages/clocks/$corner.spef
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $stages/clocks/$corner.spef
+}
 
 # CLOCK FIGURES
 # Insertion delay and skew at the register clock pins for each clock and corner, from the timer's latency report,
 # and the worst slew at those pins. The report keeps the 5% derates, so the skew holds their spread as well.
-file mkdir $stages/clocks
 set report [open $stages/clocks/clocks.rpt w]
 foreach clock {clk ring_clk} {
     foreach corner {slow fast} {
