@@ -3,20 +3,24 @@ Designed top level of the clk tree
 
 Release 1.0 left the tree of ``clk`` to the tree builder from the port: 4.75 ns of mean insertion at ss, because the
 step gates of the decomposition and the reconstruction stand together in the middle of the die and drive 1,312 and
-731 registers across it (runs/clock_tree.rst). We tried to replace its top level by a designed one, a spine from the
-root buffer to 32 taps placed by register density with the tree builder below the taps, aiming at a mean insertion
-of about 3.5 ns at ss and at most 0.3 ns of spread before derate. Three structures were judged at the clock tree
-stage of both revisions, and the third was taken through routing, repair and a sign-off timing run. None reached the
-aim, the third failed sign-off's removal and hold checks, and release 1.1 keeps the tree builder's tree, without
-clkbuf_4.
+731 registers across it (Clock tree insertion delay and skew, in the runs). We tried to replace its top level by a
+designed one, a spine from the root buffer to about 32 taps placed by register density with the tree builder below
+the taps, aiming at a mean insertion of about 3.5 ns at ss and at most 0.3 ns of spread before derate. Four
+structures were judged at the clock tree stage of both revisions, and the last two were taken through routing and
+repair and through sign-off timing checks. None reached the aim, and none was better than the tree builder's tree in
+both revisions. Release 1.1 keeps the tree builder's tree, built without clkbuf_4, which brought the mean insertion
+0.3 ns down in both revisions and passed sign-off's timing, electrical and clock checks.
 
 Measurement
 -----------
 
 At the clock tree stage the figures are nominal arrivals at the slow corner with placement parasitics, over the
-8,232 clock pins of ``clk`` (registers, lockup latches, the gates' registers behind them). They read about 0.2 ns
-above the extracted figures of the finished layout. ``make clocks`` now also gives the mean insertion per corner,
-with the derates as timing sees them and without, and the spread of the pins' arrivals without the derates.
+8,232 clock pins of ``clk`` (registers, lockup latches and the registers behind the gates). ``make clocks`` now
+gives the mean insertion per corner, with the derates as timing sees them and without, and the spread of the pins'
+arrivals without the derates, and it extracts each corner with the kit's rules, at their maximum for ss and their
+minimum for ff, as the sign-off command pairs them. The platform's rule file, which it used before, read the base
+revision's mean 0.13 ns lower. The figures of structure 3 after routing were taken with the platform's rules, the
+others with the kit's.
 
 What the tree builder does with given nets
 ------------------------------------------
@@ -26,15 +30,15 @@ gate on a tap's net is a sink like a register, so the registers behind it come a
 later than the free registers on the same tap. Nets behind gates that are not named get no tree at all. Run from the
 port with our spine held, it balanced every branch (0.26 ns) but put its own buffers into the spine's nets and padded
 every branch to the step gates (mean 5.40 ns). ``repair_clock_tree`` did not change the spread of a tree built from
-given nets (3.41 to 6.68 ns before and after).
+given nets (3.41 to 6.68 ns before and after). Every designed structure therefore needs its own balance.
 
-Structures
-----------
+Structures at the clock tree stage
+----------------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Structure (base revision unless named)
+   * - Structure (base revision)
      - Mean, ss (ns)
      - Earliest to latest, ss (ns)
      - Cause of the miss
@@ -56,72 +60,93 @@ Structures
      - 4.37 (narrowed 4.27)
      - 4.21 to 4.48 (narrowed 4.08 to 4.39)
      - the latest branch is a step gate's: root 0.77, feed 1.35, gate 2.13, its own spine and tree 2.3 ns
+   * - 4. As 3 with the parts cut at the widest gap within 30% of the middle, so that no tap reaches round a macro;
+       gate taps of 40 registers; the unit gates (100 registers or more, or spread over 300 um) on a feed buffer of
+       their own
+     - 3.97
+     - 3.82 to 4.12
+     - the latest branches are the west taps beside DLB and the step gates, about 1,100 um of wire from the root
 
-Structure 3 through routing
----------------------------
-
-Structure 3 was taken through routing and the repair round on both revisions and measured by ``make clocks``
-beside the release 1.0 layouts (commit 9c536aa):
+Through routing and repair
+--------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Base 1.0
-     - Base, structure 3
-     - Narrowed 1.0
-     - Narrowed, structure 3
-   * - Mean insertion at ss, derated / nominal (ns)
-     - 4.816 / 4.586
-     - 4.362 / 4.155
-     - 4.307 / 4.102
-     - 4.304 / 4.099
-   * - Spread at ss without derates (ns)
-     - 0.413
-     - 0.508
-     - 0.454
-     - 0.416
-   * - Earliest to latest at ss, derated (ns)
-     - 4.094 to 4.958
-     - 3.682 to 4.603
-     - 3.674 to 4.537
-     - 3.655 to 4.476
-   * - Mean at ff, nominal / spread (ns)
-     - 1.753 / 0.146
-     - 1.619 / 0.239
-     - 1.584 / 0.180
-     - 1.597 / 0.209
-   * - Worst register clock pin slew at ss (ps)
-     - 211
-     - 193
-     - 208
-     - 196
-   * - Delay cells in the tree
-     - 0
-     - 308
-     - 0
-     - 273
-   * - Global routing overflow at the routing stage (tracks)
-     - 30
-     - 78
-     - 11
-     - 51
+   * - Layout (base / narrowed)
+     - Mean at ss, nominal (ns)
+     - Spread at ss, nominal (ns)
+     - Mean at ss, derated (ns)
+     - Delay cells
+     - Overflow at the routing stage (tracks)
+   * - Release 1.0, tree builder's tree
+     - 4.712 / 4.207
+     - 0.369 / 0.453
+     - 4.948 / 4.418
+     - 0 / 0
+     - 30 / 11
+   * - Tree builder's tree without clkbuf_4 (adopted)
+     - 4.383 / 3.900
+     - 0.383 / 0.501
+     - 4.602 / 4.096
+     - 0 / 0
+     - 45 / 13
+   * - Structure 3 (platform's extraction rules)
+     - 4.155 / 4.099
+     - 0.508 / 0.416
+     - 4.362 / 4.304
+     - 308 / 273
+     - 78 / 51
+   * - Structure 4
+     - 3.856 / 3.946
+     - 0.475 / 0.506
+     - 4.048 / 4.143
+     - 273 / 424
+     - 66 / 27
+   * - Structure 4 with a balance round on the extracted wires in the repair stage (base only)
+     - 4.011
+     - 0.401
+     - 4.211
+     - 273 and 233 more
+     - 66
+   * - Structure 4 with its second balance round on global-route parasitics and each step gate on a feed buffer
+       halfway from the root
+     - 4.274 / 4.477
+     - 0.356 / 0.380
+     - 4.487 / 4.701
+     - 499 / 605
+     - 73 / 112
 
-The balance held at the clock tree stage (0.27 ns) but not after routing (0.51 ns in the base revision): the delay
-cells were chosen on placement parasitics, and the long feed wires to the gates extract differently. The sign-off
-command's slack check on the base layout (``--only slack,electrical``) passed the electrical checks and setup (+0.048
-ns at ss) but failed removal at every corner (65 to 209 of 2,492 reset pins, worst -0.085 ns at ss, from the core
-reset synchronizer to the configuration tables' registers, which now sit a gate, a buffer and delay cells deeper than
-the synchronizer) and hold at ff (33 endpoints, worst -0.059 ns, ``u_prefetch.band_fifo`` to
-``u_temporal0.present_1``). The flow's hold repair does not treat removal, and the balance would have to be taken
-on extracted wires; both were left for lack of time in this release.
+The balance holds at the clock tree stage (0.26 to 0.30 ns) but not after routing: the delay cells are chosen on
+estimated wires, and the long feed wires to the gates extract differently. A balance round on the extracted wires of
+the repair stage narrowed the base revision's spread from 0.475 to 0.401 ns and moved its mean up 0.16 ns; each
+later round chased its own aim, since a branch pushed past the latest moves the aim for all the others. Balancing on
+global-route parasitics narrowed the spread further but raised the mean to 4.27 ns and congested the narrowed
+revision's channels beside DLB (112 tracks of overflow).
+
+Sign-off checks
+---------------
+
+- Structure 3, base revision, ``--only slack,electrical``: electrical passed and setup met (+0.048 ns at ss), but
+  removal failed at every corner (65 to 209 of 2,492 reset pins, worst -0.085 ns at ss, from the core reset
+  synchronizer to the configuration tables' registers, which sit a gate, a buffer and delay cells deeper than the
+  synchronizer) and hold failed at ff (33 endpoints, worst -0.059 ns, ``u_prefetch.band_fifo`` to
+  ``u_temporal0.present_1``).
+- Structure 4 with both balance rounds, base revision, ``--only slack,electrical,clocks``: slack and electrical
+  passed (setup +0.355 ns, hold +0.036 ns), but the port-register skew was 0.587 ns against 0.5 (55 of 286 port
+  registers over; the configuration tables' registers at 4.255 ns against a mean of 3.667 ns).
+- The tree builder's tree without clkbuf_4: ``--only slack,electrical`` on the base revision passed (setup +0.445
+  ns, hold +0.130 ns), ``--only clocks`` passed on both revisions, and ``--only slack`` on the narrowed one passed
+  (setup +0.387 ns, hold +0.123 ns).
 
 Outcome
 -------
 
-Not adopted. Three structures missed the aim, and the one that came closest on mean insertion in the base revision
-(0.45 ns below release 1.0) did not improve the narrowed revision, widened the base revision's spread and failed
-sign-off's removal and hold checks. Release 1.1 keeps the tree builder's tree from the port, built without clkbuf_4
-as asked; the insertion and spread stand in signoff/pending with their figures. The step gates stay single in the
-netlist, so the narrowed revision's [frozen] check and the scan chains are those of release 1.0. The way forward is
-structure 3 with its balance judged on extracted wires in the repair round, and removal repaired with hold.
+Not adopted. Four structures missed the aim. The designed ones came 0.4 to 0.85 ns below release 1.0 in the base
+revision but not in the narrowed one, where the tree builder without clkbuf_4 is as early, and every one widened the
+spread of at least one revision and carried 270 to 600 delay cells that toggle every cycle. Release 1.1 keeps the
+tree builder's tree from the port, built of clkbuf_8 and clkbuf_16 only, and lists the insertion and spread in
+signoff/pending. The step gates stay single in the netlist, so the narrowed revision's ``[frozen]`` check and the
+scan chains are those of release 1.0. The way forward is structure 4 with its balance judged on extracted wires of
+both corners before routing closes, removal repaired with hold, and the step gates' registers split between copies
+(CR-1), since their own trees set the latency of every designed structure.
