@@ -60,10 +60,13 @@ FORCE:
 
 # RUN-TIME MACRO VIEWS
 # The Liberty copy raises the 0.04 ns slew limit of address and mask pins, which no cell meets, to the view's
-# default of 0.5 ns. The LEF copy gives each input pin a gate area, so that antenna repair sees the macros' nets.
+# default of 0.5 ns, and gives data, chip select and write enable the same limit. Those have no limit of their own,
+# and the timer holds such an input to the SDC's 1.5 ns, not to the view's default. The LEF copy gives each input pin
+# a gate area, so that antenna repair sees the macros' nets.
 $(FLOW)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' \
+		-e 's/^\( *\)\(bus(din[01])\|pin(\(csb\|web\)[01])\) *{ *$$/&\n\1    max_transition : 0.5 ;/' $< > $@
 $(FLOW)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
