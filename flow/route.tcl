@@ -6,24 +6,29 @@ set_propagated_clock [all_clocks]
 file mkdir $stages/route
 
 # SRAM INPUT BUFFERS
-# The SRAM input pins are on met4, the top routing layer, and sign-off's antenna check gives such a gate no credit
-# for a driver's diffusion: on the first runs of this floorplan RLB write-data nets with 18 to 87 um of met4 broke
-# its side-area rule (ratio 463 to 2375 of 400), which the router's own check passed, and diodes beside the pins
-# did not change that. Every SRAM input pin on met4 gets a buffer beside it, so that the net into the pin is a
-# short stub and the long wire ends at a standard cell's gate.
-set met4 [[ord::get_db_tech] findLayer met4]
+# Every SRAM input pin that logic drives gets a buffer beside it, so that the net into the pin is a short stub from a
+# standard cell. On met4, the top routing layer, sign-off's antenna check gives the gate no credit for a driver's
+# diffusion: on the first runs of this floorplan RLB write-data nets with 18 to 87 um of met4 broke its side-area
+# rule (ratio 463 to 2375 of 400), which the router's own check passed, and diodes beside the pins did not change
+# that. On met3 the chip selects and write enables came straight from gates in the band over 70 to 1500 um of wire,
+# at 0.69 to 0.87 ns of slew at ss against views that tabulate input slew only up to 0.04 ns.
+# A tied pin keeps its tie cell as its driver. Sign-off's timer gives a buffer behind a tie cell the slew of one that
+# switches, and on the port-1 pins that face the die edge, 400 um or more from the nearest row, that read up to 1.09 ns.
+proc tied {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::tie_cell} {
+            return 1
+        }
+    }
+    return 0
+}
 set sram_inputs {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] eq $met4 && $iterm ni $sram_inputs} {
-                    lappend sram_inputs $iterm
-                }
-            }
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![tied $net]} {
+            lappend sram_inputs $iterm
         }
     }
 }

@@ -69,6 +69,7 @@ set eco_rounds 3                ;# repair rounds on the routed wires at most
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set antenna_diode sky130_fd_sc_hd__diode_2
+set tie_cell sky130_fd_sc_hd__conb_1
 set sram_input_buffer sky130_fd_sc_hd__buf_2
 set tap_distance 14
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
