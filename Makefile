@@ -260,10 +260,13 @@ $(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/cl
 .PHONY: clocks
 
 # SRAM INPUT SLEW
-# The worst slew at each kind of SRAM input pin on the final database, at the slow corner.
+# The worst slew at each kind of SRAM input pin on the final layout, at the slow corner. OpenROAD extracts and times
+# the final DEF, as the sign-off command does: the router's own extraction and timer read these nets up to a sixth
+# apart from it, and gave no slew at all behind a cell whose input is tied.
 sram-slew: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 sram-slew: $(STAGES)/final/mce.odb flow/sram_slew.tcl
-	$(PNR_RUN) -log $(STAGES)/final/sram_slew.log flow/sram_slew.tcl > /dev/null 2>&1 || { tail -5 $(STAGES)/final/sram_slew.log; exit 1; }
+	$(OPENROAD_CHECK) -log $(STAGES)/final/sram_slew.log flow/sram_slew.tcl > /dev/null 2>&1 \
+		|| { tail -5 $(STAGES)/final/sram_slew.log; exit 1; }
 	@grep -h "^FLOW " $(STAGES)/final/sram_slew.log
 .PHONY: sram-slew
 
