@@ -594,9 +594,10 @@ eight steps of the SRAM grid, and the core's top edge by 57.12 um, 21 rows. Noth
   Clocks, resets and scan ports stand at the two gaps of the south row.
 - Other channels and the gaps between row macros hold cells to 30% density during global placement, and the row
   strips beside DLB to 50%, so that repair finds room there.
-- Every SRAM input pin on met4 has a buffer beside it, so that the net into the pin is a short stub: sign-off gives
-  a gate on the top routing layer no diffusion credit in the antenna check. The registers at the west and east
-  ports keep their size, so that legalization never moves them away from their clock leaf.
+- Every SRAM input pin that logic drives has a buffer beside it, so that the net into the pin is a short stub:
+  sign-off gives a gate on the top routing layer no diffusion credit in the antenna check, and the SRAM views
+  tabulate input slew only up to 0.04 ns. Tied pins are driven by their tie cells alone. The registers at the west
+  and east ports keep their size, so that legalization never moves them away from their clock leaf.
 - Met1 to met4 carry signals and the block grid. Met5 belongs to the chip.
 
 Macro positions in the narrowed revision, lower-left corners in um (the north row is 55.2 um higher in the base):
