@@ -258,3 +258,13 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 5 at placement, 11 at routing; base 30 at routing
      - 0 base, 0 narrowed
      - 400,330 (457,414 and 455,031 routed)
+   * - SRAM input slew
+     - SRAM input slew
+     - 8b63af1
+     - final, both revisions; sign-off slack, electrical and clocks checks, both; DRC, narrowed
+     - +0.531 base, +0.587 narrowed (signed off, ss)
+     - 0
+     - +0.119 base, +0.151 narrowed (worst corner); SRAM input slew at most 0.269 ns at ss
+     - narrowed 2 at placement, 6 at routing; base 28 at routing
+     - 0 narrowed; base not run
+     - 400,330 (457,284 and 450,797 routed)
