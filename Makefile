@@ -60,10 +60,13 @@ FORCE:
 
 # RUN-TIME MACRO VIEWS
 # The Liberty copy raises the 0.04 ns slew limit of address and mask pins, which no cell meets, to the view's
-# default of 0.5 ns. The LEF copy gives each input pin a gate area, so that antenna repair sees the macros' nets.
+# default of 0.5 ns, and gives data, chip select and write enable the same limit. Those have no limit of their own,
+# and the timer holds such an input to the SDC's 1.5 ns, not to the view's default. The LEF copy gives each input pin
+# a gate area, so that antenna repair sees the macros' nets.
 $(FLOW)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
-	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' $< > $@
+	sed -e 's/max_transition *: *0\.04 *;/max_transition : 0.5 ;/' \
+		-e 's/^\( *\)\(bus(din[01])\|pin(\(csb\|web\)[01])\) *{ *$$/&\n\1    max_transition : 0.5 ;/' $< > $@
 $(FLOW)/views/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed -e 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
@@ -259,10 +262,13 @@ $(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/cl
 .PHONY: clocks
 
 # SRAM INPUT SLEW
-# The worst slew at each kind of SRAM input pin on the final database, at the slow corner.
+# The worst slew at each kind of SRAM input pin on the final layout, at the slow corner. OpenROAD extracts and times
+# the final DEF, as the sign-off command does: the router's own extraction and timer read these nets up to a sixth
+# apart from it, and gave no slew at all behind a cell whose input is tied.
 sram-slew: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 sram-slew: $(STAGES)/final/mce.odb flow/sram_slew.tcl
-	$(PNR_RUN) -log $(STAGES)/final/sram_slew.log flow/sram_slew.tcl > /dev/null 2>&1 || { tail -5 $(STAGES)/final/sram_slew.log; exit 1; }
+	$(OPENROAD_CHECK) -log $(STAGES)/final/sram_slew.log flow/sram_slew.tcl > /dev/null 2>&1 \
+		|| { tail -5 $(STAGES)/final/sram_slew.log; exit 1; }
 	@grep -h "^FLOW " $(STAGES)/final/sram_slew.log
 .PHONY: sram-slew
 
