@@ -261,7 +261,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
    * - SRAM input slew
      - SRAM input slew
      - 8b63af1
-     - final, both revisions; sign-off slack, electrical and clocks checks, both; DRC, narrowed
+     - final, both revisions; sign-off slack, electrical, clocks and antenna checks, both; DRC and frozen, narrowed
      - +0.531 base, +0.587 narrowed (signed off, ss)
      - 0
      - +0.119 base, +0.151 narrowed (worst corner); SRAM input slew at most 0.269 ns at ss

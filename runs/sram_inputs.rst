@@ -226,10 +226,11 @@ The worst slew of the whole design at ss is now a DLB port-1 address on DLB's we
 Not checked
 -----------
 
-On both new layouts sign-off ran its slack, electrical and clocks checks (``--only slack,electrical`` and ``--only
-clocks``), and on the narrowed one its DRC check. All passed. The before figures of the clocks and DRC rows are those
-of the second recorded run on the same layouts. The mean clock arrival came 0.10 to 0.34 ns earlier with the new
-placement, so the latency table of the integration notes no longer matches these layouts. Antennas, routing, the
-narrowed revision's ``[frozen]`` check, equivalence, the scan shift and reset simulations of the new chains, IR drop,
-DRC of the base revision and the hand-off views were not run on them. The placement checks of ``make ci-flow`` passed
-in both revisions. The SRAM-side timing rests on the SRAMs' typical-only views with a 10% derate and is an estimate.
+On both new layouts sign-off ran its slack, electrical, clocks and antenna checks (``--only slack,electrical``,
+``--only clocks``, ``--only antenna``), and on the narrowed one its DRC and ``[frozen]`` checks. All passed. The
+before figures of the clocks and DRC rows are those of the second recorded run on the same layouts. ``make
+ci-flow``, ``make scan-shift`` and ``make reset-x-netlist`` passed in both revisions on the new placements. The mean
+clock arrival came 0.10 to 0.34 ns earlier with the new placement, so the latency table of the integration notes no
+longer matches these layouts. Sign-off's routing check, equivalence, DRC of the base revision, IR drop and the
+hand-off views were not run on them. The SRAM-side timing rests on the SRAMs' typical-only views with a 10% derate
+and is an estimate.
