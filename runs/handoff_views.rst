@@ -1,20 +1,22 @@
 Hand-off views
 ==============
 
-``make views`` and ``make check-views``, each for both revisions, on the recorded layouts of commit 9c536aa. The
-views are build products and are not committed; doc/integration.rst lists them.
+``make views`` and ``make check-views``, each for both revisions, on the recorded layouts of release 1.1 (commit
+75741bf); the figures of release 1.0 (commit 9c536aa) stand beside them where they changed. The views are build
+products and are not committed; doc/integration.rst lists them.
 
 Every view was read back with the open tools and passed: the GDS (top cell ``mce``, 2288.5 by 1432.56 um in the
 base, eight SRAMs), the abstract (240 pins; ``VDD`` with 102 and ``VSS`` with 101 met4 shapes, 16 of each the SRAM
 ring stripes; met1 to met4 obstructed over the die), the timing model at ss, tt and ff in a small top (238 pins
-linked, directions as in the layout), the netlist against the cell and SRAM Liberty (33,200 instances in the base,
-32,687 in the narrowed; 238 ports), the netlist with supply pins, the SPEF (335 and 331 unannotated drivers, none
-with loads) and both modes' SDC on the netlist with no warning. Holding the SRAMs' 10% derate off moved no port
-slack.
+linked, directions as in the layout), the netlist against the cell and SRAM Liberty (33,125 instances in the base
+and 32,768 in the narrowed revision, against 33,200 and 32,687 in 1.0; 238 ports), the netlist with supply pins, the
+SPEF (329 and 330 unannotated drivers, none with loads) and both modes' SDC on the netlist with no warning. Holding
+the SRAMs' 10% derate off moved no port slack. Each corner's model was written in a session of its own, so the fast
+model carries the fast clock latency of the new tree.
 
 The model's port timing was compared with the netlist's with its SPEF, both with each port on its own clock,
 no outside delay, 0.1 ns input slew and 10 fF load. Worst slack at the ports and the largest difference between the
-two, in ns:
+two, in ns, release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -23,23 +25,27 @@ two, in ns:
      - Base: netlist / model (largest difference)
      - Narrowed: netlist / model (largest difference)
    * - ss, input setup
-     - 0.135 / 0.136 (0.002)
-     - 0.149 / 0.149 (0.002)
+     - 0.240 / 0.240 (0.002)
+     - 0.256 / 0.257 (0.002)
    * - ss, input hold
-     - -3.513 / -3.513 (0.002)
-     - -3.348 / -3.349 (0.001)
+     - -3.424 / -3.425 (0.002)
+     - -2.434 / -2.436 (0.002)
    * - ss, clock to output, late
-     - 5.026 / 5.020 (0.011)
-     - 5.407 / 5.402 (0.010)
+     - 5.142 / 5.137 (0.010)
+     - 6.105 / 6.098 (0.010)
    * - ss, clock to output, early
-     - 2.518 / 2.517 (0.007)
-     - 2.596 / 2.596 (0.007)
+     - 2.484 / 2.484 (0.008)
+     - 2.565 / 2.564 (0.006)
    * - tt, all paths
-     - within 0.005
+     - within 0.003
      - within 0.005
    * - ff, all paths
-     - within 0.003
+     - within 0.008
      - within 0.002
+
+The clock-to-output figures moved with the clock tree: the narrowed revision's late clock-to-output at ss grew from
+5.407 to 6.105 ns and its input hold from -3.348 to -2.434 ns, because its port registers are now clocked 0.66 ns
+earlier at ss (doc/integration.rst, section Clocks).
 
 The negative input hold slack is the clock's insertion delay inside the block seen from a port with no outside
 delay; the chip's port constraints count from the block's mean clock arrival (doc/integration.rst). The model

@@ -278,3 +278,53 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 2 at placement, 6 at routing; base 28 at routing
      - 0 narrowed; base not run
      - 400,330 (457,284 and 450,797 routed)
+   * - Clock top level, structures 1 to 4 at the clock tree stage
+     - Designed top level of the clk tree
+     - working tree after 26bf218
+     - clock tree, both revisions (placement parasitics)
+     - n/a; clk 3.97 to 5.31 ns mean at ss, spread 0.26 to 3.36 ns
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - 400,330
+   * - Clock top level, structure 3 routed
+     - Designed top level of the clk tree
+     - working tree after 26bf218
+     - repair round, both revisions; sign-off slack and electrical checks, base
+     - +0.048 (signed off, ss)
+     - 0
+     - removal -0.085 at ss, hold -0.059 at ff (failed)
+     - 78 base, 51 narrowed at routing
+     - not run
+     - 400,330
+   * - Clock tree without clkbuf_4
+     - Designed top level of the clk tree
+     - 49a8459
+     - repair round, both revisions; sign-off slack, electrical and clocks checks
+     - +0.445 base, +0.387 narrowed (signed off, ss)
+     - 0
+     - +0.130 base, +0.123 narrowed (worst corner)
+     - 45 base, 13 narrowed at routing
+     - not run
+     - 400,330
+   * - Clock top level, structure 4 routed
+     - Designed top level of the clk tree
+     - working tree after 49a8459
+     - repair round, both revisions; sign-off slack, electrical and clocks checks, base
+     - +0.355 (signed off, ss)
+     - 0
+     - +0.036 (worst corner); port-register skew 0.587 ns, over 0.5 (failed)
+     - 73 base, 112 narrowed at routing
+     - not run
+     - 400,330
+   * - Release 1.1 recorded sign-off
+     - Release 1.1 sign-off
+     - 75741bf
+     - whole sign-off, both revisions
+     - +0.621 base, +0.383 narrowed (signed off, ss)
+     - 0
+     - +0.123 base, +0.147 narrowed (worst corner)
+     - narrowed 2 at placement, 3 at routing; base 32 at routing
+     - 0 base, 0 narrowed
+     - 400,330 (457,422 and 452,207 routed)
