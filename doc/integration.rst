@@ -125,7 +125,8 @@ Static IR drop
 The specification allows 3% of static drop per rail. The block's own drop is measured by ``make check-ir``: the
 final layout, each supply held at its nominal voltage at exactly the crossings above, each SRAM drawing 4 mW, and
 every cell at its power in the workload run of the sign-off command. The block grid and each SRAM ring are solved
-apart, since no current flows between islands that are held at the same voltage. On the recorded layouts:
+apart, since no current flows between islands that are held at the same voltage. On the recorded layouts of
+release 1.1 (commit 75741bf):
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +136,12 @@ apart, since no current flows between islands that are held at the same voltage.
      - ``VSS`` worst
      - Where
    * - base
-     - 30.4 mV, 1.69%
-     - 7.2 mV, 0.40%
-     - block grid: the row strips beside DLB at the west edge (``VDD``), the south channel (``VSS``)
+     - 27.0 mV, 1.50%
+     - 6.1 mV, 0.34%
+     - block grid: the row strips beside DLB at the west edge (``VDD``), the band's south-west corner (``VSS``)
    * - narrowed
-     - 27.8 mV, 1.54%
-     - 6.8 mV, 0.38%
+     - 28.3 mV, 1.57%
+     - 5.8 mV, 0.32%
      - the same places
 
 Each SRAM ring drops 1.6 to 2.7 mV. The worst drop sits in the short row strips beside DLB, which reach the grid
@@ -156,38 +157,49 @@ Clocks
 
 ``clk`` (75 MHz) and ``ring_clk`` (20 MHz) enter at the south edge and are asynchronous to each other. Each has its
 own tree from a root buffer where its south gap opens into the band. The chip must balance its own clock to the
-block's insertion delay, at each corner:
+block's insertion delay at each corner. Release 1.1 moves it: a chip balanced to release 1.0 would clock the block's
+port registers early by the change below (in the narrowed revision 0.66 ns at ss, which takes that much from the
+budget of every input port and from the hold margin of every output at the chip's capture flops).
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Clock
-     - Mean arrival at the registers, ss / tt / ff (ns)
-     - Earliest to latest register at ss, at ff (ns)
+     - Mean arrival at the port registers, ss / tt / ff (ns), release 1.1
+     - Release 1.0
+     - Change
+     - Earliest to latest register at ss, at ff (ns), release 1.1
    * - base
      - ``clk``
+     - 4.450 / 2.463 / 1.645
      - 4.746 / 2.608 / 1.727
-     - 4.094 to 4.958; 1.575 to 1.894
+     - -0.296 / -0.145 / -0.082
+     - 3.940 to 4.796; 1.453 to 1.752
    * - base
      - ``ring_clk``
+     - 1.689 / 0.956 / 0.647
      - 1.819 / 1.027 / 0.691
-     - 1.584 to 1.801; 0.630 to 0.718
+     - -0.130 / -0.071 / -0.044
+     - 1.534 to 1.729; 0.578 to 0.653
    * - narrowed
      - ``clk``
+     - 3.597 / 2.006 / 1.340
      - 4.253 / 2.354 / 1.570
-     - 3.674 to 4.537; 1.431 to 1.770
+     - -0.656 / -0.348 / -0.230
+     - 3.138 to 3.995; 1.153 to 1.437
    * - narrowed
      - ``ring_clk``
+     - 1.870 / 1.050 / 0.707
      - 1.834 / 1.035 / 0.695
-     - 1.627 to 1.851; 0.641 to 0.743
+     - +0.036 / +0.015 / +0.012
+     - 1.707 to 1.951; 0.636 to 0.726
 
-The means are those of the recorded sign-off run (commit 9c536aa); the ranges are from ``make clocks`` on the same
-layouts and hold the 5% derate on both sides. The tree's latency was not brought to the 3 ns aimed at
-(runs/clock_tree.rst).
-
-The latency figures are the mean arrival at the registers, which the port budgets count from, and the spread across
-the registers (derates included) from ``make clocks``.
+The means are the sign-off command's mean arrival at the port registers, which the port budgets count from, from the
+recorded runs of each release (commits 9c536aa and 75741bf). The ranges are from ``make clocks`` on the 1.1 layouts,
+each corner extracted with the kit's rules, and hold the 5% derate on both sides. The timing models of both
+revisions were built again from the 1.1 layouts and carry these latencies. The tree's latency was not brought to the
+3.5 ns aimed at (Designed top level of the clk tree, in the runs).
 
 Port budgets
 ------------
@@ -239,7 +251,7 @@ output is unknown after reset, in the RTL and in the placed netlist.
 What was checked
 ----------------
 
-On the recorded layouts of both revisions (commit 9c536aa), by ``make signoff`` and the checks after it:
+On the recorded layouts of both revisions of release 1.1 (commit 75741bf), by ``make signoff`` and the checks after it:
 
 - The sign-off command: bench, coverage and mutants; equivalence and the RTL against the final netlist; crossings;
   setup and hold in both modes at ss, tt and ff with extracted parasitics; port budgets and port-register skew;

@@ -108,7 +108,7 @@ It keeps a motion measure m of 15 bits, which is 0 before the first coefficient 
 with a prior p (the filtered coefficient of the same band, row and column in the previous frame):
 
 | diff = c - p
-| d = min(|diff|, 32767)
+| d = min(abs(diff), 32767)
 | w = NOISE[b][seg(m)]                      (weight of the measure before this coefficient)
 | s = SHIFTS[b] field 0 if w < THRESHOLD_LOW[b], field 1 if w < THRESHOLD_HIGH[b], else field 2
 | m = min(m - (m >> s) + d, 32767)
@@ -126,7 +126,7 @@ saturate at the end.
 Gain
 ~~~~
 
-| a = |f|                                   (0 to 16383 in practice)
+| a = abs(f)                                (0 to 16383 in practice)
 | i = seg(a) for a < 8192, 14 for 8192 <= a < 12288, 15 for a >= 12288
 | g_mag = min(max(((SLOPE[b][i] a + 128) >> 8) + INTERCEPT[b][i], 0), 32767)
 | g = -g_mag if f < 0, else g_mag
