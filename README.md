@@ -97,7 +97,7 @@ constraints that match nothing, illegal macros, open supplies, and the floorplan
 through every scan chain, checks that no control output is unknown after reset, proves the placed netlist equal to
 the RTL, and runs the early sign-off on the placed design. The narrowed revision's placement is built in CI too,
 since the base revision takes its scan chains from it, and gets the same placement checks and its own early sign-off
-run. CI closes with a line `N passed, N failed` (10 checks) and took 10 minutes on a clean clone of commit 222dc53.
+run. CI closes with a line `N passed, N failed` (10 checks) and took 11 minutes on a clean clone of commit f6ed582.
 `.ci/run` installs what is missing and calls it.
 
 `make signoff` rebuilds both revisions from a clean flow folder to GDS, regenerates their supply feed points, runs
