@@ -83,9 +83,9 @@ the clock figures.
      - 1.532, 0.169
      - 1.296, 0.155
    * - Clock network power (mW)
-     - see below
+     - 14.12
      - 13.93
-     - see below
+     - 13.44
      - 13.11
    * - Power, workload at tt (mW)
      - 94.1
@@ -128,9 +128,8 @@ The 1.0 ``make clocks`` figures were taken again with the kit's rules on the lay
 those recorded with 1.0 used the platform's rules (4.09 to 4.96 ns derated in the base revision). The
 narrowed revision's shift setup fell from +1.810 to +0.887 ns on a ring-node path in the new placement, still met.
 
-Clock network power before and after: the 1.1 figures are the sign-off command's ``clock_power_mw`` of this run. The
-1.0 figure was checked on layouts built again from commit c569ee9 with ``signoff run --only power,clocks`` on each
-revision (Release 1.0 rebuilt, below).
+Clock network power is the sign-off command's ``clock_power_mw``: for 1.1 from this run, for 1.0 from the
+layouts built again from commit c569ee9 (Release 1.0 rebuilt, below). Leaving clkbuf_4 out saved 0.2 and 0.3 mW.
 
 ``make sram-slew`` on the recorded layouts, worst slew at ss (ns), per pin name over every SRAM input pin:
 
@@ -177,6 +176,15 @@ Hand-off views
 commit before them, and gave the same final DEF and netlist, byte for byte, as the sign-off command had read).
 Netlists of 33,125 and 32,768 instances, 240 pins each, and the models' port timing within 0.010 ns of the netlist
 with its SPEF at ss, 0.003 ns at tt and 0.008 ns at ff (base) and 0.010, 0.005 and 0.002 ns (narrowed).
+
+Release 1.0 rebuilt
+-------------------
+
+Release 1.0 was built again from commit c569ee9 in a clean folder (``make gds``, ``make narrow``, ``make
+power-sources`` for each revision) and judged by ``signoff run --only power,clocks`` on each revision. Both checks
+passed, and every figure matched the 1.0 recorded run: power 94.106 and 93.079 mW, mean clock arrival at ss 4.746 and
+4.253 ns, port-register skew 0.187 and 0.347 ns, clock-pin slew 112.7 and 109.2 ps. The clock network took 14.12
+and 13.44 mW. The rest of the sign-off command was not run on these layouts.
 
 What was not run
 ----------------
