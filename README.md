@@ -26,8 +26,8 @@ Release 1.1 changes from 1.0:
 
 - The clock tree is built without clkbuf_4. The mean clock arrival at the port registers at ss falls by 0.30 ns in
   the base revision and 0.66 ns in the narrowed one, so a chip balanced to 1.0 must balance again (latency per
-  corner in `doc/integration.rst`, section Clocks). Four designed top levels of the clock were tried and none was
-  adopted (`runs/clock_top_level.rst`).
+  corner in `doc/integration.rst`, section Clocks), and the clock network takes 13.9 and 13.1 mW instead of 14.1 and
+  13.4 mW. Four designed top levels of the clock were tried and none was adopted (`runs/clock_top_level.rst`).
 - Every SRAM input that logic drives has a buffer beside it, and the SRAM views hold data, chip select and write
   enable to 0.5 ns like address and mask: the worst SRAM input slew at ss is now 0.26 ns, where 1.0 had 0.98 ns on
   a tied port-1 address and 0.87 ns on a write enable (`runs/sram_inputs.rst`). Placement and the scan chains
