@@ -553,9 +553,9 @@ The two step gates of the decomposition and the reconstruction drive 1,312 and 7
 their trees set the latency of the whole clock. We tried designed top levels, a spine from the root buffer to about
 32 taps placed by register density, with the tree builder below the taps and delay cells to bring every branch to
 the latest, because the tree builder balances nothing across the nets that it is given. They came 0.4 to 0.85 ns
-below the tree builder's tree in the base revision but not in the narrowed one, widened the spread, and failed
-removal, hold or port-register skew at sign-off, so none was adopted (Designed top level of the clk tree, in the
-runs). The tree is the tree builder's own, without clkbuf_4, and its insertion and spread are listed as open.
+below release 1.0's tree in the base revision but not in the narrowed one and widened the spread, and the two that
+were taken to sign-off's checks failed removal and hold, or port-register skew, so none was adopted (Designed top
+level of the clk tree, in the runs). The tree is the tree builder's own, without clkbuf_4, and its insertion and spread are listed as open.
 
 The flops are swapped to scan flops after the floorplan and stitched by location after global placement: 16 core
 chains of about 490 flops cut west to east, and one ring chain. Within a chain the order is nearest neighbour, one
