@@ -6,10 +6,15 @@ step gates of the decomposition and the reconstruction stand together in the mid
 731 registers across it (Clock tree insertion delay and skew, in the runs). We tried to replace its top level by a
 designed one, a spine from the root buffer to about 32 taps placed by register density with the tree builder below
 the taps, aiming at a mean insertion of about 3.5 ns at ss and at most 0.3 ns of spread before derate. Four
-structures were judged at the clock tree stage of both revisions, and the last two were taken through routing and
-repair and through sign-off timing checks. None reached the aim, and none was better than the tree builder's tree in
-both revisions. Release 1.1 keeps the tree builder's tree, built without clkbuf_4, which brought the mean insertion
-0.3 ns down in both revisions and passed sign-off's timing, electrical and clock checks.
+structures were judged at the clock tree stage, the first two on the base revision and the last two on both, and
+the last two were taken through routing and repair and through sign-off timing checks. None reached the aim, and
+none was better than the tree builder's tree in both revisions. Release 1.1 keeps the tree builder's tree, built
+without clkbuf_4, which brought the mean insertion 0.3 ns down in both revisions and passed sign-off's timing,
+electrical and clock checks.
+
+The trial scripts of the four structures are not in the repository, since none was adopted: the figures below
+come from runs of working-tree scripts beside the commits that the runs table names, and cannot be rebuilt from
+committed files. The tree without clkbuf_4 is commit 49a8459.
 
 Measurement
 -----------

@@ -49,8 +49,8 @@ rows below open. What stays open is listed in `signoff/pending` with its figure:
 - Clock insertion delay at ss is 4.45 ns in the base revision and 3.60 ns in the narrowed one (mean at the port
   registers), with 0.42 and 0.50 ns of spread over the registers without derates, against an aim of about 3.5 and
   0.3 ns (`runs/clock_top_level.rst`).
-- Throughput across stripe boundaries is 695 pixels per kilocycle at H = 32 and about 986 at H = 1024, since
-  stripes do not overlap the flush (`doc/design_review.rst`, SR-3).
+- Throughput across stripe boundaries is 695 pixels per kilocycle at H = 32 (workload run) and, computed from the
+  14 flush line-times rather than run, about 986 at H = 1024, since stripes do not overlap the flush (`doc/design_review.rst`, SR-3).
 - The latency is fixed for sources that send each stripe line as one burst; with gaps inside a line, flushed
   pixels leave up to P - 128 cycles early, P being the line period in cycles (`doc/design_review.rst`, SP-4).
 - Five mutants survive with no test that sees them at the ports (`runs/mutant_survivors.rst`).
