@@ -328,3 +328,13 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 2 at placement, 3 at routing; base 32 at routing
      - 0 base, 0 narrowed
      - 400,330 (457,422 and 452,207 routed)
+   * - Release 1.0 rebuilt from its commit
+     - Release 1.1 sign-off, section Release 1.0 rebuilt
+     - c569ee9
+     - GDS, both revisions; sign-off power and clocks checks
+     - n/a
+     - n/a
+     - n/a
+     - not read
+     - not run
+     - 400,330
