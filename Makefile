@@ -330,6 +330,25 @@ own-checks: $(OWN_CHECKS)
 
 .PHONY: cts route eco final gds signoff own-checks
 
+# ECO 1 SOURCE
+# The frozen RTL, model, testbench and cases stay as they are. ECO 1 is a set of patches in eco/line_gap, applied to
+# a copy, with a design description of its own whose paths point into the copy.
+ECO1 := build/eco1
+ECO1_SOURCE := $(ECO1)/source
+ECO1_PATCHES := $(sort $(wildcard eco/line_gap/*.patch))
+ECO1_DESIGN := $(ECO1)/design.json
+STAMP_SOURCES_eco1_source = $(RTL_FILES) $(wildcard tb/*.sv model/*.py) $(shell find tests -type f | sort) \
+	$(DESIGN) $(ECO1_PATCHES) scripts/eco_design
+eco1-source: $(ECO1_DESIGN)
+$(ECO1_DESIGN): $(call stamp,eco1_source)
+	rm -rf $(ECO1_SOURCE)
+	mkdir -p $(ECO1_SOURCE)
+	cp -r rtl tb model tests $(DESIGN) $(ECO1_SOURCE)/
+	rm -rf $(ECO1_SOURCE)/model/__pycache__
+	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 scripts/eco_design $(ECO1_SOURCE) $(ECO1_SOURCE)/$(notdir $(DESIGN)) > $@
+.PHONY: eco1-source
+
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final
 # database into STAGES/handoff.

@@ -345,10 +345,11 @@ that needs an exact boundary changes a table while no frame is running.
        reads back as stored. Latched at each frame start.
    * - 0x0003
      - ``STATUS``
-     - 3:0
+     - 4:0
      - 0
      - Sticky events, each cleared by writing 1 to it: bit 0 ``EARLY_STRIPE``, bit 1 ``OUTSIDE_STRIPE``, bit 2
-       ``PRIOR_DISCARDED``, bit 3 ``PRIOR_SHORT``. An event in the cycle of the clearing write sets the bit again.
+       ``PRIOR_DISCARDED``, bit 3 ``PRIOR_SHORT``, bit 4 ``LINE_GAP`` (release 1.3 on, read as 0 before). An event
+       in the cycle of the clearing write sets the bit again.
    * - 0x0100 + 0x100 b + i
      - ``NOISE[b][i]``
      - 8:0
@@ -380,6 +381,48 @@ that needs an exact boundary changes a table while no frame is running.
      - 11:0
      - 0x421
      - Decay shifts: bits 3:0 below the lower threshold, 7:4 between, 11:8 at or above the upper threshold.
+
+Line gaps
+---------
+
+The latency is fixed only for a source that sends each line of a stripe as one burst. From release 1.3,
+``STATUS.LINE_GAP`` tells software that the source paused inside a line. It is set in every cycle in which all of
+the following hold:
+
+* ``pix_in_ready`` is high and ``pix_in_valid`` is low.
+* A stripe is open and the input unit is in one of its data line-times, so neither in its flush nor completing the
+  stripe with zero pixels after a misplaced stripe start.
+* The pixels accepted at the port so far end inside a data line of that stripe: its column 0 has been accepted and
+  its column 127 has not.
+
+A stripe counts as open from the third cycle after the cycle in which its first pixel is accepted, or from the
+cycle after the previous stripe's flush ends if that is later, until its own flush ends. The flag reaches the
+register two cycles after the cycle of the gap. Writing 1 to bit 4 clears it, and a core reset clears it. A ring
+reset leaves it as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Each line sent as one burst of 128 pixels, with any pause between lines or between stripes
+     - Clear.
+   * - A burst source while the output, the write-back or the prior stream stalls the block
+     - Clear. ``pix_in_ready`` falls when the input buffer is full, and the source keeps its pixel offered.
+   * - A pause of one cycle or more between two pixels of the same data line while ``pix_in_ready`` is high
+     - Set.
+   * - A misplaced stripe start from a burst source
+     - Clear. The held pixel and up to three more wait in the buffer with ``pix_in_ready`` low until the open stripe
+       has been flushed.
+   * - Pixels dropped outside a stripe (a missing stripe flag, or a stripe start without bit 14 after a core reset)
+     - Clear, because no stripe is open.
+   * - A pause in the first two cycles after a stripe's first pixel, or among the up to four pixels accepted while
+       the previous stripe's flush runs
+     - Not seen.
+   * - A pause that reaches the register in the cycle of a write that clears bit 4
+     - Set again.
+   * - A core reset
+     - Clear. The flag counts again from the next stripe.
 
 Scan
 ----
