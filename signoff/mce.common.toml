@@ -1,5 +1,3 @@
-design = "design.json"
-
 # Both modes read the same constraints after their own clocks and case analysis.
 [[mode]]
 name = "func"

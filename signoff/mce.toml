@@ -1,4 +1,5 @@
 include = ["signoff/mce.limits.toml", "signoff/mce.common.toml", "signoff/mce.sources.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/synth/mce.v"
