@@ -89,7 +89,7 @@ groute: $(STAGES)/groute/mce.odb
 SETUP := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 FLOORPLAN := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/channels.tcl flow/taps.tcl flow/power.tcl
 STAMP_SOURCES_floorplan = $(SETUP) $(FLOORPLAN)
-STAMP_SOURCES_place = $(SETUP) flow/place.tcl flow/channels.tcl flow/stitch.tcl
+STAMP_SOURCES_place = $(SETUP) flow/place.tcl flow/channels.tcl flow/stitch.tcl flow/spares.tcl
 STAMP_SOURCES_groute = $(SETUP) flow/groute.tcl
 $(STAGES)/floorplan/mce.odb: $(SYNTH_DIR)/mce.v $(call stamp,floorplan)
 $(STAGES)/place/mce.odb: $(STAGES)/floorplan/mce.odb $(call stamp,place) $(if $(NARROW),,$(FLOW)/narrow/place/mce.odb)
@@ -261,6 +261,17 @@ $(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/cl
 	@grep -h "^FLOW " $(@D)/clocks.log
 .PHONY: clocks
 
+# SPARE CLUSTERS
+# Positions, count, area and utilization of the spare clusters on the final layout, and the distance from every
+# logic cell to its nearest cluster.
+spares: $(STAGES)/spares/spares.rpt
+$(STAGES)/spares/spares.rpt: $(STAGES)/final/mce.odb flow/spares_report.tcl flow/channels.tcl $(SETUP)
+	@mkdir -p $(@D)
+	DEF=$(STAGES)/final/mce.def SPARES_REPORT=$@ $(OPENROAD_CHECK) -log $(@D)/spares.log flow/spares_report.tcl \
+		> /dev/null 2>&1 || { tail -5 $(@D)/spares.log; exit 1; }
+	@grep -h "^FLOW " $(@D)/spares.log
+.PHONY: spares
+
 # SRAM INPUT SLEW
 # The worst slew at each kind of SRAM input pin on the final layout, at the slow corner. OpenROAD extracts and times
 # the final DEF, as the sign-off command does: the router's own extraction and timer read these nets up to a sixth
@@ -348,6 +359,17 @@ $(ECO1_DESIGN): $(call stamp,eco1_source)
 	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design $(ECO1_SOURCE) $(ECO1_SOURCE)/$(notdir $(DESIGN)) > $@
 .PHONY: eco1-source
+
+# The patched RTL synthesized as the 1.2 netlist was: the reference netlist of ECO 1, and its sign-off files.synth.
+ECO1_SYNTH := $(ECO1)/synth
+STAMP_SOURCES_eco1_synth = tools/synth.tcl $(CONSTRAINTS)
+eco1-synth: $(ECO1_SYNTH)/mce.v
+$(ECO1_SYNTH)/mce.v: $(ECO1_DESIGN) $(call stamp,eco1_synth) $(MACRO_LIBS) $(MACRO_LEFS)
+	@mkdir -p $(@D)
+	RTL_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))" \
+		SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "" $(@D)/area.rpt
+.PHONY: eco1-synth
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final

@@ -49,6 +49,9 @@ foreach channel $channels {
     odb::dbBlockage_destroy $channel
 }
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # PORTS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports

@@ -62,6 +62,16 @@ set hold_margin 0.1             ;# ns at the fast corner, for extraction and the
 set electrical_margin 10        ;# percent of the slew and capacitance limits
 set eco_rounds 3                ;# repair rounds on the routed wires at most
 
+# SPARE CELLS
+# Each cluster holds these cells and one tie cell. The clusters go on the rows of the band, the row gaps and the
+# strips beside RLB, none beside DLB, whose channels are the narrowed revision's tightest.
+set spare_clusters 40
+set spare_cells {
+    nand2_2 2 nor2_2 2 inv_2 2 and2_2 1 or2_2 1 mux2_2 1 xor2_1 1 a21oi_1 1 o21ai_1 1 buf_4 1 diode_2 2 sdfrtp_1 2
+}
+set spare_sample 10.0           ;# um between candidate points along a row, and about as much between rows
+set spare_cluster_width 40.0    ;# um of row that a cluster fills before it takes the next row up
+
 # CELLS
 # Cells whose poly cut layer breaks npc.2 when they abut certain neighbours: conb_1 (the kit's note), o21ai_0,
 # which left two markers beside and2_0 in the first whole sign-off run, and and2_0 itself, which left one marker in
