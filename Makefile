@@ -343,7 +343,8 @@ own-checks: $(OWN_CHECKS)
 
 # ECO 1 SOURCE
 # The frozen RTL, model, testbench and cases stay as they are. ECO 1 is a set of patches in eco/line_gap, applied to
-# a copy, with a design description of its own whose paths point into the copy.
+# a copy, with a design description of its own whose paths point into the copy. The patched model writes the
+# copy's cases.
 ECO1 := build/eco1
 ECO1_SOURCE := $(ECO1)/source
 ECO1_PATCHES := $(sort $(wildcard eco/line_gap/*.patch))
@@ -357,6 +358,7 @@ $(ECO1_DESIGN): $(call stamp,eco1_source)
 	cp -r rtl tb model tests $(DESIGN) $(ECO1_SOURCE)/
 	rm -rf $(ECO1_SOURCE)/model/__pycache__
 	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO1_SOURCE)/model/make_cases.py > $(ECO1)/cases.log
 	python3 scripts/eco_design $(ECO1_SOURCE) $(ECO1_SOURCE)/$(notdir $(DESIGN)) > $@
 .PHONY: eco1-source
 
@@ -370,6 +372,40 @@ $(ECO1_SYNTH)/mce.v: $(ECO1_DESIGN) $(call stamp,eco1_synth) $(MACRO_LIBS) $(MAC
 		SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "" $(@D)/area.rpt
 .PHONY: eco1-synth
+
+# ECO 1 ON THE SPARE CELLS
+# The difference between the final netlist of release 1.2 and the reference netlist is found between nets that
+# exist in both, mapped onto the spare masters alone, and carried by unused spares of the final database. Both
+# netlists are read into JSON by Yosys with the cells' functions from the slow Liberty.
+ECO1_STAGE := $(STAGES)/eco1
+ECO1_PATCH := $(ECO1_STAGE)/patch
+ECO_MASTERS := $(foreach cell,nand2_2 nor2_2 inv_2 and2_2 or2_2 mux2_2 xor2_1 a21oi_1 o21ai_1 buf_4,sky130_fd_sc_hd__$(cell))
+eco1: $(ECO1_STAGE)/final/mce.gds
+$(ECO1_PATCH)/patch.v $(ECO1_PATCH)/patch.json &: $(STAGES)/final/mce.v $(ECO1_SYNTH)/mce.v flow/eco_difference.py
+	@mkdir -p $(@D)
+	for side in layout:$(STAGES)/final/mce.v reference:$(ECO1_SYNTH)/mce.v; do \
+		yosys -q -l $(@D)/$${side%%:*}.log -p "read_liberty -ignore_miss_func $(SLOW_LIB); read_liberty -lib $(MACRO_LIBS); \
+			read_verilog $${side#*:}; hierarchy -top mce; write_json $(@D)/$${side%%:*}.json" || exit 1; \
+	done
+	python3 flow/eco_difference.py $(SLOW_LIB) $(@D)/layout.json $(@D)/reference.json $(@D)/patch.v $(@D)/patch.json \
+		| tee $(@D)/difference.log
+$(ECO1_PATCH)/mapped.v: $(ECO1_PATCH)/patch.v tools/eco_map.tcl
+	ECO_MASTERS="$(ECO_MASTERS)" ECO_PATCH=$< ECO_MAPPED=$@ $(ECO_MAP_RUN) > $(@D)/map.log 2>&1 \
+		|| { tail -20 $(@D)/map.log; exit 1; }
+	@grep -h -A14 "^=== eco_patch" $(@D)/map.log
+$(ECO1_PATCH)/plan.tcl: $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/patch.json flow/eco_plan.py
+	python3 flow/eco_plan.py $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/patch.json $@
+STAMP_SOURCES_eco1 = $(SETUP) $(CORNERS) flow/eco_spares.tcl flow/contacts.tcl
+$(ECO1_STAGE)/final/mce.odb: $(STAGES)/final/mce.odb $(ECO1_PATCH)/plan.tcl $(call stamp,eco1) $(CELL_CONTACTS)
+	@mkdir -p $(@D)
+	ECO_STAGE=$(ECO1_STAGE) ECO_PLAN=$(ECO1_PATCH)/plan.tcl $(PNR_RUN) -log $(@D)/eco.log flow/eco_spares.tcl \
+		> /dev/null 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	@grep -h "^FLOW " $(@D)/eco.log
+$(ECO1_STAGE)/final/mce.gds: $(ECO1_STAGE)/final/mce.odb $(call stamp,gds)
+	$(PYTHON) flow/stream.py $(ECO1_STAGE)/final/mce.def $@ mce $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS) \
+		> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	@tail -1 $(@D)/stream.log
+.PHONY: eco1
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final
