@@ -392,11 +392,14 @@ the following hold:
 * ``pix_in_ready`` is high and ``pix_in_valid`` is low.
 * A stripe is open and the input unit is in one of its data line-times, so neither in its flush nor completing the
   stripe with zero pixels after a misplaced stripe start.
-* The pixels accepted at the port so far end inside a data line of that stripe: its column 0 has been accepted and
-  its column 127 has not.
+* Counting the pixels accepted at the port since the open stripe's first pixel, whatever their flags, the count is
+  not a multiple of 128 and is below 128 x H.
 
 A stripe counts as open from the third cycle after the cycle in which its first pixel is accepted, or from the
-cycle after the previous stripe's flush ends if that is later, until its own flush ends. The flag reaches the
+second cycle after the previous stripe's last flush step if that is later, until its own flush ends. Each pixel
+without a stripe flag that waits in the input buffer ahead of the stripe's first pixel delays the opening by one
+more cycle. A pixel with a misplaced stripe flag is counted as a pixel of the open stripe's line until it reaches
+the head of the input buffer, so a pause just after it is flagged. The flag reaches the
 register two cycles after the cycle of the gap. Writing 1 to bit 4 clears it, and a core reset clears it. A ring
 reset leaves it as it is.
 
@@ -416,13 +419,13 @@ reset leaves it as it is.
        has been flushed.
    * - Pixels dropped outside a stripe (a missing stripe flag, or a stripe start without bit 14 after a core reset)
      - Clear, because no stripe is open.
-   * - A pause in the first two cycles after a stripe's first pixel, or among the up to four pixels accepted while
+   * - Cycles of a pause before the stripe counts as open: the first two cycles after its first pixel, or while
        the previous stripe's flush runs
-     - Not seen.
+     - Not seen. A pause that lasts longer is seen from the first cycle in which the stripe counts as open.
    * - A pause that reaches the register in the cycle of a write that clears bit 4
      - Set again.
    * - A core reset
-     - Clear. The flag counts again from the next stripe.
+     - Clear. The flag counts again from the next frame start, since stripes before it are dropped.
 
 Scan
 ----
