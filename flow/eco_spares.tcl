@@ -150,7 +150,10 @@ for {set round 0} {$round < 50} {incr round} {
 }
 
 # SPARE CHOICE
-# The scarcest masters choose first, each gate the nearest unused spare of its master.
+# Gates joined by nets of the patch alone form a group, and every gate of a group takes the unused spare of its
+# master nearest to one aim point, so a group fills the nearest clusters instead of spreading over them. A group
+# that drives a pin of an existing register aims at that register, since the old logic ends there and its path may
+# be long already; other groups aim at the mean of their gates' places. The scarcest masters choose first.
 proc nearest_spare {master point} {
     global free
     if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
@@ -168,18 +171,136 @@ proc nearest_spare {master point} {
     dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
     return $best
 }
-set order {}
+
+set group_of {}
 foreach gate $eco_gates {
     lassign $gate name master pins
-    lappend order [list [llength [dict get $free $master]] gate:$name $master]
+    dict set group_of $name $name
 }
-dict for {register body} $eco_registers {
-    lappend order [list 0 register:$register sky130_fd_sc_hd__sdfrtp_1]
+proc group_root {name} {
+    global group_of
+    while {[dict get $group_of $name] ne $name} {
+        set name [dict get $group_of $name]
+    }
+    return $name
+}
+set net_gates {}
+foreach gate $eco_gates {
+    lassign $gate name master pins
+    foreach net [dict values $pins] {
+        if {![dict exists $eco_inputs $net] && ![dict exists $eco_targets $net]} {
+            dict lappend net_gates $net $name
+        }
+    }
+}
+dict for {net names} $net_gates {
+    foreach name [lrange $names 1 end] {
+        dict set group_of [group_root $name] [group_root [lindex $names 0]]
+    }
+}
+set group_aim {}
+set group_aim_register {}
+set group_points {}
+foreach gate $eco_gates {
+    lassign $gate name master pins
+    dict lappend group_points [group_root $name] [dict get $place gate:$name]
+    dict for {pin net} $pins {
+        if {[dict exists $eco_targets $net] && ![lindex [dict get $eco_targets $net] 2]} {
+            dict set group_aim [group_root $name] [dict get $fixed $net]
+            dict set group_aim_register [group_root $name] 1
+        }
+    }
+}
+dict for {root points} $group_points {
+    if {![dict exists $group_aim $root]} {
+        dict set group_aim $root [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    }
+}
+report_figure eco_gate_groups [dict size $group_aim]
+
+# Groups that drive an existing register choose first, then the smaller ones. A group takes one cluster whole
+# where the nearest cluster that still holds all its masters stands within group_reach of its aim, and otherwise
+# each gate takes the nearest spare of its master.
+set group_reach [dbu 150]
+set groups {}
+dict for {root aim} $group_aim {
+    set members {}
+    foreach gate $eco_gates {
+        lassign $gate name master pins
+        if {[group_root $name] eq $root} {
+            lappend members [list $name $master]
+        }
+    }
+    set first [expr {[dict exists $group_aim_register $root] ? 0 : 1}]
+    lappend groups [list $first [llength $members] $root $members]
+}
+proc cluster_of {inst} {
+    regsub {^(spare_\d+)_.*$} [$inst getName] {\1}
 }
 set chosen {}
-foreach entry [lsort -integer -index 0 $order] {
-    lassign $entry count item master
-    dict set chosen $item [nearest_spare $master [dict get $place $item]]
+foreach group [lsort -integer -index 1 [lsort -integer -index 0 $groups]] {
+    lassign $group first size root members
+    set aim [dict get $group_aim $root]
+    set needs {}
+    foreach member $members {
+        dict incr needs [lindex $member 1]
+    }
+    set clusters {}
+    dict for {master insts} $free {
+        foreach inst $insts {
+            dict lappend clusters [cluster_of $inst] $inst
+        }
+    }
+    set best ""
+    set best_distance 0
+    dict for {cluster insts} $clusters {
+        set have {}
+        foreach inst $insts {
+            dict incr have [[$inst getMaster] getName]
+        }
+        set enough 1
+        dict for {master count} $needs {
+            if {![dict exists $have $master] || [dict get $have $master] < $count} {
+                set enough 0
+            }
+        }
+        if {!$enough} continue
+        set gap [distance $aim [inst_point [lindex $insts 0]]]
+        if {$best eq "" || $gap < $best_distance} {
+            set best $cluster
+            set best_distance $gap
+        }
+    }
+    foreach member $members {
+        lassign $member name master
+        if {$best ne "" && $best_distance <= $group_reach} {
+            foreach inst [dict get $free $master] {
+                if {[cluster_of $inst] eq $best} break
+            }
+            dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+        } else {
+            set inst [nearest_spare $master $aim]
+        }
+        dict set chosen gate:$name $inst
+    }
+    report_figure eco_group "$root [llength $members] gates [expr {$best ne "" && $best_distance <= $group_reach ? "in $best" : "spread"}]"
+}
+
+# A new register takes the spare flop nearest to the gates that drive and read it.
+dict for {register body} $eco_registers {
+    set points {}
+    foreach net [dict get $movable register:$register] {
+        foreach gate $eco_gates {
+            lassign $gate name master pins
+            if {$net in [dict values $pins]} {
+                lappend points [inst_point [dict get $chosen gate:$name]]
+            }
+        }
+    }
+    set aim [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+    dict set chosen register:$register [nearest_spare sky130_fd_sc_hd__sdfrtp_1 $aim]
 }
 
 # NETS OF THE PATCH
@@ -230,6 +351,14 @@ proc connect_pin {inst pin net} {
     touch $net
     $inst setDoNotTouch $held
 }
+
+# No step may add a cell: every master is dont_use while the patch is routed, antenna violations are cured with
+# metal bridges alone, and the cells are compared with their state before the edit at the end.
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set_dont_use [get_lib_cells *]
 
 global_route -start_incremental
 foreach gate $eco_gates {
@@ -361,7 +490,33 @@ foreach net [dict values $touched] {
 }
 report_figure nets_rerouted [dict size $touched]
 global_route -end_incremental
-detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $stages/$eco/final/drc.rpt
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+    -output_drc $stages/$eco/final/drc.rpt
+set cells_after {}
+foreach inst [$block getInsts] {
+    dict set cells_after [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set added 0
+set removed 0
+set changed 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        incr added
+    }
+}
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        incr removed
+    } elseif {[dict get $cells_after $name] ne $state} {
+        incr changed
+    }
+}
+report_figure eco_cells_added $added
+report_figure eco_cells_removed $removed
+report_figure eco_cells_moved_or_resized $changed
+if {$added + $removed + $changed > 0} {
+    error "the metal-only change added $added, removed $removed and moved or resized $changed cells"
+}
 set report [open $stages/$eco/final/drc.rpt]
 report_figure router_violations [regexp -all {violation type} [read $report]]
 close $report
