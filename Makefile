@@ -6,6 +6,8 @@ NARROW := $(filter narrow,$(VARIANT))
 # Each stage writes STAGES/STAGE/mce.odb and mce.def; the narrowed revision has a folder of its own.
 STAGES := $(FLOW)$(if $(NARROW),/narrow)
 CONFIG := signoff/mce$(if $(NARROW),_narrow).toml
+# Own checks and hand-off views judge the final layout under LAYOUT: the revision's own, or that of an ECO.
+LAYOUT ?= $(STAGES)
 
 include tools/tools.mk
 
@@ -121,8 +123,10 @@ $(STAGES)/%/mce.png: $(STAGES)/%/mce.odb flow/picture.tcl
 
 # PIN COMPARISON
 # Both revisions are compared as their finished layouts stand. Neither is rebuilt first, and a missing one fails.
+PINS_BASE ?= $(FLOW)/final/mce.def
+PINS_NARROW ?= $(FLOW)/narrow/final/mce.def
 compare-pins:
-	scripts/compare_pins $(FLOW)/final/mce.def $(FLOW)/narrow/final/mce.def
+	scripts/compare_pins $(PINS_BASE) $(PINS_NARROW)
 .PHONY: compare-pins
 
 # CHECKS
@@ -149,7 +153,8 @@ equivalence: $(EQUIVALENCE_JOB)
 	$(EQUIVALENCE_RUN)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final narrow equivalence)
+	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final eco1 narrow equivalence)
+	rm -rf $(ECO1)
 
 .PHONY: all macro-views views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
@@ -252,22 +257,22 @@ $(STAGES)/final/mce.gds: $(STAGES)/final/mce.odb $(call stamp,gds)
 
 # CLOCK FIGURES
 # Insertion delay, skew and clock-pin slew of both clocks at both corners, on the final database.
-clocks: $(STAGES)/clocks/clocks.rpt
-$(STAGES)/clocks/clocks.rpt: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-$(STAGES)/clocks/clocks.rpt: export ECO_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-$(STAGES)/clocks/clocks.rpt: $(STAGES)/final/mce.odb $(SETUP) $(CORNERS) flow/clocks.tcl
+clocks: $(LAYOUT)/clocks/clocks.rpt
+$(LAYOUT)/clocks/clocks.rpt: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+$(LAYOUT)/clocks/clocks.rpt: export ECO_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+$(LAYOUT)/clocks/clocks.rpt: $(LAYOUT)/final/mce.odb $(SETUP) $(CORNERS) flow/clocks.tcl
 	@mkdir -p $(@D)
-	$(PNR_RUN) -log $(@D)/clocks.log flow/clocks.tcl > /dev/null 2>&1 || { tail -30 $(@D)/clocks.log; exit 1; }
+	STAGES=$(LAYOUT) $(PNR_RUN) -log $(@D)/clocks.log flow/clocks.tcl > /dev/null 2>&1 || { tail -30 $(@D)/clocks.log; exit 1; }
 	@grep -h "^FLOW " $(@D)/clocks.log
 .PHONY: clocks
 
 # SPARE CLUSTERS
 # Positions, count, area and utilization of the spare clusters on the final layout, and the distance from every
 # logic cell to its nearest cluster.
-spares: $(STAGES)/spares/spares.rpt
-$(STAGES)/spares/spares.rpt: $(STAGES)/final/mce.odb flow/spares_report.tcl flow/channels.tcl $(SETUP)
+spares: $(LAYOUT)/spares/spares.rpt
+$(LAYOUT)/spares/spares.rpt: $(LAYOUT)/final/mce.odb flow/spares_report.tcl flow/channels.tcl $(SETUP)
 	@mkdir -p $(@D)
-	DEF=$(STAGES)/final/mce.def SPARES_REPORT=$@ $(OPENROAD_CHECK) -log $(@D)/spares.log flow/spares_report.tcl \
+	DEF=$(LAYOUT)/final/mce.def SPARES_REPORT=$@ $(OPENROAD_CHECK) -log $(@D)/spares.log flow/spares_report.tcl \
 		> /dev/null 2>&1 || { tail -5 $(@D)/spares.log; exit 1; }
 	@grep -h "^FLOW " $(@D)/spares.log
 .PHONY: spares
@@ -288,10 +293,10 @@ sram-slew: $(STAGES)/final/mce.odb flow/sram_slew.tcl
 # analysis feed each supply where those straps cross our met4 straps and the rings. The check judges the committed
 # points: the block grid in one piece, and every island and every macro fed.
 SOURCES := $(CONFIG:.toml=.sources.toml)
-power-sources: $(STAGES)/final/mce.def scripts/power_sources $(MACRO_LEFS)
-	python3 scripts/power_sources $(STAGES)/final/mce.def $(SOURCES) $(MACRO_LEFS)
-check-power-sources: $(STAGES)/final/mce.def scripts/power_sources $(MACRO_LEFS)
-	python3 scripts/power_sources --check $(STAGES)/final/mce.def $(SOURCES) $(MACRO_LEFS)
+power-sources: $(LAYOUT)/final/mce.def scripts/power_sources $(MACRO_LEFS)
+	python3 scripts/power_sources $(LAYOUT)/final/mce.def $(SOURCES) $(MACRO_LEFS)
+check-power-sources: $(LAYOUT)/final/mce.def scripts/power_sources $(MACRO_LEFS)
+	python3 scripts/power_sources --check $(LAYOUT)/final/mce.def $(SOURCES) $(MACRO_LEFS)
 .PHONY: power-sources check-power-sources
 
 # STATIC IR DROP
@@ -299,14 +304,14 @@ check-power-sources: $(STAGES)/final/mce.def scripts/power_sources $(MACRO_LEFS)
 # SRAM ring are solved apart, fed only at the points in SOURCES. Each cell draws its power from the workload run
 # of the last whole sign-off run of the variant, and each SRAM draws the limits file's figure. The check fails
 # above the limit on either rail.
-IR_DIR := $(STAGES)/ir
-IR_POWER := build/signoff/$(VARIANT)/power/instances.tsv
+IR_DIR := $(LAYOUT)/ir
+IR_POWER ?= build/signoff/$(VARIANT)/power/instances.tsv
 IR_LIMITS := signoff/mce.limits.toml
 check-ir: THREADS = 4
-check-ir: $(STAGES)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tcl $(MACRO_LEFS)
+check-ir: $(LAYOUT)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tcl $(MACRO_LEFS)
 	@mkdir -p $(IR_DIR)
 	@start=$$(date +%s); \
-	DEF=$(STAGES)/final/mce.def IR_DIR=$(IR_DIR) IR_SOURCES=$(SOURCES) IR_LIMITS=$(IR_LIMITS) IR_POWER=$(IR_POWER) \
+	DEF=$(LAYOUT)/final/mce.def IR_DIR=$(IR_DIR) IR_SOURCES=$(SOURCES) IR_LIMITS=$(IR_LIMITS) IR_POWER=$(IR_POWER) \
 		$(PNR_RUN) -log $(IR_DIR)/ir.log flow/ir.tcl > /dev/null 2>&1; status=$$?; \
 	grep -h "^IR " $(IR_DIR)/ir.log; test $$status = 0 || tail -1 $(IR_DIR)/ir.log; \
 	echo "check-ir: exit $$status after $$(( $$(date +%s) - start )) s"; \
@@ -314,28 +319,47 @@ check-ir: $(STAGES)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tc
 .PHONY: check-ir
 
 # SIGN-OFF
-# From a clean flow folder both revisions are built to GDS, their feed points are regenerated (the files are
-# committed, so a change shows in git), the sign-off command runs on each, and then the project's own checks,
-# which run whatever the command's verdict; the target fails at the end if the command failed.
+# From a clean flow folder both revisions of release 1.2 are built to GDS, ECO 1 is applied to each, the feed
+# points are regenerated (the files are committed, so a change shows in git), and the sign-off command runs on all
+# four levels side by side. The project's own checks then run on the four layouts whatever the command's verdicts,
+# and the target fails at the end if the command failed on any level.
 OWN_CHECKS := check-floorplan scan-checks check-power-sources check-ir clocks
+LEVELS := base:mce narrow:mce_narrow base_eco1:mce_eco1 narrow_eco1:mce_narrow_eco1
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
 	@mkdir -p build/signoff
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	$(MAKE) narrow
+	$(MAKE) eco1
+	$(MAKE) eco1 VARIANT=narrow
 	$(MAKE) power-sources
 	$(MAKE) power-sources VARIANT=narrow
-	signoff run signoff/mce.toml --out build/signoff/base -j $(THREADS) $(if $(RECORD),--record) \
-		> build/signoff/base.log 2>&1 & base=$$!; \
-	signoff run signoff/mce_narrow.toml --out build/signoff/narrow -j $(THREADS) $(if $(RECORD),--record) \
-		> build/signoff/narrow.log 2>&1 & narrow=$$!; \
-	wait $$base; base_status=$$?; wait $$narrow; narrow_status=$$?; \
-	tail -n 1 build/signoff/base.log build/signoff/narrow.log; \
-	echo "$$base_status $$narrow_status" > build/signoff/status
+	@for level in $(LEVELS); do \
+		out=$${level%%:*}; config=$${level#*:}; \
+		signoff run signoff/$$config.toml --out build/signoff/$$out -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) \
+			> build/signoff/$$out.log 2>&1 & echo $$! > build/signoff/$$out.pid; \
+	done; \
+	statuses=""; for level in $(LEVELS); do \
+		out=$${level%%:*}; wait $$(cat build/signoff/$$out.pid); statuses="$$statuses $$?"; rm build/signoff/$$out.pid; \
+		tail -n 1 build/signoff/$$out.log; \
+	done; \
+	echo $$statuses > build/signoff/status
 	$(MAKE) own-checks
 	$(MAKE) own-checks VARIANT=narrow
 	$(MAKE) compare-pins
-	@test "$$(cat build/signoff/status)" = "0 0" || { echo "the sign-off command failed on a revision"; exit 1; }
+	$(MAKE) eco1-own-checks
+	$(MAKE) eco1-own-checks VARIANT=narrow
+	$(MAKE) compare-pins PINS_BASE=$(FLOW)/eco1/final/mce.def PINS_NARROW=$(FLOW)/narrow/eco1/final/mce.def
+	@test "$$(cat build/signoff/status)" = "0 0 0 0" || { echo "the sign-off command failed on a level"; exit 1; }
+
+# The ECO layouts keep the placement, so the floorplan check is not repeated. The chains are traced and shifted in
+# the ECO layout's netlist, and the four-state reset runs on the patched RTL and on that netlist.
+eco1-own-checks:
+	$(MAKE) check-power-sources check-ir clocks LAYOUT=$(ECO1_STAGE) IR_POWER=build/signoff/$(VARIANT)_eco1/power/instances.tsv
+	$(MAKE) scan-checks SCAN_NETLIST=$(ECO1_STAGE)/final/mce.v SCAN_DIR=$(ECO1_STAGE)/scan \
+		RESET_NETLIST=$(ECO1_STAGE)/final/mce.v RESET_DIR=$(ECO1_STAGE)/reset RESET_RTL_DIR=$(ECO1_SOURCE)/rtl
+.PHONY: eco1-own-checks
 
 own-checks: $(OWN_CHECKS)
 
@@ -410,8 +434,8 @@ $(ECO1_STAGE)/final/mce.gds: $(ECO1_STAGE)/final/mce.odb $(call stamp,gds)
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final
 # database into STAGES/handoff.
-HANDOFF := $(STAGES)/handoff
-VIEWS_CHECK := $(STAGES)/views_check
+HANDOFF := $(LAYOUT)/handoff
+VIEWS_CHECK := $(LAYOUT)/views_check
 export HANDOFF VIEWS_CHECK
 VIEW_CORNERS := ss tt ff
 CORNER_LIB_ss := $(SLOW_LIB)
@@ -429,19 +453,19 @@ HANDOFF_VIEWS := $(HANDOFF)/mce.gds $(HANDOFF)/mce.lef $(HANDOFF)/mce.v $(HANDOF
 	$(VIEW_CORNERS:%=$(HANDOFF)/mce_%.lib) $(VIEW_CORNERS:%=$(HANDOFF)/mce_%.spef) $(HANDOFF_SDC)
 views: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/mce.gds: $(STAGES)/final/mce.gds
+$(HANDOFF)/mce.gds: $(LAYOUT)/final/mce.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/mce.lef $(HANDOFF)/mce.v $(HANDOFF)/mce_pg.v &: $(STAGES)/final/mce.odb $(SETUP) flow/abstract.tcl
+$(HANDOFF)/mce.lef $(HANDOFF)/mce.v $(HANDOFF)/mce_pg.v &: $(LAYOUT)/final/mce.odb $(SETUP) flow/abstract.tcl
 	@mkdir -p $(HANDOFF)/log
-	$(PNR_RUN) -log $(HANDOFF)/log/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
+	STAGES=$(LAYOUT) $(PNR_RUN) -log $(HANDOFF)/log/abstract.log flow/abstract.tcl > /dev/null 2>&1 \
 		|| { tail -30 $(HANDOFF)/log/abstract.log; exit 1; }
 
 # Each corner is a session of its own, with that corner's cells and extraction rules alone.
-$(HANDOFF)/mce_%.lib $(HANDOFF)/mce_%.spef: $(STAGES)/final/mce.odb $(SETUP) flow/timing_model.tcl
+$(HANDOFF)/mce_%.lib $(HANDOFF)/mce_%.spef: $(LAYOUT)/final/mce.odb $(SETUP) flow/timing_model.tcl
 	@mkdir -p $(HANDOFF)/log
-	CORNER=$* CORNER_LIB=$(CORNER_LIB_$*) CORNER_RULES=$(CORNER_RULES_$*) $(PNR_RUN) -log $(HANDOFF)/log/model_$*.log \
+	STAGES=$(LAYOUT) CORNER=$* CORNER_LIB=$(CORNER_LIB_$*) CORNER_RULES=$(CORNER_RULES_$*) $(PNR_RUN) -log $(HANDOFF)/log/model_$*.log \
 		flow/timing_model.tcl > /dev/null 2>&1 || { tail -30 $(HANDOFF)/log/model_$*.log; exit 1; }
 	@grep -h "^FLOW " $(HANDOFF)/log/model_$*.log
 
@@ -450,13 +474,14 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/mce_pins.csv: $(STAGES)/final/mce.odb scripts/pin_list
+$(HANDOFF)/mce_pins.csv: $(LAYOUT)/final/mce.odb scripts/pin_list
 	@mkdir -p $(@D)
-	scripts/pin_list $(STAGES)/final/mce.def $@
+	scripts/pin_list $(LAYOUT)/final/mce.def $@
 
 # Reads every view back with the open tools and compares the models' port timing with the netlist's at each
 # corner. It reads the views as they stand, so a missing one fails rather than being built.
 OPENROAD_CHECK = openroad -exit -no_init -no_splash -threads $(THREADS)
+check-views: export STAGES := $(LAYOUT)
 check-views:
 	@mkdir -p $(VIEWS_CHECK)
 	@rm -f $(VIEWS_CHECK)/*.log $(VIEWS_CHECK)/*.slack $(VIEWS_CHECK)/compare_*.txt
