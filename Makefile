@@ -403,7 +403,9 @@ $(ECO1_SYNTH)/mce.v: $(ECO1_DESIGN) $(call stamp,eco1_synth) $(MACRO_LIBS) $(MAC
 # netlists are read into JSON by Yosys with the cells' functions from the slow Liberty.
 ECO1_STAGE := $(STAGES)/eco1
 ECO1_PATCH := $(ECO1_STAGE)/patch
-ECO_MASTERS := $(foreach cell,nand2_2 nor2_2 inv_2 and2_2 or2_2 mux2_2 xor2_1 a21oi_1 o21ai_1 buf_4,sky130_fd_sc_hd__$(cell))
+# The spares a21oi_1, o21ai_1, xor2_1 and nor2_2 take at most 45 to 86 fF at ss, 200 to 400 um of wire, less than
+# the nets between clusters need, so the mapping uses the masters that take 0.18 pF or more.
+ECO_MASTERS := $(foreach cell,nand2_2 inv_2 and2_2 or2_2 mux2_2 buf_4,sky130_fd_sc_hd__$(cell))
 eco1: $(ECO1_STAGE)/final/mce.gds
 $(ECO1_PATCH)/patch.v $(ECO1_PATCH)/patch.json &: $(STAGES)/final/mce.v $(ECO1_SYNTH)/mce.v flow/eco_difference.py
 	@mkdir -p $(@D)
@@ -413,13 +415,19 @@ $(ECO1_PATCH)/patch.v $(ECO1_PATCH)/patch.json &: $(STAGES)/final/mce.v $(ECO1_S
 	done
 	python3 flow/eco_difference.py $(SLOW_LIB) $(@D)/layout.json $(@D)/reference.json $(@D)/patch.v $(@D)/patch.json \
 		| tee $(@D)/difference.log
-$(ECO1_PATCH)/mapped.v: $(ECO1_PATCH)/patch.v tools/eco_map.tcl
+# The list of masters is kept in a file that changes only with its content, so that a new list maps again.
+$(ECO1_PATCH)/masters.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_MASTERS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO1_PATCH)/mapped.v: $(ECO1_PATCH)/patch.v $(ECO1_PATCH)/masters.txt tools/eco_map.tcl
 	ECO_MASTERS="$(ECO_MASTERS)" ECO_PATCH=$< ECO_MAPPED=$@ $(ECO_MAP_RUN) > $(@D)/map.log 2>&1 \
 		|| { tail -20 $(@D)/map.log; exit 1; }
 	@grep -h -A14 "^=== eco_patch" $(@D)/map.log
 $(ECO1_PATCH)/plan.tcl: $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/patch.json flow/eco_plan.py
 	python3 flow/eco_plan.py $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/patch.json $@
 STAMP_SOURCES_eco1 = $(SETUP) $(CORNERS) flow/eco_spares.tcl flow/contacts.tcl
+$(ECO1_STAGE)/final/mce.odb: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 $(ECO1_STAGE)/final/mce.odb: $(STAGES)/final/mce.odb $(ECO1_PATCH)/plan.tcl $(call stamp,eco1) $(CELL_CONTACTS)
 	@mkdir -p $(@D)
 	ECO_STAGE=$(ECO1_STAGE) ECO_PLAN=$(ECO1_PATCH)/plan.tcl $(PNR_RUN) -log $(@D)/eco.log flow/eco_spares.tcl \

@@ -17,6 +17,7 @@ MASK = (1 << PATTERNS) - 1
 HELD_LOW = {"scan_en", "test_mode"}
 DATA_PINS = {"D", "DE"}
 MINIMUM_ONES = 8
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$")
 
 
 def fail(message):
@@ -522,12 +523,23 @@ def main():
     # A reference net is cut where an old net has the same function over the random patterns, unless that function
     # is nearly constant there, since a sparse decode matches too easily, or the net reads a new register. Each cut
     # is then proved by SAT, and a cut that fails is dropped and the cone taken again.
+    # Of several old nets with one function, the root of a buffer tree is taken, and never the net of a port: a patch
+    # that read a port net would load the port's own buffer, or the chip's driver, with its wires.
+    port_bits = {b for body in old.ports.values() for b in body["bits"]}
+
+    def preference(bit):
+        driver = old.driver.get(bit)
+        buffered = driver is not None and BUFFER.search(old.cells[driver[0]]["type"]) is not None
+        return (old.net(bit) != reference.net(bit), buffered)
+
     old_by_value = {}
     for bit in list(old.driver) + [b for body in old.ports.values() for b in body["bits"] if isinstance(b, int)]:
+        if bit in port_bits:
+            continue
         word = old_value(bit)
         if bin(word).count("1") < MINIMUM_ONES or bin(word ^ MASK).count("1") < MINIMUM_ONES:
             continue
-        if word not in old_by_value or old.net(bit) == reference.net(bit):
+        if word not in old_by_value or preference(bit) < preference(old_by_value[word]):
             old_by_value[word] = bit
     refused = set()
     proved = set()

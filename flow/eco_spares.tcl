@@ -457,6 +457,46 @@ dict for {register body} $eco_registers {
     report_figure eco_register [list $register [$inst getName] [lmap value $point {format %.1f [microns $value]}]]
 }
 
+# TAPS
+# A layout net that the patch reads farther than tap_span from the net's driver gets the nearest unused buf_4 of the
+# spares as a tap, if that buffer stands within half that reach of the driver: the buffer's input joins the net and
+# its output feeds the spare pins, so that the old driver does not carry the new wires (a flop of the input unit
+# read over 500 um went to 1.93 ns of slew without one).
+set tap_span [dbu 150]
+set taps 0
+dict for {patch_net source} $eco_inputs {
+    lassign $source kind name
+    if {$kind ne "net"} continue
+    set net [layout_net $name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set origin [inst_point $driver]
+    set loads {}
+    set reach 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]] && [$iterm isInputSignal]} {
+            lappend loads $iterm
+            set reach [expr {max($reach, [distance $origin [inst_point $inst]])}]
+        }
+    }
+    if {$reach <= $tap_span} continue
+    set buffer [nearest_spare sky130_fd_sc_hd__buf_4 $origin]
+    if {[distance $origin [inst_point $buffer]] > $reach / 2} {
+        dict lappend free sky130_fd_sc_hd__buf_4 $buffer
+        continue
+    }
+    set tap [odb::dbNet_create $block eco_tap_[incr taps]]
+    foreach iterm $loads {
+        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $tap
+    }
+    connect_pin $buffer A $net
+    connect_pin $buffer X $tap
+    dict set chosen tap:$taps $buffer
+    report_figure eco_tap "[$net getName] [$buffer getName] [format %.1f [microns [distance $origin [inst_point $buffer]]]] [format %.1f [microns $reach]]"
+}
+report_figure eco_taps $taps
+
 # FIGURES OF THE PATCH
 # The reach of a used spare is the farthest cell on its nets, clock and reset aside.
 set reach_all {}
@@ -492,6 +532,88 @@ report_figure nets_rerouted [dict size $touched]
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
     -output_drc $stages/$eco/final/drc.rpt
+
+# ELECTRICAL REPAIR
+# The routed wires are extracted with the kit's rules at their maximum. A net of the patch that breaks a slew or
+# capacitance limit gets the nearest unused buf_4 of the spares beside its driver: the buffer takes the spare
+# loads of an old net, or every load of a spare's net, so that the driver sees only the short net to the buffer.
+# Up to three rounds, each routing again only what it changed.
+proc electrical_nets {} {
+    set nets {}
+    foreach kind {max_slew max_capacitance} {
+        sta::redirect_string_begin
+        report_check_types -$kind -violators
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} continue
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+proc spare_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match spare_* [[$iterm getInst] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+set repairs 0
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $::env(ECO_RULES_MAX)
+    set misses [electrical_nets]
+    report_figure eco_round_${round}_electrical_nets [llength $misses]
+    set fixable {}
+    foreach net $misses {
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && ([string match spare_* [$driver getName]] || [llength [spare_loads $net]] > 0)} {
+            lappend fixable $net
+        }
+    }
+    if {[llength $fixable] == 0} break
+    set touched {}
+    global_route -start_incremental
+    foreach net $fixable {
+        set driver [net_driver $net]
+        if {[string match spare_* [$driver getName]]} {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                }
+            }
+        } else {
+            set loads [spare_loads $net]
+        }
+        set buffer [nearest_spare sky130_fd_sc_hd__buf_4 [inst_point $driver]]
+        set branch [odb::dbNet_create $block eco_repair_[incr repairs]]
+        foreach iterm $loads {
+            connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $branch
+        }
+        connect_pin $buffer A $net
+        connect_pin $buffer X $branch
+        dict set chosen repair:$repairs $buffer
+        report_figure eco_repair "[$net getName] [$driver getName] [$buffer getName] [format %.1f [microns [distance [inst_point $driver] [inst_point $buffer]]]]"
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    report_figure eco_round_${round}_nets_rerouted [dict size $touched]
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas \
+        -output_drc $stages/$eco/final/drc.rpt
+}
+report_figure eco_repairs $repairs
 set cells_after {}
 foreach inst [$block getInsts] {
     dict set cells_after [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -527,3 +649,7 @@ save_stage $eco/final
 # TIMING
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_corner_figures
+report_check_types -max_slew -max_capacitance -violators > $stages/$eco/final/electrical.rpt
+set report [open $stages/$eco/final/electrical.rpt]
+report_figure eco_electrical_misses [regexp -all {VIOLATED} [read $report]]
+close $report
