@@ -366,3 +366,55 @@ tree builder's tree without clkbuf_4, so CS-1 to CS-5 stand as conditions for an
      - Not adopted. For the tree builder's tree that stays, the SRAM clock pins hang on the nearest ungated leaf
        as in 1.0, and the read paths are timed by the sign-off command at every corner.
      - Sign-off slack check of the 1.1 recorded run.
+
+Review of the spare cells and ECO 1
+-----------------------------------
+
+The spare cells of release 1.2 and the first metal-only change on them (ECO 1, ``STATUS.LINE_GAP``) were reviewed
+from the requirements and the plan alone, before the scripts were written. The spare cells passed every check that
+was traced (the narrowed revision's ``[frozen]`` logic check, equivalence, the ECO's keep list).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SC-1
+     - A fresh synthesis of the patched RTL matches the 1.2 netlist only at register names, so mapping the changed
+       registers' whole fan-in cones means rebuilding the bit-4 read multiplexer from 13 logic gates a cluster.
+     - serious
+     - The difference is taken between nets that exist in both netlists and mapped by a synthesis run limited to
+       the spare masters. A changed pin of an existing register is written as its old net combined with a small
+       function proved by SAT, built where possible from old decodes: read data bit 4 became the old net OR the
+       old STATUS read decode AND the new flag, two gates. A first trial that cut only at equal nets needed 265
+       reference cells.
+     - ECO 1, in the runs (trial mapping on the 1.2 databases); equiv and ``[frozen]`` of ``mce_eco1`` and
+       ``mce_narrow_eco1`` in the recorded run.
+   * - SC-2
+     - A rule on the step side ("a step of columns 1 to 127 waits for a pixel") sets LINE_GAP for a burst source
+       after a misplaced stripe start, or when an output or prior-stream stall refills the input buffer more slowly
+       than the step drains it.
+     - moderate
+     - LINE_GAP is judged at the port: set only when ``pix_in_ready`` is high, ``pix_in_valid`` low, and the pixels
+       accepted so far end inside a data line of the open stripe (Interface of babahoyo-mce, section Line gaps).
+     - The bench's ``line_gap`` run (burst source under output and write-back stalls, prior-stream stalls, a
+       misplaced start: clear; one gap in a line: set; clearing write, ring reset, core reset) on the patched RTL
+       and on both ECO netlists.
+   * - SC-3
+     - The strips beside DLB get no cluster, so their cells are far from any spare: about 340 um by the plan's
+       figures.
+     - moderate
+     - Stated as the exception. DLB is flush with the core's west edge, so the west end of the strips is 720 to
+       760 um from a cluster in a straight line; ECO 1's gate that reads the buffered ``pix_in_valid`` stands about
+       1000 um (Manhattan) from it.
+     - Spare cells, in the runs (distance from every logic cell to its nearest cluster).
+   * - SC-4
+     - ``rst_n`` is the only core reset net that the plan names; a flag flop reset from it would release
+       asynchronously to clk, which the crossings check fails.
+     - moderate
+     - The ECO stage takes each new flop's reset from the nearest buffer of the synchronized core reset, found
+       from the net that the reference netlist uses, and stops if a new register's reset is anything else.
+     - Crossings check of ``mce_eco1`` and ``mce_narrow_eco1``.
