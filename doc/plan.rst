@@ -720,3 +720,23 @@ Timing budget
   of wire.
 - Ports: an input with 5.3 ns outside has about 7.6 ns to its first flop. The write-back and prior ports have about
   6.2 ns.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both revisions carry 40 spare clusters, so that a later change of function costs only metal
+masks. A cluster holds 2 ``nand2_2``, 2 ``nor2_2``, 2 ``inv_2``, ``and2_2``, ``or2_2``, ``mux2_2``, ``xor2_1``,
+``a21oi_1``, ``o21ai_1``, ``buf_4``, 2 ``diode_2``, 2 ``sdfrtp_1`` and its own tie cell: 720 cells, 2.7% of the
+synthesized count. They are placed after global placement over the rows of the band, the row gaps and the strips
+beside RLB, evenly by a farthest-point rule, with the same names in both revisions; the strips beside DLB get none,
+since their tracks are the narrowed revision's tightest. Gate inputs are tied low through the cluster's tie cell and
+the gates are dont_touch; the flops have every input and the clock tied low and stay free, because the tree builder
+stops on a held flop.
+
+A metal-only change (an ECO) is made on the routed database of each revision: the RTL, model and bench changes are
+a patch in ``eco/`` applied to a copy, the patched RTL is synthesized as the reference, and the difference between
+the released netlist and the reference, taken between nets that exist in both, is mapped onto the spare masters and
+connected on unused spares. New flops take their clock from the nearest ungated leaf of ``clk`` and their reset from
+the synchronized core reset. Each ECO has its own sign-off configuration per revision with the same limits, a
+``[frozen]`` table that keeps the base layers, placement, ports, pins and outline of the released layout, and goals
+of zero cells added, removed, moved and resized. ECO 1 (release 1.3) adds ``STATUS`` bit 4, ``LINE_GAP``.

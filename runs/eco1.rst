@@ -156,7 +156,23 @@ Flow figures of ``make eco1`` at commit 9bc979e on the 1.2 layouts of commit 88c
      - 0, 0
      - 0, 0
 
-The sign-off figures of the recorded run are in Release 1.2 and 1.3, in the runs.
+The recorded run at commit 9ed3688 rebuilt both layouts and gave the same flow figures. There the sign-off command
+passed every check of both ECO levels but the four ``tool:`` rows: ``[frozen]`` with 0 changes to base layers,
+placement, ports, pins and outline, and 0 cells added, removed, moved or resized (257 and 375 nets rerouted by its
+count, which takes in the neighbours that the router moved); equivalence with the synthesized patched RTL;
+crossings, with the two flops reset from the synchronized core reset; the bench on the final netlists. Setup at ss
+is +0.408 ns (base) and +0.366 ns (narrowed), hold at ff +0.124 and +0.135 ns (Releases 1.2 and 1.3 sign-off).
+
+In the base revision ECO 1 sets the worst setup path at ss: ``u_ring_node.access_address[1]`` (ring_clk) to the new
+``STATUS`` bit, through the clear decode of the sticky bit, six ``or2_2`` and an ``and2_2`` in six clusters at 1.1
+to 1.3 ns a stage, +0.408 ns against the 13.33 ns maximum delay of the ring crossing (+0.594 ns in 1.2). The flow's
+own extraction read +0.500 ns.
+
+The mutants of the patched RTL passed (93.3% and 85%, the same five survivors as 1.1), but none of the draw fell
+in the new logic. Two mutants were made by hand in the patched RTL and run through the bench: the sticky bit's
+clear taking only bits 3:0 of the write was caught by the ``line_gap`` run ("LINE_GAP 1, expected 0"); the column-0
+term of the input unit ignoring the pixel in the pin register survived, since no case pauses for exactly one cycle
+right after a line's first pixel with the buffer empty and nothing else set the flag.
 
 Testbench of ECO 1
 ------------------
@@ -179,7 +195,10 @@ Not done
 - The two new flops are not stitched into a chain: stitching would change the chain order that the shift check and
   the base revision take from the narrowed placement, and was not tried. They are a loss to scan coverage of 2 of
   7,980 flops, in ``signoff/pending``.
-- The spare choice does not weigh timing: it aims groups at their registers or their gates' mean place, and the
-  narrowed setup margin fell by 28 ps.
+- The spare choice does not weigh timing: it aims groups at their registers or their gates' mean place. The clear
+  decode of the sticky bit spreads over six clusters because a cluster has one ``or2_2``; a mapping that follows
+  each cluster's mix of masters would keep it in two.
+- Of the cluster's gate masters, ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``nor2_2`` are left out of the mapping for
+  their drive; they stay useful only for changes whose nets stay inside one cluster.
 - The difference finder pairs registers by name and assumes that the registers of 1.2 are in the reference; a change
   that removes or renames a register would stop it.

@@ -50,3 +50,38 @@ earlier at ss (doc/integration.rst, section Clocks).
 The negative input hold slack is the clock's insertion delay inside the block seen from a port with no outside
 delay; the chip's port constraints count from the block's mean clock arrival (doc/integration.rst). The model
 holds functional mode only.
+
+Release 1.3
+-----------
+
+``make views`` and ``make check-views`` with ``LAYOUT`` set to each ECO layout, after the recorded run of commit
+9ed3688, passed on both revisions. GDS: top ``mce``, 553 and 543 cells, eight SRAMs, outline 2288.5 by 1432.56 and
+1375.26 um. Abstract: 238 signal pins and the supply pins, read in a small top. Netlists of 33,849 and 33,767
+instances. Each SPEF annotates every driver with loads. Both modes' SDC ran on the netlist with no failure. Model port
+timing against the netlist with its SPEF (worst slack, netlist / model, and the largest difference, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and path
+     - Base
+     - Narrowed
+   * - ss, input setup
+     - 0.318 / 0.318 (0.002)
+     - 0.137 / 0.138 (0.002)
+   * - ss, input hold
+     - -3.308 / -3.308 (0.002)
+     - -3.239 / -3.240 (0.001)
+   * - ss, clock to output, late
+     - 5.275 / 5.270 (0.009)
+     - 5.354 / 5.346 (0.010)
+   * - ss, clock to output, early
+     - 2.706 / 2.706 (0.007)
+     - 2.347 / 2.347 (0.007)
+   * - tt and ff, all paths
+     - within 0.005
+     - within 0.005
+
+The narrowed revision's input hold at ss moved from -2.434 to -3.239 ns and its late clock-to-output from 6.105 to
+5.354 ns because release 1.2 clocks its port registers 0.62 ns later at ss than 1.1 (doc/integration.rst, section
+Clocks).

@@ -338,3 +338,34 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - not read
      - not run
      - 400,330
+   * - Spare cells, both revisions
+     - Spare cells
+     - 88c78df
+     - GDS, both revisions; flow figures; sign-off runs of both revisions (not recorded)
+     - +0.500 base, +0.274 narrowed (flow, ss); +0.594 and +0.366 (signed off, ss)
+     - 0
+     - +0.137 base, +0.147 narrowed (flow, ff)
+     - narrowed 0 at placement, 9 at routing; base 13 at placement, 43 at routing
+     - 0 base, 0 narrowed
+     - 400,330 and 6,206 of spares (467,058 and 462,010 routed)
+   * - ECO 1 trials on the 1.2 layouts
+     - ECO 1, section Trial mapping
+     - working tree from 88c78df to 9bc979e
+     - ECO stage, both revisions; sign-off logic, electrical and slack checks
+     - -0.627 narrowed with spread gates, then +0.183 (flow, ss); -5.1 and -1.9 with far repeaters
+     - 0
+     - +0.137 base, +0.149 narrowed (flow, ff)
+     - n/a
+     - 0 router violations; one antenna diode in the first base trial (failed ``[frozen]``)
+     - 0 cells added
+   * - Releases 1.2 and 1.3 recorded sign-off
+     - Releases 1.2 and 1.3 sign-off
+     - 9ed3688
+     - whole sign-off, four levels
+     - +0.594 base, +0.366 narrowed; ECO +0.408 and +0.366 (signed off, ss)
+     - 0
+     - +0.124 base, +0.134 narrowed; ECO +0.124 and +0.135 (worst corner)
+     - narrowed 0 at placement, 9 at routing; base 13 and 43
+     - 0 on all four
+     - 400,330 synthesized (467,058 and 462,010 routed)
+
