@@ -408,8 +408,8 @@ was traced (the narrowed revision's ``[frozen]`` logic check, equivalence, the E
        figures.
      - moderate
      - Stated as the exception. DLB is flush with the core's west edge, so the west end of the strips is 720 to
-       760 um from a cluster in a straight line; ECO 1's gate that reads the buffered ``pix_in_valid`` stands about
-       1000 um (Manhattan) from it.
+       760 um from a cluster in a straight line; ECO 1 reads the buffered ``pix_in_valid`` there through a spare
+       ``buf_4`` whose farthest pin is 1,230 um (base) and 1,018 um (narrowed) away, Manhattan.
      - Spare cells, in the runs (distance from every logic cell to its nearest cluster).
    * - SC-4
      - ``rst_n`` is the only core reset net that the plan names; a flag flop reset from it would release

@@ -68,6 +68,136 @@ mean of its nearest cluster's cells; taps, fill, decaps and diodes are not logic
      - 850.3 um and 755.7 um
      - 843.3 um and 722.6 um
 
+The recorded run at commit 9ed3688 rebuilt both layouts and ``make spares`` gave the same figures and positions.
+Cluster positions, the mean of each cluster's cells, in the order the rule placed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Base x, y (um)
+     - Narrowed x, y (um)
+   * - ``spare_00``
+     - 1331.2, 719.1
+     - 1311.6, 688.8
+   * - ``spare_01``
+     - 720.8, 11.3
+     - 720.7, 13.0
+   * - ``spare_02``
+     - 721.0, 1425.3
+     - 720.8, 1360.8
+   * - ``spare_03``
+     - 2272.3, 444.4
+     - 2273.9, 443.2
+   * - ``spare_04``
+     - 1585.0, 54.6
+     - 1585.6, 55.8
+   * - ``spare_05``
+     - 1585.8, 1380.6
+     - 1584.6, 1316.9
+   * - ``spare_06``
+     - 1951.5, 914.7
+     - 1961.4, 894.1
+   * - ``spare_07``
+     - 780.5, 610.8
+     - 831.9, 534.2
+   * - ``spare_08``
+     - 1732.2, 510.0
+     - 1727.9, 513.2
+   * - ``spare_09``
+     - 1001.7, 992.6
+     - 991.8, 936.7
+   * - ``spare_10``
+     - 1110.9, 436.7
+     - 1514.0, 948.4
+   * - ``spare_11``
+     - 1541.3, 981.0
+     - 1151.5, 437.6
+   * - ``spare_12``
+     - 2272.9, 983.6
+     - 2255.8, 795.8
+   * - ``spare_13``
+     - 1514.0, 359.5
+     - 1514.1, 351.2
+   * - ``spare_14``
+     - 740.8, 1089.1
+     - 751.5, 817.1
+   * - ``spare_15``
+     - 791.6, 282.3
+     - 790.9, 1101.6
+   * - ``spare_16``
+     - 1651.9, 751.0
+     - 1671.7, 773.5
+   * - ``spare_17``
+     - 1031.6, 687.1
+     - 721.1, 328.1
+   * - ``spare_18``
+     - 2246.0, 710.5
+     - 1042.0, 643.4
+   * - ``spare_19``
+     - 1980.6, 436.9
+     - 2011.6, 469.5
+   * - ``spare_20``
+     - 1171.8, 861.5
+     - 1541.5, 610.8
+   * - ``spare_21``
+     - 832.5, 861.5
+     - 1211.3, 872.1
+   * - ``spare_22``
+     - 1471.4, 589.2
+     - 1381.8, 491.9
+   * - ``spare_23``
+     - 1513.7, 1209.3
+     - 1762.2, 937.0
+   * - ``spare_24``
+     - 1341.2, 458.8
+     - 791.8, 165.5
+   * - ``spare_25``
+     - 891.4, 468.3
+     - 2161.0, 936.3
+   * - ``spare_26``
+     - 1301.2, 991.3
+     - 1401.5, 827.6
+   * - ``spare_27``
+     - 1212.2, 588.3
+     - 931.5, 762.7
+   * - ``spare_28``
+     - 1780.9, 991.6
+     - 1583.8, 1088.2
+   * - ``spare_29``
+     - 791.6, 1263.6
+     - 940.5, 436.3
+   * - ``spare_30``
+     - 1461.8, 828.1
+     - 2246.3, 599.8
+   * - ``spare_31``
+     - 2160.7, 893.5
+     - 1202.2, 589.3
+   * - ``spare_32``
+     - 720.8, 414.3
+     - 720.8, 990.5
+   * - ``spare_33``
+     - 1513.4, 164.7
+     - 1131.6, 752.1
+   * - ``spare_34``
+     - 1612.2, 460.1
+     - 1513.8, 1198.5
+   * - ``spare_35``
+     - 1583.3, 261.1
+     - 1610.8, 446.7
+   * - ``spare_36``
+     - 1584.6, 1110.5
+     - 1553.6, 196.9
+   * - ``spare_37``
+     - 2071.6, 989.9
+     - 1851.4, 436.4
+   * - ``spare_38``
+     - 931.6, 773.7
+     - 791.7, 675.6
+   * - ``spare_39``
+     - 2131.6, 468.6
+     - 1331.3, 937.3
+
 Every logic cell outside the strips beside DLB is within 150 um of a cluster in a straight line, as the plan aimed.
 The strips beside DLB are the exception, and a larger one than the design review expected (SC-3 gave about 340 um):
 DLB stands flush with the core's west edge, so those strips have a cluster only at their east end, and their west
