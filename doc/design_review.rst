@@ -409,7 +409,7 @@ was traced (the narrowed revision's ``[frozen]`` logic check, equivalence, the E
      - moderate
      - Stated as the exception. DLB is flush with the core's west edge, so the west end of the strips is 720 to
        760 um from a cluster in a straight line; ECO 1 reads the buffered ``pix_in_valid`` there through a spare
-       ``buf_4`` whose farthest pin is 1,230 um (base) and 1,018 um (narrowed) away, Manhattan.
+       ``buf_4`` that stands 788 um (base) and 726 um (narrowed) from the net's driver, Manhattan.
      - Spare cells, in the runs (distance from every logic cell to its nearest cluster).
    * - SC-4
      - ``rst_n`` is the only core reset net that the plan names; a flag flop reset from it would release

@@ -109,8 +109,9 @@ The mapping was tried on the 1.2 layouts of commit 88c78df before 1.2 was record
 With those fixes the clusters carry the change, though not compactly: the 37 gates, 2 flops and the buffers use 19
 of the 40 clusters in each revision, because the mapping leans on ``or2_2`` and ``and2_2``, of which a cluster has
 one. Spares of every master stay unused. The farthest reach of a used spare, to the cells on its nets, is 1,230 um
-(base) and 1,018 um (narrowed), at the tap that reads the buffered ``pix_in_valid`` from the west edge, since the
-strips beside DLB hold no cluster (SC-3); the median reach of a gate is 488 um and 360 um.
+in the base revision, at the tap that reads the buffered ``pix_in_valid`` 788 um from its driver at the west edge,
+since the strips beside DLB hold no cluster (SC-3), and 1,018 um in the narrowed one (two ``or2_2`` of the same
+cone; its tap stands 726 um from the driver). The median reach of a gate is 488 um and 360 um.
 
 Results of the development builds
 ---------------------------------
