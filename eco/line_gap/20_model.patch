@@ -39,7 +39,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
      if case.meta.get(8):
          assert all(w.source < 1 << 26 for w in result["prior_stream"])
          put("prior.hex", 24, [(w.source << 70) | (w.tag << 66) | (int(w.frame_mark) << 65) | (int(w.first_mark) << 64)
-@@ -680,8 +690,59 @@
+@@ -680,8 +690,68 @@
      return case
  
  
@@ -48,9 +48,10 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    0 and slows the prior stream in frame 1. Frame 2 starts its second stripe at line 6, column 37 of its first.
 +    Frame 3 pauses one cycle in line 3, clears bit 0 and then bit 4, pauses in line 10 through a write that clears
 +    bit 4, has a ring reset at the start of line 13, and is cut by a core reset in line 2 of its second stripe. Frame 4
-+    pauses once in line 5. The cut comes before any write-back of the stripe is due, because the bench holds the
-+    write-back sink 16 words before a core reset and a burst source leaves the input buffer too little room for
-+    that."""
++    pauses once in line 5. Its second stripe clears bit 4, pauses before line 3 through a read, which empties the
++    input buffer, pauses for one cycle just after column 0 of that line, clears bit 4 again and pauses once in line 9.
++    The cut comes before any write-back of the stripe is due, because the bench holds the write-back sink 16 words
++    before a core reset and a burst source leaves the input buffer too little room for that."""
 +    case = Case("line_gap", 1111)
 +    tables = realistic_tables()
 +    case.registers([(CONTROL, 1), (HEIGHT, 16)] + tables)
@@ -88,7 +89,15 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +    case.traffic("read", STATUS, index=start + 500)
 +    case.pause(start + 5 * 128 + 20)
 +    case.traffic("read", STATUS, index=start + 1500)
-+    case.stripe(workload_image(case.rng, 16, 4, 1))
++    start = case.stripe(workload_image(case.rng, 16, 4, 1))
++    case.traffic("write", STATUS, 0x10, index=start + 100)
++    case.pause(start + 3 * 128)
++    case.traffic("read", STATUS, index=start + 3 * 128)
++    case.pause(start + 3 * 128 + 1)
++    case.traffic("read", STATUS, index=start + 3 * 128 + 60)
++    case.traffic("write", STATUS, 0x10, index=start + 3 * 128 + 160)
++    case.traffic("read", STATUS, index=start + 3 * 128 + 260)
++    case.pause(start + 9 * 128 + 64)
 +    case.meta.update({9: 0, 10: 600, 11: 1})
 +    case.readback = [STATUS]
 +    return case
@@ -100,7 +109,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
  
  
  def main(selected):
-@@ -690,7 +751,7 @@
+@@ -690,7 +760,7 @@
          if selected and name not in selected:
              continue
          case = builder()
@@ -109,7 +118,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          check_case(case, result)
          if os.environ.get("CASE_DETAIL"):
              for frame in result["frames"]:
-@@ -737,6 +798,15 @@
+@@ -737,6 +807,15 @@
          assert [[s.prior_count for s in f.stripes] for f in frames] == [
              [0, 0], [2432, 2688], [2688, 2528, 0], [2688, 0, 2688], [2688, 2688], [2688], [0, 0], [3360]]
          assert frames[6].discards == [(672 + 42 * 16, 2 * 34 * 128)]
@@ -120,7 +129,7 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
 +                    if kind == "read" and address == STATUS]
 +        early = model.STATUS_EARLY_STRIPE
 +        gap = model.STATUS_LINE_GAP
-+        assert statuses == [0, early, early | gap, gap, 0, gap, gap, gap, 0, gap], statuses
++        assert statuses == [0, early, early | gap, gap, 0, gap, gap, gap, 0, gap, 0, gap, 0], statuses
 +        assert result["registers"].status == gap
  
  
@@ -241,7 +250,7 @@ diff -ruN a/model/mce_model.py b/model/mce_model.py
      except ModelError as error:
          message = str(error)
          print("     refused: %s" % message)
-@@ -999,6 +1024,41 @@
+@@ -999,6 +1024,42 @@
                [(16, True), (16, True), (24, False)])
          check("misplaced frame start status", result["registers"].status, STATUS_EARLY_STRIPE)
  
@@ -263,7 +272,8 @@ diff -ruN a/model/mce_model.py b/model/mce_model.py
 +        outside = [1, first, first + 4 * COLUMNS, second, second + 15 * COLUMNS, third]
 +        result = run_stream(words, height, pauses=outside)
 +        check("pauses outside stripes and at line starts", result["registers"].status, STATUS_OUTSIDE_STRIPE)
-+        for name, index in (("after word 3", third + 4), ("before the last word", third + 16 * COLUMNS - 1)):
++        for name, index in (("after word 3", third + 4), ("after column 0 of line 1", third + COLUMNS + 1),
++                            ("before the last word", third + 16 * COLUMNS - 1)):
 +            result = run_stream(words, height, pauses=[index])
 +            check("pause %s of a stripe" % name, result["registers"].status, STATUS_LINE_GAP | STATUS_OUTSIDE_STRIPE)
 +        message = refusal(words, height, pauses=[second + 2])
@@ -283,7 +293,7 @@ diff -ruN a/model/mce_model.py b/model/mce_model.py
      for name, scenario in (
              ('stream identity', scenario_stream_identity),
              ('filter on at weight 256', scenario_filter_on_at_weight_256),
-@@ -1011,6 +1071,7 @@
+@@ -1011,6 +1072,7 @@
              ('ping-pong half', scenario_ping_pong_half),
              ('core reset', scenario_core_reset),
              ('latching at the frame start', scenario_latching_at_the_frame_start),

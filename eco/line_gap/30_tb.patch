@@ -1,7 +1,7 @@
 diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
 --- a/tb/mce_tb.sv
 +++ b/tb/mce_tb.sv
-@@ -11,6 +11,16 @@
+@@ -11,6 +11,17 @@
    localparam logic [1:0] STATUS_OK = 2'd0;
    localparam logic [1:0] STATUS_CORE_RESET = 2'd1;
  
@@ -14,11 +14,12 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
 +  localparam logic [1:0] GAP_UNSURE = 2'd1;
 +  localparam logic [1:0] GAP_SEEN = 2'd2;
 +  localparam int GAP_FIRST_SURE = 8;              // first stripe position where a pause surely counts
++  localparam int DRAIN_CYCLES = 8;                // ready cycles that surely empty the input buffer
 +
    // CASE SIZES
    localparam int META_SIZE = 64;
    localparam int REGISTER_SIZE = 8192;
-@@ -38,6 +48,7 @@
+@@ -38,6 +49,7 @@
    int unsigned idle_limit;
    int unsigned gap_percent;
    int unsigned latency_override;
@@ -26,13 +27,14 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
  
    // CLOCKS AND RESETS
    logic clk = 1'b0;
-@@ -81,12 +92,17 @@
+@@ -81,12 +93,18 @@
    logic [69:0] writeback_word [WRITEBACK_SIZE];   // {wb_tag, wb_frame, wb_first, wb_data}
    logic [39:0] readback_entry [REGISTER_SIZE];
    logic [71:0] traffic_entry [TRAFFIC_SIZE];
 +  logic [63:0] stripe_entry [MARK_SIZE * 8];      // {first input index, words taken into the stripe}
 +  logic [31:0] pause_entry [MARK_SIZE];
 +  logic [1:0]  gap_class [STREAM_SIZE + 1];       // indexed by the number of words taken
++  logic        after_first_column [STREAM_SIZE + 1];
    int unsigned input_total;
    int unsigned output_total;
    int unsigned writeback_total;
@@ -44,26 +46,30 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
    int unsigned frame_total;
    int unsigned line_period;                       // 0: source not throttled
    int unsigned script_words;
-@@ -118,6 +134,8 @@
+@@ -118,6 +136,11 @@
    logic        stripe_armed = 1'b0;
    int unsigned source_random = 1;
    int unsigned junk_random = 1;
 +  int unsigned pause_next = 0;
 +  int unsigned pause_ready_cycles = 0;
++  int unsigned pause_cycles = 0;
++  int unsigned drained_before = STREAM_SIZE + 1;  // word that the source offered after a draining pause
++  int unsigned short_pauses_after_first_column = 0;
  
    // SINKS
    int unsigned output_index = 0;                  // next expected output.hex word
-@@ -321,6 +339,9 @@
+@@ -321,6 +344,10 @@
        source_index = source_index + 1;
        last_progress = cycle;
      end
-+    if (pause_next < pause_total && pause_entry[pause_next] == source_index && !pix_in_valid && pix_in_ready) begin
-+      pause_ready_cycles = pause_ready_cycles + 1;
++    if (pause_next < pause_total && pause_entry[pause_next] == source_index && !pix_in_valid) begin
++      pause_cycles = pause_cycles + 1;
++      if (pix_in_ready) pause_ready_cycles = pause_ready_cycles + 1;
 +    end
  
      if (taken || !pix_in_valid) begin
        offer = source_index < source_limit && source_index < input_total;
-@@ -350,6 +371,15 @@
+@@ -350,6 +377,20 @@
          source_random = xorshift(source_random);
          offer = source_random % 100 >= gap_percent;
        end
@@ -72,14 +78,19 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
 +        if (pause_ready_cycles == 0 || traffic_pending(source_index)) begin
 +          offer = 1'b0;
 +        end else begin
++          if (pause_cycles == 1 && after_first_column[source_index] && drained_before + 1 == source_index) begin
++            short_pauses_after_first_column = short_pauses_after_first_column + 1;
++          end
++          if (pause_ready_cycles >= DRAIN_CYCLES) drained_before = source_index;
 +          pause_next = pause_next + 1;
 +          pause_ready_cycles = 0;
++          pause_cycles = 0;
 +        end
 +      end
        if (offer) begin
          pix_in_valid <= 1'b1;
          pix_in_data <= input_word[source_index];
-@@ -364,6 +394,41 @@
+@@ -364,6 +405,41 @@
      end
    end
  
@@ -121,7 +132,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
    // PIXEL SINK
    logic        pix_out_held = 1'b0;
    logic [15:0] pix_out_held_data = '0;
-@@ -535,12 +600,30 @@
+@@ -535,12 +611,30 @@
                               output logic [1:0] status, output logic [15:0] read_data, output logic answered);
      logic [47:0] response;
      longint      when;
@@ -152,7 +163,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
      if (!answered) begin
        fail($sformatf("no ring response to the %s of address %h within %0d ring cycles", write ? "write" : "read",
                       address, RESPONSE_TIMEOUT));
-@@ -566,11 +649,40 @@
+@@ -566,11 +660,40 @@
      if (status != expected_status) begin
        fail($sformatf("ring %s of %h: status %0d, expected %0d", write ? "write" : "read", address, status,
                       expected_status));
@@ -193,7 +204,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
    // A packet that is not for this block must come back on ring_out one cycle after each byte arrived.
    task automatic ring_pass_through(input logic [47:0] packet, input logic [47:0] expected);
      logic [47:0] seen;
-@@ -603,7 +715,7 @@
+@@ -603,7 +726,7 @@
  
    task automatic load_case();
      string path;
@@ -202,7 +213,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
      path = {case_folder, "meta.hex"};
      if (!file_exists(path)) begin
        fail($sformatf("case file %s is missing", path));
-@@ -644,6 +756,26 @@
+@@ -644,6 +767,26 @@
          traffic_total = traffic_total + 1;
        end
      end
@@ -229,7 +240,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
      script_words = 0;
      if (meta[8] == 1) begin
        path = {case_folder, "prior.hex"};
-@@ -684,6 +816,31 @@
+@@ -684,6 +827,35 @@
      if (input_frames != frame_total) begin
        fail($sformatf("meta.hex gives %0d frames, input.hex starts %0d", frame_total, input_frames));
      end
@@ -238,7 +249,10 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
 +    // previous flush or in the first two cycles of the stripe. Before a misplaced stripe start the stripe ends
 +    // inside a line. Before a core reset it does too, but the reset comes before any read and clears the flag, and
 +    // the source waits there again after the reset.
-+    for (int unsigned i = 0; i <= STREAM_SIZE; i++) gap_class[i] = GAP_NONE;
++    for (int unsigned i = 0; i <= STREAM_SIZE; i++) begin
++      gap_class[i] = GAP_NONE;
++      after_first_column[i] = 1'b0;
++    end
 +    for (int unsigned s = 0; s < stripe_total; s++) begin
 +      int unsigned first;
 +      int unsigned words;
@@ -251,6 +265,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
 +      end
 +      for (int unsigned position = 1; position < words; position++) begin
 +        if (position % COLUMNS != 0) gap_class[first + position] = position < GAP_FIRST_SURE ? GAP_UNSURE : GAP_SEEN;
++        after_first_column[first + position] = position % COLUMNS == 1 && position > COLUMNS;
 +      end
 +      cut_by_reset = 1'b0;
 +      for (int unsigned event_number = 0; event_number < meta[13]; event_number++) begin
@@ -261,7 +276,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
    endtask
  
    // RESETS
-@@ -752,6 +909,18 @@
+@@ -752,6 +924,18 @@
    int unsigned reset_next = 0;
    int unsigned frame_next = 0;
  
@@ -280,7 +295,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
    task automatic perform_traffic(input int unsigned entry_number);
      logic [71:0] entry;
      entry = traffic_entry[entry_number];
-@@ -935,6 +1104,7 @@
+@@ -935,6 +1119,7 @@
          traffic_next = traffic_next + 1;
        end else if (is_frame) begin
          frame_index = frame_next;
@@ -288,7 +303,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
          perform_frame_writes(frame_index);
          if (frame_index == meta[11] && (meta[10] != 0 || meta[11] != 0) && latency_override == 32'hffff_ffff) begin
            prior_latency = meta[10];
-@@ -1091,6 +1261,7 @@
+@@ -1091,6 +1276,7 @@
      if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 4;
      if (!$value$plusargs("idle_cycles=%d", idle_limit)) idle_limit = 60000;
      if (!$value$plusargs("latency=%d", latency_override)) latency_override = 32'hffff_ffff;
@@ -296,7 +311,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
      source_random = seeded(1);
      junk_random = seeded(5);
      sink_random = seeded(2);
-@@ -1129,6 +1300,7 @@
+@@ -1129,6 +1315,7 @@
          gap_percent = 10;
          prior_stall_percent = 10;
        end
@@ -304,7 +319,7 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
        default: ;
      endcase
  
-@@ -1164,6 +1336,15 @@
+@@ -1164,6 +1351,23 @@
      $display("prior stream: %0d words stored, %0d offered, %0d taken, %0d dropped at a restart", stored_words,
               offered_words, taken_prior_words, dropped_words);
      $display("ring: %0d partial packets on ring_out", ring_partial_packets);
@@ -315,6 +330,14 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
 +               held_by_priors);
 +      if (error_count == 0 && (held_by_sinks == 0 || held_by_priors == 0)) begin
 +        fail("the line-gap case did not hold the source inside a line both by the sinks and by the prior stream");
++      end
++
++      // After a pause that empties the input buffer, the pixel of column 0 is still in the input pin register
++      // during such a pause, and must already be counted.
++      $display("pauses of one cycle just after column 0 of a line, with the input buffer empty: %0d",
++               short_pauses_after_first_column);
++      if (error_count == 0 && short_pauses_after_first_column == 0) begin
++        fail("the line-gap case has no pause of one cycle just after column 0 of a line with the input buffer empty");
 +      end
 +    end
      $display("FIGURE cycles %0d", cycle);
