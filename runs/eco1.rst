@@ -172,8 +172,12 @@ own extraction read +0.500 ns.
 The mutants of the patched RTL passed (93.3% and 85%, the same five survivors as 1.1), but none of the draw fell
 in the new logic. Two mutants were made by hand in the patched RTL and run through the bench: the sticky bit's
 clear taking only bits 3:0 of the write was caught by the ``line_gap`` run ("LINE_GAP 1, expected 0"); the column-0
-term of the input unit ignoring the pixel in the pin register survived, since no case pauses for exactly one cycle
-right after a line's first pixel with the buffer empty and nothing else set the flag.
+term of the input unit ignoring the pixel in the pin register survived, since no case paused for exactly one cycle
+right after a line's first pixel with the buffer empty and nothing else set the flag. In a burst stripe the buffer
+never empties, so the ``line_gap`` case (commit a38a0c4, after the recorded run) now pauses before line 3 of a
+stripe to empty it, then for one cycle after that line's first pixel, and expects the flag set; a guard fails the run
+if that pause never happens. The mutant then failed the bench ("LINE_GAP 0, expected 1"), and the patched design
+passed.
 
 Testbench of ECO 1
 ------------------
@@ -185,7 +189,8 @@ and each STATUS read then expects bit 4 set, clear, or not judged. Bits 3:0 are 
 The ``line_gap`` run (H = 16, filter on) covers: output and write-back stalls, prior-stream stalls (latency 600,
 25% stalls), and a misplaced stripe start at line 6, column 37, all with a burst source and the flag clear; one
 pause in a line (set); writes of 0x01 and 0x10; a pause held through a clearing write (set again); a ring reset
-(kept); a core reset (cleared). On the unpatched RTL nine of the twelve runs failed at the first read expected set.
+(kept); a core reset (cleared); and, since commit a38a0c4, a one-cycle pause right after a line's first pixel with the
+input buffer emptied by a pause before the line (set). On the unpatched RTL nine of the twelve runs failed at the first read expected set.
 Weaknesses, as written by the bench: set winning over a clearing write in the same cycle is shown only with a pause
 that covers the whole write; the two-cycle delay is checked with margins of 3 to 4 cycles; pauses at stripe
 positions 4 to 7 and the not-seen cases are never judged.

@@ -194,6 +194,15 @@ Hand-off views of 1.3
 both, and the models' port timing matched the netlist with its SPEF within 0.010 ns at ss and 0.005 ns at tt and ff
 (Hand-off views, section Release 1.3).
 
+Bench of ECO 1 after the record
+-------------------------------
+
+The bench patch of ECO 1 gained a case after this run (commit a38a0c4, ECO 1, section Results of the development
+builds). ``signoff run`` of ``mce_eco1`` and ``mce_narrow_eco1`` with ``--only lock,design,bench,coverage,mutants,
+gatesim`` on the recorded ECO layouts then passed all six checks on both levels: 12 bench runs, coverage 98.2% of
+lines and 98.3% of branches, mutants 93.3% and 85% with the same five survivors, and the bench on the final netlists
+from four starts (24 of 24). The other checks do not read the bench and were not run again.
+
 What was not run
 ----------------
 

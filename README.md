@@ -21,8 +21,9 @@ Release 1.3 is the state of this repository at the commit that carries this READ
 below come from commit 9ed3688, built and judged by `make signoff RECORD=1` (recorded in `runs/signoff.csv`,
 described in `runs/release_1_2_1_3.rst`): release 1.2 of both revisions from a clean flow folder, ECO 1 on each
 (release 1.3), the sign-off command on all four levels and the own checks on all four layouts. `make views` and
-`make check-views` ran on both 1.3 layouts. Later commits change only documents, records and the bench patch of
-ECO 1 (see below). Releases 1.0 and 1.1 stay buildable from commits c569ee9 and 27df37d. The RTL in `rtl/` is frozen
+`make check-views` ran on both 1.3 layouts. Later commits change documents and records, drop committed compiled
+Python files, and add one case to the bench patch of ECO 1, whose function checks were run again on the recorded
+ECO layouts and passed (`runs/release_1_2_1_3.rst`). Releases 1.0 and 1.1 stay buildable from commits c569ee9 and 27df37d. The RTL in `rtl/` is frozen
 at commit 0c75829; release 1.3 is that RTL with the patch `eco/line_gap/10_rtl.patch`.
 
 Releases 1.2 and 1.3 change from 1.1:
@@ -106,7 +107,8 @@ the RTL, and runs the early sign-off on the placed design. For ECO 1 it builds t
 self-test, its bench through the sign-off command (`signoff run signoff/mce_eco1.toml --only lock,design,bench`) and
 the four-state reset of its RTL. The narrowed revision's placement is built in CI too, since the base revision takes
 its scan chains from it, and gets the same placement checks and its own early sign-off run. CI closes with a line
-`N passed, N failed` (14 checks). `.ci/run` installs what is missing and calls it.
+`N passed, N failed` (14 checks) and took 14 minutes on a clean clone of commit 763f467. `.ci/run` installs what is
+missing and calls it.
 
 `make signoff` rebuilds both revisions of release 1.2 from a clean flow folder to GDS, applies ECO 1 to each
 (`make eco1`, `make eco1 VARIANT=narrow`), regenerates the supply feed points, runs the whole sign-off command on the
