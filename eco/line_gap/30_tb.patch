@@ -360,18 +360,18 @@ diff -ruN a/tb/mce_tb.sv b/tb/mce_tb.sv
 -      "+test=stripe_errors +seed=7",
 -      "+test=prior_cases +seed=8",
 -      "+test=stalls +seed=9 +latency=256"
-+      "+test=identity +seed=1 +cases=build/eco1/source/tests/cases",
-+      "+test=workload +cases=build/eco1/source/tests/cases",
-+      "+test=stalls +seed=2 +cases=build/eco1/source/tests/cases",
-+      "+test=gains +seed=3 +cases=build/eco1/source/tests/cases",
-+      "+test=latency +cases=build/eco1/source/tests/cases",
-+      "+test=core_reset +seed=4 +cases=build/eco1/source/tests/cases",
-+      "+test=ring_reset +seed=5 +cases=build/eco1/source/tests/cases",
-+      "+test=registers +seed=6 +cases=build/eco1/source/tests/cases",
-+      "+test=stripe_errors +seed=7 +cases=build/eco1/source/tests/cases",
-+      "+test=prior_cases +seed=8 +cases=build/eco1/source/tests/cases",
-+      "+test=stalls +seed=9 +latency=256 +cases=build/eco1/source/tests/cases",
-+      "+test=line_gap +seed=10 +cases=build/eco1/source/tests/cases"
++      "+test=identity +seed=1",
++      "+test=workload",
++      "+test=stalls +seed=2",
++      "+test=gains +seed=3",
++      "+test=latency",
++      "+test=core_reset +seed=4",
++      "+test=ring_reset +seed=5",
++      "+test=registers +seed=6",
++      "+test=stripe_errors +seed=7",
++      "+test=prior_cases +seed=8",
++      "+test=stalls +seed=9 +latency=256",
++      "+test=line_gap +seed=10"
      ]
    },
    "spec": "doc/plan.rst",
