@@ -183,6 +183,7 @@ include tools/scan.mk
 $(STAGES)/place/scan_chains.txt: $(STAGES)/place/mce.odb ;
 
 SCAN_NETLIST ?= $(STAGES)/place/mce.v
+SCAN_UNSCANNED ?= 0
 SCAN_DIR ?= $(STAGES)/scan
 RESET_RTL_DIR ?= rtl
 RESET_RTL_FILES = $(RTL_FILES:rtl/%=$(RESET_RTL_DIR)/%)
@@ -192,7 +193,7 @@ RESET_DIR ?= $(STAGES)/reset
 scan-shift: $(SCAN_NETLIST) $(STAGES)/place/scan_chains.txt scripts/scan_chains tests/scan/mce_scan_tb.sv
 	@mkdir -p $(SCAN_DIR)
 	@rm -f $(SCAN_DIR)/chains.svh
-	@start=$$(date +%s); scripts/scan_chains $(SCAN_NETLIST) $(STAGES)/place/scan_chains.txt $(SCAN_DIR)/chains.svh \
+	@start=$$(date +%s); scripts/scan_chains $(SCAN_NETLIST) $(STAGES)/place/scan_chains.txt $(SCAN_DIR)/chains.svh $(SCAN_UNSCANNED) \
 		> $(SCAN_DIR)/trace.log 2>&1; trace=$$?; cat $(SCAN_DIR)/trace.log; \
 	$(SCAN_SHIFT_RUN) > $(SCAN_DIR)/shift.log 2>&1; shift=$$?; \
 	grep -E "^(chain|scan shift)|ERROR" $(SCAN_DIR)/shift.log; \
@@ -354,10 +355,13 @@ signoff:
 	@test "$$(cat build/signoff/status)" = "0 0 0 0" || { echo "the sign-off command failed on a level"; exit 1; }
 
 # The ECO layouts keep the placement, so the floorplan check is not repeated. The chains are traced and shifted in
-# the ECO layout's netlist, and the four-state reset runs on the patched RTL and on that netlist.
+# the ECO layout's netlist, which may hold as many unscanned spare flops as the ECO has new registers, and the
+# four-state reset runs on the patched RTL and on that netlist.
 eco1-own-checks:
 	$(MAKE) check-power-sources check-ir clocks LAYOUT=$(ECO1_STAGE) IR_POWER=build/signoff/$(VARIANT)_eco1/power/instances.tsv
 	$(MAKE) scan-checks SCAN_NETLIST=$(ECO1_STAGE)/final/mce.v SCAN_DIR=$(ECO1_STAGE)/scan \
+		SCAN_UNSCANNED=$$(python3 -c 'import json,sys; print(len(json.load(open(sys.argv[1]))["new_registers"]))' \
+		$(ECO1_PATCH)/patch.json) \
 		RESET_NETLIST=$(ECO1_STAGE)/final/mce.v RESET_DIR=$(ECO1_STAGE)/reset RESET_RTL_DIR=$(ECO1_SOURCE)/rtl
 .PHONY: eco1-own-checks
 
