@@ -13,7 +13,7 @@ The RTL keeps every register and adds two: ``u_stream_in.event_line_gap``, set i
 rule counts, and ``u_config.status_register[4]``, sticky, cleared by writing 1 and by a core reset. The input unit
 judges a pause from the step position, the buffer count and the pin register; while ``pix_in_ready`` is high at
 most three pixels wait, so only the two low column bits and the line tail take part and no adder is needed (24 cells
-against 32 with an adder in a trial mapping). The bench gains a twelfth run, ``line_gap``, and every run checks bit
+against 32 with an adder, by a Yosys estimate in a scratch folder, not from a committed script). The bench gains a twelfth run, ``line_gap``, and every run checks bit
 4 wherever the rule decides it (Testbench of ECO 1, below). ``make eco1-source`` applies the patches to a copy, and
 the patched model writes the copy's cases.
 
@@ -66,7 +66,9 @@ Both revisions gave the same difference (``difference.log`` beside each patch):
 Trial mapping on the 1.2 databases
 ----------------------------------
 
-The mapping was tried on the 1.2 layouts of commit 88c78df before 1.2 was recorded (SC-1). What failed on the way:
+The mapping was tried on the 1.2 layouts of commit 88c78df before 1.2 was recorded (SC-1). The trials ran from the
+working tree between commits 88c78df and 9bc979e, each as committed soon after, but the draft RTL of the third row
+was never committed. What failed on the way:
 
 .. list-table::
    :header-rows: 1

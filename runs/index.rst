@@ -368,4 +368,14 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 0 at placement, 9 at routing; base 13 and 43
      - 0 on all four
      - 400,330 synthesized (467,058 and 462,010 routed)
+   * - ECO 1 bench after the record, hand mutants, chain trace
+     - ECO 1, section Results; Releases 1.2 and 1.3 sign-off, section Bench of ECO 1 after the record
+     - a38a0c4 and c592420
+     - sign-off bench, coverage, mutants and gate-level checks of both ECO levels; own scan checks of all four
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 

@@ -141,7 +141,7 @@ found no difference between the two 1.2 layouts nor between the two 1.3 layouts.
      - 2.087
    * - Global-routing overflow, placement check / routing stage (tracks)
      - not run / 32
-     - 13 / 43
+     - 13 (build at 88c78df; make signoff does not run it for the base) / 43
      - unchanged
      - 2 / 3
      - 0 / 9
@@ -201,7 +201,9 @@ The bench patch of ECO 1 gained a case after this run (commit a38a0c4, ECO 1, se
 builds). ``signoff run`` of ``mce_eco1`` and ``mce_narrow_eco1`` with ``--only lock,design,bench,coverage,mutants,
 gatesim`` on the recorded ECO layouts then passed all six checks on both levels: 12 bench runs, coverage 98.2% of
 lines and 98.3% of branches, mutants 93.3% and 85% with the same five survivors, and the bench on the final netlists
-from four starts (24 of 24). The other checks do not read the bench and were not run again.
+from four starts (24 of 24). The other checks do not read the bench and were not run again. After this run the chain trace was also made to fail
+when spare flops carry logic outside the chains in a number other than the caller allows (the ECO's new registers);
+the scan shift and the ECO own checks of all four layouts were run again with it and passed.
 
 What was not run
 ----------------
