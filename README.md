@@ -22,8 +22,10 @@ below come from commit 9ed3688, built and judged by `make signoff RECORD=1` (rec
 described in `runs/release_1_2_1_3.rst`): release 1.2 of both revisions from a clean flow folder, ECO 1 on each
 (release 1.3), the sign-off command on all four levels and the own checks on all four layouts. `make views` and
 `make check-views` ran on both 1.3 layouts. Later commits change documents and records, drop committed compiled
-Python files, let CI install `patch`, and add one case to the bench patch of ECO 1, whose function checks were run
-again on the recorded ECO layouts and passed (`runs/release_1_2_1_3.rst`). Releases 1.0 and 1.1 stay buildable
+Python files, let CI install `patch`, add one case to the bench patch of ECO 1 and point the patched copy's bench at
+its own cases, and make the chain trace fail on spare flops put to use beyond the ECO's new registers; the function
+checks of both ECO levels and the scan checks of all four layouts were run again and passed
+(`runs/release_1_2_1_3.rst`). Releases 1.0 and 1.1 stay buildable
 from commits c569ee9 and 27df37d. The RTL in `rtl/` is frozen at commit 0c75829; release 1.3 is that RTL with the
 patch `eco/line_gap/10_rtl.patch`.
 
