@@ -110,7 +110,7 @@ the RTL, and runs the early sign-off on the placed design. For ECO 1 it builds t
 self-test, its bench through the sign-off command (`signoff run signoff/mce_eco1.toml --only lock,design,bench`) and
 the four-state reset of its RTL. The narrowed revision's placement is built in CI too, since the base revision takes
 its scan chains from it, and gets the same placement checks and its own early sign-off run. CI closes with a line
-`N passed, N failed` (14 checks) and took 14 minutes on a clean clone of commit 763f467. `.ci/run` installs what is
+`N passed, N failed` (14 checks) and took 13 minutes on a clean clone of commit 678e414. `.ci/run` installs what is
 missing and calls it.
 
 `make signoff` rebuilds both revisions of release 1.2 from a clean flow folder to GDS, applies ECO 1 to each
