@@ -73,6 +73,11 @@ min = 1000
 figure = "bench_out_pixels_per_kcycle"
 min = 1000
 
+# and across the stripe boundaries of a frame
+[[goal]]
+figure = "bench_in_pixels_per_kcycle_frame"
+min = 1000
+
 # Outline at RTL freeze: 40% starting utilization of the frozen netlist at 1.6:1 (2288.5 x 1432.6 um);
 # the narrowed revision lies inside it
 [[goal]]
