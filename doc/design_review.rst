@@ -112,9 +112,9 @@ Second review of the plan
      - The 14 flush line-times after every stripe cost 1.4% of the frame time at H = 1024 and halve the input rate
        at H = 16, which the in-stripe throughput figure does not show.
      - moderate
-     - None yet: stripes do not overlap. The workload run also reports throughput across stripe boundaries.
-       Overlapping the next stripe with the flush is open.
-     - ``workload`` (both figures).
+     - Release 2.0: the stripes of a frame run back to back as one schedule, and only the frame's last stripe has a
+       flush (plan, section Schedule). ``STRIPES`` gives the stripes of a frame.
+     - ``workload`` (the in-frame figure, a goal of the limits), ``frame_stripes``.
    * - SR-4
      - The plan both latched the height at each stripe start and applied it at the next frame start.
      - moderate
@@ -159,9 +159,10 @@ by a reviewer who had only the requirements and the specification.
    * - SP-4
      - With a source that leaves a gap after every pixel, flushed pixels left up to 127 cycles early.
      - moderate
-     - None yet. The latency is stated for sources that send each line as one burst; replaying the last line's
-       pattern in the flush is open.
-     - ``latency`` (burst lines at a fixed period).
+     - Release 2.0: the flush replays the gaps of the frame's last input line from a replay store of 127 entries
+       (plan, section Frame end and errors), and ``LINE_PATTERN`` reports sources whose pattern changes.
+     - ``latency`` (burst lines at a fixed period, and a gap pattern over two frames sent back to back, every pixel
+       against one figure).
    * - SP-5
      - A ping-pong half that never fills, at the end of a stripe, was never drained, and the flush deadlocked.
      - moderate
@@ -418,3 +419,59 @@ was traced (the narrowed revision's ``[frozen]`` logic check, equivalence, the E
      - The ECO stage takes each new flop's reset from the nearest buffer of the synchronized core reset, found
        from the net that the reference netlist uses, and stops if a new register's reset is anything else.
      - Crossings check of ``mce_eco1`` and ``mce_narrow_eco1``.
+
+Review of stripes back to back and the replayed flush
+-----------------------------------------------------
+
+The schedule of release 2.0 was reviewed by a reviewer who had the requirements, the plan and the 1.x specification,
+and worked it through stripe and frame boundaries, the frame store, the status bits and the budgets. The segment
+lengths were worked again while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - H = 32, burst lines, a pause of 1,000 cycles between stripes 0 and 1: output lines 18 to 31 of stripe 0 are
+       made in stripe 1's first line-times and leave 1,000 cycles late with no status bit set. A flush of its own
+       after a time-out would keep the latency but make the frame-store order depend on the source's timing.
+     - serious
+     - The order stays a function of ``HEIGHT`` and ``STRIPES``. The latency is stated for sources that keep one
+       line period and gap pattern through a frame, and ``LINE_PATTERN`` (``STATUS`` bit 5) is set when a line
+       starts off its period, its gaps differ from the line before, or a gap exceeds the replay store.
+     - ``line_pattern`` (a pause between stripes sets the bit, output correct); ``latency``.
+   * - RB-2
+     - H = 32: the mark of stripe 1 comes after 1,296 of stripe 0's 1,344 words, with 192 L1 priors of stripe 0
+       still to come, so the 1.x prior rules hold the mark and set ``PRIOR_SHORT`` at every boundary.
+     - serious
+     - The prefetch counts each segment from ``STRIPES`` and its number and hands the words after a mark to the old
+       stripe's tail and the new stripe by the slot schedule. The review gave the marks as 42 H - 48 words apart
+       inside a frame and 42 H in the last stripe; that holds for frames of two stripes. Counted over the slots,
+       a later segment also holds the previous stripe's last three L1 rows, so the segments are 42 H - 48 words
+       after the first mark, 42 H after each later one and 42 H + 48 after the last, and the specification gives
+       those.
+     - ``prior_cases`` (frames of several stripes with a correct store and with a stripe cut short).
+   * - RB-3
+     - A frame's last stripe followed at once by the next frame: up to four pixels are accepted into the input
+       buffer during the 14 flush line-times and leave about 28 P after acceptance instead of 14 P.
+     - serious
+     - From the frame's last pixel, ``pix_in_ready`` stays low until the flush has ended.
+     - ``latency`` (two frames back to back, every pixel against one figure).
+   * - RB-4
+     - Under the 1.3 rule, stripe 1 opens only after stripe 0's last flush step, at the end of stripe 1's line 13,
+       so a pause in stripe 1's line 5 leaves ``LINE_GAP`` clear.
+     - moderate
+     - ``LINE_GAP`` is judged at the port: the stripe whose pixels the port takes counts as open from the third
+       cycle after its first pixel, and only the frame's last stripe has a flush.
+     - ``line_gap`` (a pause in an early line of a frame's second stripe).
+   * - RB-5
+     - Frame A of 4 stripes and frame B of 8, same height: B reads A's store, its stripe 4 expects a mark where A's
+       last stripe had no tail, and B's stripe-3 L1 tail loses priors or takes A's.
+     - moderate
+     - A frame reads priors only after a whole frame of the same ``HEIGHT`` and ``STRIPES``.
+     - ``prior_cases`` (``STRIPES`` changed between frames).

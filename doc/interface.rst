@@ -85,13 +85,24 @@ Pixel streams
      - east
      - The sink takes the word in a cycle where valid and ready are both high.
 
-A stripe is 128 columns by H lines, sent line by line, each line from column 0 to 127. H and the filter mode are
-the values of ``HEIGHT`` and ``CONTROL`` in the cycle in which the block accepts the frame's first pixel at its
-port. A write that the core performs in an earlier cycle applies to that frame, one in the same cycle or later to
-the next frame. Software that waits for the write's response before it lets the frame start is always in time. The first pixel of a stripe carries bit 15. The first
-pixel of a frame's first stripe carries bits 15 and 14. Bit 14 without bit 15 is ignored. A stripe ends by count,
-after 128 x H pixels. The output stripe has the same size, and its first pixel carries bit 15, and bit 14 as well if
-its input stripe carried it.
+A frame is sent as S stripes of 128 columns by H lines, one stripe after the other, each line by line and each line
+from column 0 to 127. H, S and the filter mode are the values of ``HEIGHT``, ``STRIPES`` and ``CONTROL`` in the cycle
+in which the block accepts the frame's first pixel at its port. A write that the core performs in an earlier cycle
+applies to that frame, one in the same cycle or later to the next frame. Software that waits for the write's response
+before it lets the frame start is always in time. The first pixel of a stripe carries bit 15. The first pixel of a
+frame's first stripe carries bits 15 and 14. Bit 14 without bit 15 is ignored. A stripe ends by count, after 128 x H
+pixels, and a frame after its S-th stripe. The output stripe has the same size, and its first pixel carries bit 15,
+and bit 14 as well if its input stripe carried it.
+
+The stripes of a frame run back to back as one schedule. The first pixel of stripe s + 1 is taken in the position
+that line H of stripe s would take in a taller stripe, and the last 14 output lines of stripe s are made while the
+first 14 lines of stripe s + 1 are taken. Only the frame's last stripe is followed by 14 line-times without input
+(the flush), which bring out its last 14 output lines. The flush replays the timing of the frame's last input line:
+a flush line-time starts one measured line period after the previous line-time started, and within it the step for
+column c comes as many cycles after the step for column c - 1 as the source left between pixels c - 1 and c of that
+line (section Line pattern). From the frame's last pixel on, ``pix_in_ready`` stays low until the flush has ended, so
+no pixel waits in the input buffer across a flush and the next frame's first pixel is taken into the pipeline as soon
+as it is accepted.
 
 Input cases:
 
@@ -100,36 +111,42 @@ Input cases:
 
    * - Case
      - Outcome
-   * - A pixel without bit 15 while no stripe is open
-     - Taken and dropped. ``STATUS.OUTSIDE_STRIPE`` is set.
+   * - A pixel without bit 15 while no stripe is open, or after the last pixel of a stripe
+     - Taken and dropped. ``STATUS.OUTSIDE_STRIPE`` is set. A frame with stripes still to come waits for the next
+       stripe start, and the previous stripe's last output lines wait with it.
+   * - A pixel with bit 15 but not bit 14 after the last pixel of a stripe that is not the frame's last
+     - Starts the frame's next stripe, back to back.
+   * - A pixel with bit 15 but not bit 14 after the frame's last stripe, or before the first frame start after a
+       core reset
+     - Taken and dropped with the rest of its stripe, as pixels outside a stripe. ``STATUS.OUTSIDE_STRIPE``.
    * - A pixel with bit 15 inside an open stripe (a misplaced stripe start)
-     - Held at the input. ``STATUS.EARLY_STRIPE`` is set. The block takes no further pixel until the open stripe
-       has been completed with zero pixels and flushed. The held pixel then starts a new stripe.
+     - Held at the input. ``STATUS.EARLY_STRIPE`` and ``STATUS.LINE_PATTERN`` are set. The block completes the open
+       stripe with zero pixels, paced like flush steps from the current column on, and then treats the held pixel
+       as the pixel after the stripe's last one (the cases above and below).
+   * - A pixel with bits 15 and 14 before the frame's last stripe has ended, at a stripe boundary or misplaced
+     - Ends the frame early. The open stripe is completed if needed and flushed like a last stripe, and the pixel
+       then starts a new frame. The next frame reads no priors, because the frame store holds a short frame.
    * - A stripe whose first pixel lacks bit 15 (a missing flag)
      - Each of its pixels is taken and dropped as above, until a pixel with bit 15 arrives.
-   * - ``HEIGHT`` or ``CONTROL`` written during a frame
+   * - ``HEIGHT``, ``STRIPES`` or ``CONTROL`` written during a frame
      - The running frame keeps the values latched at its first pixel. The new values apply from the next frame
        start.
-   * - A stripe start without bit 14 after a core reset
-     - Dropped with the rest of its stripe, as pixels outside a stripe, until a frame start arrives.
-
-After the last pixel of a stripe, the block runs 14 more line-times without input (the flush) to bring out the
-stripe's last 14 output lines. A flush line-time starts one measured line period after the previous line-time
-started, where the period is the number of cycles between the first pixels of the stripe's last two input lines, and
-its 128 steps then run back to back. The block takes no pixel of the next stripe into the pipeline until the flush
-has ended, although up to four pixels may be accepted into the input buffer.
 
 Latency. The pipeline advances in steps: a step takes one input position and gives one output position. Output pixel
-(line n, column c) of a stripe is produced by the step that takes input position (line n + 14, column c), flush
-positions included, and leaves a fixed number of cycles later when the output is ready. For a source that sends
-each line of a stripe as one burst of 128 pixels, with the same period P from line to line, an output and a
-write-back that are always ready and a prior stream that keeps up, each output pixel therefore leaves exactly 14 P
-plus a fixed number of cycles after its input pixel. A source that leaves gaps inside a line keeps a fixed offset
-between output and input line starts, but pixels of flushed lines then leave up to P - 128 cycles early, because
-flush steps run back to back.
+(line n, column c) of a stripe is produced by the step that takes input position (line n + 14, column c) of the
+frame's schedule, which is a pixel of the same stripe for n < H - 14, a pixel of the next stripe (line n + 14 - H)
+or a flush step otherwise, and leaves a fixed number of cycles later when the output is ready. For a source that
+keeps one line period P and one pattern of gaps inside its lines through a whole frame, the first line of each
+stripe starting one period after the last line of the stripe before, with an output and a write-back that are always
+ready and a prior stream that keeps up, each output pixel therefore leaves exactly 14 P plus a fixed number of cycles
+after its input pixel, in frames sent back to back as well. Sources that break this rule set ``STATUS.LINE_PATTERN``.
+A pause between two stripes of a frame delays the earlier stripe's last 14 output lines by the pause, and a frame
+that stops after a stripe that is not its last keeps that stripe's last 14 lines in the block until the next frame
+start ends the frame.
 
-Throughput. Within a stripe, with every stream ready and the prior stream keeping up, the block takes one pixel and
-gives one pixel every cycle.
+Throughput. With every stream ready and the prior stream keeping up, the block takes one pixel and gives one pixel
+every cycle over a whole frame, stripe boundaries included. Only the flush after a frame's last stripe takes no
+input.
 
 Frame store streams
 -------------------
@@ -192,22 +209,28 @@ Frame store streams
      - east
      - The frame store takes the word when valid and ready are both high.
 
-Every stripe of a frame with the temporal filter on produces 168 x H filtered coefficients, 42 x H words, in the
-frame-store order of the specification (section Schedule). The order needs no addresses. The frame store outside is
-expected to keep, for each frame written back, its words, marks and tag, and to offer the frames on the prior
-stream in the order in which they were written, each from its ``wb_frame`` word on. It may offer a frame's words
-as soon as they have been written, and may drop the rest of an older frame once a newer one has started. When a
+Every stripe of a frame with the temporal filter on produces 168 x H filtered coefficients, 42 x H words, and the
+frame's words go out in the frame-store order of the specification (section Coefficient slots and frame-store
+order), which is the order of a single stripe of S x H lines: the last three level-1 rows of each stripe come
+between the first level-0 rows of the next. ``wb_first`` marks the word that holds a stripe's first coefficient
+(level 0, row 0, columns 0 to 3), and ``wb_frame`` the frame's first word. From the frame's first mark to the second
+there are 42 x H - 48 words, from each later mark to the next 42 x H, and from the last mark to the frame's end
+42 x H + 48 (42 x H in a frame of one stripe). The order needs no addresses. The frame store outside is expected to
+keep each frame written back as one stream, with its words, marks and tag, and to offer the frames on the prior
+stream in the order in which they were written, each from its ``wb_frame`` word on. It may offer a frame's words as
+soon as they have been written, and may drop the rest of an older frame once a newer one has started. When a
 ``wb_frame`` word carries tag 0, the block has been reset, and the store drops every frame still queued for
-reading. A frame with the filter off writes nothing back and
-reads nothing.
+reading. A frame with the filter off writes nothing back and reads nothing.
 
 The block reads priors only in a frame that continues a written-back one: the filter is on in this frame and was on
-in the previous frame, the height is the same, and no core reset came in between. Such a frame starts with its
-first prior word marked ``prior_frame`` and tagged with the previous frame's tag. In every other frame with the
-filter on, each coefficient is taken as it is (no prior) and the block writes back normally. In every frame, a
-``prior_frame`` word whose tag is that of the running frame, and that arrives after the running frame's first
-write-back word was taken, is the start of the next frame's priors: it is held at the input until the next frame
-start. Every other word that the block does not expect is discarded.
+in the previous frame, the previous frame ran all its stripes, ``HEIGHT`` and ``STRIPES`` are the same, and no core
+reset came in between. Such a frame starts with its first prior word marked ``prior_frame`` and tagged with the
+previous frame's tag, and expects ``prior_first`` on the word that begins each later stripe, exactly as many words
+after the previous mark as the write-back put between them. The words from one mark up to the next are called a
+segment below. In every other frame with the filter on, each coefficient is taken as it is (no prior) and the
+block writes back normally. In every frame, a ``prior_frame`` word whose tag is that of the running frame, and that
+arrives after the running frame's first write-back word was taken, is the start of the next frame's priors: it is
+held at the input until the next frame start. Every other word that the block does not expect is discarded.
 
 Prior cases:
 
@@ -219,18 +242,18 @@ Prior cases:
    * - The frame's first prior word lacks ``prior_frame``, or carries another tag (an older frame)
      - Words are discarded until a ``prior_frame`` word with the expected tag arrives. The pipeline waits.
        ``STATUS.PRIOR_DISCARDED``.
-   * - A later stripe's first prior word lacks ``prior_first``
-     - The stripe runs without priors. Words are discarded up to the next marked word, which is held for the next
-       stripe. ``STATUS.PRIOR_DISCARDED``.
-   * - A marked word arrives before the stripe's priors are complete (the stored stripe was shorter)
-     - The marked word is held. The priors taken so far are used, and the rest of the stripe runs without priors.
-       ``STATUS.PRIOR_SHORT``. The held word starts the next stripe's priors if it carries only ``prior_first``.
-   * - A ``prior_frame`` word where a later stripe of the frame starts (the stored frame had fewer stripes)
+   * - The word where a later stripe's mark is due lacks ``prior_first``
+     - The segment runs without priors. Words are discarded up to the next marked word, which is held for the next
+       segment. ``STATUS.PRIOR_DISCARDED``.
+   * - A marked word arrives before the segment is complete (the stored stripe was shorter)
+     - The marked word is held. The priors taken so far are used, and the rest of the segment runs without priors.
+       ``STATUS.PRIOR_SHORT``. The held word starts the next segment's priors if it carries only ``prior_first``.
+   * - A ``prior_frame`` word where a later stripe's mark is due (the stored frame had fewer stripes)
      - If it carries the running frame's tag it is held, otherwise it is discarded. The rest of the frame runs
        without priors. ``STATUS.PRIOR_SHORT``.
-   * - The frame has fewer stripes than the stored one
-     - At the next frame start the rest of the stored frame is discarded up to its ``prior_frame`` word, as in the
-       first case.
+   * - A frame ended early by a frame start
+     - Its open stripe becomes its last, and that stripe's last three level-1 rows, which the stored frame keeps in
+       the next segment, run without priors. The rest of the stored frame is discarded at the next frame start.
    * - The frame store never offers the expected frame mark
      - The pipeline waits for it. The frame store must offer every frame written back, in order.
    * - The prior stream is slower than the pipeline
@@ -345,11 +368,18 @@ that needs an exact boundary changes a table while no frame is running.
        reads back as stored. Latched at each frame start.
    * - 0x0003
      - ``STATUS``
-     - 4:0
+     - 5:0
      - 0
      - Sticky events, each cleared by writing 1 to it: bit 0 ``EARLY_STRIPE``, bit 1 ``OUTSIDE_STRIPE``, bit 2
-       ``PRIOR_DISCARDED``, bit 3 ``PRIOR_SHORT``, bit 4 ``LINE_GAP`` (release 1.3 on, read as 0 before). An event
-       in the cycle of the clearing write sets the bit again.
+       ``PRIOR_DISCARDED``, bit 3 ``PRIOR_SHORT``, bit 4 ``LINE_GAP`` (release 1.3 on), bit 5 ``LINE_PATTERN``
+       (release 2.0 on). Bits not yet implemented in a release read as 0. An event in the cycle of the clearing
+       write sets the bit again.
+   * - 0x0004
+     - ``STRIPES``
+     - 6:0
+     - 1
+     - Stripes in a frame, S. A written value is clamped to 1 to 64 and reads back as stored. Latched at each frame
+       start. Release 2.0 on; before it the address has no register.
    * - 0x0100 + 0x100 b + i
      - ``NOISE[b][i]``
      - 8:0
@@ -385,23 +415,17 @@ that needs an exact boundary changes a table while no frame is running.
 Line gaps
 ---------
 
-The latency is fixed only for a source that sends each line of a stripe as one burst. From release 1.3,
-``STATUS.LINE_GAP`` tells software that the source paused inside a line. It is set in every cycle in which all of
-the following hold:
+``STATUS.LINE_GAP`` tells software that the source paused inside a line. From release 2.0 it is judged at the port
+alone. It is set in every cycle in which all of the following hold:
 
 * ``pix_in_ready`` is high and ``pix_in_valid`` is low.
-* A stripe is open and the input unit is in one of its data line-times, so neither in its flush nor completing the
-  stripe with zero pixels after a misplaced stripe start.
-* Counting the pixels accepted at the port since the open stripe's first pixel, whatever their flags, the count is
-  not a multiple of 128 and is below 128 x H.
+* A stripe is open at the port. It opens with the acceptance of a pixel that starts a stripe by the input cases
+  above (a stripe start that will be dropped opens none), counts as open from the third cycle after that
+  acceptance, and closes once 128 x H pixels have been accepted into it, or when the next stripe opens.
+* The number of pixels accepted into the stripe, its first included, is not a multiple of 128.
 
-A stripe counts as open from the third cycle after the cycle in which its first pixel is accepted, or from the
-second cycle after the previous stripe's last flush step if that is later, until its own flush ends. Each pixel
-without a stripe flag that waits in the input buffer ahead of the stripe's first pixel delays the opening by one
-more cycle. A pixel with a misplaced stripe flag is counted as a pixel of the open stripe's line until it reaches
-the head of the input buffer, so a pause just after it is flagged. The flag reaches the
-register two cycles after the cycle of the gap. Writing 1 to bit 4 clears it, and a core reset clears it. A ring
-reset leaves it as it is.
+The flag reaches the register two cycles after the cycle of the gap. Writing 1 to bit 4 clears it, and a core reset
+clears it. A ring reset leaves it as it is.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +436,69 @@ reset leaves it as it is.
      - Clear.
    * - A burst source while the output, the write-back or the prior stream stalls the block
      - Clear. ``pix_in_ready`` falls when the input buffer is full, and the source keeps its pixel offered.
-   * - A pause of one cycle or more between two pixels of the same data line while ``pix_in_ready`` is high
+   * - A pause of one cycle or more between two pixels of the same line while ``pix_in_ready`` is high, in any
+       stripe of a frame, the first lines of a later stripe included
      - Set.
+   * - A pause in the first two cycles after a stripe's first pixel
+     - Not seen. A pause that lasts longer is seen from the third cycle.
    * - A misplaced stripe start from a burst source
      - Clear. The held pixel and up to three more wait in the buffer with ``pix_in_ready`` low until the open stripe
-       has been flushed.
-   * - Pixels dropped outside a stripe (a missing stripe flag, or a stripe start without bit 14 after a core reset)
+       has been completed.
+   * - Pixels dropped outside a stripe (a missing stripe flag, a stripe start after the frame's last stripe, or a
+       stripe start without bit 14 after a core reset)
      - Clear, because no stripe is open.
-   * - Cycles of a pause before the stripe counts as open: the first two cycles after its first pixel, or while
-       the previous stripe's flush runs
-     - Not seen. A pause that lasts longer is seen from the first cycle in which the stripe counts as open.
    * - A pause that reaches the register in the cycle of a write that clears bit 4
      - Set again.
    * - A core reset
      - Clear. The flag counts again from the next frame start, since stripes before it are dropped.
+
+Line pattern
+------------
+
+The latency is fixed for a source that keeps one line period and one pattern of gaps through a frame. From release
+2.0, ``STATUS.LINE_PATTERN`` tells software that a source broke that rule. For each line of a stripe the block
+measures, at the port:
+
+* the gap before pixel c (c from 1 to 127): the cycles with ``pix_in_ready`` high and ``pix_in_valid`` low since
+  pixel c - 1 of the line was accepted;
+* the line's period: the cycles with ``pix_in_ready`` high from the cycle that accepts the line's first pixel up to
+  the cycle that accepts the first pixel of the frame's next line, which may be line 0 of the next stripe.
+
+Cycles with ``pix_in_ready`` low count in neither, so stalls of the block change neither figure. The gaps of the
+line being taken are kept in a replay store of 127 entries of 4 bits, which also paces the flush (section Pixel
+streams). The flag is set, two cycles after the cycle that accepts the pixel concerned, when:
+
+* a pixel of the frame's second or a later line has a gap other than the gap before the same column in the frame's
+  line before it,
+* a gap is longer than 15 cycles, the most that an entry holds (the flush then replays it as 15),
+* the first pixel of the frame's third or a later line ends a period other than the period of the line before, or
+* a misplaced stripe start is accepted (section Pixel streams).
+
+Lines are compared only within a frame, across its stripe boundaries. A line ended early by a misplaced stripe start
+is not compared with the next. Writing 1 to bit 5 clears the flag, and a core reset clears it. A ring reset leaves it
+as it is. Until the frame's second line has started, flush and filler steps run back to back within a
+line-time, and their line-times start 128 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Burst lines with the same period through the frame, stripes back to back, frames with any pause between
+       them
+     - Clear.
+   * - The same pattern of gaps in every line of a frame, with the same period
+     - Clear, although ``LINE_GAP`` is set.
+   * - A burst source while the output, the write-back or the prior stream stalls the block
+     - Clear.
+   * - A pause between two stripes of a frame, or between two lines, longer than between the other lines
+     - Set by the first pixel after the pause, unless that pixel starts one of the frame's first two lines.
+   * - Two lines of a frame whose gaps differ
+     - Set.
+   * - A gap longer than 15 cycles
+     - Set.
+   * - A misplaced stripe start
+     - Set, together with ``EARLY_STRIPE``.
 
 Scan
 ----

@@ -151,9 +151,13 @@ Schedule
 
 A line-time is the 128 steps in which one input line is taken. Line-times of a stripe are numbered t = 0 to H + 13
 from its first pixel, and step j = 0 to 127 within a line-time takes input column j. The step index of a stripe is
-S = 128 t + j. Input pixel (n, c) is taken at S = 128 n + c. The line-times H to H + 13 are the flush.
+S = 128 t + j. Input pixel (n, c) is taken at S = 128 n + c.
 
-Each level's vertical filters need lines that arrive later, which fixes when each row can be formed:
+The stripes of a frame run back to back as one schedule. Stripe s + 1 takes its first pixel in stripe s's
+line-time H, so stripe s's line-times H to H + 13 are stripe s + 1's line-times 0 to 13, and a frame of S stripes
+runs S H + 14 line-times. We number them T = s H + t across the frame. Only the frame's last stripe has line-times H
+to H + 13 of its own, the flush, in which no pixel is taken. Each level's vertical filters need lines that arrive
+later, which fixes when each row can be formed:
 
 - G1 row k is complete in line-time 2k + 2, when input line 2k + 2 arrives.
 - The level-1 vertical reduce runs one line-time late, in the odd line-time, so G2 row r is complete in line-time
@@ -168,6 +172,19 @@ Each level's vertical filters need lines that arrive later, which fixes when eac
 So every pixel has the same latency of D = 14 line-times, against the limit of 28 stripe lines. Output pixel (n, c)
 is produced at step S = 128 (n + 14) + c.
 
+Every engine works at a fixed lag in line-times, the same in every stripe, and each access stream of the memory map
+below runs for a range of line-times a <= t <= H + b with b < a. In a line-time t < 14 of stripe s + 1 the stream
+therefore serves stripe s + 1 if t >= a, or stripe s (as its line-time H + t) if t <= b, and never both. The L0
+engine, for example, ends stripe s in its line-time H + 3 and starts stripe s + 1 in H + 4, the L1 engine ends in
+H + 9 and starts in H + 11, and the output ends in H + 13 and starts in H + 14. Each unit keeps the row and stripe
+position of the data at its own lag.
+
+Rows of a level are placed in memory slots by their row number counted across the frame (s H + n for level 0,
+s H / 2 + k for level 1, s H / 4 + r for level 2), which is the row number that a single stripe of S H lines would
+give them. The new stripe's first rows therefore take the slots in which a taller stripe would keep its next rows,
+and the mirrored rows of the old stripe's bottom are older rows that the window still holds. No macro holds more
+words or takes more accesses a cycle than within a stripe.
+
 Three levels are the only depth that meets both the latency limit and the memory list. Four levels need 28 line-times
 of filter support alone. Two levels form L0 and rebuild it in the same line-time, and leave two alignment macros
 without work. The RTL keeps ``LEVELS`` as a parameter, and only 3 is built.
@@ -175,39 +192,51 @@ without work. The RTL keeps ``LEVELS`` as a parameter, and only 3 is built.
 Coefficient slots and frame-store order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each coefficient has a slot, the step index at which it is due:
+Each coefficient has a slot, the step index at which it is due, counted from the frame's first step:
 
-| L0 row n, column c: 128 (n + 4) + c
-| L1 row k, column c: 128 (2k + 11) + 2c + 1
-| G2 row r, column c: 128 (4r + 7) + 4c + 3
+| L0 row n, column c: 128 (s H + n + 4) + c
+| L1 row k, column c: 128 (s H + 2k + 11) + 2c + 1
+| G2 row r, column c: 128 (s H + 4r + 7) + 4c + 3
 
-Every coefficient reaches its band's filter a fixed number of steps (``FILTER_LAG``, the same for all bands) after
-its slot. The frame-store order of a stripe is the order of the slots, and at one slot L0 comes before L1 and L1
-before G2. The write-back packs the filtered coefficients in that order, four to a word, and the prior stream must
-give them back in the same order. A stripe has 168 H coefficients, 42 H words, and its first word holds L0 row 0
-columns 0 to 3.
+for stripe s of the frame. Every coefficient reaches its band's filter a fixed number of steps (``FILTER_LAG``, the
+same for all bands) after its slot. The frame-store order of a frame is the order of the slots, and at one slot L0
+comes before L1 and L1 before G2. It is the order of a single stripe of S H lines, so the last three L1 rows of
+stripe s (line-times H + 5, H + 7 and H + 9) come between the first L0 rows of stripe s + 1. The write-back packs the
+filtered coefficients in that order, four to a word, and the prior stream must give them back in the same order. A
+stripe has 168 H coefficients, 42 H words.
+
+Stripe s has 168 H - 192 coefficients with slots before stripe s + 1's first slot, a multiple of 4, so every stripe's
+first coefficient (L0 row 0, column 0) starts a word, and that word carries the stripe mark. The words from one mark
+to the next, a segment, number 42 H - 48 after the frame's first mark and 42 H after each later mark but the last,
+since each later segment also holds the previous stripe's last three L1 rows. The last segment, from the last mark
+to the frame's end, has 42 H + 48 words, or 42 H in a frame of one stripe.
 
 Peak demand is 1.75 coefficients a step, in the line-times in which all three bands have a row, and the average
 is 1.3125.
 
-Stripe end and errors
-~~~~~~~~~~~~~~~~~~~~~
+Frame end and errors
+~~~~~~~~~~~~~~~~~~~~
 
-After a core reset the input unit drops pixels until a frame start, so every stripe runs with the height and mode
-latched at its frame's first pixel. After the last input line the input unit issues the 14 flush line-times with no
-data. Each level's vertical filters
-mirror their own stored lines at the stripe bottom by addressing, as at the top, and rows past a level's last row
-are neither filtered nor written back. A flush line-time starts one measured input line period after the previous
-line-time started (the cycles between the first pixels of lines H - 2 and H - 1), so the last lines keep the same
-offset in time as the rest. Its steps then run back to back.
+After a core reset the input unit drops pixels until a frame start, so every stripe runs with the height, stripe
+count and mode latched at its frame's first pixel. After the frame's last input line the input unit issues the 14
+flush line-times with no data. Each level's vertical filters mirror their own stored lines at every stripe's bottom
+by addressing, as at the top, and rows past a level's last row are neither filtered nor written back.
 
-A misplaced stripe start ends the open stripe early: the input unit completes the stripe with zero pixels (filler
-steps, paced as flush steps from the current line on, with the line period measured so far, or 128 cycles if fewer
-than two lines have arrived), then flushes it, and the held pixel starts the next stripe. The stripe's coefficients
-are written back in full, so the frame store stays in step.
+The flush replays the timing of the frame's last input line, so that the frame's last 14 output lines keep the same
+offset in time from their input lines as every other line. A flush line-time starts one measured input line period
+after the previous line-time started (the cycles between the column-0 steps of the frame's last two input lines),
+and its step for column c comes once as many cycles without a step have passed since the step for column c - 1 as
+the source left between pixels c - 1 and c of the frame's last line, read from the replay store (section Input
+pacing). From the frame's last pixel until the flush has ended the input port takes nothing, so the next frame's
+first pixel never waits in the input buffer across a flush.
 
-Stripes do not overlap: the next stripe's first pixel is taken into the pipeline only after the flush has ended. This costs 14
-line-times per stripe, 1.4% at H = 1024, and is listed as open in Design review of babahoyo-mce.
+A misplaced stripe start ends the open stripe's input early: the input unit completes the stripe with zero pixels
+(filler steps, paced by the replay store from the current column on), and the held pixel then counts as the pixel
+after the stripe's last. A stripe start without bit 14 after a stripe that is not the frame's last starts the next
+stripe back to back. A frame start before the frame's last stripe has ended ends the frame early: the open stripe
+is completed if needed and flushed like a last stripe, and the next frame reads no priors. Any other pixel after a
+stripe's last one is dropped (``OUTSIDE_STRIPE``), and a frame with stripes to come waits for its next stripe start.
+A stripe's coefficients are written back in full in every case, so the frame store stays in step.
 
 Frame store
 -----------
@@ -219,22 +248,24 @@ words at up to one 64-bit word every two cycles, writes them as 32-bit words int
 frame-store order.
 
 Each frame written back carries a four-bit tag: 0 for the first frame after a core reset, then 1 to 15 in turn. A frame
-reads priors only if it continues a written-back frame: the filter was on in the previous frame, the height is the
-same and no core reset came in between. The prefetch then expects ``prior_frame`` with the previous frame's tag on
-the frame's first word, and ``prior_first`` on the first word of each later stripe. Otherwise the frame runs without
-priors. In every frame, a ``prior_frame`` word that carries the running frame's own tag, and arrives after the
-frame's own first write-back word was taken, is the next frame's first prior word, and it waits at the input for
-the next frame start. Every other word that is not expected is
-discarded. The tag keeps an older frame, still queued in a slow frame store or left over from before a reset, from
-being taken for the previous one.
+reads priors only if it continues a written-back frame: the filter was on in the previous frame, that frame ran all
+its stripes, the height and the stripe count are the same and no core reset came in between. The prefetch then
+expects ``prior_frame`` with the previous frame's tag on the frame's first word, and ``prior_first`` on the first
+word of each later segment, exactly 42 H - 48 words after the first mark and 42 H after each later one. It counts the
+words of each segment from ``STRIPES`` and the segment's number, hands the words after a mark to the drain, and the
+drain gives each coefficient to the old stripe's tail or the new stripe by the slot schedule. Otherwise the frame
+runs without priors. In every frame, a ``prior_frame`` word that carries the running frame's own tag, and arrives
+after the frame's own first write-back word was taken, is the next frame's first prior word, and it waits at the
+input for the next frame start. Every other word that is not expected is discarded. The tag keeps an older frame,
+still queued in a slow frame store or left over from before a reset, from being taken for the previous one.
 
 The fill enters a half only when that half is empty, and writes one 32-bit word a cycle at most. The drain reads
 either half in any cycle in which that half is not being written, so the words of a half that is still filling,
-such as the last words of a stripe (a stripe has 84 H 32-bit words), are drained without waiting for it to fill.
+such as the last words of a segment, are drained without waiting for it to fill.
 Each macro still takes one access a cycle. The cases of words out of step are listed in
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
-for good while the frame store offers every frame that was written back, and every stripe either uses exactly its
-own priors or runs from some coefficient on without priors, unless the frame store loses words inside a stripe,
+for good while the frame store offers every frame that was written back, and every segment either uses exactly its
+own priors or runs from some coefficient on without priors, unless the frame store loses words inside a segment,
 which no mark can show.
 
 A ping-pong half fills at one 32-bit word (two coefficients) a cycle, 1.52 times the average demand. A half can drain
@@ -257,8 +288,8 @@ to idle, answers an access in progress with ``CORE_RESET``, and answers every ne
 core has left reset and its acknowledge is low. A ring reset seen in the core domain returns the acknowledge to idle.
 An access cut by either reset is never replayed.
 
-The registers and tables live in ``mce_config`` in the core domain. ``CONTROL`` and ``HEIGHT`` are latched by the
-input unit at each frame start and travel with the stripe. Gain and noise tables, thresholds and shifts are read
+The registers and tables live in ``mce_config`` in the core domain. ``CONTROL``, ``HEIGHT`` and ``STRIPES`` are
+latched by the input unit at each frame start and travel with the stripe. Gain and noise tables, thresholds and shifts are read
 directly by the units that use them, so a write applies from the next lookup.
 
 Memories
@@ -333,7 +364,9 @@ can then be used from step S + 3 until the step at which the next read into the 
 Back-to-back reads on one port therefore survive a stall. Writes are issued in step cycles only.
 
 A word holds two samples: the even column in bits 15:0 and the odd column in bits 31:16. Samples of 14 bits
-(G0, h0, G1, h1, G2) are zero-extended to 16 bits. Line slots are the line number modulo the slot count.
+(G0, h0, G1, h1, G2) are zero-extended to 16 bits. Line slots are the line number, counted across the frame
+(section Schedule), modulo the slot count. The line-times in the tables are those of the stripe whose lines the
+stream serves, so a stream whose range reaches past H also runs in the first line-times of the next stripe.
 
 DLB (u_decompose.u_dlb, 512 x 32)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -494,8 +527,9 @@ H - 1. Port 0 takes at most 80 accesses and port 1 at most 96 in a line-time.
 Band timing
 ~~~~~~~~~~~
 
-With FILTER_LAG = 20, the decomposition presents L0 line n column c for step 128 (n + 4) + c + 20, L1 line k column
-c for step 128 (2k + 11) + 2c + 21, and G2 line r column c for step 128 (4r + 7) + 4c + 23. The gained bands
+With FILTER_LAG = 20, the decomposition presents L0 line n column c for stripe step 128 (n + 4) + c + 20, L1 line k
+column c for step 128 (2k + 11) + 2c + 21, and G2 line r column c for step 128 (4r + 7) + 4c + 23, each counted from
+the first step of the coefficient's own stripe. The gained bands
 arrive TEMPORAL_LAG + GAIN_LAG = 10 steps later. Output pixel (n, c) is presented to the output unit for step
 128 (n + 14) + c.
 
@@ -503,21 +537,34 @@ Input pacing
 ~~~~~~~~~~~~
 
 - The input buffer holds four pixels after the pin register. pix_in_ready is high for the next cycle when the
-  words held after this cycle, plus one if ready is high now, are at most three.
-- A pixel with bit 15 while no stripe is open opens a stripe in one cycle without being taken; the step at
-  line-time 0, column 0 then takes it. If it also has bit 14, the stripe takes the HEIGHT and CONTROL.FILTER_ON
-  values that were captured with the pixel when the port accepted it. Until the first frame start after a core
-  reset, a pixel with bit 15 but not bit 14 is dropped instead, as in the next case.
-- A pixel without bit 15 while no stripe is open is taken and dropped, one a cycle.
+  words held after this cycle, plus one if ready is high now, are at most three, and the port is not holding
+  after a frame's last pixel.
+- The port keeps its own count of the pixels accepted into the open stripe, the stripe's number in the frame and
+  the latched H and S, and applies the input cases of the interface to each accepted pixel as the input unit will
+  when the pixel reaches the head of the buffer. When the pixel that it accepts is the frame's last, ready goes low
+  in the next cycle, and it rises again in the cycle after the last flush step. The count also judges
+  ``LINE_GAP``, the gaps and periods of ``LINE_PATTERN``, and writes the replay store.
+- The replay store holds 127 gaps of 4 bits, entry c written when the port accepts pixel c of a line. It is not
+  reset: until the frame's second line has started its entries are not read.
+- A pixel with bits 15 and 14 while no stripe is open opens a frame in one cycle without being taken; the step at
+  line-time 0, column 0 then takes it, with the HEIGHT, STRIPES and CONTROL.FILTER_ON values that were captured
+  with the pixel when the port accepted it. Every other pixel while no stripe is open is taken and dropped, one a
+  cycle.
+- After the last step of a stripe's last data line, a stripe that is not the frame's last waits at line-time H,
+  column 0 for the head of the buffer: a stripe start without bit 14 opens the next stripe there (t returns to 0
+  and the old stripe's tail runs on beside it), a frame start makes the open stripe the last and starts its
+  flush, and any other pixel is dropped. The frame's last stripe goes straight on into its flush.
 - The line period is counted in cycles from the step at column 0 of one line-time to the step at column 0 of the
-  next, and is measured at every input line from line 1 on. A 16-bit counter saturates.
+  next, and is measured at every input line of the frame from its second line on, across stripe boundaries too.
+  A 16-bit counter saturates.
 - A flush or filler line-time may start (its column 0 step) once the cycles since the previous line-time started
-  reach the last measured period, or 128 if no period has been measured in the stripe. Its other steps run back
-  to back.
+  reach the last measured period, or 128 if none has been measured in the frame. Its step for column c may come
+  once the cycles without a step since the step for column c - 1 reach entry c of the replay store, or at once
+  before the frame's second line has started.
 - A pixel with bit 15 at an input position other than line 0 column 0 stops the stripe's input. The rest of the
-  current line-time runs back to back with zero pixels, later line-times are paced as flush line-times, and the
-  held pixel opens the next stripe after the last flush step.
-- input_ok is registered and computed from the position and the buffer after the current cycle.
+  stripe runs as filler steps, and the held pixel is then judged as the pixel after the stripe's last.
+- input_ok is registered and computed from the position, the pacing counters and the buffer after the current
+  cycle.
 
 Clocks, resets and modes
 ------------------------
@@ -740,3 +787,25 @@ connected on unused spares. New flops take their clock from the nearest ungated 
 the synchronized core reset. Each ECO has its own sign-off configuration per revision with the same limits, a
 ``[frozen]`` table that keeps the base layers, placement, ports, pins and outline of the released layout, and goals
 of zero cells added, removed, moved and resized. ECO 1 (release 1.3) adds ``STATUS`` bit 4, ``LINE_GAP``.
+
+Release 2.0
+-----------
+
+Releases 1.0 to 1.3 meet two of the specification's targets only in part. Throughput was one pixel a cycle inside a
+stripe, but every stripe was followed by a flush of 14 line-times that the next stripe did not overlap, so the input
+took 695 pixels per kilocycle across stripe boundaries at H = 32 (Design review of babahoyo-mce, SR-3). The latency
+was one figure for every pixel only for sources that send each line as one burst, because flush steps ran back to
+back (SP-4). Release 2.0 changes the RTL for both, after freeze, as a new all-layer release of both revisions:
+
+- The stripes of a frame run back to back as one schedule (section Schedule), and only the frame's last stripe is
+  flushed. ``STRIPES`` gives the number of stripes in a frame.
+- The frame-store order is that of the frame's slots, with the segment lengths of section Coefficient slots and
+  frame-store order, and a frame reads priors only after a whole frame of the same height and stripe count.
+- The flush and filler steps replay the gaps of the frame's last input line from a replay store, and the port holds
+  off the next frame until the flush has ended.
+- ``LINE_GAP`` (ECO 1 of release 1.3) is part of the RTL, judged at the port, and ``LINE_PATTERN`` reports the
+  sources for which the latency is not one figure.
+
+The output values of every pixel and coefficient are those of 1.x. What changes at the ports is timing, the
+frame-store word order over a frame, ``STRIPES`` and ``STATUS`` bits 4 and 5. Release 1.3 stays buildable from its
+commit, with ECO 1's levels.
