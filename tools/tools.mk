@@ -16,7 +16,3 @@ tool-versions:
 .PHONY: tool-versions
 
 include tools/eqcheck.mk
-
-# METAL-ONLY CHANGES
-# The logic difference is mapped onto the spare masters by synthesis with every other cell marked dont_use.
-ECO_MAP_RUN = $(SYNTH_TOOL) tools/eco_map.tcl
