@@ -153,8 +153,7 @@ equivalence: $(EQUIVALENCE_JOB)
 	$(EQUIVALENCE_RUN)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final eco1 narrow equivalence)
-	rm -rf $(ECO1)
+	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final narrow equivalence)
 
 .PHONY: all macro-views views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
@@ -320,20 +319,18 @@ check-ir: $(LAYOUT)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tc
 .PHONY: check-ir
 
 # SIGN-OFF
-# From a clean flow folder both revisions of release 1.2 are built to GDS, ECO 1 is applied to each, the feed
-# points are regenerated (the files are committed, so a change shows in git), and the sign-off command runs on all
-# four levels side by side. The project's own checks then run on the four layouts whatever the command's verdicts,
-# and the target fails at the end if the command failed on any level.
+# From a clean flow folder both revisions are built to GDS, the feed points are regenerated (the files are
+# committed, so a change shows in git), and the sign-off command runs on both levels side by side. The project's
+# own checks then run on both layouts whatever the command's verdicts, and the target fails at the end if the
+# command failed on either level.
 OWN_CHECKS := check-floorplan scan-checks check-power-sources check-ir clocks
-LEVELS := base:mce narrow:mce_narrow base_eco1:mce_eco1 narrow_eco1:mce_narrow_eco1
+LEVELS := base:mce narrow:mce_narrow
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
 	@mkdir -p build/signoff
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	$(MAKE) narrow
-	$(MAKE) eco1
-	$(MAKE) eco1 VARIANT=narrow
 	$(MAKE) power-sources
 	$(MAKE) power-sources VARIANT=narrow
 	@for level in $(LEVELS); do \
@@ -349,99 +346,11 @@ signoff:
 	$(MAKE) own-checks
 	$(MAKE) own-checks VARIANT=narrow
 	$(MAKE) compare-pins
-	$(MAKE) eco1-own-checks
-	$(MAKE) eco1-own-checks VARIANT=narrow
-	$(MAKE) compare-pins PINS_BASE=$(FLOW)/eco1/final/mce.def PINS_NARROW=$(FLOW)/narrow/eco1/final/mce.def
-	@test "$$(cat build/signoff/status)" = "0 0 0 0" || { echo "the sign-off command failed on a level"; exit 1; }
-
-# The ECO layouts keep the placement, so the floorplan check is not repeated. The chains are traced and shifted in
-# the ECO layout's netlist, which may hold as many unscanned spare flops as the ECO has new registers, and the
-# four-state reset runs on the patched RTL and on that netlist.
-eco1-own-checks:
-	$(MAKE) check-power-sources check-ir clocks LAYOUT=$(ECO1_STAGE) IR_POWER=build/signoff/$(VARIANT)_eco1/power/instances.tsv
-	$(MAKE) scan-checks SCAN_NETLIST=$(ECO1_STAGE)/final/mce.v SCAN_DIR=$(ECO1_STAGE)/scan \
-		SCAN_UNSCANNED=$$(python3 -c 'import json,sys; print(len(json.load(open(sys.argv[1]))["new_registers"]))' \
-		$(ECO1_PATCH)/patch.json) \
-		RESET_NETLIST=$(ECO1_STAGE)/final/mce.v RESET_DIR=$(ECO1_STAGE)/reset RESET_RTL_DIR=$(ECO1_SOURCE)/rtl
-.PHONY: eco1-own-checks
+	@test "$$(cat build/signoff/status)" = "0 0" || { echo "the sign-off command failed on a level"; exit 1; }
 
 own-checks: $(OWN_CHECKS)
 
 .PHONY: cts route eco final gds signoff own-checks
-
-# ECO 1 SOURCE
-# The frozen RTL, model, testbench and cases stay as they are. ECO 1 is a set of patches in eco/line_gap, applied to
-# a copy, with a design description of its own whose paths point into the copy. The patched model writes the
-# copy's cases.
-ECO1 := build/eco1
-ECO1_SOURCE := $(ECO1)/source
-ECO1_PATCHES := $(sort $(wildcard eco/line_gap/*.patch))
-ECO1_DESIGN := $(ECO1)/design.json
-STAMP_SOURCES_eco1_source = $(RTL_FILES) $(wildcard tb/*.sv model/*.py) $(shell find tests -type f | sort) \
-	$(DESIGN) $(ECO1_PATCHES) scripts/eco_design
-eco1-source: $(ECO1_DESIGN)
-$(ECO1_DESIGN): $(call stamp,eco1_source)
-	rm -rf $(ECO1_SOURCE)
-	mkdir -p $(ECO1_SOURCE)
-	cp -r rtl tb model tests $(DESIGN) $(ECO1_SOURCE)/
-	rm -rf $(ECO1_SOURCE)/model/__pycache__
-	for patch in $(ECO1_PATCHES); do patch -s -d $(ECO1_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 $(ECO1_SOURCE)/model/make_cases.py > $(ECO1)/cases.log
-	python3 scripts/eco_design $(ECO1_SOURCE) $(ECO1_SOURCE)/$(notdir $(DESIGN)) > $@
-.PHONY: eco1-source
-
-# The patched RTL synthesized as the 1.2 netlist was: the reference netlist of ECO 1, and its sign-off files.synth.
-ECO1_SYNTH := $(ECO1)/synth
-STAMP_SOURCES_eco1_synth = tools/synth.tcl $(CONSTRAINTS)
-eco1-synth: $(ECO1_SYNTH)/mce.v
-$(ECO1_SYNTH)/mce.v: $(ECO1_DESIGN) $(call stamp,eco1_synth) $(MACRO_LIBS) $(MACRO_LEFS)
-	@mkdir -p $(@D)
-	RTL_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))" \
-		SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "" $(@D)/area.rpt
-.PHONY: eco1-synth
-
-# ECO 1 ON THE SPARE CELLS
-# The difference between the final netlist of release 1.2 and the reference netlist is found between nets that
-# exist in both, mapped onto the spare masters alone, and carried by unused spares of the final database. Both
-# netlists are read into JSON by Yosys with the cells' functions from the slow Liberty.
-ECO1_STAGE := $(STAGES)/eco1
-ECO1_PATCH := $(ECO1_STAGE)/patch
-# The spares a21oi_1, o21ai_1, xor2_1 and nor2_2 take at most 45 to 86 fF at ss, 200 to 400 um of wire, less than
-# the nets between clusters need, so the mapping uses the masters that take 0.18 pF or more.
-ECO_MASTERS := $(foreach cell,nand2_2 inv_2 and2_2 or2_2 mux2_2 buf_4,sky130_fd_sc_hd__$(cell))
-eco1: $(ECO1_STAGE)/final/mce.gds
-$(ECO1_PATCH)/patch.v $(ECO1_PATCH)/patch.json &: $(STAGES)/final/mce.v $(ECO1_SYNTH)/mce.v flow/eco_difference.py
-	@mkdir -p $(@D)
-	for side in layout:$(STAGES)/final/mce.v reference:$(ECO1_SYNTH)/mce.v; do \
-		yosys -q -l $(@D)/$${side%%:*}.log -p "read_liberty -ignore_miss_func $(SLOW_LIB); read_liberty -lib $(MACRO_LIBS); \
-			read_verilog $${side#*:}; hierarchy -top mce; write_json $(@D)/$${side%%:*}.json" || exit 1; \
-	done
-	python3 flow/eco_difference.py $(SLOW_LIB) $(@D)/layout.json $(@D)/reference.json $(@D)/patch.v $(@D)/patch.json \
-		| tee $(@D)/difference.log
-# The list of masters is kept in a file that changes only with its content, so that a new list maps again.
-$(ECO1_PATCH)/masters.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(ECO_MASTERS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO1_PATCH)/mapped.v: $(ECO1_PATCH)/patch.v $(ECO1_PATCH)/masters.txt tools/eco_map.tcl
-	ECO_MASTERS="$(ECO_MASTERS)" ECO_PATCH=$< ECO_MAPPED=$@ $(ECO_MAP_RUN) > $(@D)/map.log 2>&1 \
-		|| { tail -20 $(@D)/map.log; exit 1; }
-	@grep -h -A14 "^=== eco_patch" $(@D)/map.log
-$(ECO1_PATCH)/plan.tcl: $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/patch.json flow/eco_plan.py
-	python3 flow/eco_plan.py $(ECO1_PATCH)/mapped.v $(ECO1_PATCH)/patch.json $@
-STAMP_SOURCES_eco1 = $(SETUP) $(CORNERS) flow/eco_spares.tcl flow/contacts.tcl
-$(ECO1_STAGE)/final/mce.odb: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-$(ECO1_STAGE)/final/mce.odb: $(STAGES)/final/mce.odb $(ECO1_PATCH)/plan.tcl $(call stamp,eco1) $(CELL_CONTACTS)
-	@mkdir -p $(@D)
-	ECO_STAGE=$(ECO1_STAGE) ECO_PLAN=$(ECO1_PATCH)/plan.tcl $(PNR_RUN) -log $(@D)/eco.log flow/eco_spares.tcl \
-		> /dev/null 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	@grep -h "^FLOW " $(@D)/eco.log
-$(ECO1_STAGE)/final/mce.gds: $(ECO1_STAGE)/final/mce.odb $(call stamp,gds)
-	$(PYTHON) flow/stream.py $(ECO1_STAGE)/final/mce.def $@ mce $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS) \
-		> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
-	@tail -1 $(@D)/stream.log
-.PHONY: eco1
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final
