@@ -2,6 +2,7 @@
 module mce
   import mce_pkg::BANDS, mce_pkg::SEGMENTS, mce_pkg::WEIGHT_BITS, mce_pkg::SLOPE_BITS, mce_pkg::INTERCEPT_BITS;
   import mce_pkg::SHIFT_BITS, mce_pkg::HEIGHT_BITS, mce_pkg::LINE_TIME_BITS, mce_pkg::COLUMN_BITS;
+  import mce_pkg::STRIPES_BITS, mce_pkg::FRAME_LINE_BITS;
 #(
   parameter int LEVELS = 3
 ) (
@@ -117,8 +118,11 @@ module mce
   logic                                               event_outside_stripe;
   logic                                               event_prior_discarded;
   logic                                               event_prior_short;
+  logic                                               event_line_gap;
+  logic                                               event_line_pattern;
   logic                                               filter_on_register;
   logic [HEIGHT_BITS-1:0]                             height_register;
+  logic [STRIPES_BITS-1:0]                            stripes_register;
   logic [BANDS-1:0][SEGMENTS-1:0][WEIGHT_BITS-1:0]    noise_table;
   logic [BANDS-1:0][SEGMENTS-1:0][SLOPE_BITS-1:0]     slope_table;
   logic [BANDS-1:0][SEGMENTS-1:0][INTERCEPT_BITS-1:0] intercept_table;
@@ -143,8 +147,11 @@ module mce
     .event_outside_stripe  (event_outside_stripe),
     .event_prior_discarded (event_prior_discarded),
     .event_prior_short     (event_prior_short),
+    .event_line_gap        (event_line_gap),
+    .event_line_pattern    (event_line_pattern),
     .filter_on_register    (filter_on_register),
     .height_register       (height_register),
+    .stripes_register      (stripes_register),
     .noise_table           (noise_table),
     .slope_table           (slope_table),
     .intercept_table       (intercept_table),
@@ -154,12 +161,16 @@ module mce
   );
 
   // INPUT
-  logic [LINE_TIME_BITS-1:0] line_time;
-  logic [COLUMN_BITS-1:0]    column;
-  logic [13:0]               step_pixel;
-  logic [HEIGHT_BITS-1:0]    stripe_height;
-  logic                      stripe_filter_on;
-  logic                      stripe_frame_first;
+  logic [LINE_TIME_BITS-1:0]  line_time;
+  logic [COLUMN_BITS-1:0]     column;
+  logic [FRAME_LINE_BITS-1:0] frame_line;
+  logic                       stripe_tail;
+  logic [13:0]                step_pixel;
+  logic [HEIGHT_BITS-1:0]     stripe_height;
+  logic                       stripe_filter_on;
+  logic                       stripe_frame_first;
+  logic [STRIPES_BITS-1:0]    frame_stripes;
+  logic                       previous_frame_whole;
 
   mce_stream_in u_stream_in (
     .clk                  (clk),
@@ -169,16 +180,24 @@ module mce
     .pix_in_valid         (pix_in_valid),
     .pix_in_ready         (pix_in_ready),
     .height_register      (height_register),
+    .stripes_register     (stripes_register),
     .filter_on_register   (filter_on_register),
+    .scan_en              (scan_en),
     .line_time            (line_time),
     .column               (column),
+    .frame_line           (frame_line),
+    .stripe_tail          (stripe_tail),
     .step_pixel           (step_pixel),
     .stripe_height        (stripe_height),
     .stripe_filter_on     (stripe_filter_on),
     .stripe_frame_first   (stripe_frame_first),
+    .frame_stripes        (frame_stripes),
+    .previous_frame_whole (previous_frame_whole),
     .input_ok             (input_ok),
     .event_early_stripe   (event_early_stripe),
-    .event_outside_stripe (event_outside_stripe)
+    .event_outside_stripe (event_outside_stripe),
+    .event_line_gap       (event_line_gap),
+    .event_line_pattern   (event_line_pattern)
   );
 
   // DECOMPOSITION
@@ -195,6 +214,8 @@ module mce
     .test_mode          (test_mode),
     .line_time          (line_time),
     .column             (column),
+    .frame_line         (frame_line),
+    .stripe_tail        (stripe_tail),
     .step_pixel         (step_pixel),
     .stripe_height      (stripe_height),
     .band_coefficient   (band_coefficient),
@@ -223,6 +244,8 @@ module mce
     .stripe_filter_on      (stripe_filter_on),
     .stripe_frame_first    (stripe_frame_first),
     .stripe_height         (stripe_height),
+    .frame_stripes         (frame_stripes),
+    .previous_frame_whole  (previous_frame_whole),
     .line_time             (line_time),
     .column                (column),
     .writeback_frame_taken (writeback_frame_taken),
@@ -365,6 +388,8 @@ module mce
     .test_mode      (test_mode),
     .step           (step),
     .line_time      (line_time),
+    .frame_line     (frame_line),
+    .stripe_tail    (stripe_tail),
     .column         (column),
     .stripe_height  (stripe_height),
     .level0_gained  (gained[0]),
@@ -384,6 +409,8 @@ module mce
     .test_mode           (test_mode),
     .step                (step),
     .line_time           (line_time),
+    .frame_line          (frame_line),
+    .stripe_tail         (stripe_tail),
     .column              (column),
     .stripe_height       (stripe_height),
     .stripe_frame_first  (stripe_frame_first),

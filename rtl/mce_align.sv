@@ -8,6 +8,8 @@ module mce_align
   input  logic                      test_mode,
   input  logic                      step,
   input  logic [LINE_TIME_BITS-1:0] line_time,
+  input  logic [FRAME_LINE_BITS-1:0] frame_line,
+  input  logic                      stripe_tail,
   input  logic [COLUMN_BITS-1:0]    column,
   input  logic [HEIGHT_BITS-1:0]    stripe_height,
   input  logic [15:0]               level0_gained,
@@ -27,14 +29,14 @@ module mce_align
   logic [6:0]  j;
   logic [11:0] t;
   logic [11:0] height;
-  logic [3:0]  written_row;   // t - 4
-  logic [3:0]  read_row;      // t - 13, the output line of the next line-time
+  logic [3:0]  written_row;   // f - 4
+  logic [3:0]  read_row;      // f - 13, the output line of the next line-time
 
   assign j = column;
   assign t = 12'(line_time);
   assign height = 12'(stripe_height);
-  assign written_row = t[3:0] - 4'd4;
-  assign read_row = t[3:0] - 4'd13;
+  assign written_row = frame_line - 4'd4;
+  assign read_row = frame_line - 4'd13;
 
   // ROW LATCHES
   logic       write_active;
@@ -48,10 +50,10 @@ module mce_align
       read_active <= 1'b0;
     end else begin
       if (j == 7'd30) begin
-        write_active <= t >= 12'd4 && t <= height + 12'd3;
+        write_active <= t >= 12'd4 && t <= height + 12'd3 || stripe_tail && t <= 12'd3;
       end
       if (j == 7'd123) begin
-        read_active <= t >= 12'd13 && t <= height + 12'd12;
+        read_active <= t >= 12'd13 && t <= height + 12'd12 || stripe_tail && t <= 12'd12;
       end
     end
   end

@@ -22,10 +22,13 @@ module mce_config
   input  logic                                                  event_outside_stripe,
   input  logic                                                  event_prior_discarded,
   input  logic                                                  event_prior_short,
+  input  logic                                                  event_line_gap,
+  input  logic                                                  event_line_pattern,
 
   // REGISTERS AND TABLES
   output logic                                                  filter_on_register,
   output logic [HEIGHT_BITS-1:0]                                height_register,
+  output logic [STRIPES_BITS-1:0]                               stripes_register,
   output logic [BANDS-1:0][SEGMENTS-1:0][WEIGHT_BITS-1:0]       noise_table,
   output logic [BANDS-1:0][SEGMENTS-1:0][SLOPE_BITS-1:0]        slope_table,
   output logic [BANDS-1:0][SEGMENTS-1:0][INTERCEPT_BITS-1:0]    intercept_table,
@@ -91,15 +94,16 @@ module mce_config
   assign system_page = access_address[15:8] == 8'h00;
   assign group = access_address[7:4];
   assign entry = access_address[3:0];
-  assign system_entry = group == 4'h0 && entry < 4'd4;
+  assign system_entry = group == 4'h0 && entry < 4'd5;
 
   for (genvar band = 0; band < BANDS; band++) begin : g_page
     assign band_page[band] = access_address[15:8] == 8'(band + 1);
   end
 
   // WRITE VALUES
-  logic [WEIGHT_BITS-1:0] noise_value;
-  logic [HEIGHT_BITS-1:0] height_value;
+  logic [WEIGHT_BITS-1:0]  noise_value;
+  logic [HEIGHT_BITS-1:0]  height_value;
+  logic [STRIPES_BITS-1:0] stripes_value;
 
   assign noise_value = (access_write_data > 16'd256) ? 9'd256 : access_write_data[WEIGHT_BITS-1:0];
 
@@ -113,19 +117,33 @@ module mce_config
     end
   end
 
+  // Only bits 6:0 of STRIPES are written; the clamp applies to them.
+  always_comb begin
+    if (access_write_data[STRIPES_BITS-1:0] > STRIPES_BITS'(MAX_STRIPES)) begin
+      stripes_value = STRIPES_BITS'(MAX_STRIPES);
+    end else if (access_write_data[STRIPES_BITS-1:0] == '0) begin
+      stripes_value = STRIPES_BITS'(1);
+    end else begin
+      stripes_value = access_write_data[STRIPES_BITS-1:0];
+    end
+  end
+
   // SYSTEM REGISTERS
   logic       control_write;
   logic       height_write;
+  logic       stripes_write;
   logic       status_clear_write;
-  logic [3:0] status_register;
-  logic [3:0] status_events;
-  logic [3:0] status_clear;
+  logic [5:0] status_register;
+  logic [5:0] status_events;
+  logic [5:0] status_clear;
   logic       control_clock;
   logic       height_clock;
+  logic       stripes_clock;
 
   assign control_write = perform_write & system_page & group == 4'h0 & entry == 4'd1;
   assign height_write = perform_write & system_page & group == 4'h0 & entry == 4'd2;
   assign status_clear_write = perform_write & system_page & group == 4'h0 & entry == 4'd3;
+  assign stripes_write = perform_write & system_page & group == 4'h0 & entry == 4'd4;
 
   mce_clock_gate u_control_gate (
     .clk         (clk),
@@ -157,13 +175,29 @@ module mce_config
     end
   end
 
+  mce_clock_gate u_stripes_gate (
+    .clk         (clk),
+    .enable      (stripes_write),
+    .test_enable (scan_en),
+    .gated_clk   (stripes_clock)
+  );
+
+  always_ff @(posedge stripes_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      stripes_register <= STRIPES_BITS'(1);
+    end else begin
+      stripes_register <= stripes_value;
+    end
+  end
+
   // An event in the cycle of a clearing write sets its bit again.
-  assign status_events = {event_prior_short, event_prior_discarded, event_outside_stripe, event_early_stripe};
-  assign status_clear = status_clear_write ? access_write_data[3:0] : 4'h0;
+  assign status_events = {event_line_pattern, event_line_gap, event_prior_short, event_prior_discarded,
+                          event_outside_stripe, event_early_stripe};
+  assign status_clear = status_clear_write ? access_write_data[5:0] : 6'h00;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      status_register <= 4'h0;
+      status_register <= 6'h00;
     end else begin
       status_register <= (status_register & ~status_clear) | status_events;
     end
@@ -300,11 +334,12 @@ module mce_config
 
     if (system_page && system_entry) begin
       read_found = 1'b1;
-      case (entry[1:0])
-        2'd0: read_value = ID_VALUE;
-        2'd1: read_value = {15'd0, filter_on_register};
-        2'd2: read_value = {5'd0, height_register};
-        default: read_value = {12'd0, status_register};
+      case (entry[2:0])
+        3'd0: read_value = ID_VALUE;
+        3'd1: read_value = {15'd0, filter_on_register};
+        3'd2: read_value = {5'd0, height_register};
+        3'd3: read_value = {10'd0, status_register};
+        default: read_value = {9'd0, stripes_register};
       endcase
     end
 

@@ -9,6 +9,8 @@ module mce_decompose
   input  logic                          step,
   input  logic [LINE_TIME_BITS-1:0]     line_time,
   input  logic [COLUMN_BITS-1:0]        column,
+  input  logic [FRAME_LINE_BITS-1:0]    frame_line,
+  input  logic                          stripe_tail,
   input  logic [13:0]                   step_pixel,
   input  logic [HEIGHT_BITS-1:0]        stripe_height,
   output logic [BANDS-1:0][15:0]        band_coefficient,
@@ -28,13 +30,18 @@ module mce_decompose
   );
 
   // POSITION DECODE
+  // t is the line-time of the newest stripe. While the previous stripe's tail runs (t < 14), a stream whose
+  // range ends at H + b serves that stripe when t <= b. Slots follow the frame's line-time f, whose low bits
+  // count rows across the frame.
   logic [6:0]  j;
   logic [11:0] t;
   logic [11:0] height;
-  logic [3:0]  level0_row;       // t - 4
-  logic [3:1]  level1_row;       // t - 2, halved
-  logic [3:1]  level2_row;       // t - 7, halved
-  logic [3:1]  band1_row;        // t - 11, halved
+  logic [3:0]  f;
+  logic        tail;
+  logic [3:0]  level0_row;       // f - 4
+  logic [3:1]  level1_row;       // f - 2, halved
+  logic [3:1]  level2_row;       // f - 7, halved
+  logic [3:1]  band1_row;        // f - 11, halved
   logic        input_line;
   logic        level1_row_line;
   logic        level2_row_line;
@@ -44,15 +51,17 @@ module mce_decompose
   assign j = column;
   assign t = 12'(line_time);
   assign height = 12'(stripe_height);
-  assign level0_row = t[3:0] - 4'd4;
-  assign level1_row = t[3:1] - 3'd1;
-  assign level2_row = t[3:1] - 3'd3;
-  assign band1_row = t[3:1] - 3'd5;
+  assign f = frame_line;
+  assign tail = stripe_tail;
+  assign level0_row = f - 4'd4;
+  assign level1_row = f[3:1] - 3'd1;
+  assign level2_row = f[3:1] - 3'd3;
+  assign band1_row = f[3:1] - 3'd5;
   assign input_line = t < height;
-  assign level1_row_line = !t[0] && t >= 12'd2 && t <= height;
-  assign level2_row_line = t[1:0] == 2'd3 && t >= 12'd7 && t <= height + 12'd3;
-  assign level0_band_line = t >= 12'd4 && t <= height + 12'd3;
-  assign level1_band_line = t[0] && t >= 12'd11 && t <= height + 12'd9;
+  assign level1_row_line = !t[0] && (t >= 12'd2 && t <= height || tail && t == 12'd0);
+  assign level2_row_line = t[1:0] == 2'd3 && (t >= 12'd7 && t <= height + 12'd3 || tail && t == 12'd3);
+  assign level0_band_line = t >= 12'd4 && t <= height + 12'd3 || tail && t <= 12'd3;
+  assign level1_band_line = t[0] && (t >= 12'd11 && t <= height + 12'd9 || tail && t <= 12'd9);
 
   // INPUT PIXELS
   logic [4:0][13:0] pixel;
@@ -188,18 +197,18 @@ module mce_decompose
 
   always_ff @(posedge step_clk) begin
     if (j == 7'd2) begin
-      al0_write_slot <= t[2:0];
-      g1_read_slot <= t[2:0];
+      al0_write_slot <= f[2:0];
+      g1_read_slot <= f[2:0];
     end
     if (j == 7'd13) begin
       al0_read_slot <= level0_row[2:0];
     end
     if (j == 7'd8) begin
-      h0_write_slot <= t[2:0];
+      h0_write_slot <= f[2:0];
     end
     if (j == 7'd6) begin
       g1_top <= t == 12'd2;
-      g1_bottom <= t == height;
+      g1_bottom <= t == height || tail && t == 12'd0;
     end
     if (j == 7'd11) begin
       al1_write_slot <= level1_row[3:1];
@@ -210,28 +219,30 @@ module mce_decompose
     if (j == 7'd0) begin
       g2_read_slot <= level2_row[3:1];
       g2_top <= t == 12'd7;
-      g2_bottom <= t == height + 12'd3;
+      g2_bottom <= t == height + 12'd3 || tail && t == 12'd3;
     end
     if (j == 7'd7) begin
       g2_write_slot <= level2_row[3:2];
     end
     if (j == 7'd4) begin
       e1_first_slot <= t[0] ? level0_half : level0_half - 3'd1;
-      e1_second_slot <= !t[0] ? level0_half : (t == height + 12'd3) ? level0_half - 3'd1 : level0_half + 3'd1;
+      e1_second_slot <= !t[0] ? level0_half : (t == height + 12'd3 || tail && t == 12'd3) ? level0_half - 3'd1
+                                                                                           : level0_half + 3'd1;
     end
     if (j == 7'd8) begin
       e1_odd <= t[0];
       e1_top <= t == 12'd4;
-      e1_bottom <= t == height + 12'd2;
+      e1_bottom <= t == height + 12'd2 || tail && t == 12'd2;
     end
     if (j == 7'd3) begin
       e2_first_slot <= band1_row[1] ? band1_quarter : band1_quarter - 2'd1;
-      e2_second_slot <= !band1_row[1] ? band1_quarter : (t == height + 12'd9) ? band1_quarter - 2'd1 : band1_quarter + 2'd1;
+      e2_second_slot <= !band1_row[1] ? band1_quarter
+                        : (t == height + 12'd9 || tail && t == 12'd9) ? band1_quarter - 2'd1 : band1_quarter + 2'd1;
     end
     if (j == 7'd7) begin
       e2_odd <= band1_row[1];
       e2_top <= t == 12'd11;
-      e2_bottom <= t == height + 12'd7;
+      e2_bottom <= t == height + 12'd7 || tail && t == 12'd7;
     end
     if (j == 7'd14) begin
       l1_read_slot <= band1_row[3:1];

@@ -9,6 +9,13 @@ package mce_pkg;
   localparam int HEIGHT_BITS = 11;
   localparam int LINE_TIME_BITS = 11;
   localparam int COLUMN_BITS = 7;
+  localparam int MAX_STRIPES = 64;
+  localparam int STRIPES_BITS = 7;      // stripes in a frame, 1 to 64
+  localparam int STRIPE_INDEX_BITS = 6;
+  localparam int FRAME_LINE_BITS = 4;   // frame line-time modulo the deepest slot count
+
+  // REPLAY STORE
+  localparam int GAP_BITS = 4;          // idle cycles before a pixel, 0 to 15
 
   // PIPELINE LAGS IN STEPS
   localparam int FILTER_LAG = 20;       // coefficient slot to temporal filter input

@@ -18,6 +18,8 @@ module mce_prefetch
   input  logic                      stripe_filter_on,
   input  logic                      stripe_frame_first,
   input  logic [HEIGHT_BITS-1:0]    stripe_height,
+  input  logic [STRIPES_BITS-1:0]   frame_stripes,
+  input  logic                      previous_frame_whole,
   input  logic [LINE_TIME_BITS-1:0] line_time,
   input  logic [COLUMN_BITS-1:0]    column,
   input  logic                      writeback_frame_taken,
@@ -30,31 +32,45 @@ module mce_prefetch
 
   typedef enum logic [2:0] {
     FILL_IDLE,                                                         // frame runs without priors
-    FILL_WAIT,                                                         // first word of the current stripe due
+    FILL_WAIT,                                                         // first word of the current segment due
     FILL_CURRENT,
-    FILL_DONE,                                                         // current stripe complete or cut short
-    FILL_AHEAD,                                                        // filling the next stripe
+    FILL_DONE,                                                         // current segment complete or cut short
+    FILL_AHEAD,                                                        // filling the next segment
     FILL_AHEAD_DONE,
-    FILL_SKIP                                                          // current stripe without priors
+    FILL_SKIP                                                          // current segment without priors
   } fill_state_t;
 
   localparam int LINE_WORDS = 42;                                      // 64-bit words of a stripe line
+  localparam int TAIL_WORDS = 48;                                      // words of a stripe's last three L1 rows
+  localparam int WORD_COUNT_BITS = 16;
   localparam int POINTER_BITS = 11;                                    // both halves and a wrap bit
   localparam int UNPACK_DEPTH = 16;
   localparam int UNPACK_BITS = $clog2(UNPACK_DEPTH);
   localparam int BAND_POINTER_BITS = $clog2(BAND_DEPTH);
   localparam int PAIRS = COLUMNS / 2;
 
-  // STRIPE CONTEXT
+  // FRAME AND SEGMENT CONTEXT
+  // A segment is the run of words from one stripe mark to the next. The drain starts a frame's first segment in
+  // the cycle after the frame's first step, and each later one in the cycle after it has drained the last pair of
+  // the one before.
   logic                       first_position;
   logic                       stripe_start;
   logic                       frame_start;
-  logic                       stripe_started;                          // cycle after the stripe's first step
-  logic                       frame_started;
+  logic                       frame_first_position;
+  logic                       frame_started;                           // cycle after the frame's first step
+  logic                       segment_started;                         // cycle after a segment's last pair
+  logic                       segment_begin;
+  logic                       segment_end;
+  logic                       newer_stripe;                            // a stripe opened after the segment's own
   logic                       started_continuing;
   logic                       last_frame_known;
   logic                       last_filter_on;
   logic [HEIGHT_BITS-1:0]     last_height;
+  logic [STRIPES_BITS-1:0]    last_stripes;
+  logic [STRIPE_INDEX_BITS-1:0] fill_segment;                          // segment that the fill counts as current
+  logic [WORD_COUNT_BITS-1:0] stripe_words;                            // 42 H
+  logic [WORD_COUNT_BITS-1:0] next_segment_words;
+  logic [WORD_COUNT_BITS-1:0] first_segment_words;
   logic [LINE_TIME_BITS-1:0]  last_l0_line;                            // H + 3
   logic [LINE_TIME_BITS-1:0]  last_l1_line;                            // H + 9
   logic                       continuing;
@@ -95,14 +111,14 @@ module mce_prefetch
   logic                     current_taken;                             // accepts counted a cycle late
   logic                     ahead_taken;
   logic                     ahead_first_taken;
-  logic [HEIGHT_BITS-1:0]   current_lines;                             // lines of the current stripe still due
-  logic [5:0]               current_word;                              // words taken of the line
-  logic                     current_last;                              // the next word completes the stripe
-  logic [HEIGHT_BITS-1:0]   ahead_lines;
-  logic [5:0]               ahead_word;
+  logic [WORD_COUNT_BITS-1:0] current_left;                            // words of the current segment still due
+  logic                     current_last;                              // the next word completes the segment
+  logic [WORD_COUNT_BITS-1:0] ahead_left;
   logic                     ahead_last;
-  logic                     ahead_handover;                            // next stripe's words become current
+  logic                     ahead_handover;                            // next segment's words become current
   logic                     current_closed;
+  logic                     current_whole;                             // every word of the segment was taken
+  logic                     ahead_whole;
   logic                     flush;
 
   logic [31:0]             stage_data;
@@ -111,7 +127,7 @@ module mce_prefetch
   logic [POINTER_BITS-1:0] reserve_pointer;
   logic [POINTER_BITS-1:0] reserve_pointer_next;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] current_end;                                // end of the current stripe's words
+  logic [POINTER_BITS-1:0] current_end;                                // end of the current segment's words
   logic [POINTER_BITS-1:0] ahead_end;
   logic [1:0]              read_half_next;
   logic                    buffers_empty;
@@ -147,8 +163,10 @@ module mce_prefetch
   logic [2:0]                pair_count;
   logic [LINE_TIME_BITS-1:0] drain_line_next;
   logic                      drain_last_line;
+  logic                      drain_segment_line;                       // the line ends a segment, not the frame
+  logic                      drain_tail;                               // the segment holds the last stripe's tail
   logic                      pair_complete;                            // the unpack buffer holds the whole pair
-  logic                      stripe_drained;                           // every word of the stripe has landed
+  logic                      stripe_drained;                           // every word of the segment has landed
   logic [2:0]                present_count;
   logic                      pair_ready;
   logic                      pair_advance;
@@ -166,42 +184,67 @@ module mce_prefetch
   logic [BANDS-1:0][BAND_POINTER_BITS:0]       band_count;
   logic [BANDS-1:0]                            band_pop;
 
-  // STRIPE AND FRAME STARTS
-  // The fill and drain take a new stripe in the cycle after its first step, from registers, so that the late
-  // step reaches only enables here. Fill decisions wait from the stripe's opening until then.
+  // FRAME STARTS
+  // The fill and drain take a new frame in the cycle after its first step, from registers, so that the late
+  // step reaches only enables here. Fill decisions wait from the frame's opening until then.
   assign first_position = line_time == '0 && column == '0;
   assign stripe_start = step && first_position;
   assign frame_start = stripe_start && stripe_frame_first;
+  assign frame_first_position = first_position && stripe_frame_first;
+  assign segment_begin = frame_started || segment_started;
 
-  // A frame reads priors only when it continues a written-back frame of the same height.
-  assign continuing = stripe_filter_on && last_filter_on && last_frame_known && stripe_height == last_height;
+  // A frame reads priors only when it continues a whole written-back frame of the same height and stripe count.
+  assign continuing = stripe_filter_on && last_filter_on && last_frame_known && previous_frame_whole
+                      && stripe_height == last_height && frame_stripes == last_stripes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_frame_known <= 1'b0;
       last_filter_on <= 1'b0;
       last_height <= '0;
+      last_stripes <= '0;
       running_filter_on <= 1'b0;
-      stripe_started <= 1'b0;
       frame_started <= 1'b0;
+      segment_started <= 1'b0;
       started_continuing <= 1'b0;
+      newer_stripe <= 1'b0;
     end else begin
-      stripe_started <= stripe_start;
       frame_started <= frame_start;
+      segment_started <= segment_end;
       started_continuing <= continuing;
       if (frame_start) begin
         last_frame_known <= 1'b1;
         last_filter_on <= stripe_filter_on;
         last_height <= stripe_height;
+        last_stripes <= frame_stripes;
         running_filter_on <= stripe_filter_on;
+      end
+      if (segment_begin) begin
+        newer_stripe <= 1'b0;
+      end else if (stripe_start) begin
+        newer_stripe <= 1'b1;
       end
     end
   end
 
-  // The height only moves while no stripe runs.
+  // The height and stripe count only move at a frame's opening, long before they are read here.
   always_ff @(posedge clk) begin
     last_l0_line <= LINE_TIME_BITS'(stripe_height) + LINE_TIME_BITS'(3);
     last_l1_line <= LINE_TIME_BITS'(stripe_height) + LINE_TIME_BITS'(9);
+    stripe_words <= WORD_COUNT_BITS'(stripe_height) * WORD_COUNT_BITS'(LINE_WORDS);
+  end
+
+  // SEGMENT LENGTHS
+  // The first segment lacks the previous stripe's tail, and the last one keeps its own.
+  always_comb begin
+    first_segment_words = stripe_words;
+    if (frame_stripes != STRIPES_BITS'(1)) begin
+      first_segment_words = stripe_words - WORD_COUNT_BITS'(TAIL_WORDS);
+    end
+    next_segment_words = stripe_words;
+    if (7'(fill_segment) + 7'd2 == frame_stripes) begin
+      next_segment_words = stripe_words + WORD_COUNT_BITS'(TAIL_WORDS);
+    end
   end
 
   assign filter_on_next = frame_start ? stripe_filter_on : running_filter_on;
@@ -283,7 +326,8 @@ module mce_prefetch
   assign buffers_empty = read_pointer == reserve_pointer;
   assign read_half_next = read_pointer[10:9] + 2'd1;
   assign space_for_word = reserve_pointer[8:0] != 9'd0 || buffers_empty || read_half_next == reserve_pointer[10:9];
-  assign decide = pin_valid && !pin_high_half && !first_position && !stripe_started && !flush && running_filter_on;
+  assign decide = pin_valid && !pin_high_half && !frame_first_position && !segment_end && !segment_begin && !flush
+                  && running_filter_on;
 
   always_comb begin
     accept = 1'b0;
@@ -297,7 +341,7 @@ module mce_prefetch
           discard = !pin_own;
         end
         FILL_WAIT: begin
-          if (stripe_frame_first) begin
+          if (fill_segment == '0) begin
             accept = pin_expected && space_for_word;
             discard = !pin_expected && !pin_own;
             discard_counted = discard;
@@ -315,7 +359,7 @@ module mce_prefetch
           accept = !pin_marked && space_for_word;
           hold_short = pin_marked;
         end
-        // After a complete stripe any other word waits for the next stripe start, which judges it.
+        // After a complete segment any other word waits for the next segment, which judges it.
         FILL_DONE: begin
           accept = pin_first && !pin_frame && space_for_word;
         end
@@ -335,18 +379,18 @@ module mce_prefetch
   assign accept_ahead_first = accept && (fill_state == FILL_DONE || fill_state == FILL_SKIP);
 
   // FILL STATE
-  // A stripe has 42 words for each of its H lines.
-  assign current_last = current_lines == HEIGHT_BITS'(1) && current_word == 6'(LINE_WORDS - 1);
-  assign ahead_last = ahead_lines == HEIGHT_BITS'(1) && ahead_word == 6'(LINE_WORDS - 1);
+  assign current_last = current_left == WORD_COUNT_BITS'(1);
+  assign ahead_last = ahead_left == WORD_COUNT_BITS'(1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_state <= FILL_IDLE;
-      current_lines <= '0;
-      current_word <= '0;
+      fill_segment <= '0;
+      current_left <= '0;
       current_closed <= 1'b1;
-      ahead_lines <= '0;
-      ahead_word <= '0;
+      current_whole <= 1'b0;
+      ahead_whole <= 1'b0;
+      ahead_left <= '0;
       flush <= 1'b0;
       event_prior_discarded <= 1'b0;
       event_prior_short <= 1'b0;
@@ -355,8 +399,10 @@ module mce_prefetch
       event_prior_discarded <= discard_counted;
       event_prior_short <= hold_short;
       if (frame_started) begin
-        current_lines <= stripe_height;
-        current_word <= '0;
+        fill_segment <= '0;
+        current_whole <= 1'b0;
+        ahead_whole <= 1'b0;
+        current_left <= first_segment_words;
         flush <= 1'b1;
         if (started_continuing && (!buffers_empty || stage_valid || pin_high_half)) begin
           event_prior_discarded <= 1'b1;
@@ -368,18 +414,19 @@ module mce_prefetch
           fill_state <= FILL_IDLE;
           current_closed <= 1'b1;
         end
-      end else if (stripe_started) begin
+      end else if (segment_started) begin
+        fill_segment <= fill_segment + 1'b1;
+        current_whole <= fill_state == FILL_AHEAD_DONE && ahead_whole;
+        ahead_whole <= 1'b0;
         case (fill_state)
           FILL_DONE, FILL_SKIP: begin
             fill_state <= FILL_WAIT;
-            current_lines <= stripe_height;
-            current_word <= '0;
+            current_left <= next_segment_words;
             current_closed <= 1'b0;
           end
           FILL_AHEAD: begin
             fill_state <= FILL_CURRENT;
-            current_lines <= ahead_lines;
-            current_word <= ahead_word;
+            current_left <= ahead_left;
             current_closed <= 1'b0;
           end
           FILL_AHEAD_DONE: begin
@@ -388,14 +435,12 @@ module mce_prefetch
           end
           FILL_CURRENT: begin
             fill_state <= FILL_WAIT;
-            current_lines <= stripe_height;
-            current_word <= '0;
+            current_left <= next_segment_words;
             current_closed <= 1'b0;
             flush <= 1'b1;
           end
           FILL_WAIT: begin
-            current_lines <= stripe_height;
-            current_word <= '0;
+            current_left <= next_segment_words;
             current_closed <= 1'b0;
           end
           default: begin
@@ -404,23 +449,12 @@ module mce_prefetch
         endcase
       end else begin
         if (current_taken) begin
-          if (current_word == 6'(LINE_WORDS - 1)) begin
-            current_word <= '0;
-            current_lines <= current_lines - 1'b1;
-          end else begin
-            current_word <= current_word + 1'b1;
-          end
+          current_left <= current_left - 1'b1;
         end
         if (ahead_first_taken) begin
-          ahead_lines <= stripe_height;
-          ahead_word <= 6'd1;
+          ahead_left <= next_segment_words - 1'b1;
         end else if (ahead_taken) begin
-          if (ahead_word == 6'(LINE_WORDS - 1)) begin
-            ahead_word <= '0;
-            ahead_lines <= ahead_lines - 1'b1;
-          end else begin
-            ahead_word <= ahead_word + 1'b1;
-          end
+          ahead_left <= ahead_left - 1'b1;
         end
         case (fill_state)
           FILL_WAIT: begin
@@ -438,6 +472,7 @@ module mce_prefetch
             if (accept) begin
               if (current_last) begin
                 current_closed <= 1'b1;
+                current_whole <= 1'b1;
                 fill_state <= FILL_DONE;
               end
             end else if (hold_short) begin
@@ -453,6 +488,7 @@ module mce_prefetch
           FILL_AHEAD: begin
             if (accept) begin
               if (ahead_last) begin
+                ahead_whole <= 1'b1;
                 fill_state <= FILL_AHEAD_DONE;
               end
             end else if (hold_short) begin
@@ -467,8 +503,8 @@ module mce_prefetch
   end
 
   // The word counts follow the accepts a cycle late. Accepts are at least two cycles apart (the high half takes
-  // the cycle after one), and none comes in a stripe's first step cycle, so every decision and every takeover
-  // in the cycle after that step sees the counts up to date.
+  // the cycle after one), and none comes in a frame's first step cycle or in a segment's last or first cycle, so
+  // every decision and every takeover sees the counts up to date.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_taken <= 1'b0;
@@ -481,7 +517,7 @@ module mce_prefetch
     end
   end
 
-  // Words of the next stripe already taken, handed to the drain when that stripe starts.
+  // Words of the next segment already taken, handed to the drain when that segment starts.
   assign ahead_handover = !frame_started && (fill_state == FILL_AHEAD || fill_state == FILL_AHEAD_DONE);
 
   // PING-PONG WRITES
@@ -496,7 +532,7 @@ module mce_prefetch
 
   assign reserve_pointer_next = reserve_pointer + POINTER_BITS'(2);
 
-  // The drain reads up to current_end, so the next stripe's words stay in the buffers until that stripe starts.
+  // The drain reads up to current_end, so the next segment's words stay in the buffers until that segment starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
@@ -518,7 +554,7 @@ module mce_prefetch
       if (stage_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
-      if (stripe_started) begin
+      if (segment_begin) begin
         current_end <= ahead_handover ? ahead_end : reserve_pointer;
       end else if (accept_current) begin
         current_end <= reserve_pointer_next;
@@ -530,10 +566,17 @@ module mce_prefetch
   end
 
   // READ ISSUE
-  // Only the current stripe's words are read, so the unpack buffer never holds the next stripe's.
+  // Reads stop at the current segment's end, so that the unpack buffer holds no word of the next segment while the
+  // rest of a short segment goes without priors. Once every word of the current segment was taken and the next
+  // stripe has opened, the segment ends exactly at its last word, and reads run on into the next segment: the drain
+  // then starts it without waiting for the read latency, while the filters keep taking coefficients.
+  logic read_ahead;
+
+  assign read_ahead = current_whole && newer_stripe;
   assign read_macro = read_pointer[9];
   assign read_macro_free = !(stage_valid && stage_address[9] == read_macro);
-  assign read_issue = !flush && !stripe_started && read_pointer != write_pointer && read_pointer != current_end
+  assign read_issue = !flush && !segment_begin && read_pointer != write_pointer
+                      && (read_pointer != current_end || read_ahead)
                       && read_macro_free && unpack_credit >= (UNPACK_BITS+1)'(2);
 
   mce_sram_512x32 u_pp0 (
@@ -619,12 +662,16 @@ module mce_prefetch
   end
 
   // DRAIN SEQUENCER
-  // The sequencer walks the stripe's slots two columns at a time in frame-store order, so it can run ahead of
-  // the step after a wait. A pair holds L0 of both columns, then L1 and G2 of the odd column. The unpack buffer
-  // holds only the current stripe's coefficients, so once the stripe is closed and read out, what it holds is
-  // all that is left, and the rest of the stripe goes without priors.
+  // The sequencer walks the segment's slots two columns at a time in frame-store order, so it can run ahead of
+  // the step after a wait. A pair holds L0 of both columns, then L1 and G2 of the odd column. A segment after the
+  // frame's first starts with the previous stripe's last three L1 rows in its line-times 5, 7 and 9. It ends after
+  // line-time H + 3 if a newer stripe has opened by then, or else after H + 9 as the frame's last. The unpack
+  // buffer holds only the current segment's coefficients, so once the segment is closed and read out, what it
+  // holds is all that is left, and the rest of the segment goes without priors.
   assign next_l0 = drain_line < last_l0_line;
-  assign next_l1 = !drain_line[0] && drain_line >= LINE_TIME_BITS'(10) && drain_line < last_l1_line;
+  assign next_l1 = !drain_line[0] && (drain_line >= LINE_TIME_BITS'(10) && drain_line < last_l1_line
+                                      || drain_tail && drain_line >= LINE_TIME_BITS'(4)
+                                         && drain_line <= LINE_TIME_BITS'(8));
   assign next_g2 = drain_line[1:0] == 2'd2 && drain_line >= LINE_TIME_BITS'(6) && drain_line < last_l0_line;
 
   assign pair_g2 = line_g2 && drain_pair[0];
@@ -637,7 +684,7 @@ module mce_prefetch
   assign band_pushes[2] = 2'(pair_g2);
 
   always_comb begin
-    pair_ready = drain_active && !stripe_started && !flush && (pair_complete || current_closed && stripe_drained);
+    pair_ready = drain_active && !segment_begin && !flush && (pair_complete || current_closed && stripe_drained);
     for (int b = 0; b < BANDS; b++) begin
       band_room[b] = (BAND_POINTER_BITS+1)'(BAND_DEPTH) - band_count[b];
       if (band_room[b] < (BAND_POINTER_BITS+1)'(band_pushes[b])) begin
@@ -647,6 +694,8 @@ module mce_prefetch
   end
 
   assign pair_advance = pair_ready;
+  assign segment_end = pair_advance && drain_pair == (COLUMN_BITS-1)'(PAIRS - 1) && drain_last_line
+                       && drain_segment_line;
 
   assign l1_slot = line_l0 ? 3'd2 : 3'd0;
   assign g2_slot = line_l1 ? 3'd3 : 3'd2;
@@ -655,32 +704,37 @@ module mce_prefetch
   assign l1_entry = {present_count > l1_slot, unpack[unpack_read + UNPACK_BITS'(l1_slot)]};
   assign g2_entry = {present_count > g2_slot, unpack[unpack_read + UNPACK_BITS'(g2_slot)]};
 
-  // A line lasts at least 64 cycles, so the next line number and the last-line flag are prepared a cycle late.
+  // A line lasts at least 64 cycles, so the next line number and the last-line flags are prepared a cycle late.
+  // The step has passed the next stripe's opening long before the drain ends line-time H + 3, because the band
+  // FIFOs let the drain run at most two pairs ahead of the filters, which are 20 steps behind the slots.
   always_ff @(posedge clk) begin
     drain_line_next <= drain_line + 1'b1;
-    drain_last_line <= drain_line == last_l1_line;
+    drain_segment_line <= drain_line == last_l0_line && newer_stripe;
+    drain_last_line <= drain_line == last_l1_line || drain_line == last_l0_line && newer_stripe;
   end
 
-  // The drained flag is taken a cycle late. It is cleared whenever the stripe's end moves, by an accept or a
-  // takeover, so it is never set while words of a closed stripe are still to land.
+  // The drained flag is taken a cycle late. It is cleared whenever the segment's end moves, by an accept or a
+  // takeover, so it is never set while words of a closed segment are still to land.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stripe_drained <= 1'b0;
     end else begin
-      stripe_drained <= !stripe_started && !accept_current && read_pointer == current_end && read_pending == '0;
+      stripe_drained <= !segment_begin && !accept_current && read_pointer == current_end && read_pending == '0;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_active <= 1'b0;
+      drain_tail <= 1'b0;
       drain_line <= '0;
       drain_pair <= '0;
       line_l0 <= 1'b0;
       line_l1 <= 1'b0;
       line_g2 <= 1'b0;
-    end else if (stripe_started) begin
+    end else if (segment_begin) begin
       drain_active <= 1'b1;
+      drain_tail <= segment_started;
       drain_line <= LINE_TIME_BITS'(4);
       drain_pair <= '0;
       line_l0 <= 1'b1;

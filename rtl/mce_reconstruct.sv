@@ -8,6 +8,8 @@ module mce_reconstruct
   input  logic                      test_mode,
   input  logic                      step,
   input  logic [LINE_TIME_BITS-1:0] line_time,
+  input  logic [FRAME_LINE_BITS-1:0] frame_line,
+  input  logic                      stripe_tail,
   input  logic [COLUMN_BITS-1:0]    column,
   input  logic [HEIGHT_BITS-1:0]    stripe_height,
   input  logic                      stripe_frame_first,
@@ -34,9 +36,12 @@ module mce_reconstruct
   logic [6:0]  j;
   logic [11:0] t;
   logic [11:0] height;
-  logic [3:1]  band1_row;     // t - 11, halved
-  logic [3:2]  level2_row;    // t - 7, quartered
-  logic [11:0] output_row;    // t - 13, the output line of the next line-time
+  logic [3:1]  band1_row;     // f - 11, halved
+  logic [3:2]  level2_row;    // f - 7, quartered
+  logic        output_top;    // the next line-time makes a stripe's output line 0
+  logic        output_bottom; // the next line-time makes output line H - 2 or H - 1
+  logic        output_odd;    // the next line-time makes an odd output line
+  logic [3:0]  output_frame_row;
   logic [1:0]  output_half;
   logic        level1_band_line;
   logic        level2_row_line;
@@ -46,12 +51,15 @@ module mce_reconstruct
   assign j = column;
   assign t = 12'(line_time);
   assign height = 12'(stripe_height);
-  assign band1_row = t[3:1] - 3'd5;
-  assign level2_row = t[3:2] - 2'd1;
-  assign output_row = t - 12'd13;
-  assign output_half = output_row[2:1];
-  assign level1_band_line = t[0] && t >= 12'd11 && t <= height + 12'd9;
-  assign level2_row_line = t[1:0] == 2'd3 && t >= 12'd7 && t <= height + 12'd3;
+  assign band1_row = frame_line[3:1] - 3'd5;
+  assign level2_row = frame_line[3:2] - 2'd1;
+  assign output_top = t == 12'd13;
+  assign output_bottom = t >= height + 12'd11 || stripe_tail && (t == 12'd11 || t == 12'd12);
+  assign output_odd = !t[0];
+  assign output_frame_row = frame_line - 4'd13;
+  assign output_half = output_frame_row[2:1];
+  assign level1_band_line = t[0] && (t >= 12'd11 && t <= height + 12'd9 || stripe_tail && t <= 12'd9);
+  assign level2_row_line = t[1:0] == 2'd3 && (t >= 12'd7 && t <= height + 12'd3 || stripe_tail && t == 12'd3);
   assign phase = j[1:0];
   assign phase8 = j[2:0];
 
@@ -93,7 +101,7 @@ module mce_reconstruct
         g2_write_active <= level2_row_line;
       end
       if (j == 7'd114) begin
-        out_read_active <= t >= 12'd13 && t <= height + 12'd12;
+        out_read_active <= t >= 12'd13 && t <= height + 12'd12 || stripe_tail && t <= 12'd12;
       end
     end
   end
@@ -101,12 +109,13 @@ module mce_reconstruct
   always_ff @(posedge step_clk) begin
     if (j == 7'd32) begin
       e2_first_slot <= band1_row[1] ? band1_quarter : band1_quarter - 2'd1;
-      e2_second_slot <= !band1_row[1] ? band1_quarter : (t == height + 12'd9) ? band1_quarter - 2'd1 : band1_quarter + 2'd1;
+      e2_second_slot <= !band1_row[1] ? band1_quarter
+                        : (t == height + 12'd9 || stripe_tail && t == 12'd9) ? band1_quarter - 2'd1 : band1_quarter + 2'd1;
     end
     if (j == 7'd37) begin
       e2_odd <= band1_row[1];
       e2_top <= t == 12'd11;
-      e2_bottom <= t == height + 12'd7;
+      e2_bottom <= t == height + 12'd7 || stripe_tail && t == 12'd7;
     end
     if (j == 7'd53) begin
       r1_write_slot <= band1_row[2:1];
@@ -115,13 +124,13 @@ module mce_reconstruct
       g2_write_slot <= level2_row[3:2];
     end
     if (j == 7'd114) begin
-      out_above_slot <= (output_row == 12'd0) ? output_half[1:0] + 2'd1 : output_half[1:0] - 2'd1;
+      out_above_slot <= output_top ? output_half[1:0] + 2'd1 : output_half[1:0] - 2'd1;
       out_middle_slot <= output_half[1:0];
-      out_below_slot <= (output_row + 12'd2 >= height) ? output_half[1:0] - 2'd1 : output_half[1:0] + 2'd1;
-      out_read_odd <= output_row[0];
+      out_below_slot <= output_bottom ? output_half[1:0] - 2'd1 : output_half[1:0] + 2'd1;
+      out_read_odd <= output_odd;
     end
     if (j == 7'd118) begin
-      out_odd <= output_row[0];
+      out_odd <= output_odd;
     end
   end
 
@@ -362,7 +371,8 @@ module mce_reconstruct
   // Written one step ahead, for the position that the next step takes.
   logic next_output_line;
 
-  assign next_output_line = (j == 7'd127) ? (t >= 12'd13 && t <= height + 12'd12) : (t >= 12'd14 && t <= height + 12'd13);
+  assign next_output_line = (j == 7'd127) ? (t >= 12'd13 && t <= height + 12'd12 || stripe_tail && t <= 12'd12)
+                                          : (t >= 12'd14 && t <= height + 12'd13 || stripe_tail && t <= 12'd13);
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
