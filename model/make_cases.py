@@ -6,9 +6,11 @@ Every file holds $readmemh words, one a line, without header:
   meta.hex          32 bit: 0 input words, 1 output words, 2 write-back words, 3 register writes, 4 frames,
                     5 stripe height of the first frame, 6 stripes per frame (0 if frames differ), 7 input words
                     per frame (0 if frames differ), 8 prior source (0 loopback, 1 prior.hex), 9 and 10 prior read
-                    latency before and from frame meta[11], 11 that frame, 12 input line period (0 unthrottled),
-                    13 number of reset events, then six words per event: kind (1 core, 2 ring), input index,
-                    output index and count of the cut stripe, write-back index and count of the cut stripe
+                    latency before and from frame meta[11], 11 that frame, 12 the line period, in cycles with
+                    pix_in_ready high, that the pauses give every line of a case built for the latency check (0 in
+                    the others), 13 number of reset events, then six words per event: kind (1 core, 2 ring), input
+                    index, output index and count of the words that the core reset may lose, write-back index and
+                    count of the same, then the number of lines in pauses.hex
   registers.hex     {frame[7:0], address[15:0], data[15:0]}, frame 0xFF after the last frame
   input.hex         pix_in_data
   output.hex        expected pix_out_data
@@ -17,6 +19,19 @@ Every file holds $readmemh words, one a line, without header:
   ring_traffic.hex  {index[23:0], kind[7:0], status[7:0], address[15:0], data[15:0]}, kind 0 write, 1 read,
                     2 write cut by a ring reset, 3 write cut by a core reset
   prior.hex         {source[25:0], prior_tag[3:0], prior_frame, prior_first, prior_data[63:0]}
+  stripes.hex       {first input index[31:0], input words taken into the stripe[31:0]}, one line per stripe
+  pauses.hex        {index[31:0], cycles[15:0]}, one line per pause: before input word index the source leaves
+                    pix_in_valid low for exactly that many cycles in which pix_in_ready is high (cycles with
+                    pix_in_ready low do not count), then offers the word. Every other word follows the previous
+                    one at once when pix_in_ready allows. No file: every word follows at once.
+
+A ring access of ring_traffic.hex starts once input word index - 1 has been taken and the access before it has
+been answered, while the source runs on. It is performed before 64 more input words are taken and answered before
+128, and one at the index of a pause of 2000 cycles or more falls inside that pause. The source waits before the
+first word of a frame until the accesses before it and that frame's register writes are done, and at a reset event.
+The model refuses a case whose STATUS reads depend on how long those waits last or on when within these bounds an
+access is performed. A core reset may lose the output and write-back words from the first that a step 96 positions
+before the reset makes to the end of the cut frame, since the earlier words have left by then.
 
 Run from anywhere: python3 model/make_cases.py [case ...]
 """
@@ -36,6 +51,7 @@ KIND_CODE = {"write": 0, "read": 1, "cut_ring": 2, "cut_core": 3}
 CONTROL = 0x0001
 HEIGHT = 0x0002
 STATUS = 0x0003
+STRIPES = 0x0004
 
 
 def noise_address(band, segment):
@@ -207,6 +223,8 @@ class Case:
         self.origins = []
         self.resets = []
         self.reset_kinds = []
+        self.pauses = {}
+        self.holds = []
         self.meta = {8: 0, 9: 0, 10: 0, 11: 0, 12: 0}
         self.readback = []
         self.prior_transform = model.identity_transform
@@ -216,7 +234,7 @@ class Case:
     def registers(self, writes):
         """Writes before the next frame's first pixel (registers.hex), leaving out those that change nothing."""
         for address, data in writes:
-            if self.known.read(address) == (model.OK, data & 0xFFFF) and address not in (CONTROL, HEIGHT):
+            if self.known.read(address) == (model.OK, data & 0xFFFF) and address not in (CONTROL, HEIGHT, STRIPES):
                 continue
             self.known.write(address, data)
             self.accesses.append((len(self.words), "write", address, data & 0xFFFF))
@@ -239,6 +257,19 @@ class Case:
         self.words.extend(stripe_words)
         return start
 
+    def pause(self, index, cycles=1):
+        """The source leaves pix_in_valid low for cycles cycles with pix_in_ready high before input word index."""
+        self.pauses[index] = self.pauses.get(index, 0) + cycles
+
+    def line_pauses(self, start, lines, before_line=0, gaps=(), first_line=True):
+        """The same pauses in every line of a stripe: before_line cycles before each line, and (column, cycles)
+        pairs inside it. The stripe's first line gets its pause before it only if first_line."""
+        for line in range(lines):
+            if before_line and (line or first_line):
+                self.pause(start + line * model.COLUMNS, before_line)
+            for column, cycles in gaps:
+                self.pause(start + line * model.COLUMNS + column, cycles)
+
     def loose_words(self, count):
         self.words.extend(int(v) for v in self.rng.integers(0, model.PIXEL_MAX + 1, size=count))
 
@@ -249,6 +280,7 @@ class Case:
 
     def ring_reset(self, index):
         self.reset_kinds.append((2, index))
+        self.holds.append(index)
 
     def finish(self, writes_after=()):
         for address, data in writes_after:
@@ -280,6 +312,11 @@ def write_case(case, result):
     writeback = result["writeback"]
     assert case.frame_starts == [f.start_index for f in frames], "%s: frame starts disagree" % case.name
 
+    # The bench writes a frame's registers once the frames before it have left, which a frame whose start ends the
+    # previous frame, or its last stripe, never lets happen.
+    ending = {following.start_index for frame, following in zip(frames, frames[1:])
+              if frame.ended_early or (frame.stripes[-1].early and frame.end_index == following.start_index)}
+
     # registers.hex and ring_traffic.hex
     registers = []
     traffic = []
@@ -290,6 +327,8 @@ def write_case(case, result):
                 frame = 0xFF
             else:
                 assert index in frame_start_indices, "register writes belong at a frame start"
+                assert index not in ending, "%s: register writes at word %d, a frame start that ends the frame " \
+                                            "before it" % (case.name, index)
                 frame = frame_of(case.frame_starts, index)
             assert response[0] == model.OK, (case.name, hex(address))
             registers.append((frame << 32) | (address << 16) | data)
@@ -326,6 +365,7 @@ def write_case(case, result):
     meta.append(len(events))
     for event in events:
         meta.extend(event)
+    meta.append(len(case.pauses))
 
     put("meta.hex", 8, meta)
     put("registers.hex", 10, registers)
@@ -342,6 +382,10 @@ def write_case(case, result):
             status, value = final.read(address)
             lines.append((status << 32) | (address << 16) | value)
         put("readback.hex", 10, lines)
+    put("stripes.hex", 16, [(s.start_index << 32) | len(s.pixels) for f in frames for s in f.stripes])
+    if case.pauses:
+        assert all(0 < cycles < 1 << 16 for cycles in case.pauses.values())
+        put("pauses.hex", 12, [(index << 16) | cycles for index, cycles in sorted(case.pauses.items())])
     if case.meta.get(8):
         assert all(w.source < 1 << 26 for w in result["prior_stream"])
         put("prior.hex", 24, [(w.source << 70) | (w.tag << 66) | (int(w.frame_mark) << 65) | (int(w.first_mark) << 64)
@@ -351,21 +395,19 @@ def write_case(case, result):
 
 def summary(case, result, meta):
     frames = result["frames"]
-    cycles = 0
-    for frame in frames:
-        for stripe in frame.stripes:
-            cycles += (frame.height + model.LINE_DELAY) * model.COLUMNS
+    steps = sum((len(f.stripes) * f.height + model.LINE_DELAY) * model.COLUMNS for f in frames)
     usage = [sorted(i for kind, i in set().union(*[f.used[b] for f in frames]) if kind == "gain")
              for b in range(model.BANDS)]
     segments = " ".join("L0 L1 G2".split()[b] + ":" + ("all" if usage[b] == list(range(16)) else
                                                         ",".join(map(str, usage[b]))) for b in range(model.BANDS))
-    print("%-14s frames %d stripes %d H %s input %d output %d write-back %d registers %d steps %d gain segments %s"
-          % (case.name, len(frames), sum(len(f.stripes) for f in frames),
-             "/".join(sorted({str(f.height) for f in frames})), meta[0], meta[1], meta[2], meta[3], cycles, segments))
+    print("%-14s frames %d stripes %d H %s input %d output %d write-back %d registers %d pauses %d steps %d "
+          "gain segments %s" % (case.name, len(frames), sum(len(f.stripes) for f in frames),
+                                "/".join(sorted({str(f.height) for f in frames}, key=int)), meta[0], meta[1], meta[2],
+                                meta[3], len(case.pauses), steps, segments))
 
 
 def all_registers():
-    addresses = [0x0000, CONTROL, HEIGHT, STATUS]
+    addresses = [0x0000, CONTROL, HEIGHT, STATUS, STRIPES]
     for band in range(model.BANDS):
         addresses += [noise_address(band, 0), noise_address(band, 15), slope_address(band, 0),
                       slope_address(band, 15), intercept_address(band, 0), intercept_address(band, 15),
@@ -376,9 +418,10 @@ def all_registers():
 # CASES
 
 def case_identity():
-    """Filter off and unity gain (reset values), H = 16 then 32: the output equals the input."""
+    """Filter off and unity gain (reset values), frames of two stripes at H = 16 then 32: the output equals the
+    input."""
     case = Case("identity", 101)
-    case.registers([(HEIGHT, 16)])
+    case.registers([(HEIGHT, 16), (STRIPES, 2)])
     case.stripe(random_image(case.rng, 16), frame_first=True)
     case.stripe(extremes_image(case.rng, 16))
     case.registers([(HEIGHT, 32)])
@@ -386,26 +429,33 @@ def case_identity():
     image = ramp_image(32)
     image[16:] = bottom_edge_image(case.rng, 16)
     case.stripe(image)
-    case.readback = [CONTROL, HEIGHT, STATUS]
+    case.readback = [CONTROL, HEIGHT, STATUS, STRIPES]
     return case
 
 
 def case_workload():
-    """Filter on with plausible tables, three frames of three stripes at H = 32, every stream ready."""
+    """Filter on with plausible tables, three frames of three stripes at H = 32 sent back to back, every stream
+    ready. The bench takes the throughput figures from it, over each stripe and over each frame. Each line follows
+    the line before at once, so the line period is 128 cycles, and the bench also holds pix_in_ready high inside
+    every frame and every pixel to one latency, the next stripe's first pixel coming right after the last pixel of
+    the stripe before."""
     case = Case("workload", 202)
-    case.registers([(CONTROL, 1), (HEIGHT, 32)] + realistic_tables())
+    case.registers([(CONTROL, 1), (HEIGHT, 32), (STRIPES, 3)] + realistic_tables())
     for frame in range(3):
         for stripe in range(3):
             case.stripe(workload_image(case.rng, 32, frame, stripe), frame_first=stripe == 0)
-    case.readback = [STATUS, CONTROL, HEIGHT]
+    case.meta[12] = model.COLUMNS
+    case.readback = [STATUS, CONTROL, HEIGHT, STRIPES]
     return case
 
 
 def case_stalls():
     """Four frames of two stripes at H = 16, filter on; the bench stalls all four streams at random, and the prior
-    stream has 200 cycles of read latency in frames 0 and 1 and 600 cycles from frame 2 on."""
+    stream has 200 cycles of read latency in frames 0 and 1 and 600 cycles from frame 2 on. The stripes of a frame
+    run back to back, so the stalls also fall in every overlap of a stripe's last lines with the next stripe's
+    first ones."""
     case = Case("stalls", 303)
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + realistic_tables(1))
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables(1))
     for frame in range(4):
         for stripe in range(2):
             case.stripe(workload_image(case.rng, 16, frame, stripe), frame_first=stripe == 0)
@@ -415,12 +465,12 @@ def case_stalls():
 
 
 def case_gains():
-    """Every band through all 16 gain segments at large gains. Frame 0 reaches them with legal pixels and no priors.
-    Frame 1 takes priors of extreme value from prior.hex, which only a faulty frame store could give, so that the
-    difference saturates and filtered magnitudes exceed 14 bits. Frame 2 is a bright edge at L1 gain 2 and G2 gain
-    1.5, so that the rebuilt level 1 saturates."""
+    """Every band through all 16 gain segments at large gains, frames of two stripes. Frame 0 reaches them with
+    legal pixels and no priors. Frame 1 takes priors of extreme value from prior.hex, which only a faulty frame store
+    could give, so that the difference saturates and filtered magnitudes exceed 14 bits. Frame 2 is a bright edge at
+    L1 gain 2 and G2 gain 1.5, so that the rebuilt level 1 saturates."""
     case = Case("gains", 404)
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + maximum_gain_tables())
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + maximum_gain_tables())
     case.stripe(ramp_with_features_image(16), frame_first=True)
     case.stripe(texture_sweep_image(case.rng, 16))
     case.stripe(texture_sweep_image(case.rng, 16)[::-1], frame_first=True)
@@ -456,33 +506,77 @@ def case_gains():
 
 
 def case_latency():
-    """A source with a fixed line period of 160 cycles, bottom-edge pattern, filter on, two frames of two stripes.
-    The L0 weight of motion segment 3 lies just above THRESHOLD_HIGH, so that the small motion of the quiet field
-    picks its decay shift by that comparison."""
+    """A source with one line period of 160 cycles through the case, bottom-edge pattern, filter on, four frames of
+    two stripes sent back to back, so that the bench can hold every pixel to one latency. Frames 0 and 1 send each
+    line as one burst, 32 cycles after the previous one ended. Frames 2 and 3 pause one cycle after every 8th pixel
+    and 17 cycles before each line. STATUS is read in frame 1 (clear) and after the run (LINE_GAP only). The L0
+    weight of motion segment 3 lies just above THRESHOLD_HIGH, so that the small motion of the quiet field picks its
+    decay shift by that comparison."""
     case = Case("latency", 505)
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + realistic_tables(2) + [(noise_address(0, 3), 184)])
-    for frame in range(2):
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables(2) + [(noise_address(0, 3), 184)])
+    for frame in range(4):
         for stripe in range(2):
-            case.stripe(bottom_edge_image(case.rng, 16), frame_first=stripe == 0)
+            start = case.stripe(bottom_edge_image(case.rng, 16), frame_first=stripe == 0)
+            if frame < 2:
+                case.line_pauses(start, 16, before_line=32, first_line=stripe > 0)
+            else:
+                case.line_pauses(start, 16, before_line=17, gaps=[(column, 1) for column in range(8, 128, 8)],
+                                 first_line=stripe > 0)
+            if frame == 1 and stripe == 1:
+                case.traffic("read", STATUS, index=start + 1500)
     case.meta[12] = 160
     case.readback = [STATUS]
     return case
 
 
+def replay_gaps(rng):
+    """A gap of 1 to 15 cycles, drawn once, before every odd column and none before the even ones."""
+    gaps = [0] * model.COLUMNS
+    for column in range(1, model.COLUMNS, 2):
+        gaps[column] = int(rng.integers(1, model.GAP_ENTRY_MAX + 1))
+    return gaps
+
+
+def case_replay():
+    """Gaps that differ from column to column and are the same in every line, so that a replay store entry written
+    at its neighbour's pixel sets LINE_PATTERN in the next line, and a wrong entry moves the flush steps of its
+    column. Filter on, two frames of two stripes at H = 16 sent back to back, five cycles before each line but the
+    frame's first, so that one line period runs through the case and the bench holds every pixel to one latency,
+    the flushed lines included. STATUS is read in frame 0 and after the run (LINE_GAP set, LINE_PATTERN clear)."""
+    case = Case("replay", 1414)
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables())
+    gaps = replay_gaps(case.rng)
+    for frame in range(2):
+        for stripe in range(2):
+            start = case.stripe(workload_image(case.rng, 16, frame, stripe), frame_first=stripe == 0)
+            case.line_pauses(start, 16, before_line=5, gaps=[(c, g) for c, g in enumerate(gaps) if g],
+                             first_line=stripe > 0)
+            if frame == 0 and stripe == 1:
+                case.traffic("read", STATUS, index=start + 1000)
+    case.meta[12] = model.COLUMNS + 5 + sum(gaps)
+    case.readback = [STATUS]
+    return case
+
+
 def case_core_reset():
-    """Two core resets in mid-traffic. The first cuts frame 0 (tag 0) in its second stripe after three ring writes,
-    once the stripe's output has started, so that words wait in the output buffer; the second cuts frame 3, which continues frame 2, after an even number of ring accesses, with a write cut by it.
-    After each reset ID is read first, and the first pixel offered is a stripe start without frame start, which is
-    dropped with the rest of its partial stripe. The first frame after each reset runs without priors with tag 0 and
-    the next one continues it."""
+    """Three core resets in mid-traffic, in frames of two stripes and one of three. The first cuts frame 0 (tag 0)
+    in its second stripe, just after the overlap with the first, after five ring accesses, once the stripe's output
+    has started, so that words wait in the output buffer; the second cuts frame 3, which continues frame 2, in line 9
+    of its second stripe, while the first stripe's last lines are being made, after an even number of ring accesses
+    and with a write cut by it; the third cuts frame 6 in line 2 of its third stripe, while the second stripe's last
+    L1 rows are still to be written back. After each reset ID is read first, and the first pixel offered is a
+    stripe start without frame start, which is dropped with the rest of its partial stripe. The first frame after
+    each of the first two resets runs without priors with tag 0 and the next one continues it. The registers written
+    after the second reset are written again after the third, and read back after the run."""
     case = Case("core_reset", 606)
-    case.registers([(CONTROL, 1), (HEIGHT, 16), (noise_address(0, 4), 100)])
-    case.stripe(workload_image(case.rng, 16, 0, 0), frame_first=True)
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2), (noise_address(0, 4), 100)])
+    start = case.stripe(workload_image(case.rng, 16, 0, 0), frame_first=True)
+    case.traffic("read", STRIPES, index=start + 100)
     case.words.extend(partial_stripe(workload_image(case.rng, 16, 0, 1), 1900))
     case.core_reset()
     case.traffic("read", 0x0000)
     case.words.extend(partial_stripe(workload_image(case.rng, 16, 9, 0), 300))
-    case.registers([(CONTROL, 1), (HEIGHT, 16), (slope_address(1, 3), 999)] + realistic_tables()[:3])
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2), (slope_address(1, 3), 999)] + realistic_tables()[:3])
     for frame in range(1, 4):
         for stripe in range(2):
             image = workload_image(case.rng, 16, frame, stripe)
@@ -490,6 +584,8 @@ def case_core_reset():
                 case.words.extend(partial_stripe(image, 1200))
                 break
             start = case.stripe(image, frame_first=stripe == 0)
+            if frame == 1 and stripe == 0:
+                case.traffic("read", STRIPES, index=start + 300)
             if frame == 2 and stripe == 0:
                 case.traffic("read", slope_address(1, 3), index=start + 500)
             if frame == 3 and stripe == 0:
@@ -498,11 +594,20 @@ def case_core_reset():
     case.core_reset()
     case.traffic("read", 0x0000)
     case.words.extend(partial_stripe(workload_image(case.rng, 20, 9, 1), 300))
+    case.registers([(CONTROL, 1), (HEIGHT, 20), (STRIPES, 2)] + realistic_tables()[:2])
+    for frame in (4, 5):
+        for stripe in range(2):
+            case.stripe(workload_image(case.rng, 20, frame, stripe), frame_first=stripe == 0)
+    case.registers([(HEIGHT, 16), (STRIPES, 3)])
+    for stripe in range(2):
+        case.stripe(workload_image(case.rng, 16, 6, stripe), frame_first=stripe == 0)
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, 6, 2), 300))
+    case.core_reset()
+    case.traffic("read", 0x0000)
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, 9, 2), 300))
     case.registers([(CONTROL, 1), (HEIGHT, 20)] + realistic_tables()[:2])
-    case.stripe(workload_image(case.rng, 20, 4, 0), frame_first=True)
-    case.stripe(workload_image(case.rng, 20, 4, 1))
-    case.stripe(workload_image(case.rng, 20, 5, 0), frame_first=True)
-    case.readback = [STATUS, CONTROL, HEIGHT, slope_address(1, 3), noise_address(0, 4), noise_address(1, 1),
+    case.stripe(workload_image(case.rng, 20, 7, 0), frame_first=True)
+    case.readback = [STATUS, CONTROL, HEIGHT, STRIPES, slope_address(1, 3), noise_address(0, 4), noise_address(1, 1),
                      noise_address(0, 0), noise_address(0, 1)]
     return case
 
@@ -515,11 +620,14 @@ def partial_stripe(image, count):
 
 
 def case_ring_reset():
-    """A ring reset in mid-traffic cuts a register write (of the value already stored); pixels, priors and
-    write-back continue unchanged. HEIGHT is read in the first ring cycle after the reset."""
+    """Ring resets in mid-traffic, each in the overlap of a frame's second stripe with the first stripe's last
+    lines. The first, in frame 0, cuts a register write (of the value already stored); pixels, priors and write-back
+    continue unchanged, and HEIGHT is read in the first ring cycle after the reset. The second, in line 2 of frame
+    1's second stripe, comes between two reads of STRIPES. The source pauses 2000 cycles at each, so that the wait
+    of the source for the reset falls inside a pause of known effect on STATUS."""
     case = Case("ring_reset", 707)
     tables = realistic_tables()
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + tables)
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + tables)
     slope_value = dict(tables)[slope_address(0, 5)]
     for frame in range(2):
         for stripe in range(2):
@@ -528,20 +636,27 @@ def case_ring_reset():
                 case.traffic("read", threshold_low_address(0), index=start + 200)
                 case.traffic("cut_ring", slope_address(0, 5), slope_value, index=start + 700)
                 case.ring_reset(start + 700)
+                case.pause(start + 700, model.LONG_PAUSE)
                 case.traffic("read", HEIGHT, index=start + 700)
                 case.traffic("read", slope_address(0, 5), index=start + 900)
                 case.traffic("write", noise_address(2, 3), dict(tables).get(noise_address(2, 3), 256),
                              index=start + 1100)
-    case.readback = [STATUS, CONTROL, HEIGHT, slope_address(0, 5)]
+            if frame == 1 and stripe == 1:
+                case.traffic("read", STRIPES, index=start + 20)
+                case.ring_reset(start + 260)
+                case.pause(start + 260, model.LONG_PAUSE)
+                case.traffic("read", STRIPES, index=start + 260)
+    case.readback = [STATUS, CONTROL, HEIGHT, STRIPES, slope_address(0, 5)]
     return case
 
 
 def case_registers():
-    """Every register class through the ring: reset values, write masks and clamping, NO_REGISTER, ID, STATUS
-    set and cleared, reads and same-value table writes during traffic, a changed table entry that no coefficient
-    of the running frame reaches, and HEIGHT written twice in a frame (the last value stands for the next frame)."""
+    """Every register class through the ring: reset values, write masks and clamping (STRIPES takes bits 6:0 and
+    clamps them to 1 to 64), NO_REGISTER, ID, STATUS set and cleared, reads and same-value table writes during
+    traffic, a changed table entry that no coefficient of the running frame reaches, and HEIGHT written twice in a
+    frame (the last value stands for the next frame). Frames of two stripes."""
     case = Case("registers", 808)
-    for address in all_registers() + [0x0004, 0x00FF, 0x0133, 0x0400, 0xFFFF]:
+    for address in all_registers() + [0x0005, 0x00FF, 0x0133, 0x0400, 0xFFFF]:
         case.traffic("read", address, index=0)
     for address, data in [(HEIGHT, 5), (HEIGHT, 1023), (HEIGHT, 2047), (HEIGHT, 18), (HEIGHT, 0x0900),
                           (HEIGHT, 0x8010), (HEIGHT, 0x07FF), (noise_address(1, 7), 300), (noise_address(1, 7), 0x0200),
@@ -549,21 +664,22 @@ def case_registers():
                           (slope_address(1, 2), 0xF123), (intercept_address(2, 9), 0x8000),
                           (threshold_low_address(2), 0xFFFF), (threshold_high_address(1), 0x3FF),
                           (shifts_address(0), 0xFFFF), (CONTROL, 0xFFFE), (0x0000, 0x1234), (0x0005, 0xBEEF),
-                          (0x0134, 1), (STATUS, 0xF)]:
+                          (0x0134, 1), (STATUS, 0xF), (STRIPES, 0), (STRIPES, 65), (STRIPES, 0x0080),
+                          (STRIPES, 0x00C5), (STRIPES, 0xFFFF), (STRIPES, 0x8003)]:
         case.traffic("write", address, data, index=0)
         case.traffic("read", address, index=0)
     tables = realistic_tables(1)
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + tables + [(noise_address(0, 15), 256),
-                                                             (slope_address(1, 2), 256),
-                                                             (intercept_address(2, 9), 0),
-                                                             (threshold_low_address(2), 64 + 16),
-                                                             (threshold_high_address(1), dict(tables)[
-                                                                 threshold_high_address(1)]),
-                                                             (noise_address(1, 7), dict(tables).get(
-                                                                 noise_address(1, 7), 256)),
-                                                             (noise_address(2, 0), dict(tables).get(
-                                                                 noise_address(2, 0), 256)),
-                                                             (shifts_address(0), 0x134)])
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + tables + [(noise_address(0, 15), 256),
+                                                                          (slope_address(1, 2), 256),
+                                                                          (intercept_address(2, 9), 0),
+                                                                          (threshold_low_address(2), 64 + 16),
+                                                                          (threshold_high_address(1), dict(tables)[
+                                                                              threshold_high_address(1)]),
+                                                                          (noise_address(1, 7), dict(tables).get(
+                                                                              noise_address(1, 7), 256)),
+                                                                          (noise_address(2, 0), dict(tables).get(
+                                                                              noise_address(2, 0), 256)),
+                                                                          (shifts_address(0), 0x134)])
     state = model.Registers()
     for index, kind, address, data in case.accesses:
         if kind == "write":
@@ -593,21 +709,28 @@ def case_registers():
         if frame == 0:
             case.loose_words(3)
     case.finish([(STATUS, 0x1), (noise_address(2, 5), 33)])
-    case.readback = all_registers() + [noise_address(2, 5), slope_address(0, 15), intercept_address(1, 15),
-                                       0x0004]
+    case.readback = all_registers() + [noise_address(2, 5), slope_address(0, 15), intercept_address(1, 15), 0x0005]
     return case
 
 
 def case_stripe_errors():
-    """Before frame 0: a partial stripe whose start lacks the frame start (dropped). Frame 0: a misplaced stripe
-    start in stripe 1 (line 6, column 37) and three pixels outside any stripe after the frame. Frame 1: a pixel with
-    bit 14 alone inside a stripe, a whole stripe without its stripe flag (dropped), HEIGHT written mid-stripe (32)
-    and mid-frame (20), and its last stripe cut by a misplaced frame start. HEIGHT is written 24 once that pixel
-    has been taken, so frame 2 keeps H = 20 and frame 3 gets 24. Frame 2 has CONTROL cleared 20 pixels before its
-    end, so frame 3 runs with the filter off. STATUS is read before frame 2 and cleared after the run."""
+    """Before frame 0: a partial stripe whose start lacks the frame start (dropped). Frame 0 (three stripes): a
+    misplaced stripe start in stripe 1 (line 6, column 37), which completes that stripe with zeros and starts stripe
+    2, and three pixels outside any stripe after the frame. Frame 1 (three stripes): a pixel with bit 14 alone
+    inside a stripe, a whole stripe without its stripe flag (dropped while the frame waits for its second stripe),
+    HEIGHT written mid-stripe (32) and mid-frame (20), STRIPES written mid-frame (2), and its last stripe cut by a
+    misplaced frame start (line 10, column 100, after a pause). HEIGHT is written 24 once that pixel has been taken,
+    so frame 2 keeps H = 20 and frame 3 gets 24. Frame 2 has STRIPES written 1 and CONTROL cleared 20 pixels before
+    its end, so frame 3 runs one stripe with the filter off; CONTROL, HEIGHT and STRIPES are read in frame 3. STATUS
+    is read before frame 2. Frame 4 (three stripes)
+    waits for its second stripe over five loose pixels and is ended early by a frame start after it. Frame 5 has the
+    same height and stripe count, reads no priors, has STRIPES written 2 and is ended early in its second stripe by
+    a misplaced frame start (line 7, column 90, after a pause). Frame 6 is followed by a stripe start without the
+    frame start (dropped with its partial stripe) and continued by frame 7. STATUS is read in frame 7 and cleared
+    after the run."""
     case = Case("stripe_errors", 909)
     case.words.extend(partial_stripe(workload_image(case.rng, 16, 9, 0), 200))
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + realistic_tables())
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 3)] + realistic_tables())
     case.stripe(workload_image(case.rng, 16, 0, 0), frame_first=True)
     image = [int(p) for p in workload_image(case.rng, 16, 0, 1).ravel()]
     image[0] |= model.STRIPE_FLAG
@@ -621,57 +744,101 @@ def case_stripe_errors():
     case.stripe(workload_image(case.rng, 16, 1, 1), flags=False)
     start = case.stripe(workload_image(case.rng, 16, 1, 2))
     case.traffic("write", HEIGHT, 20, index=start + 300)
+    case.traffic("write", STRIPES, 2, index=start + 600)
     image = [int(p) for p in workload_image(case.rng, 16, 1, 3).ravel()]
     image[0] |= model.STRIPE_FLAG
     case.words.extend(image[:10 * 128 + 100])
-    case.traffic("read", STATUS, index=len(case.words) - 1)
+    case.traffic("read", STATUS, index=len(case.words) - 300)
+    case.pause(len(case.words))
     start = case.stripe(workload_image(case.rng, 20, 2, 0), frame_first=True)
     case.traffic("write", HEIGHT, 24, index=start + 1)
     case.traffic("read", HEIGHT, index=start + 1)
+    case.traffic("write", STRIPES, 1, index=start + 600)
     start = case.stripe(workload_image(case.rng, 20, 2, 1))
     case.traffic("write", CONTROL, 0, index=start + 20 * 128 - 20)
-    case.stripe(workload_image(case.rng, 24, 3, 0), frame_first=True)
-    case.finish([(STATUS, 0xF)])
-    case.readback = [STATUS, CONTROL, HEIGHT]
+    start = case.stripe(workload_image(case.rng, 24, 3, 0), frame_first=True)
+    for offset, address in enumerate((CONTROL, HEIGHT, STRIPES)):
+        case.traffic("read", address, index=start + 1000 + 200 * offset)
+
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 3)])
+    case.stripe(workload_image(case.rng, 16, 4, 0), frame_first=True)
+    case.loose_words(5)
+    case.stripe(workload_image(case.rng, 16, 4, 1))
+    start = case.stripe(workload_image(case.rng, 16, 5, 0), frame_first=True)
+    case.traffic("write", STRIPES, 2, index=start + 500)
+    case.traffic("read", STRIPES, index=start + 800)
+    image = [int(p) for p in workload_image(case.rng, 16, 5, 1).ravel()]
+    image[0] |= model.STRIPE_FLAG
+    case.words.extend(image[:7 * 128 + 90])
+    case.pause(len(case.words))
+    case.stripe(workload_image(case.rng, 16, 6, 0), frame_first=True)
+    case.stripe(workload_image(case.rng, 16, 6, 1))
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, 6, 2), 600))
+    case.stripe(workload_image(case.rng, 16, 7, 0), frame_first=True)
+    start = case.stripe(workload_image(case.rng, 16, 7, 1))
+    case.traffic("read", STATUS, index=start + 1000)
+    case.finish([(STATUS, 0x3F)])
+    case.readback = [STATUS, CONTROL, HEIGHT, STRIPES]
     return case
 
 
 def case_prior_cases():
-    """The prior cases of the interface on a misbehaving frame store (prior.hex):
-    frame 0 stored with stripe 0 short by 64 words; frame 1 stored behind a stale copy of stored frame 0 (tag 0, as
-    a slow store would still hold it), which frame 2 discards by its tag; frame 1 stored with stripe 1 (its last)
-    short by 40 words; frame 2 has three stripes against the two stored; frame 2 stored without prior_first on
-    stripe 1, so frame 3 runs that stripe without priors and its stripe 2 on stored stripe 2; frame 4 has two
-    stripes against the three stored, so frame 5 discards the rest of frame 3; frame 5 has one stripe against two
-    stored; frame 6 changes H to 20 and runs without priors, discarding the rest of frame 4 and the whole of frame 5
-    with its frame mark; frame 7 continues frame 6."""
+    """The prior cases of the interface on a misbehaving frame store (prior.hex), STRIPES written before each frame
+    whose stripe count changes. Frame 0 stored with its first segment short by 64 words; frame 1 stored behind a
+    stale copy of stored frame 0 (tag 0, as a slow store would still hold it) and with its last segment short by 40
+    words; frame 2 has three stripes against the two stored, so it reads no priors (RB-5) and discards both; frame 2
+    stored without prior_first on its second segment, so frame 3 runs that segment without priors and its last on
+    the held mark; frames 4 and 5 have two stripes and one against three and two stored, frame 6 changes H to 20 and
+    frame 7 has one stripe against two, so none of them reads priors. Then frames of three stripes at H = 16: frame 8
+    without priors, stored as written, so frame 9 reads all its priors; frame 9 stored with its middle segment short
+    by 40 words; frame 10 stored behind a stale copy of stored frame 3 (tag 3), which frame 11 discards by its tag,
+    and with its last segment short by 40 words; frame 11 stored without prior_first on its last segment; frame 12
+    stored without its last segment, so frame 13 meets its own frame mark where the last segment's mark is due.
+    Frame 14 has two stripes against three stored (RB-5), frame 15 continues it and is ended early after its first
+    stripe, so that stripe's last three L1 rows, which the store keeps in the next segment, run without priors, and
+    frame 16 reads no priors."""
     case = Case("prior_cases", 1010)
-    case.registers([(CONTROL, 1), (HEIGHT, 16)] + realistic_tables())
-    layout = [(16, 2), (16, 2), (16, 3), (16, 3), (16, 2), (16, 1), (20, 2), (20, 1)]
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables())
+    layout = [(16, 2), (16, 2), (16, 3), (16, 3), (16, 2), (16, 1), (20, 2), (20, 1),
+              (16, 3), (16, 3), (16, 3), (16, 3), (16, 3), (16, 3), (16, 2), (16, 2)]
     for frame, (height, stripes) in enumerate(layout):
-        if frame == 6:
-            case.registers([(HEIGHT, 20)])
+        if frame and (height, stripes) != layout[frame - 1]:
+            case.registers([(HEIGHT, height), (STRIPES, stripes)])
         for stripe in range(stripes):
-            case.stripe(workload_image(case.rng, height, frame, stripe), frame_first=stripe == 0)
+            start = case.stripe(workload_image(case.rng, height, frame, stripe), frame_first=stripe == 0)
+            if frame == 15:
+                case.traffic("write", STRIPES, 1, index=start + 1000)
+                break
+    case.stripe(workload_image(case.rng, 16, 16, 0), frame_first=True)
 
     stored = {}
 
+    def marks(stream):
+        return [number for number, word in enumerate(stream) if word.first_mark]
+
+    def stale_copy(frame_number, first_source):
+        return [model.StreamWord(word.tag, word.frame_mark, word.first_mark, word.data, first_source)
+                for word in stored[frame_number]]
+
     def misbehave(frame_number, words, first_source):
         stream = model.identity_transform(frame_number, words, first_source)
-        per_stripe = 42 * 16
         if frame_number == 0:
-            del stream[per_stripe - 64:per_stripe]
-        elif frame_number == 1:
-            del stream[2 * per_stripe - 40:2 * per_stripe]
+            del stream[marks(stream)[1] - 64:marks(stream)[1]]
+        elif frame_number in (1, 10):
+            del stream[len(stream) - 40:]
+        elif frame_number == 9:
+            del stream[marks(stream)[2] - 40:marks(stream)[2]]
         elif frame_number == 2:
-            stream[per_stripe].first_mark = False
+            stream[marks(stream)[1]].first_mark = False
+        elif frame_number == 11:
+            stream[marks(stream)[2]].first_mark = False
+        elif frame_number == 12:
+            del stream[marks(stream)[2]:]
         stored[frame_number] = stream
         if frame_number == 1:
-            stale = []
-            for word in stored[0]:
-                copy = model.StreamWord(word.tag, word.frame_mark, word.first_mark, word.data, first_source)
-                stale.append(copy)
-            stream = stale + stream
+            stream = stale_copy(0, first_source) + stream
+        elif frame_number == 10:
+            stream = stale_copy(3, first_source) + stream
         return stream
 
     case.prior_transform = misbehave
@@ -680,8 +847,147 @@ def case_prior_cases():
     return case
 
 
-CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, case_core_reset, case_ring_reset,
-         case_registers, case_stripe_errors, case_prior_cases]
+def case_frame_stripes():
+    """Frames of several stripes back to back, filter on with plausible tables. Frames 0 and 1 have four stripes
+    at H = 16 with burst lines and are sent back to back, frame 1 continuing frame 0. Frame 2 continues frame 1 with
+    one pattern of gaps in every line: two cycles before every 16th pixel and five before each line but the
+    frame's first, so LINE_GAP is set and LINE_PATTERN is not. Frame 3 is a frame of one stripe, which reads no
+    priors. Frame 4 is one tall frame of two stripes at H = 256."""
+    case = Case("frame_stripes", 1212)
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 4)] + realistic_tables(1))
+    for frame in range(3):
+        for stripe in range(4):
+            start = case.stripe(workload_image(case.rng, 16, frame, stripe), frame_first=stripe == 0)
+            if frame == 1 and stripe == 3:
+                case.traffic("read", STATUS, index=start + 1000)
+            if frame == 2:
+                case.line_pauses(start, 16, before_line=5, gaps=[(column, 2) for column in range(16, 128, 16)],
+                                 first_line=stripe > 0)
+    case.registers([(STRIPES, 1)])
+    case.stripe(workload_image(case.rng, 16, 3, 0), frame_first=True)
+    case.registers([(HEIGHT, 256), (STRIPES, 2)])
+    for stripe in range(2):
+        case.stripe(workload_image(case.rng, 256, 4, stripe), frame_first=stripe == 0)
+    case.readback = [STATUS, HEIGHT, STRIPES]
+    return case
+
+
+def case_line_pattern():
+    """STATUS.LINE_PATTERN from the source's pauses, filter on, frames of two stripes at H = 16. Frame 0 pauses 300
+    cycles between its stripes; STATUS is read in its second stripe (bit 5 set), bit 5 is cleared and STATUS read
+    again. Frame 1 has burst lines and STATUS is read in it (clear). Frame 2 pauses three cycles before column 40 of
+    line 5, so that line's gaps differ from its neighbours'. Frame 3 has a gap of 20 cycles in line 3 of its second
+    stripe. After each STATUS is read, and bits 4 and 5 are cleared. Frame 4 pauses one cycle in line 9, and is cut
+    by a core reset in line 5 of its second stripe, during the overlap; STATUS is read before the reset, and after it
+    while a partial stripe without frame start is dropped. Frame 5 has one pattern of gaps in every line (LINE_GAP
+    set, LINE_PATTERN clear)."""
+    case = Case("line_pattern", 1313)
+    tables = realistic_tables()
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + tables)
+    line = model.COLUMNS
+    for frame in range(4):
+        first = case.stripe(workload_image(case.rng, 16, frame, 0), frame_first=True)
+        second = case.stripe(workload_image(case.rng, 16, frame, 1))
+        if frame == 0:
+            case.pause(second, 300)
+            case.traffic("read", STATUS, index=second + 4 * line)
+            case.traffic("write", STATUS, 0x20, index=second + 7 * line)
+            case.traffic("read", STATUS, index=second + 10 * line)
+        if frame == 1:
+            case.traffic("read", STATUS, index=second + 7 * line)
+        if frame in (2, 3):
+            if frame == 2:
+                case.pause(first + 5 * line + 40, 3)
+            else:
+                case.pause(second + 3 * line + 70, 20)
+            case.traffic("read", STATUS, index=second + 8 * line)
+            case.traffic("write", STATUS, 0x30, index=second + 10 * line)
+            case.traffic("read", STATUS, index=second + 12 * line)
+    first = case.stripe(workload_image(case.rng, 16, 4, 0), frame_first=True)
+    case.pause(first + 9 * line + 5)
+    case.traffic("read", STATUS, index=first + 13 * line)
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, 4, 1), 5 * line + 60))
+    case.core_reset()
+    case.traffic("read", 0x0000)
+    case.traffic("read", STATUS, index=len(case.words) + 150)
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, 9, 0), 200))
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + tables)
+    for stripe in range(2):
+        start = case.stripe(workload_image(case.rng, 16, 5, stripe), frame_first=stripe == 0)
+        case.line_pauses(start, 16, before_line=4, gaps=[(column, 1) for column in (31, 32, 100)],
+                         first_line=stripe > 0)
+    case.traffic("read", STATUS, index=start + 1000)
+    case.readback = [STATUS]
+    return case
+
+
+def case_line_gap():
+    """STATUS.LINE_GAP at the port, filter on, frames of two stripes at H = 16. The bench stalls the output and the
+    write-back in frame 0 and slows the prior stream in frame 1, with a burst source (clear). Frame 2 starts its
+    second stripe at line 6, column 37 of its first (EARLY_STRIPE and LINE_PATTERN, LINE_GAP clear). Frame 3 pauses
+    one cycle in line 3, clears bit 0 and then bit 4, pauses 2000 cycles in line 11 through a write that clears bit 4
+    and a read, has a ring reset at the start of line 13 inside a pause of 2000 cycles, and is cut by a core reset in
+    line 2 of its second stripe. Frame 4 pauses once in line 5. Its second stripe clears bit 4, pauses 2000 cycles
+    before line 2 through a read, which empties the input buffer, pauses one cycle just after column 0 of that line,
+    clears bit 4 again, pauses once in line 5 (RB-4: an early line of a later stripe) and once in line 9."""
+    case = Case("line_gap", 1111)
+    tables = realistic_tables()
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + tables)
+    line = model.COLUMNS
+    for frame in range(2):
+        for stripe in range(2):
+            start = case.stripe(workload_image(case.rng, 16, frame, stripe), frame_first=stripe == 0)
+            if frame == 1 and stripe == 0:
+                case.traffic("read", STATUS, index=start + 600)
+
+    image = [int(p) for p in workload_image(case.rng, 16, 2, 0).ravel()]
+    image[0] |= model.STRIPE_FLAG | model.FRAME_FLAG
+    case.frame_starts.append(len(case.words))
+    case.words.extend(image[:6 * line + 37])
+    start = case.stripe(workload_image(case.rng, 16, 2, 1))
+    case.traffic("read", STATUS, index=start + 1000)
+
+    start = case.stripe(workload_image(case.rng, 16, 3, 0), frame_first=True)
+    case.pause(start + 3 * line + 50)
+    case.traffic("read", STATUS, index=start + 800)
+    case.traffic("write", STATUS, 0x01, index=start + 900)
+    case.traffic("read", STATUS, index=start + 1000)
+    case.traffic("write", STATUS, 0x10, index=start + 1100)
+    case.traffic("read", STATUS, index=start + 1200)
+    case.pause(start + 11 * line + 77, model.LONG_PAUSE)
+    case.traffic("write", STATUS, 0x10, index=start + 11 * line + 77)
+    case.traffic("read", STATUS, index=start + 11 * line + 77)
+    case.traffic("read", STATUS, index=start + 1600)
+    case.ring_reset(start + 13 * line)
+    case.pause(start + 13 * line, model.LONG_PAUSE)
+    case.traffic("read", STATUS, index=start + 13 * line)
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, 3, 1), 300))
+    case.core_reset()
+
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + tables)
+    start = case.stripe(workload_image(case.rng, 16, 4, 0), frame_first=True)
+    case.traffic("read", STATUS, index=start + 500)
+    case.pause(start + 5 * line + 20)
+    case.traffic("read", STATUS, index=start + 1500)
+    start = case.stripe(workload_image(case.rng, 16, 4, 1))
+    case.traffic("write", STATUS, 0x10, index=start + 20)
+    case.pause(start + 2 * line, model.LONG_PAUSE)
+    case.traffic("read", STATUS, index=start + 2 * line)
+    case.pause(start + 2 * line + 1)
+    case.traffic("read", STATUS, index=start + 2 * line + 44)
+    case.traffic("write", STATUS, 0x10, index=start + 2 * line + 174)
+    case.traffic("read", STATUS, index=start + 2 * line + 304)
+    case.pause(start + 5 * line + 60)
+    case.traffic("read", STATUS, index=start + 7 * line)
+    case.pause(start + 9 * line + 64)
+    case.meta.update({9: 0, 10: 600, 11: 1})
+    case.readback = [STATUS]
+    return case
+
+
+CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, case_replay, case_core_reset,
+         case_ring_reset, case_registers, case_stripe_errors, case_prior_cases, case_line_gap, case_frame_stripes,
+         case_line_pattern]
 
 
 def main(selected):
@@ -690,12 +996,14 @@ def main(selected):
         if selected and name not in selected:
             continue
         case = builder()
-        result = model.run_stream(case.words, case.accesses, case.resets, case.prior_transform)
+        result = model.run_stream(case.words, case.accesses, case.resets, case.prior_transform,
+                                  sorted(case.pauses.items()), case.holds)
         check_case(case, result)
         if os.environ.get("CASE_DETAIL"):
             for frame in result["frames"]:
-                print("  frame %d H %d filter %d continuing %d stripes %s" % (
-                    frame.number, frame.height, frame.filter_on, frame.continuing,
+                print("  frame %d H %d S %d filter %d continuing %d%s stripes %s" % (
+                    frame.number, frame.height, frame.stripe_count, frame.filter_on, frame.continuing,
+                    " ended early" if frame.ended_early else "",
                     " ".join("%d/%d%s" % (s.prior_count, 168 * frame.height, " cut" if s.cut else "")
                              for s in frame.stripes)))
             print("  status events", [(i, b) for i, b in result["status_events"]])
@@ -704,9 +1012,28 @@ def main(selected):
         summary(case, result, meta)
 
 
+def status_reads(case, result):
+    return [value for (_, value), (_, kind, address, _) in zip(result["responses"], case.accesses)
+            if kind == "read" and address == STATUS]
+
+
+def line_periods(case):
+    """The period of every line of every stripe but the last line of each frame, from the pauses."""
+    periods = set()
+    for number, start in enumerate(case.frame_starts):
+        end = case.frame_starts[number + 1] if number + 1 < len(case.frame_starts) else len(case.words)
+        for first in range(start, end - model.COLUMNS, model.COLUMNS):
+            periods.add(model.COLUMNS + sum(case.pauses.get(i, 0) for i in range(first + 1, first + model.COLUMNS + 1)))
+    return periods
+
+
 def check_case(case, result):
     """Properties that each case is built to show, checked on the model's result."""
     frames = result["frames"]
+    early = model.STATUS_EARLY_STRIPE
+    outside = model.STATUS_OUTSIDE_STRIPE
+    gap = model.STATUS_LINE_GAP
+    pattern = model.STATUS_LINE_PATTERN
     if case.name == "identity":
         expected = [w for w in case.words]
         assert result["output"] == expected, "identity does not hold"
@@ -718,25 +1045,76 @@ def check_case(case, result):
             assert ("difference_saturated", None) in frames[1].used[band], band
             assert ("amplitude_above_14_bits", None) in frames[1].used[band], band
         assert ("r1_saturated", None) in frames[2].used[1]
+    if case.name == "latency":
+        assert line_periods(case) == {case.meta[12]}, line_periods(case)
+        assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 2 for f in frames)
+        assert status_reads(case, result) == [0] and result["registers"].status == gap
+    if case.name == "workload":
+        assert line_periods(case) == {case.meta[12]}, line_periods(case)
+        assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 3 for f in frames)
+    if case.name == "replay":
+        assert line_periods(case) == {case.meta[12]}, line_periods(case)
+        assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 2 for f in frames)
+        gaps = [case.pauses.get(case.frame_starts[0] + column, 0) for column in range(model.COLUMNS)]
+        assert all(gaps[c] != gaps[c - 1] for c in range(2, model.COLUMNS)) and gaps[1] != gaps[-1], gaps
+        assert {1, model.GAP_ENTRY_MAX} <= set(gaps), gaps
+        assert status_reads(case, result) == [gap] and result["registers"].status == gap
     if case.name == "core_reset":
         assert [(f.tag, f.continuing, f.stripes[-1].cut) for f in frames] == [
             (0, False, True), (0, False, False), (1, True, False), (2, True, True), (0, False, False),
-            (1, True, False)]
+            (1, True, False), (2, False, True), (0, False, False)]
         for (kind, index), parity in zip(case.reset_kinds, (1, 0)):
             before = [a for a in case.accesses if a[0] < index]
             assert len(before) % 2 == parity, (index, len(before))
             assert case.words[index] & model.STRIPE_FLAG and not case.words[index] & model.FRAME_FLAG
         assert result["registers"].status == model.STATUS_OUTSIDE_STRIPE
+
+        # the cut words start in the cut stripe, in the stripe before it, and at the second stripe's mark
+        output_start = np.cumsum([0] + [len(f.stripes) * f.height * model.COLUMNS for f in frames]).tolist()
+        writeback_start = np.cumsum([0] + [len(f.stripes) * 42 * f.height for f in frames]).tolist()
+        assert [(output, writeback) for _, output, _, writeback, _ in result["cut_ranges"]] == [
+            (output_start[0] + 16 * model.COLUMNS, writeback_start[0] + 42 * 16 - 48),
+            (output_start[3], writeback_start[3] + 42 * 16 - 48),
+            (output_start[6] + 16 * model.COLUMNS, writeback_start[6] + 42 * 16 - 48)]
+    if case.name == "ring_reset":
+        assert [f.continuing for f in frames] == [False, True]
+        assert result["registers"].status == gap | pattern
     if case.name == "stripe_errors":
-        assert [(f.height, f.filter_on, len(f.stripes)) for f in frames] == [(16, True, 3), (16, True, 3),
-                                                                            (20, True, 2), (24, False, 1)]
+        assert [(f.height, f.filter_on, len(f.stripes), f.ended_early, f.continuing) for f in frames] == [
+            (16, True, 3, False, False), (16, True, 3, False, True), (20, True, 2, False, False),
+            (24, False, 1, False, False), (16, True, 2, True, False), (16, True, 2, True, False),
+            (16, True, 2, False, False), (16, True, 2, False, True)]
+        assert status_reads(case, result) == [early | outside | pattern, early | outside | gap | pattern]
+        assert result["registers"].status == 0
     if case.name == "prior_cases":
         status = result["registers"].status
         assert status & model.STATUS_PRIOR_DISCARDED and status & model.STATUS_PRIOR_SHORT
-        assert [f.continuing for f in frames] == [False, True, True, True, True, True, False, True]
+        assert [f.continuing for f in frames] == [False, True, False, True, False, False, False, False,
+                                                  False, True, True, True, True, True, False, True, False]
         assert [[s.prior_count for s in f.stripes] for f in frames] == [
-            [0, 0], [2432, 2688], [2688, 2528, 0], [2688, 0, 2688], [2688, 2688], [2688], [0, 0], [3360]]
-        assert frames[6].discards == [(672 + 42 * 16, 2 * 34 * 128)]
+            [0, 0], [2432, 2688], [0, 0, 0], [2496, 192, 2688], [0, 0], [0], [0, 0], [0],
+            [0, 0, 0], [2688] * 3, [2688, 2528, 2688], [2688, 2688, 2528], [2688, 2496, 0], [2688, 2496, 0], [0, 0],
+            [2496], [0]]
+        assert frames[6].discards == [(672, 54 * 128)]
+    if case.name == "line_gap":
+        assert [(f.continuing, len(f.stripes), f.stripes[-1].cut, f.stripes[0].early) for f in frames] == [
+            (False, 2, False, False), (True, 2, False, False), (True, 2, False, True), (True, 2, True, False),
+            (False, 2, False, False)]
+        assert status_reads(case, result) == [
+            0, early | pattern, early | gap | pattern, gap | pattern, pattern, gap | pattern, gap | pattern,
+            gap | pattern, 0, gap | pattern, pattern, gap | pattern, pattern, gap | pattern], status_reads(case, result)
+        assert result["registers"].status == gap | pattern
+    if case.name == "frame_stripes":
+        assert [(f.height, len(f.stripes), f.continuing) for f in frames] == [
+            (16, 4, False), (16, 4, True), (16, 4, True), (16, 1, False), (256, 2, False)]
+        assert all(s.prior_count == 168 * 16 for f in frames[1:3] for s in f.stripes)
+        marks = [n for n, word in enumerate(result["writeback"]) if word[2]]
+        assert marks[:5] == [0, 624, 1296, 1968, 2688], marks[:5]
+        assert status_reads(case, result) == [0] and result["registers"].status == gap
+    if case.name == "line_pattern":
+        assert status_reads(case, result) == [pattern, 0, 0, gap | pattern, 0, gap | pattern, 0, gap | pattern,
+                                              outside, outside | gap], status_reads(case, result)
+        assert result["registers"].status == outside | gap
 
 
 if __name__ == "__main__":
