@@ -52,7 +52,10 @@
   "bench": {
     "top": "mce_tb",
     "files": [
+      "tb/mce_macro_log.sv",
       "tb/mce_frame_store.sv",
+      "tb/mce_schedule_check.sv",
+      "tb/mce_line_monitor.sv",
       "tb/mce_tb.sv"
     ],
     "inc": [],
@@ -61,17 +64,18 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=identity +seed=1",
+      "+test=identity,frame_stripes +seed=1",
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=gains +seed=3",
-      "+test=latency",
+      "+test=latency,replay",
       "+test=core_reset +seed=4",
       "+test=ring_reset +seed=5",
       "+test=registers +seed=6",
       "+test=stripe_errors +seed=7",
       "+test=prior_cases +seed=8",
-      "+test=stalls +seed=9 +latency=256"
+      "+test=stalls +seed=9 +latency=256",
+      "+test=line_gap,line_pattern +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

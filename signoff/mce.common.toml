@@ -37,14 +37,18 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# The layout reads copies of the SRAM abstracts with a gate area on every input, for antenna repair.
+# The layout reads copies of the SRAM abstracts with a gate area on every input, for antenna repair. The bench's
+# schedule check binds a recorder into each macro's simulation model, so that it sees every macro's accesses in RTL,
+# netlist and mutant runs alike without reaching into the design.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/mce_macro_watch.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v", "tb/mce_macro_watch.sv"]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]

@@ -120,6 +120,21 @@ module mce_frame_store (
     prior_tag = '0;
   end
 
+  // A new case of the same run starts from an empty store, while the block is in reset.
+  function automatic void restart();
+    stored_words = 0;
+    offered_words = 0;
+    taken_words = 0;
+    dropped_words = 0;
+    script_words = 0;
+    read_pointer = 0;
+    queue_head = 0;
+    queue_tail = 0;
+    last_taken = 0;
+    boundaries = 0;
+    prior_valid = 1'b0;
+  endfunction
+
   always @(posedge clk) begin
     logic        taken;
     int unsigned in_flight;

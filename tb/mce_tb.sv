@@ -11,6 +11,19 @@ module mce_tb;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_CORE_RESET = 2'd1;
 
+  // REGISTERS
+  localparam logic [15:0] HEIGHT_ADDRESS = 16'h0002;
+  localparam logic [15:0] STATUS_ADDRESS = 16'h0003;
+  localparam logic [15:0] STRIPES_ADDRESS = 16'h0004;
+  localparam int LINE_GAP_BIT = 4;
+  localparam int LINE_PATTERN_BIT = 5;
+  localparam int RESET_HEIGHT = 1024;
+  localparam int RESET_STRIPES = 1;
+
+  // PORT STEPS
+  localparam int FLUSH_STEPS = LINE_DELAY * COLUMNS;   // the flush after a frame's last pixel, one step a cycle at most
+  localparam int DRAIN_CYCLES = 8;                // ready cycles that surely empty the input buffer
+
   // CASE SIZES
   localparam int META_SIZE = 64;
   localparam int REGISTER_SIZE = 8192;
@@ -18,16 +31,21 @@ module mce_tb;
   localparam int WRITEBACK_SIZE = 1 << 17;
   localparam int TRAFFIC_SIZE = 4096;
   localparam int MARK_SIZE = 1024;
+  localparam int PAUSE_SIZE = 1 << 16;
 
   // SINK STALLS
   localparam int WRITEBACK_STALL_PERIOD = 6000;   // cycles
   localparam int WRITEBACK_STALL_LENGTH = 400;
   localparam int SINK_HOLD_WORDS = 3;             // input words taken while the sinks are held before a core reset
   localparam int WRITEBACK_HOLD_WORDS = 16;       // input words taken before that while only the write-back is held
+  localparam int SINK_NUDGE = 32;                 // cycles without an input word before a held sink takes one
 
   // RING TIMING
   localparam int RESPONSE_TIMEOUT = 2000;         // ring cycles from the last request byte
   localparam int PASS_LATENCY = 3;                // ring edges from driving a byte to seeing it passed on
+  localparam int PERFORM_WORDS = 64;              // input words within which a ring access is performed
+  localparam int ANSWER_WORDS = 128;              // and answered
+  localparam int LONG_PAUSE = 2000;               // cycles of a pause within which an access at its index is answered
 
   // PLUSARGS
   string       test_name;
@@ -38,6 +56,7 @@ module mce_tb;
   int unsigned idle_limit;
   int unsigned gap_percent;
   int unsigned latency_override;
+  string       case_root;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -81,14 +100,18 @@ module mce_tb;
   logic [69:0] writeback_word [WRITEBACK_SIZE];   // {wb_tag, wb_frame, wb_first, wb_data}
   logic [39:0] readback_entry [REGISTER_SIZE];
   logic [71:0] traffic_entry [TRAFFIC_SIZE];
+  logic [63:0] stripe_entry [MARK_SIZE * 8];      // {first input index, words taken into the stripe}
+  logic [47:0] pause_entry [PAUSE_SIZE];          // {input index, ready cycles without a pixel before it}
   int unsigned input_total;
   int unsigned output_total;
   int unsigned writeback_total;
   int unsigned register_total;
   int unsigned readback_total;
   int unsigned traffic_total;
+  int unsigned stripe_total;
+  int unsigned pause_total;
   int unsigned frame_total;
-  int unsigned line_period;                       // 0: source not throttled
+  int unsigned line_period;                       // of every line in a case held to one latency, or 0
   int unsigned script_words;
 
   // STRUCTURE OF THE CASE
@@ -100,6 +123,10 @@ module mce_tb;
   int unsigned input_stripes;
   int unsigned output_stripe_start [MARK_SIZE * 8];
   int unsigned output_stripes;
+  int unsigned frame_height [MARK_SIZE];          // HEIGHT and STRIPES latched at each input frame start
+  int unsigned frame_stripe_count [MARK_SIZE];
+  logic        frame_regular [MARK_SIZE];         // all stripes sent in full, no core reset in the case
+  int unsigned frame_words [MARK_SIZE];
 
   // RESULTS
   int unsigned error_count = 0;
@@ -111,13 +138,13 @@ module mce_tb;
   int unsigned source_index = 0;                  // words taken
   int unsigned source_limit = 0;                  // words the source may send
   longint      input_time [STREAM_SIZE];
-  longint      stripe_base = 0;                   // throttled: cycle of the stripe's first word
-  int unsigned stripe_first_index = 0;
-  int unsigned stripe_words = 0;
-  int unsigned stripe_number = 0;
-  logic        stripe_armed = 1'b0;
   int unsigned source_random = 1;
   int unsigned junk_random = 1;
+  int unsigned pause_next = 0;
+  int unsigned pause_ready_cycles = 0;
+  int unsigned pause_cycles = 0;
+  int unsigned drained_before = STREAM_SIZE + 1;  // word that the source offered after a draining pause
+  int unsigned short_pauses_after_first_column = 0;
 
   // SINKS
   int unsigned output_index = 0;                  // next expected output.hex word
@@ -127,11 +154,14 @@ module mce_tb;
   int unsigned writeback_random = 1;
   longint      latency_constant = 0;
   logic        latency_known = 1'b0;
+  logic        check_latency = 1'b0;
   longint      last_progress = 0;
   logic        stall_pix_out = 1'b0;
   logic        stall_writeback = 1'b0;
   logic        hold_sinks = 1'b0;                 // both sinks stalled up to a core reset
   logic        hold_writeback = 1'b0;             // the write-back sink stalled a little earlier
+  logic        writeback_nudge = 1'b0;            // take one word while the sink is held
+  logic        output_nudge = 1'b0;
 
   // FRAME STORE
   int unsigned prior_latency = 0;
@@ -152,6 +182,7 @@ module mce_tb;
   logic        ring_awaiting = 1'b0;
   longint      ring_drive_edge = 0;
   int unsigned ring_partial_packets = 0;
+  int unsigned sent_words = 0;                    // input words taken when the last request byte was sampled
   int unsigned ring_ignore_after = 0;             // ring edges since ring_rst_n was seen high
   int unsigned core_after = 0;                    // clk edges since rst_n was seen high
   int unsigned sequence_random = 1;
@@ -215,6 +246,27 @@ module mce_tb;
     .offered_words  (offered_words),
     .taken_words    (taken_prior_words),
     .dropped_words  (dropped_words)
+  );
+
+  mce_schedule_check u_schedule (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .armed         (checks_armed),
+    .cycle         (cycle),
+    .pix_in_valid  (pix_in_valid),
+    .pix_in_ready  (pix_in_ready),
+    .pix_out_valid (pix_out_valid),
+    .pix_out_ready (pix_out_ready),
+    .prior_valid   (prior_valid),
+    .prior_ready   (prior_ready)
+  );
+
+  mce_line_monitor u_lines (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle        (cycle),
+    .pix_in_valid (pix_in_valid),
+    .pix_in_ready (pix_in_ready)
   );
 
   // ERRORS
@@ -301,61 +353,81 @@ module mce_tb;
   end
 
   // PIXEL SOURCE
+  // From a frame's last pixel the port takes nothing until the flush has ended (Interface of babahoyo-mce, section
+  // Pixel streams), and the 14 line-times of the flush take at least a cycle a step.
+  longint      frame_last_time [MARK_SIZE];       // cycle that took the frame's last pixel
+  longint      frame_ready_again [MARK_SIZE];     // first cycle after it with pix_in_ready high
+  int unsigned ready_frame = 0;
+  logic        inside_frame = 1'b0;               // between a regular frame's first and last pixel
+  longint      last_taken_cycle = 0;
+
+  // Words follow each other at once when pix_in_ready allows, or at random in the runs with gaps. A scripted pause
+  // holds its word for exactly its number of cycles with pix_in_ready high, and those also run while the source
+  // waits at a frame start or a reset.
   always @(posedge clk) begin
-    logic        taken;
-    logic        offer;
-    int unsigned position;
-    longint      planned;
+    logic taken;
+    logic offer;
 
     taken = pix_in_valid && pix_in_ready;
+    while (ready_frame < input_frames && (!frame_regular[ready_frame] || frame_ready_again[ready_frame] >= 0)) begin
+      ready_frame = ready_frame + 1;
+    end
+    if (rst_n && ready_frame < input_frames && frame_last_time[ready_frame] >= 0 && pix_in_ready) begin
+      frame_ready_again[ready_frame] = cycle;
+      if (checks_armed && cycle <= frame_last_time[ready_frame] + FLUSH_STEPS + 1) begin
+        fail($sformatf("pix_in_ready high at cycle %0d, %0d cycles after the last pixel of frame %0d, before its flush can have ended",
+                       cycle, cycle - frame_last_time[ready_frame], ready_frame));
+      end
+    end
+    if (taken && ready_frame < input_frames
+        && source_index == input_frame_start[ready_frame] + frame_words[ready_frame] - 1) begin
+      frame_last_time[ready_frame] = cycle;
+    end
+
+    // In a case held to one latency the block keeps pace with the source inside a frame.
+    if (check_latency && checks_armed && inside_frame && !pix_in_ready) begin
+      fail($sformatf("pix_in_ready low at cycle %0d inside frame %0d of a case held to one latency, after input word %0d",
+                     cycle, ready_frame, source_index - 1));
+    end
+
     if (taken) begin
       input_time[source_index] = cycle;
-      if (line_period != 0 && source_index - stripe_first_index < stripe_words) begin
-        position = source_index - stripe_first_index;
-        planned = stripe_base + longint'(position / COLUMNS) * line_period + longint'(position % COLUMNS);
-        if (cycle != planned) begin
-          fail($sformatf("throttled input word %0d (line %0d, column %0d) taken at cycle %0d, %0d cycles after its slot",
-                         source_index, position / COLUMNS, position % COLUMNS, cycle, cycle - planned));
-        end
+      last_taken_cycle = cycle;
+      if (ready_frame < input_frames && frame_regular[ready_frame]) begin
+        inside_frame = source_index >= input_frame_start[ready_frame]
+                       && source_index + 1 < input_frame_start[ready_frame] + frame_words[ready_frame];
       end
       source_index = source_index + 1;
       last_progress = cycle;
     end
+    if (pause_next < pause_total && pause_entry[pause_next][47:16] == source_index && !pix_in_valid) begin
+      pause_cycles = pause_cycles + 1;
+      if (pix_in_ready) pause_ready_cycles = pause_ready_cycles + 1;
+    end
 
     if (taken || !pix_in_valid) begin
       offer = source_index < source_limit && source_index < input_total;
-      if (offer && line_period != 0) begin
-        // a throttled stripe starts once the previous stripe has left, then follows its line grid
-        if (input_word[source_index][15] && !stripe_armed) begin
-          offer = 1'b0;
-          if (stripe_number >= output_stripes || output_index >= output_stripe_start[stripe_number]) begin
-            stripe_armed = 1'b1;
-            stripe_first_index = source_index;
-            stripe_words = input_total - source_index;
-            for (int unsigned s = 0; s < input_stripes; s++) begin
-              if (input_stripe_start[s] > source_index && input_stripe_start[s] - source_index < stripe_words) begin
-                stripe_words = input_stripe_start[s] - source_index;
-              end
-            end
-            stripe_base = cycle + 8;
-            stripe_number = stripe_number + 1;
-          end
-        end
-        if (stripe_armed) begin
-          position = source_index - stripe_first_index;
-          planned = stripe_base + longint'(position / COLUMNS) * line_period + longint'(position % COLUMNS);
-          offer = cycle + 1 >= planned;
-        end
-      end else if (offer && gap_percent != 0) begin
+      if (offer && gap_percent != 0) begin
         source_random = xorshift(source_random);
         offer = source_random % 100 >= gap_percent;
+      end
+      if (offer && pause_next < pause_total && pause_entry[pause_next][47:16] == source_index) begin
+        if (pause_ready_cycles < pause_entry[pause_next][15:0]) begin
+          offer = 1'b0;
+        end else begin
+          if (pause_cycles == 1 && position_in_stripe(source_index) % COLUMNS == 1
+              && position_in_stripe(source_index) > COLUMNS && drained_before + 1 == source_index) begin
+            short_pauses_after_first_column = short_pauses_after_first_column + 1;
+          end
+          if (pause_ready_cycles >= DRAIN_CYCLES) drained_before = source_index;
+          pause_next = pause_next + 1;
+          pause_ready_cycles = 0;
+          pause_cycles = 0;
+        end
       end
       if (offer) begin
         pix_in_valid <= 1'b1;
         pix_in_data <= input_word[source_index];
-        if (line_period != 0 && source_index + 1 < input_total && input_word[source_index + 1][15]) begin
-          stripe_armed = 1'b0;
-        end
       end else begin
         junk_random = xorshift(junk_random);
         pix_in_valid <= 1'b0;
@@ -393,17 +465,15 @@ module mce_tb;
                          output_word[output_index], pix_out_data));
         end
         output_time[output_index] = cycle;
-        if (line_period != 0 && output_index < source_index) begin
-          distance = cycle - input_time[output_index] - longint'(LINE_DELAY) * line_period;
+        if (check_latency && output_index < source_index) begin
+          distance = cycle - input_time[output_index];
           if (!latency_known) begin
             latency_known = 1'b1;
             latency_constant = distance;
-            $display("latency: output word 0 leaves %0d cycles after its input word (%0d line periods of %0d plus %0d)",
-                     cycle - input_time[output_index], LINE_DELAY, line_period, distance);
+            $display("latency: output word 0 leaves %0d cycles after its input word", distance);
           end else if (distance != latency_constant) begin
-            fail($sformatf("output word %0d leaves %0d cycles after its input word, expected %0d",
-                           output_index, cycle - input_time[output_index],
-                           longint'(LINE_DELAY) * line_period + latency_constant));
+            fail($sformatf("output word %0d (%s) leaves %0d cycles after its input word, expected %0d",
+                           output_index, output_position(output_index), distance, latency_constant));
           end
         end
       end
@@ -411,7 +481,10 @@ module mce_tb;
     end
 
     // nothing is taken before the first reset has acted
-    if (!checks_armed || hold_sinks) begin
+    if (checks_armed && hold_sinks && output_nudge) begin
+      pix_out_ready <= 1'b1;
+      output_nudge = 1'b0;
+    end else if (!checks_armed || hold_sinks) begin
       pix_out_ready <= 1'b0;
     end else if (stall_pix_out) begin
       sink_random = xorshift(sink_random);
@@ -452,7 +525,10 @@ module mce_tb;
     end
 
     // A long stall now and then fills the write-back buffer, so that the step has to wait for it.
-    if (!checks_armed || hold_sinks || hold_writeback) begin
+    if (checks_armed && (hold_sinks || hold_writeback) && writeback_nudge) begin
+      wb_ready <= 1'b1;
+      writeback_nudge = 1'b0;
+    end else if (!checks_armed || hold_sinks || hold_writeback) begin
       wb_ready <= 1'b0;
     end else if (stall_writeback) begin
       writeback_random = xorshift(writeback_random);
@@ -485,6 +561,45 @@ module mce_tb;
       ring_partial_packets = ring_partial_packets + 1;
       fail($sformatf("partial packet of %0d bytes on ring_out", ring_fill));
       ring_fill = 0;
+    end
+  end
+
+  // STATUS BITS JUDGED AT THE PORT
+  // LINE_GAP and LINE_PATTERN follow the cycles in which the source pauses, which the model knows only where the
+  // case scripts them. The port monitor gives the latest cycle of each event, and a STATUS read is judged in those
+  // bits only where the events and the clears around it decide them. Index 0 is LINE_GAP, 1 LINE_PATTERN.
+  longint      clear_start_cycle [2] = '{0, 0};  // first cycle whose event can outlast the latest sure clear
+  longint      clear_end_cycle [2] = '{0, 0};    // latest cycle of the latest clear that may have been performed
+  logic        clear_in_reset = 1'b0;
+  logic        flag_set [2];                      // for the access just answered
+  logic        flag_clear [2];
+  int unsigned flag_set_reads [2] = '{0, 0};
+  int unsigned flag_clear_reads [2] = '{0, 0};
+  int unsigned flag_open_reads [2] = '{0, 0};
+  int unsigned held_by_sinks = 0;                 // cycles the source was held inside a line
+  int unsigned held_by_priors = 0;
+
+  function automatic longint event_cycle(input int flag);
+    return flag == 0 ? u_lines.gap_cycle : u_lines.pattern_cycle;
+  endfunction
+
+  function automatic string flag_name(input int flag);
+    return flag == 0 ? "LINE_GAP" : "LINE_PATTERN";
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int flag = 0; flag < 2; flag++) begin
+        if (!clear_in_reset) clear_start_cycle[flag] = cycle;
+        clear_end_cycle[flag] = cycle + 3;
+      end
+      clear_in_reset = 1'b1;
+    end else if (checks_armed) begin
+      clear_in_reset = 1'b0;
+      if (pix_in_valid && !pix_in_ready && u_lines.open_stripe && u_lines.into % COLUMNS != 0) begin
+        if (stall_pix_out || stall_writeback) held_by_sinks = held_by_sinks + 1;
+        else if (prior_stall_percent != 0) held_by_priors = held_by_priors + 1;
+      end
     end
   end
 
@@ -535,12 +650,35 @@ module mce_tb;
                              output logic [1:0] status, output logic [15:0] read_data, output logic answered);
     logic [47:0] response;
     longint      when;
+    longint      seen_before [2];
+    longint      clear_before [2];
+    longint      sent;
+    longint      performed_by;
+    for (int flag = 0; flag < 2; flag++) begin
+      seen_before[flag] = event_cycle(flag);
+      clear_before[flag] = clear_end_cycle[flag];
+    end
     ring_awaiting = 1'b1;
     ring_drive({8'h00, 1'b0, write, 6'h00, address, data});
+    sent = cycle;
+    sent_words = source_index;
     ring_wait_packet(RESPONSE_TIMEOUT, response, when, answered);
     ring_awaiting = 1'b0;
     status = response[33:32];
     read_data = response[15:0];
+
+    // The core performs the access after the last request byte and before the first response byte, which came
+    // five ring cycles before the last. An event reaches the register two cycles later, so one just before a
+    // clearing write may set the bit again.
+    performed_by = answered ? cycle - longint'($floor(250.0 / clk_period_ns)) : cycle;
+    for (int flag = 0; flag < 2; flag++) begin
+      if (address == STATUS_ADDRESS && write && data[LINE_GAP_BIT + flag]) begin
+        if (performed_by > clear_end_cycle[flag]) clear_end_cycle[flag] = performed_by;
+        if (answered && status == STATUS_OK) clear_start_cycle[flag] = sent - 4;
+      end
+      flag_set[flag] = seen_before[flag] > clear_before[flag] && seen_before[flag] + 3 < sent;
+      flag_clear[flag] = event_cycle(flag) < clear_start_cycle[flag];
+    end
     if (!answered) begin
       fail($sformatf("no ring response to the %s of address %h within %0d ring cycles", write ? "write" : "read",
                      address, RESPONSE_TIMEOUT));
@@ -566,8 +704,40 @@ module mce_tb;
     if (status != expected_status) begin
       fail($sformatf("ring %s of %h: status %0d, expected %0d", write ? "write" : "read", address, status,
                      expected_status));
+    end else if (!write && check_data && address == STATUS_ADDRESS) begin
+      check_status(read_data, data);
     end else if (!write && check_data && read_data != data) begin
       fail($sformatf("ring read of %h: data %h, expected %h", address, read_data, data));
+    end
+  endtask
+
+  // Bits other than LINE_GAP and LINE_PATTERN are the model's. Those two are the port monitor's, and where the
+  // case scripts the pauses, the model's must agree with it.
+  task automatic check_status(input logic [15:0] read_data, input logic [15:0] expected);
+    logic [15:0] others;
+    others = ~(16'd3 << LINE_GAP_BIT);
+    if ((read_data & others) != (expected & others)) begin
+      fail($sformatf("ring read of STATUS: data %h, expected %h in every bit but LINE_GAP and LINE_PATTERN", read_data,
+                     expected));
+    end
+    for (int flag = 0; flag < 2; flag++) begin
+      if (flag_set[flag] || flag_clear[flag]) begin
+        if (pause_total != 0 && expected[LINE_GAP_BIT + flag] != flag_set[flag]) begin
+          fail($sformatf("STATUS read at cycle %0d: the case expects %s %0d, the port monitor %0d", cycle,
+                         flag_name(flag), expected[LINE_GAP_BIT + flag], flag_set[flag]));
+        end
+        if (read_data[LINE_GAP_BIT + flag] != flag_set[flag]) begin
+          fail($sformatf("ring read of STATUS at cycle %0d: %s %0d, expected %0d (data %h)", cycle, flag_name(flag),
+                         read_data[LINE_GAP_BIT + flag], flag_set[flag], read_data));
+        end
+        if (flag_set[flag]) flag_set_reads[flag] = flag_set_reads[flag] + 1;
+        else flag_clear_reads[flag] = flag_clear_reads[flag] + 1;
+      end else begin
+        if (pause_total != 0) begin
+          fail($sformatf("STATUS read at cycle %0d: the pauses of the source do not decide %s", cycle, flag_name(flag)));
+        end
+        flag_open_reads[flag] = flag_open_reads[flag] + 1;
+      end
     end
   endtask
 
@@ -603,7 +773,7 @@ module mce_tb;
 
   task automatic load_case();
     string path;
-    case_folder = {"tests/cases/", test_name, "/"};
+    case_folder = {case_root, "/", test_name, "/"};
     path = {case_folder, "meta.hex"};
     if (!file_exists(path)) begin
       fail($sformatf("case file %s is missing", path));
@@ -644,6 +814,40 @@ module mce_tb;
         traffic_total = traffic_total + 1;
       end
     end
+    path = {case_folder, "stripes.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    for (int i = 0; i < MARK_SIZE * 8; i++) stripe_entry[i] = '1;
+    $readmemh(path, stripe_entry);
+    stripe_total = 0;
+    while (stripe_total < MARK_SIZE * 8 && stripe_entry[stripe_total] != '1) begin
+      stripe_total = stripe_total + 1;
+    end
+    pause_total = 0;
+    path = {case_folder, "pauses.hex"};
+    if (file_exists(path)) begin
+      for (int i = 0; i < PAUSE_SIZE; i++) pause_entry[i] = '1;
+      $readmemh(path, pause_entry);
+      while (pause_total < PAUSE_SIZE && pause_entry[pause_total] != '1) begin
+        if (pause_entry[pause_total][15:0] == 0 || pause_entry[pause_total][47:16] >= input_total
+            || pause_total != 0 && pause_entry[pause_total][47:16] <= pause_entry[pause_total - 1][47:16]) begin
+          fail($sformatf("pauses.hex line %0d (%h) is not a pause of 1 cycle or more before a later input word",
+                         pause_total + 1, pause_entry[pause_total]));
+          return;
+        end
+        pause_total = pause_total + 1;
+      end
+      if (pause_total == 0) begin
+        fail($sformatf("case file %s holds no pause", path));
+        return;
+      end
+    end
+    if (pause_total != meta[14 + 6 * meta[13]]) begin
+      fail($sformatf("meta.hex gives %0d pauses, pauses.hex holds %0d", meta[14 + 6 * meta[13]], pause_total));
+      return;
+    end
     script_words = 0;
     if (meta[8] == 1) begin
       path = {case_folder, "prior.hex"};
@@ -683,8 +887,172 @@ module mce_tb;
              test_name, input_total, output_total, writeback_total, register_total, frame_total, input_frames, meta[5]);
     if (input_frames != frame_total) begin
       fail($sformatf("meta.hex gives %0d frames, input.hex starts %0d", frame_total, input_frames));
+      return;
+    end
+    describe_frames();
+  endtask
+
+  // HEIGHT and STRIPES latched at each frame start, from the writes and resets before its first pixel, and the
+  // frames whose whole schedule is known: every stripe sent in full with the latched height and count, one output
+  // word for each input word, and no core reset in the case.
+  task automatic describe_frames();
+    int unsigned height;
+    int unsigned stripes;
+    int unsigned traffic;
+    int unsigned event_number;
+    int unsigned stripe;
+    logic        any_core_reset;
+    logic        previous_complete;
+    height = RESET_HEIGHT;
+    stripes = RESET_STRIPES;
+    traffic = 0;
+    event_number = 0;
+    any_core_reset = 1'b0;
+    for (int unsigned e = 0; e < meta[13]; e++) begin
+      if (meta[14 + 6 * e] == 1) any_core_reset = 1'b1;
+    end
+    for (int unsigned f = 0; f < input_frames; f++) begin
+      // resets, then ring traffic, at each index up to the frame's first pixel
+      forever begin
+        int unsigned reset_index;
+        int unsigned traffic_index;
+        reset_index = event_number < meta[13] ? meta[14 + 6 * event_number + 1] : 32'hffff_ffff;
+        traffic_index = traffic < traffic_total ? int'(traffic_entry[traffic][71:48]) : 32'hffff_ffff;
+        if (reset_index <= traffic_index && reset_index <= input_frame_start[f]) begin
+          if (meta[14 + 6 * event_number] == 1) begin
+            height = RESET_HEIGHT;
+            stripes = RESET_STRIPES;
+          end
+          event_number = event_number + 1;
+        end else if (traffic_index <= input_frame_start[f]) begin
+          if (traffic_entry[traffic][47:40] == 0) begin
+            latch_write(traffic_entry[traffic][31:16], traffic_entry[traffic][15:0], height, stripes);
+          end
+          traffic = traffic + 1;
+        end else begin
+          break;
+        end
+      end
+      for (int unsigned i = 0; i < register_total; i++) begin
+        if (register_entry[i][39:32] == f[7:0]) latch_write(register_entry[i][31:16], register_entry[i][15:0], height,
+                                                            stripes);
+      end
+      frame_height[f] = height;
+      frame_stripe_count[f] = stripes;
+      frame_words[f] = (f + 1 < input_frames ? input_frame_start[f + 1] : input_total) - input_frame_start[f];
+      frame_last_time[f] = -1;
+      frame_ready_again[f] = -1;
+    end
+
+    // A frame ended early by the next frame start is flushed after that start has been taken, so the next frame's
+    // schedule is not known from the port either.
+    stripe = 0;
+    previous_complete = 1'b1;
+    for (int unsigned f = 0; f < input_frames; f++) begin
+      logic        regular;
+      int unsigned expected_first;
+      int unsigned count;
+      logic        last_full;
+      regular = !any_core_reset && output_frames == input_frames
+                && frame_words[f] == COLUMNS * frame_height[f] * frame_stripe_count[f];
+      while (stripe < stripe_total && stripe_entry[stripe][63:32] < input_frame_start[f]) stripe = stripe + 1;
+      expected_first = input_frame_start[f];
+      count = 0;
+      last_full = 1'b0;
+      while (stripe < stripe_total && stripe_entry[stripe][63:32] < input_frame_start[f] + frame_words[f]) begin
+        last_full = stripe_entry[stripe][31:0] == COLUMNS * frame_height[f];
+        if (stripe_entry[stripe][63:32] != expected_first || !last_full) regular = 1'b0;
+        expected_first = stripe_entry[stripe][63:32] + stripe_entry[stripe][31:0];
+        count = count + 1;
+        stripe = stripe + 1;
+      end
+      if (count != frame_stripe_count[f] || !previous_complete) regular = 1'b0;
+      previous_complete = count >= frame_stripe_count[f] && last_full;
+      if (regular) begin
+        int unsigned output_words;
+        output_words = (f + 1 < output_frames ? output_frame_start[f + 1] : output_total) - output_frame_start[f];
+        regular = output_words == frame_words[f];
+      end
+      frame_regular[f] = regular;
+      u_schedule.add_frame(input_frame_start[f], regular ? output_frame_start[f] : 0, frame_height[f],
+                           frame_stripe_count[f], regular);
+      u_lines.add_frame(input_frame_start[f]);
+    end
+
+    // a stripe start is misplaced when it comes while the stripe before is open
+    for (int unsigned k = 0; k < stripe_total; k++) begin
+      int unsigned first;
+      logic        misplaced;
+      first = stripe_entry[k][63:32];
+      misplaced = k != 0 && stripe_entry[k - 1][63:32] + stripe_entry[k - 1][31:0] == first
+                  && stripe_entry[k - 1][31:0] < COLUMNS * height_of_stripe(k - 1) && !core_reset_at(first);
+      if (first + stripe_entry[k][31:0] > input_total) begin
+        fail($sformatf("stripes.hex: stripe %0d ends after the input", k));
+        return;
+      end
+      u_lines.add_stripe(first, stripe_entry[k][31:0], height_of_stripe(k), misplaced);
+    end
+    for (int unsigned f = 0; f < input_frames; f++) begin
+      string known;
+      known = frame_regular[f] ? "whole schedule checked" : "schedule not known in full";
+      $display("frame %0d: input words %0d to %0d, H %0d, S %0d, %s", f, input_frame_start[f],
+               input_frame_start[f] + frame_words[f] - 1, frame_height[f], frame_stripe_count[f], known);
     end
   endtask
+
+  // the height of a stripe is that of the frame that the last frame start before it opened
+  function automatic int unsigned height_of_stripe(input int unsigned k);
+    int unsigned f;
+    f = 0;
+    while (f + 1 < input_frames && input_frame_start[f + 1] <= stripe_entry[k][63:32]) f = f + 1;
+    return frame_height[f];
+  endfunction
+
+  function automatic logic core_reset_at(input int unsigned index);
+    for (int unsigned e = 0; e < meta[13]; e++) begin
+      if (meta[14 + 6 * e] == 1 && meta[14 + 6 * e + 1] == index) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void latch_write(input logic [15:0] address, input logic [15:0] data, inout int unsigned height,
+                                      inout int unsigned stripes);
+    if (address == HEIGHT_ADDRESS) begin
+      height = int'(data & 16'hfffc);
+      if (height < 16) height = 16;
+      if (height > 1024) height = 1024;
+    end else if (address == STRIPES_ADDRESS) begin
+      stripes = int'(data);
+      if (stripes < 1) stripes = 1;
+      if (stripes > 64) stripes = 64;
+    end
+  endfunction
+
+  // position of an input word in its stripe of stripes.hex, or a large number outside every stripe
+  function automatic int unsigned position_in_stripe(input int unsigned index);
+    for (int unsigned k = 0; k < stripe_total; k++) begin
+      if (index >= stripe_entry[k][63:32] && index < stripe_entry[k][63:32] + stripe_entry[k][31:0]) begin
+        return index - stripe_entry[k][63:32];
+      end
+    end
+    return 32'hffff_ffff;
+  endfunction
+
+  // frame, stripe, line and column of an output word, for messages
+  function automatic string output_position(input int unsigned index);
+    int unsigned f;
+    int unsigned s;
+    int unsigned first;
+    f = 0;
+    while (f + 1 < output_frames && output_frame_start[f + 1] <= index) f = f + 1;
+    s = 0;
+    while (s + 1 < output_stripes && output_stripe_start[s + 1] <= index) s = s + 1;
+    if (output_stripes == 0 || output_stripe_start[s] > index) return "outside every output stripe";
+    first = s;
+    while (first > 0 && output_frames != 0 && output_stripe_start[first] > output_frame_start[f]) first = first - 1;
+    return $sformatf("frame %0d, stripe %0d, line %0d, column %0d", f, s - first,
+                     (index - output_stripe_start[s]) / COLUMNS, (index - output_stripe_start[s]) % COLUMNS);
+  endfunction
 
   // RESETS
   task automatic wait_clk(input int unsigned count);
@@ -752,15 +1120,69 @@ module mce_tb;
   int unsigned reset_next = 0;
   int unsigned frame_next = 0;
 
+  // The line-gap run stalls the sinks in frame 0 and the prior stream in frame 1, one at a time.
+  task automatic line_gap_stalls(input int unsigned frame);
+    stall_pix_out = frame == 0;
+    stall_writeback = frame == 0;
+    prior_stall_percent = frame == 1 ? 25 : 0;
+    if (frame > 1) prior_latency = 0;
+  endtask
+
+  // An access starts once input word index - 1 has been taken and the access before it has been answered, while
+  // the source runs on. The case holds only if the core performs it before 64 more words are taken and it is
+  // answered before 128, or within a long pause at its index. The core performs an access at most two ring cycles
+  // and four core cycles after the ring node took the last request byte, and the source takes at most one word a
+  // cycle.
+  function automatic int unsigned perform_margin();
+    return 2 * int'($ceil(50.0 / clk_period_ns)) + 4;
+  endfunction
+
+  // A full buffer behind a held sink stops the step before the source reaches the reset. The held sinks then take
+  // one word at a time, so that their buffers stay full.
+  task automatic approach_reset(input int unsigned target);
+    while (source_index < target && error_count == 0) begin
+      @(posedge clk);
+      if (cycle - last_taken_cycle > SINK_NUDGE) begin
+        if (wb_valid) writeback_nudge = 1'b1;
+        if (hold_sinks && pix_out_valid) output_nudge = 1'b1;
+      end
+      if (cycle - last_progress > idle_limit) begin
+        fail($sformatf("watchdog: no progress for %0d cycles while waiting for the input before a core reset (input %0d of %0d taken)",
+                       idle_limit, source_index, target));
+      end
+    end
+  endtask
+
   task automatic perform_traffic(input int unsigned entry_number);
     logic [71:0] entry;
+    int unsigned index;
+    int unsigned start_words;
     entry = traffic_entry[entry_number];
+    index = entry[71:48];
+    start_words = source_index;
     case (entry[47:40])
       8'd0: ring_expect(1'b1, entry[31:16], entry[15:0], entry[33:32], 1'b1);
       8'd1: ring_expect(1'b0, entry[31:16], entry[15:0], entry[33:32], 1'b1);
       default: fail($sformatf("ring_traffic.hex entry %0d of kind %0d outside a reset", entry_number, entry[47:40]));
     endcase
+    if (index == 0) return;
+    if (sent_words + perform_margin() >= start_words + PERFORM_WORDS) begin
+      fail($sformatf("the ring access at input word %0d may have been performed after %0d more words, the case needs fewer than %0d",
+                     index, sent_words + perform_margin() - start_words, PERFORM_WORDS));
+    end else if (source_index >= start_words + ANSWER_WORDS) begin
+      fail($sformatf("the ring access at input word %0d was answered after %0d more words, the case needs fewer than %0d",
+                     index, source_index - start_words, ANSWER_WORDS));
+    end else if (long_pause_at(index) && source_index > index) begin
+      fail($sformatf("the ring access at input word %0d was answered after the long pause before that word", index));
+    end
   endtask
+
+  function automatic logic long_pause_at(input int unsigned index);
+    for (int unsigned k = 0; k < pause_total; k++) begin
+      if (pause_entry[k][47:16] == index) return pause_entry[k][15:0] >= LONG_PAUSE;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic perform_frame_writes(input int unsigned frame);
     logic        any;
@@ -802,8 +1224,8 @@ module mce_tb;
              meta[base + 1], cycle);
 
     if (kind == 1) begin
-      // the words before the cut stripe must all have arrived
-      wait_outputs(meta[base + 2], meta[base + 4], "the words before the cut stripe");
+      // the words before the first that the reset may lose must all have arrived
+      wait_outputs(meta[base + 2], meta[base + 4], "the words before those that the core reset may lose");
       if (error_count != 0) return;
       if (coupled) begin
         ring_awaiting = 1'b1;
@@ -815,17 +1237,18 @@ module mce_tb;
       hold_sinks = 1'b0;
       hold_writeback = 1'b0;
       if (output_index > meta[base + 2] + meta[base + 3]) begin
-        fail($sformatf("%0d words of the cut stripe arrived, more than its %0d", output_index - meta[base + 2],
-                       meta[base + 3]));
+        fail($sformatf("%0d output words from the first that the core reset may lose arrived, more than the %0d to the end of the cut frame",
+                       output_index - meta[base + 2], meta[base + 3]));
       end
       if (writeback_index > meta[base + 4] + meta[base + 5]) begin
-        fail($sformatf("%0d write-back words of the cut stripe arrived, more than its %0d",
+        fail($sformatf("%0d write-back words from the first that the core reset may lose arrived, more than the %0d to the end of the cut frame",
                        writeback_index - meta[base + 4], meta[base + 5]));
       end
-      $display("core reset cut the stripe after %0d of %0d output and %0d of %0d write-back words",
+      $display("core reset after %0d of the %0d output and %0d of the %0d write-back words that it may lose",
                output_index - meta[base + 2], meta[base + 3], writeback_index - meta[base + 4], meta[base + 5]);
       output_index = meta[base + 2] + meta[base + 3];
       writeback_index = meta[base + 4] + meta[base + 5];
+      u_schedule.resync(output_index);
       fork
         begin
           wait_clk(4);
@@ -919,10 +1342,12 @@ module mce_tb;
         // Both sinks stop a few words before a core reset, so that the reset finds words in both buffers. The
         // write-back stops first, because a step gives it less than half a word.
         wait_source(index - SINK_HOLD_WORDS - WRITEBACK_HOLD_WORDS, "the input");
-        wait_outputs(meta[14 + 6 * reset_next + 2], meta[14 + 6 * reset_next + 4], "the words before the cut stripe");
+        wait_outputs(meta[14 + 6 * reset_next + 2], meta[14 + 6 * reset_next + 4],
+                     "the words before those that the core reset may lose");
         hold_writeback = 1'b1;
-        wait_source(index - SINK_HOLD_WORDS, "the input");
+        approach_reset(index - SINK_HOLD_WORDS);
         hold_sinks = 1'b1;
+        approach_reset(index);
       end
       wait_source(index, "the input");
       if (error_count != 0) break;
@@ -935,6 +1360,7 @@ module mce_tb;
         traffic_next = traffic_next + 1;
       end else if (is_frame) begin
         frame_index = frame_next;
+        if (test_name == "line_gap") line_gap_stalls(frame_index);
         perform_frame_writes(frame_index);
         if (frame_index == meta[11] && (meta[10] != 0 || meta[11] != 0) && latency_override == 32'hffff_ffff) begin
           prior_latency = meta[10];
@@ -1037,8 +1463,8 @@ module mce_tb;
   endtask
 
   // FIGURES OF THE WORKLOAD
-  // The input figure of a stripe starts at its fifth word, because up to four words of a stripe may be taken
-  // into the input buffer while the previous stripe is still being flushed.
+  // The input figure of a stripe leaves out its first four words, as it did while each stripe had a flush of its
+  // own. The frame figures count every word from the frame's first to its last, stripe boundaries included.
   task automatic print_throughput();
     longint      span;
     int unsigned words;
@@ -1047,9 +1473,11 @@ module mce_tb;
     int unsigned in_figure;
     int unsigned out_figure;
     int unsigned frame_figure;
+    int unsigned out_frame_figure;
     in_figure = 32'hffff_ffff;
     out_figure = 32'hffff_ffff;
     frame_figure = 32'hffff_ffff;
+    out_frame_figure = 32'hffff_ffff;
     for (int unsigned s = 0; s < input_stripes; s++) begin
       first = input_stripe_start[s] + 4;
       words = (s + 1 < input_stripes ? input_stripe_start[s + 1] : input_total) - first;
@@ -1073,35 +1501,95 @@ module mce_tb;
       words = (f + 1 < input_frames ? input_frame_start[f + 1] : input_total) - first;
       span = input_time[first + words - 1] - input_time[first] + 1;
       figure = 1000 * longint'(words) / span;
+      $display("frame %0d: input words %0d to %0d in %0d cycles, %0d per kcycle", f, first, first + words - 1, span,
+               figure);
       if (figure < frame_figure) frame_figure = figure;
+    end
+    for (int unsigned f = 0; f < output_frames; f++) begin
+      first = output_frame_start[f];
+      words = (f + 1 < output_frames ? output_frame_start[f + 1] : output_total) - first;
+      span = output_time[first + words - 1] - output_time[first] + 1;
+      figure = 1000 * longint'(words) / span;
+      $display("frame %0d: output words %0d to %0d in %0d cycles, %0d per kcycle", f, first, first + words - 1, span,
+               figure);
+      if (figure < out_frame_figure) out_frame_figure = figure;
     end
     $display("FIGURE in_pixels_per_kcycle %0d", in_figure);
     $display("FIGURE out_pixels_per_kcycle %0d", out_figure);
     $display("FIGURE in_pixels_per_kcycle_frame %0d", frame_figure);
+    $display("FIGURE out_pixels_per_kcycle_frame %0d", out_frame_figure);
     $display("FIGURE stream_start_ns %0d", longint'(real'(input_time[0]) * clk_period_ns));
     $display("FIGURE stream_end_ns %0d", longint'(real'(output_time[output_total - 1]) * clk_period_ns));
   endtask
 
-  // MAIN
-  initial begin
-    logic check_pass_through;
-    logic check_long_reset;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "identity";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 4;
-    if (!$value$plusargs("idle_cycles=%d", idle_limit)) idle_limit = 60000;
-    if (!$value$plusargs("latency=%d", latency_override)) latency_override = 32'hffff_ffff;
-    source_random = seeded(1);
-    junk_random = seeded(5);
-    sink_random = seeded(2);
-    writeback_random = seeded(3);
-    sequence_random = seeded(4);
+  // HOLD AFTER A FRAME'S LAST PIXEL IN A CASE HELD TO ONE LATENCY
+  // With the output always ready, the frame's last output pixel leaves a fixed number of cycles after the last
+  // flush step, and that number is less than the run's latency beyond 14 line periods, since a pixel's own step
+  // comes at least a cycle after the port took it. pix_in_ready may therefore rise no earlier than that latency
+  // less 2 before the frame's last output pixel leaves, and the next frame's pixels keep the same latency.
+  task automatic check_frame_hold();
+    longint period;
+    longint beyond;
+    longint last_out;
+    int unsigned first;
+    if (!latency_known) begin
+      fail("the latency check measured no latency");
+      return;
+    end
+    if (output_total != input_total) begin
+      fail($sformatf("the latency check needs one output word for each input word (%0d and %0d)", output_total,
+                     input_total));
+      return;
+    end
+    period = line_period != 0 ? longint'(line_period) : -1;
+    for (int unsigned f = 0; f < input_frames; f++) begin
+      if (!frame_regular[f]) begin
+        fail($sformatf("frame %0d of a case held to one latency is not sent in full", f));
+        return;
+      end
+      first = input_frame_start[f];
+      for (int unsigned line = 1; line < frame_words[f] / COLUMNS; line++) begin
+        if (period < 0) period = input_time[first + COLUMNS] - input_time[first];
+        if (input_time[first + line * COLUMNS] - input_time[first + (line - 1) * COLUMNS] != period) begin
+          fail($sformatf("frame %0d line %0d of a case held to one latency starts %0d cycles after the line before, not one line period of %0d",
+                         f, line, input_time[first + line * COLUMNS] - input_time[first + (line - 1) * COLUMNS],
+                         period));
+          return;
+        end
+      end
+    end
+    beyond = latency_constant - longint'(LINE_DELAY) * period;
+    $display("latency: every output pixel leaves %0d cycles after its input pixel, %0d line periods of %0d plus %0d",
+             latency_constant, LINE_DELAY, period, beyond);
+    for (int unsigned f = 0; f + 1 < input_frames; f++) begin
+      last_out = output_time[input_frame_start[f] + frame_words[f] - 1];
+      if (frame_ready_again[f] < 0) begin
+        fail($sformatf("pix_in_ready never rose after the last pixel of frame %0d", f));
+      end else if (frame_ready_again[f] < last_out - beyond + 2) begin
+        fail($sformatf("pix_in_ready high at cycle %0d after the last pixel of frame %0d, %0d cycles before its last output pixel left at cycle %0d; the flush cannot have ended before cycle %0d",
+                       frame_ready_again[f], f, last_out - frame_ready_again[f], last_out, last_out - beyond + 1));
+      end else begin
+        $display("frame %0d: last pixel taken at cycle %0d, pix_in_ready high again at cycle %0d, last output pixel at cycle %0d",
+                 f, frame_last_time[f], frame_ready_again[f], last_out);
+      end
+    end
+  endtask
 
-    // the mode of each run
+  // MODE OF EACH CASE
+  logic check_pass_through;
+  logic check_long_reset;
+
+  task automatic configure(input string name);
     gap_percent = 0;
+    stall_pix_out = 1'b0;
+    stall_writeback = 1'b0;
+    prior_stall_percent = 0;
+    prior_end_words = 0;
+    prior_end_spacing = 0;
+    check_latency = 1'b0;
     check_pass_through = 1'b0;
     check_long_reset = 1'b0;
-    case (test_name)
+    case (name)
       "identity": gap_percent = 20;
       "stalls": begin
         gap_percent = 25;
@@ -1129,13 +1617,62 @@ module mce_tb;
         gap_percent = 10;
         prior_stall_percent = 10;
       end
+      "latency": check_latency = 1'b1;
+      "line_gap": line_gap_stalls(0);
       default: ;
     endcase
+  endtask
 
+  // A run may take several cases, one after the other, each from both resets, so that the bench keeps to the
+  // twelve runs that sign-off allows. Nothing of one case is carried into the next.
+  task automatic restart_bench();
+    @(negedge clk);
+    source_index = 0;
+    source_limit = 0;
+    inside_frame = 1'b0;
+    pause_next = 0;
+    pause_ready_cycles = 0;
+    pause_cycles = 0;
+    drained_before = STREAM_SIZE + 1;
+    ready_frame = 0;
+    output_index = 0;
+    writeback_index = 0;
+    latency_known = 1'b0;
+    traffic_next = 0;
+    reset_next = 0;
+    frame_next = 0;
+    hold_sinks = 1'b0;
+    hold_writeback = 1'b0;
+    writeback_nudge = 1'b0;
+    output_nudge = 1'b0;
+    last_taken_cycle = cycle;
+    held_by_sinks = 0;
+    held_by_priors = 0;
+    short_pauses_after_first_column = 0;
+    for (int flag = 0; flag < 2; flag++) begin
+      flag_set_reads[flag] = 0;
+      flag_clear_reads[flag] = 0;
+      flag_open_reads[flag] = 0;
+    end
+    u_frame_store.restart();
+    u_schedule.restart();
+    u_lines.restart();
+  endtask
+
+  task automatic run_one(input string name, input logic first);
+    longint case_cycles;
+    test_name = name;
+    configure(name);
+    if (!first) restart_bench();
     load_case();
+    if (error_count != 0) return;
+    if (line_period != 0) check_latency = 1'b1;
+    if (pause_total != 0) gap_percent = 0;
     prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
     prior_scripted = meta[8] == 1;
-    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 40 * longint'(input_total) + 400000;
+    if (!$value$plusargs("max_cycles=%d", case_cycles)) case_cycles = 40 * longint'(input_total) + 400000;
+    max_cycles = cycle + case_cycles;
+    last_progress = cycle;
 
     // Both resets together first, held long enough for the synchronizers to act. The clocks run a few cycles
     // before, so that the synchronized resets fall too, as flops with a gated clock see only that edge.
@@ -1153,17 +1690,76 @@ module mce_tb;
     repeat (3) @(posedge ring_clk);
 
     if (error_count == 0) run_case();
+    if (check_latency && error_count == 0) check_frame_hold();
     if (check_pass_through && error_count == 0) ring_epilogue();
     if (check_long_reset && error_count == 0) core_reset_epilogue();
 
     // nothing more may come out
     wait_clk(2000);
-    run_done = 1'b1;
     if (error_count == 0 && ring_received.size() != 0) fail("ring packets left over");
-    if (test_name == "workload" && error_count == 0) print_throughput();
+    if (name == "workload" && error_count == 0) print_throughput();
     $display("prior stream: %0d words stored, %0d offered, %0d taken, %0d dropped at a restart", stored_words,
              offered_words, taken_prior_words, dropped_words);
     $display("ring: %0d partial packets on ring_out", ring_partial_packets);
+    u_schedule.finish(error_count == 0);
+    while (u_schedule.messages.size() != 0) fail(u_schedule.messages.pop_front());
+    $display("schedule: %0d SRAM accesses checked, %0d frames against the whole memory map",
+             u_schedule.checked_accesses, u_schedule.checked_frames);
+    for (int flag = 0; flag < 2; flag++) begin
+      $display("%s: %0d STATUS reads expected it set, %0d clear, %0d left it open", flag_name(flag),
+               flag_set_reads[flag], flag_clear_reads[flag], flag_open_reads[flag]);
+    end
+    $display("port events: %0d cycles of LINE_GAP, %0d of LINE_PATTERN%s", u_lines.gap_events, u_lines.pattern_events,
+             u_lines.first_pattern == "" ? "" : {", the first ", u_lines.first_pattern});
+    if (name == "line_gap") begin
+      $display("burst source held inside a line: %0d cycles by the sinks, %0d by the prior stream", held_by_sinks,
+               held_by_priors);
+      if (error_count == 0 && (held_by_sinks == 0 || held_by_priors == 0)) begin
+        fail("the line-gap case did not hold the source inside a line both by the sinks and by the prior stream");
+      end
+
+      // After a pause that empties the input buffer, the pixel of column 0 is still in the input pin register
+      // during such a pause, and must already be counted.
+      $display("pauses of one cycle just after column 0 of a line, with the input buffer empty: %0d",
+               short_pauses_after_first_column);
+      if (error_count == 0 && short_pauses_after_first_column == 0) begin
+        fail("the line-gap case has no pause of one cycle just after column 0 of a line with the input buffer empty");
+      end
+    end
+    $display("case %s done at cycle %0d", name, cycle);
+  endtask
+
+  // MAIN
+  initial begin
+    string tests;
+    string names [$];
+    int    from;
+    if (!$value$plusargs("test=%s", tests)) tests = "identity";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 4;
+    if (!$value$plusargs("idle_cycles=%d", idle_limit)) idle_limit = 60000;
+    if (!$value$plusargs("latency=%d", latency_override)) latency_override = 32'hffff_ffff;
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    source_random = seeded(1);
+    junk_random = seeded(5);
+    sink_random = seeded(2);
+    writeback_random = seeded(3);
+    sequence_random = seeded(4);
+    max_cycles = 400000;
+
+    // the cases of the run, separated by commas
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        names.push_back(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    foreach (names[n]) begin
+      if (error_count == 0) run_one(names[n], n == 0);
+    end
+
+    run_done = 1'b1;
     $display("FIGURE cycles %0d", cycle);
     if (error_count != 0) begin
       $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
@@ -1171,6 +1767,11 @@ module mce_tb;
       $display("BENCH PASS");
     end
     $finish;
+  end
+
+  // SCHEDULE CHECKER MESSAGES
+  always @(posedge clk) begin
+    while (u_schedule.messages.size() != 0) fail(u_schedule.messages.pop_front());
   end
 
   // WATCHDOG
