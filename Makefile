@@ -76,7 +76,9 @@ macro-views: $(MACRO_LIBS) $(MACRO_LEFS)
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/mce.v
-STAMP_SOURCES_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(DESIGN)
+# The design's file list enters the stamp through the names that sha256sum prints; the bench part of the design
+# description does not change the netlist.
+STAMP_SOURCES_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
 $(SYNTH_DIR)/mce.v: $(call stamp,synth) $(MACRO_LIBS) $(MACRO_LEFS)
 	@test -n "$(TOP)" || { echo "no design in $(DESIGN)"; exit 1; }
 	@mkdir -p $(@D)

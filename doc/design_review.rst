@@ -444,7 +444,8 @@ lengths were worked again while the specification was written.
      - The order stays a function of ``HEIGHT`` and ``STRIPES``. The latency is stated for sources that keep one
        line period and gap pattern through a frame, and ``LINE_PATTERN`` (``STATUS`` bit 5) is set when a line
        starts off its period, its gaps differ from the line before, or a gap exceeds the replay store.
-     - ``line_pattern`` (a pause between stripes sets the bit, output correct); ``latency``.
+     - ``line_pattern`` (a pause between stripes sets the bit, output correct); ``latency``, ``replay`` and
+       ``workload`` (every pixel against one latency figure).
    * - RB-2
      - H = 32: the mark of stripe 1 comes after 1,296 of stripe 0's 1,344 words, with 192 L1 priors of stripe 0
        still to come, so the 1.x prior rules hold the mark and set ``PRIOR_SHORT`` at every boundary.
@@ -461,7 +462,8 @@ lengths were worked again while the specification was written.
        buffer during the 14 flush line-times and leave about 28 P after acceptance instead of 14 P.
      - serious
      - From the frame's last pixel, ``pix_in_ready`` stays low until the flush has ended.
-     - ``latency`` (two frames back to back, every pixel against one figure).
+     - ``latency``, ``replay`` and ``workload`` (frames back to back, every pixel against one figure, ready low
+       through each flush).
    * - RB-4
      - Under the 1.3 rule, stripe 1 opens only after stripe 0's last flush step, at the end of stripe 1's line 13,
        so a pause in stripe 1's line 5 leaves ``LINE_GAP`` clear.

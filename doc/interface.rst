@@ -466,7 +466,7 @@ measures, at the port:
 
 Cycles with ``pix_in_ready`` low count in neither, so stalls of the block change neither figure. The gaps of the
 line being taken are kept in a replay store of 127 entries of 4 bits, which also paces the flush (section Pixel
-streams). The flag is set, two cycles after the cycle that accepts the pixel concerned, when:
+streams). The flag reaches the register three cycles after the cycle that accepts the pixel concerned when:
 
 * a pixel of the frame's second or a later line has a gap other than the gap before the same column in the frame's
   line before it,

@@ -648,7 +648,10 @@ eight steps of the SRAM grid, and the core's top edge by 57.12 um, 21 rows. Noth
 - The ring pins stand over the gap between PP0 and AL2, six tracks apart, where no other wire crosses the north edge.
   Clocks, resets and scan ports stand at the two gaps of the south row.
 - Other channels and the gaps between row macros hold cells to 30% density during global placement, and the row
-  strips beside DLB to 50%, so that repair finds room there.
+  strips beside DLB to 50%, so that repair finds room there. From release 2.0 the limit of a channel along a macro
+  reaches 30 um past each of its ends, where its nets turn into the band, the register tables of ``mce_config``
+  keep two sites free on each side of every cell, and the placer spreads cells where its own global route runs out
+  of tracks (Release 2.0 layout, in the runs).
 - Every SRAM input pin that logic drives has a buffer beside it, so that the net into the pin is a short stub:
   sign-off gives a gate on the top routing layer no diffusion credit in the antenna check, and the SRAM views
   tabulate input slew only up to 0.04 ns. Tied pins are driven by their tie cells alone. The registers at the west
@@ -742,6 +745,13 @@ the SRAM grid) the outline came to 2288.5 x 1432.6 um at 40.0%, and
 to one row height (2.72 um) from the north and south die edges, so the core is 2268.3 x 1425.3 um (base) and
 2268.3 x 1368.2 um (narrowed), and the starting utilization is 38.1% and 43.5%.
 
+Release 2.0 keeps the outline. Its netlist has C = 434,379 um2, 8.5% more, of which the replay store (508 flops,
+their clock gates and two read multiplexers) is about 20,000 um2. The starting utilization is therefore 41.35% in the
+base revision and 47.17% in the narrowed one, 47.8% with the spare cells (section Spare cells and metal-only
+changes), within the narrowed revision's 48%. The base revision is over the 40% at which the outline was sized; that
+is listed as open, because the outline and the pins are frozen for the chip and a larger base would need a new
+floorplan of both revisions.
+
 The band of the narrowed revision is 1375.3 um less two rows of 416.5 um less the margins and grid steps, 528.8 um.
 Beside DLB that leaves 112.3 um of channel. Without rows, met1 (0.34 um pitch, 20% held back for vias) and met3
 (0.68 um, 10% held back) give 3.67 horizontal tracks per um, so 412 tracks for about 360 nets. With rows in them and the
@@ -772,9 +782,14 @@ Spare cells and metal-only changes
 ----------------------------------
 
 From release 1.2 both revisions carry 40 spare clusters, so that a later change of function costs only metal
-masks. A cluster holds 2 ``nand2_2``, 2 ``nor2_2``, 2 ``inv_2``, ``and2_2``, ``or2_2``, ``mux2_2``, ``xor2_1``,
-``a21oi_1``, ``o21ai_1``, ``buf_4``, 2 ``diode_2``, 2 ``sdfrtp_1`` and its own tie cell: 720 cells, 2.7% of the
-synthesized count. They are placed after global placement over the rows of the band, the row gaps and the strips
+masks. In release 2.0 a cluster holds 2 ``nand2_2``, ``nor2_4``, 2 ``inv_2``, ``and2_2``, 2 ``or2_2``, 2 ``mux2_2``,
+``a21o_2``, ``o21a_2``, ``buf_4``, 2 ``diode_2``, 2 ``sdfrtp_1`` and its own tie cell: 720 cells, 2.4% of the
+synthesized count. Release 1.2's clusters had 2 ``nor2_2``, one ``or2_2``, one ``mux2_2``, ``xor2_1``, ``a21oi_1`` and
+``o21ai_1`` in their place. ECO 1 could not use the last five of those: each takes 45 to 86 fF at ss, 200 to 400 um of
+wire, less than a net between clusters needs, and its 19 OR gates had to come from 19 clusters. Every gate of the new
+content drives at least 0.15 pF, a second ``or2_2`` and ``mux2_2`` (which makes an XOR with an inverter) take the
+place of ``nor2_2`` and ``xor2_1``, and the AND-OR and OR-AND cells have buffered outputs. The count stays the same,
+and the area grows by 15 um2 a cluster. They are placed after global placement over the rows of the band, the row gaps and the strips
 beside RLB, evenly by a farthest-point rule, with the same names in both revisions; the strips beside DLB get none,
 since their tracks are the narrowed revision's tightest. Gate inputs are tied low through the cluster's tie cell and
 the gates are dont_touch; the flops have every input and the clock tied low and stay free, because the tree builder

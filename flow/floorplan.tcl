@@ -34,7 +34,6 @@ report_figure cell_area_um2 [format %.0f $cell_area]
 report_figure macro_area_um2 [format %.0f $macro_area]
 
 # DIE
-set core_area [expr {$cell_area / $utilization + $macro_area}]
 set m $core_margin
 set site_width 0.46
 set row_height 2.72
@@ -45,40 +44,13 @@ set width_512 [microns [[[ord::get_db] findMaster $sram_512] getWidth]]
 set height_256 [microns [[[ord::get_db] findMaster $sram_256] getHeight]]
 set width_256 [microns [[[ord::get_db] findMaster $sram_256] getWidth]]
 
-# Distance of a macro's top edge from the routing-friendly position above the SRAM grid step.
-proc sram_offset_error {top} {
-    set rest [expr {fmod($top - $::sram_offset, $::sram_step)}]
-    expr {min($rest, $::sram_step - $rest)}
-}
-
 # OUTLINE
-# The outline was sized at RTL freeze with a core margin of m and the macro rows on the core's edges, and is kept as
-# it was. Rows start at whole row heights. The south row sat on the core's bottom edge, and that margin grew by whole
-# rows until the row's top edge was on the SRAM grid.
-set core_y0 [expr {ceil($m / $row_height) * $row_height}]
-while {[sram_offset_error [expr {$core_y0 + $height_512}]] > 0.25} {
-    set core_y0 [expr {$core_y0 + $row_height}]
-}
-# A die of height h is aspect h wide, and its core (aspect h - 2m) by (h - core_y0 - m) holds the core area.
-set a $aspect
-set b [expr {$a * ($core_y0 + $m) + 2 * $m}]
-set c [expr {2 * $m * ($core_y0 + $m) - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-# The north row sits on the core's top edge: of the row counts near the size, the one nearest to the grid is taken.
-set rows [expr {round(($die_height - $core_y0 - $m) / $row_height)}]
-set best $rows
-foreach count [list [expr {$rows - 1}] [expr {$rows + 1}] [expr {$rows - 2}] [expr {$rows + 2}]] {
-    if {[sram_offset_error [expr {$core_y0 + $count * $row_height}]] <
-        [sram_offset_error [expr {$core_y0 + $best * $row_height}]]} {
-        set best $count
-    }
-}
-set core_y1 [expr {$core_y0 + $best * $row_height}]
-set die_y1 [expr {$core_y1 + $m}]
-# The width then gives the utilization; two rows more or less move the aspect by under 1%.
+# The outline was sized at the RTL freeze of release 1.0, from that netlist's cell area at 40% starting
+# utilization and an aspect of 1.6, and is frozen. Later netlists keep it, and their starting utilization follows.
 set core_x0 [expr {ceil($m / $site_width) * $site_width}]
-set core_x1 [expr {$core_x0 + round($core_area / ($core_y1 - $core_y0) / $site_width) * $site_width}]
-set die_x1 [expr {$core_x1 + $core_x0}]
+set die_x1 $die_width
+set core_x1 [expr {$die_x1 - $core_x0}]
+set die_y1 $die_height
 
 # The narrowed revision loses a strip of the die at the north edge; the core loses whole rows with it.
 set strip [expr {round($narrow_share * $die_y1 / 0.005) * 0.005}]

@@ -11,7 +11,11 @@ set keep [dbu $macro_keep_out]
 # rows at all.
 source flow/channels.tcl
 set channels {}
+# A channel's limit reaches channel_mouth past each end, where its nets turn into the band.
+set mouth [dbu $channel_mouth]
 foreach box [channels_elsewhere $empty_channels_beside] {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {max($x0 - $mouth, [$core xMin])}] $y0 [expr {min($x1 + $mouth, [$core xMax])}] $y1]
     lappend channels [create_blockage -max_density $channel_density -region [lmap value $box {microns $value}]]
 }
 foreach box [macro_gaps] {
@@ -40,6 +44,11 @@ foreach net $held_nets {
 }
 
 # GLOBAL PLACEMENT
+# The register tables and their lookups have the densest pins of the netlist, and packed at the band's density they
+# took most of the narrowed revision's overflow beside PP0, so their cells keep room around them.
+foreach module $padded_modules {
+    set_placement_padding -instances [get_cells $module.*] -left $padded_sites -right $padded_sites
+}
 global_placement -density $place_density -timing_driven {*}[expr {$routability_driven ? "-routability_driven" : ""}]
 unset_dont_touch $held_names
 source flow/stitch.tcl

@@ -1,6 +1,6 @@
 # FLOORPLAN
-set utilization 0.40            ;# standard cells with scan flops over the core less the macros
-set aspect 1.6                  ;# die width over die height
+set die_width 2288.50           ;# frozen outline, um
+set die_height 1432.56
 set core_margin 10.0            ;# core to die on every side, at least
 set narrow_share 0.04           ;# share of the die height that the narrowed revision gives up at the north edge
 set macro_keep_out 5.0          ;# no rows or cells this close to a macro
@@ -41,9 +41,12 @@ set strap_pitch 40.48
 
 # PLACEMENT
 set place_density 0.55
-set routability_driven 0
+set routability_driven 1          ;# the placer spreads cells where its own global route runs out of tracks
+set padded_modules {u_config}   ;# modules whose cells keep padded_sites free on each side in global placement
+set padded_sites 2
 set channel_limit 150.0         ;# um; narrower space between macros is a channel
 set channel_density 30          ;# percent allowed in the channels along macros
+set channel_mouth 30.0          ;# um past each end of such a channel, held to the same density
 set empty_channels_beside {*u_decompose?u_dlb?u_macro}  ;# channels without rows: the west pins pass here
 set strip_density 50            ;# percent allowed in the row strips of those channels
 set gap_density 30              ;# percent allowed in the gaps between row macros
@@ -64,10 +67,12 @@ set eco_rounds 3                ;# repair rounds on the routed wires at most
 
 # SPARE CELLS
 # Each cluster holds these cells and one tie cell. The clusters go on the rows of the band, the row gaps and the
-# strips beside RLB, none beside DLB, whose channels are the narrowed revision's tightest.
+# strips beside RLB, none beside DLB, whose channels are the narrowed revision's tightest. Every gate drives at
+# least 0.15 pF at ss, the wire between clusters: ECO 1 could not use the weaker nor2_2, xor2_1, a21oi_1 and
+# o21ai_1 of release 1.2, and spread its 19 OR gates over 19 clusters.
 set spare_clusters 40
 set spare_cells {
-    nand2_2 2 nor2_2 2 inv_2 2 and2_2 1 or2_2 1 mux2_2 1 xor2_1 1 a21oi_1 1 o21ai_1 1 buf_4 1 diode_2 2 sdfrtp_1 2
+    nand2_2 2 nor2_4 1 inv_2 2 and2_2 1 or2_2 2 mux2_2 2 a21o_2 1 o21a_2 1 buf_4 1 diode_2 2 sdfrtp_1 2
 }
 set spare_sample 10.0           ;# um between candidate points along a row, and about as much between rows
 set spare_cluster_width 40.0    ;# um of row that a cluster fills before it takes the next row up
