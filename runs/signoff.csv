@@ -1,23 +1,24 @@
 name,figure,value
-mce,bench_cycles,61933
+mce,bench_cycles,51351
 mce,bench_in_pixels_per_kcycle,1000
-mce,bench_in_pixels_per_kcycle_frame,695
+mce,bench_in_pixels_per_kcycle_frame,1000
 mce,bench_out_pixels_per_kcycle,1000
-mce,bench_stream_end_ns,795660
-mce,bench_stream_start_ns,88958
-mce,cell_area_um2,467058
+mce,bench_out_pixels_per_kcycle_frame,1000
+mce,bench_stream_end_ns,653424
+mce,bench_stream_start_ns,90104
+mce,cell_area_um2,503842
 mce,core_area_um2,3.23291e+06
 mce,die_area_um2,3.27841e+06
-mce,excepted_endpoints,13338
+mce,excepted_endpoints,13640
 mce,exceptions,10
-mce,hold_slack_ns,0.123899
+mce,hold_slack_ns,0.140662
 mce,max_delays_ns,13.333
 mce,period_ns,13.333
-mce,power_mw,94.143
-mce,setup_slack_ns,0.593658
-mce,synth_cells,27049
-mce,timed_endpoints,46086
-mce,wire_length_um,2.25292e+06
+mce,power_mw,96.2322
+mce,setup_slack_ns,0.347271
+mce,synth_cells,29752
+mce,timed_endpoints,49696
+mce,wire_length_um,2.3291e+06
 mce_eco1,bench_cycles,61933
 mce_eco1,bench_in_pixels_per_kcycle,1000
 mce_eco1,bench_in_pixels_per_kcycle_frame,695
@@ -37,25 +38,26 @@ mce_eco1,setup_slack_ns,0.407555
 mce_eco1,synth_cells,27013
 mce_eco1,timed_endpoints,46094
 mce_eco1,wire_length_um,2.27814e+06
-mce_narrow,bench_cycles,61933
+mce_narrow,bench_cycles,51351
 mce_narrow,bench_in_pixels_per_kcycle,1000
-mce_narrow,bench_in_pixels_per_kcycle_frame,695
+mce_narrow,bench_in_pixels_per_kcycle_frame,1000
 mce_narrow,bench_out_pixels_per_kcycle,1000
-mce_narrow,bench_stream_end_ns,795660
-mce_narrow,bench_stream_start_ns,88958
-mce_narrow,cell_area_um2,462012
+mce_narrow,bench_out_pixels_per_kcycle_frame,1000
+mce_narrow,bench_stream_end_ns,653424
+mce_narrow,bench_stream_start_ns,90104
+mce_narrow,cell_area_um2,501265
 mce_narrow,core_area_um2,3.10334e+06
 mce_narrow,die_area_um2,3.14728e+06
-mce_narrow,excepted_endpoints,13338
+mce_narrow,excepted_endpoints,13644
 mce_narrow,exceptions,10
-mce_narrow,hold_slack_ns,0.133538
+mce_narrow,hold_slack_ns,0.125905
 mce_narrow,max_delays_ns,13.333
 mce_narrow,period_ns,13.333
-mce_narrow,power_mw,93.011
-mce_narrow,setup_slack_ns,0.365542
-mce_narrow,synth_cells,27049
-mce_narrow,timed_endpoints,46086
-mce_narrow,wire_length_um,2.06689e+06
+mce_narrow,power_mw,95.8754
+mce_narrow,setup_slack_ns,0.353221
+mce_narrow,synth_cells,29752
+mce_narrow,timed_endpoints,49698
+mce_narrow,wire_length_um,2.1404e+06
 mce_narrow_eco1,bench_cycles,61933
 mce_narrow_eco1,bench_in_pixels_per_kcycle,1000
 mce_narrow_eco1,bench_in_pixels_per_kcycle_frame,695
