@@ -1,8 +1,9 @@
 Integration of babahoyo-mce
 ===========================
 
-``mce`` is a hard block on sky130hd in two revisions with one netlist. Release 1.3, described here, is release 1.2
-(both revisions with spare cells) with ECO 1 made in metal alone on each. The base revision is 2288.5 by 1432.56 um;
+``mce`` is a hard block on sky130hd in two revisions with one netlist. Release 2.0, described here, runs the stripes
+of a frame back to back and is a new all-layer release of both revisions on release 1.2's outline, macro places and
+pins (section Release 2.0 at the ports). The base revision is 2288.5 by 1432.56 um;
 the narrowed revision gives the neighbour to the north a strip of 57.3 um and is 2288.5 by 1375.26 um. Signals and
 the block's own supply grid use met1 to met4. Met5 over the whole block belongs to the chip, and the block cannot be
 powered without it. All positions are in um from the lower-left corner of the block's die.
@@ -11,9 +12,7 @@ Views
 -----
 
 ``make views`` (``VARIANT=narrow`` for the narrowed revision) writes the hand-off views of a routed revision into
-``build/flow/handoff`` (``build/flow/narrow/handoff``), and ``make check-views`` reads each one back. For release
-1.3 both are run with ``LAYOUT=build/flow/eco1`` (``LAYOUT=build/flow/narrow/eco1``), which takes the ECO layout and
-writes the views beside it:
+``build/flow/handoff`` (``build/flow/narrow/handoff``), and ``make check-views`` reads each one back:
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +44,8 @@ writes the views beside it:
 
 Each timing model is written in a session with only its own corner loaded, from the routed database with that
 corner's extraction (the kit's rules at their maximum for ss, nominal for tt, minimum for ff). On the recorded
-layouts the models' port timing matched the netlist's with its SPEF within 0.011 ns at every corner, in both
-revisions (``make check-views``).
+layouts of release 2.0 the models' port timing matched the netlist's with its SPEF within 0.010 ns at ss and
+0.004 ns at tt and ff, in both revisions (``make check-views``).
 
 The constraints count port budgets from the mean clock arrival at the block's registers, through the clock-arrival
 script of the sign-off installation (``at_mean_arrival``), which ``mce.sdc`` sources. They serve the netlist with its
@@ -59,7 +58,8 @@ Outline and pins
 
 West, east and south pins are the same in both revisions, in position, layer and size; the north pins keep their x
 positions and order on the lower edge of the narrowed revision. ``make compare-pins`` checks that on the two final
-layouts; on the recorded layouts it found no difference over the 240 pins.
+layouts; on the recorded layouts it found no difference over the 240 pins. The pins, the macro places and the die of
+each 2.0 revision are those of its 1.2 layout, line for line in the DEF.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +129,7 @@ The specification allows 3% of static drop per rail. The block's own drop is mea
 final layout, each supply held at its nominal voltage at exactly the crossings above, each SRAM drawing 4 mW, and
 every cell at its power in the workload run of the sign-off command. The block grid and each SRAM ring are solved
 apart, since no current flows between islands that are held at the same voltage. On the recorded layouts of
-release 1.3 (commit 9ed3688):
+release 2.0 (commit 39bd68e):
 
 .. list-table::
    :header-rows: 1
@@ -139,15 +139,16 @@ release 1.3 (commit 9ed3688):
      - ``VSS`` worst
      - Where
    * - base
-     - 30.1 mV, 1.68%
-     - 5.6 mV, 0.31%
-     - block grid: the row strips beside DLB at the west edge (``VDD``), the band's south-west corner (``VSS``)
+     - 33.0 mV, 1.83%
+     - 8.1 mV, 0.45%
+     - block grid: the row strips beside DLB at the west edge (``VDD``), a clock buffer at the band's west end
+       (``VSS``)
    * - narrowed
-     - 29.0 mV, 1.61%
-     - 5.9 mV, 0.33%
-     - the same places
+     - 27.5 mV, 1.53%
+     - 7.7 mV, 0.43%
+     - block grid: the row strips beside DLB at the west edge
 
-Release 1.2 reads the same to 0.02 mV. Each SRAM ring drops 1.6 to 2.7 mV. The worst drop sits in the short row strips beside DLB, which reach the grid
+Release 1.3 read 30.1 and 5.6 mV (base) and 29.0 and 5.9 mV (narrowed). Each SRAM ring drops 1.6 to 2.7 mV. The worst drop sits in the short row strips beside DLB, which reach the grid
 only through their rails. On the layout of an earlier floorplan the check was shown to fail on bad feed lists: cut
 to one crossing per net it stops with eight islands unfed, and fed at one crossing per island it reads 16%.
 
@@ -160,49 +161,48 @@ Clocks
 
 ``clk`` (75 MHz) and ``ring_clk`` (20 MHz) enter at the south edge and are asynchronous to each other. Each has its
 own tree from a root buffer where its south gap opens into the band. The chip must balance its own clock to the
-block's insertion delay at each corner. Each release so far has moved it: release 1.2 placed the spare cells and
-built the trees again, and a chip balanced to release 1.1 would clock the narrowed revision's port registers 0.62 ns
-late at ss, which takes that much from the budget of every output port and from the hold margin of every input. ECO 1
-(release 1.3) keeps the trees and moves the means by at most 5 ps.
+block's insertion delay at each corner. Each release so far has moved it, since each built the trees again on a new
+placement: a chip balanced to release 1.3 would clock the base revision's port registers 0.35 ns early at ss in 2.0,
+which takes that much from the budget of every input port and from the hold margin of every output.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Clock
-     - Mean arrival at the port registers, ss / tt / ff (ns), releases 1.2 and 1.3
-     - Release 1.1
-     - Change from 1.1
-     - Earliest to latest register at ss, at ff (ns), release 1.3
+     - Mean arrival at the port registers, ss / tt / ff (ns), release 2.0
+     - Release 1.3
+     - Change from 1.3
+     - Earliest to latest register at ss, at ff (ns), release 2.0
    * - base
      - ``clk``
-     - 4.304 / 2.384 / 1.590 (1.3: 4.309 / 2.386 / 1.591)
-     - 4.450 / 2.463 / 1.645
-     - -0.146 / -0.079 / -0.055
-     - 3.841 to 4.683; 1.406 to 1.692
+     - 3.955 / 2.198 / 1.466
+     - 4.309 / 2.386 / 1.591
+     - -0.354 / -0.188 / -0.125
+     - 3.378 to 4.318; 1.250 to 1.570
    * - base
      - ``ring_clk``
-     - 2.066 / 1.161 / 0.784 (1.3: 2.067 / 1.161 / 0.784)
-     - 1.689 / 0.956 / 0.647
-     - +0.377 / +0.205 / +0.137
-     - 1.883 to 2.141; 0.698 to 0.798
+     - 2.119 / 1.192 / 0.807
+     - 2.067 / 1.161 / 0.784
+     - +0.052 / +0.031 / +0.023
+     - 1.938 to 2.227; 0.724 to 0.830
    * - narrowed
      - ``clk``
-     - 4.218 / 2.336 / 1.559 (1.3: 4.223 / 2.338 / 1.560)
-     - 3.597 / 2.006 / 1.340
-     - +0.621 / +0.330 / +0.219
-     - 3.663 to 4.588; 1.353 to 1.681
+     - 4.213 / 2.353 / 1.572
+     - 4.223 / 2.338 / 1.560
+     - -0.010 / +0.015 / +0.012
+     - 3.649 to 4.582; 1.332 to 1.651
    * - narrowed
      - ``ring_clk``
-     - 1.656 / 0.933 / 0.627 (1.3: 1.659 / 0.935 / 0.629)
-     - 1.870 / 1.050 / 0.707
-     - -0.214 / -0.117 / -0.080
-     - 1.498 to 1.733; 0.561 to 0.645
+     - 1.753 / 0.989 / 0.667
+     - 1.659 / 0.935 / 0.629
+     - +0.094 / +0.054 / +0.038
+     - 1.612 to 1.842; 0.606 to 0.686
 
 The means are the sign-off command's mean arrival at the port registers, which the port budgets count from, from the
-recorded runs of each release (commits 75741bf and 9ed3688). The ranges are from ``make clocks`` on the 1.3 layouts,
-each corner extracted with the kit's rules, and hold the 5% derate on both sides. The timing models of 1.3 were built
-from the 1.3 layouts and carry these latencies. The tree's latency was not brought to the 3.5 ns aimed at (Designed
+recorded runs of each release (commits 9ed3688 and 39bd68e). The ranges are from ``make clocks`` on the 2.0 layouts,
+each corner extracted with the kit's rules, and hold the 5% derate on both sides. The timing models of 2.0 were built
+from the 2.0 layouts and carry these latencies. The tree's latency was not brought to the 3.5 ns aimed at (Designed
 top level of the clk tree, in the runs).
 
 Port budgets
@@ -238,13 +238,12 @@ Scan and test
 -------------
 
 Full scan: every flop of both clocks is a scan flop, on 16 chains of ``clk`` (``scan_in[15:0]`` to
-``scan_out[15:0]``, 492 or 493 flops each) and one chain of ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``, 92
+``scan_out[15:0]``, 537 or 538 flops each) and one chain of ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``, 92
 flops). Shift with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz from their own pins; the reset
 synchronizers are bypassed and the SRAM chip selects held inactive in test mode. Where a chain passes from one
 clock-gate branch to another a lockup latch holds the bit for half a cycle. Both revisions have the same chains, flop
 for flop; the order is written beside each placement (``build/flow/place/scan_chains.txt``) and ``make scan-shift``
-shifts a pattern through every chain of the netlist. The 80 spare flops and the two flops of ECO 1 are on no chain
-(section Spare cells and release 1.3).
+shifts a pattern through every chain of the netlist. The 80 spare flops are on no chain (section Spare cells).
 
 Resets
 ------
@@ -253,297 +252,184 @@ What each reset alone does, and when each port first takes a transfer after it, 
 of babahoyo-mce, section Clocks and resets). ``make reset-x`` and ``make reset-x-netlist`` show that no control
 output is unknown after reset, in the RTL and in the placed netlist.
 
-Spare cells and release 1.3
----------------------------
+Release 2.0 at the ports
+------------------------
 
-Release 1.2 adds 40 spare clusters to both revisions, and release 1.3 makes the first change of function on them in
-metal alone (ECO 1). What 1.3 changes at the ports and registers is ``STATUS`` bit 4, ``LINE_GAP`` (Interface of
-babahoyo-mce, section Line gaps); no port, pin, register address or other bit changes, and the port timing of the
-views moves only as the rerouted wires move it. The base layers of 1.3 are those of 1.2: every cell, fill cell and
-place is the same, which the sign-off command's ``[frozen]`` check (``base_layers``, ``placement``) holds, so only
-met1 to met4 wires and vias change. Each revision's 1.3 layout comes from its own 1.2 layout.
+What the chip sees change from release 1.3 is given in full in the interface (Interface of babahoyo-mce); in short:
 
-Each cluster holds 2 ``nand2_2``, 2 ``nor2_2``, 2 ``inv_2``, ``and2_2``, ``or2_2``, ``mux2_2``, ``xor2_1``,
-``a21oi_1``, ``o21ai_1``, ``buf_4``, 2 ``diode_2``, 2 ``sdfrtp_1`` (reset, clock and scan inputs tied low) and a
-``conb_1`` whose ``LO`` ties every input. Instances are named ``spare_NN_MASTER_I``, the same in both revisions.
-None stands in the strips beside DLB, whose west end is 720 to 760 um from a cluster. The positions are the means of
-each cluster's cells on the recorded layouts (``make spares``), and the used cells those of ECO 1 (its stage log):
+- The stripes of a frame are taken back to back, one pixel a cycle over the frame, and the last 14 output lines of
+  a stripe leave while the first 14 lines of the next are taken. A frame's stripe count is the new register
+  ``STRIPES`` (0x0004, 1 to 64, reset 1), latched at the frame's first pixel with ``HEIGHT`` and ``CONTROL``.
+- From a frame's last pixel, ``pix_in_ready`` stays low through the frame's flush, 14 line periods, and the next
+  frame's first pixel is taken into the pipeline as soon as it is accepted.
+- The frame store must keep a frame as one stream. Its order over a frame is that of one stripe of S x H lines, so
+  the last three level-1 rows of each stripe come between the first rows of the next; ``wb_first`` marks every
+  stripe's first word, 42 x H - 48 words after the frame's first mark, 42 x H after each later one, and the last
+  mark is followed by 42 x H + 48 words. A frame reads priors only after a whole frame of the same ``HEIGHT`` and
+  ``STRIPES``, so a DMA that drops or splits frames costs the temporal filter of the next frame.
+- ``STATUS`` bit 4, ``LINE_GAP``, reports a source that pauses inside a line, and bit 5, ``LINE_PATTERN``, a source
+  whose line period or gap pattern changes within a frame. The latency is one figure for every pixel for a source
+  that keeps one period and one pattern through each frame, gaps inside lines included.
+
+The outline, the pins, the macro places, the supply pins and the chip's met5 grid are those of release 1.2 and 1.3.
+The clock latencies moved (section Clocks).
+
+Spare cells
+-----------
+
+Both revisions carry 40 spare clusters, so that a later change of function costs only metal masks. In release 2.0
+each cluster holds 2 ``nand2_2``, ``nor2_4``, 2 ``inv_2``, ``and2_2``, 2 ``or2_2``, 2 ``mux2_2``, ``a21o_2``,
+``o21a_2``, ``buf_4``, 2 ``diode_2``, 2 ``sdfrtp_1`` (reset, clock and scan inputs tied low) and a ``conb_1``
+whose ``LO`` ties every input: 720 cells, 6,807 um2. Every gate master drives at least 0.15 pF at ss, since ECO 1
+of release 1.3 could not use the weaker masters of 1.2's clusters between clusters (plan, section Spare cells and
+metal-only changes). Instances are named ``spare_NN_MASTER_I``, the same in both revisions. None stands in the
+strips beside DLB, whose west end is 725 to 760 um from a cluster; every other logic cell is within 148 um of one in
+a straight line. The positions are the means of each cluster's cells on the recorded layouts, written by
+``make spares``:
 
 .. list-table::
    :header-rows: 1
 
    * - Cluster
      - Base x, y (um)
-     - Used by ECO 1, base
      - Narrowed x, y (um)
-     - Used by ECO 1, narrowed
    * - ``spare_00``
-     - 1331.2, 719.1
-     - ``and2_2``, ``inv_2``, ``or2_2``, ``sdfrtp_1``
-     - 1311.6, 688.8
-     - ``and2_2``, ``buf_4``, ``or2_2``, ``sdfrtp_1``
+     - 1334.2, 719.7
+     - 1314.1, 686.2
    * - ``spare_01``
-     - 720.8, 11.3
-     -
-     - 720.7, 13.0
-     -
+     - 723.1, 12.5
+     - 723.4, 13.9
    * - ``spare_02``
-     - 721.0, 1425.3
-     -
-     - 720.8, 1360.8
-     -
+     - 723.3, 1425.1
+     - 723.3, 1360.6
    * - ``spare_03``
-     - 2272.3, 444.4
-     -
-     - 2273.9, 443.2
-     -
+     - 2272.7, 442.8
+     - 2271.4, 443.1
    * - ``spare_04``
-     - 1585.0, 54.6
-     -
-     - 1585.6, 55.8
-     -
+     - 1584.0, 54.2
+     - 1584.2, 56.7
    * - ``spare_05``
-     - 1585.8, 1380.6
-     -
-     - 1584.6, 1316.9
-     -
+     - 1583.5, 1382.7
+     - 1585.0, 1316.2
    * - ``spare_06``
-     - 1951.5, 914.7
-     -
-     - 1961.4, 894.1
-     -
+     - 1953.8, 915.9
+     - 1963.6, 894.1
    * - ``spare_07``
-     - 780.5, 610.8
-     - ``and2_2``, ``buf_4``, ``or2_2``
-     - 831.9, 534.2
-     - ``and2_2``, ``or2_2``
+     - 783.1, 610.5
+     - 833.5, 533.3
    * - ``spare_08``
-     - 1732.2, 510.0
-     -
-     - 1727.9, 513.2
-     -
+     - 1732.4, 509.8
+     - 1730.4, 509.4
    * - ``spare_09``
-     - 1001.7, 992.6
-     - ``buf_4``, ``or2_2``
-     - 991.8, 936.7
-     - ``or2_2``
+     - 1005.9, 987.8
+     - 994.6, 935.2
    * - ``spare_10``
-     - 1110.9, 436.7
-     - ``or2_2``, ``sdfrtp_1``
-     - 1514.0, 948.4
-     -
+     - 1113.4, 437.2
+     - 1516.4, 948.8
    * - ``spare_11``
-     - 1541.3, 981.0
-     -
-     - 1151.5, 437.6
-     - ``or2_2``, ``sdfrtp_1``
+     - 1543.7, 980.3
+     - 1153.1, 438.8
    * - ``spare_12``
-     - 2272.9, 983.6
-     -
-     - 2255.8, 795.8
-     -
+     - 2272.0, 982.7
+     - 2258.2, 796.2
    * - ``spare_13``
-     - 1514.0, 359.5
-     -
-     - 1514.1, 351.2
-     -
+     - 1516.0, 360.7
+     - 1516.0, 349.4
    * - ``spare_14``
-     - 740.8, 1089.1
-     - ``buf_4``, ``or2_2``
-     - 751.5, 817.1
-     - ``and2_2``, ``or2_2``
+     - 744.5, 1089.7
+     - 752.7, 816.8
    * - ``spare_15``
-     - 791.6, 282.3
-     - ``buf_4``, ``or2_2``
-     - 790.9, 1101.6
-     - ``buf_4``, ``or2_2``
+     - 792.3, 283.9
+     - 792.2, 1099.6
    * - ``spare_16``
-     - 1651.9, 751.0
-     - ``buf_4``, ``or2_2``
-     - 1671.7, 773.5
-     -
+     - 1653.5, 752.2
+     - 1674.2, 774.1
    * - ``spare_17``
-     - 1031.6, 687.1
-     - ``and2_2``, ``buf_4``, 2 ``nand2_2``, ``or2_2``
-     - 721.1, 328.1
-     - ``or2_2``
+     - 1033.5, 684.7
+     - 723.4, 327.6
    * - ``spare_18``
-     - 2246.0, 710.5
-     -
-     - 1042.0, 643.4
-     - ``and2_2``, ``buf_4``, 2 ``nand2_2``, ``or2_2``
+     - 2247.7, 708.6
+     - 1043.2, 643.1
    * - ``spare_19``
-     - 1980.6, 436.9
-     -
-     - 2011.6, 469.5
-     -
+     - 1983.6, 437.2
+     - 2013.8, 468.7
    * - ``spare_20``
-     - 1171.8, 861.5
-     - ``or2_2``
-     - 1541.5, 610.8
-     -
+     - 1174.3, 861.5
+     - 1543.1, 611.1
    * - ``spare_21``
-     - 832.5, 861.5
-     - ``and2_2``, ``buf_4``, 2 ``inv_2``, 2 ``nand2_2``, ``or2_2``
-     - 1211.3, 872.1
-     - ``or2_2``
+     - 834.0, 860.0
+     - 1214.2, 871.3
    * - ``spare_22``
-     - 1471.4, 589.2
-     - ``or2_2``
-     - 1381.8, 491.9
-     - ``or2_2``
+     - 1473.3, 588.7
+     - 1383.7, 491.1
    * - ``spare_23``
-     - 1513.7, 1209.3
-     -
-     - 1762.2, 937.0
-     -
+     - 1514.5, 1210.1
+     - 1763.9, 936.3
    * - ``spare_24``
-     - 1341.2, 458.8
-     - ``or2_2``
-     - 791.8, 165.5
-     - ``or2_2``
+     - 1342.7, 457.6
+     - 790.9, 164.4
    * - ``spare_25``
-     - 891.4, 468.3
-     - ``and2_2``, ``or2_2``
-     - 2161.0, 936.3
-     -
+     - 894.0, 469.7
+     - 2163.8, 938.4
    * - ``spare_26``
-     - 1301.2, 991.3
-     - ``or2_2``
-     - 1401.5, 827.6
-     - ``and2_2``, ``buf_4``, ``inv_2``, ``or2_2``
+     - 1302.1, 993.0
+     - 1403.5, 827.3
    * - ``spare_27``
-     - 1212.2, 588.3
-     - ``buf_4``, ``or2_2``
-     - 931.5, 762.7
-     - ``and2_2``, ``buf_4``, 2 ``inv_2``, 2 ``nand2_2``, ``or2_2``
+     - 1214.3, 588.4
+     - 934.0, 763.9
    * - ``spare_28``
-     - 1780.9, 991.6
-     -
-     - 1583.8, 1088.2
-     -
+     - 1783.7, 991.3
+     - 1585.0, 1087.8
    * - ``spare_29``
-     - 791.6, 1263.6
-     - ``or2_2``
-     - 940.5, 436.3
-     - ``or2_2``
+     - 792.6, 1263.7
+     - 943.5, 436.0
    * - ``spare_30``
-     - 1461.8, 828.1
-     - ``and2_2``, ``buf_4``, ``or2_2``
-     - 2246.3, 599.8
-     -
+     - 1463.6, 829.3
+     - 2248.8, 598.4
    * - ``spare_31``
-     - 2160.7, 893.5
-     -
-     - 1202.2, 589.3
-     - ``or2_2``
+     - 2163.5, 893.2
+     - 1204.6, 588.9
    * - ``spare_32``
-     - 720.8, 414.3
-     - ``or2_2``
-     - 720.8, 990.5
-     - ``buf_4``, ``or2_2``
+     - 723.7, 414.0
+     - 723.0, 991.9
    * - ``spare_33``
-     - 1513.4, 164.7
-     -
-     - 1131.6, 752.1
-     - ``or2_2``
+     - 1515.8, 165.6
+     - 1132.9, 750.6
    * - ``spare_34``
-     - 1612.2, 460.1
-     -
-     - 1513.8, 1198.5
-     -
+     - 1613.8, 458.5
+     - 1515.9, 1198.2
    * - ``spare_35``
-     - 1583.3, 261.1
-     -
-     - 1610.8, 446.7
-     -
+     - 1584.4, 263.1
+     - 1613.6, 448.3
    * - ``spare_36``
-     - 1584.6, 1110.5
-     -
-     - 1553.6, 196.9
-     -
+     - 1584.4, 1110.1
+     - 1556.0, 196.7
    * - ``spare_37``
-     - 2071.6, 989.9
-     -
-     - 1851.4, 436.4
-     -
+     - 2073.6, 990.4
+     - 1853.2, 436.9
    * - ``spare_38``
-     - 931.6, 773.7
-     - ``and2_2``, ``buf_4``, 2 ``inv_2``, 2 ``nand2_2``, ``or2_2``
-     - 791.7, 675.6
-     - ``and2_2``, ``buf_4``, 2 ``inv_2``, 2 ``nand2_2``, ``or2_2``
+     - 934.0, 774.1
+     - 794.6, 675.8
    * - ``spare_39``
-     - 2131.6, 468.6
-     -
-     - 1331.3, 937.3
-     - ``or2_2``
-
-Spares left after ECO 1, of each master in each revision (of 80 ``nand2_2``, ``nor2_2``, ``inv_2``, ``diode_2`` and
-``sdfrtp_1``, and 40 of the others):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - ``nand2_2``
-     - ``nor2_2``
-     - ``inv_2``
-     - ``and2_2``
-     - ``or2_2``
-     - ``mux2_2``
-     - ``xor2_1``
-     - ``a21oi_1``
-     - ``o21ai_1``
-     - ``buf_4``
-     - ``diode_2``
-     - ``sdfrtp_1``
-   * - base
-     - 74
-     - 80
-     - 75
-     - 33
-     - 21
-     - 40
-     - 40
-     - 40
-     - 40
-     - 30
-     - 80
-     - 78
-   * - narrowed
-     - 74
-     - 80
-     - 75
-     - 33
-     - 21
-     - 40
-     - 40
-     - 40
-     - 40
-     - 33
-     - 80
-     - 78
-
-The two flops of ECO 1 take scan enable and scan data tied low, so they are outside every chain: a loss of 2 of
-7,980 flops to scan coverage.
+     - 2133.8, 468.6
+     - 1333.4, 936.9
 
 What was checked
 ----------------
 
-On the recorded layouts of both revisions of releases 1.2 and 1.3 (commit 9ed3688), by ``make signoff`` and the
-checks after it:
+On the recorded layouts of both revisions of release 2.0 (commit 39bd68e), by ``make signoff`` and the checks after
+it:
 
-- The sign-off command on all four levels: bench, coverage and mutants (the patched RTL and bench for 1.3);
-  equivalence and the RTL against the final netlist; crossings; setup and hold in both modes at ss, tt and ff with
-  extracted parasitics; port budgets and port-register skew; clocks; slew, capacitance and fanout; placement,
-  routing and antennas; DRC and LVS; power. All four end SIGNOFF OPEN. Grid, IR drop, LVS opens and the SRAMs'
-  supply reach are open in each under ``tool:`` rows (``signoff/pending``).
-- The narrowed revision against the base under ``[frozen]``: logic, ports and pin order kept. Each 1.3 layout
-  against its 1.2 layout: base layers, placement, ports, pins and outline kept, no cell added, removed, moved or
-  resized.
-- Own checks: floorplan and scan targets, scan shift through all 17 chains, no unknown control output after reset
-  in the RTL and the netlist, every supply island fed, static IR drop, clock figures, pin comparison between the
-  revisions of each release, and the read-back of all views of both 1.3 layouts (``make check-views``).
+- The sign-off command on both levels: bench, coverage and mutants; gate-level simulation of the bench on the final
+  netlist; equivalence and the RTL against the final netlist; crossings; setup and hold in both modes at ss, tt and
+  ff with extracted parasitics; port budgets and port-register skew; clocks; slew, capacitance and fanout;
+  placement, routing and antennas; DRC and LVS; power. Both end SIGNOFF OPEN. Grid, IR drop, LVS opens and the
+  SRAMs' supply reach are open in each under ``tool:`` rows (``signoff/pending``).
+- The narrowed revision against the base under ``[frozen]``: logic, ports and pin order kept.
+- Own checks: floorplan and scan targets (the base revision's starting utilization of 41.32% is a listed miss), scan
+  shift through all 17 chains, no unknown control output after reset in the RTL and the netlist, every supply island
+  fed, static IR drop, clock figures, pin comparison between the revisions and with release 1.2, the slew at the
+  SRAM inputs (``make sram-slew``), and the read-back of all views of both layouts (``make check-views``).
 
 Not checked: the SRAMs inside (black boxes in DRC and LVS, typical-only timing views, so every SRAM-side timing
 figure is an estimate); the chip's met5 and everything above it; scan shift against the timing model (there is

@@ -605,7 +605,7 @@ were taken to sign-off's checks failed removal and hold, or port-register skew, 
 level of the clk tree, in the runs). The tree is the tree builder's own, without clkbuf_4, and its insertion and spread are listed as open.
 
 The flops are swapped to scan flops after the floorplan and stitched by location after global placement: 16 core
-chains of about 490 flops cut west to east, and one ring chain. Within a chain the order is nearest neighbour, one
+chains of about 540 flops (release 2.0) cut west to east, and one ring chain. Within a chain the order is nearest neighbour, one
 clock-gate branch after another, with a lockup latch (dlxtn) at every change of branch. A synchronizer's first stage
 is always followed by its own second stage, so no chain ends on it. scan_en gets its own three-level buffer tree.
 
@@ -651,7 +651,7 @@ eight steps of the SRAM grid, and the core's top edge by 57.12 um, 21 rows. Noth
   strips beside DLB to 50%, so that repair finds room there. From release 2.0 the limit of a channel along a macro
   reaches 30 um past each of its ends, where its nets turn into the band, the register tables of ``mce_config``
   keep two sites free on each side of every cell, and the placer spreads cells where its own global route runs out
-  of tracks (Release 2.0 layout, in the runs).
+  of tracks (Release 2.0, section Congestion of the narrowed revision, in the runs).
 - Every SRAM input pin that logic drives has a buffer beside it, so that the net into the pin is a short stub:
   sign-off gives a gate on the top routing layer no diffusion credit in the antenna check, and the SRAM views
   tabulate input slew only up to 0.04 ns. Tied pins are driven by their tie cells alone. The registers at the west
@@ -745,10 +745,10 @@ the SRAM grid) the outline came to 2288.5 x 1432.6 um at 40.0%, and
 to one row height (2.72 um) from the north and south die edges, so the core is 2268.3 x 1425.3 um (base) and
 2268.3 x 1368.2 um (narrowed), and the starting utilization is 38.1% and 43.5%.
 
-Release 2.0 keeps the outline. Its netlist has C = 434,379 um2, 8.5% more, of which the replay store (508 flops,
-their clock gates and two read multiplexers) is about 20,000 um2. The starting utilization is therefore 41.35% in the
-base revision and 47.17% in the narrowed one, 47.8% with the spare cells (section Spare cells and metal-only
-changes), within the narrowed revision's 48%. The base revision is over the 40% at which the outline was sized; that
+Release 2.0 keeps the outline. Its netlist has C = 434,054 um2, 8.4% more; the replay store takes about 4,100 um2
+a bit of each entry before the scan swap, so about 16,000 um2 at 4 bits, by trial syntheses at 2, 3 and 4 bits. The
+starting utilization is therefore 41.32% in the base revision and 47.14% in the narrowed one, 47.9% with the spare
+cells (section Spare cells and metal-only changes), within the narrowed revision's 48%. The base revision is over the 40% at which the outline was sized; that
 is listed as open, because the outline and the pins are frozen for the chip and a larger base would need a new
 floorplan of both revisions.
 

@@ -85,3 +85,39 @@ timing against the netlist with its SPEF (worst slack, netlist / model, and the 
 The narrowed revision's input hold at ss moved from -2.434 to -3.239 ns and its late clock-to-output from 6.105 to
 5.354 ns because release 1.2 clocks its port registers 0.62 ns later at ss than 1.1 (doc/integration.rst, section
 Clocks).
+
+Release 2.0
+-----------
+
+``make views`` and ``make check-views`` on both recorded 2.0 layouts (commit 39bd68e), after the recorded run, passed
+on both revisions. GDS: top ``mce``, 539 and 525 cells, eight SRAMs, outline 2288.5 by 1432.56 and 1375.26 um.
+Abstract: 238 signal pins and the supply pins, 102 ``VDD`` and 101 ``VSS`` met4 shapes in the base revision, 16 of
+each the SRAM ring stripes. Netlists of 36,890 and 36,923 instances. Each SPEF annotates every driver with loads. Both
+modes' SDC ran on the netlist with no failure. Model port timing against the netlist with its SPEF (worst slack,
+netlist / model, and the largest difference, in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and path
+     - Base
+     - Narrowed
+   * - ss, input setup
+     - 0.737 / 0.737 (0.002)
+     - 0.427 / 0.427 (0.003)
+   * - ss, input hold
+     - -2.822 / -2.824 (0.002)
+     - -3.301 / -3.302 (0.002)
+   * - ss, clock to output, late
+     - 5.927 / 5.921 (0.009)
+     - 5.538 / 5.528 (0.010)
+   * - ss, clock to output, early
+     - 2.753 / 2.752 (0.007)
+     - 2.477 / 2.476 (0.006)
+   * - tt and ff, all paths
+     - within 0.004
+     - within 0.004
+
+The base revision's input hold at ss moved from -3.308 to -2.822 ns and its late clock-to-output from 5.275 to 5.927
+ns because release 2.0 clocks its port registers 0.35 ns earlier at ss than 1.3 (doc/integration.rst, section
+Clocks).

@@ -379,3 +379,33 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - n/a
      - n/a
 
+   * - Release 2.0 trial synthesis and first layouts
+     - Release 2.0, sections Trial synthesis and What failed on the way
+     - working tree from 907a952 to 39bd68e
+     - synthesis; GDS of both revisions; sign-off runs of both (not recorded)
+     - -3.06 (synthesis, fan-out wires); -0.56 base placed; +0.474 base, +0.615 narrowed (flow, ss, first layout)
+     - 0 after routing
+     - +0.150 base, +0.152 narrowed (flow, ff)
+     - narrowed 55 at placement, 126 at routing; base 89 at routing
+     - 0 base, 0 narrowed
+     - 434,379
+   * - Release 2.0 congestion of the narrowed revision
+     - Release 2.0, section Congestion of the narrowed revision
+     - working tree before 39bd68e
+     - clock tree and the routing stage's global route, narrowed revision, eight placements
+     - +0.402 to +0.577 (flow, ss, after the tree)
+     - 0
+     - not judged
+     - 126, 79, 81, 40, 49, 39, 5, 6
+     - not run
+     - 434,054 to 434,379
+   * - Release 2.0 recorded sign-off
+     - Release 2.0
+     - 39bd68e
+     - whole sign-off, both revisions
+     - +0.347 base, +0.353 narrowed (signed off, ss)
+     - 0
+     - +0.141 base, +0.126 narrowed (ff)
+     - narrowed 3 at placement, 6 at routing; base 30 at routing
+     - 0 base, 0 narrowed
+     - 434,054 synthesized (503,842 and 501,265 routed)

@@ -130,3 +130,34 @@ Not run
 - Coverage, and the rest of a whole sign-off run.
 - No proof was made for mutants 19, 27, 95, 108 and 96. Their equivalence at the ports rests on the reasoning above
   and on the traces of the eleven runs, not on a proof over all inputs.
+
+Release 2.0
+-----------
+
+The 2.0 RTL draws a new set of mutants. The first run of the 2.0 bench caught 30 of 30 and 16 of 20 in control
+logic; the survivors were 94, 98, 99 and 100:
+
+- 94: the back-to-back opening of a stripe lost (``data_end_step`` stuck at 0 in the wrap condition of
+  ``mce_stream_in``), so the next stripe opened one cycle later from the wait at the boundary. The latency run has
+  a line period of 160, where the next stripe's first pixel arrives after the wait has begun either way, and the
+  workload, a burst source at period 128, checked no per-pixel latency. The workload now states its line period,
+  which switches on the bench's checks of one latency figure for every pixel (1,797 cycles, 14 x 128 + 5) and of
+  ready high inside each frame. The mutant fails them: ready low inside frame 0 after input word 4,099, and output
+  line 18 one cycle late.
+- 99: the write enable of replay-store entry 77 inverted, so that the entry took every other column's gap. The cases'
+  gap patterns were the same at neighbouring columns. A new case, ``replay`` (two frames of two stripes at H = 16,
+  back to back, a gap of 1 to 15 cycles drawn once before every odd column and none before even ones, the same in
+  every line), is run with the latency case. The mutant sets ``LINE_PATTERN`` against the model; without that read,
+  the latency check alone caught it in the flush (column 77 of a flushed line six cycles early).
+- 98: an L1 band register of the decomposition also written on odd steps. The filter takes the value of the even
+  step's write at the same edge at which the odd write lands, and the next even write replaces it, so no port can see
+  it: with the mutant, a bench that wrote every output port each cycle gave traces identical to the RTL's in all
+  twelve runs.
+- 100: the ring request a pulse, which the 1.x draw had as 96. The first response byte comes 14 ring cycles after
+  the first request byte instead of 16; Interface of babahoyo-mce, section Register ring, sets no response time.
+
+With the two new checks the draw gives 30 of 30 and 18 of 20 (recorded run at 39bd68e: 100% and 90%), and 98 and 100
+stay listed. The 2.0 bench's schedule check, fed by a recorder bound into the SRAM models, was written against the
+1.x survivors 19 (PP1 chip select stuck active) and 108 (RLB middle-row read, on port 1, always on): in a mutant run
+of the 1.x RTL with the 2.0 bench, in a scratch copy, the mutants of PP1's chip select and of RLB's port-1 select
+were caught, and hand mutants of the RLB port-1 read forced on and forced off failed the check.

@@ -234,3 +234,12 @@ clock arrival came 0.10 to 0.34 ns earlier with the new placement, so the latenc
 longer matches these layouts. Sign-off's routing check, equivalence, DRC of the base revision, IR drop and the
 hand-off views were not run on them. The SRAM-side timing rests on the SRAMs' typical-only views with a 10% derate
 and is an estimate.
+
+Release 2.0
+-----------
+
+``make sram-slew`` on the recorded 2.0 layouts (commit 39bd68e), worst pin of each kind at ss, base / narrowed:
+address 0.119 and 0.277 / 0.230 and 0.252 ns (port 0 and port 1), clock 0.224 and 0.161 / 0.207 and 0.195 ns, chip
+select 0.118 and 0.142 / 0.112 and 0.136 ns, write enable 0.113 / 0.112 ns, data 0.165 / 0.304 ns and mask 0.002 /
+0.003 ns. Every one is within the 0.5 ns that the flow aims at, and the sign-off command's electrical check passed
+19 of 19 items on both levels.
