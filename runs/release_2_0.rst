@@ -210,6 +210,61 @@ lookups beside PP0 and one at the mouth of the gap between AL1 and PP1
 goal of 0 stays open with that figure. Base setup at ss fell from +0.474 to +0.326 ns in the flow's own figures with
 routability-driven placement, and was +0.347 ns at sign-off.
 
+Bench expectations that release 2.0 changed
+-------------------------------------------
+
+Every run and check of the 1.x bench stays. These expectations changed with the specification of 2.0 (commits
+bb91aa3 and 391eded); the cases come from the reference model, the rest from the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.x expectation
+     - 2.0 expectation
+     - Interface section
+   * - ``identity``, ``workload``, ``stalls``
+     - the second stripe of a frame opens after the first one's flush; marks 1,344 and 672 words apart
+     - ``STRIPES`` is written, stripes run back to back; workload marks at words 0, 1,296 and 2,640, stalls marks at
+       0 and 624; output unchanged
+     - Pixel streams; Frame store streams
+   * - ``gains``
+     - extremes injected by word number into the stored frame
+     - the same words, which in the frame's order hold other coefficients, so frames 1 and 2 differ from 1.x in
+       output and write-back; every check of the case still holds
+     - Frame store streams
+   * - ``latency``
+     - a throttled source at period 160, each stripe sent after the previous one had left, each word against its
+       slot
+     - exact pauses from the case, four frames of two stripes back to back, burst and gapped lines, ready high
+       inside a frame, one latency figure for every pixel; final ``STATUS`` 0x10 instead of 0x00
+     - Pixel streams (Latency); Line gaps
+   * - ``core_reset``
+     - frame 5 of one stripe continues frame 4; cut ranges from the cut stripe
+     - frame 5 of two stripes; cut ranges start a stripe earlier in output and at segment marks in the write-back
+     - Pixel streams; Frame store streams
+   * - ``ring_reset``
+     - final ``STATUS`` 0x00
+     - 0x30: the source's wait at the ring reset inside a line is a pause
+     - Line gaps; Line pattern
+   * - ``registers``
+     - 0x0004 reads ``NO_REGISTER``
+     - 0x0004 is ``STRIPES`` (reset 1, bits 6:0 clamped to 1 to 64); the no-register probe moves to 0x0005
+     - Registers
+   * - ``stripe_errors``
+     - a misplaced start sets ``EARLY_STRIPE`` (0x03 read before frame 2); the final clear writes 0xF
+     - it sets ``LINE_PATTERN`` too (0x23); the final clear writes 0x3F
+     - Pixel streams; Line pattern; Registers
+   * - ``prior_cases``
+     - frames continue whenever the height and filter match; continuity F,T,T,T,T,T,F,T
+     - a frame continues only a whole frame with the same ``HEIGHT`` and ``STRIPES``; continuity F,T,F,T,F,F,F,F, and
+       the prior counts and discards follow
+     - Frame store streams
+   * - every run
+     - ``STATUS`` bits 4 and 5 not read (bit 4 only in the 1.3 bench)
+     - both judged at the port by the bench's monitor and, where a case scripts pauses, by the model too
+     - Registers; Line gaps; Line pattern
+
 After the record
 ----------------
 
