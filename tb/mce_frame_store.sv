@@ -99,27 +99,6 @@ module mce_frame_store (
     words = script_words;
   endtask
 
-  initial begin
-    stored_words = 0;
-    offered_words = 0;
-    taken_words = 0;
-    dropped_words = 0;
-    script_words = 0;
-    read_pointer = 0;
-    queue_head = 0;
-    queue_tail = 0;
-    cycle = 0;
-    random_state = 32'h1234_5678;
-    junk_state = 32'h8765_4321;
-    last_taken = 0;
-    boundaries = 0;
-    prior_valid = 1'b0;
-    prior_data = '0;
-    prior_first = 1'b0;
-    prior_frame = 1'b0;
-    prior_tag = '0;
-  end
-
   // A new case of the same run starts from an empty store, while the block is in reset.
   function automatic void restart();
     stored_words = 0;
@@ -134,6 +113,17 @@ module mce_frame_store (
     boundaries = 0;
     prior_valid = 1'b0;
   endfunction
+
+  initial begin
+    restart();
+    cycle = 0;
+    random_state = 32'h1234_5678;
+    junk_state = 32'h8765_4321;
+    prior_data = '0;
+    prior_first = 1'b0;
+    prior_frame = 1'b0;
+    prior_tag = '0;
+  end
 
   always @(posedge clk) begin
     logic        taken;

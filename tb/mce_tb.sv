@@ -1465,59 +1465,55 @@ module mce_tb;
   // FIGURES OF THE WORKLOAD
   // The input figure of a stripe leaves out its first four words, as it did while each stripe had a flush of its
   // own. The frame figures count every word from the frame's first to its last, stripe boundaries included.
-  task automatic print_throughput();
-    longint      span;
-    int unsigned words;
+  // Pieces of the streams: 0 input stripes, 1 output stripes, 2 input frames, 3 output frames
+  function automatic int unsigned piece_start(input int kind, input int unsigned index);
+    case (kind)
+      0: return input_stripe_start[index];
+      1: return output_stripe_start[index];
+      2: return input_frame_start[index];
+      default: return output_frame_start[index];
+    endcase
+  endfunction
+
+  // Prints the figure of every piece of one kind and returns the least.
+  function automatic int unsigned least_figure(input int kind);
+    logic        output_side;
+    int unsigned pieces;
+    int unsigned total;
     int unsigned first;
+    int unsigned words;
+    longint      span;
     int unsigned figure;
-    int unsigned in_figure;
-    int unsigned out_figure;
-    int unsigned frame_figure;
-    int unsigned out_frame_figure;
-    in_figure = 32'hffff_ffff;
-    out_figure = 32'hffff_ffff;
-    frame_figure = 32'hffff_ffff;
-    out_frame_figure = 32'hffff_ffff;
-    for (int unsigned s = 0; s < input_stripes; s++) begin
-      first = input_stripe_start[s] + 4;
-      words = (s + 1 < input_stripes ? input_stripe_start[s + 1] : input_total) - first;
-      span = input_time[first + words - 1] - input_time[first] + 1;
+    int unsigned least;
+    string       piece_name;
+    string       side_name;
+    output_side = kind == 1 || kind == 3;
+    piece_name = kind < 2 ? "stripe" : "frame";
+    side_name = output_side ? "output" : "input";
+    pieces = kind == 0 ? input_stripes : kind == 1 ? output_stripes : kind == 2 ? input_frames : output_frames;
+    total = output_side ? output_total : input_total;
+    least = 32'hffff_ffff;
+    for (int unsigned i = 0; i < pieces; i++) begin
+      first = piece_start(kind, i) + (kind == 0 ? 4 : 0);
+      words = (i + 1 < pieces ? piece_start(kind, i + 1) : total) - first;
+      if (output_side) begin
+        span = output_time[first + words - 1] - output_time[first] + 1;
+      end else begin
+        span = input_time[first + words - 1] - input_time[first] + 1;
+      end
       figure = 1000 * longint'(words) / span;
-      $display("stripe %0d: input words %0d to %0d in %0d cycles, %0d per kcycle", s, first, first + words - 1, span,
-               figure);
-      if (figure < in_figure) in_figure = figure;
+      $display("%s %0d: %s words %0d to %0d in %0d cycles, %0d per kcycle", piece_name, i, side_name, first,
+               first + words - 1, span, figure);
+      if (figure < least) least = figure;
     end
-    for (int unsigned s = 0; s < output_stripes; s++) begin
-      first = output_stripe_start[s];
-      words = (s + 1 < output_stripes ? output_stripe_start[s + 1] : output_total) - first;
-      span = output_time[first + words - 1] - output_time[first] + 1;
-      figure = 1000 * longint'(words) / span;
-      $display("stripe %0d: output words %0d to %0d in %0d cycles, %0d per kcycle", s, first, first + words - 1, span,
-               figure);
-      if (figure < out_figure) out_figure = figure;
-    end
-    for (int unsigned f = 0; f < input_frames; f++) begin
-      first = input_frame_start[f];
-      words = (f + 1 < input_frames ? input_frame_start[f + 1] : input_total) - first;
-      span = input_time[first + words - 1] - input_time[first] + 1;
-      figure = 1000 * longint'(words) / span;
-      $display("frame %0d: input words %0d to %0d in %0d cycles, %0d per kcycle", f, first, first + words - 1, span,
-               figure);
-      if (figure < frame_figure) frame_figure = figure;
-    end
-    for (int unsigned f = 0; f < output_frames; f++) begin
-      first = output_frame_start[f];
-      words = (f + 1 < output_frames ? output_frame_start[f + 1] : output_total) - first;
-      span = output_time[first + words - 1] - output_time[first] + 1;
-      figure = 1000 * longint'(words) / span;
-      $display("frame %0d: output words %0d to %0d in %0d cycles, %0d per kcycle", f, first, first + words - 1, span,
-               figure);
-      if (figure < out_frame_figure) out_frame_figure = figure;
-    end
-    $display("FIGURE in_pixels_per_kcycle %0d", in_figure);
-    $display("FIGURE out_pixels_per_kcycle %0d", out_figure);
-    $display("FIGURE in_pixels_per_kcycle_frame %0d", frame_figure);
-    $display("FIGURE out_pixels_per_kcycle_frame %0d", out_frame_figure);
+    return least;
+  endfunction
+
+  task automatic print_throughput();
+    $display("FIGURE in_pixels_per_kcycle %0d", least_figure(0));
+    $display("FIGURE out_pixels_per_kcycle %0d", least_figure(1));
+    $display("FIGURE in_pixels_per_kcycle_frame %0d", least_figure(2));
+    $display("FIGURE out_pixels_per_kcycle_frame %0d", least_figure(3));
     $display("FIGURE stream_start_ns %0d", longint'(real'(input_time[0]) * clk_period_ns));
     $display("FIGURE stream_end_ns %0d", longint'(real'(output_time[output_total - 1]) * clk_period_ns));
   endtask
