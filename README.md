@@ -19,7 +19,8 @@ The picture is the placed base revision of commit 39bd68e (release 2.0), made by
 Release 2.0 is the state of this repository. Its layouts and the figures below come from commit 39bd68e, built and
 judged by `make signoff RECORD=1` (recorded in `runs/signoff.csv`, described in `runs/release_2_0.rst`): both
 revisions from a clean flow folder to GDS, the sign-off command on both levels and the own checks on both layouts.
-`make views` and `make check-views` ran on both layouts afterwards. Later commits change documents and records only.
+`make views` and `make check-views` ran on both layouts afterwards. Later commits change documents and records, and
+fold the bench's four figure loops into one function, after which the bench passed again with the same figures.
 Release 1.3 (ECO 1 in metal on release 1.2) stays buildable from commit 9859ffa, with its ECO levels, and releases
 1.2, 1.1 and 1.0 from commits 9ed3688, 27df37d and c569ee9.
 
