@@ -18,7 +18,11 @@ side (``-j 4`` each) and the own checks on both layouts:
     scan shift: all 17 chains passed                                    (both)
     compare_pins: 0 differences over 240 pins in both (90 west, 90 east, 40 south, 18 north, 2 supply)
 
-The open checks are the four ``tool:`` rows of each level, which the sign-off command gives as it did on the 1.3
+.. image:: ../doc/images/mce_placed.png
+   :alt: Placed base revision of release 2.0
+
+The picture is the placed base revision of commit 39bd68e (``make readme-picture``). The open checks are the four
+``tool:`` rows of each level, which the sign-off command gives as it did on the 1.3
 layouts. The goal on the in-frame input figure is met (1000), so its pending rows were dropped, as were the rows of
 SR-3 and SP-4, whose runs pass.
 
