@@ -76,9 +76,17 @@ macro-views: $(MACRO_LIBS) $(MACRO_LEFS)
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/mce.v
-# The design's file list enters the stamp through the names that sha256sum prints; the bench part of the design
-# description does not change the netlist.
-STAMP_SOURCES_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+# The synthesis part of the design description (top, file list, include folders and the files in them) is
+# written to a file of its own, rewritten only when it changes, so that the stamp hashes what synthesis reads.
+# The bench part of the description does not change the netlist.
+SYNTH_DESIGN := $(STAMPS)/synth_design.txt
+$(SYNTH_DESIGN): FORCE
+	@mkdir -p $(@D)
+	@{ echo "top $(TOP)"; echo "files $(RTL_FILES)"; echo "include $(RTL_INCLUDES)"; \
+		$(if $(RTL_INCLUDES),find $(RTL_INCLUDES) -type f | LC_ALL=C sort | xargs sha256sum;) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(call stamp,synth): $(SYNTH_DESIGN)
+STAMP_SOURCES_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl $(SYNTH_DESIGN)
 $(SYNTH_DIR)/mce.v: $(call stamp,synth) $(MACRO_LIBS) $(MACRO_LEFS)
 	@test -n "$(TOP)" || { echo "no design in $(DESIGN)"; exit 1; }
 	@mkdir -p $(@D)
