@@ -234,6 +234,33 @@ The frame-store DMA may take up to about 256 cycles to answer at peak demand wit
 section Frame store). ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through synchronizers;
 their timing to the registers is bounded by a maximum delay of one period.
 
+Display line timing
+-------------------
+
+The display path follows the output by a constant offset from the input's line timing. Each output pixel leaves a
+fixed offset after its input pixel, so output line n of a stripe starts that offset after input line n, and output
+lines keep the input's period P and its gaps. The offset holds for a source that keeps one period and gap pattern
+through each frame, with the output and the write-back ready and the prior stream keeping up (Interface of
+babahoyo-mce, section Pixel streams):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source within the frame
+     - Offset (cycles)
+     - Offset (lines of period P)
+   * - Burst lines, P = 128
+     - 1,797
+     - 14 lines and 5 cycles
+   * - A pause before each line or gaps inside the lines, P above 128
+     - 14 P + 4
+     - 14 lines and 4 cycles
+
+The offset belongs to the frame. A source that changes its period, or changes between burst lines and lines with
+pauses, from one frame to the next moves the offset from the next frame's first output line on, and no frame has
+pixels at two offsets. The display path must therefore take P and the offset again at each frame start. A pause
+between frames does not change the offset.
+
 Scan and test
 -------------
 

@@ -134,15 +134,44 @@ Input cases:
 
 Latency. The pipeline advances in steps: a step takes one input position and gives one output position. Output pixel
 (line n, column c) of a stripe is produced by the step that takes input position (line n + 14, column c) of the
-frame's schedule, which is a pixel of the same stripe for n < H - 14, a pixel of the next stripe (line n + 14 - H)
-or a flush step otherwise, and leaves a fixed number of cycles later when the output is ready. For a source that
-keeps one line period P and one pattern of gaps inside its lines through a whole frame, the first line of each
-stripe starting one period after the last line of the stripe before, with an output and a write-back that are always
-ready and a prior stream that keeps up, each output pixel therefore leaves exactly 14 P plus a fixed number of cycles
-after its input pixel, in frames sent back to back as well. Sources that break this rule set ``STATUS.LINE_PATTERN``.
-A pause between two stripes of a frame delays the earlier stripe's last 14 output lines by the pause, and a frame
-that stops after a stripe that is not its last keeps that stripe's last 14 lines in the block until the next frame
-start ends the frame.
+frame's schedule, which is a pixel of the same stripe for n < H - 14, a pixel of the next stripe (line n + 14 - H) or
+a flush step otherwise, and leaves two cycles after that step when the output is ready. For a source that keeps one
+line period P and one pattern of gaps inside its lines through a whole frame, the first line of each stripe starting
+one period after the last line of the stripe before, with an output and a write-back that are always ready and a prior
+stream that keeps up, each output pixel therefore leaves a fixed number of cycles after its input pixel, in frames
+sent back to back as well, and that number depends on P alone (table below). Sources that break this rule set
+``STATUS.LINE_PATTERN``. A pause between two stripes of a frame delays the earlier stripe's last 14 output lines by
+the pause, and a frame that stops after a stripe that is not its last keeps that stripe's last 14 lines in the block
+until the next frame start ends the frame.
+
+The latency is counted from the rising edge of ``clk`` that takes the input pixel to the edge that takes its output
+pixel with ``pix_out_ready`` high, and P is the line period of section Line pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source within the frame
+     - P (cycles)
+     - Latency (cycles)
+   * - Burst lines, each line's first pixel in the cycle after the previous line's last pixel
+     - 128
+     - 14 P + 5, which is 1,797
+   * - A pause before each line, gaps inside the lines, or both
+     - more than 128
+     - 14 P + 4
+
+P alone decides, because a line period above 128 always holds a cycle with ``pix_in_ready`` high and no pixel
+offered. The extra cycle of burst lines comes from the frame start. The input unit opens a frame one cycle after the
+frame's first pixel reaches the head of the input buffer, so the step that takes that pixel comes three cycles after
+the port accepted it instead of two. Every later pixel of the frame waits as long, until a cycle in which the port is
+ready and the source offers nothing lets the buffer catch up. A source with P above 128 has such a cycle before the
+frame's second line, well ahead of line 14, whose steps make the frame's first output line. A burst source has none.
+
+A source may change its kind or its period from one frame to the next without setting ``LINE_PATTERN``, since lines
+are compared only within a frame. Every pixel of a frame then has the latency of that frame's own P. The flush after
+a frame replays that frame's period, so its last 14 output lines keep its latency, and the next frame's first pixel
+is taken only once that flush has ended, so the new latency holds from the next frame's first output pixel on. A
+pause between frames changes neither frame's latency.
 
 Throughput. With every stream ready and the prior stream keeping up, the block takes one pixel and gives one pixel
 every cycle over a whole frame, stripe boundaries included. Only the flush after a frame's last stripe takes no
