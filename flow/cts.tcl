@@ -38,7 +38,7 @@ foreach port {clk ring_clk} {
 }
 
 # TREE
-# The tree is built from the ports through the root buffers, so that the branches behind the 165 clock gates are
+# The tree is built from the ports through the root buffers, so that the branches behind the clock gates are
 # balanced against the free registers. Built from the root nets alone, each gated branch was timed apart and the
 # gated registers came up to 4 ns later than the free ones.
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells -max_skew $clock_max_skew \

@@ -78,10 +78,17 @@ module mce_align
   logic [1:0][8:0]  macro_address;
   logic [1:0][31:0] macro_read_data;
 
-  always_ff @(posedge step_clk) begin
-    if (!j[0]) begin
-      level0_low <= level0_gained;
-    end
+  logic level0_low_clk;
+
+  mce_clock_gate u_level0_low_gate (
+    .clk         (clk),
+    .enable      (step && !j[0]),
+    .test_enable (scan_en),
+    .gated_clk   (level0_low_clk)
+  );
+
+  always_ff @(posedge level0_low_clk) begin
+    level0_low <= level0_gained;
   end
 
   assign write_pair = j[6:1] - 6'd15;
@@ -97,6 +104,7 @@ module mce_align
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al2 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (macro_read[0]),
     .write0      (macro_write[0]),
@@ -111,6 +119,7 @@ module mce_align
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al3 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (macro_read[1]),
     .write0      (macro_write[1]),
@@ -138,12 +147,22 @@ module mce_align
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < 2; macro++) begin
-      if (returning_second[macro]) begin
-        level0_return[macro] <= macro_read_data[macro];
-      end
+  for (genvar macro = 0; macro < 2; macro++) begin : g_return
+    logic        return_clk;
+    logic [31:0] word;
+
+    mce_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (returning_second[macro]),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      word <= macro_read_data[macro];
     end
+
+    assign level0_return[macro] = word;
   end
 
   // OUTPUT COLUMN

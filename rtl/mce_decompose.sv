@@ -88,20 +88,38 @@ module mce_decompose
   end
 
   mce_reduce #(.WIDTH(14)) u_h0_reduce (
-    .step_clk      (step_clk),
+    .clk           (clk),
+    .step          (step),
+    .scan_en       (scan_en),
     .first_enable  (j[0]),
     .second_enable (!j[0]),
     .taps          (h0_taps),
     .reduced       (h0_sample)
   );
 
-  always_ff @(posedge step_clk) begin
-    if (j[1:0] == 2'd1) begin
-      h0_even <= h0_sample;
-    end
-    if (j[1:0] == 2'd3) begin
-      h0_pair <= {h0_sample, h0_even};
-    end
+  logic h0_even_clk;
+  logic h0_pair_clk;
+
+  mce_clock_gate u_h0_even_gate (
+    .clk         (clk),
+    .enable      (step && j[1:0] == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (h0_even_clk)
+  );
+
+  mce_clock_gate u_h0_pair_gate (
+    .clk         (clk),
+    .enable      (step && j[1:0] == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (h0_pair_clk)
+  );
+
+  always_ff @(posedge h0_even_clk) begin
+    h0_even <= h0_sample;
+  end
+
+  always_ff @(posedge h0_pair_clk) begin
+    h0_pair <= {h0_sample, h0_even};
   end
 
   // ROW LATCHES
@@ -114,7 +132,7 @@ module mce_decompose
   logic       h0_write_active;
   logic [2:0] h0_write_slot;
   logic       g1_read_active;
-  logic [2:0] g1_read_slot;
+  logic [2:0] g1_read_slot;      // al0_write_slot, latched at the same step
   logic       g1_top;
   logic       g1_bottom;
   logic       al1_write_active;
@@ -145,6 +163,7 @@ module mce_decompose
   logic [1:0] band1_quarter;
 
   assign level0_half = level0_row[3:1];
+  assign g1_read_slot = al0_write_slot;
   assign band1_quarter = band1_row[3:2];
 
   always_ff @(posedge step_clk or negedge rst_n) begin
@@ -198,7 +217,6 @@ module mce_decompose
   always_ff @(posedge step_clk) begin
     if (j == 7'd2) begin
       al0_write_slot <= f[2:0];
-      g1_read_slot <= f[2:0];
     end
     if (j == 7'd13) begin
       al0_read_slot <= level0_row[2:0];
@@ -268,6 +286,7 @@ module mce_decompose
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (al0_read),
     .write0      (al0_write),
@@ -383,6 +402,7 @@ module mce_decompose
 
   mce_sram_512x32 #(.DUAL_PORT(1'b1)) u_dlb (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (dlb_read0),
     .write0      (dlb_write0),
@@ -438,6 +458,7 @@ module mce_decompose
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (al1_read),
     .write0      (al1_write),
@@ -510,37 +531,81 @@ module mce_decompose
   logic [1:0][31:0]  e1_return;      // G1 lines for the level 0 expand
   logic [31:0]       l1_return;
 
-  always_ff @(posedge clk) begin
-    if (al0_returning_1) begin
-      g0_return[al0_return_tag_1] <= al0_read_data;
-    end
-    if (dlb_returning0_1) begin
-      case (dlb_return_tag0_1)
-        4'd0: g1_tap_return[0] <= dlb_read_data0;
-        4'd2: g1_tap_return[2] <= dlb_read_data0;
-        4'd7: g2_tap_return[3] <= dlb_read_data0;
-        default: g2_tap_return[4] <= dlb_read_data0;
-      endcase
-    end
-    if (dlb_returning1_1) begin
-      case (dlb_return_tag1_1)
-        4'd1: g1_tap_return[1] <= dlb_read_data1;
-        4'd3: g1_tap_return[3] <= dlb_read_data1;
-        4'd4: g2_tap_return[0] <= dlb_read_data1;
-        4'd5: g2_tap_return[1] <= dlb_read_data1;
-        4'd6: g2_tap_return[2] <= dlb_read_data1;
-        4'd9: e2_return[0] <= dlb_read_data1;
-        default: e2_return[1] <= dlb_read_data1;
-      endcase
-    end
-    if (al1_returning_1) begin
-      case (al1_return_tag_1)
-        2'd1: e1_return[0] <= al1_read_data;
-        2'd2: e1_return[1] <= al1_read_data;
-        default: l1_return <= al1_read_data;
-      endcase
+  // Each return register has its own clock gate, enabled by its port's returning flag and tag.
+  localparam int RETURNS = 16;
+
+  logic [RETURNS-1:0]       return_enable;
+  logic [RETURNS-1:0][31:0] return_source;
+  logic               dlb_tag0_other;
+  logic               dlb_tag1_other;
+
+  assign dlb_tag0_other = !(dlb_return_tag0_1 inside {4'd0, 4'd2, 4'd7});
+  assign dlb_tag1_other = !(dlb_return_tag1_1 inside {4'd1, 4'd3, 4'd4, 4'd5, 4'd6, 4'd9});
+
+  always_comb begin
+    return_enable[0] = al0_returning_1 && al0_return_tag_1 == 1'b0;
+    return_enable[1] = al0_returning_1 && al0_return_tag_1 == 1'b1;
+    return_enable[2] = dlb_returning0_1 && dlb_return_tag0_1 == 4'd0;
+    return_enable[3] = dlb_returning0_1 && dlb_return_tag0_1 == 4'd2;
+    return_enable[4] = dlb_returning0_1 && dlb_return_tag0_1 == 4'd7;
+    return_enable[5] = dlb_returning0_1 && dlb_tag0_other;
+    return_enable[6] = dlb_returning1_1 && dlb_return_tag1_1 == 4'd1;
+    return_enable[7] = dlb_returning1_1 && dlb_return_tag1_1 == 4'd3;
+    return_enable[8] = dlb_returning1_1 && dlb_return_tag1_1 == 4'd4;
+    return_enable[9] = dlb_returning1_1 && dlb_return_tag1_1 == 4'd5;
+    return_enable[10] = dlb_returning1_1 && dlb_return_tag1_1 == 4'd6;
+    return_enable[11] = dlb_returning1_1 && dlb_return_tag1_1 == 4'd9;
+    return_enable[12] = dlb_returning1_1 && dlb_tag1_other;
+    return_enable[13] = al1_returning_1 && al1_return_tag_1 == 2'd1;
+    return_enable[14] = al1_returning_1 && al1_return_tag_1 == 2'd2;
+    return_enable[15] = al1_returning_1 && !(al1_return_tag_1 inside {2'd1, 2'd2});
+  end
+
+  always_comb begin
+    return_source = {RETURNS{dlb_read_data1}};
+    return_source[0] = al0_read_data;
+    return_source[1] = al0_read_data;
+    return_source[2] = dlb_read_data0;
+    return_source[3] = dlb_read_data0;
+    return_source[4] = dlb_read_data0;
+    return_source[5] = dlb_read_data0;
+    return_source[13] = al1_read_data;
+    return_source[14] = al1_read_data;
+    return_source[15] = al1_read_data;
+  end
+
+  for (genvar k = 0; k < RETURNS; k++) begin : g_return
+    logic        return_clk;
+    logic [31:0] word;
+
+    mce_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (return_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (return_clk)
+    );
+
+    always_ff @(posedge return_clk) begin
+      word <= return_source[k];
     end
   end
+
+  assign g0_return[0] = g_return[0].word;
+  assign g0_return[1] = g_return[1].word;
+  assign g1_tap_return[0] = g_return[2].word;
+  assign g1_tap_return[2] = g_return[3].word;
+  assign g2_tap_return[3] = g_return[4].word;
+  assign g2_tap_return[4] = g_return[5].word;
+  assign g1_tap_return[1] = g_return[6].word;
+  assign g1_tap_return[3] = g_return[7].word;
+  assign g2_tap_return[0] = g_return[8].word;
+  assign g2_tap_return[1] = g_return[9].word;
+  assign g2_tap_return[2] = g_return[10].word;
+  assign e2_return[0] = g_return[11].word;
+  assign e2_return[1] = g_return[12].word;
+  assign e1_return[0] = g_return[13].word;
+  assign e1_return[1] = g_return[14].word;
+  assign l1_return = g_return[15].word;
 
   // LEVEL 1 VERTICAL REDUCE
   // Line-time 2k+2 reduces h0 lines 2k-2 to 2k+2, the last one as it is made.
@@ -560,7 +625,9 @@ module mce_decompose
     end
 
     mce_reduce #(.WIDTH(14)) u_reduce (
-      .step_clk      (step_clk),
+      .clk           (clk),
+      .step          (step),
+      .scan_en       (scan_en),
       .first_enable  (phase == 2'd3),
       .second_enable (phase == 2'd0),
       .taps          (taps),
@@ -573,11 +640,18 @@ module mce_decompose
   logic [1:0][13:0] g1_pair_older;
   logic [4:0][13:0] h1_taps;
 
-  always_ff @(posedge step_clk) begin
-    if (phase == 2'd2) begin
-      g1_pair_previous <= g1_pair;
-      g1_pair_older <= g1_pair_previous;
-    end
+  logic phase2_clk;
+
+  mce_clock_gate u_phase2_gate (
+    .clk         (clk),
+    .enable      (step && phase == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (phase2_clk)
+  );
+
+  always_ff @(posedge phase2_clk) begin
+    g1_pair_previous <= g1_pair;
+    g1_pair_older <= g1_pair_previous;
   end
 
   always_comb begin
@@ -589,17 +663,26 @@ module mce_decompose
   end
 
   mce_reduce #(.WIDTH(14)) u_h1_reduce (
-    .step_clk      (step_clk),
+    .clk           (clk),
+    .step          (step),
+    .scan_en       (scan_en),
     .first_enable  (phase == 2'd2),
     .second_enable (phase == 2'd3),
     .taps          (h1_taps),
     .reduced       (h1_sample)
   );
 
-  always_ff @(posedge step_clk) begin
-    if (phase8 == 3'd0) begin
-      h1_even <= h1_sample;
-    end
+  logic h1_even_clk;
+
+  mce_clock_gate u_h1_even_gate (
+    .clk         (clk),
+    .enable      (step && phase8 == 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (h1_even_clk)
+  );
+
+  always_ff @(posedge h1_even_clk) begin
+    h1_even <= h1_sample;
   end
 
   // LEVEL 2 VERTICAL REDUCE
@@ -616,7 +699,9 @@ module mce_decompose
     end
 
     mce_reduce #(.WIDTH(14)) u_reduce (
-      .step_clk      (step_clk),
+      .clk           (clk),
+      .step          (step),
+      .scan_en       (scan_en),
       .first_enable  (phase8 == 3'd6),
       .second_enable (phase8 == 3'd7),
       .taps          (taps),
@@ -637,7 +722,7 @@ module mce_decompose
   logic [15:0]      l0_delayed;
   logic [15:0]      l0_band;
   logic [15:0]      l1_band;
-  logic [15:0]      g2_band;
+  logic [13:0]      g2_band;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -656,7 +741,9 @@ module mce_decompose
   assign e1_column = j - 7'd15;
 
   mce_expand #(.WIDTH(15)) u_level0_expand (
-    .step_clk                 (step_clk),
+    .clk                      (clk),
+    .step                     (step),
+    .scan_en                  (scan_en),
     .vertical_first_enable    (phase == 2'd1),
     .vertical_second_enable   (phase == 2'd2),
     .above                    (e1_above),
@@ -691,10 +778,8 @@ module mce_decompose
   logic [5:0]       l1_column;
   logic [13:0]      g1_sample;
 
-  always_ff @(posedge step_clk) begin
-    if (phase == 2'd2) begin
-      l1_hold <= l1_return;
-    end
+  always_ff @(posedge phase2_clk) begin
+    l1_hold <= l1_return;
   end
 
   always_comb begin
@@ -714,7 +799,9 @@ module mce_decompose
   assign e2_column = 6'((j - 7'd18) >> 1);
 
   mce_expand #(.WIDTH(15)) u_level1_expand (
-    .step_clk                 (step_clk),
+    .clk                      (clk),
+    .step                     (step),
+    .scan_en                  (scan_en),
     .vertical_first_enable    (phase8 == 3'd0),
     .vertical_second_enable   (phase8 == 3'd1),
     .above                    (e2_above),
@@ -732,28 +819,49 @@ module mce_decompose
   assign l1_column = 6'((j - 7'd20) >> 1);
   assign g1_sample = l1_column[0] ? l1_hold[29:16] : l1_hold[13:0];
 
-  always_ff @(posedge step_clk) begin
-    if (!j[0]) begin
-      l1_band <= 16'({2'b00, g1_sample}) - 16'($signed(e2_sample));
-    end
+  logic l1_band_clk;
+
+  mce_clock_gate u_l1_band_gate (
+    .clk         (clk),
+    .enable      (step && !j[0]),
+    .test_enable (scan_en),
+    .gated_clk   (l1_band_clk)
+  );
+
+  always_ff @(posedge l1_band_clk) begin
+    l1_band <= 16'({2'b00, g1_sample}) - 16'($signed(e2_sample));
   end
 
   // G2 RESIDUAL
   logic [1:0][13:0] g2_hold;
   logic [13:0]      g2_high;
+  logic             g2_hold_clk;
+  logic             g2_band_clk;
 
-  always_ff @(posedge step_clk) begin
-    if (phase8 == 3'd6) begin
-      g2_hold <= g2_pair;
-      g2_high <= g2_hold[1];
-      g2_band <= {2'b00, g2_hold[0]};
-    end
-    if (phase8 == 3'd2) begin
-      g2_band <= {2'b00, g2_high};
-    end
+  mce_clock_gate u_g2_hold_gate (
+    .clk         (clk),
+    .enable      (step && phase8 == 3'd6),
+    .test_enable (scan_en),
+    .gated_clk   (g2_hold_clk)
+  );
+
+  mce_clock_gate u_g2_band_gate (
+    .clk         (clk),
+    .enable      (step && (phase8 == 3'd6 || phase8 == 3'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (g2_band_clk)
+  );
+
+  always_ff @(posedge g2_hold_clk) begin
+    g2_hold <= g2_pair;
+    g2_high <= g2_hold[1];
   end
 
-  assign band_coefficient = {g2_band, l1_band, l0_band};
+  always_ff @(posedge g2_band_clk) begin
+    g2_band <= (phase8 == 3'd6) ? g2_hold[0] : g2_high;
+  end
+
+  assign band_coefficient = {{2'b00, g2_band}, l1_band, l0_band};
 
   // BAND FLAGS
   // Slots are decoded at the step that forms them and delayed by the filter lag. The band data paths above

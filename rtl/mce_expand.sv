@@ -2,7 +2,9 @@
 module mce_expand #(
   parameter int WIDTH = 16
 ) (
-  input  logic                  step_clk,
+  input  logic                  clk,
+  input  logic                  step,
+  input  logic                  scan_en,
   input  logic                  vertical_first_enable,
   input  logic                  vertical_second_enable,
   input  logic [1:0][WIDTH-1:0] above,     // coarse row m-1, columns 2u and 2u+1
@@ -33,16 +35,47 @@ module mce_expand #(
   logic [VW+1:0]         line_triple;
   logic                  line_even;
   logic [VW+2:0]         line_total;
+  logic                  vertical_first_clk;
+  logic                  vertical_second_clk;
+  logic                  horizontal_first_clk;
+  logic                  horizontal_second_clk;
+
+  // STAGE CLOCKS
+  mce_clock_gate u_vertical_first_gate (
+    .clk         (clk),
+    .enable      (step && vertical_first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vertical_first_clk)
+  );
+
+  mce_clock_gate u_vertical_second_gate (
+    .clk         (clk),
+    .enable      (step && vertical_second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vertical_second_clk)
+  );
+
+  mce_clock_gate u_horizontal_first_gate (
+    .clk         (clk),
+    .enable      (step && horizontal_first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (horizontal_first_clk)
+  );
+
+  mce_clock_gate u_horizontal_second_gate (
+    .clk         (clk),
+    .enable      (step && horizontal_second_enable),
+    .test_enable (scan_en),
+    .gated_clk   (horizontal_second_clk)
+  );
 
   // VERTICAL STAGE 1
-  always_ff @(posedge step_clk) begin
-    if (vertical_first_enable) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        pair_sum[lane] <= (WIDTH+1)'($signed(odd_row ? middle[lane] : above[lane])) + (WIDTH+1)'($signed(below[lane]));
-        pair_triple[lane] <= (WIDTH+2)'($signed(middle[lane])) + (WIDTH+2)'($signed({middle[lane], 1'b0}));
-      end
-      pair_odd <= odd_row;
+  always_ff @(posedge vertical_first_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      pair_sum[lane] <= (WIDTH+1)'($signed(odd_row ? middle[lane] : above[lane])) + (WIDTH+1)'($signed(below[lane]));
+      pair_triple[lane] <= (WIDTH+2)'($signed(middle[lane])) + (WIDTH+2)'($signed({middle[lane], 1'b0}));
     end
+    pair_odd <= odd_row;
   end
 
   // VERTICAL STAGE 2
@@ -56,12 +89,10 @@ module mce_expand #(
     end
   end
 
-  always_ff @(posedge step_clk) begin
-    if (vertical_second_enable) begin
-      vertical_next <= vertical_new;
-      vertical_current <= vertical_next;
-      vertical_previous_high <= vertical_current[1];
-    end
+  always_ff @(posedge vertical_second_clk) begin
+    vertical_next <= vertical_new;
+    vertical_current <= vertical_next;
+    vertical_previous_high <= vertical_current[1];
   end
 
   // HORIZONTAL TAPS
@@ -91,12 +122,10 @@ module mce_expand #(
   end
 
   // HORIZONTAL STAGE 1
-  always_ff @(posedge step_clk) begin
-    if (horizontal_first_enable) begin
-      line_sum <= (VW+1)'($signed(left_tap)) + (VW+1)'($signed(right_tap));
-      line_triple <= (VW+2)'($signed(center_tap)) + (VW+2)'($signed({center_tap, 1'b0}));
-      line_even <= ~fine_phase[0];
-    end
+  always_ff @(posedge horizontal_first_clk) begin
+    line_sum <= (VW+1)'($signed(left_tap)) + (VW+1)'($signed(right_tap));
+    line_triple <= (VW+2)'($signed(center_tap)) + (VW+2)'($signed({center_tap, 1'b0}));
+    line_even <= ~fine_phase[0];
   end
 
   // HORIZONTAL STAGE 2
@@ -108,10 +137,8 @@ module mce_expand #(
     end
   end
 
-  always_ff @(posedge step_clk) begin
-    if (horizontal_second_enable) begin
-      expanded <= line_total[WIDTH+5:6];
-    end
+  always_ff @(posedge horizontal_second_clk) begin
+    expanded <= line_total[WIDTH+5:6];
   end
 
 endmodule

@@ -7,6 +7,7 @@ module mce_prefetch
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      step,
+  input  logic                      scan_en,
   input  logic                      test_mode,
   input  logic [63:0]               prior_data,
   input  logic                      prior_first,
@@ -64,7 +65,6 @@ module mce_prefetch
   logic                       newer_stripe;                            // a stripe opened after the segment's own
   logic                       started_continuing;
   logic                       last_frame_known;
-  logic                       last_filter_on;
   logic [HEIGHT_BITS-1:0]     last_height;
   logic [STRIPES_BITS-1:0]    last_stripes;
   logic [STRIPE_INDEX_BITS-1:0] fill_segment;                          // segment that the fill counts as current
@@ -84,6 +84,7 @@ module mce_prefetch
   logic                    own_taken;                                  // running frame's first word written back
 
   // FILL SIDE
+  logic                     pin_clk;
   logic [63:0]              pin_data;
   logic                     pin_first;
   logic                     pin_frame;
@@ -121,14 +122,18 @@ module mce_prefetch
   logic                     ahead_whole;
   logic                     flush;
 
+  logic                    stage_clk;
+  logic                    address_clk;
   logic [31:0]             stage_data;
   logic [9:0]              stage_address;
+  logic [9:1]              stage_word;
+  logic                    stage_half;
   logic                    stage_valid;
-  logic [POINTER_BITS-1:0] reserve_pointer;
-  logic [POINTER_BITS-1:0] reserve_pointer_next;
+  logic [POINTER_BITS-1:1] reserve_pointer;                            // words land in pairs, bit 0 is always 0
+  logic [POINTER_BITS-1:1] reserve_pointer_next;
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] current_end;                                // end of the current segment's words
-  logic [POINTER_BITS-1:0] ahead_end;
+  logic [POINTER_BITS-1:1] current_end;                                // end of the current segment's words
+  logic [POINTER_BITS-1:1] ahead_end;
   logic [1:0]              read_half_next;
   logic                    buffers_empty;
 
@@ -146,7 +151,7 @@ module mce_prefetch
   logic [31:0]               read_data;
   logic [UNPACK_DEPTH-1:0][15:0] unpack;
   logic [UNPACK_BITS-1:0]    unpack_read;
-  logic [UNPACK_BITS-1:0]    unpack_write;
+  logic [UNPACK_BITS-1:1]    unpack_write;                             // words land in pairs, bit 0 is always 0
   logic [UNPACK_BITS:0]      unpack_count;
   logic [UNPACK_BITS:0]      unpack_credit;                            // free entries less reads in flight
 
@@ -183,6 +188,8 @@ module mce_prefetch
   logic [BANDS-1:0][BAND_POINTER_BITS-1:0]     band_write;
   logic [BANDS-1:0][BAND_POINTER_BITS:0]       band_count;
   logic [BANDS-1:0]                            band_pop;
+  logic [BANDS-1:0][BAND_DEPTH-1:0]            entry_load;
+  logic [BANDS-1:0][BAND_DEPTH-1:0][16:0]      entry_value;
 
   // FRAME STARTS
   // The fill and drain take a new frame in the cycle after its first step, from registers, so that the late
@@ -194,13 +201,13 @@ module mce_prefetch
   assign segment_begin = frame_started || segment_started;
 
   // A frame reads priors only when it continues a whole written-back frame of the same height and stripe count.
-  assign continuing = stripe_filter_on && last_filter_on && last_frame_known && previous_frame_whole
+  // At the frame's first step running_filter_on still holds the previous frame's mode.
+  assign continuing = stripe_filter_on && running_filter_on && last_frame_known && previous_frame_whole
                       && stripe_height == last_height && frame_stripes == last_stripes;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_frame_known <= 1'b0;
-      last_filter_on <= 1'b0;
       last_height <= '0;
       last_stripes <= '0;
       running_filter_on <= 1'b0;
@@ -214,7 +221,6 @@ module mce_prefetch
       started_continuing <= continuing;
       if (frame_start) begin
         last_frame_known <= 1'b1;
-        last_filter_on <= stripe_filter_on;
         last_height <= stripe_height;
         last_stripes <= frame_stripes;
         running_filter_on <= stripe_filter_on;
@@ -283,13 +289,18 @@ module mce_prefetch
   assign pin_done = pin_valid && (pin_high_half || discard);
   assign pin_valid_next = pin_load || (pin_valid && !pin_done);
 
-  always_ff @(posedge clk) begin
-    if (pin_load) begin
-      pin_data <= prior_data;
-      pin_first <= prior_first;
-      pin_frame <= prior_frame;
-      pin_tag <= prior_tag;
-    end
+  mce_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_load),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_data <= prior_data;
+    pin_first <= prior_first;
+    pin_frame <= prior_frame;
+    pin_tag <= prior_tag;
   end
 
   // The running frame's own frame mark is kept for the next frame only if it came after the frame's first
@@ -323,9 +334,9 @@ module mce_prefetch
   // FILL DECISION
   // A half is entered only once it has been read out: the read pointer is then in the half before it, or has
   // caught up.
-  assign buffers_empty = read_pointer == reserve_pointer;
+  assign buffers_empty = read_pointer == {reserve_pointer, 1'b0};
   assign read_half_next = read_pointer[10:9] + 2'd1;
-  assign space_for_word = reserve_pointer[8:0] != 9'd0 || buffers_empty || read_half_next == reserve_pointer[10:9];
+  assign space_for_word = reserve_pointer[8:1] != '0 || buffers_empty || read_half_next == reserve_pointer[10:9];
   assign decide = pin_valid && !pin_high_half && !frame_first_position && !segment_end && !segment_begin && !flush
                   && running_filter_on;
 
@@ -523,14 +534,33 @@ module mce_prefetch
   // PING-PONG WRITES
   // A write always goes ahead, and a read takes the macro that is not written in that cycle. A 64-bit word
   // takes an even address and the one after it.
-  always_ff @(posedge clk) begin
-    if (accept || pin_high_half) begin
-      stage_data <= pin_high_half ? pin_data[63:32] : pin_data[31:0];
-      stage_address <= pin_high_half ? {stage_address[9:1], 1'b1} : reserve_pointer[9:0];
-    end
+  mce_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (accept || pin_high_half),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_data <= pin_high_half ? pin_data[63:32] : pin_data[31:0];
+    stage_half <= pin_high_half;
   end
 
-  assign reserve_pointer_next = reserve_pointer + POINTER_BITS'(2);
+  // The word address moves only with an accept, which is never decided in a high-half cycle.
+  mce_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    stage_word <= reserve_pointer[9:1];
+  end
+
+  assign stage_address = {stage_word, stage_half};
+
+  assign reserve_pointer_next = reserve_pointer + 1'b1;
 
   // The drain reads up to current_end, so the next segment's words stay in the buffers until that segment starts.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -576,11 +606,12 @@ module mce_prefetch
   assign read_macro = read_pointer[9];
   assign read_macro_free = !(stage_valid && stage_address[9] == read_macro);
   assign read_issue = !flush && !segment_begin && read_pointer != write_pointer
-                      && (read_pointer != current_end || read_ahead)
+                      && (read_pointer != {current_end, 1'b0} || read_ahead)
                       && read_macro_free && unpack_credit >= (UNPACK_BITS+1)'(2);
 
   mce_sram_512x32 u_pp0 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (read_issue && !read_macro),
     .write0      (stage_valid && !stage_address[9]),
@@ -595,6 +626,7 @@ module mce_prefetch
 
   mce_sram_512x32 u_pp1 (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (read_issue && read_macro),
     .write0      (stage_valid && stage_address[9]),
@@ -629,11 +661,23 @@ module mce_prefetch
   assign read_data = read_pending_macro[1] ? pp1_read_data : pp0_read_data;
 
   // UNPACK BUFFER
-  always_ff @(posedge clk) begin
-    if (read_pending[1]) begin
-      unpack[unpack_write] <= read_data[15:0];
-      unpack[unpack_write + 1'b1] <= read_data[31:16];
+  for (genvar pair = 0; pair < UNPACK_DEPTH / 2; pair++) begin : g_unpack
+    logic unpack_clk;
+
+    mce_clock_gate u_unpack_gate (
+      .clk         (clk),
+      .enable      (read_pending[1] && unpack_write == (UNPACK_BITS-1)'(pair)),
+      .test_enable (scan_en),
+      .gated_clk   (unpack_clk)
+    );
+
+    logic [1:0][15:0] words;
+
+    always_ff @(posedge unpack_clk) begin
+      words <= read_data;
     end
+
+    assign unpack[2 * pair +: 2] = words;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -649,7 +693,7 @@ module mce_prefetch
       unpack_credit <= (UNPACK_BITS+1)'(UNPACK_DEPTH);
     end else begin
       if (read_pending[1]) begin
-        unpack_write <= unpack_write + UNPACK_BITS'(2);
+        unpack_write <= unpack_write + 1'b1;
       end
       if (pair_advance) begin
         unpack_read <= unpack_read + UNPACK_BITS'(present_count);
@@ -719,7 +763,8 @@ module mce_prefetch
     if (!rst_n) begin
       stripe_drained <= 1'b0;
     end else begin
-      stripe_drained <= !segment_begin && !accept_current && read_pointer == current_end && read_pending == '0;
+      stripe_drained <= !segment_begin && !accept_current && read_pointer == {current_end, 1'b0}
+                        && read_pending == '0;
     end
   end
 
@@ -759,16 +804,37 @@ module mce_prefetch
   // BAND FIFOS
   assign band_pop = step ? band_valid : '0;
 
-  always_ff @(posedge clk) begin
-    if (pair_advance && line_l0) begin
-      band_fifo[0][band_write[0]] <= l0_entry[0];
-      band_fifo[0][band_write[0] + 1'b1] <= l0_entry[1];
+  // L0 takes both columns of the pair, at band_write and the entry after it.
+  always_comb begin
+    for (int entry = 0; entry < BAND_DEPTH; entry++) begin
+      entry_load[0][entry] = pair_advance && line_l0 && (band_write[0] == BAND_POINTER_BITS'(entry)
+                                                         || band_write[0] + 1'b1 == BAND_POINTER_BITS'(entry));
+      entry_value[0][entry] = band_write[0] == BAND_POINTER_BITS'(entry) ? l0_entry[0] : l0_entry[1];
+      entry_load[1][entry] = pair_advance && line_l1 && band_write[1] == BAND_POINTER_BITS'(entry);
+      entry_value[1][entry] = l1_entry;
+      entry_load[2][entry] = pair_advance && pair_g2 && band_write[2] == BAND_POINTER_BITS'(entry);
+      entry_value[2][entry] = g2_entry;
     end
-    if (pair_advance && line_l1) begin
-      band_fifo[1][band_write[1]] <= l1_entry;
-    end
-    if (pair_advance && pair_g2) begin
-      band_fifo[2][band_write[2]] <= g2_entry;
+  end
+
+  for (genvar band = 0; band < BANDS; band++) begin : g_band
+    for (genvar entry = 0; entry < BAND_DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+
+      mce_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load[band][entry]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      logic [16:0] value;
+
+      always_ff @(posedge entry_clk) begin
+        value <= entry_value[band][entry];
+      end
+
+      assign band_fifo[band][entry] = value;
     end
   end
 

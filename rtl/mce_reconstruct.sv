@@ -143,19 +143,44 @@ module mce_reconstruct
   logic [15:0]                  level2_low;
   logic [1:0][15:0]             level2_pair;
 
-  always_ff @(posedge step_clk) begin
-    if (j[0]) begin
-      level1_wait[0] <= level1_gained;
-      for (int k = 1; k < LEVEL1_WAIT; k++) begin
-        level1_wait[k] <= level1_wait[k-1];
-      end
+  logic odd_step_clk;
+  logic level2_low_clk;
+  logic level2_pair_clk;
+
+  mce_clock_gate u_odd_step_gate (
+    .clk         (clk),
+    .enable      (step && j[0]),
+    .test_enable (scan_en),
+    .gated_clk   (odd_step_clk)
+  );
+
+  mce_clock_gate u_level2_low_gate (
+    .clk         (clk),
+    .enable      (step && phase8 == 3'd1),
+    .test_enable (scan_en),
+    .gated_clk   (level2_low_clk)
+  );
+
+  mce_clock_gate u_level2_pair_gate (
+    .clk         (clk),
+    .enable      (step && phase8 == 3'd5),
+    .test_enable (scan_en),
+    .gated_clk   (level2_pair_clk)
+  );
+
+  always_ff @(posedge odd_step_clk) begin
+    level1_wait[0] <= level1_gained;
+    for (int k = 1; k < LEVEL1_WAIT; k++) begin
+      level1_wait[k] <= level1_wait[k-1];
     end
-    if (phase8 == 3'd1) begin
-      level2_low <= level2_gained;
-    end
-    if (phase8 == 3'd5) begin
-      level2_pair <= {level2_gained, level2_low};
-    end
+  end
+
+  always_ff @(posedge level2_low_clk) begin
+    level2_low <= level2_gained;
+  end
+
+  always_ff @(posedge level2_pair_clk) begin
+    level2_pair <= {level2_gained, level2_low};
   end
 
   // RLB
@@ -223,6 +248,7 @@ module mce_reconstruct
 
   mce_sram_256x32 #(.DUAL_PORT(1'b1)) u_rlb (
     .clk         (clk),
+    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (rlb_read0),
     .write0      (rlb_write0),
@@ -246,6 +272,8 @@ module mce_reconstruct
   logic [31:0]      above_return;
   logic [31:0]      middle_return;
   logic [1:0][31:0] e2_return;
+  logic [31:0]      e2_return_first;
+  logic [31:0]      e2_return_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -264,18 +292,49 @@ module mce_reconstruct
   always_ff @(posedge clk) begin
     return_tag1_first <= rlb_tag1;
     return_tag1_second <= return_tag1_first;
-    if (returning0_second) begin
-      below_return <= rlb_read_data0;
-    end
-    if (returning1_second) begin
-      case (return_tag1_second)
-        2'd3: above_return <= rlb_read_data1;
-        2'd0: middle_return <= rlb_read_data1;
-        2'd1: e2_return[0] <= rlb_read_data1;
-        default: e2_return[1] <= rlb_read_data1;
-      endcase
-    end
   end
+
+  // Each return register has its own clock gate, enabled by its port's returning flag and tag.
+  logic       below_clk;
+  logic [3:0] port1_return_clk;                                        // by tag: middle, e2 0, e2 1, above
+
+  mce_clock_gate u_below_gate (
+    .clk         (clk),
+    .enable      (returning0_second),
+    .test_enable (scan_en),
+    .gated_clk   (below_clk)
+  );
+
+  for (genvar tag = 0; tag < 4; tag++) begin : g_port1_return
+    mce_clock_gate u_return_gate (
+      .clk         (clk),
+      .enable      (returning1_second && return_tag1_second == 2'(tag)),
+      .test_enable (scan_en),
+      .gated_clk   (port1_return_clk[tag])
+    );
+  end
+
+  always_ff @(posedge below_clk) begin
+    below_return <= rlb_read_data0;
+  end
+
+  always_ff @(posedge port1_return_clk[3]) begin
+    above_return <= rlb_read_data1;
+  end
+
+  always_ff @(posedge port1_return_clk[0]) begin
+    middle_return <= rlb_read_data1;
+  end
+
+  always_ff @(posedge port1_return_clk[1]) begin
+    e2_return_first <= rlb_read_data1;
+  end
+
+  always_ff @(posedge port1_return_clk[2]) begin
+    e2_return_second <= rlb_read_data1;
+  end
+
+  assign e2_return = {e2_return_second, e2_return_first};
 
   // R1 = SAT(g1 + E(g2))
   logic [1:0][15:0] e2_above;
@@ -302,7 +361,9 @@ module mce_reconstruct
   assign e2_column = 6'((j - 7'd48) >> 1);
 
   mce_expand #(.WIDTH(16)) u_level1_expand (
-    .step_clk                 (step_clk),
+    .clk                      (clk),
+    .step                     (step),
+    .scan_en                  (scan_en),
     .vertical_first_enable    (phase8 == 3'd6),
     .vertical_second_enable   (phase8 == 3'd7),
     .above                    (e2_above),
@@ -319,17 +380,33 @@ module mce_reconstruct
 
   assign r1_sum = 17'($signed(level1_wait[LEVEL1_WAIT-1])) + 17'($signed(e2_sample));
 
-  always_ff @(posedge step_clk) begin
-    if (!j[0]) begin
-      if (r1_sum[16] != r1_sum[15]) begin
-        r1_sample <= r1_sum[16] ? 16'h8000 : 16'h7fff;
-      end else begin
-        r1_sample <= r1_sum[15:0];
-      end
+  logic even_step_clk;
+  logic r1_low_clk;
+
+  mce_clock_gate u_even_step_gate (
+    .clk         (clk),
+    .enable      (step && !j[0]),
+    .test_enable (scan_en),
+    .gated_clk   (even_step_clk)
+  );
+
+  mce_clock_gate u_r1_low_gate (
+    .clk         (clk),
+    .enable      (step && phase == 2'd0),
+    .test_enable (scan_en),
+    .gated_clk   (r1_low_clk)
+  );
+
+  always_ff @(posedge even_step_clk) begin
+    if (r1_sum[16] != r1_sum[15]) begin
+      r1_sample <= r1_sum[16] ? 16'h8000 : 16'h7fff;
+    end else begin
+      r1_sample <= r1_sum[15:0];
     end
-    if (phase == 2'd0) begin
-      r1_low <= r1_sample;
-    end
+  end
+
+  always_ff @(posedge r1_low_clk) begin
+    r1_low <= r1_sample;
   end
 
   // OUT = CLAMP(g0 + E(R1))
@@ -340,7 +417,9 @@ module mce_reconstruct
   assign out_column = j + 7'd3;
 
   mce_expand #(.WIDTH(16)) u_level0_expand (
-    .step_clk                 (step_clk),
+    .clk                      (clk),
+    .step                     (step),
+    .scan_en                  (scan_en),
     .vertical_first_enable    (phase == 2'd3),
     .vertical_second_enable   (phase == 2'd0),
     .above                    (above_return),

@@ -26,6 +26,7 @@ module mce_writeback
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic step_clk;
+  logic data_clk;
 
   logic [TEMPORAL_LAG-1:0] stripe_first_delay;
   logic                    stripe_first;
@@ -47,6 +48,7 @@ module mce_writeback
   logic [1:0]       pending_count_next;
 
   logic [DEPTH-1:0][69:0]  buffer;
+  logic [69:0]             buffer_word;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   buffer_count;
@@ -163,13 +165,28 @@ module mce_writeback
   assign push = step && word_complete;
   assign pop = buffer_count != '0 && (!wb_valid || wb_ready);
 
-  always_ff @(posedge step_clk) begin
-    if (word_complete) begin
-      buffer[write_pointer] <= {frame_tag,
-                                stripe_first || mark_pending,
-                                (stripe_first ? stripe_frame_first : stripe_frame) && (stripe_first || mark_pending),
-                                lanes[3], lanes[2], lanes[1], lanes[0]};
+  assign buffer_word = {frame_tag,
+                        stripe_first || mark_pending,
+                        (stripe_first ? stripe_frame_first : stripe_frame) && (stripe_first || mark_pending),
+                        lanes[3], lanes[2], lanes[1], lanes[0]};
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    mce_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [69:0] word;
+
+    always_ff @(posedge entry_clk) begin
+      word <= buffer_word;
     end
+
+    assign buffer[entry] = word;
   end
 
   assign buffer_count_next = buffer_count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(pop);
@@ -218,10 +235,15 @@ module mce_writeback
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      wb_data <= buffer[read_pointer][63:0];
-    end
+  mce_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    wb_data <= buffer[read_pointer][63:0];
   end
 
 endmodule
