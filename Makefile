@@ -224,6 +224,16 @@ reset-x-netlist: $(RESET_NETLIST) tests/reset/mce_reset_tb.sv
 scan-checks: scan-shift reset-x reset-x-netlist
 .PHONY: scan-shift reset-x reset-x-netlist scan-checks
 
+# RTL COMPARISON
+# Every bench run on the RTL of COMPARE_REF and on the working tree's (or COMPARE_RTL_DIR's), compared at the
+# ports cycle by cycle.
+include tools/compare.mk
+COMPARE_REF ?= 39bd68e
+compare-rtl:
+	COMPARE_BUILD='$(COMPARE_BUILD)' COMPARE_SIM='$(COMPARE_SIM)' \
+		scripts/compare_rtl $(COMPARE_REF) $(COMPARE_RTL_DIR)
+.PHONY: compare-rtl
+
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database of the one before; global routing above stays a check of the placement.
 cts: $(STAGES)/cts/mce.odb
