@@ -48,7 +48,7 @@ proc macro_channels {} {
     return $channels
 }
 
-# Between the ends of macros side by side
+# Between the ends of macros side by side, and between a macro's end and the core's edge where the ports are
 proc macro_gaps {} {
     set core [[ord::get_db_block] getCoreArea]
     set keep [dbu $::macro_keep_out]
@@ -68,6 +68,8 @@ proc macro_gaps {} {
         }
         if {$east < [$core xMax] && $east - $x1 < $limit} {
             lappend gaps [list [expr {$x1 + $keep}] $low [expr {$east - $keep}] $high]
+        } elseif {$east == [$core xMax] && $east - $x1 > $keep && $east - $x1 < $limit} {
+            lappend gaps [list [expr {$x1 + $keep}] $y0 $east $y1]
         }
     }
     return $gaps

@@ -7,7 +7,8 @@ set keep [dbu $macro_keep_out]
 # CHANNELS
 # The placer would fill the spaces between macros with logic, and global routing then overflows at their mouths.
 # Gaps between the ends of row macros are held to gap_density, which leaves room for the cells at the macros'
-# control pins, and channels along the macros' long sides to channel_density. The channels beside DLB have no
+# control pins, and so is the strip between RLB's end and the east ports, whose nets all pass there. Channels along
+# the macros' long sides are held to channel_density. The channels beside DLB have no
 # rows at all.
 source flow/channels.tcl
 set channels {}
