@@ -115,7 +115,7 @@ $(STAGES)/%/mce.odb:
 # NARROWED REVISION
 # Same netlist and scripts, with 4% of the die height taken off the north edge, taken to GDS.
 narrow:
-	$(MAKE) groute gds VARIANT=narrow
+	env -u SCAN_ORDER $(MAKE) groute gds VARIANT=narrow
 
 # Both revisions have the same scan chains, flop for flop. They are stitched by location in the narrowed
 # placement, where wires are scarcer, and the base revision takes them from there.

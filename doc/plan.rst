@@ -570,7 +570,11 @@ Clocks, resets and modes
 ------------------------
 
 - ``clk`` clocks everything but the ring node. Clock gates (``sky130_fd_sc_hd__sdlclkp``, inside ``mce_clock_gate``)
-  sit on every unit's step registers, with the test enable on ``scan_en``.
+  sit on every unit's step registers, with the test enable on ``scan_en``. A group of registers that loads under a
+  condition of its own (a read return, a filter stage that loads on one phase of the step, a buffer or FIFO entry)
+  has a gate of its own, enabled by that condition and by the step where the group belongs to a position, so that
+  no register needs an enable pin. The SRAM read captures and the prior port's pin register stay on the ungated
+  clock, because each macro's clock pin joins the tree at the nearest leaf of ungated registers, which they give.
 - ``ring_clk`` is asynchronous to ``clk``. Ring accesses reach the core as qualified crossings with held data.
 - Each reset asserts asynchronously and is released through its two-flop synchronizer. ``test_mode`` bypasses the
   synchronizers so that scan controls the resets.

@@ -65,6 +65,7 @@ while {[llength $pending]} {
         lappend ungated $net
     }
 }
+set distances {}
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] - x y
     set best ""
@@ -80,8 +81,10 @@ foreach iterm $macro_clock_pins {
         }
     }
     $iterm connect $best
+    lappend distances [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
 }
 report_figure macro_clock_pins [llength $macro_clock_pins]
+report_figure macro_clock_leaf_um [format %.1f [tcl::mathfunc::max {*}$distances]]
 
 # TIMING BEHIND THE TREE
 # The port budgets count from the mean clock arrival, so the constraints are read again now that the tree stands.

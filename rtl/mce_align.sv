@@ -104,7 +104,6 @@ module mce_align
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al2 (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (macro_read[0]),
     .write0      (macro_write[0]),
@@ -119,7 +118,6 @@ module mce_align
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al3 (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (macro_read[1]),
     .write0      (macro_write[1]),

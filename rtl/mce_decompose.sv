@@ -286,7 +286,6 @@ module mce_decompose
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al0 (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (al0_read),
     .write0      (al0_write),
@@ -402,7 +401,6 @@ module mce_decompose
 
   mce_sram_512x32 #(.DUAL_PORT(1'b1)) u_dlb (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (dlb_read0),
     .write0      (dlb_write0),
@@ -458,7 +456,6 @@ module mce_decompose
 
   mce_sram_512x32 #(.DUAL_PORT(1'b0)) u_al1 (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (al1_read),
     .write0      (al1_write),

@@ -84,7 +84,6 @@ module mce_prefetch
   logic                    own_taken;                                  // running frame's first word written back
 
   // FILL SIDE
-  logic                     pin_clk;
   logic [63:0]              pin_data;
   logic                     pin_first;
   logic                     pin_frame;
@@ -289,18 +288,15 @@ module mce_prefetch
   assign pin_done = pin_valid && (pin_high_half || discard);
   assign pin_valid_next = pin_load || (pin_valid && !pin_done);
 
-  mce_clock_gate u_pin_gate (
-    .clk         (clk),
-    .enable      (pin_load),
-    .test_enable (scan_en),
-    .gated_clk   (pin_clk)
-  );
-
-  always_ff @(posedge pin_clk) begin
-    pin_data <= prior_data;
-    pin_first <= prior_first;
-    pin_frame <= prior_frame;
-    pin_tag <= prior_tag;
+  // The pin register stays on the ungated clock: DLB's port-1 clock pin joins the tree at its leaf, the nearest one
+  // of ungated registers at the west edge.
+  always_ff @(posedge clk) begin
+    if (pin_load) begin
+      pin_data <= prior_data;
+      pin_first <= prior_first;
+      pin_frame <= prior_frame;
+      pin_tag <= prior_tag;
+    end
   end
 
   // The running frame's own frame mark is kept for the next frame only if it came after the frame's first
@@ -611,7 +607,6 @@ module mce_prefetch
 
   mce_sram_512x32 u_pp0 (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (read_issue && !read_macro),
     .write0      (stage_valid && !stage_address[9]),
@@ -626,7 +621,6 @@ module mce_prefetch
 
   mce_sram_512x32 u_pp1 (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (read_issue && read_macro),
     .write0      (stage_valid && stage_address[9]),

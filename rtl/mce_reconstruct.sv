@@ -248,7 +248,6 @@ module mce_reconstruct
 
   mce_sram_256x32 #(.DUAL_PORT(1'b1)) u_rlb (
     .clk         (clk),
-    .scan_en     (scan_en),
     .test_mode   (test_mode),
     .read0       (rlb_read0),
     .write0      (rlb_write0),

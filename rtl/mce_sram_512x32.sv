@@ -3,7 +3,6 @@ module mce_sram_512x32 #(
   parameter bit DUAL_PORT = 1'b0
 ) (
   input  logic        clk,
-  input  logic        scan_en,
   input  logic        test_mode,
   input  logic        read0,
   input  logic        write0,
@@ -29,7 +28,6 @@ module mce_sram_512x32 #(
     .DUAL_PORT    (DUAL_PORT)
   ) u_ports (
     .clk            (clk),
-    .scan_en        (scan_en),
     .test_mode      (test_mode),
     .read0          (read0),
     .write0         (write0),

@@ -4,7 +4,6 @@ module mce_sram_ports #(
   parameter bit DUAL_PORT = 1'b0
 ) (
   input  logic                    clk,
-  input  logic                    scan_en,
   input  logic                    test_mode,
   input  logic                    read0,
   input  logic                    write0,
@@ -34,25 +33,18 @@ module mce_sram_ports #(
   end
 
   // The macro drives dout from just after the falling edge until just after the next rising edge, so the
-  // capture flop takes it on that rising edge, whether or not the unit steps.
-  logic capture0_clk;
-
-  mce_clock_gate u_capture0_gate (
-    .clk         (clk),
-    .enable      (read0_pending),
-    .test_enable (scan_en),
-    .gated_clk   (capture0_clk)
-  );
-
-  always_ff @(posedge capture0_clk) begin
-    read_data0 <= macro_data0;
+  // capture flop takes it on that rising edge, whether or not the unit steps. It stays on the ungated clock, since
+  // the macro's clock pin joins the tree at the nearest leaf of ungated registers, which is this one.
+  always_ff @(posedge clk) begin
+    if (read0_pending) begin
+      read_data0 <= macro_data0;
+    end
   end
 
   // PORT 1
   generate
     if (DUAL_PORT) begin : g_port1
       logic read1_pending;
-      logic capture1_clk;
 
       assign clock1 = clk;
       assign select1_n = test_mode | ~read1;
@@ -62,15 +54,10 @@ module mce_sram_ports #(
         read1_pending <= ~select1_n;
       end
 
-      mce_clock_gate u_capture1_gate (
-        .clk         (clk),
-        .enable      (read1_pending),
-        .test_enable (scan_en),
-        .gated_clk   (capture1_clk)
-      );
-
-      always_ff @(posedge capture1_clk) begin
-        read_data1 <= macro_data1;
+      always_ff @(posedge clk) begin
+        if (read1_pending) begin
+          read_data1 <= macro_data1;
+        end
       end
     end else begin : g_port1_tied
       assign clock1 = 1'b0;
