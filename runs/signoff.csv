@@ -6,19 +6,19 @@ mce,bench_out_pixels_per_kcycle,1000
 mce,bench_out_pixels_per_kcycle_frame,1000
 mce,bench_stream_end_ns,653424
 mce,bench_stream_start_ns,90104
-mce,cell_area_um2,503842
+mce,cell_area_um2,475268
 mce,core_area_um2,3.23291e+06
 mce,die_area_um2,3.27841e+06
-mce,excepted_endpoints,13640
+mce,excepted_endpoints,13626
 mce,exceptions,10
-mce,hold_slack_ns,0.140662
+mce,hold_slack_ns,0.144285
 mce,max_delays_ns,13.333
 mce,period_ns,13.333
-mce,power_mw,96.2322
-mce,setup_slack_ns,0.347271
-mce,synth_cells,29752
-mce,timed_endpoints,49696
-mce,wire_length_um,2.3291e+06
+mce,power_mw,83.738
+mce,setup_slack_ns,0.910887
+mce,synth_cells,29062
+mce,timed_endpoints,44116
+mce,wire_length_um,2.2702e+06
 mce_eco1,bench_cycles,61933
 mce_eco1,bench_in_pixels_per_kcycle,1000
 mce_eco1,bench_in_pixels_per_kcycle_frame,695
@@ -45,19 +45,19 @@ mce_narrow,bench_out_pixels_per_kcycle,1000
 mce_narrow,bench_out_pixels_per_kcycle_frame,1000
 mce_narrow,bench_stream_end_ns,653424
 mce_narrow,bench_stream_start_ns,90104
-mce_narrow,cell_area_um2,501265
+mce_narrow,cell_area_um2,478137
 mce_narrow,core_area_um2,3.10334e+06
 mce_narrow,die_area_um2,3.14728e+06
-mce_narrow,excepted_endpoints,13644
+mce_narrow,excepted_endpoints,13630
 mce_narrow,exceptions,10
-mce_narrow,hold_slack_ns,0.125905
+mce_narrow,hold_slack_ns,0.069271
 mce_narrow,max_delays_ns,13.333
 mce_narrow,period_ns,13.333
-mce_narrow,power_mw,95.8754
-mce_narrow,setup_slack_ns,0.353221
-mce_narrow,synth_cells,29752
-mce_narrow,timed_endpoints,49698
-mce_narrow,wire_length_um,2.1404e+06
+mce_narrow,power_mw,83.6618
+mce_narrow,setup_slack_ns,0.775184
+mce_narrow,synth_cells,29062
+mce_narrow,timed_endpoints,44118
+mce_narrow,wire_length_um,2.07492e+06
 mce_narrow_eco1,bench_cycles,61933
 mce_narrow_eco1,bench_in_pixels_per_kcycle,1000
 mce_narrow_eco1,bench_in_pixels_per_kcycle_frame,695
