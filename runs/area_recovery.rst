@@ -256,8 +256,269 @@ Other places
 ~~~~~~~~~~~~
 
 - Reset on datapath flops: 2,629 scan flops carry a reset, 1,776 of them the gain and noise tables and 90 the
-  motion thresholds and shifts (90), whose reset values are read back on the ring. The rest are control: counters,
+  motion thresholds and shifts, whose reset values are read back on the ring. The rest are control: counters,
   flags and the delay line of the decomposition's step flags (140 bits). A reset costs 5.0 um2 a flop.
 - Arithmetic: 923 ``fa_1`` and 468 ``fa_2`` (29,018 um2) in the filters, the motion loops and the prefetch's counts.
 - The register tables already have one clock gate an entry (156 of the 293 gates; the replay store has 127 and the
   units' steps 10).
+
+Fixes
+-----
+
+Each change follows one line of the record above, and was judged at synthesis (``scripts/area_report`` against the
+2.0 netlist) and then at placement and global routing of both revisions.
+
+Clock gates in place of enable pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every group of two bits or more that held under its own load condition now sits behind a clock gate
+(``mce_clock_gate``, test enable on ``scan_en``) whose enable is exactly the old load condition, ANDed with the
+step where the group sat on a unit's step clock. The registers keep their names, except where one array was written
+from several gated blocks: such entries became registers of their own generate block (``g_return[k].word``,
+``g_entry[k].word``, ``g_unpack[k].words``, ``g_band[b].g_entry[e].value``), so that no variable has drivers on
+more than one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups behind new gates
+     - Gates
+   * - ``mce_reduce``, ``mce_expand``
+     - the two and four stages of each instance, enabled by the step and the stage's phase
+     - 8 + 16
+   * - ``u_decompose``
+     - the 16 read returns (by port and tag), ``h0_even``, ``h0_pair``, the phase-2 pair and ``l1_hold`` group,
+       ``h1_even``, ``l1_band``, ``g2_hold``/``g2_high``, ``g2_band``
+     - 24
+   * - ``u_reconstruct``
+     - ``level1_wait`` (odd steps), ``level2_low``, ``level2_pair``, ``r1_sample`` (even steps), ``r1_low``, the
+       five read returns
+     - 10
+   * - ``u_prefetch``
+     - staging word, staging address, 12 band FIFO entries, 8 unpack entry pairs
+     - 22
+   * - ``u_writeback``
+     - 4 buffer entries, the output word
+     - 5
+   * - ``u_align``
+     - two read returns, ``level0_low``
+     - 3
+   * - ``u_stream_out``
+     - 4 buffer entries, the output pixel
+     - 5
+
+The SRAM read captures (``mce_sram_ports``, 284 bits) and the prior port's pin register (70 bits) keep their
+enable pins on the ungated clock. A first version gated them too (-3,383 um2), but each macro's clock pin joins the
+clock tree at the nearest leaf of ungated registers, and those registers had given every macro such a leaf beside
+it: without them DLB's port-1 clock and AL1's clock hung on leaves up to 771 um away, and the wire broke the 150 ps
+clock-pin slew at a lockup latch on the same leaf (Release 2.1, section What failed on the way, in the runs). The
+other 192 enable flops left are groups of one to nine bits (slot registers, ring access registers) where a gate
+would cost more than it saves.
+
+Constant bits and copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the 75 registers kept for the pairing, those that are plainly constant or a copy by construction left the RTL:
+
+- ``u_prefetch``: bit 0 of ``reserve_pointer``, ``current_end``, ``ahead_end`` and ``unpack_write``, which step by
+  two (declared without it, read with a 0 appended); ``last_filter_on``, loaded and reset exactly as
+  ``running_filter_on``.
+- ``u_decompose``: ``g1_read_slot``, latched from the same line-time at the same step as ``al0_write_slot``;
+  ``g2_band[15:14]``, always 0 (the output keeps its 16 bits).
+
+The rest stay. The low bits of the height copies are 0 only because the configuration unit rounds ``HEIGHT`` to a
+multiple of 4, so each copy would need its width changed in four units for about 560 um2; the top bits of the
+expand sums are constant only through the input's range; ``replay_column[0]`` is a copy kept on purpose to take the
+replay store's read off the column counter; the remaining equal bits (return tags, slot flags) are equal through
+the schedule, not by construction.
+
+Not changed
+~~~~~~~~~~~
+
+- Port counts beside the input unit's own (about 1,900 um2): see above.
+- Replay store (13,348 um2 of flops, 2,384 um2 of entry gates, two 127-to-1 readers): its two readers follow two
+  independent columns, the port's comparison at the column being written and the flush's replay at the step's
+  column, so a shift structure, which presents one column, cannot serve both. The 127 x 4 flops and their gates stay.
+- Reset on datapath flops: none left to take off without changing what the ports show after a reset.
+- Arithmetic: synthesis runs for speed only where the clock calls for it; no setting was changed.
+
+Result at synthesis
+~~~~~~~~~~~~~~~~~~~
+
+From ``scripts/area_report`` on the netlist of commit e6a5490, the synthesis of the recorded run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - 2.0 (um2)
+     - 2.1 (um2)
+     - Change
+   * - ``u_decompose``
+     - 94,679
+     - 81,447
+     - -13,232
+   * - ``u_reconstruct``
+     - 48,946
+     - 41,378
+     - -7,569
+   * - ``u_prefetch``
+     - 46,426
+     - 39,563
+     - -6,864
+   * - ``u_writeback``
+     - 18,890
+     - 15,394
+     - -3,496
+   * - ``u_align``
+     - 6,327
+     - 5,585
+     - -742
+   * - ``u_stream_out``
+     - 3,566
+     - 2,942
+     - -624
+   * - ``u_config``, ``u_stream_in``, ``u_temporal*``, ``u_gain*``, ``u_ring_node``, reset synchronizers, top
+     - 215,221
+     - 215,102
+     - -119
+   * - Total
+     - 434,054
+     - 401,410
+     - -32,644
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell class
+     - 2.0 (um2)
+     - 2.1 (um2)
+   * - Scan flops with an enable pin
+     - 132,694 (3,657)
+     - 19,812 (546)
+   * - Scan flops, plain
+     - 63,132 (2,402)
+     - 144,766 (5,508)
+   * - Scan flops with reset or set
+     - 82,643 (2,629)
+     - 82,504 (2,624)
+   * - Clock gates
+     - 5,499 (293)
+     - 7,301 (389)
+   * - Other logic
+     - 104,151
+     - 100,902
+   * - Arithmetic
+     - 38,140
+     - 38,875
+   * - Buffers, inverters, multiplexers, tie cells
+     - 7,796
+     - 7,251
+
+Cells fall from 29,752 to 29,062 and flops from 8,688 to 8,678. The base revision starts at 38.21% (2.0: 41.32%)
+and the narrowed one at 43.59% (2.0: 47.14%), both without the spares (6,807 um2, 0.65 and 0.74 points). The
+unit rows of logic shift a little between units from one netlist to the next because shared cones are split in
+equal shares.
+
+Function unchanged
+~~~~~~~~~~~~~~~~~~
+
+``make compare-rtl`` runs all twelve bench runs on the RTL of commit 39bd68e and on the working tree's, with a
+recorder bound into ``mce`` that writes every port at every edge of ``clk`` and ``ring_clk``, and compares the two
+traces line by line. On the RTL of commit e6a5490 all twelve runs were identical (32,321 to 172,854 lines each,
+44 s). The
+comparison was seen to fail on an inverted ``STATUS`` bit (every run differs), on a change of ``prior_ready`` that
+the bench itself passes, and on a missing case file, a crashed run, a time-out and cut traces. It shows equal
+behaviour for the bench's stimulus, not for every input, and in two states: the four-state simulator stalls two of
+the runs on either RTL through an ordering fault of the locked bench (``bench_initial_order`` in
+``signoff/pending``), so the comparison runs in the simulator that the sign-off command uses. The bench passes 16 of
+16 items with the same figures as 2.0.
+
+Each changed unit was also compared with its 2.0 RTL by the equivalence checker, in scratch runs that are not part
+of the repository (each unit's 2.1 RTL synthesized with the flow's register rules, ``scan_en`` and ``test_mode``
+held at 0, the macros compared at their pins; the scan mode is not covered). At commit e6a5490:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Result
+   * - ``mce_writeback``, ``mce_align``, ``mce_stream_out``
+     - equivalent, register by register
+   * - ``mce_prefetch``
+     - equivalent at the ports and macro pins from reset, both sides from any power-up state (removed bits leave
+       2.0 registers without a partner)
+   * - ``mce_reconstruct`` (with ``mce_expand``)
+     - equivalent at the ports and macro pins from reset in both directions, each side powering up in a state that
+       serves
+   * - ``mce_decompose`` (with ``mce_reduce``, ``mce_expand``)
+     - every behaviour of 2.1 is one of 2.0's from reset; not the reverse, because ``g2_band[15:14]`` of 2.0 had
+       no reset and shows its power-up value on ``band_coefficient[47:46]`` until its first write, where 2.1 ties
+       those bits to 0
+   * - SRAM wrappers
+     - unchanged but for a comment
+
+A wrong return tag in a scratch copy of the 2.1 decomposition was reported as not equivalent. The power-up value
+of ``band_coefficient[47:46]`` is the only difference found. It was not traced through the units that read it, so
+the claim at the ports rests on the comparison of the bench runs above, in which no port differed.
+
+Placement
+---------
+
+The first placement of the 2.1 netlist overflowed the base revision's placement check by 2,397 tracks in 881
+gcells (2.0: 17), all round RLB, with the setup slack at global route at -3.295 ns. The narrowed revision read 15
+at its placement check and 158 at the routing stage (2.0: 3 and 6).
+
+The congestion map and the cell positions showed the cause. The write-back buffer (280 flops), its output word and
+``pending`` had moved from the band north-west of RLB, where 2.0 placed them, into the 60 um strip between RLB's
+east end and the core's edge, where every east port's net passes. With the entries' enable pins gone, nothing tied
+them to the write pointer's decode in the band, and the output word went to its pins. Holding that strip to the
+gap density, as the gaps between row macros are, brought the base revision's placement check to 39 tracks and the
+narrowed routing stage to 66.
+
+The rest sat at the west mouths of RLB's north and south channels. Counted over the nets that cross the RLB's west
+edge with all their eastern pins inside a channel, 2.1 had 84 (south) and 108 (north) against 2.0's 40 and 52: the
+write-back buffer, the read returns and the level-0 expand of the reconstruction lay 30 to 45 um west of RLB, just
+past the 30 um mouth that the channel's density limit reached, and their multiplexers straddled the edge. With the
+mouths at 60 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base, placement check (tracks)
+     - Narrowed, routing stage (tracks)
+     - Narrowed, placed setup slack (ns)
+   * - 2.0 layout (39bd68e, rebuilt)
+     - 17
+     - 6
+     - -0.055
+   * - 2.1 netlist, 2.0 placement settings
+     - 2,397
+     - 158
+     - -0.044
+   * - Strip beside RLB held to the gap density
+     - 39
+     - 66
+     - -0.300
+   * - Also mouths at 60 um
+     - 9
+     - 9
+     - -0.212
+   * - Tried and not kept: gated clock nets marked as clock during placement
+     - 2,216
+     - not run
+     - +0.042
+   * - Tried and not kept: the write-back entries back on enable pins (with the strip held)
+     - not run
+     - 188
+     - -0.913
+   * - Tried and not kept: gated clock pins off their nets during placement (with the strip held)
+     - not run
+     - 450
+     - -4.824
+
+The base revision's routing stage read 24 tracks (2.0: 30). Placed slack without repair stays within 5% of the
+period (0.67 ns): -0.212 ns narrowed, +0.364 ns base. The scratch runs of the table were made from the committed
+flow with one change each, in a separate checkout.
