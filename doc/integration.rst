@@ -162,47 +162,48 @@ Clocks
 ``clk`` (75 MHz) and ``ring_clk`` (20 MHz) enter at the south edge and are asynchronous to each other. Each has its
 own tree from a root buffer where its south gap opens into the band. The chip must balance its own clock to the
 block's insertion delay at each corner. Each release so far has moved it, since each built the trees again on a new
-placement: a chip balanced to release 1.3 would clock the base revision's port registers 0.35 ns early at ss in 2.0,
-which takes that much from the budget of every input port and from the hold margin of every output.
+placement: a chip balanced to release 2.0 would clock the base revision's port registers 0.31 ns early at ss in 2.1,
+which takes that much from the budget of every input port and from the hold margin of every output. Release 2.1 has
+389 clock gates where 2.0 had 293, so more registers sit one gate deeper in the tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Clock
-     - Mean arrival at the port registers, ss / tt / ff (ns), release 2.0
-     - Release 1.3
-     - Change from 1.3
-     - Earliest to latest register at ss, at ff (ns), release 2.0
+     - Mean arrival at the port registers, ss / tt / ff (ns), release 2.1
+     - Release 2.0
+     - Change from 2.0
+     - Earliest to latest register at ss, at ff (ns), release 2.1
    * - base
      - ``clk``
+     - 4.266 / 2.369 / 1.578
      - 3.955 / 2.198 / 1.466
-     - 4.309 / 2.386 / 1.591
-     - -0.354 / -0.188 / -0.125
-     - 3.378 to 4.318; 1.250 to 1.570
+     - +0.311 / +0.171 / +0.112
+     - 3.631 to 4.541; 1.335 to 1.661
    * - base
      - ``ring_clk``
+     - 2.443 / 1.370 / 0.924
      - 2.119 / 1.192 / 0.807
-     - 2.067 / 1.161 / 0.784
-     - +0.052 / +0.031 / +0.023
-     - 1.938 to 2.227; 0.724 to 0.830
+     - +0.324 / +0.178 / +0.117
+     - 2.227 to 2.508; 0.824 to 0.929
    * - narrowed
      - ``clk``
+     - 4.300 / 2.395 / 1.600
      - 4.213 / 2.353 / 1.572
-     - 4.223 / 2.338 / 1.560
-     - -0.010 / +0.015 / +0.012
-     - 3.649 to 4.582; 1.332 to 1.651
+     - +0.087 / +0.042 / +0.028
+     - 3.679 to 4.651; 1.358 to 1.709
    * - narrowed
      - ``ring_clk``
+     - 1.788 / 1.012 / 0.684
      - 1.753 / 0.989 / 0.667
-     - 1.659 / 0.935 / 0.629
-     - +0.094 / +0.054 / +0.038
-     - 1.612 to 1.842; 0.606 to 0.686
+     - +0.035 / +0.023 / +0.017
+     - 1.613 to 1.849; 0.607 to 0.688
 
 The means are the sign-off command's mean arrival at the port registers, which the port budgets count from, from the
-recorded runs of each release (commits 9ed3688 and 39bd68e). The ranges are from ``make clocks`` on the 2.0 layouts,
-each corner extracted with the kit's rules, and hold the 5% derate on both sides. The timing models of 2.0 were built
-from the 2.0 layouts and carry these latencies. The tree's latency was not brought to the 3.5 ns aimed at (Designed
+recorded runs of each release (commits 39bd68e and e6a5490). The ranges are from ``make clocks`` on the 2.1 layouts,
+each corner extracted with the kit's rules, and hold the 5% derate on both sides. The timing models of 2.1 were built
+from the 2.1 layouts and carry these latencies. The tree's latency was not brought to the 3.5 ns aimed at (Designed
 top level of the clk tree, in the runs).
 
 Port budgets
@@ -301,10 +302,19 @@ What the chip sees change from release 1.3 is given in full in the interface (In
 The outline, the pins, the macro places, the supply pins and the chip's met5 grid are those of release 1.2 and 1.3.
 The clock latencies moved (section Clocks).
 
+Release 2.1 at the ports
+------------------------
+
+Release 2.1 changes no function: every port and register behaves as in release 2.0, cycle for cycle, and the
+netlist is smaller (401,410 um2 of cells with scan flops against 434,054), most of it by clock gates in place of
+enable pins. What the chip sees change is the clock latency (section Clocks), the power at the workload (83.7 mW
+against 96.2 mW in the base revision) and the timing models, which must be taken again. The outline, pins, macro
+places, supply pins and spare clusters are those of release 2.0.
+
 Spare cells
 -----------
 
-Both revisions carry 40 spare clusters, so that a later change of function costs only metal masks. In release 2.0
+Both revisions carry 40 spare clusters, so that a later change of function costs only metal masks. Since release 2.0
 each cluster holds 2 ``nand2_2``, ``nor2_4``, 2 ``inv_2``, ``and2_2``, 2 ``or2_2``, 2 ``mux2_2``, ``a21o_2``,
 ``o21a_2``, ``buf_4``, 2 ``diode_2``, 2 ``sdfrtp_1`` (reset, clock and scan inputs tied low) and a ``conb_1``
 whose ``LO`` ties every input: 720 cells, 6,807 um2. Every gate master drives at least 0.15 pF at ss, since ECO 1
