@@ -161,3 +161,12 @@ stay listed. The 2.0 bench's schedule check, fed by a recorder bound into the SR
 1.x survivors 19 (PP1 chip select stuck active) and 108 (RLB middle-row read, on port 1, always on): in a mutant run
 of the 1.x RTL with the 2.0 bench, in a scratch copy, the mutants of PP1's chip select and of RLB's port-1 select
 were caught, and hand mutants of the RLB port-1 read forced on and forced off failed the check.
+
+Release 2.1
+-----------
+
+The 2.1 RTL draws again (recorded run at e6a5490): 30 of 30 caught, one more proved equivalent, and 19 of 20 in
+control logic. Two mutants fell in the new clock-gate enables, the tag decode of AL1's returns (24) and the unpack
+entry pair decode (101), and both were caught. The survivor is 97, the ring request a pulse, which is 2.0's survivor
+100 under the new numbering. 2.0's survivor 98 (an L1 band register also written on odd steps) is not in this draw.
+The bench is locked for release 2.1, so 97 stays listed in ``signoff/pending`` and gets no test here.
