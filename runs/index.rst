@@ -409,3 +409,43 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 3 at placement, 6 at routing; base 30 at routing
      - 0 base, 0 narrowed
      - 434,054 synthesized (503,842 and 501,265 routed)
+   * - Release 2.1 area of the 2.0 netlist
+     - Area recovery, section Where the area is
+     - 39bd68e (netlist), a29c6b6 (record)
+     - synthesis; a scratch synthesis with the register policy free; synthesis of 9859ffa
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 434,054 (1.x 400,330)
+   * - Release 2.1 placements of the new netlist
+     - Area recovery, section Placement
+     - 2c2f44e to e6a5490, and scratch checkouts with one change each
+     - placement check of both revisions; routing stage of the narrowed one; eight placements
+     - -0.044 to -0.913 narrowed placed; +0.364 base placed (ss, no repair)
+     - n/a
+     - not judged
+     - base 2,397, 2,216, 39, 9 at placement; narrowed 158, 66, 188, 450, 9, 19 at routing
+     - not run
+     - 398,027 to 401,410
+   * - Release 2.1 first whole sign-off (not recorded)
+     - Release 2.1, section What failed on the way
+     - d0ad3af
+     - whole sign-off, both revisions
+     - +0.819 narrowed (signed off, ss)
+     - 0
+     - +0.138 narrowed (ff)
+     - not judged
+     - 0 base, 0 narrowed; clocks failed on a lockup latch's clock-pin slew
+     - 398,027 synthesized
+   * - Release 2.1 recorded sign-off
+     - Release 2.1
+     - e6a5490
+     - whole sign-off, both revisions
+     - +0.911 base, +0.775 narrowed (signed off, ss)
+     - 0
+     - +0.144 base, +0.069 narrowed (ff)
+     - narrowed 6 at placement, 19 at routing; base 22 at routing
+     - 0 base, 0 narrowed
+     - 401,410 synthesized (475,268 and 478,137 routed)
