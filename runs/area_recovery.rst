@@ -518,7 +518,20 @@ mouths at 60 um:
      - not run
      - 450
      - -4.824
+   * - Tried and not kept: RLB's two channels held to 15% (the recorded settings otherwise)
+     - not run
+     - 1 (1 at the placement check)
+     - -1.488
+   * - Tried and not kept: RLB's two channels held to 20%
+     - not run
+     - 7 (2 at the placement check)
+     - -1.525
 
-The base revision's routing stage read 24 tracks (2.0: 30). Placed slack without repair stays within 5% of the
+With the SRAM read captures back on the ungated clock (Release 2.1, section What failed on the way), the recorded
+run read 6 at the narrowed placement check and 19 at its routing stage, one track in each of 18 gcells along RLB's
+west edge. Holding RLB's two channels, which carry every east port's net, to 15% or 20% cleared nearly all of it,
+but the decomposition's and reconstruction's expand stages, pushed out of the channels' neighbourhood, then missed
+by about 1.5 ns at placement, more than the 5% of the period allowed there, so the channels keep the common 30%.
+The base revision's routing stage read 22 tracks in the recorded run (2.0: 30). Placed slack without repair stays within 5% of the
 period (0.67 ns): -0.212 ns narrowed, +0.364 ns base. The scratch runs of the table were made from the committed
 flow with one change each, in a separate checkout.

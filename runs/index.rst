@@ -423,10 +423,10 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - Area recovery, section Placement
      - 2c2f44e to e6a5490, and scratch checkouts with one change each
      - placement check of both revisions; routing stage of the narrowed one; eight placements
-     - -0.044 to -0.913 narrowed placed; +0.364 base placed (ss, no repair)
+     - -0.044 to -1.525 narrowed placed; +0.364 base placed (ss, no repair)
      - n/a
      - not judged
-     - base 2,397, 2,216, 39, 9 at placement; narrowed 158, 66, 188, 450, 9, 19 at routing
+     - base 2,397, 2,216, 39, 9 at placement; narrowed 158, 66, 188, 450, 9, 19, 1, 7 at routing
      - not run
      - 398,027 to 401,410
    * - Release 2.1 first whole sign-off (not recorded)

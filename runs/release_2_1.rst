@@ -170,6 +170,8 @@ Not done
 --------
 
 - The narrowed routing-stage overflow is 19 tracks, against a goal of 0 and 6 in 2.0 (``narrowed_global_route``).
+  RLB's channels held to 15% took it to 1, but the placed slack to -1.49 ns, beyond the 5% of the period allowed at
+  placement (Area recovery, section Placement).
 - Clock insertion rose by 0.31 ns at ss in the base revision with the added gates (``clock_insertion``).
 - Survivor 97 (the ring request pulse) has no test; the bench is locked for this release.
 - The unit equivalence runs against the 2.0 RTL (Area recovery, section Function unchanged) were scratch runs and
