@@ -46,6 +46,56 @@ Figures
      - 29,062; 8,678; 401,410
      - the same netlist
      - the same netlist
+   * - Area with scan flops, ``u_decompose`` (um2)
+     - 94,679
+     - 81,447
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_config`` (um2)
+     - 75,740
+     - 75,707
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_reconstruct`` (um2)
+     - 48,946
+     - 41,378
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_prefetch`` (um2)
+     - 46,426
+     - 39,563
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_stream_in`` (um2)
+     - 41,314
+     - 41,390
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_temporal0`` to ``u_temporal2`` (um2)
+     - 60,452
+     - 60,338
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_writeback`` (um2)
+     - 18,890
+     - 15,394
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_gain0`` to ``u_gain2`` (um2)
+     - 33,431
+     - 33,391
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_align`` (um2)
+     - 6,327
+     - 5,585
+     - the same netlist
+     - the same netlist
+   * - Area with scan flops, ``u_ring_node``, ``u_stream_out``, reset synchronizers, top (um2)
+     - 7,850
+     - 7,218
+     - the same netlist
+     - the same netlist
    * - Starting utilization, without / with the spare cells
      - 41.32% / 41.97%
      - 38.21% / 38.86%
@@ -144,6 +194,10 @@ Other items of the release
   changes kind between frames sees; the integration notes give the display path's offset per frame. A scratch
   probe on the 2.0 RTL confirmed both, seven frames of a changing source included (commit b1672e7).
 - The hand-off views of both revisions were built and read back (``make views``, ``make check-views``).
+- Pins, die and macro lines of each 2.1 layout equal those of 2.0, rebuilt from 39bd68e in a scratch checkout:
+  ``scripts/compare_pins`` gives 0 differences over 240 pins from 2.0 to 2.1 in each revision, as between the two
+  2.1 revisions. The spare clusters keep their count (40) and their cells, name for name and master for master, and
+  are placed afresh on the new placement.
 
 What failed on the way
 ----------------------
