@@ -193,7 +193,9 @@ Other items of the release
   lines at P = 128, 14 P + 4 for any P above 128), the frame-start cycle that decides it, and what a source that
   changes kind between frames sees; the integration notes give the display path's offset per frame. A scratch
   probe on the 2.0 RTL confirmed both, seven frames of a changing source included (commit b1672e7).
-- The hand-off views of both revisions were built and read back (``make views``, ``make check-views``).
+- The hand-off views of both revisions were built from the recorded layouts and read back (``make views``, ``make
+  check-views``: passed on both; the timing models within 0.009 ns of the netlists at ss).
+- CI (``make ci``, 10 checks) passed on a clean clone of commit 2933a7e in 4 minutes.
 - Pins, die and macro lines of each 2.1 layout equal those of 2.0, rebuilt from 39bd68e in a scratch checkout:
   ``scripts/compare_pins`` gives 0 differences over 240 pins from 2.0 to 2.1 in each revision, as between the two
   2.1 revisions. The spare clusters keep their count (40) and their cells, name for name and master for master, and

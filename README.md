@@ -104,7 +104,7 @@ the RTL, and runs the early sign-off on the placed design. The narrowed revision
 since the base revision takes its scan chains from it, and gets the same placement checks and its own early sign-off
 run. The floorplan check reports a miss that `signoff/pending` lists under its key without failing, and fails when a
 listed key's check passes. CI closes with a line `N passed, N failed` (10 checks) and took 4 minutes on a clean clone
-of commit a9666ab. `.ci/run` installs what is missing and calls it.
+of commit 2933a7e. `.ci/run` installs what is missing and calls it.
 
 `make signoff` rebuilds both revisions from a clean flow folder to GDS, regenerates the supply feed points, runs the
 whole sign-off command on both levels side by side (`signoff/mce.toml`, `signoff/mce_narrow.toml`) and then the
