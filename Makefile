@@ -115,14 +115,15 @@ $(STAGES)/%/mce.odb:
 # NARROWED REVISION
 # Same netlist and scripts, with 4% of the die height taken off the north edge, taken to GDS.
 narrow:
-	env -u SCAN_ORDER $(MAKE) groute gds VARIANT=narrow
+	$(MAKE) groute gds VARIANT=narrow
 
 # Both revisions have the same scan chains, flop for flop. They are stitched by location in the narrowed
 # placement, where wires are scarcer, and the base revision takes them from there.
 ifeq ($(NARROW),)
 $(FLOW)/narrow/place/mce.odb: $(SYNTH_DIR)/mce.v FORCE
-	env -u SCAN_ORDER $(MAKE) place VARIANT=narrow
-export SCAN_ORDER := $(FLOW)/narrow/place/scan_chains.txt
+	$(MAKE) place VARIANT=narrow
+# Only the base placement reads the order, and its prerequisites do not inherit it.
+$(STAGES)/place/mce.odb: private export SCAN_ORDER := $(FLOW)/narrow/place/scan_chains.txt
 endif
 
 # PICTURES
