@@ -81,35 +81,5 @@ module mce_port_trace (
 
 endmodule
 
-bind mce mce_port_trace u_port_trace (
-  .clk            (clk),
-  .ring_clk       (ring_clk),
-  .rst_n          (rst_n),
-  .ring_rst_n     (ring_rst_n),
-  .pix_in_data    (pix_in_data),
-  .pix_in_valid   (pix_in_valid),
-  .pix_in_ready   (pix_in_ready),
-  .prior_data     (prior_data),
-  .prior_first    (prior_first),
-  .prior_frame    (prior_frame),
-  .prior_tag      (prior_tag),
-  .prior_valid    (prior_valid),
-  .prior_ready    (prior_ready),
-  .pix_out_data   (pix_out_data),
-  .pix_out_valid  (pix_out_valid),
-  .pix_out_ready  (pix_out_ready),
-  .wb_data        (wb_data),
-  .wb_first       (wb_first),
-  .wb_frame       (wb_frame),
-  .wb_tag         (wb_tag),
-  .wb_valid       (wb_valid),
-  .wb_ready       (wb_ready),
-  .ring_in_data   (ring_in_data),
-  .ring_in_valid  (ring_in_valid),
-  .ring_out_data  (ring_out_data),
-  .ring_out_valid (ring_out_valid),
-  .scan_en        (scan_en),
-  .test_mode      (test_mode),
-  .scan_in        (scan_in),
-  .scan_out       (scan_out)
-);
+// The recorder's ports carry the names of mce's own, so each connects by name.
+bind mce mce_port_trace u_port_trace (.*);
