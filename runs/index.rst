@@ -449,3 +449,13 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - narrowed 6 at placement, 19 at routing; base 22 at routing
      - 0 base, 0 narrowed
      - 401,410 synthesized (475,268 and 478,137 routed)
+   * - Release 2.1 RTL comparison and unit equivalence
+     - Area recovery, section Function unchanged
+     - 2c2f44e, e6a5490 and 05b9b56 (comparison); e6a5490 (unit equivalence, scratch)
+     - all twelve bench runs on the 2.0 and 2.1 RTL, every port at every edge; equivalence of seven units
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

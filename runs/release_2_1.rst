@@ -218,7 +218,10 @@ What failed on the way
   clock gates as leaf sinks instead left one leaf 771 um away in the base revision, and hanging each macro on its
   own capture gate's leaf gave 717 um and -1.7 ns of setup after the repair round; neither was kept.
 - ``make narrow`` on a new netlist passed the base revision's scan order to the narrowed placement, which then
-  named flops that the netlist no longer had. The target now clears it (commit e6a5490).
+  named flops that the netlist no longer had. The order had been exported to every sub-make and cleared by hand
+  where it did harm; it is now a private variable of the base placement alone (commit b4e6bd4). From a new flow
+  folder, ``make narrow`` and then the base placement built without error, and the base placement DEF and the
+  narrowed final DEF were byte-identical to those of the recorded run.
 - The RTL comparison could not run in the four-state simulator, because of an ordering fault of the locked bench
   at time 0 (``bench_initial_order`` in ``signoff/pending``). It runs in the sign-off command's simulator.
 

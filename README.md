@@ -19,8 +19,9 @@ The picture is the placed base revision of commit e6a5490 (release 2.1), made by
 Release 2.1 is the state of this repository. Its layouts and the figures below come from commit e6a5490, built and
 judged by `make signoff RECORD=1` (recorded in `runs/signoff.csv`, described in `runs/release_2_1.rst`): both
 revisions from a clean flow folder to GDS, the sign-off command on both levels and the own checks on both layouts.
-`make views` and `make check-views` ran on both layouts afterwards. Later commits change documents and records
-only. Release 2.0 stays buildable from commit 39bd68e, release 1.3 (ECO 1 in metal on release 1.2) from 9859ffa,
+`make views` and `make check-views` ran on both layouts afterwards. Later commits change documents and records,
+keep the base revision's scan order to the base placement alone (both placements rebuilt byte for byte) and bind
+the RTL comparison's recorder by name (12 of 12 runs identical again). Release 2.0 stays buildable from commit 39bd68e, release 1.3 (ECO 1 in metal on release 1.2) from 9859ffa,
 with its ECO levels, and releases 1.2, 1.1 and 1.0 from commits 9ed3688, 27df37d and c569ee9.
 
 Release 2.1 changes no function: every port and register behaves as in 2.0, cycle for cycle (`make compare-rtl`
