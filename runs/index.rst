@@ -452,7 +452,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
    * - Release 2.1 RTL comparison and unit equivalence
      - Area recovery, section Function unchanged
      - 2c2f44e, e6a5490 and 05b9b56 (comparison); e6a5490 (unit equivalence, scratch)
-     - all twelve bench runs on the 2.0 and 2.1 RTL, every port at every edge; equivalence of seven units
+     - all twelve bench runs on the 2.0 and 2.1 RTL, every port at every edge; equivalence of six changed units
      - n/a
      - n/a
      - n/a
