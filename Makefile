@@ -164,7 +164,8 @@ equivalence: $(EQUIVALENCE_JOB)
 	$(EQUIVALENCE_RUN)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final narrow equivalence)
+	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final narrow equivalence eco2)
+	rm -rf $(ECO2)
 
 .PHONY: all macro-views views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
@@ -372,6 +373,55 @@ signoff:
 own-checks: $(OWN_CHECKS)
 
 .PHONY: cts route eco final gds signoff own-checks
+
+# RELEASED DATABASE
+# The metal masks of an ECO fit the wafers of release 2.1 only if the 2.1 layout that make rebuilds is the released
+# one. The digest of each released layout (cells with master, place and orientation, die and rows, and the GDS
+# layers below li1) is committed, and the ECO stops before mapping when the rebuild's digest differs.
+RELEASED_NAME := $(if $(NARROW),narrowed,base)
+RELEASED_DIGEST := eco/released/$(VARIANT).digest
+$(STAGES)/released/mce.digest: $(STAGES)/final/mce.gds scripts/layout_digest
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/layout_digest --label "the final layout of the $(RELEASED_NAME) revision of release 2.1" \
+		$(STAGES)/final/mce.def $(STAGES)/final/mce.gds > $@.new
+	mv $@.new $@
+$(STAGES)/released/check.log: $(STAGES)/released/mce.digest $(RELEASED_DIGEST) scripts/layout_digest
+	$(PYTHON) scripts/layout_digest --check $(RELEASED_DIGEST) $(STAGES)/final/mce.def $(STAGES)/final/mce.gds \
+		> $@.new; status=$$?; cat $@.new; test $$status = 0 && mv $@.new $@
+released-check: $(STAGES)/released/check.log
+.PHONY: released-check
+
+# ECO 2 SOURCE
+# Release 2.1's RTL, model, testbench and cases stay as they are. ECO 2 is a set of patches in eco/one_latency,
+# applied to a copy, with a design description of its own whose paths point into the copy. The patched model writes
+# the copy's cases.
+ECO2 := build/eco2
+ECO2_SOURCE := $(ECO2)/source
+ECO2_PATCHES := $(sort $(wildcard eco/one_latency/*.patch))
+ECO2_DESIGN := $(ECO2)/design.json
+STAMP_SOURCES_eco2_source = $(RTL_FILES) $(wildcard tb/*.sv model/*.py) $(shell find tests -type f | sort) \
+	$(DESIGN) $(ECO2_PATCHES) scripts/eco_design
+eco2-source: $(ECO2_DESIGN)
+$(ECO2_DESIGN): $(call stamp,eco2_source)
+	rm -rf $(ECO2_SOURCE)
+	mkdir -p $(ECO2_SOURCE)
+	cp -r rtl tb model tests $(DESIGN) $(ECO2_SOURCE)/
+	rm -rf $(ECO2_SOURCE)/model/__pycache__
+	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO2_SOURCE)/model/make_cases.py > $(ECO2)/cases.log
+	python3 scripts/eco_design $(ECO2_SOURCE) $(ECO2_SOURCE)/$(notdir $(DESIGN)) > $@
+.PHONY: eco2-source
+
+# The patched RTL synthesized as the 2.1 netlist was: the reference netlist of ECO 2, and its sign-off files.synth.
+ECO2_SYNTH := $(ECO2)/synth
+STAMP_SOURCES_eco2_synth = tools/synth.tcl $(CONSTRAINTS)
+eco2-synth: $(ECO2_SYNTH)/mce.v
+$(ECO2_SYNTH)/mce.v: $(ECO2_DESIGN) $(call stamp,eco2_synth) $(MACRO_LIBS) $(MACRO_LEFS)
+	@mkdir -p $(@D)
+	RTL_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN))" \
+		SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "" $(@D)/area.rpt
+.PHONY: eco2-synth
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final
