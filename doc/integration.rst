@@ -238,29 +238,17 @@ their timing to the registers is bounded by a maximum delay of one period.
 Display line timing
 -------------------
 
-The display path follows the output by a constant offset from the input's line timing. Each output pixel leaves a
-fixed offset after its input pixel, so output line n of a stripe starts that offset after input line n, and output
-lines keep the input's period P and its gaps. The offset holds for a source that keeps one period and gap pattern
-through each frame, with the output and the write-back ready and the prior stream keeping up (Interface of
-babahoyo-mce, section Pixel streams):
+The display path follows the output by a constant offset from the input's line timing. From release 2.2 every
+output pixel leaves 14 P + 5 cycles after its input pixel, where P is the input's line period (1,797 cycles for burst
+lines, P = 128), so output line n of a stripe starts 14 lines and 5 cycles after input line n, and output lines keep
+the input's period and its gaps. The offset is the same for burst lines, a pause before each line and gaps inside
+lines. It holds for a source that keeps one period and gap pattern through each frame, with the output and the
+write-back ready and the prior stream keeping up (Interface of babahoyo-mce, section Pixel streams, which also gives
+the outcome of a stall). A source that changes its period from one frame to the next moves the offset in lines of
+the new period, from the next frame's first output line on, and no frame has pixels at two offsets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Source within the frame
-     - Offset (cycles)
-     - Offset (lines of period P)
-   * - Burst lines, P = 128
-     - 1,797
-     - 14 lines and 5 cycles
-   * - A pause before each line or gaps inside the lines, P above 128
-     - 14 P + 4
-     - 14 lines and 4 cycles
-
-The offset belongs to the frame. A source that changes its period, or changes between burst lines and lines with
-pauses, from one frame to the next moves the offset from the next frame's first output line on, and no frame has
-pixels at two offsets. The display path must therefore take P and the offset again at each frame start. A pause
-between frames does not change the offset.
+Release 2.1 gives 14 P + 4 for every source with P above 128 and 14 P + 5 for burst lines, so on 2.1 a source that
+changes between burst lines and lines with pauses from one frame to the next moves the offset by a cycle.
 
 Scan and test
 -------------

@@ -135,17 +135,16 @@ Input cases:
 Latency. The pipeline advances in steps: a step takes one input position and gives one output position. Output pixel
 (line n, column c) of a stripe is produced by the step that takes input position (line n + 14, column c) of the
 frame's schedule, which is a pixel of the same stripe for n < H - 14, a pixel of the next stripe (line n + 14 - H) or
-a flush step otherwise, and leaves two cycles after that step when the output is ready. For a source that keeps one
-line period P and one pattern of gaps inside its lines through a whole frame, the first line of each stripe starting
-one period after the last line of the stripe before, with an output and a write-back that are always ready and a prior
-stream that keeps up, each output pixel therefore leaves a fixed number of cycles after its input pixel, in frames
-sent back to back as well, and that number depends on P alone (table below). Sources that break this rule set
-``STATUS.LINE_PATTERN``. A pause between two stripes of a frame delays the earlier stripe's last 14 output lines by
-the pause, and a frame that stops after a stripe that is not its last keeps that stripe's last 14 lines in the block
-until the next frame start ends the frame.
+a flush step otherwise, and leaves two cycles after that step when the output is ready. The latency is counted from
+the rising edge of ``clk`` that takes the input pixel to the edge that takes its output pixel with ``pix_out_ready``
+high, and P is the line period of section Line pattern.
 
-The latency is counted from the rising edge of ``clk`` that takes the input pixel to the edge that takes its output
-pixel with ``pix_out_ready`` high, and P is the line period of section Line pattern:
+Every pixel of a frame is stepped exactly three cycles after the cycle in which the port accepted it, with an output
+and a write-back that are always ready and a prior stream that keeps up. The steps of a flush line-time replay the
+frame's last input line from the step of the frame's last pixel (section Line pattern), and the first pixel of a
+frame's next stripe is stepped by the same rule. For a source that keeps one line period P and one pattern of gaps
+inside its lines through a whole frame, the first line of each stripe starting one period after the last line of the
+stripe before, each output pixel therefore leaves 14 P + 5 cycles after its input pixel:
 
 .. list-table::
    :header-rows: 1
@@ -158,20 +157,57 @@ pixel with ``pix_out_ready`` high, and P is the line period of section Line patt
      - 14 P + 5, which is 1,797
    * - A pause before each line, gaps inside the lines, or both
      - more than 128
-     - 14 P + 4
+     - 14 P + 5
 
-P alone decides, because a line period above 128 always holds a cycle with ``pix_in_ready`` high and no pixel
-offered. The extra cycle of burst lines comes from the frame start. The input unit opens a frame one cycle after the
-frame's first pixel reaches the head of the input buffer, so the step that takes that pixel comes three cycles after
-the port accepted it instead of two. Every later pixel of the frame waits as long, until a cycle in which the port is
-ready and the source offers nothing lets the buffer catch up. A source with P above 128 has such a cycle before the
-frame's second line, well ahead of line 14, whose steps make the frame's first output line. A burst source has none.
+The figure holds in frames sent back to back and in frames of several stripes. A source may change its kind or its
+period from one frame to the next without setting ``LINE_PATTERN``, since lines are compared only within a frame.
+Every pixel of a frame then has the latency of that frame's own P. The flush after a frame replays that frame's
+period, so its last 14 output lines keep its latency, and the next frame's first pixel is taken only once that flush
+has ended. A pause between frames changes neither frame's latency. Sources that change their period or gaps inside a
+frame set ``LINE_PATTERN`` (section Line pattern). A pause between two stripes of a frame delays the earlier stripe's
+last 14 output lines by the pause, and a frame that stops after a stripe that is not its last keeps that stripe's
+last 14 lines in the block until the next frame start ends the frame.
 
-A source may change its kind or its period from one frame to the next without setting ``LINE_PATTERN``, since lines
-are compared only within a frame. Every pixel of a frame then has the latency of that frame's own P. The flush after
-a frame replays that frame's period, so its last 14 output lines keep its latency, and the next frame's first pixel
-is taken only once that flush has ended, so the new latency holds from the next frame's first output pixel on. A
-pause between frames changes neither frame's latency.
+Stalls. An output, a write-back or a prior stream that is not ready can hold a step back. Steps still come in order,
+at most one a cycle, and never before their pixel's rule, so every pixel that waits behind a held step is stepped
+later than the rule, by as many cycles as steps were held back (k below). The input buffer holds four pixels, and
+with the three-cycle rule it has no room for a later step while the source sends a pixel a cycle: from the cycle
+after the first held step, ``pix_in_ready`` is low for k cycles, and a source that offers pixels then waits. Pixels
+accepted after ``pix_in_ready`` rises again are stepped by the rule. The outcomes, for a source that waits while
+``pix_in_ready`` is low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stall
+     - Outcome
+   * - k steps held back inside a frame while the source sends, with burst lines or with a pause before each line
+     - ``pix_in_ready`` is low for k cycles. The output pixels made by the later steps from input pixels accepted
+       before the first of those cycles leave k cycles late (14 P + 5 + k). Every other pixel of the frame, its flush
+       included, keeps 14 P + 5, because the source itself moved by k cycles.
+   * - k steps held back while the port takes no pixel, in the pause before a line
+     - ``pix_in_ready`` stays high. Only the pixels already waiting, at most three, are stepped k cycles late, and
+       their output pixels leave at 14 P + 5 + k. The next line is stepped by the rule.
+   * - k steps held back in the frame's last input line while the source sends
+     - As inside the frame. The flush is paced from the step of the frame's last pixel, so the output pixels of the
+       frame's last 14 lines from input pixels accepted before the stall leave at 14 P + 5 + k.
+   * - k flush steps held back
+     - The held step and the later steps of its flush line-time come k cycles late. The next line-time starts one
+       period after the first step of the line-time before, or in the cycle after that line-time's last step if
+       that is later. With burst lines every later flush step is therefore k cycles late, and so is every later
+       step after a held first step of a line-time. With a pause of p cycles before each line, a held step other
+       than the first delays the next line-time by k - p cycles where k is larger than p, and not at all otherwise.
+   * - Any of these in a frame
+     - ``pix_in_ready`` stays low until the delayed flush has ended, and the next frame is stepped by the rule, at
+       14 P + 5 from its first output pixel on.
+
+``LINE_GAP`` and ``LINE_PATTERN`` are measured at the port in cycles with ``pix_in_ready`` high, so a stall sets
+neither.
+
+Release 2.1 (before ECO 2) steps a frame's first pixel three cycles after it was accepted and every other pixel two
+cycles after, once a cycle in which the port is ready and the source offers nothing has let the input buffer catch
+up. Its latency is 14 P + 5 for burst lines, which never leave such a cycle, and 14 P + 4 for every source with P
+above 128, which has one before the frame's second line.
 
 Throughput. With every stream ready and the prior stream keeping up, the block takes one pixel and gives one pixel
 every cycle over a whole frame, stripe boundaries included. Only the flush after a frame's last stripe takes no
@@ -344,6 +380,15 @@ Responses (bit 7 of byte 0 set) are passed on unchanged, one cycle after each by
 taken by this block, which performs the access and then sends the response as the next packet it drives. The ring
 carries one request at a time: the master sends a request only after the previous response has returned. Bytes that
 arrive while the block sends a response are dropped.
+
+The response time is fixed. When the request's last byte is sampled from ``ring_in_data`` at rising edge n of
+``ring_clk``, the block drives byte 0 of the response on ``ring_out_data`` with ``ring_out_valid`` at edge n + 9, and
+bytes 1 to 5 at edges n + 10 to n + 14. The access crosses to ``clk`` and back twice (request up, acknowledge up,
+request down, acknowledge down), each time through a two-flop synchronizer, and with ``clk`` at 75 MHz three ``clk``
+periods are shorter than one ``ring_clk`` period, so each return to ``ring_clk`` takes exactly two edges whatever the
+phase between the clocks. A response that would start while the block passes on another packet waits for the edge
+after that packet's last byte. A request that meets a core reset is answered with ``CORE_RESET`` no later than edge
+n + 9 (at edge n + 3 when the core is already in reset).
 
 .. list-table::
    :header-rows: 1
