@@ -19,25 +19,6 @@ mce,setup_slack_ns,0.910887
 mce,synth_cells,29062
 mce,timed_endpoints,44116
 mce,wire_length_um,2.2702e+06
-mce_eco1,bench_cycles,61933
-mce_eco1,bench_in_pixels_per_kcycle,1000
-mce_eco1,bench_in_pixels_per_kcycle_frame,695
-mce_eco1,bench_out_pixels_per_kcycle,1000
-mce_eco1,bench_stream_end_ns,795660
-mce_eco1,bench_stream_start_ns,88958
-mce_eco1,cell_area_um2,467058
-mce_eco1,core_area_um2,3.23291e+06
-mce_eco1,die_area_um2,3.27841e+06
-mce_eco1,excepted_endpoints,13346
-mce_eco1,exceptions,10
-mce_eco1,hold_slack_ns,0.123983
-mce_eco1,max_delays_ns,13.333
-mce_eco1,period_ns,13.333
-mce_eco1,power_mw,94.233
-mce_eco1,setup_slack_ns,0.407555
-mce_eco1,synth_cells,27013
-mce_eco1,timed_endpoints,46094
-mce_eco1,wire_length_um,2.27814e+06
 mce_narrow,bench_cycles,51351
 mce_narrow,bench_in_pixels_per_kcycle,1000
 mce_narrow,bench_in_pixels_per_kcycle_frame,1000
@@ -58,22 +39,3 @@ mce_narrow,setup_slack_ns,0.775184
 mce_narrow,synth_cells,29062
 mce_narrow,timed_endpoints,44118
 mce_narrow,wire_length_um,2.07492e+06
-mce_narrow_eco1,bench_cycles,61933
-mce_narrow_eco1,bench_in_pixels_per_kcycle,1000
-mce_narrow_eco1,bench_in_pixels_per_kcycle_frame,695
-mce_narrow_eco1,bench_out_pixels_per_kcycle,1000
-mce_narrow_eco1,bench_stream_end_ns,795660
-mce_narrow_eco1,bench_stream_start_ns,88958
-mce_narrow_eco1,cell_area_um2,462012
-mce_narrow_eco1,core_area_um2,3.10334e+06
-mce_narrow_eco1,die_area_um2,3.14728e+06
-mce_narrow_eco1,excepted_endpoints,13346
-mce_narrow_eco1,exceptions,10
-mce_narrow_eco1,hold_slack_ns,0.134733
-mce_narrow_eco1,max_delays_ns,13.333
-mce_narrow_eco1,period_ns,13.333
-mce_narrow_eco1,power_mw,93.088
-mce_narrow_eco1,setup_slack_ns,0.365542
-mce_narrow_eco1,synth_cells,27013
-mce_narrow_eco1,timed_endpoints,46094
-mce_narrow_eco1,wire_length_um,2.08661e+06
