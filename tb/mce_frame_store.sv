@@ -55,6 +55,7 @@ module mce_frame_store (
   int unsigned junk_state;
   longint      last_taken;
   int unsigned boundaries;
+  bit          started = 1'b0;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -114,7 +115,9 @@ module mce_frame_store (
     prior_valid = 1'b0;
   endfunction
 
-  initial begin
+  // The bench calls this once, before it loads its first case. An initial block of the model's own would run
+  // in either order with the bench's loader at time 0, and clear a script loaded before it.
+  function automatic void start();
     restart();
     cycle = 0;
     random_state = 32'h1234_5678;
@@ -123,7 +126,8 @@ module mce_frame_store (
     prior_first = 1'b0;
     prior_frame = 1'b0;
     prior_tag = '0;
-  end
+    started = 1'b1;
+  endfunction
 
   always @(posedge clk) begin
     logic        taken;
@@ -132,6 +136,9 @@ module mce_frame_store (
     logic [69:0] word;
     logic        head_ready;
 
+    if (!started) begin
+      $fatal(1, "frame store clocked before the bench started it");
+    end
     if (cycle == 0) begin
       random_state = seed * 32'h9e37_79b9 + 32'h2545_f491;
       if (random_state == 0) begin

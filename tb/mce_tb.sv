@@ -1743,6 +1743,9 @@ module mce_tb;
     sequence_random = seeded(4);
     max_cycles = 400000;
 
+    // the frame store's start-up, before the first case loads a prior script into it
+    u_frame_store.start();
+
     // the cases of the run, separated by commas
     from = 0;
     for (int i = 0; i <= tests.len(); i++) begin
