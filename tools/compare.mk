@@ -3,11 +3,8 @@
 # with COMPARE_SIM. It sets COMPARE_WORK (the version's build folder), COMPARE_TOP, COMPARE_FILES, COMPARE_THREADS
 # and, for a run, COMPARE_ARGS.
 #
-# The comparison runs in Verilator, with the sign-off command's options, and not in poppy. The runs gains and
-# prior_cases start with a scripted prior stream, which the bench loads into its frame store from an initial block
-# at time 0, while the frame store's own initial block clears the script. Verilator runs the frame store's block
-# first, and poppy the bench's, so in poppy both runs end with "BENCH FAIL watchdog: no progress for 60000 cycles
-# while waiting for the input (input 4632 of 8192 taken)" on either RTL version.
+# The comparison runs in Verilator, with the sign-off command's options. It compares two-state runs, so unknown
+# values are not compared; the four-state bench is tools/bench.mk.
 COMPARE_BUILD = verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
 	--cc --main --exe --prefix Vbench -o bench --output-groups 4 --output-split-cfuncs 1000 \
