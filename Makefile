@@ -236,6 +236,11 @@ compare-rtl:
 		scripts/compare_rtl $(COMPARE_REF) $(COMPARE_RTL_DIR)
 .PHONY: compare-rtl
 
+# FOUR-STATE BENCH
+# Every run of the design description's bench in the four-state simulator, which starts every variable unknown;
+# DESIGN=build/eco2/design.json runs the patched copy.
+include tools/bench.mk
+
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database of the one before; global routing above stays a check of the placement.
 cts: $(STAGES)/cts/mce.odb
