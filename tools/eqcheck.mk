@@ -19,6 +19,8 @@ EQUIVALENCE_CONSTANTS := scan_en:0 test_mode:0
 EQUIVALENCE_REMOVED_PORTS := scan_out
 EQUIVALENCE_BUDGET ?= 300
 EQUIVALENCE_JOB := $(EQUIVALENCE_DIR)/job.yaml
+# The netlist whose synthesis gives the hints; an ECO's reference netlist lies outside SYNTH_DIR.
+EQUIVALENCE_SYNTH ?= $(SYNTH_DIR)
 EQUIVALENCE_INPUTS := $(EQUIVALENCE_DIR)/in/ref.v $(EQUIVALENCE_DIR)/in/net.v $(EQUIVALENCE_DIR)/in/stages/hints.lec
 
 # Only exit 0 is a proof: 1 is a difference, 2 no answer within the budget, 3 to 5 a refused input or a crash.
@@ -34,13 +36,13 @@ $(STAGES)/%/mce.v: $(STAGES)/%/mce.odb flow/netlist.tcl
 
 # The flow's synthesis again, keeping the inner stages that guide the proof. They do not change the netlist, and
 # a netlist that differs from the flow's would leave hints that belong to another design, so that stops the run.
-$(EQUIVALENCE_DIR)/in/stages/hints.lec: $$(SYNTH_DIR)/mce.v tools/eqcheck_synth.tcl
+$(EQUIVALENCE_DIR)/in/stages/hints.lec: $$(EQUIVALENCE_SYNTH)/mce.v tools/eqcheck_synth.tcl
 	rm -rf $(EQUIVALENCE_DIR)/in/stages $(EQUIVALENCE_DIR)/synth
 	mkdir -p $(EQUIVALENCE_DIR)/in $(EQUIVALENCE_DIR)/synth
 	SYNTH_DIR=$(EQUIVALENCE_DIR)/synth EQUIVALENCE_STAGES=$(EQUIVALENCE_DIR)/in/stages \
 		$(SYNTH_TOOL) tools/eqcheck_synth.tcl > $(EQUIVALENCE_DIR)/synth/synth.log 2>&1 \
 		|| { tail -20 $(EQUIVALENCE_DIR)/synth/synth.log; exit 1; }
-	cmp $(SYNTH_DIR)/mce.v $(EQUIVALENCE_DIR)/synth/mce.v
+	cmp $(EQUIVALENCE_SYNTH)/mce.v $(EQUIVALENCE_DIR)/synth/mce.v
 	test -f $@
 
 # Reference: the RTL as word-level cells, with library cells and macros compared at their pins
