@@ -404,17 +404,18 @@ ECO2 := build/eco2
 ECO2_SOURCE := $(ECO2)/source
 ECO2_PATCHES := $(sort $(wildcard eco/one_latency/*.patch))
 ECO2_DESIGN := $(ECO2)/design.json
-STAMP_SOURCES_eco2_source = $(RTL_FILES) $(wildcard tb/*.sv model/*.py) $(shell find tests -type f | sort) \
-	$(DESIGN) $(ECO2_PATCHES) scripts/eco_design
+# The copy is always made from the release's own description, whatever DESIGN names.
+STAMP_SOURCES_eco2_source = $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests -type f | sort) \
+	design.json $(ECO2_PATCHES) scripts/eco_design
 eco2-source: $(ECO2_DESIGN)
 $(ECO2_DESIGN): $(call stamp,eco2_source)
 	rm -rf $(ECO2_SOURCE)
 	mkdir -p $(ECO2_SOURCE)
-	cp -r rtl tb model tests $(DESIGN) $(ECO2_SOURCE)/
+	cp -r rtl tb model tests design.json $(ECO2_SOURCE)/
 	rm -rf $(ECO2_SOURCE)/model/__pycache__
 	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 $(ECO2_SOURCE)/model/make_cases.py > $(ECO2)/cases.log
-	python3 scripts/eco_design $(ECO2_SOURCE) $(ECO2_SOURCE)/$(notdir $(DESIGN)) > $@
+	python3 scripts/eco_design $(ECO2_SOURCE) $(ECO2_SOURCE)/design.json > $@
 .PHONY: eco2-source
 
 # The patched RTL synthesized as the 2.1 netlist was: the reference netlist of ECO 2, and its sign-off files.synth.
@@ -427,6 +428,12 @@ $(ECO2_SYNTH)/mce.v: $(ECO2_DESIGN) $(call stamp,eco2_synth) $(MACRO_LIBS) $(MAC
 		SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "" $(@D)/area.rpt
 .PHONY: eco2-synth
+
+# The reference netlist against the patched RTL, by the equivalence check of the flow, in a flow folder of its own.
+eco2-equivalence: $(ECO2_SYNTH)/mce.v
+	$(MAKE) equivalence FLOW=$(ECO2)/flow DESIGN=$(ECO2_DESIGN) EQUIVALENCE_SYNTH=$(ECO2_SYNTH) \
+		EQUIVALENCE_NETLIST=$(ECO2_SYNTH)/mce.v EQUIVALENCE_DIR=$(ECO2)/equivalence
+.PHONY: eco2-equivalence
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final

@@ -1,0 +1,45 @@
+include = ["signoff/mce.limits.toml", "signoff/mce.common.toml", "signoff/mce_narrow.sources.toml"]
+design = "build/eco2/design.json"
+
+[files]
+synth = "build/eco2/synth/mce.v"
+def = "build/flow/narrow/eco2/final/mce.def"
+gds = "build/flow/narrow/eco2/final/mce.gds"
+
+# ECO 2 changes metal alone on the narrowed revision of release 2.1: no cell is added, removed, moved or resized, and the
+# ports, pins and outline stay.
+[frozen]
+start = "build/flow/narrow/final/mce.def"
+keep = ["base_layers", "placement", "ports", "pins", "outline"]
+reason = "metal-only change on the release 2.1 layout"
+
+# The 2.1 layout that the ECO starts from is the released one, by the digest committed with the ECO.
+[[rebuilt]]
+committed = "eco/released/narrow.digest"
+built = "build/flow/narrow/released/mce.digest"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# One latency for every pixel of the latency run: 14 P + 5 cycles, whatever the source's line period and gaps
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_latency_beyond_cycles"
+min = 5
+max = 5
