@@ -379,7 +379,9 @@ A request with a non-zero hop count is passed on with the count less one, one cy
 Responses (bit 7 of byte 0 set) are passed on unchanged, one cycle after each byte arrived. A request with a hop count of zero is
 taken by this block, which performs the access and then sends the response as the next packet it drives. The ring
 carries one request at a time: the master sends a request only after the previous response has returned. Bytes that
-arrive while the block sends a response are dropped.
+arrive while the block sends a response are dropped. A packet not for this block whose byte 0 would be passed on at
+one of the six edges that drive a response is dropped with all its bytes, including those that arrive after the
+response.
 
 The response time is fixed. When the request's last byte is sampled from ``ring_in_data`` at rising edge n of
 ``ring_clk``, the block drives byte 0 of the response on ``ring_out_data`` with ``ring_out_valid`` at edge n + 9, and

@@ -43,6 +43,9 @@ module mce_tb;
   // RING TIMING
   localparam int RESPONSE_TIMEOUT = 2000;         // ring cycles from the last request byte
   localparam int PASS_LATENCY = 3;                // ring edges from driving a byte to seeing it passed on
+  localparam int RESPONSE_EDGES = 9;              // from the edge that samples a request's last byte to byte 0
+  localparam int RESET_RESPONSE_EDGES = 3;        // the same with the core already in reset
+  localparam int RESET_COPY_EDGES = 2;            // ring edges that a reset stays on in the ring node after it ends
   localparam int PERFORM_WORDS = 64;              // input words within which a ring access is performed
   localparam int ANSWER_WORDS = 128;              // and answered
   localparam int LONG_PAUSE = 2000;               // cycles of a pause within which an access at its index is answered
@@ -182,6 +185,7 @@ module mce_tb;
   logic        ring_awaiting = 1'b0;
   longint      ring_drive_edge = 0;
   int unsigned ring_partial_packets = 0;
+  int unsigned ring_requests_sent = 0;            // requests with hop count zero driven in this case
   int unsigned sent_words = 0;                    // input words taken when the last request byte was sampled
   int unsigned ring_ignore_after = 0;             // ring edges since ring_rst_n was seen high
   int unsigned core_after = 0;                    // clk edges since rst_n was seen high
@@ -564,6 +568,144 @@ module mce_tb;
     end
   end
 
+  // RING RESPONSE TIME
+  // Edges are numbered as ring_cycle counts them. A byte seen on ring_out at edge e was driven at edge e - 1.
+  int unsigned ring_in_position = 0;              // bytes of the packet on ring_in sampled so far
+  logic        ring_in_own = 1'b0;                // that packet is a request that the block takes
+  logic        ring_in_passed = 1'b0;             // that packet goes on
+  longint      passed_start_edge = -1;            // edge that drives byte 0 of the latest packet passed on
+  longint      passed_end_edge = -1;              // and its latest byte
+  logic        response_pending = 1'b0;
+  longint      request_edge = 0;                  // edge that sampled the last byte of the request taken
+  longint      response_due = 0;                  // edge that must drive byte 0 of its response
+  logic        response_in_reset = 1'b0;
+  logic        response_waited = 1'b0;
+  logic        response_judging = 1'b0;           // byte 0 has left, byte 1 gives the status
+  longint      response_start = 0;
+  logic        response_met_reset = 1'b0;
+  longint      response_end = -1;                 // edge that drives the last byte of the latest response
+  longint      core_reset_edge = -100;            // latest edge with the core reset asserted
+  longint      ring_reset_edge = -100;
+  logic        core_reset_fell = 1'b0;            // since the latest edge
+  logic        ring_reset_fell = 1'b0;
+  int unsigned requests_taken = 0;
+  int unsigned requests_busy = 0;                 // arrived while the block was busy, not judged
+  int unsigned requests_cut = 0;                  // a ring reset before the response, no response
+  int unsigned responses_timed = 0;
+  int unsigned responses_waited = 0;
+  int unsigned responses_reset = 0;
+  int unsigned responses_in_reset = 0;
+  int unsigned run_responses_timed = 0;
+
+  always @(negedge rst_n) core_reset_fell = 1'b1;
+  always @(negedge ring_rst_n) ring_reset_fell = 1'b1;
+
+  always @(posedge ring_clk) begin
+    longint this_edge;
+    longint drive_edge;
+    longint figure;
+    logic   met_reset;
+    logic   in_time;
+    string  reason;
+
+    this_edge = ring_cycle + 1;
+    drive_edge = ring_cycle;
+
+    // status in byte 1, which decides whether a core reset may have moved the response
+    if (response_judging) begin
+      response_judging = 1'b0;
+      if (!ring_out_valid) begin
+        fail($sformatf("ring response to the request whose last byte was sampled at ring edge %0d stops after byte 0",
+                       request_edge));
+      end else begin
+        figure = response_start - request_edge;
+        met_reset = response_met_reset && ring_out_data[1:0] == STATUS_CORE_RESET && !response_in_reset;
+        if (met_reset) begin
+          in_time = figure >= RESET_RESPONSE_EDGES && response_start <= response_due;
+        end else begin
+          in_time = response_start == response_due;
+        end
+        if (!in_time) begin
+          reason = "";
+          if (met_reset) reason = " at the latest, the request having met a core reset";
+          if (response_in_reset) reason = ", the core being in reset";
+          fail($sformatf("ring response to the request whose last byte was sampled at ring edge %0d starts at edge n + %0d, expected n + %0d%s",
+                         request_edge, figure, response_due - request_edge, reason));
+        end else begin
+          responses_timed = responses_timed + 1;
+          run_responses_timed = run_responses_timed + 1;
+          if (response_waited) responses_waited = responses_waited + 1;
+          if (met_reset) responses_reset = responses_reset + 1;
+          if (response_in_reset) responses_in_reset = responses_in_reset + 1;
+        end
+      end
+    end
+
+    // byte 0 of the response, the first byte on ring_out that is not passed on, or its absence at the due edge
+    if (response_pending && checks_armed && ring_out_valid
+        && !(drive_edge >= passed_start_edge && drive_edge <= passed_end_edge)) begin
+      if (ring_out_data != 8'h80) begin
+        fail($sformatf("ring_out carries %h at edge n + %0d after the request whose last byte was sampled at ring edge %0d, neither a byte passed on nor byte 0 of the response",
+                       ring_out_data, drive_edge - request_edge, request_edge));
+      end
+      response_start = drive_edge;
+      response_judging = 1'b1;
+      // The core reset reaches the ring node through a synchronizer, so it counts from the request's first byte
+      // to the response's start, and for two ring edges after rst_n rises.
+      response_met_reset = core_reset_edge + RESET_COPY_EDGES >= request_edge - 5;
+      response_pending = 1'b0;
+      response_end = drive_edge + 5;
+    end else if (response_pending && drive_edge >= response_due) begin
+      fail($sformatf("no ring response starts by edge n + %0d after the request whose last byte was sampled at ring edge %0d",
+                     response_due - request_edge, request_edge));
+      response_pending = 1'b0;
+    end
+
+    // resets at this edge
+    if (!rst_n || core_reset_fell) core_reset_edge = this_edge;
+    core_reset_fell = 1'b0;
+    if (!ring_rst_n || ring_reset_fell) begin
+      ring_reset_edge = this_edge;
+      if (response_pending || response_judging) requests_cut = requests_cut + 1;
+      response_pending = 1'b0;
+      response_judging = 1'b0;
+    end
+    ring_reset_fell = 1'b0;
+    if (!checks_armed) begin
+      response_pending = 1'b0;
+      response_judging = 1'b0;
+    end
+
+    // byte sampled from ring_in at this edge
+    if (!checks_armed || this_edge - ring_reset_edge <= RESET_COPY_EDGES || !ring_in_valid) begin
+      ring_in_position = 0;
+    end else begin
+      if (ring_in_position == 0) begin
+        ring_in_own = !ring_in_data[7] && ring_in_data[6:0] == 7'd0;
+        ring_in_passed = !ring_in_own && !(response_pending && this_edge + 1 >= response_due)
+                         && this_edge + 1 > response_end;
+        if (ring_in_passed) passed_start_edge = this_edge + 1;
+        if (ring_in_own && (response_pending || this_edge + 1 <= response_end)) begin
+          requests_busy = requests_busy + 1;
+          ring_in_own = 1'b0;
+        end
+      end else if (ring_in_passed && response_pending && this_edge + 1 == response_due) begin
+        response_due = response_due + 1;
+        response_waited = 1'b1;
+      end
+      if (ring_in_passed) passed_end_edge = this_edge + 1;
+      if (ring_in_position == 5 && ring_in_own) begin
+        request_edge = this_edge;
+        response_in_reset = this_edge - core_reset_edge <= RESET_COPY_EDGES;
+        response_due = this_edge + (response_in_reset ? RESET_RESPONSE_EDGES : RESPONSE_EDGES);
+        response_waited = 1'b0;
+        response_pending = 1'b1;
+        requests_taken = requests_taken + 1;
+      end
+      ring_in_position = ring_in_position == 5 ? 0 : ring_in_position + 1;
+    end
+  end
+
   // STATUS BITS JUDGED AT THE PORT
   // LINE_GAP and LINE_PATTERN follow the cycles in which the source pauses, which the model knows only where the
   // case scripts them. The port monitor gives the latest cycle of each event, and a STATUS read is judged in those
@@ -621,6 +763,7 @@ module mce_tb;
   // ring_drive_edge is the number of the edge after which the first byte is on the pins. A monitor running at edge
   // n still reads ring_cycle as n - 1.
   task automatic ring_drive(input logic [47:0] packet);
+    if (packet[47:40] == 8'h00) ring_requests_sent = ring_requests_sent + 1;
     for (int i = 0; i < 6; i++) begin
       ring_put(1'b1, packet[47 - 8 * i -: 8]);
       if (i == 0) ring_drive_edge = ring_cycle;
@@ -1399,7 +1542,53 @@ module mce_tb;
     if (ring_received.size() != 0) fail("a partial packet was answered");
     ring_expect(1'b0, 16'h0000, ID_VALUE, STATUS_OK, 1'b1);
     ring_pass_during_response();
+    ring_response_after_pass();
     $display("ring: packets for other nodes and a partial packet checked at cycle %0d", cycle);
+  endtask
+
+  // A packet for a node further on that is still being passed on when the response falls due goes out whole, and
+  // the response follows its last byte. After one idle cycle the packet ends just before the response is due,
+  // after two to six it is still going out then, and after seven its byte 0 would go out with the response's, so
+  // it is dropped.
+  task automatic ring_response_after_pass();
+    logic [47:0] packet;
+    logic [47:0] seen;
+    longint      sent;
+    longint      when;
+    logic        arrived;
+    for (int idle = 1; idle <= 7; idle++) begin
+      packet = {8'h02, 8'h40, 16'h0001, 16'(idle)};
+      ring_awaiting = 1'b1;
+      ring_drive({8'h00, 8'h00, 16'h0000, 16'h0000});
+      repeat (idle - 1) @(posedge ring_clk);
+      ring_drive(packet);
+      sent = ring_drive_edge;
+      if (idle < 7) begin
+        ring_wait_packet(40, seen, when, arrived);
+        if (!arrived) begin
+          fail($sformatf("ring packet %h sent %0d idle ring cycles after a request was not passed on", packet, idle));
+        end else if (seen != {8'h01, packet[39:0]} || when - sent != PASS_LATENCY) begin
+          fail($sformatf("ring packet %h sent %0d idle ring cycles after a request came out as %h, %0d ring cycles after it was sent",
+                         packet, idle, seen, when - sent));
+        end
+      end
+      ring_wait_packet(40, seen, when, arrived);
+      repeat (10) @(posedge ring_clk);
+      ring_awaiting = 1'b0;
+      if (!arrived) begin
+        fail($sformatf("no ring response to the read of ID with packet %h sent %0d idle ring cycles behind it", packet,
+                       idle));
+      end else if (seen != {8'h80, 8'h00, 16'h0000, ID_VALUE}) begin
+        fail($sformatf("response %h to the read of ID with packet %h sent %0d idle ring cycles behind it", seen, packet,
+                       idle));
+      end
+      if (ring_received.size() != 0) begin
+        fail($sformatf("ring packet %h sent %0d idle ring cycles after a request was passed on with the response", packet,
+                       idle));
+        ring_received.delete();
+        ring_received_time.delete();
+      end
+    end
   endtask
 
   // A packet for a node further on that arrives while the response leaves is dropped, and only the response
@@ -1697,6 +1886,20 @@ module mce_tb;
     $display("prior stream: %0d words stored, %0d offered, %0d taken, %0d dropped at a restart", stored_words,
              offered_words, taken_prior_words, dropped_words);
     $display("ring: %0d partial packets on ring_out", ring_partial_packets);
+    $display("ring response time: %0d requests sent, %0d taken, %0d timed (%0d at n + %0d in core reset, %0d cut by a core reset, %0d after a packet passed on), %0d cut by a ring reset, %0d sent while the block was busy",
+             ring_requests_sent, requests_taken, responses_timed, responses_in_reset, RESET_RESPONSE_EDGES,
+             responses_reset, responses_waited, requests_cut, requests_busy);
+    if (error_count == 0 && ring_requests_sent != 0 && responses_timed == 0) begin
+      fail($sformatf("the case sent %0d ring requests and no response time was checked", ring_requests_sent));
+    end
+    ring_requests_sent = 0;
+    requests_taken = 0;
+    requests_busy = 0;
+    requests_cut = 0;
+    responses_timed = 0;
+    responses_waited = 0;
+    responses_reset = 0;
+    responses_in_reset = 0;
     u_schedule.finish(error_count == 0);
     while (u_schedule.messages.size() != 0) fail(u_schedule.messages.pop_front());
     $display("schedule: %0d SRAM accesses checked, %0d frames against the whole memory map",
@@ -1759,6 +1962,7 @@ module mce_tb;
     end
 
     run_done = 1'b1;
+    $display("ring response time: %0d responses checked in the run", run_responses_timed);
     $display("FIGURE cycles %0d", cycle);
     if (error_count != 0) begin
       $display("BENCH FAIL %s (%0d errors)", first_error, error_count);
