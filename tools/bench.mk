@@ -13,7 +13,8 @@ BENCH_MODELS ?= tb/mce_macro_watch.sv
 BENCH_SIM = $(SIM_RUN) --cache $(BENCH_DIR)/cache --top $(BENCH_TOP) $(addprefix +incdir+,$(BENCH_INCLUDES)) \
 	$(BENCH_MODELS) $(RTL_FILES) $(call json,["bench"]["files"])
 
-# Each run of DESIGN's bench, with the first clock's period added last as the sign-off command adds it. A run
+# Each run of DESIGN's bench, with the first clock's period added last as the sign-off command adds it. A run is
+# named after its plusargs, less the case folder that a patched copy's runs name. A run
 # passes on exit 0 within the bench's seconds, with BENCH PASS as the last line of its output and no BENCH FAIL,
 # ERROR or FATAL line. The SRAM models' line for every access is left out of the logs.
 bench-four-state:
@@ -26,7 +27,7 @@ bench-four-state:
 		|| { echo "bench-four-state: $(DESIGN) lists no bench runs"; exit 1; }
 	@start=$$(date +%s%N); passed=0; total=0; \
 	while IFS= read -r plusargs; do \
-		name=$$(echo "$$plusargs" | sed -e 's/^+//' -e 's/ +/,/g'); log=$(BENCH_DIR)/runs/$$name; \
+		name=$$(echo "$$plusargs" | sed -e 's/ +cases=[^ ]*//' -e 's/^+//' -e 's/ +/,/g'); log=$(BENCH_DIR)/runs/$$name; \
 		begin=$$(date +%s%N); \
 		{ timeout $(BENCH_SECONDS) $(BENCH_SIM) $$plusargs +period_ns=$(BENCH_PERIOD) < /dev/null 2> $$log.err; \
 			echo $$? > $$log.status; } | grep -v -E '^ *[0-9]+ (Reading|Writing) ' > $$log.log; \
