@@ -9,6 +9,10 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # laypnr takes OpenROAD's commands; each stage script writes its own database and DEF.
 PNR_RUN = $(PNR_TOOL) -exit -no_init -threads $(THREADS)
 
+# METAL-ONLY CHANGES
+# The logic difference is mapped onto the spare masters by synthesis with every other cell marked dont_use.
+ECO_MAP_RUN = $(SYNTH_TOOL) tools/eco_map.tcl
+
 # Versions for the record
 tool-versions:
 	@$(SYNTH_TOOL) --version
