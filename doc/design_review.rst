@@ -477,3 +477,59 @@ lengths were worked again while the specification was written.
      - moderate
      - A frame reads priors only after a whole frame of the same ``HEIGHT`` and ``STRIPES``.
      - ``prior_cases`` (``STRIPES`` changed between frames).
+
+Review of one latency for every source (release 2.2, ECO 2)
+-----------------------------------------------------------
+
+The metal-only change of release 2.2 was reviewed by a reviewer who had the requirements and the plan with its
+section on ECO 2. The change itself held: with the frame's first step kept three cycles after acceptance and no
+catching up at an idle port cycle, every source of one period and gap pattern gets 14 P + 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - Burst lines (P = 128), H = 64, two stripes, the write-back not ready for one cycle in stripe 0's line 10: the
+       plan claimed that the latency comes back after a stall, but the step never runs faster than the port, so
+       the review expected every later pixel and the flush at 14 P + 6, with no flag set.
+     - serious
+     - The rule is stated for an output and a write-back that are always ready and a prior stream that keeps up,
+       and the interface states the outcome of a stall. The review assumed that the port keeps taking a pixel a
+       cycle. The input buffer holds four pixels and, at three cycles from acceptance to step, has no room for a
+       held step, so ``pix_in_ready`` is low for as many cycles as steps were held, the source waits, and only
+       the output pixels made by later steps from inputs taken before the stall leave late (14 P + 5 + k); the
+       rest of the frame, its flush and the next frame keep 14 P + 5. A buffer with room for the delay would need
+       more flops than the spares hold, and shedding the backlog in other ways would move the source's timing.
+     - ``latency`` (five frames that change kind, every pixel against 14 P + 5) and ``held_steps`` (write-back
+       stalls that hold steps in mid-frame with burst lines and with a pause before each line, each followed by a
+       frame back on 14 P + 5), run on the patched RTL and on both ECO netlists.
+   * - EC-2
+     - P = 150, H = 64, one stripe, the prior stream empty for 5 cycles from two cycles after the last pixel is
+       accepted: the last pixels are stepped 5 cycles late, no later pixel exists to work the delay off, and output
+       lines 50 to 63 leave at 14 P + 10.
+     - moderate
+     - Stated as an outcome: the flush is paced from the last pixel's step, so a stall in the last line delays the
+       last 14 output lines of the inputs taken before it, and a held flush step delays the rest of its line-time
+       and, with burst lines or at a line-time's first step, the rest of the flush. No new mechanism in metal.
+     - ``held_steps``: a stall in the frame's last input line, and stalls inside the flush with burst lines and
+       with a pause before each line, every flush line against the stated outcome.
+   * - EC-3
+     - make rebuilds the 2.1 database before the ECO; a rebuild under another tool version or thread count places
+       one cell elsewhere, the ``[frozen]`` check compares the ECO with that same rebuild and passes, and the metal
+       masks do not fit the 2.1 wafers.
+     - serious
+     - A digest of each released 2.1 layout (every cell's name, master, place and orientation, die, rows and the
+       GDS layers below li1) is committed with the ECO, and the ECO stops before mapping when the rebuild differs;
+       the sign-off command's ``rebuilt`` check of each ECO level compares the same two digests.
+     - ``make released-check`` in the ECO build of both revisions, seen to fail on a layout with one cell moved by
+       one site; ``rebuilt`` of ``mce_eco2`` and ``mce_narrow_eco2``.
+
+The reviewer also found the plan's reach figure wrong: the strips beside DLB hold no clusters, so the input unit's
+nearest clusters could be 350 um away in the band. The mapping found a difference of one gate input, moved to the
+constant of a spare cluster's tie cell about 100 um away (Release 2.2, in the runs).
