@@ -299,6 +299,28 @@ enable pins. What the chip sees change is the clock latency (section Clocks), th
 against 96.2 mW in the base revision) and the timing models, which must be taken again. The outline, pins, macro
 places, supply pins and spare clusters are those of release 2.0.
 
+Release 2.2 at the ports
+------------------------
+
+Release 2.2 is release 2.1 with ECO 2, a change in metal alone on the 2.1 layouts of both revisions. What the chip
+sees change:
+
+- Latency. Every pixel is stepped three cycles after the port accepted it, so every output pixel leaves 14 P + 5
+  cycles after its input pixel for every source (section Display line timing). On 2.1 a source with a line period
+  above 128 had 14 P + 4.
+- Stalls. With every pixel three cycles from acceptance to step, the input buffer has no room for a step that the
+  output, the write-back or the prior stream holds back: ``pix_in_ready`` is low for as many cycles as steps were
+  held while the source sends, and the source waits (Interface of babahoyo-mce, section Pixel streams). On 2.1 this
+  was so for burst lines only.
+- Masks. The cells, their places and every layer up to licon are those of 2.1 (the digest of the released 2.1
+  layouts is committed with the ECO). One input of one gate in the input unit is moved from a net to the tie-high
+  output of the nearest spare cluster, about 105 um away in the base revision and 122 um in the narrowed one, so
+  two nets are routed again: li1, mcon, met1, via and met2 change in the base revision, and li1 to met4 with their
+  vias in the narrowed one. A chip taped out with 2.1 needs those masks new.
+- Timing models. The port timing of the views moves by at most 1.3 ps at ss (0.5 ps at tt, 0.4 ps at ff) against
+  those of 2.1; take the 2.2 views. Clock latencies, pins, the abstract, power and the supply feed points are those
+  of 2.1.
+
 Spare cells
 -----------
 
@@ -309,8 +331,9 @@ whose ``LO`` ties every input: 720 cells, 6,807 um2. Every gate master drives at
 of release 1.3 could not use the weaker masters of 1.2's clusters between clusters (plan, section Spare cells and
 metal-only changes). Instances are named ``spare_NN_MASTER_I``, the same in both revisions. None stands in the
 strips beside DLB, whose west end is 725 to 760 um from a cluster; every other logic cell is within 148 um of one in
-a straight line. The positions are the means of each cluster's cells on the recorded layouts, written by
-``make spares``:
+a straight line. ECO 2 (release 2.2) takes the ``HI`` output of ``spare_09_tie`` for one gate input, and every
+spare gate and flop stays unused. The positions are the means of each cluster's cells on the recorded layouts,
+written by ``make spares``:
 
 .. list-table::
    :header-rows: 1
