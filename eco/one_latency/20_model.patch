@@ -16,20 +16,24 @@
    registers.hex     {frame[7:0], address[15:0], data[15:0]}, frame 0xFF after the last frame
    input.hex         pix_in_data
    output.hex        expected pix_out_data
-@@ -24,6 +23,12 @@
+@@ -24,6 +23,16 @@
                      pix_in_valid low for exactly that many cycles in which pix_in_ready is high (cycles with
                      pix_in_ready low do not count), then offers the word. Every other word follows the previous
                      one at once when pix_in_ready allows. No file: every word follows at once.
 +  periods.hex       32 bit, one line per frame of a case built for the latency check: the line period, in cycles
 +                    with pix_in_ready high, that the pauses give every line of the frame
-+  sink_holds.hex    {kind[7:0], index[31:0]}, one line per held step that the bench provokes by holding the
++  sink_holds.hex    {cycles[15:0], kind[7:0], index[31:0]}, one line per frame in which the bench holds the
 +                    write-back sink: kind 1 from the cycle after input word index is taken until pix_in_ready is
 +                    low with a pixel offered, kind 2 from the cycle after output word index is taken until an
-+                    output word is late
++                    output word is more than cycles late (a flush step other than the first of its line-time),
++                    kind 3 the same for the first step of a flush line-time, kind 4 from the cycle after input
++                    word index is taken until an output word is late (a step in the pause before a line), kind 5
++                    for exactly one cycle after input word index is taken, in which a write-back word is offered
++                    (no step held)
  
  A ring access of ring_traffic.hex starts once input word index - 1 has been taken and the access before it has
  been answered, while the source runs on. It is performed before 64 more input words are taken and answered before
-@@ -226,6 +231,8 @@
+@@ -226,6 +235,8 @@
          self.pauses = {}
          self.holds = []
          self.meta = {8: 0, 9: 0, 10: 0, 11: 0, 12: 0}
@@ -38,7 +42,7 @@
          self.readback = []
          self.prior_transform = model.identity_transform
          self.frame_starts = []
-@@ -386,6 +393,11 @@
+@@ -386,6 +397,12 @@
      if case.pauses:
          assert all(0 < cycles < 1 << 16 for cycles in case.pauses.values())
          put("pauses.hex", 12, [(index << 16) | cycles for index, cycles in sorted(case.pauses.items())])
@@ -46,11 +50,12 @@
 +        assert len(case.periods) == len(frames), "%s: one line period for each frame" % case.name
 +        put("periods.hex", 8, case.periods)
 +    if case.sink_holds:
-+        put("sink_holds.hex", 10, [(kind << 32) | index for kind, index in case.sink_holds])
++        assert all(0 < kind <= 5 and 0 <= cycles < 1 << 16 for kind, _, cycles in case.sink_holds)
++        put("sink_holds.hex", 14, [(cycles << 40) | (kind << 32) | index for kind, index, cycles in case.sink_holds])
      if case.meta.get(8):
          assert all(w.source < 1 << 26 for w in result["prior_stream"])
          put("prior.hex", 24, [(w.source << 70) | (w.tag << 66) | (int(w.frame_mark) << 65) | (int(w.first_mark) << 64)
-@@ -437,14 +449,15 @@
+@@ -437,14 +454,15 @@
      """Filter on with plausible tables, three frames of three stripes at H = 32 sent back to back, every stream
      ready. The bench takes the throughput figures from it, over each stripe and over each frame. Each line follows
      the line before at once, so the line period is 128 cycles, and the bench also holds pix_in_ready high inside
@@ -69,7 +74,7 @@
      case.readback = [STATUS, CONTROL, HEIGHT, STRIPES]
      return case
  
-@@ -506,25 +519,25 @@
+@@ -506,25 +524,25 @@
  
  
  def case_latency():
@@ -108,7 +113,7 @@
      case.readback = [STATUS]
      return case
  
-@@ -541,8 +554,8 @@
+@@ -541,8 +559,8 @@
      """Gaps that differ from column to column and are the same in every line, so that a replay store entry written
      at its neighbour's pixel sets LINE_PATTERN in the next line, and a wrong entry moves the flush steps of its
      column. Filter on, two frames of two stripes at H = 16 sent back to back, five cycles before each line but the
@@ -119,7 +124,7 @@
      case = Case("replay", 1414)
      case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables())
      gaps = replay_gaps(case.rng)
-@@ -553,7 +566,35 @@
+@@ -553,7 +571,60 @@
                               first_line=stripe > 0)
              if frame == 0 and stripe == 1:
                  case.traffic("read", STATUS, index=start + 1000)
@@ -131,32 +136,57 @@
 +
 +
 +def case_held_steps():
-+    """Steps held back by the write-back sink, for the stall outcomes of the interface. Eight frames of two stripes at
-+    H = 16, filter on, each continuing the one before, with burst lines (P = 128) or a pause of 22 cycles before each
-+    line (P = 150). The bench holds the sink from a word of sink_holds.hex until the first held step shows at the
-+    port, and then releases it: frame 0 (burst) in line 2 of its second stripe, frame 2 (paused) in line 10, frame 4
-+    (burst) in its last line, and frames 5 (burst) and 6 (paused) in the second line-time of their flush. Frames 1, 3
-+    and 7 follow a frame with a stall and have none. STATUS is read after the run, clear, since a stall sets neither
-+    LINE_GAP nor LINE_PATTERN."""
++    """Steps held back by the write-back sink, for the stall outcomes of the interface. Sixteen frames of two stripes
++    at H = 16, filter on, each continuing the one before, with burst lines (P = 128) or a pause of 22 cycles before
++    each line (P = 150). The bench holds the sink from a word of sink_holds.hex until the first held step shows at
++    the port, and then releases it: frame 0 (burst) in line 2 of its second stripe, frame 2 (paused) in line 10,
++    frame 4 (burst) in its last line, frames 5 (burst) and 6 (paused) in the second line-time of their flush, frame 8
++    (paused) at the end of line 14, so that the step is held in the pause before line 15, frame 10 (paused) on the
++    first step of the third flush line-time, and frame 12 (paused) in the second flush line-time for more than the
++    pause. Frame 14 (burst) holds the sink for one cycle only, at the peak write-back demand of its second stripe,
++    which holds no step. Frames 1, 3, 7, 9, 11, 13 and 15 follow a frame with a stall and have none. STATUS is read
++    after the run, clear, since a stall sets neither LINE_GAP nor LINE_PATTERN."""
 +    case = Case("held_steps", 1515)
 +    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables())
 +    line = model.COLUMNS
-+    holds = {0: (1, 18 * line + 40), 2: (1, 10 * line + 40), 4: (1, 31 * line + 20), 5: (2, 19 * line + 20),
-+             6: (2, 19 * line + 20)}
-+    for frame, before_line in enumerate([0, 0, 22, 22, 0, 0, 22, 0]):
++    holds = {0: (1, 18 * line + 40, 0), 2: (1, 10 * line + 40, 0), 4: (1, 31 * line + 20, 0),
++             5: (2, 19 * line + 20, 0), 6: (2, 19 * line + 20, 0), 8: (4, 14 * line + 110, 0),
++             10: (3, 19 * line + 113, 0), 12: (2, 19 * line + 20, 30), 14: (5, 23 * line + 63, 0)}
++    pauses = [0, 0, 22, 22, 0, 0, 22, 0, 22, 22, 22, 0, 22, 22, 0, 22]
++    for frame, before_line in enumerate(pauses):
 +        first = len(case.words)
 +        for stripe in range(2):
 +            start = case.stripe(workload_image(case.rng, 16, frame, stripe), frame_first=stripe == 0)
 +            case.line_pauses(start, 16, before_line=before_line, first_line=stripe > 0)
 +        case.periods.append(line + before_line)
 +        if frame in holds:
-+            kind, offset = holds[frame]
-+            case.sink_holds.append((kind, first + offset))
++            kind, offset, cycles = holds[frame]
++            case.sink_holds.append((kind, first + offset, cycles))
++    case.meta[12] = 1
++    case.readback = [STATUS]
++    return case
++
++
++def case_held_last_line():
++    """A step held back by the write-back sink in the last input line of a frame with a pause of 22 cycles before
++    each line (P = 150), as frame 4 of held_steps holds one with burst lines. Two frames of two stripes at H = 16,
++    filter on, the second continuing the first without a stall. STATUS is read after the run, clear."""
++    case = Case("held_last_line", 1616)
++    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables())
++    line = model.COLUMNS
++    for frame in range(2):
++        first = len(case.words)
++        for stripe in range(2):
++            start = case.stripe(workload_image(case.rng, 16, frame, stripe), frame_first=stripe == 0)
++            case.line_pauses(start, 16, before_line=22, first_line=stripe > 0)
++        case.periods.append(line + 22)
++        if frame == 0:
++            case.sink_holds.append((1, first + 31 * line + 20, 0))
 +    case.meta[12] = 1
      case.readback = [STATUS]
      return case
  
-@@ -985,9 +1026,9 @@
+@@ -985,9 +1056,9 @@
      return case
  
  
@@ -164,12 +194,12 @@
 -         case_ring_reset, case_registers, case_stripe_errors, case_prior_cases, case_line_gap, case_frame_stripes,
 -         case_line_pattern]
 +CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, case_replay, case_held_steps,
-+         case_core_reset, case_ring_reset, case_registers, case_stripe_errors, case_prior_cases, case_line_gap,
-+         case_frame_stripes, case_line_pattern]
++         case_held_last_line, case_core_reset, case_ring_reset, case_registers, case_stripe_errors, case_prior_cases,
++         case_line_gap, case_frame_stripes, case_line_pattern]
  
  
  def main(selected):
-@@ -1018,12 +1059,12 @@
+@@ -1018,12 +1089,12 @@
  
  
  def line_periods(case):
@@ -186,7 +216,7 @@
      return periods
  
  
-@@ -1045,15 +1086,27 @@
+@@ -1045,15 +1116,37 @@
              assert ("difference_saturated", None) in frames[1].used[band], band
              assert ("amplitude_above_14_bits", None) in frames[1].used[band], band
          assert ("r1_saturated", None) in frames[2].used[1]
@@ -197,17 +227,27 @@
 +        assert case.periods == [128, 150, 143, 128, 160], case.periods
          assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 2 for f in frames)
          assert status_reads(case, result) == [0] and result["registers"].status == gap
-+    if case.name == "held_steps":
++    if case.name in ("held_steps", "held_last_line"):
 +        assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 2 for f in frames)
-+        for kind, index in case.sink_holds:
-+            frame = frames[frame_of(case.frame_starts, index)]
++        assert case.name != "held_steps" or {kind for kind, _, _ in case.sink_holds} == {1, 2, 3, 4, 5}
++        for kind, index, cycles in case.sink_holds:
++            number = frame_of(case.frame_starts, index)
++            frame = frames[number]
++            pause = case.periods[number] - model.COLUMNS
 +            line, column = divmod(index - frame.start_index, model.COLUMNS)
 +            last_line = len(frame.stripes) * frame.height - 1
-+            if kind == 2:
++            if kind in (2, 3):
 +                # an output word made in one of the flush's first line-times, in which coefficients are still
 +                # written back
 +                line = line + model.LINE_DELAY - last_line - 1
-+            assert column <= 40 and (line <= last_line if kind == 1 else 0 <= line < 8), (kind, line, column)
++                assert 0 <= line < 8, (kind, line, column)
++            elif kind == 4:
++                # late in a line that a pause follows, whose steps make output words
++                assert pause > 0 and model.LINE_DELAY <= line < last_line and column >= 64, (kind, line, column)
++            else:
++                assert column <= 64 and line <= last_line, (kind, line, column)
++            # a hold longer than the pause before each line
++            assert cycles == 0 or kind == 2 and cycles > pause > 0, (kind, cycles, pause)
 +        assert result["registers"].status == 0
      if case.name == "workload":
 -        assert line_periods(case) == {case.meta[12]}, line_periods(case)

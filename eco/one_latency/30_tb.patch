@@ -1,6 +1,6 @@
 --- a/tb/mce_tb.sv
 +++ b/tb/mce_tb.sv
-@@ -24,6 +24,12 @@
+@@ -24,6 +24,19 @@
    localparam int FLUSH_STEPS = LINE_DELAY * COLUMNS;   // the flush after a frame's last pixel, one step a cycle at most
    localparam int DRAIN_CYCLES = 8;                // ready cycles that surely empty the input buffer
  
@@ -10,10 +10,17 @@
 +  localparam int LATENCY_BEYOND = STEP_AFTER_TAKE + OUTPUT_AFTER_STEP;   // cycles beyond 14 line periods
 +  localparam int HOLD_LIMIT = 2000;               // cycles within which a held write-back sink must hold a step
 +
++  // KINDS OF SINK_HOLDS.HEX
++  localparam int HOLD_SENDING = 1;                // a step held while the source sends
++  localparam int HOLD_FLUSH = 2;                  // a flush step other than the first of its line-time
++  localparam int HOLD_FLUSH_FIRST = 3;            // the first step of a flush line-time
++  localparam int HOLD_PAUSE = 4;                  // a step held in the pause before a line
++  localparam int HOLD_ONE_CYCLE = 5;              // the sink not ready for one cycle alone
++
    // CASE SIZES
    localparam int META_SIZE = 64;
    localparam int REGISTER_SIZE = 8192;
-@@ -105,6 +111,7 @@
+@@ -105,6 +118,7 @@
    logic [71:0] traffic_entry [TRAFFIC_SIZE];
    logic [63:0] stripe_entry [MARK_SIZE * 8];      // {first input index, words taken into the stripe}
    logic [47:0] pause_entry [PAUSE_SIZE];          // {input index, ready cycles without a pixel before it}
@@ -21,7 +28,7 @@
    int unsigned input_total;
    int unsigned output_total;
    int unsigned writeback_total;
-@@ -114,7 +121,6 @@
+@@ -114,7 +128,6 @@
    int unsigned stripe_total;
    int unsigned pause_total;
    int unsigned frame_total;
@@ -29,7 +36,7 @@
    int unsigned script_words;
  
    // STRUCTURE OF THE CASE
-@@ -130,6 +136,7 @@
+@@ -130,6 +143,7 @@
    int unsigned frame_stripe_count [MARK_SIZE];
    logic        frame_regular [MARK_SIZE];         // all stripes sent in full, no core reset in the case
    int unsigned frame_words [MARK_SIZE];
@@ -37,7 +44,7 @@
  
    // RESULTS
    int unsigned error_count = 0;
-@@ -141,6 +148,8 @@
+@@ -141,6 +155,8 @@
    int unsigned source_index = 0;                  // words taken
    int unsigned source_limit = 0;                  // words the source may send
    longint      input_time [STREAM_SIZE];
@@ -46,7 +53,7 @@
    int unsigned source_random = 1;
    int unsigned junk_random = 1;
    int unsigned pause_next = 0;
-@@ -155,9 +164,8 @@
+@@ -155,9 +171,8 @@
    int unsigned sink_random = 1;
    int unsigned writeback_index = 0;               // next expected writeback.hex word
    int unsigned writeback_random = 1;
@@ -57,16 +64,18 @@
    longint      last_progress = 0;
    logic        stall_pix_out = 1'b0;
    logic        stall_writeback = 1'b0;
-@@ -177,6 +185,29 @@
+@@ -177,6 +192,35 @@
    int unsigned taken_prior_words;
    int unsigned dropped_words;
  
 +  // HELD STEPS
-+  logic [39:0] hold_entry [MARK_SIZE];            // {kind, word index} of sink_holds.hex
++  logic [55:0] hold_entry [MARK_SIZE];            // {cycles, kind, word index} of sink_holds.hex
 +  int unsigned hold_total;
 +  int          frame_hold [MARK_SIZE];            // entry of the frame's held step, or -1
 +  int unsigned hold_next = 0;                     // next entry to start
 +  logic        sink_hold = 1'b0;                  // the write-back sink waits for a held step
++  int unsigned settled_inputs = 0;                // words taken, as they stand between clock edges
++  int unsigned settled_outputs = 0;
 +  longint      sink_hold_cycles = 0;
 +  longint      stall_start [MARK_SIZE];           // first cycle of the frame with pix_in_ready low, or -1
 +  int unsigned stall_cycles [MARK_SIZE];          // k, the cycles with pix_in_ready low from there
@@ -77,6 +86,10 @@
 +  int unsigned flush_held_cycles [MARK_SIZE];
 +  int unsigned flush_pause [MARK_SIZE];           // pause before each replayed line-time
 +  int unsigned late_words [MARK_SIZE];
++  int          pause_held_from [MARK_SIZE];       // first late output word of a step held in a pause, or -1
++  int unsigned pause_held_cycles [MARK_SIZE];
++  longint      one_cycle_time [MARK_SIZE];        // cycle with the sink not ready for one cycle alone, or -1
++  logic        one_cycle_offered [MARK_SIZE];     // a write-back word was offered in it
 +
 +  // LATENCY FIGURES
 +  logic        latency_figures = 1'b0;            // the run takes the latency case
@@ -87,7 +100,7 @@
    // RING
    logic [47:0] ring_received [$];
    longint      ring_received_time [$];
-@@ -388,14 +419,33 @@
+@@ -388,14 +432,33 @@
        frame_last_time[ready_frame] = cycle;
      end
  
@@ -124,7 +137,7 @@
        last_taken_cycle = cycle;
        if (ready_frame < input_frames && frame_regular[ready_frame]) begin
          inside_frame = source_index >= input_frame_start[ready_frame]
-@@ -404,6 +454,7 @@
+@@ -404,6 +467,7 @@
        source_index = source_index + 1;
        last_progress = cycle;
      end
@@ -132,7 +145,7 @@
      if (pause_next < pause_total && pause_entry[pause_next][47:16] == source_index && !pix_in_valid) begin
        pause_cycles = pause_cycles + 1;
        if (pix_in_ready) pause_ready_cycles = pause_ready_cycles + 1;
-@@ -440,13 +491,119 @@
+@@ -440,13 +504,155 @@
      end
    end
  
@@ -147,9 +160,21 @@
 +    return f;
 +  endfunction
 +
++  // kind, word index and cycles of the frame's sink_holds.hex entry
++  function automatic int unsigned hold_kind(input int unsigned f);
++    return frame_hold[f] >= 0 ? int'(hold_entry[frame_hold[f]][39:32]) : 0;
++  endfunction
++
++  function automatic int unsigned hold_word(input int unsigned f);
++    return hold_entry[frame_hold[f]][31:0];
++  endfunction
++
++  function automatic int unsigned hold_cycles(input int unsigned f);
++    return hold_entry[frame_hold[f]][55:40];
++  endfunction
++
 +  function automatic logic stall_allowed(input int unsigned f);
-+    return frame_hold[f] >= 0 && hold_entry[frame_hold[f]][39:32] == 1
-+           && source_index > hold_entry[frame_hold[f]][31:0];
++    return hold_kind(f) == HOLD_SENDING && source_index > hold_word(f);
 +  endfunction
 +
 +  // The first held step was due in the cycle before pix_in_ready fell, so it takes the pixel taken
@@ -209,12 +234,23 @@
 +    late = stall_delay(index, f);
 +
 +    // the first late word of a frame whose sink is held in the flush gives that held step and its k
-+    if (frame_hold[f] >= 0 && hold_entry[frame_hold[f]][39:32] == 2 && flush_held_from[f] < 0
-+        && beyond > LATENCY_BEYOND && index > hold_entry[frame_hold[f]][31:0]
++    if ((hold_kind(f) == HOLD_FLUSH || hold_kind(f) == HOLD_FLUSH_FIRST) && flush_held_from[f] < 0
++        && beyond > LATENCY_BEYOND && index > hold_word(f)
 +        && index + COLUMNS * LINE_DELAY >= input_frame_start[f] + frame_words[f]) begin
 +      record_flush_hold(index, f, beyond - LATENCY_BEYOND);
 +    end
 +    if (flush_held_from[f] >= 0 && index >= flush_held_from[f]) late = late + flush_delay(index, f);
++
++    // and in a pause the same, for the pixels already waiting, up to the end of their line
++    if (hold_kind(f) == HOLD_PAUSE && pause_held_from[f] < 0 && beyond > LATENCY_BEYOND
++        && index + COLUMNS * LINE_DELAY > hold_word(f)) begin
++      pause_held_from[f] = index;
++      pause_held_cycles[f] = beyond - LATENCY_BEYOND;
++    end
++    if (pause_held_from[f] >= 0 && index >= pause_held_from[f]
++        && (index - input_frame_start[f]) / COLUMNS == (pause_held_from[f] - input_frame_start[f]) / COLUMNS) begin
++      late = late + pause_held_cycles[f];
++    end
 +
 +    if (beyond != LATENCY_BEYOND + late) begin
 +      fail($sformatf("output word %0d (%s) leaves %0d cycles after its input word, expected 14 P + %0d + %0d with P = %0d",
@@ -230,18 +266,31 @@
 +    latency_words = latency_words + 1;
 +  endtask
 +
++  // A hold in the flush starts from an output word, any other from an input word.
 +  function automatic string word_side(input logic [7:0] kind);
-+    if (kind == 1) return "input";
-+    return "output";
++    if (kind == HOLD_FLUSH || kind == HOLD_FLUSH_FIRST) return "output";
++    return "input";
 +  endfunction
 +
-+  // An output word is overdue once its cycle has passed without it.
-+  function automatic logic output_overdue();
++  // A hold starts from the counts of the falling edge, so that it starts in the same cycle in every simulator,
++  // whichever process of the rising edge runs first.
++  always @(negedge clk) begin
++    settled_inputs = source_index;
++    settled_outputs = output_index;
++  end
++
++  function automatic int unsigned words_counted(input logic [7:0] kind);
++    if (kind == HOLD_FLUSH || kind == HOLD_FLUSH_FIRST) return settled_outputs;
++    return settled_inputs;
++  endfunction
++
++  // An output word is overdue once more than slack cycles have passed since its cycle without it.
++  function automatic logic output_overdue(input int unsigned slack);
 +    int unsigned f;
 +    if (output_index >= output_total || output_index >= source_index) return 1'b0;
 +    f = frame_of_word(output_index);
 +    return cycle > input_time[output_index] + longint'(LINE_DELAY) * frame_period[f] + LATENCY_BEYOND
-+                   + stall_delay(output_index, f);
++                   + stall_delay(output_index, f) + slack;
 +  endfunction
 +
    // PIXEL SINK
@@ -254,7 +303,7 @@
      if (checks_armed && rst_n && pix_out_held) begin
        if (!pix_out_valid) fail("pix_out_valid fell before the word was taken");
        else if (pix_out_data != pix_out_held_data) fail($sformatf("pix_out_data changed from %h to %h before it was taken",
-@@ -469,17 +626,7 @@
+@@ -469,17 +675,7 @@
                           output_word[output_index], pix_out_data));
          end
          output_time[output_index] = cycle;
@@ -273,25 +322,33 @@
        end
        output_index = output_index + 1;
      end
-@@ -528,11 +675,31 @@
+@@ -528,11 +724,39 @@
        writeback_index = writeback_index + 1;
      end
  
 +    // HELD STEP
 +    // From a word of sink_holds.hex the sink waits until the first held step shows, as pix_in_ready low with a
-+    // pixel offered or as an overdue output word in the flush, and then takes words again at once. The interface
-+    // does not state how long the write-back path takes to let the step go, so k is measured, not chosen.
++    // pixel offered or as an output word late by more than the entry's cycles, and then takes words again at once.
++    // The interface does not state how long the write-back path takes to let the step go, so k is measured, not
++    // chosen. A hold of one cycle alone ends after that cycle.
 +    if (sink_hold) begin
 +      sink_hold_cycles = sink_hold_cycles + 1;
-+      if (hold_entry[hold_next - 1][39:32] == 1 ? inside_frame && !pix_in_ready && pix_in_valid : output_overdue()) begin
-+        sink_hold = 1'b0;
-+      end else if (sink_hold_cycles > HOLD_LIMIT) begin
++      case (hold_entry[hold_next - 1][39:32])
++        HOLD_SENDING: sink_hold = !(inside_frame && !pix_in_ready && pix_in_valid);
++        HOLD_ONE_CYCLE: begin
++          one_cycle_time[frame_of_word(hold_entry[hold_next - 1][31:0])] = cycle;
++          one_cycle_offered[frame_of_word(hold_entry[hold_next - 1][31:0])] = wb_valid;
++          sink_hold = 1'b0;
++        end
++        default: sink_hold = !output_overdue(hold_entry[hold_next - 1][55:40]);
++      endcase
++      if (sink_hold && sink_hold_cycles > HOLD_LIMIT) begin
 +        fail($sformatf("the write-back sink, held from %s word %0d, has held no step after %0d cycles",
 +                       word_side(hold_entry[hold_next - 1][39:32]), hold_entry[hold_next - 1][31:0], HOLD_LIMIT));
 +        sink_hold = 1'b0;
 +      end
 +    end else if (checks_armed && hold_next < hold_total
-+                 && (hold_entry[hold_next][39:32] == 1 ? source_index : output_index) > hold_entry[hold_next][31:0]) begin
++                 && words_counted(hold_entry[hold_next][39:32]) > hold_entry[hold_next][31:0]) begin
 +      sink_hold = 1'b1;
 +      sink_hold_cycles = 0;
 +      hold_next = hold_next + 1;
@@ -306,7 +363,7 @@
        wb_ready <= 1'b0;
      end else if (stall_writeback) begin
        writeback_random = xorshift(writeback_random);
-@@ -929,7 +1096,6 @@
+@@ -929,7 +1153,6 @@
      writeback_total = meta[2];
      register_total = meta[3];
      frame_total = meta[4];
@@ -314,7 +371,7 @@
      if (input_total > STREAM_SIZE || output_total > STREAM_SIZE || writeback_total > WRITEBACK_SIZE
          || register_total > REGISTER_SIZE) begin
        fail("case is larger than the bench's arrays");
-@@ -1033,6 +1199,72 @@
+@@ -1033,6 +1256,76 @@
        return;
      end
      describe_frames();
@@ -336,6 +393,10 @@
 +      flush_held_cycles[f] = 0;
 +      flush_pause[f] = 0;
 +      late_words[f] = 0;
++      pause_held_from[f] = -1;
++      pause_held_cycles[f] = 0;
++      one_cycle_time[f] = -1;
++      one_cycle_offered[f] = 1'b0;
 +    end
 +    if (meta[12] != 0) begin
 +      path = {case_folder, "periods.hex"};
@@ -360,7 +421,7 @@
 +      end
 +    end
 +
-+    // one held step a frame at most, in the order of the frames
++    // one hold a frame at most, in the order of the frames
 +    hold_total = 0;
 +    path = {case_folder, "sink_holds.hex"};
 +    if (file_exists(path)) begin
@@ -369,10 +430,10 @@
 +      while (hold_total < MARK_SIZE && hold_entry[hold_total] != '1) begin
 +        int unsigned f;
 +        f = frame_of_word(hold_entry[hold_total][31:0]);
-+        if (hold_entry[hold_total][39:32] < 1 || hold_entry[hold_total][39:32] > 2
++        if (hold_entry[hold_total][39:32] < HOLD_SENDING || hold_entry[hold_total][39:32] > HOLD_ONE_CYCLE
 +            || hold_entry[hold_total][31:0] >= input_total || frame_hold[f] >= 0
 +            || hold_total != 0 && hold_entry[hold_total][31:0] <= hold_entry[hold_total - 1][31:0]) begin
-+          fail($sformatf("sink_holds.hex line %0d (%h) is not one held step of kind 1 or 2 in a later frame",
++          fail($sformatf("sink_holds.hex line %0d (%h) is not one hold of kind 1 to 5 in a later frame",
 +                         hold_total + 1, hold_entry[hold_total]));
 +          return;
 +        end
@@ -387,7 +448,7 @@
    endtask
  
    // HEIGHT and STRIPES latched at each frame start, from the writes and resets before its first pixel, and the
-@@ -1707,17 +1939,31 @@
+@@ -1707,17 +2000,33 @@
      $display("FIGURE stream_end_ns %0d", longint'(real'(output_time[output_total - 1]) * clk_period_ns));
    endtask
  
@@ -424,11 +485,13 @@
 +    longint      cycles;
 +    longint      ready;
 +    int unsigned held;
++    int unsigned maker;
++    int unsigned line_end;
 +    if (latency_words == 0) begin
        fail("the latency check measured no latency");
        return;
      end
-@@ -1726,36 +1972,68 @@
+@@ -1726,36 +2035,107 @@
                       input_total));
        return;
      end
@@ -466,29 +529,68 @@
 +    // Every held step of the case must have come, where the case put it, or the stall outcomes were not shown.
 +    for (int unsigned f = 0; f < input_frames; f++) begin
 +      if (frame_hold[f] < 0) continue;
-+      held = hold_entry[frame_hold[f]][31:0];
-+      if (hold_entry[frame_hold[f]][39:32] == 1) begin
-+        if (stall_episodes[f] != 1 || stall_cycles[f] == 0) begin
-+          fail($sformatf("the write-back sink held from input word %0d held no step that pix_in_ready showed in frame %0d",
-+                         held, f));
-+        end else if (stall_word[f] <= held
-+                     || (stall_word[f] - 1 - input_frame_start[f]) / COLUMNS != (held - input_frame_start[f]) / COLUMNS) begin
-+          fail($sformatf("the write-back sink held from input word %0d held a step after input word %0d, in another line",
-+                         held, stall_word[f] - 1));
-+        end else begin
-+          $display("held step in frame %0d: sink held from input word %0d, pix_in_ready low for k = %0d cycles from cycle %0d after input word %0d, %0d output words k cycles late",
-+                   f, held, stall_cycles[f], stall_start[f], stall_word[f] - 1, late_words[f]);
++      held = hold_word(f);
++      case (hold_kind(f))
++        HOLD_SENDING: begin
++          if (stall_episodes[f] != 1 || stall_cycles[f] == 0) begin
++            fail($sformatf("the write-back sink held from input word %0d held no step that pix_in_ready showed in frame %0d",
++                           held, f));
++          end else if (stall_word[f] <= held
++                       || (stall_word[f] - 1 - input_frame_start[f]) / COLUMNS != (held - input_frame_start[f]) / COLUMNS) begin
++            fail($sformatf("the write-back sink held from input word %0d held a step after input word %0d, in another line",
++                           held, stall_word[f] - 1));
++          end else begin
++            $display("held step in frame %0d: sink held from input word %0d, pix_in_ready low for k = %0d cycles from cycle %0d after input word %0d, %0d output words k cycles late",
++                     f, held, stall_cycles[f], stall_start[f], stall_word[f] - 1, late_words[f]);
++          end
 +        end
-+      end else if (flush_held_from[f] < 0) begin
-+        fail($sformatf("the write-back sink held from output word %0d held no flush step of frame %0d", held, f));
-+      end else if (flush_held_from[f] - held >= COLUMNS) begin
-+        fail($sformatf("the write-back sink held from output word %0d held a flush step only at output word %0d",
-+                       held, flush_held_from[f]));
-+      end else begin
-+        $display("held step in frame %0d: sink held from output word %0d, the flush step of output word %0d (%s) held k = %0d cycles, pause %0d, %0d output words late",
-+                 f, held, flush_held_from[f], output_position(flush_held_from[f]), flush_held_cycles[f], flush_pause[f],
-+                 late_words[f]);
-+      end
++        HOLD_FLUSH, HOLD_FLUSH_FIRST: begin
++          if (flush_held_from[f] < 0) begin
++            fail($sformatf("the write-back sink held from output word %0d held no flush step of frame %0d", held, f));
++          end else if (flush_held_from[f] - held >= COLUMNS) begin
++            fail($sformatf("the write-back sink held from output word %0d held a flush step only at output word %0d",
++                           held, flush_held_from[f]));
++          end else if (((flush_held_from[f] - input_frame_start[f]) % COLUMNS == 0) != (hold_kind(f) == HOLD_FLUSH_FIRST)) begin
++            fail($sformatf("the write-back sink held from output word %0d held the flush step of output word %0d (%s), %s the first of its line-time",
++                           held, flush_held_from[f], output_position(flush_held_from[f]),
++                           hold_kind(f) == HOLD_FLUSH_FIRST ? "not" : "which is"));
++          end else if (flush_held_cycles[f] <= hold_cycles(f)) begin
++            fail($sformatf("the write-back sink held from output word %0d held a flush step for %0d cycles, not more than the case's %0d",
++                           held, flush_held_cycles[f], hold_cycles(f)));
++          end else begin
++            $display("held step in frame %0d: sink held from output word %0d, the flush step of output word %0d (%s) held k = %0d cycles, pause %0d, %0d output words late",
++                     f, held, flush_held_from[f], output_position(flush_held_from[f]), flush_held_cycles[f], flush_pause[f],
++                     late_words[f]);
++          end
++        end
++        HOLD_PAUSE: begin
++          if (pause_held_from[f] < 0) begin
++            fail($sformatf("the write-back sink held from input word %0d held no step of frame %0d", held, f));
++          end else begin
++            // the held step was due after the port took the last pixel of its line, and a line follows in the frame
++            maker = pause_held_from[f] + COLUMNS * LINE_DELAY;
++            line_end = maker + COLUMNS - 1 - (maker - input_frame_start[f]) % COLUMNS;
++            if (line_end + 1 >= input_frame_start[f] + frame_words[f]
++                || input_time[maker] + STEP_AFTER_TAKE <= input_time[line_end]) begin
++              fail($sformatf("the write-back sink held from input word %0d held the step of input word %0d, not in the pause after input word %0d",
++                             held, maker, line_end));
++            end else begin
++              $display("held step in frame %0d: sink held from input word %0d, the step of input word %0d held k = %0d cycles in the pause after input word %0d, %0d output words late",
++                       f, held, maker, pause_held_cycles[f], line_end, late_words[f]);
++            end
++          end
++        end
++        HOLD_ONE_CYCLE: begin
++          if (one_cycle_time[f] < 0 || !one_cycle_offered[f]) begin
++            fail($sformatf("the write-back sink, not ready for one cycle after input word %0d, refused no write-back word in frame %0d",
++                           held, f));
++          end else begin
++            $display("sink not ready in frame %0d for one cycle, at cycle %0d after input word %0d, with a write-back word offered: %0d output words late",
++                     f, one_cycle_time[f], held, late_words[f]);
++          end
++        end
++        default: ;
++      endcase
 +    end
 +    if (hold_next != hold_total || sink_hold) begin
 +      fail($sformatf("%0d of the %0d held steps of the case were provoked", hold_next - (sink_hold ? 1 : 0), hold_total));
@@ -511,7 +613,7 @@
        end
      end
    endtask
-@@ -1802,7 +2080,10 @@
+@@ -1802,7 +2182,10 @@
          gap_percent = 10;
          prior_stall_percent = 10;
        end
@@ -523,7 +625,7 @@
        "line_gap": line_gap_stalls(0);
        default: ;
      endcase
-@@ -1822,7 +2103,10 @@
+@@ -1822,7 +2205,10 @@
      ready_frame = 0;
      output_index = 0;
      writeback_index = 0;
@@ -535,7 +637,7 @@
      traffic_next = 0;
      reset_next = 0;
      frame_next = 0;
-@@ -1851,7 +2135,7 @@
+@@ -1851,7 +2237,7 @@
      if (!first) restart_bench();
      load_case();
      if (error_count != 0) return;
@@ -544,7 +646,7 @@
      if (pause_total != 0) gap_percent = 0;
      prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
      prior_scripted = meta[8] == 1;
-@@ -1960,6 +2244,7 @@
+@@ -1960,6 +2346,7 @@
      foreach (names[n]) begin
        if (error_count == 0) run_one(names[n], n == 0);
      end
@@ -559,7 +661,7 @@
        "+test=identity,frame_stripes +seed=1",
        "+test=workload",
 -      "+test=stalls +seed=2",
-+      "+test=stalls,held_steps +seed=2",
++      "+test=stalls,held_steps,held_last_line +seed=2",
        "+test=gains +seed=3",
        "+test=latency,replay",
        "+test=core_reset +seed=4",
