@@ -507,18 +507,26 @@ catching up at an idle port cycle, every source of one period and gap pattern ge
        rest of the frame, its flush and the next frame keep 14 P + 5. A buffer with room for the delay would need
        more flops than the spares hold, and shedding the backlog in other ways would move the source's timing.
      - ``latency`` (five frames that change kind, every pixel against 14 P + 5) and ``held_steps`` (write-back
-       stalls that hold steps in mid-frame with burst lines and with a pause before each line, each followed by a
-       frame back on 14 P + 5), run on the patched RTL and on both ECO netlists.
+       stalls that hold steps in mid-frame with burst lines and with a pause before each line, a step held in the
+       pause before a line, and one cycle of write-back not ready at the peak demand, which holds no step, each
+       followed by a frame back on 14 P + 5), run on the patched RTL and on both ECO netlists.
    * - EC-2
      - P = 150, H = 64, one stripe, the prior stream empty for 5 cycles from two cycles after the last pixel is
        accepted: the last pixels are stepped 5 cycles late, no later pixel exists to work the delay off, and output
        lines 50 to 63 leave at 14 P + 10.
      - moderate
-     - Stated as an outcome: the flush is paced from the last pixel's step, so a stall in the last line delays the
-       last 14 output lines of the inputs taken before it, and a held flush step delays the rest of its line-time
-       and, with burst lines or at a line-time's first step, the rest of the flush. No new mechanism in metal.
-     - ``held_steps``: a stall in the frame's last input line, and stalls inside the flush with burst lines and
-       with a pause before each line, every flush line against the stated outcome.
+     - Stated as an outcome. The first flush line-time follows the last input line as every flush line-time
+       follows the one before: one period after its first step, or in the cycle after its last step if that is
+       later. A stall in the last line delays the flush by k with burst lines, and with a pause of p before each
+       line by k - p where k is larger than p and not at all otherwise, so in the case above (k = 5, p = 22) lines
+       50 to 63 keep 14 P + 5. A held flush step delays the rest of its line-time and, with burst lines, at a
+       line-time's first step or by more than the pause, the later line-times. No new mechanism in metal.
+     - ``held_steps`` and ``held_last_line``: a stall in the frame's last input line with burst lines (flush k
+       late) and with a pause of 22 (flush on time, the pixels accepted after the stall at 14 P + 5 - k), and stalls
+       inside the flush with burst lines and with a pause before each line (a held first step of a line-time, and
+       k = 35 over a pause of 22), every flush line against the stated outcome. The case above, a stall after the
+       frame's last pixel was accepted, is not run. The first form of the paused last-line check, written when this
+       row had the flush paced from the last pixel's step, failed on the patched RTL.
    * - EC-3
      - make rebuilds the 2.1 database before the ECO; a rebuild under another tool version or thread count places
        one cell elsewhere, the ``[frozen]`` check compares the ECO with that same rebuild and passes, and the metal

@@ -311,7 +311,9 @@ sees change:
 - Stalls. With every pixel three cycles from acceptance to step, the input buffer has no room for a step that the
   output, the write-back or the prior stream holds back: ``pix_in_ready`` is low for as many cycles as steps were
   held while the source sends, and the source waits (Interface of babahoyo-mce, section Pixel streams). On 2.1 this
-  was so for burst lines only.
+  was so for burst lines only. A stall in a frame's last input line delays the flush only by what the pause before
+  each line does not take up, so a display path that follows the line timing sees the last 14 output lines on time
+  when the stall is shorter than the pause.
 - Masks. The cells, their places and every layer up to licon are those of 2.1 (the digest of the released 2.1
   layouts is committed with the ECO). One input of one gate in the input unit is moved from a net to the tie-high
   output of the nearest spare cluster, about 105 um away in the base revision and 122 um in the narrowed one, so

@@ -140,11 +140,11 @@ the rising edge of ``clk`` that takes the input pixel to the edge that takes its
 high, and P is the line period of section Line pattern.
 
 Every pixel of a frame is stepped exactly three cycles after the cycle in which the port accepted it, with an output
-and a write-back that are always ready and a prior stream that keeps up. The steps of a flush line-time replay the
-frame's last input line from the step of the frame's last pixel (section Line pattern), and the first pixel of a
-frame's next stripe is stepped by the same rule. For a source that keeps one line period P and one pattern of gaps
-inside its lines through a whole frame, the first line of each stripe starting one period after the last line of the
-stripe before, each output pixel therefore leaves 14 P + 5 cycles after its input pixel:
+and a write-back that are always ready and a prior stream that keeps up. The flush line-times replay the frame's last
+input line one line period apart (section Line pattern), and the first pixel of a frame's next stripe is stepped by
+the same rule. For a source that keeps one line period P and one pattern of gaps inside its lines through a whole
+frame, the first line of each stripe starting one period after the last line of the stripe before, each output pixel
+therefore leaves 14 P + 5 cycles after its input pixel:
 
 .. list-table::
    :header-rows: 1
@@ -189,8 +189,12 @@ accepted after ``pix_in_ready`` rises again are stepped by the rule. The outcome
      - ``pix_in_ready`` stays high. Only the pixels already waiting, at most three, are stepped k cycles late, and
        their output pixels leave at 14 P + 5 + k. The next line is stepped by the rule.
    * - k steps held back in the frame's last input line while the source sends
-     - As inside the frame. The flush is paced from the step of the frame's last pixel, so the output pixels of the
-       frame's last 14 lines from input pixels accepted before the stall leave at 14 P + 5 + k.
+     - As inside the frame for the output pixels that the last line's steps make. The first flush line-time
+       follows the last input line as any flush line-time follows the one before (next row), so the flush is d
+       cycles late: d = k with burst lines, and with a pause of p cycles before each line d = k - p where k is
+       larger than p and 0 otherwise. The output pixels of the frame's last 14 lines leave at 14 P + 5 + d from
+       input pixels accepted before ``pix_in_ready`` fell and at 14 P + 5 + d - k from those accepted after it. With
+       d = 0 the last 14 output lines keep the frame's line timing.
    * - k flush steps held back
      - The held step and the later steps of its flush line-time come k cycles late. The next line-time starts one
        period after the first step of the line-time before, or in the cycle after that line-time's last step if

@@ -64,7 +64,7 @@
    longint      last_progress = 0;
    logic        stall_pix_out = 1'b0;
    logic        stall_writeback = 1'b0;
-@@ -177,6 +192,35 @@
+@@ -177,6 +192,36 @@
    int unsigned taken_prior_words;
    int unsigned dropped_words;
  
@@ -86,6 +86,7 @@
 +  int unsigned flush_held_cycles [MARK_SIZE];
 +  int unsigned flush_pause [MARK_SIZE];           // pause before each replayed line-time
 +  int unsigned late_words [MARK_SIZE];
++  int unsigned early_words [MARK_SIZE];
 +  int          pause_held_from [MARK_SIZE];       // first late output word of a step held in a pause, or -1
 +  int unsigned pause_held_cycles [MARK_SIZE];
 +  longint      one_cycle_time [MARK_SIZE];        // cycle with the sink not ready for one cycle alone, or -1
@@ -100,7 +101,7 @@
    // RING
    logic [47:0] ring_received [$];
    longint      ring_received_time [$];
-@@ -388,14 +432,33 @@
+@@ -388,14 +433,33 @@
        frame_last_time[ready_frame] = cycle;
      end
  
@@ -137,7 +138,7 @@
        last_taken_cycle = cycle;
        if (ready_frame < input_frames && frame_regular[ready_frame]) begin
          inside_frame = source_index >= input_frame_start[ready_frame]
-@@ -404,6 +467,7 @@
+@@ -404,6 +468,7 @@
        source_index = source_index + 1;
        last_progress = cycle;
      end
@@ -145,7 +146,7 @@
      if (pause_next < pause_total && pause_entry[pause_next][47:16] == source_index && !pix_in_valid) begin
        pause_cycles = pause_cycles + 1;
        if (pix_in_ready) pause_ready_cycles = pause_ready_cycles + 1;
-@@ -440,13 +504,155 @@
+@@ -440,13 +505,174 @@
      end
    end
  
@@ -178,14 +179,37 @@
 +  endfunction
 +
 +  // The first held step was due in the cycle before pix_in_ready fell, so it takes the pixel taken
-+  // STEP_AFTER_TAKE + 1 cycles before that fall. A word made by a flush step is always made after the stall.
++  // STEP_AFTER_TAKE + 1 cycles before that fall. The flush starts one period after the first step of the frame's
++  // last line, or in the cycle after its last step if that is later. A stall before the last line moves the whole
++  // flush by k, with the source. A stall inside the last line moves it by k less the pause before each line, so with
++  // a pause the flush can keep its time while the pixels taken after the stall came k cycles late.
 +  function automatic longint stall_delay(input int unsigned index, input int unsigned f);
++    int unsigned frame_end;
 +    int unsigned maker;
-+    if (stall_start[f] < 0 || input_time[index] >= stall_start[f]) return 0;
++    longint      flush_late;
++    if (stall_start[f] < 0) return 0;
++    frame_end = input_frame_start[f] + frame_words[f];
 +    maker = index + COLUMNS * LINE_DELAY;
-+    if (maker < input_frame_start[f] + frame_words[f] && maker < source_index
-+        && input_time[maker] < stall_start[f] - 1 - STEP_AFTER_TAKE) return 0;
++    if (maker >= frame_end) begin
++      flush_late = stall_cycles[f];
++      if (frame_end - COLUMNS < source_index && input_time[frame_end - COLUMNS] < stall_start[f]) begin
++        flush_late = stall_cycles[f] > line_pause(f) ? stall_cycles[f] - line_pause(f) : 0;
++      end
++      return input_time[index] >= stall_start[f] ? flush_late - stall_cycles[f] : flush_late;
++    end
++    if (input_time[index] >= stall_start[f]) return 0;
++    if (maker < source_index && input_time[maker] < stall_start[f] - 1 - STEP_AFTER_TAKE) return 0;
 +    return stall_cycles[f];
++  endfunction
++
++  // ready cycles before the first pixel of a line, from the period and the gaps of the frame's last line
++  function automatic int unsigned line_pause(input int unsigned f);
++    int unsigned last_line;
++    int unsigned gaps;
++    last_line = input_frame_start[f] + frame_words[f] - COLUMNS;
++    gaps = 0;
++    for (int unsigned c = 1; c < COLUMNS; c++) gaps = gaps + pause_before(last_line + c);
++    return frame_period[f] > COLUMNS + gaps ? frame_period[f] - COLUMNS - gaps : 0;
 +  endfunction
 +
 +  // A held flush step delays the rest of its line-time by k. The next line-time starts one period after the start
@@ -211,14 +235,9 @@
 +  endfunction
 +
 +  task automatic record_flush_hold(input int unsigned index, input int unsigned f, input longint late);
-+    int unsigned last_line;
-+    int unsigned gaps;
-+    last_line = input_frame_start[f] + frame_words[f] - COLUMNS;
-+    gaps = 0;
-+    for (int unsigned c = 1; c < COLUMNS; c++) gaps = gaps + pause_before(last_line + c);
 +    flush_held_from[f] = index;
 +    flush_held_cycles[f] = late;
-+    flush_pause[f] = frame_period[f] > COLUMNS + gaps ? frame_period[f] - COLUMNS - gaps : 0;
++    flush_pause[f] = line_pause(f);
 +  endtask
 +
 +  task automatic check_word_latency(input int unsigned index);
@@ -257,7 +276,8 @@
 +                     index, output_position(index), cycle - input_time[index], LATENCY_BEYOND, late,
 +                     frame_period[f]));
 +    end
-+    if (late != 0) late_words[f] = late_words[f] + 1;
++    if (late > 0) late_words[f] = late_words[f] + 1;
++    if (late < 0) early_words[f] = early_words[f] + 1;
 +    if (frame_hold[f] < 0) begin
 +      if (!latency_measured || beyond < latency_least) latency_least = beyond;
 +      if (!latency_measured || beyond > latency_most) latency_most = beyond;
@@ -303,7 +323,7 @@
      if (checks_armed && rst_n && pix_out_held) begin
        if (!pix_out_valid) fail("pix_out_valid fell before the word was taken");
        else if (pix_out_data != pix_out_held_data) fail($sformatf("pix_out_data changed from %h to %h before it was taken",
-@@ -469,17 +675,7 @@
+@@ -469,17 +695,7 @@
                           output_word[output_index], pix_out_data));
          end
          output_time[output_index] = cycle;
@@ -322,7 +342,7 @@
        end
        output_index = output_index + 1;
      end
-@@ -528,11 +724,39 @@
+@@ -528,11 +744,39 @@
        writeback_index = writeback_index + 1;
      end
  
@@ -363,7 +383,7 @@
        wb_ready <= 1'b0;
      end else if (stall_writeback) begin
        writeback_random = xorshift(writeback_random);
-@@ -929,7 +1153,6 @@
+@@ -929,7 +1173,6 @@
      writeback_total = meta[2];
      register_total = meta[3];
      frame_total = meta[4];
@@ -371,7 +391,7 @@
      if (input_total > STREAM_SIZE || output_total > STREAM_SIZE || writeback_total > WRITEBACK_SIZE
          || register_total > REGISTER_SIZE) begin
        fail("case is larger than the bench's arrays");
-@@ -1033,6 +1256,76 @@
+@@ -1033,6 +1276,77 @@
        return;
      end
      describe_frames();
@@ -393,6 +413,7 @@
 +      flush_held_cycles[f] = 0;
 +      flush_pause[f] = 0;
 +      late_words[f] = 0;
++      early_words[f] = 0;
 +      pause_held_from[f] = -1;
 +      pause_held_cycles[f] = 0;
 +      one_cycle_time[f] = -1;
@@ -448,7 +469,7 @@
    endtask
  
    // HEIGHT and STRIPES latched at each frame start, from the writes and resets before its first pixel, and the
-@@ -1707,17 +2000,33 @@
+@@ -1707,17 +2021,33 @@
      $display("FIGURE stream_end_ns %0d", longint'(real'(output_time[output_total - 1]) * clk_period_ns));
    endtask
  
@@ -491,7 +512,7 @@
        fail("the latency check measured no latency");
        return;
      end
-@@ -1726,36 +2035,107 @@
+@@ -1726,36 +2056,107 @@
                       input_total));
        return;
      end
@@ -518,13 +539,10 @@
            return;
          end
        end
-+      $display("latency: frame %0d, P %0d: %0d output words at 14 P + %0d = %0d cycles after their input words, %0d later",
-+               f, frame_period[f], frame_words[f] - late_words[f], LATENCY_BEYOND,
-+               LINE_DELAY * frame_period[f] + LATENCY_BEYOND, late_words[f]);
-     end
--    beyond = latency_constant - longint'(LINE_DELAY) * period;
--    $display("latency: every output pixel leaves %0d cycles after its input pixel, %0d line periods of %0d plus %0d",
--             latency_constant, LINE_DELAY, period, beyond);
++      $display("latency: frame %0d, P %0d: %0d output words at 14 P + %0d = %0d cycles after their input words, %0d later, %0d earlier",
++               f, frame_period[f], frame_words[f] - late_words[f] - early_words[f], LATENCY_BEYOND,
++               LINE_DELAY * frame_period[f] + LATENCY_BEYOND, late_words[f], early_words[f]);
++    end
 +
 +    // Every held step of the case must have come, where the case put it, or the stall outcomes were not shown.
 +    for (int unsigned f = 0; f < input_frames; f++) begin
@@ -540,8 +558,8 @@
 +            fail($sformatf("the write-back sink held from input word %0d held a step after input word %0d, in another line",
 +                           held, stall_word[f] - 1));
 +          end else begin
-+            $display("held step in frame %0d: sink held from input word %0d, pix_in_ready low for k = %0d cycles from cycle %0d after input word %0d, %0d output words k cycles late",
-+                     f, held, stall_cycles[f], stall_start[f], stall_word[f] - 1, late_words[f]);
++            $display("held step in frame %0d: sink held from input word %0d, pix_in_ready low for k = %0d cycles from cycle %0d after input word %0d, %0d output words late, %0d early",
++                     f, held, stall_cycles[f], stall_start[f], stall_word[f] - 1, late_words[f], early_words[f]);
 +          end
 +        end
 +        HOLD_FLUSH, HOLD_FLUSH_FIRST: begin
@@ -594,7 +612,10 @@
 +    end
 +    if (hold_next != hold_total || sink_hold) begin
 +      fail($sformatf("%0d of the %0d held steps of the case were provoked", hold_next - (sink_hold ? 1 : 0), hold_total));
-+    end
+     end
+-    beyond = latency_constant - longint'(LINE_DELAY) * period;
+-    $display("latency: every output pixel leaves %0d cycles after its input pixel, %0d line periods of %0d plus %0d",
+-             latency_constant, LINE_DELAY, period, beyond);
 +
      for (int unsigned f = 0; f + 1 < input_frames; f++) begin
        last_out = output_time[input_frame_start[f] + frame_words[f] - 1];
@@ -613,7 +634,7 @@
        end
      end
    endtask
-@@ -1802,7 +2182,10 @@
+@@ -1802,7 +2203,10 @@
          gap_percent = 10;
          prior_stall_percent = 10;
        end
@@ -625,7 +646,7 @@
        "line_gap": line_gap_stalls(0);
        default: ;
      endcase
-@@ -1822,7 +2205,10 @@
+@@ -1822,7 +2226,10 @@
      ready_frame = 0;
      output_index = 0;
      writeback_index = 0;
@@ -637,7 +658,7 @@
      traffic_next = 0;
      reset_next = 0;
      frame_next = 0;
-@@ -1851,7 +2237,7 @@
+@@ -1851,7 +2258,7 @@
      if (!first) restart_bench();
      load_case();
      if (error_count != 0) return;
@@ -646,7 +667,7 @@
      if (pause_total != 0) gap_percent = 0;
      prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
      prior_scripted = meta[8] == 1;
-@@ -1960,6 +2346,7 @@
+@@ -1960,6 +2367,7 @@
      foreach (names[n]) begin
        if (error_count == 0) run_one(names[n], n == 0);
      end
