@@ -319,9 +319,10 @@ sees change:
   output of the nearest spare cluster, about 105 um away in the base revision and 122 um in the narrowed one, so
   two nets are routed again: li1, mcon, met1, via and met2 change in the base revision, and li1 to met4 with their
   vias in the narrowed one. A chip taped out with 2.1 needs those masks new.
-- Timing models. The port timing of the views moves by at most 1.3 ps at ss (0.5 ps at tt, 0.4 ps at ff) against
-  those of 2.1; take the 2.2 views. Clock latencies, pins, the abstract, power and the supply feed points are those
-  of 2.1.
+- Timing models. The port timing of the views moves by at most 1.3 ps at ss (0.5 ps at tt, 0.4 ps at ff) in the
+  base revision and 0.5 ps (0.2, 0.1) in the narrowed one against those of 2.1 (views of both layouts of the
+  recorded run at 988e918); take the 2.2 views. The abstracts, pin lists, clock latencies, power and the supply feed
+  points are those of 2.1.
 
 Spare cells
 -----------

@@ -459,3 +459,33 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - n/a
      - n/a
      - n/a
+   * - ECO 2 first whole sign-off of four levels (not recorded)
+     - Release 2.2
+     - 7527138
+     - whole sign-off, 2.1 and ECO 2 of both revisions; own checks on the four layouts
+     - +0.911 base, +0.775 narrowed on every level (signed off, ss); +3.170 and +2.479 through the ECO's gate
+     - 0
+     - +0.144 base, +0.069 narrowed (ff)
+     - as 2.1; 2 nets rerouted by the ECO in each revision
+     - 0 on every level
+     - 401,410 synthesized (2.1 netlist)
+   * - Release 2.2 bench of the patched RTL
+     - Release 2.2, sections Bench of the patched RTL and What failed on the way
+     - 65d1b94, f1f9ad5, 988e918
+     - every bench run in both simulators; the paused last-line stall check failed at f1f9ad5 and passes at 988e918
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 2.2 recorded sign-off
+     - Release 2.2
+     - 988e918
+     - whole sign-off, 2.1 and ECO 2 of both revisions, from an empty build folder
+     - +0.911 base, +0.775 narrowed on every level (signed off, ss)
+     - 0
+     - +0.144 base, +0.069 narrowed (ff)
+     - as 2.1 (narrowed 19 at routing); 2 nets rerouted by the ECO in each revision
+     - 0 on every level
+     - 401,410 synthesized (2.1 netlist, which the ECO keeps)

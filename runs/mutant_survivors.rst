@@ -170,3 +170,13 @@ control logic. Two mutants fell in the new clock-gate enables, the tag decode of
 entry pair decode (101), and both were caught. The survivor is 97, the ring request a pulse, which is 2.0's survivor
 100 under the new numbering. 2.0's survivor 98 (an L1 band register also written on odd steps) is not in this draw.
 The bench is locked for release 2.1, so 97 stays listed in ``signoff/pending`` and gets no test here.
+
+Release 2.2
+-----------
+
+The bench now times every ring response against the fixed response time that Interface of babahoyo-mce, section
+Register ring, states (byte 0 at edge n + 9 after the request's byte 0, later behind a packet being passed on, n + 3
+with the core in reset), with a case of packets for other nodes 1 to 7 idle cycles after a request. Mutant 97 answers
+at n + 7 and fails every run (commit e3c29ac). In the recorded run of release 2.2 (commit 988e918) the draw catches 30
+of 30, one more proved equivalent, and 20 of 20 in control logic, both on the 2.1 RTL and on the patched RTL of ECO 2,
+so no survivor stays listed.
