@@ -226,7 +226,7 @@ Other items of the release
 - Interface of babahoyo-mce, sections Pixel streams and Register ring, and the integration notes, section Release
   2.2 at the ports, give the one latency, the stall outcomes, the ring's response time and what the chip sees
   change.
-- CI: ``.ci/run`` with an empty ``HOME`` on a clean clone of commit 6d32064: 12 passed, 0 failed, in 11 minutes,
+- CI: ``.ci/run`` with an empty ``HOME`` on clean clones of commits 6d32064 and 883e3ab: 12 passed, 0 failed, in 11 minutes each,
   the bench of the patched RTL through the sign-off command (111 s) and the reference's equivalence (54 s)
   included.
 
