@@ -64,7 +64,7 @@
    longint      last_progress = 0;
    logic        stall_pix_out = 1'b0;
    logic        stall_writeback = 1'b0;
-@@ -177,6 +192,36 @@
+@@ -177,6 +192,35 @@
    int unsigned taken_prior_words;
    int unsigned dropped_words;
  
@@ -84,7 +84,6 @@
 +  logic        ready_was_low = 1'b0;
 +  int          flush_held_from [MARK_SIZE];       // first late output word of a held flush step, or -1
 +  int unsigned flush_held_cycles [MARK_SIZE];
-+  int unsigned flush_pause [MARK_SIZE];           // pause before each replayed line-time
 +  int unsigned late_words [MARK_SIZE];
 +  int unsigned early_words [MARK_SIZE];
 +  int          pause_held_from [MARK_SIZE];       // first late output word of a step held in a pause, or -1
@@ -101,7 +100,7 @@
    // RING
    logic [47:0] ring_received [$];
    longint      ring_received_time [$];
-@@ -388,14 +433,33 @@
+@@ -388,14 +432,33 @@
        frame_last_time[ready_frame] = cycle;
      end
  
@@ -138,7 +137,7 @@
        last_taken_cycle = cycle;
        if (ready_frame < input_frames && frame_regular[ready_frame]) begin
          inside_frame = source_index >= input_frame_start[ready_frame]
-@@ -404,6 +468,7 @@
+@@ -404,6 +467,7 @@
        source_index = source_index + 1;
        last_progress = cycle;
      end
@@ -146,7 +145,7 @@
      if (pause_next < pause_total && pause_entry[pause_next][47:16] == source_index && !pix_in_valid) begin
        pause_cycles = pause_cycles + 1;
        if (pix_in_ready) pause_ready_cycles = pause_ready_cycles + 1;
-@@ -440,13 +505,174 @@
+@@ -440,13 +504,173 @@
      end
    end
  
@@ -223,7 +222,7 @@
 +    held_step = flush_held_from[f] + COLUMNS * LINE_DELAY - frame_end;
 +    step = index + COLUMNS * LINE_DELAY - frame_end;
 +    if (step / COLUMNS == held_step / COLUMNS || held_step % COLUMNS == 0) return flush_held_cycles[f];
-+    return flush_held_cycles[f] > flush_pause[f] ? flush_held_cycles[f] - flush_pause[f] : 0;
++    return flush_held_cycles[f] > line_pause(f) ? flush_held_cycles[f] - line_pause(f) : 0;
 +  endfunction
 +
 +  // ready cycles without a pixel before an input word, from pauses.hex
@@ -237,7 +236,6 @@
 +  task automatic record_flush_hold(input int unsigned index, input int unsigned f, input longint late);
 +    flush_held_from[f] = index;
 +    flush_held_cycles[f] = late;
-+    flush_pause[f] = line_pause(f);
 +  endtask
 +
 +  task automatic check_word_latency(input int unsigned index);
@@ -323,7 +321,7 @@
      if (checks_armed && rst_n && pix_out_held) begin
        if (!pix_out_valid) fail("pix_out_valid fell before the word was taken");
        else if (pix_out_data != pix_out_held_data) fail($sformatf("pix_out_data changed from %h to %h before it was taken",
-@@ -469,17 +695,7 @@
+@@ -469,17 +693,7 @@
                           output_word[output_index], pix_out_data));
          end
          output_time[output_index] = cycle;
@@ -342,7 +340,7 @@
        end
        output_index = output_index + 1;
      end
-@@ -528,11 +744,39 @@
+@@ -528,11 +742,39 @@
        writeback_index = writeback_index + 1;
      end
  
@@ -383,7 +381,7 @@
        wb_ready <= 1'b0;
      end else if (stall_writeback) begin
        writeback_random = xorshift(writeback_random);
-@@ -929,7 +1173,6 @@
+@@ -929,7 +1171,6 @@
      writeback_total = meta[2];
      register_total = meta[3];
      frame_total = meta[4];
@@ -391,7 +389,7 @@
      if (input_total > STREAM_SIZE || output_total > STREAM_SIZE || writeback_total > WRITEBACK_SIZE
          || register_total > REGISTER_SIZE) begin
        fail("case is larger than the bench's arrays");
-@@ -1033,6 +1276,77 @@
+@@ -1033,6 +1274,76 @@
        return;
      end
      describe_frames();
@@ -411,7 +409,6 @@
 +      stall_episodes[f] = 0;
 +      flush_held_from[f] = -1;
 +      flush_held_cycles[f] = 0;
-+      flush_pause[f] = 0;
 +      late_words[f] = 0;
 +      early_words[f] = 0;
 +      pause_held_from[f] = -1;
@@ -469,7 +466,7 @@
    endtask
  
    // HEIGHT and STRIPES latched at each frame start, from the writes and resets before its first pixel, and the
-@@ -1707,17 +2021,33 @@
+@@ -1707,17 +2018,33 @@
      $display("FIGURE stream_end_ns %0d", longint'(real'(output_time[output_total - 1]) * clk_period_ns));
    endtask
  
@@ -512,7 +509,7 @@
        fail("the latency check measured no latency");
        return;
      end
-@@ -1726,36 +2056,107 @@
+@@ -1726,36 +2053,107 @@
                       input_total));
        return;
      end
@@ -577,7 +574,7 @@
 +                           held, flush_held_cycles[f], hold_cycles(f)));
 +          end else begin
 +            $display("held step in frame %0d: sink held from output word %0d, the flush step of output word %0d (%s) held k = %0d cycles, pause %0d, %0d output words late",
-+                     f, held, flush_held_from[f], output_position(flush_held_from[f]), flush_held_cycles[f], flush_pause[f],
++                     f, held, flush_held_from[f], output_position(flush_held_from[f]), flush_held_cycles[f], line_pause(f),
 +                     late_words[f]);
 +          end
 +        end
@@ -634,7 +631,7 @@
        end
      end
    endtask
-@@ -1802,7 +2203,10 @@
+@@ -1802,7 +2200,10 @@
          gap_percent = 10;
          prior_stall_percent = 10;
        end
@@ -646,7 +643,7 @@
        "line_gap": line_gap_stalls(0);
        default: ;
      endcase
-@@ -1822,7 +2226,10 @@
+@@ -1822,7 +2223,10 @@
      ready_frame = 0;
      output_index = 0;
      writeback_index = 0;
@@ -658,7 +655,7 @@
      traffic_next = 0;
      reset_next = 0;
      frame_next = 0;
-@@ -1851,7 +2258,7 @@
+@@ -1851,7 +2255,7 @@
      if (!first) restart_bench();
      load_case();
      if (error_count != 0) return;
@@ -667,7 +664,7 @@
      if (pause_total != 0) gap_percent = 0;
      prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
      prior_scripted = meta[8] == 1;
-@@ -1960,6 +2367,7 @@
+@@ -1960,6 +2364,7 @@
      foreach (names[n]) begin
        if (error_count == 0) run_one(names[n], n == 0);
      end
