@@ -98,8 +98,10 @@ frame with no pause between frames (two stripes of H = 16 each):
      - 8,433
 
 Every pixel of the five frames is at 14 P + 5 (``latency_spread_cycles`` 0, ``latency_beyond_cycles`` 5, the goals
-of both ECO levels). On the 2.1 RTL the same bench fails at the first frame with P = 150, whose pixels leave at
-14 P + 4. The workload's three frames of three stripes, burst lines, are at 1,797 cycles throughout.
+of both ECO levels). With the 2.1 input unit in a scratch copy of the patched source, the same bench (commit
+7a153f2, four-state simulator) fails the latency run at frame 1, P = 150, whose first output pixel leaves at 2,104
+cycles (14 P + 4), and the stall run at frame 2; the other ten runs pass. The workload's three frames of three
+stripes, burst lines, are at 1,797 cycles throughout.
 
 The stall outcomes are checked in ``held_steps`` (16 frames, P = 128 or 150) and ``held_last_line`` (2 frames,
 P = 150), each stall followed by a frame back on 14 P + 5:
@@ -226,6 +228,11 @@ Other items of the release
 - Interface of babahoyo-mce, sections Pixel streams and Register ring, and the integration notes, section Release
   2.2 at the ports, give the one latency, the stall outcomes, the ring's response time and what the chip sees
   change.
+- After the recorded run the bench lost a per-frame copy of the flush pause that it can derive (commit
+  7a153f2). The bench of the patched RTL was run again on it: 16 of 16 items in the sign-off command's simulator
+  (``signoff run signoff/mce_eco2.toml --only bench``) and 12 of 12 runs in the four-state simulator.
+- The choice of the stall outcome in the last input line stays open in ``signoff/pending``
+  (``eco2_last_line_flush``): the interface and the bench follow the RTL, the plan and design review EC-2 do not.
 - CI: ``.ci/run`` with an empty ``HOME`` on clean clones of commits 6d32064 and 883e3ab: 12 passed, 0 failed, in 11 minutes each,
   the bench of the patched RTL through the sign-off command (111 s) and the reference's equivalence (54 s)
   included.
