@@ -56,6 +56,9 @@ Neither revision is signed off. The sign-off command ends SIGNOFF OPEN on all fo
 - Clock insertion delay at ss is 4.27 ns in the base revision and 4.30 ns in the narrowed one (mean at the port
   registers), with 0.50 and 0.56 ns of spread over the registers without derates, against an aim of about 3.5 and
   0.3 ns (`runs/clock_top_level.rst`).
+- A stall in a frame's last input line delays the flush only by what the pause before each line does not take up.
+  The interface and the bench state that, as the RTL gives it; the plan and design review EC-2 have the flush
+  delayed by the whole stall. The choice stays open (`eco2_last_line_flush`).
 
 ## Targets
 
