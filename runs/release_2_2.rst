@@ -233,7 +233,7 @@ Other items of the release
   (``signoff run signoff/mce_eco2.toml --only bench``) and 12 of 12 runs in the four-state simulator.
 - The choice of the stall outcome in the last input line stays open in ``signoff/pending``
   (``eco2_last_line_flush``): the interface and the bench follow the RTL, the plan and design review EC-2 do not.
-- CI: ``.ci/run`` with an empty ``HOME`` on clean clones of commits 6d32064 and 883e3ab: 12 passed, 0 failed, in 11 minutes each,
+- CI: ``.ci/run`` with an empty ``HOME`` on clean clones of commits 6d32064, 883e3ab and ce8eadb: 12 passed, 0 failed, in 11 minutes each,
   the bench of the patched RTL through the sign-off command (111 s) and the reference's equivalence (54 s)
   included.
 

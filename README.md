@@ -105,7 +105,7 @@ since the base revision takes its scan chains from it, and gets the same placeme
 run. It also builds the ECO 2 copy and runs the bench on the patched RTL through the sign-off command, and proves the
 ECO's reference netlist equal to the patched RTL. The floorplan check reports a miss that `signoff/pending` lists
 under its key without failing, and fails when a listed key's check passes. CI closes with a line `N passed, N
-failed` (12 checks) and took 11 minutes on a clean clone of commit 883e3ab. `.ci/run` installs what is missing
+failed` (12 checks) and took 11 minutes on a clean clone of commit ce8eadb. `.ci/run` installs what is missing
 and calls it.
 
 `make signoff` rebuilds both revisions of release 2.1 from a clean flow folder to GDS, checks each against the digest
