@@ -164,8 +164,7 @@ equivalence: $(EQUIVALENCE_JOB)
 	$(EQUIVALENCE_RUN)
 
 clean-flow:
-	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final narrow equivalence eco2)
-	rm -rf $(ECO2)
+	rm -rf $(addprefix $(FLOW)/,stamps views synth floorplan place groute cts route eco final narrow equivalence)
 
 .PHONY: all macro-views views synth floorplan place groute narrow pictures check-floorplan ci-flow early equivalence clean-flow
 .DELETE_ON_ERROR:
@@ -238,8 +237,7 @@ compare-rtl:
 .PHONY: compare-rtl
 
 # FOUR-STATE BENCH
-# Every run of the design description's bench in the four-state simulator, which starts every variable unknown;
-# DESIGN=build/eco2/design.json runs the patched copy.
+# Every run of the design description's bench in the four-state simulator, which starts every variable unknown.
 include tools/bench.mk
 
 # CLOCK TREE, ROUTING AND FINISH
@@ -347,20 +345,18 @@ check-ir: $(LAYOUT)/final/mce.def $(SOURCES) $(IR_POWER) $(IR_LIMITS) flow/ir.tc
 .PHONY: check-ir
 
 # SIGN-OFF
-# From a clean flow folder both revisions of release 2.1 are built to GDS, each is checked against its released
-# digest and given ECO 2 (release 2.2), the feed points are regenerated (the files are committed, so a change shows
-# in git), and the sign-off command runs on all four levels side by side. The project's own checks then run on the
-# four layouts whatever the command's verdicts, and the target fails at the end if the command failed on any level.
+# From a clean flow folder both revisions are built to GDS, the feed points are regenerated (the files are
+# committed, so a change shows in git), and the sign-off command runs on both levels side by side. The project's own
+# checks then run on both layouts whatever the command's verdicts, and the target fails at the end if the command
+# failed on either level.
 OWN_CHECKS := check-floorplan scan-checks check-power-sources check-ir clocks
-LEVELS := base:mce narrow:mce_narrow base_eco2:mce_eco2 narrow_eco2:mce_narrow_eco2
+LEVELS := base:mce narrow:mce_narrow
 SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff:
 	@mkdir -p build/signoff
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	$(MAKE) narrow
-	$(MAKE) eco2
-	$(MAKE) eco2 VARIANT=narrow
 	$(MAKE) power-sources
 	$(MAKE) power-sources VARIANT=narrow
 	@for level in $(LEVELS); do \
@@ -375,152 +371,12 @@ signoff:
 	echo $$statuses > build/signoff/status
 	$(MAKE) own-checks
 	$(MAKE) own-checks VARIANT=narrow
-	$(MAKE) eco2-own-checks
-	$(MAKE) eco2-own-checks VARIANT=narrow
 	$(MAKE) compare-pins
-	$(MAKE) compare-pins PINS_BASE=$(FLOW)/final/mce.def PINS_NARROW=$(FLOW)/eco2/final/mce.def
-	$(MAKE) compare-pins PINS_BASE=$(FLOW)/narrow/final/mce.def PINS_NARROW=$(FLOW)/narrow/eco2/final/mce.def
-	$(MAKE) compare-pins PINS_BASE=$(FLOW)/eco2/final/mce.def PINS_NARROW=$(FLOW)/narrow/eco2/final/mce.def
-	@test "$$(cat build/signoff/status)" = "0 0 0 0" || { echo "the sign-off command failed on a level"; exit 1; }
-
-# The ECO layouts keep the placement, so the floorplan check is not repeated. The chains are traced and shifted in
-# the ECO layout's netlist, in the chain order that the ECO stage writes, and the four-state reset runs on the
-# patched RTL and on that netlist.
-eco2-own-checks:
-	$(MAKE) check-power-sources check-ir clocks LAYOUT=$(ECO2_STAGE) IR_POWER=build/signoff/$(VARIANT)_eco2/power/instances.tsv
-	$(MAKE) scan-checks SCAN_NETLIST=$(ECO2_STAGE)/final/mce.v SCAN_DIR=$(ECO2_STAGE)/scan SCAN_CHAINS=$(ECO2_CHAINS) \
-		SCAN_UNSCANNED=$(ECO2_UNSCANNED) RESET_NETLIST=$(ECO2_STAGE)/final/mce.v RESET_DIR=$(ECO2_STAGE)/reset \
-		RESET_RTL_DIR=$(ECO2_SOURCE)/rtl
-.PHONY: eco2-own-checks
+	@test "$$(cat build/signoff/status)" = "0 0" || { echo "the sign-off command failed on a level"; exit 1; }
 
 own-checks: $(OWN_CHECKS)
 
 .PHONY: cts route eco final gds signoff own-checks
-
-# RELEASED DATABASE
-# The metal masks of an ECO fit the wafers of release 2.1 only if the 2.1 layout that make rebuilds is the released
-# one. The digest of each released layout (cells with master, place and orientation, die and rows, and the GDS
-# layers below li1) is committed, and the ECO stops before mapping when the rebuild's digest differs.
-RELEASED_NAME := $(if $(NARROW),narrowed,base)
-RELEASED_DIGEST := eco/released/$(VARIANT).digest
-$(STAGES)/released/mce.digest: $(STAGES)/final/mce.gds scripts/layout_digest
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/layout_digest --label "the final layout of the $(RELEASED_NAME) revision of release 2.1" \
-		$(STAGES)/final/mce.def $(STAGES)/final/mce.gds > $@.new
-	mv $@.new $@
-$(STAGES)/released/check.log: $(STAGES)/released/mce.digest $(RELEASED_DIGEST) scripts/layout_digest
-	$(PYTHON) scripts/layout_digest --check $(RELEASED_DIGEST) $(STAGES)/final/mce.def $(STAGES)/final/mce.gds \
-		> $@.new; status=$$?; cat $@.new; test $$status = 0 && mv $@.new $@
-released-check: $(STAGES)/released/check.log
-.PHONY: released-check
-
-# ECO 2 SOURCE
-# Release 2.1's RTL, model, testbench and cases stay as they are. ECO 2 is a set of patches in eco/one_latency,
-# applied to a copy, with a design description of its own whose paths point into the copy. The patched model writes
-# the copy's cases.
-ECO2 := build/eco2
-ECO2_SOURCE := $(ECO2)/source
-ECO2_PATCHES := $(sort $(wildcard eco/one_latency/*.patch))
-ECO2_DESIGN := $(ECO2)/design.json
-# The copy is always made from the release's own description, whatever DESIGN names.
-STAMP_SOURCES_eco2_source = $(wildcard rtl/*.sv tb/*.sv model/*.py) $(shell find tests -type f | sort) \
-	design.json $(ECO2_PATCHES) scripts/eco_design
-eco2-source: $(ECO2_DESIGN)
-$(ECO2_DESIGN): $(call stamp,eco2_source)
-	rm -rf $(ECO2_SOURCE)
-	mkdir -p $(ECO2_SOURCE)
-	cp -r rtl tb model tests design.json $(ECO2_SOURCE)/
-	rm -rf $(ECO2_SOURCE)/model/__pycache__
-	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	python3 $(ECO2_SOURCE)/model/make_cases.py > $(ECO2)/cases.log
-	python3 scripts/eco_design $(ECO2_SOURCE) $(ECO2_SOURCE)/design.json > $@
-.PHONY: eco2-source
-
-# The patched RTL synthesized as the 2.1 netlist was: the reference netlist of ECO 2, and its sign-off files.synth.
-ECO2_SYNTH := $(ECO2)/synth
-STAMP_SOURCES_eco2_synth = tools/synth.tcl $(CONSTRAINTS)
-eco2-synth: $(ECO2_SYNTH)/mce.v
-$(ECO2_SYNTH)/mce.v: $(ECO2_DESIGN) $(call stamp,eco2_synth) $(MACRO_LIBS) $(MACRO_LEFS)
-	@mkdir -p $(@D)
-	RTL_FILES="$$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO2_DESIGN))" \
-		SYNTH_DIR=$(@D) $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	@grep -h "" $(@D)/area.rpt
-.PHONY: eco2-synth
-
-# The reference netlist against the patched RTL, by the equivalence check of the flow, in a flow folder of its own.
-eco2-equivalence: $(ECO2_SYNTH)/mce.v
-	$(MAKE) equivalence FLOW=$(ECO2)/flow DESIGN=$(ECO2_DESIGN) EQUIVALENCE_SYNTH=$(ECO2_SYNTH) \
-		EQUIVALENCE_NETLIST=$(ECO2_SYNTH)/mce.v EQUIVALENCE_DIR=$(ECO2)/equivalence
-.PHONY: eco2-equivalence
-
-# ECO 2 ON THE SPARE CELLS
-# The difference between the final netlist of release 2.1 and the reference netlist is found between nets that
-# exist in both: rewires of existing gates where they carry it, and logic mapped onto the spare masters alone for
-# what is left. Both are carried out in metal on the final database. The netlists are read into JSON by Yosys with
-# the cells' functions from the slow Liberty. The difference is taken only once the rebuilt 2.1 layout has been
-# found equal to its released digest.
-ECO2_STAGE := $(STAGES)/eco2
-ECO2_PATCH := $(ECO2_STAGE)/patch
-ECO2_RELEASED_CHECK := $(STAGES)/released/check.log
-# Every gate master of a spare cluster drives 0.15 pF or more at ss, the wire between clusters.
-ECO_MASTERS := $(foreach cell,nand2_2 nor2_4 inv_2 and2_2 or2_2 mux2_2 a21o_2 o21a_2 buf_4,sky130_fd_sc_hd__$(cell))
-STAMP_SOURCES_eco2_difference = flow/eco_difference.py
-STAMP_SOURCES_eco2_map = tools/eco_map.tcl
-STAMP_SOURCES_eco2_plan = flow/eco_plan.py
-STAMP_SOURCES_eco2 = $(SETUP) $(CORNERS) flow/eco_spares.tcl flow/contacts.tcl flow/scan.tcl
-eco2: $(ECO2_STAGE)/final/mce.gds
-
-$(ECO2_PATCH)/patch.v $(ECO2_PATCH)/patch.json &: $(STAGES)/final/mce.v $(ECO2_SYNTH)/mce.v $(MACRO_LIBS) \
-		$(call stamp,eco2_difference) $(ECO2_RELEASED_CHECK)
-	@mkdir -p $(@D)
-	for side in layout:$(STAGES)/final/mce.v reference:$(ECO2_SYNTH)/mce.v; do \
-		yosys -q -l $(@D)/$${side%%:*}.log -p "read_liberty -ignore_miss_func $(SLOW_LIB); read_liberty -lib $(MACRO_LIBS); \
-			read_verilog $${side#*:}; hierarchy -top mce; write_json $(@D)/$${side%%:*}.json" || exit 1; \
-	done
-	python3 flow/eco_difference.py $(SLOW_LIB) $(@D)/layout.json $(@D)/reference.json $(@D)/patch.v $(@D)/patch.json \
-		> $(@D)/difference.log 2>&1 || { tail -5 $(@D)/difference.log; exit 1; }
-	@cat $(@D)/difference.log
-
-# The list of masters is kept in a file that changes only with its content, so that a new list maps again.
-$(ECO2_PATCH)/masters.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "$(ECO_MASTERS)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO2_PATCH)/mapped.v: $(ECO2_PATCH)/patch.v $(ECO2_PATCH)/masters.txt $(call stamp,eco2_map)
-	ECO_MASTERS="$(ECO_MASTERS)" ECO_PATCH=$< ECO_MAPPED=$@ $(ECO_MAP_RUN) > $(@D)/map.log 2>&1 \
-		|| { tail -20 $(@D)/map.log; exit 1; }
-	@test -s $@ || { echo "mapping wrote no $@"; exit 1; }
-	@echo "mapped: $$(grep -c '^ *sky130_fd_sc_hd__' $@) gates"
-
-$(ECO2_PATCH)/plan.tcl: $(ECO2_PATCH)/mapped.v $(ECO2_PATCH)/patch.json $(call stamp,eco2_plan)
-	python3 flow/eco_plan.py $(ECO2_PATCH)/mapped.v $(ECO2_PATCH)/patch.json $@
-
-# The layout stage edits and routes in one session with the flow's constraints, then times each mode in a session
-# of its own with that mode's SDC, through every pin that the change touched.
-$(ECO2_STAGE)/final/mce.odb: export ECO_RULES_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-$(ECO2_STAGE)/final/mce.odb: export ECO_RULES_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-$(ECO2_STAGE)/final/mce.odb: $(STAGES)/final/mce.odb $(STAGES)/place/scan_chains.txt $(ECO2_PATCH)/plan.tcl \
-		$(call stamp,eco2) $(CELL_CONTACTS)
-	@mkdir -p $(@D)
-	ECO_STAGE=$(ECO2_STAGE) ECO_PLAN=$(ECO2_PATCH)/plan.tcl $(PNR_RUN) -log $(@D)/eco.log flow/eco_spares.tcl \
-		> /dev/null 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	@grep -h "^FLOW " $(@D)/eco.log
-	@for mode in func shift; do \
-		ECO_STAGE=$(ECO2_STAGE) ECO_MODE=$$mode $(PNR_RUN) -log $(@D)/timing_$$mode.log flow/eco_spares.tcl \
-			> /dev/null 2>&1 || { tail -30 $(@D)/timing_$$mode.log; exit 1; }; \
-		grep -h "^FLOW " $(@D)/timing_$$mode.log; \
-	done
-
-# The chain order of the ECO layout, and the new flops that found no chain, for the shift check
-ECO2_CHAINS := $(ECO2_STAGE)/final/scan_chains.txt
-ECO2_UNSCANNED = $$(sed -n 's/^FLOW eco_unscanned_registers //p' $(ECO2_STAGE)/final/eco.log)
-$(ECO2_CHAINS): $(ECO2_STAGE)/final/mce.odb ;
-
-$(ECO2_STAGE)/final/mce.gds: $(ECO2_STAGE)/final/mce.odb $(call stamp,gds)
-	$(PYTHON) flow/stream.py $(ECO2_STAGE)/final/mce.def $@ mce $(PLATFORM_DIR)/sky130hd.lyt $(STREAM_LEFS) -- $(STREAM_GDS) \
-		> $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
-	@tail -1 $(@D)/stream.log
-.PHONY: eco2
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlists, SDC, pin list, and a timing model with its SPEF at each corner, all from the final

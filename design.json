@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=identity,frame_stripes +seed=1",
       "+test=workload",
-      "+test=stalls +seed=2",
+      "+test=stalls,held_steps,held_last_line +seed=2",
       "+test=gains +seed=3",
       "+test=latency,replay",
       "+test=core_reset +seed=4",

@@ -102,3 +102,14 @@ scheme = "qualified"
 from = ["u_config.access_read_data", "u_config.access_status"]
 to = ["u_ring_node.response_data", "u_ring_node.response_status"]
 reason = "held read data and status, taken in the ring domain only after the synchronized acknowledge rises"
+
+# LATENCY
+# One latency for every pixel of the latency run: 14 P + 5 cycles, whatever the source's line period and gaps
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
+
+[[goal]]
+figure = "bench_latency_beyond_cycles"
+min = 5
+max = 5
