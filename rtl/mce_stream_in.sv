@@ -30,7 +30,7 @@ module mce_stream_in
 );
 
   localparam int DEPTH = 4;
-  localparam int PERIOD_BITS = 16;
+  localparam int PERIOD_BITS = 16;                 // line periods up to 65,535 cycles
   localparam logic [PERIOD_BITS-1:0] DEFAULT_PERIOD = PERIOD_BITS'(COLUMNS);
   localparam int IDLE_BITS = GAP_BITS + 1;
   localparam logic [IDLE_BITS-1:0] IDLE_LIMIT = IDLE_BITS'(1 << GAP_BITS);
@@ -123,7 +123,7 @@ module mce_stream_in
       pix_in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      pix_in_ready <= count_next + 3'(pix_in_ready) <= 3'(DEPTH - 1) && !hold_next;
+      pix_in_ready <= count_next + 3'(accept) <= 3'(DEPTH - 1) && !hold_next;
     end
   end
 
@@ -245,20 +245,23 @@ module mce_stream_in
 
   // LINE PERIOD AT THE PORT
   // Cycles with ready high from the cycle that took a line's first pixel; the count is read one cycle after the
-  // next line's first pixel was taken, so that cycle is left out.
-  logic [PERIOD_BITS-1:0] ready_cycles;
+  // next line's first pixel was taken, so that cycle is left out. The count has a bit more than a period, so that
+  // a longer period is told apart and not taken for the longest one.
+  logic [PERIOD_BITS:0]   ready_cycles;
+  logic [PERIOD_BITS:0]   measured_period;
   logic [PERIOD_BITS-1:0] port_period;
-  logic [PERIOD_BITS-1:0] measured_period;
   logic                   period_differs;
+  logic                   period_too_long;
 
-  assign measured_period = ready_cycles - PERIOD_BITS'(1);
-  assign period_differs = port_lines >= 2'd2 && measured_period != port_period;
+  assign measured_period = ready_cycles - (PERIOD_BITS+1)'(1);
+  assign period_too_long = measured_period[PERIOD_BITS];
+  assign period_differs = port_lines >= 2'd2 && measured_period[PERIOD_BITS-1:0] != port_period;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_cycles <= '0;
     end else if (port_line_start) begin
-      ready_cycles <= PERIOD_BITS'(1) + PERIOD_BITS'(pix_in_ready);
+      ready_cycles <= (PERIOD_BITS+1)'(1) + (PERIOD_BITS+1)'(pix_in_ready);
     end else if (pix_in_ready && ready_cycles != '1) begin
       ready_cycles <= ready_cycles + 1'b1;
     end
@@ -276,9 +279,11 @@ module mce_stream_in
     end
   end
 
+  // The period that paces the flush and the filler steps. A line ended by a frame start or a misplaced stripe start
+  // gives none, so the filler and flush of the stripe that it cuts keep the period of the lines before.
   always_ff @(posedge clk) begin
-    if (port_line_start && port_lines != 2'd0) begin
-      port_period <= measured_period;
+    if (port_line_start && port_lines != 2'd0 && !port_new_frame && !port_misplaced) begin
+      port_period <= measured_period[PERIOD_BITS-1:0];
     end
   end
 
@@ -324,7 +329,8 @@ module mce_stream_in
     end else begin
       event_line_gap <= line_gap;
       event_line_pattern <= port_misplaced || gap_write && (gap_differs || gap_too_long)
-                            || port_line_start && !port_new_frame && !port_misplaced && period_differs;
+                            || port_line_start && !port_new_frame && !port_misplaced
+                               && (period_differs || period_too_long);
     end
   end
 
@@ -364,12 +370,8 @@ module mce_stream_in
   logic                         next_last;
   logic [LINE_TIME_BITS-1:0]    line_time_next;
   logic [COLUMN_BITS-1:0]       column_next;
-  logic [PERIOD_BITS-1:0]       line_cycles;
-  logic [PERIOD_BITS-1:0]       line_cycles_next;
-  logic [PERIOD_BITS-1:0]       line_period;
   logic                         period_measured;
   logic [PERIOD_BITS-1:0]       pacing_period;
-  logic [PERIOD_BITS-1:0]       measured_load;
   logic [PERIOD_BITS-1:0]       period_load;
   logic [PERIOD_BITS-1:0]       pacing_wait;
   logic                         pacing_due;
@@ -445,20 +447,10 @@ module mce_stream_in
   end
 
   // LINE PACING
-  // A flush or filler line-time starts one measured line period after the previous line-time started.
+  // A flush or filler line-time starts one line period, as the port measured it, after the previous line-time
+  // started. The port has measured the period that ends at a data line's first pixel before that pixel is stepped.
   // pacing_wait counts down to the cycle before that start, so pacing_due needs no comparator.
-  always_comb begin
-    if (line_start_step) begin
-      line_cycles_next = PERIOD_BITS'(1);
-    end else if (line_cycles == '1) begin
-      line_cycles_next = line_cycles;
-    end else begin
-      line_cycles_next = line_cycles + 1'b1;
-    end
-  end
-
-  assign pacing_period = period_measured ? line_period : DEFAULT_PERIOD;
-  assign measured_load = line_cycles - PERIOD_BITS'(2);
+  assign pacing_period = (period_measured || measure_step) ? port_period : DEFAULT_PERIOD;
   assign period_load = pacing_period - PERIOD_BITS'(2);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -466,9 +458,7 @@ module mce_stream_in
       pacing_wait <= '0;
       pacing_due <= 1'b0;
     end else begin
-      if (measure_step) begin
-        pacing_wait <= measured_load;
-      end else if (line_start_step) begin
+      if (line_start_step) begin
         pacing_wait <= period_load;
       end else if (pacing_wait != '0) begin
         pacing_wait <= pacing_wait - 1'b1;
@@ -518,7 +508,6 @@ module mce_stream_in
       column <= '0;
       replay_column <= COLUMN_BITS'(1);
       frame_line <= '0;
-      line_cycles <= '0;
       period_measured <= 1'b0;
       input_ok <= 1'b0;
       event_early_stripe <= 1'b0;
@@ -537,7 +526,6 @@ module mce_stream_in
       line_time <= line_time_next;
       column <= column_next;
       replay_column <= column_next + 1'b1;
-      line_cycles <= line_cycles_next;
       input_ok <= input_ok_next;
       event_early_stripe <= early_start && !filling;
       event_outside_stripe <= outside_drop;
@@ -575,12 +563,6 @@ module mce_stream_in
       if (last_flush_step) begin
         previous_frame_whole <= 7'(stripe_index) + 7'd1 == frame_stripes;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (measure_step) begin
-      line_period <= line_cycles;
     end
   end
 
