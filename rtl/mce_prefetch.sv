@@ -92,7 +92,6 @@ module mce_prefetch
   logic                     pin_own;
   logic                     pin_expected;
   logic                     pin_valid;
-  logic                     pin_high_half;
   logic                     pin_load;
   logic                     pin_done;
   logic                     pin_valid_next;
@@ -123,11 +122,15 @@ module mce_prefetch
 
   logic                    stage_clk;
   logic                    address_clk;
-  logic [31:0]             stage_data;
+  logic [63:0]             stage_data;
+  logic [31:0]             stage_write_data;
   logic [9:0]              stage_address;
   logic [9:1]              stage_word;
   logic                    stage_half;
   logic                    stage_valid;
+  logic                    stage_free;        // the stage can take a word in this cycle
+  logic                    write_blocked;     // a read takes the macro that the stage would write
+  logic                    write_go;
   logic [POINTER_BITS-1:1] reserve_pointer;                            // words land in pairs, bit 0 is always 0
   logic [POINTER_BITS-1:1] reserve_pointer_next;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -138,8 +141,8 @@ module mce_prefetch
 
   // DRAIN SIDE
   logic [POINTER_BITS-1:0]   read_pointer;
+  logic                      read_wanted;
   logic                      read_issue;
-  logic                      read_macro_free;
   logic                      read_macro;
   logic [1:0]                read_pending;
   logic [1:0]                read_pending_macro;
@@ -285,7 +288,7 @@ module mce_prefetch
   // PRIOR PIN REGISTERS
   assign pin_load = prior_valid && prior_ready;
   assign pin_marked = pin_first || pin_frame;
-  assign pin_done = pin_valid && (pin_high_half || discard);
+  assign pin_done = accept || discard;
   assign pin_valid_next = pin_load || (pin_valid && !pin_done);
 
   // The pin register stays on the ungated clock: DLB's port-1 clock pin joins the tree at its leaf, the nearest one
@@ -314,16 +317,14 @@ module mce_prefetch
   assign pin_own = pin_frame && pin_after_taken && pin_tag == own_tag;
   assign pin_expected = pin_frame && pin_tag == expected_tag;
 
-  // A word leaves the pin register at most every second cycle, so ready can be decided a cycle ahead.
+  // A word is judged in the cycle after it was loaded, so words come at most every second cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
-      pin_high_half <= 1'b0;
       prior_ready <= 1'b0;
     end else begin
       pin_valid <= pin_valid_next;
-      pin_high_half <= accept;
-      prior_ready <= filter_on_next && (!pin_valid_next || accept);
+      prior_ready <= filter_on_next && !pin_valid_next;
     end
   end
 
@@ -333,7 +334,7 @@ module mce_prefetch
   assign buffers_empty = read_pointer == {reserve_pointer, 1'b0};
   assign read_half_next = read_pointer[10:9] + 2'd1;
   assign space_for_word = reserve_pointer[8:1] != '0 || buffers_empty || read_half_next == reserve_pointer[10:9];
-  assign decide = pin_valid && !pin_high_half && !frame_first_position && !segment_end && !segment_begin && !flush
+  assign decide = pin_valid && stage_free && !frame_first_position && !segment_end && !segment_begin && !flush
                   && running_filter_on;
 
   always_comb begin
@@ -411,7 +412,7 @@ module mce_prefetch
         ahead_whole <= 1'b0;
         current_left <= first_segment_words;
         flush <= 1'b1;
-        if (started_continuing && (!buffers_empty || stage_valid || pin_high_half)) begin
+        if (started_continuing && (!buffers_empty || stage_valid)) begin
           event_prior_discarded <= 1'b1;
         end
         if (started_continuing) begin
@@ -509,8 +510,8 @@ module mce_prefetch
     end
   end
 
-  // The word counts follow the accepts a cycle late. Accepts are at least two cycles apart (the high half takes
-  // the cycle after one), and none comes in a frame's first step cycle or in a segment's last or first cycle, so
+  // The word counts follow the accepts a cycle late. Accepts are at least two cycles apart (a word is judged in
+  // the cycle after it was loaded), and none comes in a frame's first step cycle or in a segment's last or first cycle, so
   // every decision and every takeover sees the counts up to date.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -528,21 +529,24 @@ module mce_prefetch
   assign ahead_handover = !frame_started && (fill_state == FILL_AHEAD || fill_state == FILL_AHEAD_DONE);
 
   // PING-PONG WRITES
-  // A write always goes ahead, and a read takes the macro that is not written in that cycle. A 64-bit word
-  // takes an even address and the one after it.
+  // A 64-bit word takes an even address and the one after it, written from the stage in two cycles. A read goes
+  // ahead of a write to the same macro, which waits in the stage, so the drain never waits for a half to fill.
+  assign write_blocked = stage_valid && read_wanted && stage_address[9] == read_macro;
+  assign write_go = stage_valid && !write_blocked;
+  assign stage_free = !stage_valid || stage_half && !write_blocked;
+
   mce_clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (accept || pin_high_half),
+    .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_data <= pin_high_half ? pin_data[63:32] : pin_data[31:0];
-    stage_half <= pin_high_half;
+    stage_data <= pin_data;
   end
 
-  // The word address moves only with an accept, which is never decided in a high-half cycle.
+  // The word address moves only with an accept, once the stage has written the word before it.
   mce_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (accept),
@@ -555,6 +559,7 @@ module mce_prefetch
   end
 
   assign stage_address = {stage_word, stage_half};
+  assign stage_write_data = stage_half ? stage_data[63:32] : stage_data[31:0];
 
   assign reserve_pointer_next = reserve_pointer + 1'b1;
 
@@ -562,22 +567,29 @@ module mce_prefetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_half <= 1'b0;
       reserve_pointer <= '0;
       write_pointer <= '0;
       current_end <= '0;
       ahead_end <= '0;
     end else if (flush) begin
       stage_valid <= 1'b0;
+      stage_half <= 1'b0;
       reserve_pointer <= '0;
       write_pointer <= '0;
       current_end <= '0;
       ahead_end <= '0;
     end else begin
-      stage_valid <= accept || pin_high_half;
+      stage_valid <= accept || stage_valid && !(write_go && stage_half);
+      if (accept) begin
+        stage_half <= 1'b0;
+      end else if (write_go) begin
+        stage_half <= 1'b1;
+      end
       if (accept) begin
         reserve_pointer <= reserve_pointer_next;
       end
-      if (stage_valid) begin
+      if (write_go) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (segment_begin) begin
@@ -600,18 +612,18 @@ module mce_prefetch
 
   assign read_ahead = current_whole && newer_stripe;
   assign read_macro = read_pointer[9];
-  assign read_macro_free = !(stage_valid && stage_address[9] == read_macro);
-  assign read_issue = !flush && !segment_begin && read_pointer != write_pointer
-                      && (read_pointer != {current_end, 1'b0} || read_ahead)
-                      && read_macro_free && unpack_credit >= (UNPACK_BITS+1)'(2);
+  assign read_wanted = !flush && !segment_begin && read_pointer != write_pointer
+                       && (read_pointer != {current_end, 1'b0} || read_ahead)
+                       && unpack_credit >= (UNPACK_BITS+1)'(2);
+  assign read_issue = read_wanted;
 
   mce_sram_512x32 u_pp0 (
     .clk         (clk),
     .test_mode   (test_mode),
     .read0       (read_issue && !read_macro),
-    .write0      (stage_valid && !stage_address[9]),
-    .address0    ((stage_valid && !stage_address[9]) ? stage_address[8:0] : read_pointer[8:0]),
-    .write_data0 (stage_data),
+    .write0      (write_go && !stage_address[9]),
+    .address0    ((write_go && !stage_address[9]) ? stage_address[8:0] : read_pointer[8:0]),
+    .write_data0 (stage_write_data),
     .write_mask0 (4'hf),
     .read_data0  (pp0_read_data),
     .read1       (1'b0),
@@ -623,9 +635,9 @@ module mce_prefetch
     .clk         (clk),
     .test_mode   (test_mode),
     .read0       (read_issue && read_macro),
-    .write0      (stage_valid && stage_address[9]),
-    .address0    ((stage_valid && stage_address[9]) ? stage_address[8:0] : read_pointer[8:0]),
-    .write_data0 (stage_data),
+    .write0      (write_go && stage_address[9]),
+    .address0    ((write_go && stage_address[9]) ? stage_address[8:0] : read_pointer[8:0]),
+    .write_data0 (stage_write_data),
     .write_mask0 (4'hf),
     .read_data0  (pp1_read_data),
     .read1       (1'b0),
