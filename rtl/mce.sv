@@ -134,7 +134,6 @@ module mce
     .clk                   (clk),
     .rst_n                 (core_reset_n),
     .ring_reset_n_raw      (ring_rst_n),
-    .test_mode             (test_mode),
     .scan_en               (scan_en),
     .access_request        (access_request),
     .access_write          (access_write),

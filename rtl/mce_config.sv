@@ -5,7 +5,6 @@ module mce_config
   input  logic                                                  clk,
   input  logic                                                  rst_n,
   input  logic                                                  ring_reset_n_raw,
-  input  logic                                                  test_mode,
   input  logic                                                  scan_en,
 
   // RING ACCESS
@@ -42,18 +41,19 @@ module mce_config
   localparam logic [1:0] STATUS_NO_REGISTER = 2'd2;
 
   // HANDSHAKE RESET
-  // A ring reset returns this half to idle, so a write that is not yet performed is dropped.
-  logic ring_reset_n;
-  logic handshake_reset_n;
+  // A ring reset returns this half to idle, so a write that is not yet performed is dropped. The ring reset comes
+  // through a plain synchronizer, not one that asserts at once, so that perform, the gate enable of every register
+  // and table, changes only at a clk edge. A ring reset lasts at least two ring_clk cycles, so clk always sees it.
+  logic ring_running;
 
-  mce_reset_sync u_ring_reset_in_core (
-    .clk         (clk),
-    .reset_n_raw (ring_reset_n_raw),
-    .test_mode   (test_mode),
-    .reset_n     (ring_reset_n)
+  mce_sync #(
+    .WIDTH (1)
+  ) u_ring_reset_in_core (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (ring_reset_n_raw),
+    .data_out (ring_running)
   );
-
-  assign handshake_reset_n = rst_n & ring_reset_n;
 
   // REQUEST SYNCHRONIZER
   logic request_synced;
@@ -62,7 +62,7 @@ module mce_config
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (handshake_reset_n),
+    .rst_n    (rst_n),
     .data_in  (access_request),
     .data_out (request_synced)
   );
@@ -71,11 +71,13 @@ module mce_config
   logic perform;
   logic perform_write;
 
-  assign perform = request_synced & ~access_acknowledge;
+  assign perform = request_synced & ~access_acknowledge & ring_running;
   assign perform_write = perform & access_write;
 
-  always_ff @(posedge clk or negedge handshake_reset_n) begin
-    if (!handshake_reset_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_acknowledge <= 1'b0;
+    end else if (!ring_running) begin
       access_acknowledge <= 1'b0;
     end else if (perform) begin
       access_acknowledge <= 1'b1;

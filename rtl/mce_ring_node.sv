@@ -260,14 +260,13 @@ module mce_ring_node (
     end
   end
 
-  // The cut flag is taken once, in the cycle in which byte 0 leaves, and the status byte leaves a cycle later,
-  // so this flop has a whole ring_clk period to settle. A core reset that asserts after byte 0 has left does not
-  // change the response.
+  // The cut flag is taken through its synchronizer, in the cycle in which byte 0 leaves. A core reset that asserts
+  // after that does not change the response.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       response_cut <= 1'b0;
     end else if (state == ANSWER && answer_start) begin
-      response_cut <= access_cut;
+      response_cut <= cut_synced;
     end
   end
 

@@ -84,9 +84,9 @@ reason = "the core reset asserts asynchronously and is released through a two-fl
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset_sync.release_stage", "u_config.u_ring_reset_in_core.release_stage"]
+to = ["u_ring_reset_sync.release_stage", "u_config.u_ring_reset_in_core.first_stage"]
 modes = ["func"]
-reason = "the ring reset asserts asynchronously and is released through a two-flop synchronizer in each domain"
+reason = "the ring reset asserts asynchronously in its own domain and reaches the core through a two-flop synchronizer, so that the core half of the handshake changes only at clk edges"
 
 # The ring node holds address, write flag and data from before its request rises until the acknowledge is seen,
 # and the core takes them when its synchronized request rises.
