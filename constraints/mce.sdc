@@ -81,6 +81,14 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # before the synchronized request or acknowledge reads them. The bound of one core cycle keeps that margin.
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The two handshake legs hold the fixed response time of the ring. A request that reaches the core's synchronizer
+# just after a clk edge sets the acknowledge three clk periods (40 ns) later, and the acknowledge must reach the ring
+# node's synchronizer before the ring_clk edge that follows the request's own, 50 ns after it. The two legs share
+# the 10 ns left. Each gets 4 ns, and the other 2 ns cover the clock skew between the registers of each leg.
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_ring_node.access_request$*}] \
+    -to [get_cells {u_config.u_request_sync.first_stage$*}]
+set_max_delay 4.0 -ignore_clock_latency -from [get_cells {u_config.access_acknowledge$*}] \
+    -to [get_cells {u_ring_node.u_acknowledge_sync.first_stage$*}]
 # Crossings between unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

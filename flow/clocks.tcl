@@ -47,6 +47,24 @@ foreach clock {clk ring_clk} {
     report_figure ${clock}_clock_pin_slew_ps [format %.0f [expr {1000 * $worst}]]
 }
 
+# RING HANDSHAKE LEGS
+# The request leg and the acknowledge leg at the slow corner against their bound in the SDC, each with its worst
+# path over both edges of the signal.
+foreach {leg from to} {
+    request {u_ring_node.access_request$*} {u_config.u_request_sync.first_stage$*}
+    acknowledge {u_config.access_acknowledge$*} {u_ring_node.u_acknowledge_sync.first_stage$*}
+} {
+    set path [find_timing_paths -from [get_cells $from] -to [get_cells $to] -path_delay max -corner slow]
+    if {[llength $path] != 1} {
+        puts "ERROR no timed path on the ring $leg leg"
+        exit 1
+    }
+    sta::redirect_string_begin
+    report_checks -from [get_cells $from] -to [get_cells $to] -path_delay max -corner slow -digits 3
+    puts $report "ring $leg leg, slow\n[sta::redirect_string_end]"
+    report_figure ring_${leg}_leg_slack_ns [format %.3f [get_property $path slack]]
+}
+
 # MEAN AND SPREAD OF CLK
 # Mean insertion delay over the register clock pins of clk, with the late derate as timing sees it, and the spread
 # of the pins' arrivals without the derates. The two corners are loaded together, so the latest arrival of a pin is
