@@ -27,11 +27,11 @@ Clocks and resets
      - in
      - Ring reset, active low. Asserts asynchronously, released through a synchronizer in ``ring_clk``.
 
-Each reset may be asserted alone, at any time, for at least two cycles of its own clock. While ``rst_n`` is low and
-for two ``clk`` cycles after it rises, ``pix_in_ready``, ``prior_ready``, ``pix_out_valid`` and ``wb_valid`` are low.
-While ``ring_rst_n`` is low and for two ``ring_clk`` cycles after it rises, ``ring_out_valid`` is low and
-``ring_in_valid`` is ignored. A transfer offered in the first cycle in which a ready or valid may be high again is
-taken normally.
+Each reset may be asserted alone, at any time, for at least two cycles of its own clock. While ``rst_n`` is low,
+and at the first three rising edges of ``clk`` after it rises, ``pix_in_ready``, ``prior_ready``, ``pix_out_valid``
+and ``wb_valid`` are low. While ``ring_rst_n`` is low, and at the first two rising edges of ``ring_clk`` after it
+rises, ``ring_out_valid`` is low and ``ring_in_valid`` is ignored. A transfer offered at the next edge (the fourth of
+``clk``, the third of ``ring_clk``) is taken normally.
 
 What a reset of one domain alone does:
 
@@ -287,9 +287,9 @@ there are 42 x H - 48 words, from each later mark to the next 42 x H, and from t
 42 x H + 48 (42 x H in a frame of one stripe). The order needs no addresses. The frame store outside is expected to
 keep each frame written back as one stream, with its words, marks and tag, and to offer the frames on the prior
 stream in the order in which they were written, each from its ``wb_frame`` word on. It may offer a frame's words as
-soon as they have been written, and may drop the rest of an older frame once a newer one has started. When a
-``wb_frame`` word carries tag 0, the block has been reset, and the store drops every frame still queued for
-reading. A frame with the filter off writes nothing back and reads nothing.
+soon as they have been written, and may drop the rest of an older frame once it has offered the newer frame's
+``prior_frame`` word. When a ``wb_frame`` word carries tag 0, the block has been reset, and the store drops every
+frame still queued for reading. A frame with the filter off writes nothing back and reads nothing.
 
 The block reads priors only in a frame that continues a written-back one: the filter is on in this frame and was on
 in the previous frame, the previous frame ran all its stripes, ``HEIGHT`` and ``STRIPES`` are the same, and no core
@@ -299,7 +299,8 @@ after the previous mark as the write-back put between them. The words from one m
 segment below. In every other frame with the filter on, each coefficient is taken as it is (no prior) and the
 block writes back normally. In every frame, a ``prior_frame`` word whose tag is that of the running frame, and that
 arrives after the running frame's first write-back word was taken, is the start of the next frame's priors: it is
-held at the input until the next frame start. Every other word that the block does not expect is discarded.
+held at the input until the next frame start. Every other word that the block does not expect is discarded. A
+discarded word for which the cases below give no status may set ``STATUS.PRIOR_DISCARDED``.
 
 Prior cases:
 
@@ -371,7 +372,7 @@ partial packet, which is then dropped.
      - Bit 7 one, bits 6:0 zero
    * - 1
      - Bit 6 write
-     - Bit 6 as in the request, bits 1:0 status
+     - Bit 6 as in the request, bits 1:0 status, other bits 0
    * - 2, 3
      - Address, high byte first
      - Address
@@ -407,7 +408,7 @@ n + 9 (at edge n + 3 when the core is already in reset).
      - Performed.
    * - 1
      - ``CORE_RESET``
-     - The core was in reset, or a core reset cut the access. Not performed, never replayed.
+     - The core was in reset, or a core reset cut the access. Not performed, never replayed. A read returns 0.
    * - 2
      - ``NO_REGISTER``
      - No register at this address. A write does nothing, a read returns 0.
@@ -453,7 +454,9 @@ that needs an exact boundary changes a table while no frame is running.
      - Sticky events, each cleared by writing 1 to it: bit 0 ``EARLY_STRIPE``, bit 1 ``OUTSIDE_STRIPE``, bit 2
        ``PRIOR_DISCARDED``, bit 3 ``PRIOR_SHORT``, bit 4 ``LINE_GAP`` (release 1.3 on), bit 5 ``LINE_PATTERN``
        (release 2.0 on). Bits not yet implemented in a release read as 0. An event in the cycle of the clearing
-       write sets the bit again.
+       write sets the bit again. Bits 0 to 3 are judged inside the block, at the head of the input buffer and in
+       the prefetch, so the delay from the pixel or prior word that sets one of them to the register is not
+       specified.
    * - 0x0004
      - ``STRIPES``
      - 6:0
@@ -501,7 +504,8 @@ alone. It is set in every cycle in which all of the following hold:
 * ``pix_in_ready`` is high and ``pix_in_valid`` is low.
 * A stripe is open at the port. It opens with the acceptance of a pixel that starts a stripe by the input cases
   above (a stripe start that will be dropped opens none), counts as open from the third cycle after that
-  acceptance, and closes once 128 x H pixels have been accepted into it, or when the next stripe opens.
+  acceptance, and closes once 128 x H pixels have been accepted into it, when the next stripe opens, or when a
+  stripe start that opens no stripe is accepted.
 * The number of pixels accepted into the stripe, its first included, is not a multiple of 128.
 
 The flag reaches the register two cycles after the cycle of the gap. Writing 1 to bit 4 clears it, and a core reset
