@@ -266,7 +266,10 @@ Each macro still takes one access a cycle. The cases of words out of step are li
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
 for good while the frame store offers every frame that was written back, and every segment either uses exactly its
 own priors or runs from some coefficient on without priors, unless the frame store loses words inside a segment,
-which no mark can show.
+which no mark can show, or sets ``prior_first`` on a word that starts no stripe. By the rule for a held mark, the
+next segment then takes the rest of that word's segment as its priors, and every later segment of the frame the
+stored words of the segment before it, so they are filtered against other coefficients' priors. ``PRIOR_SHORT`` is
+set, and the next frame is in step again.
 
 A ping-pong half fills at one 32-bit word (two coefficients) a cycle, 1.52 times the average demand. A half can drain
 in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. A
