@@ -38,15 +38,19 @@ What a reset of one domain alone does:
 - Core reset alone: the pipeline, the registers and the tables return to their reset values, and every pixel,
   coefficient and write-back word in flight is lost. The ring keeps running. A ring access that reaches the block
   while the core is in reset is answered at once with status ``CORE_RESET``. An access that was in progress when the
-  core reset asserted, and whose response had not started, is answered with status ``CORE_RESET`` and never
-  replayed. A response that had started is completed unchanged. After the reset the block drops pixels until a
+  core reset asserted is answered with status ``CORE_RESET`` and never replayed if the reset asserted at least two
+  ``ring_clk`` periods before the edge that drives byte 0 of its response. If it asserted later, the access had
+  already been performed, and the response may report it as performed. A response that had started is completed
+  unchanged. After the reset the block drops pixels until a
   frame start (a pixel with bits 15 and 14), and reads no priors until a frame has been written back.
 - Ring reset alone: the ring node returns to idle and any access in progress is dropped without a response. A
-  write whose request the core had already seen may have been performed. The pipeline, the registers and the
+  write whose request the core had already seen may have been performed, whole. The pipeline, the registers and the
   tables are not touched, so pixel traffic continues unchanged.
 
-Each reset reaches the other domain through a copy that asserts asynchronously and is released through that
-domain's synchronizer, so a core reset of any length is seen by the ring side.
+The core reset reaches the ring side through a copy that asserts at once and is released through a synchronizer in
+``ring_clk``, so a core reset of any length is seen there. The ring reset reaches the core through a two-flop
+synchronizer in ``clk``, which sees every ring reset of two ``ring_clk`` cycles or more. A register or table write
+is performed whole or not at all, whenever either reset asserts.
 
 Pixel streams
 -------------
@@ -137,7 +141,8 @@ Latency. The pipeline advances in steps: a step takes one input position and giv
 frame's schedule, which is a pixel of the same stripe for n < H - 14, a pixel of the next stripe (line n + 14 - H) or
 a flush step otherwise, and leaves two cycles after that step when the output is ready. The latency is counted from
 the rising edge of ``clk`` that takes the input pixel to the edge that takes its output pixel with ``pix_out_ready``
-high, and P is the line period of section Line pattern.
+high, and P is the line period of section Line pattern, at most 65,535 cycles. A longer period sets
+``LINE_PATTERN``, and the latency of that frame is not specified.
 
 Every pixel of a frame is stepped exactly three cycles after the cycle in which the port accepted it, with an output
 and a write-back that are always ready and a prior stream that keeps up. The flush line-times replay the frame's last
@@ -327,7 +332,8 @@ Prior cases:
    * - The frame store never offers the expected frame mark
      - The pipeline waits for it. The frame store must offer every frame written back, in order.
    * - The prior stream is slower than the pipeline
-     - The pipeline waits, no data is lost. The prefetch buffers hide about 256 cycles of read latency at peak demand.
+     - The pipeline waits, no data is lost. The prefetch buffers hide about 256 cycles of read latency at peak demand,
+       and as many at a frame start.
    * - The write-back sink is not ready
      - The pipeline waits once the write-back buffer is full.
 
@@ -555,7 +561,9 @@ streams). The flag reaches the register three cycles after the cycle that accept
 * a pixel of the frame's second or a later line has a gap other than the gap before the same column in the frame's
   line before it,
 * a gap is longer than 15 cycles, the most that an entry holds (the flush then replays it as 15),
-* the first pixel of the frame's third or a later line ends a period other than the period of the line before, or
+* the first pixel of the frame's third or a later line ends a period other than the period of the line before,
+* the first pixel of the frame's second or a later line ends a period longer than 65,535 cycles, the longest that
+  the flush replays, or
 * a misplaced stripe start is accepted (section Pixel streams).
 
 Lines are compared only within a frame, across its stripe boundaries. A line ended early by a misplaced stripe start
@@ -573,10 +581,13 @@ line-time, and their line-times start 128 cycles apart.
      - Clear.
    * - The same pattern of gaps in every line of a frame, with the same period
      - Clear, although ``LINE_GAP`` is set.
-   * - A burst source while the output, the write-back or the prior stream stalls the block
+   * - A burst source, or one with a pause before each line, while the output, the write-back or the prior stream
+       stalls the block
      - Clear.
    * - A pause between two stripes of a frame, or between two lines, longer than between the other lines
      - Set by the first pixel after the pause, unless that pixel starts one of the frame's first two lines.
+   * - A line period longer than 65,535 cycles
+     - Set by the first pixel after it.
    * - Two lines of a frame whose gaps differ
      - Set.
    * - A gap longer than 15 cycles

@@ -223,9 +223,9 @@ flush line-times with no data. Each level's vertical filters mirror their own st
 by addressing, as at the top, and rows past a level's last row are neither filtered nor written back.
 
 The flush replays the timing of the frame's last input line, so that the frame's last 14 output lines keep the same
-offset in time from their input lines as every other line. A flush line-time starts one measured input line period
-after the previous line-time started (the cycles between the column-0 steps of the frame's last two input lines),
-and its step for column c comes once as many cycles without a step have passed since the step for column c - 1 as
+offset in time from their input lines as every other line. A flush line-time starts one input line period after
+the previous line-time started, the period that the port measured for the line before the frame's last (cycles
+with ``pix_in_ready`` high, so a stall of the block does not lengthen it), and its step for column c comes once as many cycles without a step have passed since the step for column c - 1 as
 the source left between pixels c - 1 and c of the frame's last line, read from the replay store (section Input
 pacing). From the frame's last pixel until the flush has ended the input port takes nothing, so the next frame's
 first pixel never waits in the input buffer across a flush.
@@ -259,10 +259,11 @@ after the frame's own first write-back word was taken, is the next frame's first
 input for the next frame start. Every other word that is not expected is discarded. The tag keeps an older frame,
 still queued in a slow frame store or left over from before a reset, from being taken for the previous one.
 
-The fill enters a half only when that half is empty, and writes one 32-bit word a cycle at most. The drain reads
-either half in any cycle in which that half is not being written, so the words of a half that is still filling,
-such as the last words of a segment, are drained without waiting for it to fill.
-Each macro still takes one access a cycle. The cases of words out of step are listed in
+The fill enters a half only when that half is empty, and writes one 32-bit word a cycle at most, from a stage that
+holds the whole 64-bit word. A read goes ahead of a write to the same half, and the write then waits in the stage,
+so the words of a half that is still filling are drained as the filters need them, at a frame start, where the fill
+and the drain both begin in PP0, as well as at the last words of a segment. Reads never outrun the words written,
+so the fill still gets every cycle that the drain leaves. Each macro takes one access a cycle. The cases of words out of step are listed in
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
 for good while the frame store offers every frame that was written back, and every segment either uses exactly its
 own priors or runs from some coefficient on without priors, unless the frame store loses words inside a segment,
@@ -272,8 +273,9 @@ stored words of the segment before it, so they are filtered against other coeffi
 set, and the next frame is in step again.
 
 A ping-pong half fills at one 32-bit word (two coefficients) a cycle, 1.52 times the average demand. A half can drain
-in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. A
-longer latency stalls the step without losing data.
+in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. The
+first priors of a frame are due about 530 steps after its first pixel, so the same 256 cycles are hidden at a
+frame start. A longer latency stalls the step without losing data.
 
 Register ring
 -------------
@@ -286,10 +288,15 @@ in one cycle after its synchronized request rises, captures read data in a held 
 acknowledge. The ring side takes the read data after its synchronized acknowledge rises, drops the request and waits
 for the acknowledge to fall before it answers.
 
-Each reset is synchronized into the other domain as well. A core reset seen in the ring domain returns the ring side
-to idle, answers an access in progress with ``CORE_RESET``, and answers every new access with ``CORE_RESET`` until the
-core has left reset and its acknowledge is low. A ring reset seen in the core domain returns the acknowledge to idle.
-An access cut by either reset is never replayed.
+Each reset reaches the other domain as well. The core reset's copy in the ring domain asserts at once, so that a
+core reset shorter than a ``ring_clk`` period still clears the request, and sets a cut flag that the ring side reads
+through a synchronizer: it returns the ring side to idle, answers an access in progress with ``CORE_RESET``, and
+answers every new access with ``CORE_RESET`` until the core has left reset and its acknowledge is low. The ring reset
+reaches the core through a plain two-flop synchronizer, which sees every ring reset because one lasts at least two
+``ring_clk`` cycles, and returns the acknowledge to idle at a ``clk`` edge. The core's perform signal, which enables
+the clock gate of every register and table, thus changes only at ``clk`` edges, and a write is performed whole or
+not at all. No copy of one domain's reset that asserts at once feeds a clock gate or the next state of a register
+in the other domain. An access cut by either reset is never replayed.
 
 The registers and tables live in ``mce_config`` in the core domain. ``CONTROL``, ``HEIGHT`` and ``STRIPES`` are
 latched by the input unit at each frame start and travel with the stripe. Gain and noise tables, thresholds and shifts are read
@@ -540,8 +547,8 @@ Input pacing
 ~~~~~~~~~~~~
 
 - The input buffer holds four pixels after the pin register. pix_in_ready is high for the next cycle when the
-  words held after this cycle, plus one if ready is high now, are at most three, and the port is not holding
-  after a frame's last pixel.
+  words held after this cycle, plus one if a pixel is accepted now, are at most three, and the port is not holding
+  after a frame's last pixel. Ready therefore stays high in a pause while steps are held.
 - The port keeps its own count of the pixels accepted into the open stripe, the stripe's number in the frame and
   the latched H and S, and applies the input cases of the interface to each accepted pixel as the input unit will
   when the pixel reaches the head of the buffer. When the pixel that it accepts is the frame's last, ready goes low
@@ -557,11 +564,13 @@ Input pacing
   column 0 for the head of the buffer: a stripe start without bit 14 opens the next stripe there (t returns to 0
   and the old stripe's tail runs on beside it), a frame start makes the open stripe the last and starts its
   flush, and any other pixel is dropped. The frame's last stripe goes straight on into its flush.
-- The line period is counted in cycles from the step at column 0 of one line-time to the step at column 0 of the
-  next, and is measured at every input line of the frame from its second line on, across stripe boundaries too.
-  A 16-bit counter saturates.
+- The line period is the port's (interface, section Line pattern): the cycles with ready high from the cycle that
+  accepts a line's first pixel to the cycle that accepts the next line's, across stripe boundaries too. Its counter
+  has 17 bits and saturates, and a period longer than 65,535 cycles sets ``LINE_PATTERN``, since the pacing holds 16
+  bits. A line cut by a frame start or a misplaced stripe start gives no period.
 - A flush or filler line-time may start (its column 0 step) once the cycles since the previous line-time started
-  reach the last measured period, or 128 if none has been measured in the frame. Its step for column c may come
+  reach the port's period that ended at the first pixel of the last data line stepped, or 128 if the frame's second
+  line has not yet been stepped. Its step for column c may come
   once the cycles without a step since the step for column c - 1 reach entry c of the replay store, or at once
   before the frame's second line has started.
 - A pixel with bit 15 at an input position other than line 0 column 0 stops the stripe's input. The rest of the
@@ -784,6 +793,13 @@ Timing budget
   of wire.
 - Ports: an input with 5.3 ns outside has about 7.6 ns to its first flop. The write-back and prior ports have about
   6.2 ns.
+- Ring handshake: the response time is fixed because each return to ``ring_clk`` takes two edges. A request that
+  reaches the core's synchronizer just after a ``clk`` edge sets the acknowledge three ``clk`` periods (40 ns) later,
+  and the acknowledge must reach the ring node's synchronizer before the ``ring_clk`` edge 50 ns after the request's
+  own. The request leg and the acknowledge leg share the 10 ns left, clock-to-output and setup included. Each is
+  bounded to 4 ns in the SDC, and 2 ns remain for the clock skew between the registers of each leg in either
+  domain. The 13.3 ns bound on every other crossing keeps the held address, data and read data stable two cycles
+  before they are read.
 
 Spare cells and metal-only changes
 ----------------------------------
