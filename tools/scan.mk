@@ -16,3 +16,8 @@ SCAN_SHIFT_RUN = $(SIM_RUN) --top mce_scan_tb +incdir+$(SCAN_DIR) $(SCAN_NETLIST
 # Both resets from an unknown start, on the RTL and on a netlist
 RESET_RTL_RUN = $(SIM_RUN) --top mce_reset_tb $(RESET_RTL_FILES) tests/reset/mce_reset_tb.sv
 RESET_NETLIST_RUN = $(SIM_RUN) --top mce_reset_tb +netlist $(RESET_NETLIST) tests/reset/mce_reset_tb.sv
+
+# Each reset asserted in the low phase of the other domain's clock during a ring access, on the RTL. The testbench
+# finds and watches signals by name through VPI, in C that poppy compiles with the sources.
+RESET_CROSSING_RUN = $(SIM_RUN) --top mce_crossing_tb $(RESET_RTL_FILES) tests/crossing/mce_crossing_tb.sv \
+	tests/crossing/mce_crossing_watch.c
