@@ -187,8 +187,10 @@ readme-picture: $(FLOW)/place/mce.png
 # SCAN CHECKS
 # The chains are stitched inside the placement stage, which writes their order beside its database. The shift
 # check traces every chain in the netlist and shifts a pattern through all of them; the reset check starts the RTL
-# and the placed netlist unknown and looks for unknown control outputs after both resets. SCAN_NETLIST,
-# RESET_RTL_DIR and RESET_NETLIST take other inputs.
+# and the placed netlist unknown and looks for unknown control outputs after both resets. The crossing check
+# asserts each reset in the low phase of the other domain's clock during a ring access, and fails on a clock-gate
+# enable or register input of that domain that changes before the next rising edge. SCAN_NETLIST, RESET_RTL_DIR
+# and RESET_NETLIST take other inputs.
 include tools/scan.mk
 $(STAGES)/place/scan_chains.txt: $(STAGES)/place/mce.odb ;
 
@@ -217,6 +219,14 @@ reset-x: $(RESET_RTL_FILES) tests/reset/mce_reset_tb.sv
 		grep -E "^reset|ERROR" $(RESET_DIR)/rtl.log; echo "reset, RTL: simulation exit $$status"; \
 		test $$status = 0 && grep -q "^reset: no control output unknown" $(RESET_DIR)/rtl.log
 
+reset-crossing: $(RESET_RTL_FILES) tests/crossing/mce_crossing_tb.sv tests/crossing/mce_crossing_watch.c
+	@mkdir -p $(RESET_DIR)
+	@start=$$(date +%s); timeout 600 $(RESET_CROSSING_RUN) > $(RESET_DIR)/crossing.log 2>&1; status=$$?; \
+		grep -E "^FAIL|error:" $(RESET_DIR)/crossing.log | awk -F ': ' '!seen[$$1]++' | head -60; \
+		grep -E "^(reset crossing|ERROR)" $(RESET_DIR)/crossing.log; \
+		echo "reset crossing, RTL: simulation exit $$status after $$(( $$(date +%s) - start )) s, log in $(RESET_DIR)/crossing.log"; \
+		test $$status = 0 && grep -q "^reset crossing: [0-9]* cases passed, 0 failed$$" $(RESET_DIR)/crossing.log
+
 reset-x-netlist: $(RESET_NETLIST) tests/reset/mce_reset_tb.sv
 	@mkdir -p $(RESET_DIR)
 	@$(RESET_NETLIST_RUN) > $(RESET_DIR)/netlist.log 2>&1; status=$$?; grep "is unknown" $(RESET_DIR)/netlist.log | head -10; \
@@ -224,7 +234,7 @@ reset-x-netlist: $(RESET_NETLIST) tests/reset/mce_reset_tb.sv
 		test $$status = 0 && grep -q "^reset: no control output unknown" $(RESET_DIR)/netlist.log
 
 scan-checks: scan-shift reset-x reset-x-netlist
-.PHONY: scan-shift reset-x reset-x-netlist scan-checks
+.PHONY: scan-shift reset-x reset-crossing reset-x-netlist scan-checks
 
 # RTL COMPARISON
 # Every bench run on the RTL of COMPARE_REF and on the working tree's (or COMPARE_RTL_DIR's), compared at the
