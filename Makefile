@@ -233,7 +233,7 @@ reset-x-netlist: $(RESET_NETLIST) tests/reset/mce_reset_tb.sv
 		grep -E "^reset|ERROR" $(RESET_DIR)/netlist.log; echo "reset, netlist: simulation exit $$status"; \
 		test $$status = 0 && grep -q "^reset: no control output unknown" $(RESET_DIR)/netlist.log
 
-scan-checks: scan-shift reset-x reset-x-netlist
+scan-checks: scan-shift reset-x reset-crossing reset-x-netlist
 .PHONY: scan-shift reset-x reset-crossing reset-x-netlist scan-checks
 
 # RTL COMPARISON
