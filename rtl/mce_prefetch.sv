@@ -131,6 +131,8 @@ module mce_prefetch
   logic                    stage_free;        // the stage can take a word in this cycle
   logic                    write_blocked;     // a read takes the macro that the stage would write
   logic                    write_go;
+  logic                    macro_clash;       // the stage and the drain want the same macro
+  logic                    reads_first;       // the fill is in the frame's first half
   logic [POINTER_BITS-1:1] reserve_pointer;                            // words land in pairs, bit 0 is always 0
   logic [POINTER_BITS-1:1] reserve_pointer_next;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -529,9 +531,13 @@ module mce_prefetch
   assign ahead_handover = !frame_started && (fill_state == FILL_AHEAD || fill_state == FILL_AHEAD_DONE);
 
   // PING-PONG WRITES
-  // A 64-bit word takes an even address and the one after it, written from the stage in two cycles. A read goes
-  // ahead of a write to the same macro, which waits in the stage, so the drain never waits for a half to fill.
-  assign write_blocked = stage_valid && read_wanted && stage_address[9] == read_macro;
+  // A 64-bit word takes an even address and the one after it, written from the stage in two cycles. While the fill
+  // writes the frame's first half, a read goes ahead of a write to the same macro, which waits in the stage, so the
+  // drain takes the frame's first priors as they arrive. Later a write goes first: a drain that has caught up with
+  // the fill then waits for the half to fill and runs a half behind again, where sharing the macro would keep both
+  // at half rate to the frame's end.
+  assign macro_clash = stage_valid && stage_address[9] == read_macro;
+  assign write_blocked = macro_clash && read_wanted && reads_first;
   assign write_go = stage_valid && !write_blocked;
   assign stage_free = !stage_valid || stage_half && !write_blocked;
 
@@ -568,6 +574,7 @@ module mce_prefetch
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_half <= 1'b0;
+      reads_first <= 1'b1;
       reserve_pointer <= '0;
       write_pointer <= '0;
       current_end <= '0;
@@ -575,6 +582,7 @@ module mce_prefetch
     end else if (flush) begin
       stage_valid <= 1'b0;
       stage_half <= 1'b0;
+      reads_first <= 1'b1;
       reserve_pointer <= '0;
       write_pointer <= '0;
       current_end <= '0;
@@ -588,6 +596,9 @@ module mce_prefetch
       end
       if (accept) begin
         reserve_pointer <= reserve_pointer_next;
+      end
+      if (accept && reserve_pointer[10:9] != 2'd0) begin
+        reads_first <= 1'b0;
       end
       if (write_go) begin
         write_pointer <= write_pointer + 1'b1;
@@ -615,7 +626,7 @@ module mce_prefetch
   assign read_wanted = !flush && !segment_begin && read_pointer != write_pointer
                        && (read_pointer != {current_end, 1'b0} || read_ahead)
                        && unpack_credit >= (UNPACK_BITS+1)'(2);
-  assign read_issue = read_wanted;
+  assign read_issue = read_wanted && !(macro_clash && !reads_first);
 
   mce_sram_512x32 u_pp0 (
     .clk         (clk),
