@@ -45,9 +45,11 @@ module mce_stream_in
   logic [IDLE_BITS-1:0]    pin_idle;
   logic                    pin_taken;
   logic                    accept;
+  logic                    source_held;      // a pixel is offered and not taken
   logic [IDLE_BITS-1:0]    idle_cycles;
 
   assign accept = pix_in_valid && pix_in_ready;
+  assign source_held = pix_in_valid && !pix_in_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,13 +67,15 @@ module mce_stream_in
     pin_idle <= idle_cycles;
   end
 
-  // Cycles with ready high and no pixel since the last pixel was taken, held at the limit.
+  // Cycles in which the source offered nothing since the last pixel was taken, held at the limit. A cycle with ready
+  // low counts too unless a pixel waits in it, so that a stall of the block that the source does not see leaves the
+  // source's own gaps as they are.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_cycles <= '0;
     end else if (accept) begin
       idle_cycles <= '0;
-    end else if (pix_in_ready && idle_cycles != IDLE_LIMIT) begin
+    end else if (!pix_in_valid && idle_cycles != IDLE_LIMIT) begin
       idle_cycles <= idle_cycles + 1'b1;
     end
   end
@@ -244,26 +248,27 @@ module mce_stream_in
                     && !(port_column == '0 && !port_pixel) && !(port_column == '1 && port_pixel);
 
   // LINE PERIOD AT THE PORT
-  // Cycles with ready high from the cycle that took a line's first pixel; the count is read one cycle after the
-  // next line's first pixel was taken, so that cycle is left out. The count has a bit more than a period, so that
-  // a longer period is told apart and not taken for the longest one.
-  logic [PERIOD_BITS:0]   ready_cycles;
+  // Cycles in which no pixel waited, from the cycle that took a line's first pixel; the count is read one cycle
+  // after the next line's first pixel was taken, so that cycle is left out. The count has a bit more than a period,
+  // so that a longer period is told apart and not taken for the longest one.
+  logic [PERIOD_BITS:0]   source_cycles;
   logic [PERIOD_BITS:0]   measured_period;
   logic [PERIOD_BITS-1:0] port_period;
+  logic                   port_period_written;  // a period of the port's frame is in port_period
   logic                   period_differs;
   logic                   period_too_long;
 
-  assign measured_period = ready_cycles - (PERIOD_BITS+1)'(1);
+  assign measured_period = source_cycles - (PERIOD_BITS+1)'(1);
   assign period_too_long = measured_period[PERIOD_BITS];
   assign period_differs = port_lines >= 2'd2 && measured_period[PERIOD_BITS-1:0] != port_period;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_cycles <= '0;
+      source_cycles <= '0;
     end else if (port_line_start) begin
-      ready_cycles <= (PERIOD_BITS+1)'(1) + (PERIOD_BITS+1)'(pix_in_ready);
-    end else if (pix_in_ready && ready_cycles != '1) begin
-      ready_cycles <= ready_cycles + 1'b1;
+      source_cycles <= (PERIOD_BITS+1)'(1) + (PERIOD_BITS+1)'(!source_held);
+    end else if (!source_held && source_cycles != '1) begin
+      source_cycles <= source_cycles + 1'b1;
     end
   end
 
@@ -281,9 +286,23 @@ module mce_stream_in
 
   // The period that paces the flush and the filler steps. A line ended by a frame start or a misplaced stripe start
   // gives none, so the filler and flush of the stripe that it cuts keep the period of the lines before.
+  logic port_period_write;
+
+  assign port_period_write = port_line_start && port_lines != 2'd0 && !port_new_frame && !port_misplaced;
+
   always_ff @(posedge clk) begin
-    if (port_line_start && port_lines != 2'd0 && !port_new_frame && !port_misplaced) begin
+    if (port_period_write) begin
       port_period <= measured_period[PERIOD_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_period_written <= 1'b0;
+    end else if (port_new_frame) begin
+      port_period_written <= 1'b0;
+    end else if (port_period_write) begin
+      port_period_written <= 1'b1;
     end
   end
 
@@ -371,6 +390,8 @@ module mce_stream_in
   logic [LINE_TIME_BITS-1:0]    line_time_next;
   logic [COLUMN_BITS-1:0]       column_next;
   logic                         period_measured;
+  logic                         period_taken;
+  logic [PERIOD_BITS-1:0]       line_period;
   logic [PERIOD_BITS-1:0]       pacing_period;
   logic [PERIOD_BITS-1:0]       period_load;
   logic [PERIOD_BITS-1:0]       pacing_wait;
@@ -448,9 +469,27 @@ module mce_stream_in
 
   // LINE PACING
   // A flush or filler line-time starts one line period, as the port measured it, after the previous line-time
-  // started. The port has measured the period that ends at a data line's first pixel before that pixel is stepped.
-  // pacing_wait counts down to the cycle before that start, so pacing_due needs no comparator.
-  assign pacing_period = (period_measured || measure_step) ? port_period : DEFAULT_PERIOD;
+  // started. The port has measured the period that ends at a data line's first pixel before that pixel is stepped,
+  // and the step side keeps it, so that the port can go on into the next frame. Without a period of this frame,
+  // line-times are 128 cycles apart. pacing_wait counts down to the cycle before that start, so pacing_due needs no
+  // comparator.
+  assign period_taken = measure_step && port_period_written;
+
+  always_comb begin
+    if (period_taken) begin
+      pacing_period = port_period;
+    end else if (period_measured) begin
+      pacing_period = line_period;
+    end else begin
+      pacing_period = DEFAULT_PERIOD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (period_taken) begin
+      line_period <= port_period;
+    end
+  end
   assign period_load = pacing_period - PERIOD_BITS'(2);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,7 +596,7 @@ module mce_stream_in
       end else if (cut) begin
         stripe_last <= 1'b1;
       end
-      if (measure_step) begin
+      if (period_taken) begin
         period_measured <= 1'b1;
       end
       if (last_flush_step) begin
