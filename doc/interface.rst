@@ -210,8 +210,8 @@ accepted after ``pix_in_ready`` rises again are stepped by the rule. The outcome
      - ``pix_in_ready`` stays low until the delayed flush has ended, and the next frame is stepped by the rule, at
        14 P + 5 from its first output pixel on.
 
-``LINE_GAP`` and ``LINE_PATTERN`` are measured at the port in cycles with ``pix_in_ready`` high, so a stall sets
-neither.
+``LINE_GAP`` is judged in cycles with ``pix_in_ready`` high, and ``LINE_PATTERN`` leaves out the cycles in which a
+pixel waits at the port (section Line pattern), so a stall sets neither.
 
 Release 2.1 (before ECO 2) steps a frame's first pixel three cycles after it was accepted and every other pixel two
 cycles after, once a cycle in which the port is ready and the source offers nothing has let the input buffer catch
@@ -549,12 +549,14 @@ The latency is fixed for a source that keeps one line period and one pattern of 
 2.0, ``STATUS.LINE_PATTERN`` tells software that a source broke that rule. For each line of a stripe the block
 measures, at the port:
 
-* the gap before pixel c (c from 1 to 127): the cycles with ``pix_in_ready`` high and ``pix_in_valid`` low since
-  pixel c - 1 of the line was accepted;
-* the line's period: the cycles with ``pix_in_ready`` high from the cycle that accepts the line's first pixel up to
-  the cycle that accepts the first pixel of the frame's next line, which may be line 0 of the next stripe.
+* the gap before pixel c (c from 1 to 127): the cycles with ``pix_in_valid`` low since pixel c - 1 of the line was
+  accepted;
+* the line's period: the cycles from the cycle that accepts the line's first pixel up to the cycle that accepts the
+  first pixel of the frame's next line, which may be line 0 of the next stripe, less the cycles in which a pixel
+  waits (``pix_in_valid`` high and ``pix_in_ready`` low).
 
-Cycles with ``pix_in_ready`` low count in neither, so stalls of the block change neither figure. The gaps of the
+A cycle in which a pixel waits counts in neither, and a cycle with ``pix_in_ready`` low in which the source offers
+nothing counts as the source's own, so stalls of the block change neither figure. The gaps of the
 line being taken are kept in a replay store of 127 entries of 4 bits, which also paces the flush (section Pixel
 streams). The flag reaches the register three cycles after the cycle that accepts the pixel concerned when:
 

@@ -224,9 +224,10 @@ by addressing, as at the top, and rows past a level's last row are neither filte
 
 The flush replays the timing of the frame's last input line, so that the frame's last 14 output lines keep the same
 offset in time from their input lines as every other line. A flush line-time starts one input line period after
-the previous line-time started, the period that the port measured for the line before the frame's last (cycles
-with ``pix_in_ready`` high, so a stall of the block does not lengthen it), and its step for column c comes once as many cycles without a step have passed since the step for column c - 1 as
-the source left between pixels c - 1 and c of the frame's last line, read from the replay store (section Input
+the previous line-time started, the period that the port measured for the line before the frame's last (cycles in
+which no pixel waited at the port, so a stall of the block neither lengthens nor shortens it), and its step for
+column c comes once as many cycles without a step have passed since the step for column c - 1 as the source left
+between pixels c - 1 and c of the frame's last line, read from the replay store (section Input
 pacing). From the frame's last pixel until the flush has ended the input port takes nothing, so the next frame's
 first pixel never waits in the input buffer across a flush.
 
@@ -260,10 +261,13 @@ input for the next frame start. Every other word that is not expected is discard
 still queued in a slow frame store or left over from before a reset, from being taken for the previous one.
 
 The fill enters a half only when that half is empty, and writes one 32-bit word a cycle at most, from a stage that
-holds the whole 64-bit word. A read goes ahead of a write to the same half, and the write then waits in the stage,
-so the words of a half that is still filling are drained as the filters need them, at a frame start, where the fill
-and the drain both begin in PP0, as well as at the last words of a segment. Reads never outrun the words written,
-so the fill still gets every cycle that the drain leaves. Each macro takes one access a cycle. The cases of words out of step are listed in
+holds the whole 64-bit word. While the fill writes the frame's first half, where the fill and the drain both begin,
+a read goes ahead of a write to the same half, and the write waits in the stage, so the frame's first priors are
+drained as they arrive. Reads never outrun the words written, so the fill gets every cycle that the drain leaves.
+From the second half on a write goes first, and the drain reads a half in the cycles in which it is not written: a
+drain that has caught up with the fill, because the store was slower than the figure below, then waits until the
+rest of that half is written and runs a half behind again. Sharing the macro from there on would hold both to half
+a word a cycle, below the peak demand, to the end of the frame. Each macro takes one access a cycle. The cases of words out of step are listed in
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
 for good while the frame store offers every frame that was written back, and every segment either uses exactly its
 own priors or runs from some coefficient on without priors, unless the frame store loses words inside a segment,
@@ -564,13 +568,14 @@ Input pacing
   column 0 for the head of the buffer: a stripe start without bit 14 opens the next stripe there (t returns to 0
   and the old stripe's tail runs on beside it), a frame start makes the open stripe the last and starts its
   flush, and any other pixel is dropped. The frame's last stripe goes straight on into its flush.
-- The line period is the port's (interface, section Line pattern): the cycles with ready high from the cycle that
-  accepts a line's first pixel to the cycle that accepts the next line's, across stripe boundaries too. Its counter
+- The line period is the port's (interface, section Line pattern): the cycles in which no pixel waits, from the
+  cycle that accepts a line's first pixel to the cycle that accepts the next line's, across stripe boundaries too.
+  A gap likewise counts the cycles in which the source offers nothing, whether ready is high or not. Its counter
   has 17 bits and saturates, and a period longer than 65,535 cycles sets ``LINE_PATTERN``, since the pacing holds 16
   bits. A line cut by a frame start or a misplaced stripe start gives no period.
 - A flush or filler line-time may start (its column 0 step) once the cycles since the previous line-time started
-  reach the port's period that ended at the first pixel of the last data line stepped, or 128 if the frame's second
-  line has not yet been stepped. Its step for column c may come
+  reach the port's period that ended at the first pixel of the last data line stepped, which the input unit keeps
+  for its own frame, or 128 if the port had measured no period of that frame by then. Its step for column c may come
   once the cycles without a step since the step for column c - 1 reach entry c of the replay store, or at once
   before the frame's second line has started.
 - A pixel with bit 15 at an input position other than line 0 column 0 stops the stripe's input. The rest of the
