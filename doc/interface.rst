@@ -191,8 +191,10 @@ accepted after ``pix_in_ready`` rises again are stepped by the rule. The outcome
        before the first of those cycles leave k cycles late (14 P + 5 + k). Every other pixel of the frame, its flush
        included, keeps 14 P + 5, because the source itself moved by k cycles.
    * - k steps held back while the port takes no pixel, in the pause before a line
-     - ``pix_in_ready`` stays high. Only the pixels already waiting, at most three, are stepped k cycles late, and
-       their output pixels leave at 14 P + 5 + k. The next line is stepped by the rule.
+     - ``pix_in_ready`` stays high while three pixels or fewer wait. If the first held step comes in the cycle in
+       which the port takes the line's last pixel, four wait, and ``pix_in_ready`` is low in the pause for up to k
+       cycles, which a source in its pause does not see. Only the pixels already waiting are stepped k cycles late,
+       and their output pixels leave at 14 P + 5 + k. The next line is stepped by the rule.
    * - k steps held back in the frame's last input line while the source sends
      - As inside the frame for the output pixels that the last line's steps make. The first flush line-time
        follows the last input line as any flush line-time follows the one before (next row), so the flush is d
