@@ -192,7 +192,7 @@ accepted after ``pix_in_ready`` rises again are stepped by the rule. The outcome
        included, keeps 14 P + 5, because the source itself moved by k cycles.
    * - k steps held back while the port takes no pixel, in the pause before a line
      - ``pix_in_ready`` stays high while three pixels or fewer wait. If the first held step comes in the cycle in
-       which the port takes the line's last pixel, four wait, and ``pix_in_ready`` is low in the pause for up to k
+       which the port takes the line's last pixel, four wait, and ``pix_in_ready`` is low in the pause for about k
        cycles, which a source in its pause does not see. Only the pixels already waiting are stepped k cycles late,
        and their output pixels leave at 14 P + 5 + k. The next line is stepped by the rule.
    * - k steps held back in the frame's last input line while the source sends
