@@ -19,7 +19,7 @@ Every file holds $readmemh words, one a line, without header:
                     2 write cut by a ring reset, 3 write cut by a core reset
   prior.hex         {source[25:0], prior_tag[3:0], prior_frame, prior_first, prior_data[63:0]}
   stripes.hex       {first input index[31:0], input words taken into the stripe[31:0]}, one line per stripe
-  pauses.hex        {index[31:0], cycles[15:0]}, one line per pause: before input word index the source leaves
+  pauses.hex        {index[31:0], cycles[23:0]}, one line per pause: before input word index the source leaves
                     pix_in_valid low for exactly that many cycles in which pix_in_ready is high (cycles with
                     pix_in_ready low do not count), then offers the word. Every other word follows the previous
                     one at once when pix_in_ready allows. No file: every word follows at once.
@@ -395,8 +395,8 @@ def write_case(case, result):
         put("readback.hex", 10, lines)
     put("stripes.hex", 16, [(s.start_index << 32) | len(s.pixels) for f in frames for s in f.stripes])
     if case.pauses:
-        assert all(0 < cycles < 1 << 16 for cycles in case.pauses.values())
-        put("pauses.hex", 12, [(index << 16) | cycles for index, cycles in sorted(case.pauses.items())])
+        assert all(0 < cycles < 1 << 24 for cycles in case.pauses.values())
+        put("pauses.hex", 14, [(index << 24) | cycles for index, cycles in sorted(case.pauses.items())])
     if case.meta.get(12):
         assert len(case.periods) == len(frames), "%s: one line period for each frame" % case.name
         put("periods.hex", 8, case.periods)

@@ -117,7 +117,7 @@ module mce_tb;
   logic [39:0] readback_entry [REGISTER_SIZE];
   logic [71:0] traffic_entry [TRAFFIC_SIZE];
   logic [63:0] stripe_entry [MARK_SIZE * 8];      // {first input index, words taken into the stripe}
-  logic [47:0] pause_entry [PAUSE_SIZE];          // {input index, ready cycles without a pixel before it}
+  logic [55:0] pause_entry [PAUSE_SIZE];          // {input index, ready cycles without a pixel before it}
   logic [31:0] period_entry [MARK_SIZE];          // line period of each frame
   int unsigned input_total;
   int unsigned output_total;
@@ -468,7 +468,7 @@ module mce_tb;
       last_progress = cycle;
     end
     if (pix_in_ready) ready_cycles = ready_cycles + 1;
-    if (pause_next < pause_total && pause_entry[pause_next][47:16] == source_index && !pix_in_valid) begin
+    if (pause_next < pause_total && pause_index(pause_next) == source_index && !pix_in_valid) begin
       pause_cycles = pause_cycles + 1;
       if (pix_in_ready) pause_ready_cycles = pause_ready_cycles + 1;
     end
@@ -479,8 +479,8 @@ module mce_tb;
         source_random = xorshift(source_random);
         offer = source_random % 100 >= gap_percent;
       end
-      if (offer && pause_next < pause_total && pause_entry[pause_next][47:16] == source_index) begin
-        if (pause_ready_cycles < pause_entry[pause_next][15:0]) begin
+      if (offer && pause_next < pause_total && pause_index(pause_next) == source_index) begin
+        if (pause_ready_cycles < pause_length(pause_next)) begin
           offer = 1'b0;
         end else begin
           if (pause_cycles == 1 && position_in_stripe(source_index) % COLUMNS == 1
@@ -580,10 +580,19 @@ module mce_tb;
     return flush_held_cycles[f] > line_pause(f) ? flush_held_cycles[f] - line_pause(f) : 0;
   endfunction
 
+  // input word and length of an entry of pauses.hex
+  function automatic int unsigned pause_index(input int unsigned entry);
+    return pause_entry[entry][55:24];
+  endfunction
+
+  function automatic int unsigned pause_length(input int unsigned entry);
+    return pause_entry[entry][23:0];
+  endfunction
+
   // ready cycles without a pixel before an input word, from pauses.hex
   function automatic int unsigned pause_before(input int unsigned index);
     for (int unsigned k = 0; k < pause_total; k++) begin
-      if (pause_entry[k][47:16] == index) return pause_entry[k][15:0];
+      if (pause_index(k) == index) return pause_length(k);
     end
     return 0;
   endfunction
@@ -1215,8 +1224,8 @@ module mce_tb;
       for (int i = 0; i < PAUSE_SIZE; i++) pause_entry[i] = '1;
       $readmemh(path, pause_entry);
       while (pause_total < PAUSE_SIZE && pause_entry[pause_total] != '1) begin
-        if (pause_entry[pause_total][15:0] == 0 || pause_entry[pause_total][47:16] >= input_total
-            || pause_total != 0 && pause_entry[pause_total][47:16] <= pause_entry[pause_total - 1][47:16]) begin
+        if (pause_length(pause_total) == 0 || pause_index(pause_total) >= input_total
+            || pause_total != 0 && pause_index(pause_total) <= pause_index(pause_total - 1)) begin
           fail($sformatf("pauses.hex line %0d (%h) is not a pause of 1 cycle or more before a later input word",
                          pause_total + 1, pause_entry[pause_total]));
           return;
@@ -1539,10 +1548,19 @@ module mce_tb;
   endtask
 
   // WAITS WITH A WATCHDOG
+  // A scripted pause of the source adds its own length to the cycles allowed without progress. The source passes
+  // on to the next entry a cycle before the paused word is taken.
+  function automatic longint idle_allowed();
+    for (int unsigned k = pause_next > 0 ? pause_next - 1 : 0; k <= pause_next && k < pause_total; k++) begin
+      if (pause_index(k) == source_index) return longint'(idle_limit) + pause_length(k);
+    end
+    return idle_limit;
+  endfunction
+
   task automatic wait_outputs(input int unsigned output_target, input int unsigned writeback_target, input string what);
     while ((output_index < output_target || writeback_index < writeback_target) && error_count == 0) begin
       @(posedge clk);
-      if (cycle - last_progress > idle_limit) begin
+      if (cycle - last_progress > idle_allowed()) begin
         fail($sformatf("watchdog: no progress for %0d cycles while waiting for %s (output %0d of %0d, write-back %0d of %0d)",
                        idle_limit, what, output_index, output_target, writeback_index, writeback_target));
       end
@@ -1552,7 +1570,7 @@ module mce_tb;
   task automatic wait_source(input int unsigned target, input string what);
     while (source_index < target && error_count == 0) begin
       @(posedge clk);
-      if (cycle - last_progress > idle_limit) begin
+      if (cycle - last_progress > idle_allowed()) begin
         fail($sformatf("watchdog: no progress for %0d cycles while waiting for %s (input %0d of %0d taken)", idle_limit,
                        what, source_index, target));
       end
@@ -1600,7 +1618,7 @@ module mce_tb;
         if (wb_valid) writeback_nudge = 1'b1;
         if (hold_sinks && pix_out_valid) output_nudge = 1'b1;
       end
-      if (cycle - last_progress > idle_limit) begin
+      if (cycle - last_progress > idle_allowed()) begin
         fail($sformatf("watchdog: no progress for %0d cycles while waiting for the input before a core reset (input %0d of %0d taken)",
                        idle_limit, source_index, target));
       end
@@ -1633,7 +1651,7 @@ module mce_tb;
 
   function automatic logic long_pause_at(input int unsigned index);
     for (int unsigned k = 0; k < pause_total; k++) begin
-      if (pause_entry[k][47:16] == index) return pause_entry[k][15:0] >= LONG_PAUSE;
+      if (pause_index(k) == index) return pause_length(k) >= LONG_PAUSE;
     end
     return 1'b0;
   endfunction
@@ -2259,7 +2277,10 @@ module mce_tb;
     if (pause_total != 0) gap_percent = 0;
     prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
     prior_scripted = meta[8] == 1;
-    if (!$value$plusargs("max_cycles=%d", case_cycles)) case_cycles = 40 * longint'(input_total) + 400000;
+    if (!$value$plusargs("max_cycles=%d", case_cycles)) begin
+      case_cycles = 40 * longint'(input_total) + 400000;
+      for (int unsigned k = 0; k < pause_total; k++) case_cycles = case_cycles + pause_length(k);
+    end
     max_cycles = cycle + case_cycles;
     last_progress = cycle;
 
