@@ -66,11 +66,11 @@
     "plusargs": [
       "+test=identity,frame_stripes +seed=1",
       "+test=workload",
-      "+test=stalls,held_steps,held_last_line +seed=2",
+      "+test=stalls,held_steps,held_last_line,held_mid_frame +seed=2",
       "+test=gains +seed=3",
-      "+test=latency,replay",
+      "+test=latency,replay,held_mid_frame_burst",
       "+test=core_reset +seed=4",
-      "+test=ring_reset +seed=5",
+      "+test=ring_reset,held_pause_ready +seed=5",
       "+test=registers +seed=6",
       "+test=stripe_errors +seed=7",
       "+test=prior_cases +seed=8",

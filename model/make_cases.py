@@ -32,7 +32,9 @@ Every file holds $readmemh words, one a line, without header:
                     kind 3 the same for the first step of a flush line-time, kind 4 from the cycle after input
                     word index is taken until an output word is late (a step in the pause before a line), kind 5
                     for exactly one cycle after input word index is taken, in which a write-back word is offered
-                    (no step held)
+                    (no step held), kind 6 for exactly cycles cycles from the cycle after input word index is
+                    taken, while the source sends, and kind 7 the same where the first held step comes in the
+                    pause before the next line
 
 A ring access of ring_traffic.hex starts once input word index - 1 has been taken and the access before it has
 been answered, while the source runs on. It is performed before 64 more input words are taken and answered before
@@ -401,7 +403,7 @@ def write_case(case, result):
         assert len(case.periods) == len(frames), "%s: one line period for each frame" % case.name
         put("periods.hex", 8, case.periods)
     if case.sink_holds:
-        assert all(0 < kind <= 5 and 0 <= cycles < 1 << 16 for kind, _, cycles in case.sink_holds)
+        assert all(0 < kind <= 7 and 0 <= cycles < 1 << 16 for kind, _, cycles in case.sink_holds)
         put("sink_holds.hex", 14, [(cycles << 40) | (kind << 32) | index for kind, index, cycles in case.sink_holds])
     if case.meta.get(8):
         assert all(w.source < 1 << 26 for w in result["prior_stream"])
@@ -624,6 +626,63 @@ def case_held_last_line():
         case.periods.append(line + 22)
         if frame == 0:
             case.sink_holds.append((1, first + 31 * line + 20, 0))
+    case.meta[12] = 1
+    case.readback = [STATUS]
+    return case
+
+
+
+def held_mid_frame(name, seed, before_line, cycles):
+    """Three frames of one stripe at H = 16, filter on, each continuing the one before. In frame 1 the write-back
+    sink is not ready for a fixed number of cycles from the cycle that takes column 8 of line 14, the frame's
+    second-to-last line, while the source sends. The source waits while pix_in_ready is low, so its last line and
+    the flush that replays it move by the k held steps, and only the outputs that later steps make from pixels taken
+    before the stall leave k cycles late. Frame 2 has no stall."""
+    case = Case(name, seed)
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 1)] + realistic_tables())
+    line = model.COLUMNS
+    for frame in range(3):
+        start = case.stripe(workload_image(case.rng, 16, frame, 0), frame_first=True)
+        case.line_pauses(start, 16, before_line=before_line, first_line=False)
+        case.periods.append(line + before_line)
+        if frame == 1:
+            # wb_ready is sampled low from the second cycle after the hold's word is taken
+            case.sink_holds.append((6, start + 14 * line + 8 - 2, cycles))
+    case.meta[12] = 1
+    case.readback = [STATUS]
+    return case
+
+
+def case_held_mid_frame():
+    """A pause of 20 cycles before each line (P = 148), the sink not ready for 150 cycles."""
+    return held_mid_frame("held_mid_frame", 1717, 20, 150)
+
+
+def case_held_mid_frame_burst():
+    """Burst lines (P = 128), the sink not ready for 400 cycles."""
+    return held_mid_frame("held_mid_frame_burst", 1818, 0, 400)
+
+
+def case_held_pause_ready():
+    """A step held back in the pause before a line. Three frames of two stripes at H = 16, filter on, burst lines
+    each after a pause of 60 cycles (P = 188). In frame 1 the write-back sink is not ready for 150 cycles from the
+    cycle that takes column 119 of frame line 23, so that the first held step is that of column 125, with columns
+    125 to 127 waiting in the input buffer while the source pauses. pix_in_ready stays high through the pause, and
+    only when the next line's first pixel has filled the buffer may it fall until the steps go on. STATUS is read
+    in frame 2 and after the run, clear."""
+    case = Case("held_pause_ready", 1919)
+    case.registers([(CONTROL, 1), (HEIGHT, 16), (STRIPES, 2)] + realistic_tables())
+    line = model.COLUMNS
+    for frame in range(3):
+        first = len(case.words)
+        for stripe in range(2):
+            start = case.stripe(workload_image(case.rng, 16, frame, stripe), frame_first=stripe == 0)
+            case.line_pauses(start, 16, before_line=60, first_line=stripe > 0)
+        case.periods.append(line + 60)
+        if frame == 1:
+            case.sink_holds.append((7, first + 23 * line + 119 - 2, 150))
+        if frame == 2:
+            case.traffic("read", STATUS, index=first + 300)
     case.meta[12] = 1
     case.readback = [STATUS]
     return case
@@ -1058,7 +1117,8 @@ def case_line_gap():
 
 CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, case_replay, case_held_steps,
          case_held_last_line, case_core_reset, case_ring_reset, case_registers, case_stripe_errors, case_prior_cases,
-         case_line_gap, case_frame_stripes, case_line_pattern]
+         case_line_gap, case_frame_stripes, case_line_pattern, case_held_mid_frame, case_held_mid_frame_burst,
+         case_held_pause_ready]
 
 
 def main(selected):
@@ -1144,6 +1204,22 @@ def check_case(case, result):
             # a hold longer than the pause before each line
             assert cycles == 0 or kind == 2 and cycles > pause > 0, (kind, cycles, pause)
         assert result["registers"].status == 0
+    if case.name in ("held_mid_frame", "held_mid_frame_burst", "held_pause_ready"):
+        assert all(f.continuing for f in frames[1:]) and len(case.sink_holds) == 1
+        kind, index, cycles = case.sink_holds[0]
+        number = frame_of(case.frame_starts, index)
+        frame = frames[number]
+        pause = case.periods[number] - model.COLUMNS
+        line, column = divmod(index - frame.start_index, model.COLUMNS)
+        last_line = len(frame.stripes) * frame.height - 1
+        if kind == 6:
+            # in the second-to-last line, so that the last line and the flush move with the source
+            assert line == last_line - 1 and column < 64 and cycles > 0, (line, column, cycles)
+        else:
+            # late in a line with output words, with a hold longer than the pause that follows
+            assert kind == 7 and model.LINE_DELAY <= line < last_line and column >= 64 and cycles > pause > 0, (
+                kind, line, column, cycles, pause)
+        assert result["registers"].status == 0 and status_reads(case, result) in ([], [0])
     if case.name == "workload":
         assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 3 for f in frames)
     if case.name == "replay":

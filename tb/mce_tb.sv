@@ -36,6 +36,8 @@ module mce_tb;
   localparam int HOLD_FLUSH_FIRST = 3;            // the first step of a flush line-time
   localparam int HOLD_PAUSE = 4;                  // a step held in the pause before a line
   localparam int HOLD_ONE_CYCLE = 5;              // the sink not ready for one cycle alone
+  localparam int HOLD_SENDING_FIXED = 6;          // not ready for a set number of cycles while the source sends
+  localparam int HOLD_PAUSE_FIXED = 7;            // the same, with the first held step in the pause before a line
 
   // CASE SIZES
   localparam int META_SIZE = 64;
@@ -214,6 +216,15 @@ module mce_tb;
   int unsigned pause_held_cycles [MARK_SIZE];
   longint      one_cycle_time [MARK_SIZE];        // cycle with the sink not ready for one cycle alone, or -1
   logic        one_cycle_offered [MARK_SIZE];     // a write-back word was offered in it
+  longint      hold_start [MARK_SIZE];            // first cycle with wb_ready low for the frame's hold, or -1
+  int unsigned pause_cycles_seen [MARK_SIZE];     // cycles of the pause in which a fixed hold starts
+  int unsigned pause_low_cycles [MARK_SIZE];      // and those with pix_in_ready low
+  longint      pause_first_low [MARK_SIZE];
+  int unsigned flush_lines_checked [MARK_SIZE];   // flush line-times whose start was checked
+  int unsigned refused_cycles = 0;                // stretch of pix_in_ready low that no held step explains
+  longint      refused_start = 0;
+  int unsigned refused_word = 0;
+  int          refused_frame = 0;
 
   // LATENCY FIGURES
   logic        latency_figures = 1'b0;            // the run takes the latency case
@@ -449,10 +460,32 @@ module mce_tb;
           fail($sformatf("pix_in_ready low again at cycle %0d inside frame %0d, after input word %0d, past the one held step of the frame",
                          cycle, ready_frame, source_index - 1));
         end
+      end else if (in_held_pause(ready_frame)) begin
+        if (pause_first_low[ready_frame] < 0) pause_first_low[ready_frame] = cycle;
+        pause_low_cycles[ready_frame] = pause_low_cycles[ready_frame] + 1;
       end else begin
-        fail($sformatf("pix_in_ready low at cycle %0d inside frame %0d of a case held to the latency, after input word %0d",
-                       cycle, ready_frame, source_index - 1));
+        if (refused_cycles == 0) begin
+          refused_start = cycle;
+          refused_word = source_index;
+          refused_frame = ready_frame;
+        end
+        refused_cycles = refused_cycles + 1;
       end
+    end
+    if (refused_cycles != 0 && (pix_in_ready || !inside_frame || !checks_armed)) begin
+      fail($sformatf("pix_in_ready low for %0d cycles from cycle %0d inside frame %0d of a case held to the latency, after input word %0d (%s); expected high inside the frame but for the stall of a held step",
+                     refused_cycles, refused_start, refused_frame, refused_word - 1, input_position(refused_word - 1)));
+      refused_cycles = 0;
+    end
+
+    // The pause after the line in which a fixed hold starts, up to the next line's first pixel.
+    if (check_latency && checks_armed && inside_frame && in_held_pause(ready_frame) && !taken) begin
+      pause_cycles_seen[ready_frame] = pause_cycles_seen[ready_frame] + 1;
+    end
+    if (check_latency && checks_armed && taken && in_held_pause(ready_frame) && pause_low_cycles[ready_frame] != 0) begin
+      fail($sformatf("pix_in_ready low in %0d of the %0d cycles of the pause before %s, the first at cycle %0d, while a step was held back; expected high in every cycle of the pause",
+                     pause_low_cycles[ready_frame], pause_cycles_seen[ready_frame], input_position(source_index),
+                     pause_first_low[ready_frame]));
     end
     ready_was_low = inside_frame && !pix_in_ready;
 
@@ -528,8 +561,31 @@ module mce_tb;
     return hold_entry[frame_hold[f]][55:40];
   endfunction
 
+  // A fixed hold that starts late in a line leaves the pause after that line to the port, and may hold the source
+  // only once the next line's first pixel has been taken.
   function automatic logic stall_allowed(input int unsigned f);
-    return hold_kind(f) == HOLD_SENDING && source_index > hold_word(f);
+    case (hold_kind(f))
+      HOLD_SENDING, HOLD_SENDING_FIXED: return source_index > hold_word(f);
+      HOLD_PAUSE_FIXED: return source_index > line_last(hold_word(f), f) + 1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic logic in_held_pause(input int unsigned f);
+    return hold_kind(f) == HOLD_PAUSE_FIXED && source_index == line_last(hold_word(f), f) + 1;
+  endfunction
+
+  // last input word of the frame line that holds an input word
+  function automatic int unsigned line_last(input int unsigned index, input int unsigned f);
+    return index - (index - input_frame_start[f]) % COLUMNS + COLUMNS - 1;
+  endfunction
+
+  // frame line and column of an input word, for messages
+  function automatic string input_position(input int unsigned index);
+    int unsigned f;
+    f = frame_of_word(index);
+    return $sformatf("frame %0d, frame line %0d, column %0d", f, (index - input_frame_start[f]) / COLUMNS,
+                     (index - input_frame_start[f]) % COLUMNS);
   endfunction
 
   // The first held step was due in the cycle before pix_in_ready fell, so it takes the pixel taken
@@ -580,6 +636,29 @@ module mce_tb;
     return flush_held_cycles[f] > line_pause(f) ? flush_held_cycles[f] - line_pause(f) : 0;
   endfunction
 
+  function automatic logic flush_on_period(input int unsigned f);
+    case (hold_kind(f))
+      HOLD_FLUSH, HOLD_FLUSH_FIRST: return 1'b0;
+      HOLD_SENDING, HOLD_SENDING_FIXED: return line_last(hold_word(f), f) + 1 < input_frame_start[f] + frame_words[f];
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void report_fixed_hold(input int unsigned f);
+    int unsigned first_word;
+    first_word = word_taken_in(hold_start[f], hold_word(f));
+    $display("write-back sink not ready in frame %0d for %0d cycles from cycle %0d, in which input word %0d (%s) was taken",
+             f, hold_cycles(f), hold_start[f], first_word, input_position(first_word));
+  endfunction
+
+  // input word taken in a cycle, searched from a word before it
+  function automatic int unsigned word_taken_in(input longint when, input int unsigned from);
+    for (int unsigned index = from; index < source_index; index++) begin
+      if (input_time[index] >= when) return index;
+    end
+    return source_index;
+  endfunction
+
   // input word and length of an entry of pauses.hex
   function automatic int unsigned pause_index(input int unsigned entry);
     return pause_entry[entry][55:24];
@@ -606,6 +685,8 @@ module mce_tb;
     int unsigned f;
     longint      beyond;
     longint      late;
+    int unsigned position;
+    longint      spacing;
     if (index >= source_index) begin
       fail($sformatf("output word %0d left before its input word was taken", index));
       return;
@@ -613,6 +694,19 @@ module mce_tb;
     f = frame_of_word(index);
     beyond = cycle - input_time[index] - longint'(LINE_DELAY) * frame_period[f];
     late = stall_delay(index, f);
+
+    // Each flush line-time starts one line period after the line-time before, which column 0 of the output lines
+    // shows while the output is ready, unless a held step came in the frame's last line or in its flush.
+    position = index - input_frame_start[f];
+    if (position % COLUMNS == 0 && position / COLUMNS + LINE_DELAY >= frame_words[f] / COLUMNS && flush_on_period(f)) begin
+      spacing = cycle - output_time[index - COLUMNS];
+      if (spacing != frame_period[f]) begin
+        fail($sformatf("flush line-time %0d of frame %0d starts %0d cycles after the line-time before, expected one line period of %0d (column 0 of output words %0d and %0d)",
+                       position / COLUMNS + LINE_DELAY - frame_words[f] / COLUMNS, f, spacing, frame_period[f],
+                       index - COLUMNS, index));
+      end
+      flush_lines_checked[f] = flush_lines_checked[f] + 1;
+    end
 
     // the first late word of a frame whose sink is held in the flush gives that held step and its k
     if ((hold_kind(f) == HOLD_FLUSH || hold_kind(f) == HOLD_FLUSH_FIRST) && flush_held_from[f] < 0
@@ -623,7 +717,8 @@ module mce_tb;
     if (flush_held_from[f] >= 0 && index >= flush_held_from[f]) late = late + flush_delay(index, f);
 
     // and in a pause the same, for the pixels already waiting, up to the end of their line
-    if (hold_kind(f) == HOLD_PAUSE && pause_held_from[f] < 0 && beyond > LATENCY_BEYOND
+    if ((hold_kind(f) == HOLD_PAUSE || hold_kind(f) == HOLD_PAUSE_FIXED) && pause_held_from[f] < 0
+        && beyond > LATENCY_BEYOND
         && index + COLUMNS * LINE_DELAY > hold_word(f)) begin
       pause_held_from[f] = index;
       pause_held_cycles[f] = beyond - LATENCY_BEYOND;
@@ -760,6 +855,10 @@ module mce_tb;
       sink_hold_cycles = sink_hold_cycles + 1;
       case (hold_entry[hold_next - 1][39:32])
         HOLD_SENDING: sink_hold = !(inside_frame && !pix_in_ready && pix_in_valid);
+        HOLD_SENDING_FIXED, HOLD_PAUSE_FIXED: begin
+          sink_hold = sink_hold_cycles < hold_entry[hold_next - 1][55:40];
+          if (!sink_hold) report_fixed_hold(frame_of_word(hold_entry[hold_next - 1][31:0]));
+        end
         HOLD_ONE_CYCLE: begin
           one_cycle_time[frame_of_word(hold_entry[hold_next - 1][31:0])] = cycle;
           one_cycle_offered[frame_of_word(hold_entry[hold_next - 1][31:0])] = wb_valid;
@@ -776,6 +875,7 @@ module mce_tb;
                  && words_counted(hold_entry[hold_next][39:32]) > hold_entry[hold_next][31:0]) begin
       sink_hold = 1'b1;
       sink_hold_cycles = 0;
+      hold_start[frame_of_word(hold_entry[hold_next][31:0])] = cycle + 1;
       hold_next = hold_next + 1;
     end
 
@@ -1305,6 +1405,11 @@ module mce_tb;
       pause_held_cycles[f] = 0;
       one_cycle_time[f] = -1;
       one_cycle_offered[f] = 1'b0;
+      hold_start[f] = -1;
+      pause_cycles_seen[f] = 0;
+      pause_low_cycles[f] = 0;
+      pause_first_low[f] = -1;
+      flush_lines_checked[f] = 0;
     end
     if (meta[12] != 0) begin
       path = {case_folder, "periods.hex"};
@@ -1338,10 +1443,10 @@ module mce_tb;
       while (hold_total < MARK_SIZE && hold_entry[hold_total] != '1) begin
         int unsigned f;
         f = frame_of_word(hold_entry[hold_total][31:0]);
-        if (hold_entry[hold_total][39:32] < HOLD_SENDING || hold_entry[hold_total][39:32] > HOLD_ONE_CYCLE
+        if (hold_entry[hold_total][39:32] < HOLD_SENDING || hold_entry[hold_total][39:32] > HOLD_PAUSE_FIXED
             || hold_entry[hold_total][31:0] >= input_total || frame_hold[f] >= 0
             || hold_total != 0 && hold_entry[hold_total][31:0] <= hold_entry[hold_total - 1][31:0]) begin
-          fail($sformatf("sink_holds.hex line %0d (%h) is not one hold of kind 1 to 5 in a later frame",
+          fail($sformatf("sink_holds.hex line %0d (%h) is not one hold of kind 1 to 7 in a later frame",
                          hold_total + 1, hold_entry[hold_total]));
           return;
         end
@@ -2087,9 +2192,13 @@ module mce_tb;
           return;
         end
       end
-      $display("latency: frame %0d, P %0d: %0d output words at 14 P + %0d = %0d cycles after their input words, %0d later, %0d earlier",
+      $display("latency: frame %0d, P %0d: %0d output words at 14 P + %0d = %0d cycles after their input words, %0d later, %0d earlier; the start of %0d flush line-times checked",
                f, frame_period[f], frame_words[f] - late_words[f] - early_words[f], LATENCY_BEYOND,
-               LINE_DELAY * frame_period[f] + LATENCY_BEYOND, late_words[f], early_words[f]);
+               LINE_DELAY * frame_period[f] + LATENCY_BEYOND, late_words[f], early_words[f], flush_lines_checked[f]);
+      if (flush_on_period(f) && flush_lines_checked[f] != LINE_DELAY) begin
+        fail($sformatf("the start of %0d flush line-times of frame %0d was checked, not %0d", flush_lines_checked[f], f,
+                       LINE_DELAY));
+      end
     end
 
     // Every held step of the case must have come, where the case put it, or the stall outcomes were not shown.
@@ -2097,7 +2206,7 @@ module mce_tb;
       if (frame_hold[f] < 0) continue;
       held = hold_word(f);
       case (hold_kind(f))
-        HOLD_SENDING: begin
+        HOLD_SENDING, HOLD_SENDING_FIXED: begin
           if (stall_episodes[f] != 1 || stall_cycles[f] == 0) begin
             fail($sformatf("the write-back sink held from input word %0d held no step that pix_in_ready showed in frame %0d",
                            held, f));
@@ -2144,6 +2253,24 @@ module mce_tb;
               $display("held step in frame %0d: sink held from input word %0d, the step of input word %0d held k = %0d cycles in the pause after input word %0d, %0d output words late",
                        f, held, maker, pause_held_cycles[f], line_end, late_words[f]);
             end
+          end
+        end
+        HOLD_PAUSE_FIXED: begin
+          // the first held step is that of a pixel waiting in the pause, and the source may wait only after it
+          line_end = line_last(held, f);
+          maker = pause_held_from[f] + COLUMNS * LINE_DELAY;
+          if (pause_held_from[f] < 0) begin
+            fail($sformatf("the write-back sink held from input word %0d held no step of frame %0d", held, f));
+          end else if (maker > line_end || input_time[maker] + STEP_AFTER_TAKE <= input_time[line_end]) begin
+            fail($sformatf("the write-back sink held from input word %0d held the step of input word %0d first, not one in the pause after input word %0d",
+                           held, maker, line_end));
+          end else if (stall_episodes[f] > 1 || stall_episodes[f] == 1 && stall_word[f] != line_end + 2) begin
+            fail($sformatf("the write-back sink held from input word %0d kept the source waiting after input word %0d, not after the first pixel after the pause",
+                           held, stall_word[f] - 1));
+          end else begin
+            $display("held step in frame %0d: the step of input word %0d (%s) held k = %0d cycles, pix_in_ready high in all %0d cycles of the pause after input word %0d, then low for %0d cycles from cycle %0d after input word %0d; %0d output words late",
+                     f, maker, input_position(maker), pause_held_cycles[f], pause_cycles_seen[f], line_end,
+                     stall_cycles[f], stall_start[f], line_end + 1, late_words[f]);
           end
         end
         HOLD_ONE_CYCLE: begin
@@ -2245,6 +2372,7 @@ module mce_tb;
     hold_next = 0;
     sink_hold = 1'b0;
     ready_was_low = 1'b0;
+    refused_cycles = 0;
     traffic_next = 0;
     reset_next = 0;
     frame_next = 0;
