@@ -67,13 +67,13 @@
       "+test=identity,frame_stripes +seed=1",
       "+test=workload",
       "+test=stalls,held_steps,held_last_line,held_mid_frame +seed=2",
-      "+test=gains +seed=3",
+      "+test=gains,prior_restart +seed=3",
       "+test=latency,replay,held_mid_frame_burst",
       "+test=core_reset +seed=4",
       "+test=ring_reset,held_pause_ready +seed=5",
       "+test=registers +seed=6",
       "+test=stripe_errors +seed=7",
-      "+test=prior_cases +seed=8",
+      "+test=prior_cases,prior_restart_256 +seed=8",
       "+test=stalls +seed=9 +latency=256",
       "+test=line_gap,line_pattern +seed=10"
     ]

@@ -5,8 +5,10 @@ Every file holds $readmemh words, one a line, without header:
 
   meta.hex          32 bit: 0 input words, 1 output words, 2 write-back words, 3 register writes, 4 frames,
                     5 stripe height of the first frame, 6 stripes per frame (0 if frames differ), 7 input words
-                    per frame (0 if frames differ), 8 prior source (0 loopback, 1 prior.hex), 9 and 10 prior read
-                    latency before and from frame meta[11], 11 that frame, 12 1 in a case built for the latency
+                    per frame (0 if frames differ), 8 prior source (0 loopback, 1 prior.hex, 2 loopback that
+                    stops offering once the block has taken nothing for 8 cycles, and offers its next word the
+                    read latency after prior_ready is high again, then one word every two cycles), 9 and 10 prior
+                    read latency before and from frame meta[11], 11 that frame, 12 1 in a case built for the latency
                     check (0 in the others), 13 number of reset events, then six words per event: kind (1 core,
                     2 ring), input index, output index and count of the words that the core reset may lose,
                     write-back index and count of the same, then the number of lines in pauses.hex
@@ -405,7 +407,7 @@ def write_case(case, result):
     if case.sink_holds:
         assert all(0 < kind <= 7 and 0 <= cycles < 1 << 16 for kind, _, cycles in case.sink_holds)
         put("sink_holds.hex", 14, [(cycles << 40) | (kind << 32) | index for kind, index, cycles in case.sink_holds])
-    if case.meta.get(8):
+    if case.meta.get(8) == 1:
         assert all(w.source < 1 << 26 for w in result["prior_stream"])
         put("prior.hex", 24, [(w.source << 70) | (w.tag << 66) | (int(w.frame_mark) << 65) | (int(w.first_mark) << 64)
                               | w.data for w in result["prior_stream"]])
@@ -687,6 +689,32 @@ def case_held_pause_ready():
     case.readback = [STATUS]
     return case
 
+
+def prior_restart(name, seed, latency):
+    """Three frames of two stripes at H = 32 sent back to back, filter on, burst lines, every stream ready, so that
+    the bench holds every pixel to 14 P + 5. The frame store stops offering once the block has taken nothing for 8
+    cycles and offers its next word the given latency after prior_ready is high again, then one word every two
+    cycles. The block holds each frame's first prior word from the frame before, so each reading frame's second
+    prior word comes that latency after the frame's first pixel."""
+    case = Case(name, seed)
+    case.registers([(CONTROL, 1), (HEIGHT, 32), (STRIPES, 2)] + realistic_tables())
+    for frame in range(3):
+        for stripe in range(2):
+            case.stripe(workload_image(case.rng, 32, frame, stripe), frame_first=stripe == 0)
+    case.meta.update({8: 2, 9: latency, 12: 1})
+    case.periods = [model.COLUMNS] * 3
+    case.readback = [STATUS]
+    return case
+
+
+def case_prior_restart():
+    """A read latency of 100 cycles."""
+    return prior_restart("prior_restart", 2121, 100)
+
+
+def case_prior_restart_256():
+    """A read latency of 256 cycles, the figure of the integration notes."""
+    return prior_restart("prior_restart_256", 2222, 256)
 
 def case_core_reset():
     """Three core resets in mid-traffic, in frames of two stripes and one of three. The first cuts frame 0 (tag 0)
@@ -1118,7 +1146,7 @@ def case_line_gap():
 CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, case_replay, case_held_steps,
          case_held_last_line, case_core_reset, case_ring_reset, case_registers, case_stripe_errors, case_prior_cases,
          case_line_gap, case_frame_stripes, case_line_pattern, case_held_mid_frame, case_held_mid_frame_burst,
-         case_held_pause_ready]
+         case_held_pause_ready, case_prior_restart, case_prior_restart_256]
 
 
 def main(selected):
@@ -1220,6 +1248,9 @@ def check_case(case, result):
             assert kind == 7 and model.LINE_DELAY <= line < last_line and column >= 64 and cycles > pause > 0, (
                 kind, line, column, cycles, pause)
         assert result["registers"].status == 0 and status_reads(case, result) in ([], [0])
+    if case.name in ("prior_restart", "prior_restart_256"):
+        assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 2 for f in frames)
+        assert result["registers"].status == 0
     if case.name == "workload":
         assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 3 for f in frames)
     if case.name == "replay":

@@ -24,6 +24,7 @@ module mce_frame_store (
   input  int unsigned end_spacing,      // cycles between taking one of those words and offering the next
   input  int unsigned seed,
   input  logic        scripted,         // offer the loaded script instead of the write-back words
+  input  logic        restarting,       // stop when the block takes nothing, and answer after the latency
   input  int unsigned taken_writes,     // write-back words taken so far, for the script
 
   output int unsigned stored_words,
@@ -34,6 +35,8 @@ module mce_frame_store (
 
   localparam int STORE_SIZE = 1 << 17;
   localparam int QUEUE_SIZE = 1 << 12;
+  localparam int STOP_CYCLES = 8;       // cycles without a word taken after which a restarting store stops
+  localparam int WORD_SPACING = 2;      // cycles from one offer of a restarting store to the next
 
   // STORE: every word taken at the write-back port, {tag, frame mark, stripe mark, data}
   logic [69:0] store [STORE_SIZE];
@@ -56,6 +59,13 @@ module mce_frame_store (
   longint      last_taken;
   int unsigned boundaries;
   bit          started = 1'b0;
+
+  // RESTARTING STORE
+  logic        stopped;
+  longint      resume_cycle;            // cycle of the next offer after a stop, or -1 before prior_ready is high
+  longint      last_offer;
+  int unsigned idle_cycles;             // cycles since a word was taken
+  int unsigned resumes;                 // offers taken up again after a stop
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -113,6 +123,11 @@ module mce_frame_store (
     last_taken = 0;
     boundaries = 0;
     prior_valid = 1'b0;
+    stopped = 1'b1;
+    resume_cycle = -1;
+    last_offer = -WORD_SPACING;
+    idle_cycles = 0;
+    resumes = 0;
   endfunction
 
   // The bench calls this once, before it loads its first case. An initial block of the model's own would run
@@ -173,7 +188,9 @@ module mce_frame_store (
       taken_words = taken_words + 1;
       last_taken = cycle;
     end
-    if (taken || !prior_valid) begin
+    if (restarting) begin
+      offer_restarting(taken);
+    end else if (taken || !prior_valid) begin
       head_ready = queue_head != queue_tail && queue_due[queue_head % QUEUE_SIZE] <= cycle;
       if (head_ready && queue_boundary[queue_head % QUEUE_SIZE]) begin
         head_ready = cycle - last_taken >= longint'(boundaries % 5);
@@ -188,18 +205,9 @@ module mce_frame_store (
         end
         word = queue_word[queue_head % QUEUE_SIZE];
         queue_head = queue_head + 1;
-        prior_valid <= 1'b1;
-        prior_tag <= word[69:66];
-        prior_frame <= word[65];
-        prior_first <= word[64];
-        prior_data <= word[63:0];
-        offered_words = offered_words + 1;
+        offer(word);
       end else begin
-        prior_valid <= 1'b0;
-        prior_tag <= 4'(next_junk());
-        prior_frame <= next_junk() % 2 == 1;
-        prior_first <= next_junk() % 2 == 1;
-        prior_data <= {next_junk(), next_junk()};
+        offer_junk();
       end
     end
 
@@ -207,7 +215,7 @@ module mce_frame_store (
     // A read is issued only while the block is ready, and at most latency / 2 + 4 words are read and not yet
     // taken, so a long latency shows wherever the stream restarts.
     in_flight = (queue_tail - queue_head) + ((prior_valid && !taken) ? 1 : 0);
-    if (prior_ready && in_flight < latency / 2 + 4) begin
+    if (!restarting && prior_ready && in_flight < latency / 2 + 4) begin
       if (scripted) begin
         entry = script[read_pointer];
         if (read_pointer < script_words && entry[95:70] < taken_writes) begin
@@ -218,6 +226,53 @@ module mce_frame_store (
       end
     end
   end
+
+  // A restarting store offers the stored words one every two cycles. Once the block has taken nothing for 8
+  // cycles it withdraws the word on the port, and offers it again the latency after the first cycle in which
+  // prior_ready is high with a word to offer.
+  task automatic offer_restarting(input logic taken);
+    if (taken) idle_cycles = 0;
+    else if (!stopped) idle_cycles = idle_cycles + 1;
+    if (!stopped && idle_cycles >= STOP_CYCLES) begin
+      stopped = 1'b1;
+      resume_cycle = -1;
+      if (prior_valid && !taken) read_pointer = read_pointer - 1;
+    end
+    if (stopped && resume_cycle < 0 && prior_ready && read_pointer < stored_words) begin
+      resume_cycle = cycle + longint'(latency);
+    end
+    if (stopped && resume_cycle >= 0 && cycle >= resume_cycle) begin
+      stopped = 1'b0;
+      idle_cycles = 0;
+      resumes = resumes + 1;
+    end
+    if (stopped || taken || !prior_valid) begin
+      if (!stopped && read_pointer < stored_words && cycle >= last_offer + WORD_SPACING) begin
+        offer(store[read_pointer]);
+        read_pointer = read_pointer + 1;
+        last_offer = cycle;
+      end else begin
+        offer_junk();
+      end
+    end
+  endtask
+
+  task automatic offer(input logic [69:0] word);
+    prior_valid <= 1'b1;
+    prior_tag <= word[69:66];
+    prior_frame <= word[65];
+    prior_first <= word[64];
+    prior_data <= word[63:0];
+    offered_words = offered_words + 1;
+  endtask
+
+  task automatic offer_junk();
+    prior_valid <= 1'b0;
+    prior_tag <= 4'(next_junk());
+    prior_frame <= next_junk() % 2 == 1;
+    prior_first <= next_junk() % 2 == 1;
+    prior_data <= {next_junk(), next_junk()};
+  endtask
 
   task automatic push_word(input logic [69:0] word);
     queue_word[queue_tail % QUEUE_SIZE] = word;

@@ -189,6 +189,7 @@ module mce_tb;
   int unsigned prior_end_words = 0;
   int unsigned prior_end_spacing = 0;
   logic        prior_scripted = 1'b0;
+  logic        prior_restarting = 1'b0;
   int unsigned stored_words;
   int unsigned offered_words;
   int unsigned taken_prior_words;
@@ -300,6 +301,7 @@ module mce_tb;
     .end_spacing    (prior_end_spacing),
     .seed           (seed),
     .scripted       (prior_scripted),
+    .restarting     (prior_restarting),
     .taken_writes   (writeback_index),
     .stored_words   (stored_words),
     .offered_words  (offered_words),
@@ -2405,6 +2407,7 @@ module mce_tb;
     if (pause_total != 0) gap_percent = 0;
     prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
     prior_scripted = meta[8] == 1;
+    prior_restarting = meta[8] == 2;
     if (!$value$plusargs("max_cycles=%d", case_cycles)) begin
       case_cycles = 40 * longint'(input_total) + 400000;
       for (int unsigned k = 0; k < pause_total; k++) case_cycles = case_cycles + pause_length(k);
@@ -2438,6 +2441,10 @@ module mce_tb;
     if (name == "workload" && error_count == 0) print_throughput();
     $display("prior stream: %0d words stored, %0d offered, %0d taken, %0d dropped at a restart", stored_words,
              offered_words, taken_prior_words, dropped_words);
+    if (prior_restarting) begin
+      $display("prior stream: stopped after %0d cycles without a word taken and offered again %0d cycles after prior_ready was high, %0d times",
+               u_frame_store.STOP_CYCLES, prior_latency, u_frame_store.resumes);
+    end
     $display("ring: %0d partial packets on ring_out", ring_partial_packets);
     $display("ring response time: %0d requests sent, %0d taken, %0d timed (%0d at n + %0d in core reset, %0d cut by a core reset, %0d after a packet passed on), %0d cut by a ring reset, %0d sent while the block was busy",
              ring_requests_sent, requests_taken, responses_timed, responses_in_reset, RESET_RESPONSE_EDGES,
