@@ -75,7 +75,7 @@
       "+test=stripe_errors +seed=7",
       "+test=prior_cases,prior_restart_256 +seed=8",
       "+test=stalls +seed=9 +latency=256",
-      "+test=line_gap,line_pattern +seed=10"
+      "+test=line_gap,line_pattern,long_period +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,7 @@ module mce_line_monitor (
   localparam int COLUMNS = 128;
   localparam int OPEN_AFTER = 3;                  // a stripe counts as open from the third cycle after its first pixel
   localparam int LONGEST_GAP = 15;                // the most that a replay store entry holds
+  localparam int LONGEST_PERIOD = 65535;          // the longest line period for which the latency is stated
 
   // STRIPES AND FRAMES OF THE CASE, FROM THE BENCH
   typedef struct {
@@ -28,6 +29,7 @@ module mce_line_monitor (
   int unsigned gap_events = 0;
   int unsigned pattern_events = 0;
   string       first_pattern = "";
+  string       last_pattern = "";
 
   // PORT STATE
   int unsigned taken = 0;                         // words taken at the port
@@ -70,6 +72,7 @@ module mce_line_monitor (
     gap_events = 0;
     pattern_events = 0;
     first_pattern = "";
+    last_pattern = "";
     taken = 0;
     stripe = -1;
     into = 0;
@@ -84,7 +87,8 @@ module mce_line_monitor (
   function automatic void pattern_event(input string why);
     pattern_cycle = cycle;
     pattern_events = pattern_events + 1;
-    if (first_pattern == "") first_pattern = $sformatf("%s at cycle %0d", why, cycle);
+    last_pattern = $sformatf("%s at cycle %0d", why, cycle);
+    if (first_pattern == "") first_pattern = last_pattern;
   endfunction
 
   // A pixel of a line, after the gap before it has been measured.
@@ -92,7 +96,10 @@ module mce_line_monitor (
     if (column == 0) begin
       // the period of the line before ends here
       if (line_started) begin
-        if (previous_period_valid && !line_cut && !previous_cut && period != previous_period) begin
+        if (!line_cut && period > LONGEST_PERIOD) begin
+          pattern_event($sformatf("the first pixel of frame line %0d ends a period of %0d cycles, more than %0d",
+                                  frame_line + 1, period, LONGEST_PERIOD));
+        end else if (previous_period_valid && !line_cut && !previous_cut && period != previous_period) begin
           pattern_event($sformatf("frame line %0d ends a period of %0d cycles after one of %0d", frame_line, period,
                                   previous_period));
         end

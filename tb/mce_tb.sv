@@ -1223,8 +1223,9 @@ module mce_tb;
                          flag_name(flag), expected[LINE_GAP_BIT + flag], flag_set[flag]));
         end
         if (read_data[LINE_GAP_BIT + flag] != flag_set[flag]) begin
-          fail($sformatf("ring read of STATUS at cycle %0d: %s %0d, expected %0d (data %h)", cycle, flag_name(flag),
-                         read_data[LINE_GAP_BIT + flag], flag_set[flag], read_data));
+          fail($sformatf("ring read of STATUS at cycle %0d: %s %0d, expected %0d (data %h)%s", cycle, flag_name(flag),
+                         read_data[LINE_GAP_BIT + flag], flag_set[flag], read_data,
+                         flag == 1 && flag_set[flag] ? {", after ", u_lines.last_pattern} : ""));
         end
         if (flag_set[flag]) flag_set_reads[flag] = flag_set_reads[flag] + 1;
         else flag_clear_reads[flag] = flag_clear_reads[flag] + 1;
