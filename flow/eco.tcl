@@ -111,6 +111,60 @@ proc speed_late_clock_paths {} {
     return [llength $resized]
 }
 
+# An SRAM output over its capacitance limit, whose first load the placer left far down a channel, gets a buffer in
+# the row next to its pin: the macro cannot be resized, and repair does not cut a routed wire. The buffer is fixed
+# there through legalization, which moves the cells it lands on, since that row is full beside the macros.
+proc buffer_macro_outputs {} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set buffers {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)/\S+\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        set pin [lindex $line 0]
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm [file tail $pin]]
+        set box [$iterm getBBox]
+        set edge [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # The nearest row outside the macro edge that carries the pin, and spans the pin
+        set row_found ""
+        set best ""
+        foreach row [$block getRows] {
+            set rbox [$row getBBox]
+            if {[$rbox xMin] > $x || [$rbox xMax] < $x} continue
+            if {$y >= [$edge yMax] - [dbu 1]} {
+                set gap [expr {[$rbox yMin] - [$edge yMax]}]
+            } elseif {$y <= [$edge yMin] + [dbu 1]} {
+                set gap [expr {[$edge yMin] - [$rbox yMax]}]
+            } else {
+                continue
+            }
+            if {$gap >= 0 && ($best eq "" || $gap < $best)} {
+                set best $gap
+                set row_found $row
+            }
+        }
+        if {$row_found eq ""} continue
+        set rbox [$row_found getBBox]
+        set site [[$row_found getSite] getWidth]
+        set x [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site) * $site}]
+
+        set buffer [insert_buffer -buffer_cell $::macro_output_buffer -net [[$iterm getNet] getName] \
+            -buffer_name sram_output -net_name sram_output_net]
+        set placed [$block findInst [get_full_name $buffer]]
+        $placed setOrient [$row_found getOrient]
+        $placed setLocation $x [$rbox yMin]
+        $placed setPlacementStatus FIRM
+        lappend buffers $placed
+    }
+    return $buffers
+}
+
+# Each round repairs, places and routes again what it changed, until extraction finds no miss or for eco_rounds.
 # Each round repairs, places and routes again what it changed, until extraction finds no miss or for eco_rounds.
 proc repair_round {round} {
     set block [ord::get_db_block]
@@ -122,10 +176,15 @@ proc repair_round {round} {
     global_route -start_incremental
     report_figure eco_round_${round}_clock_leaves_resized [upsize_clock_leaves]
     report_figure eco_round_${round}_late_clock_buffers_resized [speed_late_clock_paths]
+    set macro_buffers [buffer_macro_outputs]
+    report_figure eco_round_${round}_macro_outputs_buffered [llength $macro_buffers]
     repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
     repair_timing -hold -hold_margin $::hold_margin
     set_placement_padding -masters $::padded_cells -left 1 -right 1
     detailed_placement
+    foreach buffer $macro_buffers {
+        $buffer setPlacementStatus PLACED
+    }
     check_placement
 
     # Every net of a new, moved or resized cell loses its wires, and the incremental global route and the detailed

@@ -84,6 +84,7 @@ set spare_cluster_width 40.0    ;# um of row that a cluster fills before it take
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set antenna_diode sky130_fd_sc_hd__diode_2
+set macro_output_buffer sky130_fd_sc_hd__buf_4  ;# beside an SRAM output pin over its load limit
 set tie_cell sky130_fd_sc_hd__conb_1
 set sram_input_buffer sky130_fd_sc_hd__buf_2
 set tap_distance 14
