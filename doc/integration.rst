@@ -231,8 +231,9 @@ arrival at the block's registers. Inside the block each port goes straight to or
      - both, in shift mode at 25 MHz
      - 5.3 ns
 
-The frame-store DMA may take up to about 256 cycles to answer at peak demand, and as long at a frame start, without
-stalling the pipeline (plan, section Frame store). ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through synchronizers;
+The frame-store DMA may take up to about 256 cycles to answer at peak demand without stalling the pipeline, and up
+to about 200 cycles at a frame start, counted from the frame's first pixel to its second prior word (plan, section
+Frame store). ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through synchronizers;
 their timing to the registers is bounded by a maximum delay of one period.
 
 Display line timing

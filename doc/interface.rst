@@ -335,7 +335,7 @@ Prior cases:
      - The pipeline waits for it. The frame store must offer every frame written back, in order.
    * - The prior stream is slower than the pipeline
      - The pipeline waits, no data is lost. The prefetch buffers hide about 256 cycles of read latency at peak demand,
-       and as many at a frame start.
+       and about 200 at a frame start (Integration of babahoyo-mce, section Port budgets).
    * - The write-back sink is not ready
      - The pipeline waits once the write-back buffer is full.
 

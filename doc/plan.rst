@@ -277,9 +277,12 @@ stored words of the segment before it, so they are filtered against other coeffi
 set, and the next frame is in step again.
 
 A ping-pong half fills at one 32-bit word (two coefficients) a cycle, 1.52 times the average demand. A half can drain
-in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. The
-first priors of a frame are due about 530 steps after its first pixel, so the same 256 cycles are hidden at a
-frame start. A longer latency stalls the step without losing data.
+in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. At a
+frame start both halves are empty and the first one must take its 512 writes and the drain's first reads through
+its one port before the second can fill, which it must have done when the drain reaches it in about line-time 11.
+The first priors are due about 530 steps after the frame's first pixel, and about 200 cycles of read latency are
+hidden there (the frame's second prior word within 200 cycles of its first pixel; the bench finds the limit between
+200 and 220). A longer latency stalls the step without losing data.
 
 Register ring
 -------------
