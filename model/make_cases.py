@@ -245,7 +245,6 @@ class Case:
         self.prior_transform = model.identity_transform
         self.frame_starts = []
         self.known = model.Registers()
-        self.model_pauses = None
 
     def registers(self, writes):
         """Writes before the next frame's first pixel (registers.hex), leaving out those that change nothing."""
@@ -702,10 +701,7 @@ def case_long_period():
     """Line periods above 65,535 cycles, which set LINE_PATTERN from the pixel that ends one. H = 16, one stripe,
     filter off, burst lines. The first frame pauses 65,572 cycles before line 1 (P = 65,700), and the second frame
     65,600 cycles. STATUS is read in line 1 of each, and a core reset then ends the frame, since its latency is not
-    stated and a whole frame would take two million cycles. A last frame of burst lines follows.
-
-    The reference model refuses periods above its limit, so it is given each pause 60,000 cycles shorter, which
-    keeps the pauses long, and LINE_PATTERN is then added from the case's own pauses."""
+    stated and a whole frame would take two million cycles. A last frame of burst lines follows."""
     case = Case("long_period", 2020)
     line = model.COLUMNS
     for frame, pause in enumerate((65572, 65600)):
@@ -719,53 +715,7 @@ def case_long_period():
     case.registers([(HEIGHT, 16)])
     case.stripe(workload_image(case.rng, 16, 2, 0), frame_first=True)
     case.readback = [STATUS]
-    case.model_pauses = {index: cycles - 60000 for index, cycles in case.pauses.items()}
     return case
-
-
-def long_period_ends(case):
-    """Input indices of the pixels that end a line period of more than PERIOD_MAX cycles with pix_in_ready high:
-    the first pixel of each frame's second or later line."""
-    ends = []
-    stops = sorted(set(case.frame_starts[1:]) | set(case.resets) | {len(case.words)})
-    for start in case.frame_starts:
-        end = min(stop for stop in stops if stop > start)
-        for first in range(start + model.COLUMNS, end, model.COLUMNS):
-            period = model.COLUMNS + sum(case.pauses.get(i, 0) for i in range(first - model.COLUMNS + 1, first + 1))
-            if period > model.PERIOD_MAX:
-                ends.append(first)
-    return ends
-
-
-def add_period_limit(case, result):
-    """Sets LINE_PATTERN in the STATUS reads that follow a pixel ending a period above the limit, up to the next
-    write that clears bit 5 or core reset. An access at index i is performed after word i - 1 has been taken and
-    before PERFORM_WORDS more words, or before the next word after a long pause, and the flag is set within three
-    cycles of its pixel, so the case keeps every access clear of that window."""
-    ends = long_period_ends(case)
-    long_pauses = {i for i, cycles in case.pauses.items() if cycles >= model.LONG_PAUSE}
-
-    def before(event, index):
-        if index >= event + 4:
-            return True
-        performed_by = min([index + model.PERFORM_WORDS] + [i for i in long_pauses if i >= index])
-        assert performed_by <= event, "%s: an access at word %d may meet the flag of word %d" % (case.name, index,
-                                                                                                 event)
-        return False
-
-    responses = list(result["responses"])
-    for number, (index, kind, address, data) in enumerate(case.accesses):
-        if address != STATUS or kind != "read" or index >= 1 << 40:
-            continue
-        clears = [i for i, k, a, d in case.accesses if k == "write" and a == STATUS and d & 0x20 and i < index]
-        clears += [i for i in case.resets if i <= index]
-        for event in ends:
-            if before(event, index) and not any(before(event, clear) for clear in clears):
-                status, value = responses[number]
-                responses[number] = (status, value | model.STATUS_LINE_PATTERN)
-    result["responses"] = responses
-    if ends and not any(reset > ends[-1] for reset in case.resets):
-        result["registers"].status |= model.STATUS_LINE_PATTERN
 
 
 def prior_restart(name, seed, latency):
@@ -1233,10 +1183,8 @@ def main(selected):
         if selected and name not in selected:
             continue
         case = builder()
-        pauses = case.pauses if case.model_pauses is None else case.model_pauses
         result = model.run_stream(case.words, case.accesses, case.resets, case.prior_transform,
-                                  sorted(pauses.items()), case.holds)
-        add_period_limit(case, result)
+                                  sorted(case.pauses.items()), case.holds)
         check_case(case, result)
         if os.environ.get("CASE_DETAIL"):
             for frame in result["frames"]:
@@ -1331,7 +1279,8 @@ def check_case(case, result):
     if case.name == "long_period":
         assert [f.filter_on for f in frames] == [False] * 3 and [s.cut for f in frames for s in f.stripes] == [
             True, True, False]
-        assert long_period_ends(case) == [start + 128 for start in case.frame_starts[:2]]
+        assert [index for index, bit in result["status_events"] if bit == pattern] == [
+            start + 128 for start in case.frame_starts[:2]]
         assert status_reads(case, result) == [pattern, pattern], status_reads(case, result)
         assert result["registers"].status == 0
     if case.name in ("prior_restart", "prior_restart_256"):

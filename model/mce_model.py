@@ -750,10 +750,11 @@ def run_stream(words, accesses=(), resets=(), prior_transform=identity_transform
         if lines:
             previous = lines[-1]
             previous.period = between(previous.first, index)
-            if len(lines) >= 2 and not previous.ended_early and not lines[-2].ended_early:
-                if max(previous.period[0], lines[-2].period[0]) > PERIOD_MAX:
-                    raise ModelError("line period of more than %d cycles before word %d" % (PERIOD_MAX, index))
-                pattern(index, [differs(previous.period, lines[-2].period)])
+            if not previous.ended_early:
+                results = [longer_than(previous.period, PERIOD_MAX)]
+                if len(lines) >= 2 and not lines[-2].ended_early:
+                    results.append(differs(previous.period, lines[-2].period))
+                pattern(index, results)
         lines.append(Line(index))
 
     def take_gap(index, column):
@@ -1560,6 +1561,13 @@ def self_test():
         result = run([(first + 10, 15)])
         check("a gap of 15 cycles in a frame's first line", pattern_words(result),
               [first + COLUMNS + 10, first + 2 * COLUMNS])
+        result = run([(first + COLUMNS, PERIOD_MAX - COLUMNS + 1)])
+        check("a period of 65,536 cycles before a frame's second line", pattern_words(result),
+              [first + COLUMNS, first + 2 * COLUMNS])
+        result = run([(first + line * COLUMNS, PERIOD_MAX - COLUMNS) for line in range(1, 32)])
+        check("periods of 65,535 cycles", [result["registers"].status, pattern_words(result)], [0, []])
+        result = run([(first + line * COLUMNS, PERIOD_MAX - COLUMNS + 1) for line in range(1, 32)])
+        check("periods of 65,536 cycles", len(pattern_words(result)), 31)
         result = run([(line * COLUMNS + 70, 20) for line in range(32)])
         check("the same gap of 20 cycles in every line", [result["registers"].status, len(pattern_words(result))],
               [STATUS_LINE_GAP | STATUS_LINE_PATTERN, 32])
