@@ -22,11 +22,11 @@ Every file holds $readmemh words, one a line, without header:
   prior.hex         {source[25:0], prior_tag[3:0], prior_frame, prior_first, prior_data[63:0]}
   stripes.hex       {first input index[31:0], input words taken into the stripe[31:0]}, one line per stripe
   pauses.hex        {index[31:0], cycles[23:0]}, one line per pause: before input word index the source leaves
-                    pix_in_valid low for exactly that many cycles in which pix_in_ready is high (cycles with
-                    pix_in_ready low do not count), then offers the word. Every other word follows the previous
-                    one at once when pix_in_ready allows. No file: every word follows at once.
+                    pix_in_valid low for exactly that many cycles, whether pix_in_ready is high or not, then offers
+                    the word. Every other word follows the previous one at once when pix_in_ready allows. No file:
+                    every word follows at once.
   periods.hex       32 bit, one line per frame of a case built for the latency check: the line period, in cycles
-                    with pix_in_ready high, that the pauses give every line of the frame
+                    in which no pixel waits at the port, that the pauses give every line of the frame
   sink_holds.hex    {cycles[15:0], kind[7:0], index[31:0]}, one line per frame in which the bench holds the
                     write-back sink: kind 1 from the cycle after input word index is taken until pix_in_ready is
                     low with a pixel offered, kind 2 from the cycle after output word index is taken until an
@@ -273,7 +273,7 @@ class Case:
         return start
 
     def pause(self, index, cycles=1):
-        """The source leaves pix_in_valid low for cycles cycles with pix_in_ready high before input word index."""
+        """The source leaves pix_in_valid low for cycles cycles before input word index."""
         self.pauses[index] = self.pauses.get(index, 0) + cycles
 
     def line_pauses(self, start, lines, before_line=0, gaps=(), first_line=True):

@@ -365,7 +365,7 @@ class Stripe:
 
 
 class Line:
-    """A line as the port measures it: gaps and period in cycles with pix_in_ready high, each as (cycles, exact),
+    """A line as the port measures it: gaps and period in cycles in which no pixel waits, each as (cycles, exact),
     where a hold of the source of unknown length makes a figure inexact (cycles is then its least value)."""
 
     def __init__(self, first):
@@ -684,7 +684,7 @@ def run_stream(words, accesses=(), resets=(), prior_transform=identity_transform
     frame start, and for a core reset. resets: input indices at which a core reset is asserted (after that many
     words). prior_transform(frame, words, first_source) gives the prior words that the frame store offers for one
     written-back frame. pauses: (index, cycles) pairs; before input word index the source leaves pix_in_valid low
-    for exactly that many cycles with pix_in_ready high, and every other word follows the previous one at once.
+    for exactly that many cycles, and every other word follows the previous one at once.
     holds: indices before which the source may also wait for an unknown time (a ring reset); the first word of
     every frame is one too.
     """
@@ -735,7 +735,7 @@ def run_stream(words, accesses=(), resets=(), prior_transform=identity_transform
 
     # PORT MEASUREMENT
     def between(first, last):
-        """Cycles with pix_in_ready high from the cycle that accepts word first to the one that accepts word last."""
+        """Cycles without a pixel waiting from the cycle that accepts word first to the one that accepts word last."""
         return (last - first + int(pause_sum[last + 1] - pause_sum[first + 1]),
                 hold_sum[last + 1] == hold_sum[first + 1])
 

@@ -42,14 +42,14 @@ module mce_line_monitor (
   int          frame = -1;
   int unsigned frame_line = 0;                    // line of the frame that the port is taking
   logic        line_started = 1'b0;
-  int unsigned gap = 0;                           // ready cycles without a pixel since the last pixel
+  int unsigned gap = 0;                           // cycles without a pixel offered since the last pixel
   int unsigned gaps [COLUMNS] = '{default: 0};    // of the line being taken
   int unsigned previous_gaps [COLUMNS] = '{default: 0};
   logic        previous_valid = 1'b0;             // the line before may be compared
   logic        previous_cut = 1'b0;
   int unsigned previous_period = 0;
   logic        previous_period_valid = 1'b0;
-  int unsigned period = 0;                        // ready cycles since the line's first pixel
+  int unsigned period = 0;                        // cycles without a pixel waiting since the line's first pixel
   logic        line_cut = 1'b0;
 
   function automatic void add_stripe(input int unsigned first, input int unsigned words, input int unsigned height,
@@ -151,8 +151,9 @@ module mce_line_monitor (
         gap_events = gap_events + 1;
       end
 
-      if (pix_in_ready && line_started) period = period + 1;
-      if (pix_in_ready && !pix_in_valid) gap = gap + 1;
+      // a cycle in which a pixel waits belongs to the block, every other cycle to the source
+      if ((pix_in_ready || !pix_in_valid) && line_started) period = period + 1;
+      if (!pix_in_valid) gap = gap + 1;
 
       if (accepted) begin
         if (frame + 1 < frame_starts.size() && frame_starts[frame + 1] == taken) start_frame();

@@ -145,7 +145,7 @@ module mce_tb;
   int unsigned frame_stripe_count [MARK_SIZE];
   logic        frame_regular [MARK_SIZE];         // all stripes sent in full, no core reset in the case
   int unsigned frame_words [MARK_SIZE];
-  int unsigned frame_period [MARK_SIZE];          // in cycles with pix_in_ready high, in a case held to the latency
+  int unsigned frame_period [MARK_SIZE];          // in cycles in which no pixel waits, in a case held to the latency
 
   // RESULTS
   int unsigned error_count = 0;
@@ -157,8 +157,8 @@ module mce_tb;
   int unsigned source_index = 0;                  // words taken
   int unsigned source_limit = 0;                  // words the source may send
   longint      input_time [STREAM_SIZE];
-  longint      input_ready_cycles [STREAM_SIZE];  // cycles with pix_in_ready high before the word was taken
-  longint      ready_cycles = 0;
+  longint      input_source_cycles [STREAM_SIZE]; // cycles in which no pixel waited before the word was taken
+  longint      source_cycles = 0;
   int unsigned source_random = 1;
   int unsigned junk_random = 1;
   int unsigned pause_next = 0;
@@ -423,8 +423,8 @@ module mce_tb;
   longint      last_taken_cycle = 0;
 
   // Words follow each other at once when pix_in_ready allows, or at random in the runs with gaps. A scripted pause
-  // holds its word for exactly its number of cycles with pix_in_ready high, and those also run while the source
-  // waits at a frame start or a reset.
+  // holds its word for exactly its number of cycles, counted whether pix_in_ready is high or not, as a source that
+  // keeps its own line timing does, and those also run while the source waits at a frame start or a reset.
   always @(posedge clk) begin
     logic taken;
     logic offer;
@@ -493,7 +493,7 @@ module mce_tb;
 
     if (taken) begin
       input_time[source_index] = cycle;
-      input_ready_cycles[source_index] = ready_cycles;
+      input_source_cycles[source_index] = source_cycles;
       last_taken_cycle = cycle;
       if (ready_frame < input_frames && frame_regular[ready_frame]) begin
         inside_frame = source_index >= input_frame_start[ready_frame]
@@ -502,7 +502,7 @@ module mce_tb;
       source_index = source_index + 1;
       last_progress = cycle;
     end
-    if (pix_in_ready) ready_cycles = ready_cycles + 1;
+    if (pix_in_ready || !pix_in_valid) source_cycles = source_cycles + 1;
     if (pause_next < pause_total && pause_index(pause_next) == source_index && !pix_in_valid) begin
       pause_cycles = pause_cycles + 1;
       if (pix_in_ready) pause_ready_cycles = pause_ready_cycles + 1;
@@ -515,7 +515,7 @@ module mce_tb;
         offer = source_random % 100 >= gap_percent;
       end
       if (offer && pause_next < pause_total && pause_index(pause_next) == source_index) begin
-        if (pause_ready_cycles < pause_length(pause_next)) begin
+        if (pause_cycles < pause_length(pause_next)) begin
           offer = 1'b0;
         end else begin
           if (pause_cycles == 1 && position_in_stripe(source_index) % COLUMNS == 1
@@ -2156,7 +2156,7 @@ module mce_tb;
   endtask
 
   // LINES, HELD STEPS AND THE HOLD AFTER A FRAME IN A CASE HELD TO THE LATENCY
-  // Each line of a frame starts one line period after the line before, in cycles with pix_in_ready high, and so in
+  // Each line of a frame starts one line period after the line before, in cycles in which no pixel waits, and so in
   // cycles too but for the line in which a held step kept the source waiting. With the output always ready, the frame's last output
   // pixel leaves a fixed number of cycles after the last flush step, and that number is less than the 5 cycles
   // beyond 14 line periods, since a pixel's own step comes three cycles after the port took it. pix_in_ready may
@@ -2166,7 +2166,7 @@ module mce_tb;
     longint      last_out;
     int unsigned first;
     longint      cycles;
-    longint      ready;
+    longint      own_cycles;
     int unsigned held;
     int unsigned maker;
     int unsigned line_end;
@@ -2187,11 +2187,11 @@ module mce_tb;
       first = input_frame_start[f];
       for (int unsigned line = 1; line < frame_words[f] / COLUMNS; line++) begin
         cycles = input_time[first + line * COLUMNS] - input_time[first + (line - 1) * COLUMNS];
-        ready = input_ready_cycles[first + line * COLUMNS] - input_ready_cycles[first + (line - 1) * COLUMNS];
-        if (ready != frame_period[f]
+        own_cycles = input_source_cycles[first + line * COLUMNS] - input_source_cycles[first + (line - 1) * COLUMNS];
+        if (own_cycles != frame_period[f]
             || cycles != frame_period[f] && (stall_start[f] < 0 || (stall_word[f] - 1 - first) / COLUMNS + 1 != line)) begin
-          fail($sformatf("frame %0d line %0d of a case held to the latency starts %0d cycles after the line before, %0d with pix_in_ready high, not one line period of %0d",
-                         f, line, cycles, ready, frame_period[f]));
+          fail($sformatf("frame %0d line %0d of a case held to the latency starts %0d cycles after the line before, %0d without a pixel waiting, not one line period of %0d",
+                         f, line, cycles, own_cycles, frame_period[f]));
           return;
         end
       end
