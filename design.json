@@ -70,8 +70,8 @@
       "+test=gains,prior_restart +seed=3",
       "+test=latency,replay,held_mid_frame_burst",
       "+test=core_reset +seed=4",
-      "+test=ring_reset,held_pause_ready +seed=5",
-      "+test=registers +seed=6",
+      "+test=ring_reset,held_pause_ready,held_gaps +seed=5",
+      "+test=registers,held_line_end +seed=6",
       "+test=stripe_errors +seed=7",
       "+test=prior_cases,prior_restart_256 +seed=8",
       "+test=stalls +seed=9 +latency=256",

@@ -35,8 +35,10 @@ Every file holds $readmemh words, one a line, without header:
                     word index is taken until an output word is late (a step in the pause before a line), kind 5
                     for exactly one cycle after input word index is taken, in which a write-back word is offered
                     (no step held), kind 6 for exactly cycles cycles from the cycle after input word index is
-                    taken, while the source sends, and kind 7 the same where the first held step comes in the
-                    pause before the next line
+                    taken, while the source sends, kind 7 the same where the first held step comes in the pause
+                    before the next line, kind 8 the same for the pixel sink (pix_out_ready) where the first held
+                    step is due in the cycle that takes the line's last pixel, and kind 9 as kind 6 while a source
+                    with gaps inside its lines sends
 
 A ring access of ring_traffic.hex starts once input word index - 1 has been taken and the access before it has
 been answered, while the source runs on. It is performed before 64 more input words are taken and answered before
@@ -405,7 +407,7 @@ def write_case(case, result):
         assert len(case.periods) == len(frames), "%s: one line period for each frame" % case.name
         put("periods.hex", 8, case.periods)
     if case.sink_holds:
-        assert all(0 < kind <= 7 and 0 <= cycles < 1 << 16 for kind, _, cycles in case.sink_holds)
+        assert all(0 < kind <= 9 and 0 <= cycles < 1 << 16 for kind, _, cycles in case.sink_holds)
         put("sink_holds.hex", 14, [(cycles << 40) | (kind << 32) | index for kind, index, cycles in case.sink_holds])
     if case.meta.get(8) == 1:
         assert all(w.source < 1 << 26 for w in result["prior_stream"])
@@ -685,6 +687,48 @@ def case_held_pause_ready():
             case.sink_holds.append((7, first + 23 * line + 119 - 2, 150))
         if frame == 2:
             case.traffic("read", STATUS, index=first + 300)
+    case.meta[12] = 1
+    case.readback = [STATUS]
+    return case
+
+
+def case_held_line_end():
+    """Steps held back in the pause before a line, from the cycle in which the port takes the line's last pixel.
+    Two frames of one stripe at H = 64, filter on, a pause of 22 cycles before each line (P = 150), the second
+    continuing the first. The pixel sink is not ready for a set number of cycles from a word near the end of frame
+    line 62, so that the first held step is that of column 124, due in the cycle that takes column 127, and k = 1
+    in frame 0 and k = 3 in frame 1. (The write-back sink cannot hold that step: in this line-time only every
+    fourth step completes a write-back word, and the steps that it holds first are those of columns 122 and 126.) Four pixels then wait and pix_in_ready is low in the pause for about k
+    cycles, which the pausing source does not see, so neither the line period nor LINE_PATTERN changes and the
+    flush line-times stay one period apart. STATUS is read after the run, clear."""
+    case = Case("held_line_end", 2323)
+    case.registers([(CONTROL, 1), (HEIGHT, 64), (STRIPES, 1)] + realistic_tables())
+    line = model.COLUMNS
+    for frame, cycles in enumerate((3, 5)):
+        start = case.stripe(workload_image(case.rng, 64, frame, 0), frame_first=True)
+        case.line_pauses(start, 64, before_line=22, first_line=False)
+        case.periods.append(line + 22)
+        # pix_out_ready is low from the cycle after the one that takes column 123, and the output buffer is full
+        # by the cycle that takes column 127
+        case.sink_holds.append((8, start + 62 * line + 123 - 2, cycles))
+    case.meta[12] = 1
+    case.readback = [STATUS]
+    return case
+
+
+def case_held_gaps():
+    """A step held back while a source with gaps sends. One frame of one stripe at H = 32, filter on, a gap of two
+    cycles before every pixel of every line (P = 384). The write-back sink is not ready for a set number of cycles
+    from column 60 of line 20, which holds about ten steps. Steps come in order, at most one a cycle and never
+    before their pixel's rule, so the pixels behind the held steps catch up within the line, and the gaps and the
+    period stay those of the source: LINE_GAP set, LINE_PATTERN clear (read after the run)."""
+    case = Case("held_gaps", 2424)
+    case.registers([(CONTROL, 1), (HEIGHT, 32), (STRIPES, 1)] + realistic_tables())
+    line = model.COLUMNS
+    start = case.stripe(workload_image(case.rng, 32, 0, 0), frame_first=True)
+    case.line_pauses(start, 32, before_line=2, gaps=[(column, 2) for column in range(1, line)], first_line=False)
+    case.periods.append(3 * line)
+    case.sink_holds.append((9, start + 20 * line + 60 - 2, 58))
     case.meta[12] = 1
     case.readback = [STATUS]
     return case
@@ -1174,7 +1218,8 @@ def case_line_gap():
 CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, case_replay, case_held_steps,
          case_held_last_line, case_core_reset, case_ring_reset, case_registers, case_stripe_errors, case_prior_cases,
          case_line_gap, case_frame_stripes, case_line_pattern, case_held_mid_frame, case_held_mid_frame_burst,
-         case_held_pause_ready, case_long_period, case_prior_restart, case_prior_restart_256]
+         case_held_pause_ready, case_long_period, case_prior_restart, case_prior_restart_256, case_held_line_end,
+         case_held_gaps]
 
 
 def main(selected):
@@ -1276,6 +1321,17 @@ def check_case(case, result):
             assert kind == 7 and model.LINE_DELAY <= line < last_line and column >= 64 and cycles > pause > 0, (
                 kind, line, column, cycles, pause)
         assert result["registers"].status == 0 and status_reads(case, result) in ([], [0])
+    if case.name == "held_line_end":
+        assert frames[1].continuing and all(len(f.stripes) == 1 and f.height == 64 for f in frames)
+        for (kind, index, cycles), frame in zip(case.sink_holds, frames):
+            line, column = divmod(index + 2 - frame.start_index, model.COLUMNS)
+            assert kind == 8 and line == frame.height - 2 and column > 64 and 0 < cycles < 22, (kind, line, column)
+        assert result["registers"].status == 0 and case.periods == [150, 150]
+    if case.name == "held_gaps":
+        kind, index, cycles = case.sink_holds[0]
+        line, column = divmod(index + 2 - frames[0].start_index, model.COLUMNS)
+        assert kind == 9 and model.LINE_DELAY <= line < frames[0].height - 1 and 0 < column < 100, (line, column)
+        assert result["registers"].status == gap and case.periods == [384]
     if case.name == "long_period":
         assert [f.filter_on for f in frames] == [False] * 3 and [s.cut for f in frames for s in f.stripes] == [
             True, True, False]

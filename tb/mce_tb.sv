@@ -38,6 +38,8 @@ module mce_tb;
   localparam int HOLD_ONE_CYCLE = 5;              // the sink not ready for one cycle alone
   localparam int HOLD_SENDING_FIXED = 6;          // not ready for a set number of cycles while the source sends
   localparam int HOLD_PAUSE_FIXED = 7;            // the same, with the first held step in the pause before a line
+  localparam int HOLD_LINE_END = 8;               // the pixel sink, the first held step due as the port takes a line's last pixel
+  localparam int HOLD_GAPS_FIXED = 9;             // not ready for a set number of cycles while a source with gaps sends
 
   // CASE SIZES
   localparam int META_SIZE = 64;
@@ -201,6 +203,8 @@ module mce_tb;
   int          frame_hold [MARK_SIZE];            // entry of the frame's held step, or -1
   int unsigned hold_next = 0;                     // next entry to start
   logic        sink_hold = 1'b0;                  // the write-back sink waits for a held step
+  logic        output_held = 1'b0;                // the pixel sink does, in a hold of kind 8
+  logic        output_held_driven = 1'b0;         // pix_out_ready was driven low for it at the last edge
   int unsigned settled_inputs = 0;                // words taken, as they stand between clock edges
   int unsigned settled_outputs = 0;
   longint      sink_hold_cycles = 0;
@@ -222,6 +226,13 @@ module mce_tb;
   int unsigned pause_low_cycles [MARK_SIZE];      // and those with pix_in_ready low
   longint      pause_first_low [MARK_SIZE];
   int unsigned flush_lines_checked [MARK_SIZE];   // flush line-times whose start was checked
+  int          gaps_held_from [MARK_SIZE];        // first late output word behind a step held while a source with gaps sends, or -1
+  int unsigned gaps_held_cycles [MARK_SIZE];      // its step's delay
+  longint      gaps_last_step [MARK_SIZE];        // expected cycle of the latest step from there
+  int unsigned gaps_low_cycles [MARK_SIZE];       // cycles with pix_in_ready low in the line of that hold
+  longint      gaps_waits [$];                    // cycles in which the source waited in that line
+  longint      output_low_first [MARK_SIZE];      // first and last cycle with pix_out_ready low for a hold of kind 8
+  longint      output_low_last [MARK_SIZE];
   int unsigned refused_cycles = 0;                // stretch of pix_in_ready low that no held step explains
   longint      refused_start = 0;
   int unsigned refused_word = 0;
@@ -465,6 +476,10 @@ module mce_tb;
       end else if (in_held_pause(ready_frame)) begin
         if (pause_first_low[ready_frame] < 0) pause_first_low[ready_frame] = cycle;
         pause_low_cycles[ready_frame] = pause_low_cycles[ready_frame] + 1;
+      end else if (hold_kind(ready_frame) == HOLD_GAPS_FIXED && source_index > hold_word(ready_frame)
+                   && source_index <= line_last(hold_word(ready_frame), ready_frame) + 1) begin
+        gaps_low_cycles[ready_frame] = gaps_low_cycles[ready_frame] + 1;
+        if (pix_in_valid) gaps_waits.push_back(cycle);
       end else begin
         if (refused_cycles == 0) begin
           refused_start = cycle;
@@ -480,11 +495,13 @@ module mce_tb;
       refused_cycles = 0;
     end
 
-    // The pause after the line in which a fixed hold starts, up to the next line's first pixel.
+    // The pause after the line in which a fixed hold starts, up to the next line's first pixel. Ready stays high in
+    // it unless the first held step came as the port took the line's last pixel.
     if (check_latency && checks_armed && inside_frame && in_held_pause(ready_frame) && !taken) begin
       pause_cycles_seen[ready_frame] = pause_cycles_seen[ready_frame] + 1;
     end
-    if (check_latency && checks_armed && taken && in_held_pause(ready_frame) && pause_low_cycles[ready_frame] != 0) begin
+    if (check_latency && checks_armed && taken && in_held_pause(ready_frame) && pause_low_cycles[ready_frame] != 0
+        && hold_kind(ready_frame) == HOLD_PAUSE_FIXED) begin
       fail($sformatf("pix_in_ready low in %0d of the %0d cycles of the pause before %s, the first at cycle %0d, while a step was held back; expected high in every cycle of the pause",
                      pause_low_cycles[ready_frame], pause_cycles_seen[ready_frame], input_position(source_index),
                      pause_first_low[ready_frame]));
@@ -563,18 +580,24 @@ module mce_tb;
     return hold_entry[frame_hold[f]][55:40];
   endfunction
 
+  // word index of the hold that started last
+  function automatic int unsigned hold_word_now();
+    return hold_next > 0 ? hold_entry[hold_next - 1][31:0] : 0;
+  endfunction
+
   // A fixed hold that starts late in a line leaves the pause after that line to the port, and may hold the source
   // only once the next line's first pixel has been taken.
   function automatic logic stall_allowed(input int unsigned f);
     case (hold_kind(f))
       HOLD_SENDING, HOLD_SENDING_FIXED: return source_index > hold_word(f);
-      HOLD_PAUSE_FIXED: return source_index > line_last(hold_word(f), f) + 1;
+      HOLD_PAUSE_FIXED, HOLD_LINE_END: return source_index > line_last(hold_word(f), f) + 1;
       default: return 1'b0;
     endcase
   endfunction
 
   function automatic logic in_held_pause(input int unsigned f);
-    return hold_kind(f) == HOLD_PAUSE_FIXED && source_index == line_last(hold_word(f), f) + 1;
+    return (hold_kind(f) == HOLD_PAUSE_FIXED || hold_kind(f) == HOLD_LINE_END)
+           && source_index == line_last(hold_word(f), f) + 1;
   endfunction
 
   // last input word of the frame line that holds an input word
@@ -599,7 +622,7 @@ module mce_tb;
     int unsigned frame_end;
     int unsigned maker;
     longint      flush_late;
-    if (stall_start[f] < 0) return 0;
+    if (stall_start[f] < 0 || hold_kind(f) == HOLD_GAPS_FIXED) return 0;
     frame_end = input_frame_start[f] + frame_words[f];
     maker = index + COLUMNS * LINE_DELAY;
     if (maker >= frame_end) begin
@@ -649,8 +672,9 @@ module mce_tb;
   function automatic void report_fixed_hold(input int unsigned f);
     int unsigned first_word;
     first_word = word_taken_in(hold_start[f], hold_word(f));
-    $display("write-back sink not ready in frame %0d for %0d cycles from cycle %0d, in which input word %0d (%s) was taken",
-             f, hold_cycles(f), hold_start[f], first_word, input_position(first_word));
+    $display("%s sink not ready in frame %0d for %0d cycles from cycle %0d, in which input word %0d (%s) was taken",
+             hold_kind(f) == HOLD_LINE_END ? "pixel" : "write-back", f, hold_cycles(f), hold_start[f], first_word,
+             input_position(first_word));
   endfunction
 
   // input word taken in a cycle, searched from a word before it
@@ -676,6 +700,57 @@ module mce_tb;
       if (pause_index(k) == index) return pause_length(k);
     end
     return 0;
+  endfunction
+
+  // cycles by which an output word made by a data step leaves after 14 P + 5, behind a step held while a source
+  // with gaps sends
+  function automatic longint gaps_delay(input int unsigned index, input int unsigned f);
+    int unsigned maker;
+    longint      due;
+    longint      step;
+    longint      moved;
+    maker = index + COLUMNS * LINE_DELAY;
+
+    // a flush step keeps the timing of the frame's last line, which moved by the cycles that the source waited
+    if (maker >= input_frame_start[f] + frame_words[f]) begin
+      moved = 0;
+      foreach (gaps_waits[w]) begin
+        if (gaps_waits[w] > input_time[index] && gaps_waits[w] < input_time[input_frame_start[f] + frame_words[f] - 1]) begin
+          moved = moved + 1;
+        end
+      end
+      return moved;
+    end
+    due = input_time[maker] + STEP_AFTER_TAKE;
+    if (gaps_held_from[f] < 0) begin
+      if (maker <= hold_word(f) || cycle <= due + OUTPUT_AFTER_STEP) return 0;
+      gaps_held_from[f] = index;
+      gaps_held_cycles[f] = cycle - OUTPUT_AFTER_STEP - due;
+      step = cycle - OUTPUT_AFTER_STEP;
+    end else begin
+      step = gaps_last_step[f] + 1 > due ? gaps_last_step[f] + 1 : due;
+    end
+    gaps_last_step[f] = step;
+    return step + OUTPUT_AFTER_STEP - input_time[index] - longint'(LINE_DELAY) * frame_period[f] - LATENCY_BEYOND;
+  endfunction
+
+  // With the pixel sink held, words leave in order, one a cycle, once the sink is ready again, and the pixels that
+  // waited in the pause behind the held steps are stepped k cycles late, k being the cycles of low pix_in_ready.
+  function automatic longint line_end_delay(input int unsigned index, input int unsigned f);
+    int unsigned maker;
+    int unsigned line_end;
+    longint      due;
+    longint      leave;
+    maker = index + COLUMNS * LINE_DELAY;
+    line_end = line_last(hold_word(f), f);
+    due = input_time[index] + longint'(LINE_DELAY) * frame_period[f] + LATENCY_BEYOND;
+    if (maker + STEP_AFTER_TAKE >= line_end && maker <= line_end) due = due + pause_low_cycles[f];
+    leave = due;
+    if (index > input_frame_start[f] && output_time[index - 1] + 1 > leave) leave = output_time[index - 1] + 1;
+    if (output_low_first[f] >= 0 && leave >= output_low_first[f] && leave <= output_low_last[f]) begin
+      leave = output_low_last[f] + 1;
+    end
+    return leave - (input_time[index] + longint'(LINE_DELAY) * frame_period[f] + LATENCY_BEYOND);
   endfunction
 
   task automatic record_flush_hold(input int unsigned index, input int unsigned f, input longint late);
@@ -730,6 +805,11 @@ module mce_tb;
       late = late + pause_held_cycles[f];
     end
 
+    // With gaps the steps catch up: from the first late one, each step comes at its pixel's rule or in the cycle
+    // after the step before, whichever is later.
+    if (hold_kind(f) == HOLD_GAPS_FIXED) late = late + gaps_delay(index, f);
+    if (hold_kind(f) == HOLD_LINE_END) late = late + line_end_delay(index, f);
+
     if (beyond != LATENCY_BEYOND + late) begin
       fail($sformatf("output word %0d (%s) leaves %0d cycles after its input word, expected 14 P + %0d + %0d with P = %0d",
                      index, output_position(index), cycle - input_time[index], LATENCY_BEYOND, late,
@@ -756,6 +836,7 @@ module mce_tb;
   always @(negedge clk) begin
     settled_inputs = source_index;
     settled_outputs = output_index;
+    output_held = sink_hold && hold_next > 0 && hold_entry[hold_next - 1][39:32] == HOLD_LINE_END;
   end
 
   function automatic int unsigned words_counted(input logic [7:0] kind);
@@ -804,11 +885,18 @@ module mce_tb;
       output_index = output_index + 1;
     end
 
+    // a held pixel sink, and the cycles in which it was seen not ready
+    if (output_held_driven && !pix_out_ready) begin
+      if (output_low_first[frame_of_word(hold_word_now())] < 0) output_low_first[frame_of_word(hold_word_now())] = cycle;
+      output_low_last[frame_of_word(hold_word_now())] = cycle;
+    end
+    output_held_driven = checks_armed && !hold_sinks && output_held;
+
     // nothing is taken before the first reset has acted
     if (checks_armed && hold_sinks && output_nudge) begin
       pix_out_ready <= 1'b1;
       output_nudge = 1'b0;
-    end else if (!checks_armed || hold_sinks) begin
+    end else if (!checks_armed || hold_sinks || output_held) begin
       pix_out_ready <= 1'b0;
     end else if (stall_pix_out) begin
       sink_random = xorshift(sink_random);
@@ -857,7 +945,7 @@ module mce_tb;
       sink_hold_cycles = sink_hold_cycles + 1;
       case (hold_entry[hold_next - 1][39:32])
         HOLD_SENDING: sink_hold = !(inside_frame && !pix_in_ready && pix_in_valid);
-        HOLD_SENDING_FIXED, HOLD_PAUSE_FIXED: begin
+        HOLD_SENDING_FIXED, HOLD_PAUSE_FIXED, HOLD_LINE_END, HOLD_GAPS_FIXED: begin
           sink_hold = sink_hold_cycles < hold_entry[hold_next - 1][55:40];
           if (!sink_hold) report_fixed_hold(frame_of_word(hold_entry[hold_next - 1][31:0]));
         end
@@ -885,7 +973,8 @@ module mce_tb;
     if (checks_armed && (hold_sinks || hold_writeback) && writeback_nudge) begin
       wb_ready <= 1'b1;
       writeback_nudge = 1'b0;
-    end else if (!checks_armed || hold_sinks || hold_writeback || sink_hold) begin
+    end else if (!checks_armed || hold_sinks || hold_writeback
+                 || sink_hold && hold_entry[hold_next - 1][39:32] != HOLD_LINE_END) begin
       wb_ready <= 1'b0;
     end else if (stall_writeback) begin
       writeback_random = xorshift(writeback_random);
@@ -1413,6 +1502,12 @@ module mce_tb;
       pause_low_cycles[f] = 0;
       pause_first_low[f] = -1;
       flush_lines_checked[f] = 0;
+      gaps_held_from[f] = -1;
+      gaps_held_cycles[f] = 0;
+      gaps_last_step[f] = 0;
+      gaps_low_cycles[f] = 0;
+      output_low_first[f] = -1;
+      output_low_last[f] = -1;
     end
     if (meta[12] != 0) begin
       path = {case_folder, "periods.hex"};
@@ -1437,6 +1532,8 @@ module mce_tb;
       end
     end
 
+    gaps_waits.delete();
+
     // one hold a frame at most, in the order of the frames
     hold_total = 0;
     path = {case_folder, "sink_holds.hex"};
@@ -1446,10 +1543,10 @@ module mce_tb;
       while (hold_total < MARK_SIZE && hold_entry[hold_total] != '1) begin
         int unsigned f;
         f = frame_of_word(hold_entry[hold_total][31:0]);
-        if (hold_entry[hold_total][39:32] < HOLD_SENDING || hold_entry[hold_total][39:32] > HOLD_PAUSE_FIXED
+        if (hold_entry[hold_total][39:32] < HOLD_SENDING || hold_entry[hold_total][39:32] > HOLD_GAPS_FIXED
             || hold_entry[hold_total][31:0] >= input_total || frame_hold[f] >= 0
             || hold_total != 0 && hold_entry[hold_total][31:0] <= hold_entry[hold_total - 1][31:0]) begin
-          fail($sformatf("sink_holds.hex line %0d (%h) is not one hold of kind 1 to 7 in a later frame",
+          fail($sformatf("sink_holds.hex line %0d (%h) is not one hold of kind 1 to 9 in a later frame",
                          hold_total + 1, hold_entry[hold_total]));
           return;
         end
@@ -2162,6 +2259,13 @@ module mce_tb;
   // beyond 14 line periods, since a pixel's own step comes three cycles after the port took it. pix_in_ready may
   // therefore rise no earlier than 3 cycles before the frame's last output pixel leaves, and the next frame's pixels
   // keep the latency.
+  // the frame line whose start the source's wait for a held step may have moved, or 0
+  function automatic int unsigned waited_line(input int unsigned f);
+    if (hold_kind(f) == HOLD_GAPS_FIXED) return (hold_word(f) - input_frame_start[f]) / COLUMNS + 1;
+    if (stall_start[f] < 0) return 0;
+    return (stall_word[f] - 1 - input_frame_start[f]) / COLUMNS + 1;
+  endfunction
+
   task automatic check_frame_hold();
     longint      last_out;
     int unsigned first;
@@ -2188,8 +2292,7 @@ module mce_tb;
       for (int unsigned line = 1; line < frame_words[f] / COLUMNS; line++) begin
         cycles = input_time[first + line * COLUMNS] - input_time[first + (line - 1) * COLUMNS];
         own_cycles = input_source_cycles[first + line * COLUMNS] - input_source_cycles[first + (line - 1) * COLUMNS];
-        if (own_cycles != frame_period[f]
-            || cycles != frame_period[f] && (stall_start[f] < 0 || (stall_word[f] - 1 - first) / COLUMNS + 1 != line)) begin
+        if (own_cycles != frame_period[f] || cycles != frame_period[f] && waited_line(f) != line) begin
           fail($sformatf("frame %0d line %0d of a case held to the latency starts %0d cycles after the line before, %0d without a pixel waiting, not one line period of %0d",
                          f, line, cycles, own_cycles, frame_period[f]));
           return;
@@ -2274,6 +2377,35 @@ module mce_tb;
             $display("held step in frame %0d: the step of input word %0d (%s) held k = %0d cycles, pix_in_ready high in all %0d cycles of the pause after input word %0d, then low for %0d cycles from cycle %0d after input word %0d; %0d output words late",
                      f, maker, input_position(maker), pause_held_cycles[f], pause_cycles_seen[f], line_end,
                      stall_cycles[f], stall_start[f], line_end + 1, late_words[f]);
+          end
+        end
+        HOLD_LINE_END: begin
+          // Ready is high for the next cycle while at most three pixels wait after the cycle, counting one just
+          // taken, so it falls in the cycle after the port takes the line's last pixel exactly when the step due
+          // in that cycle is held: four pixels then wait, and ready stays low in the pause while the step is held
+          // (k cycles). The source, pausing, never waits.
+          line_end = line_last(held, f);
+          if (output_low_first[f] < 0) begin
+            fail($sformatf("the pixel sink held from input word %0d was never seen not ready in frame %0d", held, f));
+          end else if (pause_low_cycles[f] == 0 || pause_first_low[f] != input_time[line_end] + 1) begin
+            fail($sformatf("the pixel sink held from input word %0d did not hold the step due as input word %0d was taken at cycle %0d: pix_in_ready low in %0d cycles of the pause after it, the first at cycle %0d",
+                           held, line_end, input_time[line_end], pause_low_cycles[f], pause_first_low[f]));
+          end else if (stall_episodes[f] != 0) begin
+            fail($sformatf("the pixel sink held from input word %0d kept the source waiting after input word %0d", held,
+                           stall_word[f] - 1));
+          end else begin
+            $display("held step in frame %0d: pixel sink not ready in cycles %0d to %0d, the step due as input word %0d (%s) was taken held k = %0d cycles, pix_in_ready low in the pause from cycle %0d, the source never held; %0d output words late",
+                     f, output_low_first[f], output_low_last[f], line_end, input_position(line_end),
+                     pause_low_cycles[f], pause_first_low[f], late_words[f]);
+          end
+        end
+        HOLD_GAPS_FIXED: begin
+          if (gaps_held_from[f] < 0) begin
+            fail($sformatf("the write-back sink held from input word %0d held no step of frame %0d", held, f));
+          end else begin
+            $display("held step in frame %0d: the step of input word %0d (%s) held %0d cycles, %0d output words late, pix_in_ready low in %0d cycles of that line",
+                     f, gaps_held_from[f] + COLUMNS * LINE_DELAY, input_position(gaps_held_from[f] + COLUMNS * LINE_DELAY),
+                     gaps_held_cycles[f], late_words[f], gaps_low_cycles[f]);
           end
         end
         HOLD_ONE_CYCLE: begin
