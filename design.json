@@ -72,7 +72,7 @@
       "+test=core_reset +seed=4",
       "+test=ring_reset,held_pause_ready,held_gaps +seed=5",
       "+test=registers,held_line_end +seed=6",
-      "+test=stripe_errors +seed=7",
+      "+test=filler_unmeasured,stripe_errors +seed=7",
       "+test=prior_cases,prior_restart_256 +seed=8",
       "+test=stalls +seed=9 +latency=256",
       "+test=line_gap,line_pattern,long_period +seed=10"

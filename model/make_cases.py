@@ -27,6 +27,8 @@ Every file holds $readmemh words, one a line, without header:
                     every word follows at once.
   periods.hex       32 bit, one line per frame of a case built for the latency check: the line period, in cycles
                     in which no pixel waits at the port, that the pauses give every line of the frame
+  spacing.hex       {index[31:0], stride[15:0], count[15:0], cycles[31:0]}: output words index, index + stride, ...,
+                    count words in all, each leave exactly cycles cycles after the one before
   sink_holds.hex    {cycles[15:0], kind[7:0], index[31:0]}, one line per frame in which the bench holds the
                     write-back sink: kind 1 from the cycle after input word index is taken until pix_in_ready is
                     low with a pixel offered, kind 2 from the cycle after output word index is taken until an
@@ -246,6 +248,7 @@ class Case:
         self.readback = []
         self.prior_transform = model.identity_transform
         self.frame_starts = []
+        self.spacing = []
         self.known = model.Registers()
 
     def registers(self, writes):
@@ -406,6 +409,9 @@ def write_case(case, result):
     if case.meta.get(12):
         assert len(case.periods) == len(frames), "%s: one line period for each frame" % case.name
         put("periods.hex", 8, case.periods)
+    if case.spacing:
+        put("spacing.hex", 24, [(index << 64) | (stride << 48) | (count << 32) | cycles
+                                for index, stride, count, cycles in case.spacing])
     if case.sink_holds:
         assert all(0 < kind <= 9 and 0 <= cycles < 1 << 16 for kind, _, cycles in case.sink_holds)
         put("sink_holds.hex", 14, [(cycles << 40) | (kind << 32) | index for kind, index, cycles in case.sink_holds])
@@ -730,6 +736,46 @@ def case_held_gaps():
     case.periods.append(3 * line)
     case.sink_holds.append((9, start + 20 * line + 60 - 2, 58))
     case.meta[12] = 1
+    case.readback = [STATUS]
+    return case
+
+
+def unmeasured_frame(case, frame):
+    """A frame of three stripes at H = 16 whose stripes 0 and 1 are cut in line 0 by misplaced stripe starts, at
+    columns 40 and 90, so that the port has measured no line period of the frame when the filler steps run. Returns
+    the spacing of the output words that whole filler line-times make, with the output ready: 128 cycles from one
+    line-time's first step to the next, and the steps of a line-time back to back. Output line n of stripe s is
+    made in frame line-time 16 s + n + 14; line-times 1 to 15 complete stripe 0 and 17 to 31 stripe 1, and line-time
+    16 mixes stripe 1's first pixels with filler."""
+    first = len(case.words)
+    case.frame_starts.append(first)
+    case.words.extend(partial_frame(workload_image(case.rng, 16, frame, 0), 40))
+    case.words.extend(partial_stripe(workload_image(case.rng, 16, frame, 1), 90))
+    case.stripe(workload_image(case.rng, 16, frame, 2))
+    return [(line * model.COLUMNS, 1, model.COLUMNS, 1) for line in (0, 1) + tuple(range(3, 18))] + [
+        (0, model.COLUMNS, 2, model.COLUMNS), (3 * model.COLUMNS, model.COLUMNS, 15, model.COLUMNS)]
+
+
+def case_filler_unmeasured():
+    """Filler steps before any line period of the frame has been measured, which run at 128 cycles a line-time.
+    Filter off. Frame 0, the first after the core reset, and frame 2 are unmeasured frames of three stripes (above).
+    Frame 1, a frame of one stripe, pauses 72 cycles before each line (P = 200), so that a period from an earlier
+    frame would show in frame 2's filler. STATUS is read after the run (EARLY_STRIPE and LINE_PATTERN)."""
+    case = Case("filler_unmeasured", 2525)
+    case.registers([(HEIGHT, 16), (STRIPES, 3)])
+    output_start = 0
+    for frame in range(3):
+        if frame == 1:
+            case.registers([(STRIPES, 1)])
+            start = case.stripe(workload_image(case.rng, 16, frame, 0), frame_first=True)
+            case.line_pauses(start, 16, before_line=72, first_line=False)
+            output_start += 16 * model.COLUMNS
+            continue
+        if frame == 2:
+            case.registers([(STRIPES, 3)])
+        case.spacing += [(output_start + index, stride, count, cycles)
+                         for index, stride, count, cycles in unmeasured_frame(case, frame)]
+        output_start += 3 * 16 * model.COLUMNS
     case.readback = [STATUS]
     return case
 
@@ -1219,7 +1265,7 @@ CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, ca
          case_held_last_line, case_core_reset, case_ring_reset, case_registers, case_stripe_errors, case_prior_cases,
          case_line_gap, case_frame_stripes, case_line_pattern, case_held_mid_frame, case_held_mid_frame_burst,
          case_held_pause_ready, case_long_period, case_prior_restart, case_prior_restart_256, case_held_line_end,
-         case_held_gaps]
+         case_held_gaps, case_filler_unmeasured]
 
 
 def main(selected):
@@ -1332,6 +1378,12 @@ def check_case(case, result):
         line, column = divmod(index + 2 - frames[0].start_index, model.COLUMNS)
         assert kind == 9 and model.LINE_DELAY <= line < frames[0].height - 1 and 0 < column < 100, (line, column)
         assert result["registers"].status == gap and case.periods == [384]
+    if case.name == "filler_unmeasured":
+        assert [[(s.early, s.cut) for s in f.stripes] for f in frames] == [
+            [(True, False), (True, False), (False, False)], [(False, False)],
+            [(True, False), (True, False), (False, False)]], [[(s.early, s.cut) for s in f.stripes] for f in frames]
+        assert [len(f.stripes) * f.height * model.COLUMNS for f in frames] == [6144, 2048, 6144]
+        assert result["registers"].status == model.STATUS_EARLY_STRIPE | pattern
     if case.name == "long_period":
         assert [f.filter_on for f in frames] == [False] * 3 and [s.cut for f in frames for s in f.stripes] == [
             True, True, False]

@@ -133,6 +133,9 @@ module mce_tb;
   int unsigned pause_total;
   int unsigned frame_total;
   int unsigned script_words;
+  int unsigned spacing_from [int unsigned];       // of spacing.hex: for an output word, the word that it follows
+  int unsigned spacing_cycles [int unsigned];     // and the cycles between them
+  int unsigned spacing_checked;
 
   // STRUCTURE OF THE CASE
   int unsigned input_frame_start [MARK_SIZE];
@@ -881,6 +884,14 @@ module mce_tb;
         end
         output_time[output_index] = cycle;
         if (check_latency) check_word_latency(output_index);
+        if (spacing_from.exists(output_index)) begin
+          if (cycle - output_time[spacing_from[output_index]] != spacing_cycles[output_index]) begin
+            fail($sformatf("output word %0d (%s) leaves %0d cycles after output word %0d, expected %0d",
+                           output_index, output_position(output_index), cycle - output_time[spacing_from[output_index]],
+                           spacing_from[output_index], spacing_cycles[output_index]));
+          end
+          spacing_checked = spacing_checked + 1;
+        end
       end
       output_index = output_index + 1;
     end
@@ -1433,6 +1444,7 @@ module mce_tb;
       fail($sformatf("meta.hex gives %0d pauses, pauses.hex holds %0d", meta[14 + 6 * meta[13]], pause_total));
       return;
     end
+    load_spacing();
     script_words = 0;
     if (meta[8] == 1) begin
       path = {case_folder, "prior.hex"};
@@ -1476,6 +1488,26 @@ module mce_tb;
     end
     describe_frames();
     load_latency();
+  endtask
+
+  // Words of spacing.hex each leave a set number of cycles after another word.
+  task automatic load_spacing();
+    string       path;
+    logic [95:0] entry [MARK_SIZE];
+    spacing_from.delete();
+    spacing_cycles.delete();
+    spacing_checked = 0;
+    path = {case_folder, "spacing.hex"};
+    if (!file_exists(path)) return;
+    for (int i = 0; i < MARK_SIZE; i++) entry[i] = '1;
+    $readmemh(path, entry);
+    for (int i = 0; i < MARK_SIZE && entry[i] != '1; i++) begin
+      for (int unsigned n = 1; n < entry[i][47:32]; n++) begin
+        spacing_from[entry[i][95:64] + n * entry[i][63:48]] = entry[i][95:64] + (n - 1) * entry[i][63:48];
+        spacing_cycles[entry[i][95:64] + n * entry[i][63:48]] = entry[i][31:0];
+      end
+    end
+    if (spacing_from.size() == 0) fail($sformatf("case file %s spaces no output words", path));
   endtask
 
   // Line periods and held steps of a case held to the latency.
@@ -2564,6 +2596,14 @@ module mce_tb;
     repeat (3) @(posedge ring_clk);
 
     if (error_count == 0) run_case();
+    if (spacing_from.size() != 0) begin
+      $display("spacing: %0d of the %0d output words of spacing.hex left at their spacing", spacing_checked,
+               spacing_from.size());
+      if (error_count == 0 && spacing_checked != spacing_from.size()) begin
+        fail($sformatf("only %0d of the %0d output words of spacing.hex were checked", spacing_checked,
+                       spacing_from.size()));
+      end
+    end
     if (check_latency && error_count == 0) check_frame_hold();
     if (check_pass_through && error_count == 0) ring_epilogue();
     if (check_long_reset && error_count == 0) core_reset_epilogue();
