@@ -69,7 +69,7 @@
       "+test=stalls,held_steps,held_last_line,held_mid_frame +seed=2",
       "+test=gains,prior_restart +seed=3",
       "+test=latency,replay,held_mid_frame_burst",
-      "+test=core_reset +seed=4",
+      "+test=core_reset,prior_late_start,prior_late_pause +seed=4",
       "+test=ring_reset,held_pause_ready,held_gaps +seed=5",
       "+test=registers,held_line_end +seed=6",
       "+test=filler_unmeasured,stripe_errors +seed=7",

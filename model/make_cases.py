@@ -7,7 +7,9 @@ Every file holds $readmemh words, one a line, without header:
                     5 stripe height of the first frame, 6 stripes per frame (0 if frames differ), 7 input words
                     per frame (0 if frames differ), 8 prior source (0 loopback, 1 prior.hex, 2 loopback that
                     stops offering once the block has taken nothing for 8 cycles, and offers its next word the
-                    read latency after prior_ready is high again, then one word every two cycles), 9 and 10 prior
+                    read latency after prior_ready is high again, then one word every two cycles, 3 loopback that
+                    offers a word every two cycles as soon as the word before has been taken, but for the waits of
+                    prior_waits.hex), 9 and 10 prior
                     read latency before and from frame meta[11], 11 that frame, 12 1 in a case built for the latency
                     check (0 in the others), 13 number of reset events, then six words per event: kind (1 core,
                     2 ring), input index, output index and count of the words that the core reset may lose,
@@ -20,6 +22,9 @@ Every file holds $readmemh words, one a line, without header:
   ring_traffic.hex  {index[23:0], kind[7:0], status[7:0], address[15:0], data[15:0]}, kind 0 write, 1 read,
                     2 write cut by a ring reset, 3 write cut by a core reset
   prior.hex         {source[25:0], prior_tag[3:0], prior_frame, prior_first, prior_data[63:0]}
+  prior_waits.hex   {frame[7:0], index[31:0], cycles[23:0]}, one line per wait of prior source 3: the store offers the
+                    index-th word that it has stored, which frame reads, no earlier than cycles cycles after the
+                    first cycle in which prior_ready is high once the word before it has been taken
   stripes.hex       {first input index[31:0], input words taken into the stripe[31:0]}, one line per stripe
   pauses.hex        {index[31:0], cycles[23:0]}, one line per pause: before input word index the source leaves
                     pix_in_valid low for exactly that many cycles, whether pix_in_ready is high or not, then offers
@@ -249,6 +254,7 @@ class Case:
         self.prior_transform = model.identity_transform
         self.frame_starts = []
         self.spacing = []
+        self.prior_waits = []
         self.known = model.Registers()
 
     def registers(self, writes):
@@ -409,6 +415,9 @@ def write_case(case, result):
     if case.meta.get(12):
         assert len(case.periods) == len(frames), "%s: one line period for each frame" % case.name
         put("periods.hex", 8, case.periods)
+    if case.meta.get(8) == 3:
+        assert case.prior_waits and all(0 < cycles < 1 << 24 for _, _, cycles in case.prior_waits)
+        put("prior_waits.hex", 16, [(frame << 56) | (index << 24) | cycles for frame, index, cycles in case.prior_waits])
     if case.spacing:
         put("spacing.hex", 24, [(index << 64) | (stride << 48) | (count << 32) | cycles
                                 for index, stride, count, cycles in case.spacing])
@@ -823,6 +832,40 @@ def prior_restart(name, seed, latency):
     case.periods = [model.COLUMNS] * 3
     case.readback = [STATUS]
     return case
+
+
+def prior_late(name, seed, word, cycles):
+    """Two frames of one stripe at H = 64 (ten and a half ping-pong halves), filter on, burst lines, the second
+    reading the first's priors from a frame store that offers a word every two cycles as soon as the block takes
+    the one before, but waits once, before the given word of the stored frame. The drain that has caught up with
+    the fill waits for the rest of that half and then runs a half behind again, so the bench allows one stretch of
+    low pix_in_ready in frame 1, no longer than the wait and 512 cycles, and none in frame 0."""
+    case = Case(name, seed)
+    case.registers([(CONTROL, 1), (HEIGHT, 64), (STRIPES, 1)] + realistic_tables())
+    for frame in range(2):
+        case.stripe(workload_image(case.rng, 64, frame, 0), frame_first=True)
+    case.meta[8] = 3
+    case.prior_waits = [(1, word, cycles)]
+    case.readback = [STATUS]
+    return case
+
+
+def case_prior_late_start():
+    """The store holds the frame's first word from the frame before, so the word after it is the first that the
+    frame start waits for: it comes 300 cycles after prior_ready is high again."""
+    return prior_late("prior_late_start", 2626, 1, 300)
+
+
+def case_prior_late_pause():
+    """The store stops offering for 600 cycles once, after 2,000 of the frame's 2,688 words."""
+    return prior_late("prior_late_pause", 2727, 2001, 600)
+
+
+def case_prior_late_half_end():
+    """The store stops offering for 600 cycles once, after 1,000 of the frame's 2,688 words, when the fill has
+    written all but the last 92 coefficients of the frame's fourth half. The drain reaches that point, waits for the
+    rest of the half and reads it, and then finds the next half barely begun instead of running a half behind."""
+    return prior_late("prior_late_half_end", 2828, 1001, 600)
 
 
 def case_prior_restart():
@@ -1265,7 +1308,8 @@ CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, ca
          case_held_last_line, case_core_reset, case_ring_reset, case_registers, case_stripe_errors, case_prior_cases,
          case_line_gap, case_frame_stripes, case_line_pattern, case_held_mid_frame, case_held_mid_frame_burst,
          case_held_pause_ready, case_long_period, case_prior_restart, case_prior_restart_256, case_held_line_end,
-         case_held_gaps, case_filler_unmeasured]
+         case_held_gaps, case_filler_unmeasured, case_prior_late_start, case_prior_late_pause,
+         case_prior_late_half_end]
 
 
 def main(selected):
@@ -1378,6 +1422,9 @@ def check_case(case, result):
         line, column = divmod(index + 2 - frames[0].start_index, model.COLUMNS)
         assert kind == 9 and model.LINE_DELAY <= line < frames[0].height - 1 and 0 < column < 100, (line, column)
         assert result["registers"].status == gap and case.periods == [384]
+    if case.name in ("prior_late_start", "prior_late_pause", "prior_late_half_end"):
+        assert frames[1].continuing and [s.prior_count for s in frames[1].stripes] == [168 * 64]
+        assert len(result["writeback"]) == 2 * 42 * 64 and result["registers"].status == 0
     if case.name == "filler_unmeasured":
         assert [[(s.early, s.cut) for s in f.stripes] for f in frames] == [
             [(True, False), (True, False), (False, False)], [(False, False)],

@@ -25,6 +25,7 @@ module mce_frame_store (
   input  int unsigned seed,
   input  logic        scripted,         // offer the loaded script instead of the write-back words
   input  logic        restarting,       // stop when the block takes nothing, and answer after the latency
+  input  logic        paced,            // one word every two cycles, with the waits of load_waits
   input  int unsigned taken_writes,     // write-back words taken so far, for the script
 
   output int unsigned stored_words,
@@ -59,6 +60,16 @@ module mce_frame_store (
   longint      last_taken;
   int unsigned boundaries;
   bit          started = 1'b0;
+
+  // PACED STORE: before stored word wait_index[k] it waits wait_cycles[k] from the first cycle in which prior_ready
+  // is high once the word before has been taken
+  localparam int WAIT_SIZE = 64;
+  int unsigned wait_index [WAIT_SIZE];
+  int unsigned wait_cycles [WAIT_SIZE];
+  int unsigned wait_total;
+  int unsigned wait_next;
+  longint      wait_from;
+  longint      wait_start [WAIT_SIZE];    // cycle from which each wait counted, for the bench
 
   // RESTARTING STORE
   logic        stopped;
@@ -110,6 +121,20 @@ module mce_frame_store (
     words = script_words;
   endtask
 
+  // {reading frame[7:0], stored word index[31:0], cycles[23:0]} a line
+  task automatic load_waits(input string path);
+    logic [63:0] entry [WAIT_SIZE];
+    for (int i = 0; i < WAIT_SIZE; i++) entry[i] = '1;
+    $readmemh(path, entry);
+    wait_total = 0;
+    while (wait_total < WAIT_SIZE && entry[wait_total] != '1) begin
+      wait_index[wait_total] = entry[wait_total][55:24];
+      wait_cycles[wait_total] = entry[wait_total][23:0];
+      wait_start[wait_total] = -1;
+      wait_total = wait_total + 1;
+    end
+  endtask
+
   // A new case of the same run starts from an empty store, while the block is in reset.
   function automatic void restart();
     stored_words = 0;
@@ -128,6 +153,9 @@ module mce_frame_store (
     last_offer = -WORD_SPACING;
     idle_cycles = 0;
     resumes = 0;
+    wait_total = 0;
+    wait_next = 0;
+    wait_from = -1;
   endfunction
 
   // The bench calls this once, before it loads its first case. An initial block of the model's own would run
@@ -190,6 +218,8 @@ module mce_frame_store (
     end
     if (restarting) begin
       offer_restarting(taken);
+    end else if (paced) begin
+      offer_paced(taken);
     end else if (taken || !prior_valid) begin
       head_ready = queue_head != queue_tail && queue_due[queue_head % QUEUE_SIZE] <= cycle;
       if (head_ready && queue_boundary[queue_head % QUEUE_SIZE]) begin
@@ -215,7 +245,7 @@ module mce_frame_store (
     // A read is issued only while the block is ready, and at most latency / 2 + 4 words are read and not yet
     // taken, so a long latency shows wherever the stream restarts.
     in_flight = (queue_tail - queue_head) + ((prior_valid && !taken) ? 1 : 0);
-    if (!restarting && prior_ready && in_flight < latency / 2 + 4) begin
+    if (!restarting && !paced && prior_ready && in_flight < latency / 2 + 4) begin
       if (scripted) begin
         entry = script[read_pointer];
         if (read_pointer < script_words && entry[95:70] < taken_writes) begin
@@ -248,6 +278,33 @@ module mce_frame_store (
     end
     if (stopped || taken || !prior_valid) begin
       if (!stopped && read_pointer < stored_words && cycle >= last_offer + WORD_SPACING) begin
+        offer(store[read_pointer]);
+        read_pointer = read_pointer + 1;
+        last_offer = cycle;
+      end else begin
+        offer_junk();
+      end
+    end
+  endtask
+
+  // A paced store offers the stored words one every two cycles, each as soon as the word before has been taken,
+  // but for its waits.
+  task automatic offer_paced(input logic taken);
+    logic go;
+    if (taken || !prior_valid) begin
+      go = read_pointer < stored_words && cycle >= last_offer + WORD_SPACING;
+      if (go && wait_next < wait_total && wait_index[wait_next] == read_pointer) begin
+        if (wait_from < 0 && prior_ready) begin
+          wait_from = cycle;
+          wait_start[wait_next] = cycle;
+        end
+        go = wait_from >= 0 && cycle >= wait_from + longint'(wait_cycles[wait_next]);
+        if (go) begin
+          wait_next = wait_next + 1;
+          wait_from = -1;
+        end
+      end
+      if (go) begin
         offer(store[read_pointer]);
         read_pointer = read_pointer + 1;
         last_offer = cycle;

@@ -29,6 +29,7 @@ module mce_tb;
   localparam int OUTPUT_AFTER_STEP = 2;           // cycles from a step to its output pixel, with the output ready
   localparam int LATENCY_BEYOND = STEP_AFTER_TAKE + OUTPUT_AFTER_STEP;   // cycles beyond 14 line periods
   localparam int HOLD_LIMIT = 2000;               // cycles within which a held write-back sink must hold a step
+  localparam int HALF_FILL_CYCLES = 512;          // a ping-pong half takes one 32-bit word a cycle
 
   // KINDS OF SINK_HOLDS.HEX
   localparam int HOLD_SENDING = 1;                // a step held while the source sends
@@ -195,10 +196,21 @@ module mce_tb;
   int unsigned prior_end_spacing = 0;
   logic        prior_scripted = 1'b0;
   logic        prior_restarting = 1'b0;
+  logic        prior_paced = 1'b0;
   int unsigned stored_words;
   int unsigned offered_words;
   int unsigned taken_prior_words;
   int unsigned dropped_words;
+
+  // LATE PRIOR WORDS
+  int unsigned prior_waits = 0;
+  int unsigned prior_wait_frame [MARK_SIZE];      // frame that reads the word after the wait
+  int unsigned prior_wait_cycles [MARK_SIZE];
+  logic        late_ready_low = 1'b0;
+  int unsigned stretch_frame [$];                 // stretches of pix_in_ready low inside a frame
+  longint      stretch_start [$];
+  int unsigned stretch_word [$];                  // words taken before each
+  int unsigned stretch_length [$];
 
   // HELD STEPS
   logic [55:0] hold_entry [MARK_SIZE];            // {cycles, kind, word index} of sink_holds.hex
@@ -316,6 +328,7 @@ module mce_tb;
     .seed           (seed),
     .scripted       (prior_scripted),
     .restarting     (prior_restarting),
+    .paced          (prior_paced),
     .taken_writes   (writeback_index),
     .stored_words   (stored_words),
     .offered_words  (offered_words),
@@ -510,6 +523,18 @@ module mce_tb;
                      pause_first_low[ready_frame]));
     end
     ready_was_low = inside_frame && !pix_in_ready;
+
+    // Against a paced frame store every stretch of low pix_in_ready inside a frame is recorded.
+    if (prior_paced && checks_armed && inside_frame && !pix_in_ready) begin
+      if (!late_ready_low) begin
+        stretch_frame.push_back(ready_frame);
+        stretch_start.push_back(cycle);
+        stretch_word.push_back(source_index);
+        stretch_length.push_back(0);
+      end
+      stretch_length[stretch_length.size() - 1] = stretch_length[stretch_length.size() - 1] + 1;
+    end
+    late_ready_low = prior_paced && checks_armed && inside_frame && !pix_in_ready;
 
     if (taken) begin
       input_time[source_index] = cycle;
@@ -1445,6 +1470,7 @@ module mce_tb;
       return;
     end
     load_spacing();
+    if (meta[8] == 3) load_prior_waits();
     script_words = 0;
     if (meta[8] == 1) begin
       path = {case_folder, "prior.hex"};
@@ -1488,6 +1514,27 @@ module mce_tb;
     end
     describe_frames();
     load_latency();
+  endtask
+
+  // The waits of a paced frame store, each of them a late event of the frame that reads the word.
+  task automatic load_prior_waits();
+    string       path;
+    logic [63:0] entry [MARK_SIZE];
+    path = {case_folder, "prior_waits.hex"};
+    if (!file_exists(path)) begin
+      fail($sformatf("case file %s is missing", path));
+      return;
+    end
+    for (int i = 0; i < MARK_SIZE; i++) entry[i] = '1;
+    $readmemh(path, entry);
+    prior_waits = 0;
+    while (prior_waits < MARK_SIZE && entry[prior_waits] != '1) begin
+      prior_wait_frame[prior_waits] = entry[prior_waits][63:56];
+      prior_wait_cycles[prior_waits] = entry[prior_waits][23:0];
+      prior_waits = prior_waits + 1;
+    end
+    if (prior_waits == 0) fail($sformatf("case file %s holds no wait", path));
+    u_frame_store.load_waits(path);
   endtask
 
   // Words of spacing.hex each leave a set number of cycles after another word.
@@ -2470,6 +2517,60 @@ module mce_tb;
     end
   endtask
 
+  // STALLS BEHIND A LATE FRAME STORE (Plan of babahoyo-mce, section Frame store)
+  // A drain that caught up with the fill waits until the rest of that half is written and then runs a half behind
+  // again, so each late prior word stalls the step in one stretch at most, no longer than its lateness and the
+  // 512 cycles in which a half is written.
+  task automatic check_prior_stretches();
+    int unsigned events;
+    int unsigned longest;
+    int unsigned seen;
+    longint      offset;
+    offset = u_frame_store.cycle - cycle;
+    for (int unsigned k = 0; k < prior_waits; k++) begin
+      int unsigned f;
+      f = prior_wait_frame[k];
+      $display("prior stream: a wait of %0d cycles before the word read by frame %0d counted from cycle %0d, %0d cycles after the frame's first pixel was taken",
+               prior_wait_cycles[k], f, u_frame_store.wait_start[k] - offset,
+               u_frame_store.wait_start[k] - offset - input_time[input_frame_start[f]]);
+      if (u_frame_store.wait_start[k] < 0) fail($sformatf("the frame store's wait %0d never started", k));
+    end
+    for (int unsigned f = 0; f < input_frames; f++) begin
+      events = 0;
+      longest = 0;
+      seen = 0;
+      for (int unsigned k = 0; k < prior_waits; k++) begin
+        if (prior_wait_frame[k] == f) begin
+          events = events + 1;
+          if (prior_wait_cycles[k] > longest) longest = prior_wait_cycles[k];
+        end
+      end
+      foreach (stretch_frame[n]) begin
+        if (stretch_frame[n] != f) continue;
+        seen = seen + 1;
+        $display("frame %0d: pix_in_ready low for %0d cycles from cycle %0d, after input word %0d (%s)", f,
+                 stretch_length[n], stretch_start[n], stretch_word[n] - 1, input_position(stretch_word[n] - 1));
+        if (stretch_length[n] > longest + HALF_FILL_CYCLES) begin
+          fail($sformatf("pix_in_ready low for %0d cycles from cycle %0d inside frame %0d, longer than its longest late prior word (%0d cycles) and the %0d cycles that fill a half",
+                         stretch_length[n], stretch_start[n], f, longest, HALF_FILL_CYCLES));
+        end
+      end
+      $display("frame %0d: %0d stretches of pix_in_ready low, %0d cycles in all, for %0d late prior words", f, seen,
+               frame_low_cycles(f), events);
+      if (seen > events) begin
+        fail($sformatf("pix_in_ready low in %0d stretches inside frame %0d (%0d cycles in all), for %0d late prior words",
+                       seen, f, frame_low_cycles(f), events));
+      end
+    end
+  endtask
+
+  function automatic int unsigned frame_low_cycles(input int unsigned f);
+    int unsigned total;
+    total = 0;
+    foreach (stretch_frame[n]) if (stretch_frame[n] == f) total = total + stretch_length[n];
+    return total;
+  endfunction
+
   // MODE OF EACH CASE
   logic check_pass_through;
   logic check_long_reset;
@@ -2558,6 +2659,12 @@ module mce_tb;
     end
     u_frame_store.restart();
     u_schedule.restart();
+    prior_waits = 0;
+    late_ready_low = 1'b0;
+    stretch_frame.delete();
+    stretch_start.delete();
+    stretch_word.delete();
+    stretch_length.delete();
     u_lines.restart();
   endtask
 
@@ -2573,6 +2680,7 @@ module mce_tb;
     prior_latency = latency_override != 32'hffff_ffff ? latency_override : meta[9];
     prior_scripted = meta[8] == 1;
     prior_restarting = meta[8] == 2;
+    prior_paced = meta[8] == 3;
     if (!$value$plusargs("max_cycles=%d", case_cycles)) begin
       case_cycles = 40 * longint'(input_total) + 400000;
       for (int unsigned k = 0; k < pause_total; k++) case_cycles = case_cycles + pause_length(k);
@@ -2605,6 +2713,7 @@ module mce_tb;
       end
     end
     if (check_latency && error_count == 0) check_frame_hold();
+    if (prior_paced && error_count == 0) check_prior_stretches();
     if (check_pass_through && error_count == 0) ring_epilogue();
     if (check_long_reset && error_count == 0) core_reset_epilogue();
 
