@@ -73,7 +73,7 @@
       "+test=ring_reset,held_pause_ready,held_gaps +seed=5",
       "+test=registers,held_line_end +seed=6",
       "+test=filler_unmeasured,stripe_errors +seed=7",
-      "+test=prior_cases,prior_restart_256 +seed=8",
+      "+test=prior_cases,prior_restart_200 +seed=8",
       "+test=stalls +seed=9 +latency=256",
       "+test=line_gap,line_pattern,long_period +seed=10"
     ]

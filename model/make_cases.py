@@ -877,6 +877,11 @@ def case_prior_restart_256():
     """A read latency of 256 cycles, the figure of the integration notes."""
     return prior_restart("prior_restart_256", 2222, 256)
 
+
+def case_prior_restart_200():
+    """A read latency of 200 cycles, the figure that the integration notes give at a frame start."""
+    return prior_restart("prior_restart_200", 3030, 200)
+
 def case_core_reset():
     """Three core resets in mid-traffic, in frames of two stripes and one of three. The first cuts frame 0 (tag 0)
     in its second stripe, just after the overlap with the first, after five ring accesses, once the stripe's output
@@ -1309,7 +1314,7 @@ CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, ca
          case_line_gap, case_frame_stripes, case_line_pattern, case_held_mid_frame, case_held_mid_frame_burst,
          case_held_pause_ready, case_long_period, case_prior_restart, case_prior_restart_256, case_held_line_end,
          case_held_gaps, case_filler_unmeasured, case_prior_late_start, case_prior_late_pause,
-         case_prior_late_half_end]
+         case_prior_late_half_end, case_prior_restart_200]
 
 
 def main(selected):
@@ -1438,7 +1443,7 @@ def check_case(case, result):
             start + 128 for start in case.frame_starts[:2]]
         assert status_reads(case, result) == [pattern, pattern], status_reads(case, result)
         assert result["registers"].status == 0
-    if case.name in ("prior_restart", "prior_restart_256"):
+    if case.name in ("prior_restart", "prior_restart_256", "prior_restart_200"):
         assert all(f.continuing for f in frames[1:]) and all(len(f.stripes) == 2 for f in frames)
         assert result["registers"].status == 0
     if case.name == "workload":
