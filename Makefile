@@ -250,6 +250,34 @@ compare-rtl:
 # Every run of the design description's bench in the four-state simulator, which starts every variable unknown.
 include tools/bench.mk
 
+# ONE BENCH CASE
+# One case of tests/cases, named by CASE, through the bench as the sign-off command builds it, for the cases that
+# stay out of the design description's runs (prior_restart_256 and prior_late_half_end, which fail). BENCH_CASE_ARGS
+# adds plusargs. It passes only when the run exits 0 with BENCH PASS as its last line, the simulator's closing
+# report aside.
+include tools/bench_case.mk
+BENCH_CASE_DIR ?= build/bench_case
+BENCH_CASE_TB := $(call json,["bench"]["files"]) tb/mce_macro_watch.sv
+
+$(BENCH_CASE_DIR)/obj/bench: $(RTL_FILES) $(BENCH_CASE_TB) $(DESIGN)
+	@mkdir -p $(BENCH_CASE_DIR)
+	@echo "bench-case: building the bench, log in $(BENCH_CASE_DIR)/build.log"
+	@{ $(BENCH_CASE_BUILD); } > $(BENCH_CASE_DIR)/build.log 2>&1 || { tail -n 20 $(BENCH_CASE_DIR)/build.log; exit 1; }
+	@touch $@
+
+bench-case:
+	@test -n "$(CASE)" && test -f tests/cases/$(CASE)/meta.hex \
+		|| { echo "bench-case: CASE=$(CASE) names no case of tests/cases"; exit 1; }
+	@$(MAKE) --no-print-directory $(BENCH_CASE_DIR)/obj/bench
+	@log=$(BENCH_CASE_DIR)/$(CASE).log; \
+	$(BENCH_CASE_RUN) +test=$(CASE) $(BENCH_CASE_ARGS) +period_ns=$(BENCH_PERIOD) < /dev/null > $$log.raw 2>&1; \
+	status=$$?; grep -v -E '^ *[0-9]+ (Reading|Writing) ' $$log.raw > $$log; rm -f $$log.raw; \
+	last=$$(grep -v '^- ' $$log | tail -n 1); \
+	grep -E '^(ERROR|BENCH)' $$log | head -n 5; \
+	echo "bench-case: $(CASE) exit $$status, log in $$log"; \
+	test $$status = 0 && test "$$last" = "BENCH PASS" && ! grep -q '^BENCH FAIL' $$log
+.PHONY: bench-case
+
 # CLOCK TREE, ROUTING AND FINISH
 # Each stage starts from the database of the one before; global routing above stays a check of the placement.
 cts: $(STAGES)/cts/mce.odb
