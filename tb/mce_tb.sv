@@ -39,7 +39,7 @@ module mce_tb;
   localparam int HOLD_ONE_CYCLE = 5;              // the sink not ready for one cycle alone
   localparam int HOLD_SENDING_FIXED = 6;          // not ready for a set number of cycles while the source sends
   localparam int HOLD_PAUSE_FIXED = 7;            // the same, with the first held step in the pause before a line
-  localparam int HOLD_LINE_END = 8;               // the pixel sink, the first held step due as the port takes a line's last pixel
+  localparam int HOLD_LINE_END = 8;               // the pixel sink, the first held step at a line's last pixel
   localparam int HOLD_GAPS_FIXED = 9;             // not ready for a set number of cycles while a source with gaps sends
 
   // CASE SIZES
@@ -241,7 +241,7 @@ module mce_tb;
   int unsigned pause_low_cycles [MARK_SIZE];      // and those with pix_in_ready low
   longint      pause_first_low [MARK_SIZE];
   int unsigned flush_lines_checked [MARK_SIZE];   // flush line-times whose start was checked
-  int          gaps_held_from [MARK_SIZE];        // first late output word behind a step held while a source with gaps sends, or -1
+  int          gaps_held_from [MARK_SIZE];        // first late output word with a source with gaps, or -1
   int unsigned gaps_held_cycles [MARK_SIZE];      // its step's delay
   longint      gaps_last_step [MARK_SIZE];        // expected cycle of the latest step from there
   int unsigned gaps_low_cycles [MARK_SIZE];       // cycles with pix_in_ready low in the line of that hold
@@ -737,13 +737,15 @@ module mce_tb;
     longint      due;
     longint      step;
     longint      moved;
+    int unsigned frame_end;
     maker = index + COLUMNS * LINE_DELAY;
+    frame_end = input_frame_start[f] + frame_words[f];
 
     // a flush step keeps the timing of the frame's last line, which moved by the cycles that the source waited
-    if (maker >= input_frame_start[f] + frame_words[f]) begin
+    if (maker >= frame_end) begin
       moved = 0;
       foreach (gaps_waits[w]) begin
-        if (gaps_waits[w] > input_time[index] && gaps_waits[w] < input_time[input_frame_start[f] + frame_words[f] - 1]) begin
+        if (gaps_waits[w] > input_time[index] && gaps_waits[w] < input_time[frame_end - 1]) begin
           moved = moved + 1;
         end
       end
@@ -886,6 +888,7 @@ module mce_tb;
   logic [15:0] pix_out_held_data = '0;
 
   always @(posedge clk) begin
+    int unsigned held_frame;
     if (checks_armed && rst_n && pix_out_held) begin
       if (!pix_out_valid) fail("pix_out_valid fell before the word was taken");
       else if (pix_out_data != pix_out_held_data) fail($sformatf("pix_out_data changed from %h to %h before it was taken",
@@ -923,8 +926,9 @@ module mce_tb;
 
     // a held pixel sink, and the cycles in which it was seen not ready
     if (output_held_driven && !pix_out_ready) begin
-      if (output_low_first[frame_of_word(hold_word_now())] < 0) output_low_first[frame_of_word(hold_word_now())] = cycle;
-      output_low_last[frame_of_word(hold_word_now())] = cycle;
+      held_frame = frame_of_word(hold_word_now());
+      if (output_low_first[held_frame] < 0) output_low_first[held_frame] = cycle;
+      output_low_last[held_frame] = cycle;
     end
     output_held_driven = checks_armed && !hold_sinks && output_held;
 
@@ -2479,12 +2483,13 @@ module mce_tb;
           end
         end
         HOLD_GAPS_FIXED: begin
+          maker = gaps_held_from[f] + COLUMNS * LINE_DELAY;
           if (gaps_held_from[f] < 0) begin
             fail($sformatf("the write-back sink held from input word %0d held no step of frame %0d", held, f));
           end else begin
-            $display("held step in frame %0d: the step of input word %0d (%s) held %0d cycles, %0d output words late, pix_in_ready low in %0d cycles of that line",
-                     f, gaps_held_from[f] + COLUMNS * LINE_DELAY, input_position(gaps_held_from[f] + COLUMNS * LINE_DELAY),
-                     gaps_held_cycles[f], late_words[f], gaps_low_cycles[f]);
+            $display("held step in frame %0d: the step of input word %0d (%s) held %0d cycles, %0d output words late, pix_in_ready low in %0d cycles of that line, the source waiting in %0d",
+                     f, maker, input_position(maker), gaps_held_cycles[f], late_words[f], gaps_low_cycles[f],
+                     gaps_waits.size());
           end
         end
         HOLD_ONE_CYCLE: begin
