@@ -541,3 +541,63 @@ catching up at an idle port cycle, every source of one period and gap pattern ge
 The reviewer also found the plan's reach figure wrong: the strips beside DLB hold no clusters, so the input unit's
 nearest clusters could be 350 um away in the band. The mapping found a difference of one gate input, moved to the
 constant of a spare cluster's tie cell about 100 um away (Release 2.2, in the runs).
+
+Review of the release 2.3 repairs
+---------------------------------
+
+One reviewer had the requirements, the plan and the interface with the repaired input pacing, ping-pong arbitration,
+ring crossing and handshake bound, and worked them through by hand and with small models of the RTL's rules. The
+ready rule, the 17-bit period, the order and counts of the prefetch, the ring resets (both together, in either
+release order, and a short core reset) and the 10 ns derivation held. Four faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - One stripe, burst lines, the store's first word 300 cycles after the frame's first step: with every read
+       ahead of a write, the drain catches the fill in a half, both then share the macro at half a word a cycle,
+       and the same repeats in every later half, 9,510 stall cycles over an H = 256 frame in the model, against 285
+       with writes first.
+     - serious
+     - Reads go ahead of writes only while the fill writes the frame's first half. From the second half a write
+       goes first, and a drain that caught up waits for the rest of that half, once more at the start of the next
+       if it caught up near a half's end, and then runs a half behind.
+     - ``prior_late_start`` and ``prior_late_pause`` (the store's first word of a reading frame 300 cycles late,
+       and a 600-cycle pause after 2,000 words): one stretch of ``pix_in_ready`` low per late event, 181 and 88
+       cycles, against 838 and 78 stretches on the reads-first RTL of commit 564a604. A pause after 1,000 words
+       (``prior_late_half_end``, ``make bench-case``) stalls in two stretches, 40 and 20 cycles, as the plan now
+       states; it stays out of the runs and in the pending list.
+   * - RV-2
+     - P = 150, H = 64, the output holding k steps from the cycle in which the port takes the last pixel of line
+       62: four pixels wait, ``pix_in_ready`` is low for k cycles of the source's pause, the port counts a period
+       of 150 - k, sets ``LINE_PATTERN``, and the flush is paced k cycles short a line.
+     - serious
+     - The period and the gaps leave out only the cycles in which a pixel waits (valid high, ready low); a cycle
+       with ready low in which the source offers nothing counts as the source's own.
+     - ``held_line_end`` (k = 1 and 3 from the cycle that takes the last pixel of line 62) and ``held_gaps`` (a
+       hold of 10 steps on a source with gaps): ``LINE_PATTERN`` clear and flush line-times 150 cycles apart, where
+       564a604 started them 149 apart and set ``LINE_PATTERN`` on the source with gaps.
+   * - RV-3
+     - ``STRIPES`` = 2, a frame start after stripe 0: the port takes up to four of the new frame's pixels during
+       the old frame's flush, they overwrite replay-store entries 1 to 3, which the flush replays, and they wait
+       across it. With a new frame that has 3-cycle gaps the old frame's last lines drift by up to 126 cycles.
+     - moderate
+     - Not mended in release 2.3, which repairs the listed faults only; it dates from release 2.0 and stands in the
+       pending list (``cut_frame_replay``). A repair holds the port from such a frame start to the end of the flush.
+     - Not run.
+   * - RV-4
+     - After a core reset, misplaced stripe starts in line 0 of stripes 0 and 1 of a frame of three stripes: the
+       filler of stripe 1 is paced by a port period that was never written in the frame (no reset), in silicon up
+       to 65,535 cycles a filler line.
+     - moderate
+     - The input unit keeps the port's period of its own frame and paces at 128 cycles until the port has written
+       one in that frame.
+     - ``filler_unmeasured``: every filler line-time 128 cycles after the one before. On 564a604 the bench's
+       watchdog stops the run, since the two-state simulator starts the period register at 0, which paces a filler
+       line at 65,534 cycles.

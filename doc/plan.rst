@@ -266,7 +266,8 @@ a read goes ahead of a write to the same half, and the write waits in the stage,
 drained as they arrive. Reads never outrun the words written, so the fill gets every cycle that the drain leaves.
 From the second half on a write goes first, and the drain reads a half in the cycles in which it is not written: a
 drain that has caught up with the fill, because the store was slower than the figure below, then waits until the
-rest of that half is written and runs a half behind again. Sharing the macro from there on would hold both to half
+rest of that half is written. If it caught up near the end of a half, it finds the next half barely begun and waits
+once more there, and it then runs a half behind again. Sharing the macro from there on would hold both to half
 a word a cycle, below the peak demand, to the end of the frame. Each macro takes one access a cycle. The cases of words out of step are listed in
 Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
 for good while the frame store offers every frame that was written back, and every segment either uses exactly its
