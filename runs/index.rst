@@ -489,3 +489,13 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - as 2.1 (narrowed 19 at routing); 2 nets rerouted by the ECO in each revision
      - 0 on every level
      - 401,410 synthesized (2.1 netlist, which the ECO keeps)
+   * - Release 2.3 recorded sign-off
+     - Release 2.3
+     - 57713c2
+     - whole sign-off of both revisions, from an empty build folder
+     - +0.682 base, +0.609 narrowed (signed off, ss)
+     - 0
+     - +0.121 base, +0.124 narrowed (ff)
+     - 81 base, 28 narrowed at routing
+     - 0
+     - 400,943

@@ -12,78 +12,62 @@ Both have the same RTL, netlist, latency and west, east and south pins.
 
 ![Placed base revision: AL0, PP0, AL2 in the north row, AL1, PP1, AL3 in the south row, DLB and RLB in the band](doc/images/mce_placed.png)
 
-The picture is the placed base revision of commit e6a5490 (release 2.1), made by `make readme-picture`. Release 2.2
-changes no cell, so it shows 2.2 as well.
+The picture is the placed base revision of release 2.3 (commit 57713c2), made by `make readme-picture`.
 
 ## Status
 
-Release 2.2 is the state of this repository: release 2.1 with ECO 2, a change in metal alone on the 2.1 layouts of
-both revisions (`runs/release_2_2.rst`). Its layouts and the figures below come from commit 988e918, built and judged
-by `make signoff RECORD=1` (recorded in `runs/signoff.csv`): both revisions of 2.1 from an empty build folder to GDS,
-each found equal to the committed digest of its released layout, ECO 2 made on each, the sign-off command on the
-four levels side by side and the own checks on the four layouts. `make views` and `make check-views` ran on both ECO
-layouts afterwards. `rtl/` and `tb/` hold release 2.1's RTL and its bench, and `make gds` and `make narrow` still
-build the 2.1 layouts byte for byte; ECO 2 is a set of patches in `eco/one_latency` that make applies to a copy.
-Release 2.1 as released stays buildable from commit e6a5490, 2.0 from 39bd68e, release 1.3 (ECO 1 in metal on
-release 1.2) from 9859ffa, and releases 1.2, 1.1 and 1.0 from 9ed3688, 27df37d and c569ee9.
+Release 2.3 is the state of this repository: a new layout of both revisions from a new synthesis, with ECO 2's
+one-latency input unit taken into `rtl/` and these repairs (`runs/release_2_3.rst`): flush and filler line-times
+paced by the port's line period, so a stall no longer stretches the flush; `pix_in_ready` counting only accepted
+pixels, so it stays high in a pause while steps are held; line periods and gaps that leave out only cycles in which
+a pixel waits; a line period above 65,535 cycles setting `LINE_PATTERN`; ping-pong reads ahead of writes while the
+fill writes a frame's first half; the ring reset reaching the core through a plain synchronizer, so a register write
+is performed whole or not at all; and a 4 ns bound on each ring handshake leg, which holds the fixed response time
+(leg slack +2.49 ns at ss in both revisions, `make clocks`). The layouts and figures below come from `make signoff
+RECORD=1` at commit 57713c2 (26 minutes at `THREADS=8` from an empty build folder): SIGNOFF OPEN on both levels,
+with only the `tool:` rows open, and every own check passed. ECO 2's scripts, patches and configurations stay in the
+tree and run at commit fb41a73. Releases 2.2, 2.1 and 2.0 stay buildable from fb41a73, e6a5490 and 39bd68e.
 
-What changed from 2.1:
+Neither revision is signed off. What stays open is listed in `signoff/pending` with its figure:
 
-- Latency. Every pixel is stepped three cycles after the port accepted it, so every output pixel leaves 14 P + 5
-  cycles after its input pixel for every source, where 2.1 gave 14 P + 4 for any line period P above 128. A display
-  path takes one offset for every frame (`doc/integration.rst`).
-- ECO 2. The change in the input unit comes down to one rewire: input B of one NAND gate moves from a net to the
-  tie-high output of the nearest spare cluster (105 um away in the base revision, 122 um in the narrowed one). Two
-  nets are routed again, and no cell is added, removed, moved or resized. Equivalence proves the ECO netlist equal to
-  the reference netlist and the reference equal to the patched RTL. The masks from li1 to met2 (base) and li1 to
-  met4 (narrowed) change; the layers below li1 are those of 2.1.
-- Stalls. A step that the output, the write-back or the prior stream holds back holds the source for as many cycles,
-  for every kind of line, and the interface gives the outcome of a stall inside a frame, in the pause before a line,
-  in the last input line and in the flush.
-- Bench. The frame-store model starts when the bench calls it, so every run passes in both simulators; every ring
-  response is timed against the interface's fixed response time, which catches 2.1's one surviving mutant; the bench
-  of the patched RTL holds every pixel to 14 P + 5 over frames that change kind and checks the stall outcomes.
+- Grid, IR drop, LVS opens and the macros' supply reach, under `tool:` rows: each supply is the block grid plus eight
+  SRAM rings, which only the chip's met5 joins (plan, section Power), and the command's grid walk starts from one
+  node and does not read the feed points. `make check-power-sources` and `make check-ir` stand in.
+- At a frame start the prefetch hides about 219 cycles of store latency, not the 256 of peak demand
+  (`frame_start_prior_latency`; `make bench-case CASE=prior_restart_256` fails); the documents give about 200.
+- A store pause that lets the drain catch the fill near a half's end stalls in two stretches
+  (`prior_late_half_end`).
+- A frame start after a stripe that is not the frame's last lets up to four new pixels into the old flush
+  (`cut_frame_replay`, from release 2.0, not mended).
+- The narrowed revision's routing-stage global route keeps 28 tracks of overflow (goal 0), which detailed routing
+  clears, and clock insertion at ss is 4.16 ns (base) and 4.13 ns (narrowed) against an aim of about 3.5 ns.
 
-Neither revision is signed off. The sign-off command ends SIGNOFF OPEN on all four levels, and in each only the
-`tool:` rows below are open. What stays open is listed in `signoff/pending` with its figure:
-
-- Grid, IR drop, LVS opens and the macros' supply reach, on all four levels, under `tool:` rows: each supply is the
-  block grid plus eight SRAM rings, which only the chip's met5 joins (plan, section Power), and the command's grid
-  walk starts from one node and does not read the feed points. `make check-power-sources` and `make check-ir`
-  stand in.
-- The narrowed revision's routing-stage global route keeps 19 tracks of overflow (goal 0), which detailed routing
-  clears.
-- Clock insertion delay at ss is 4.27 ns in the base revision and 4.30 ns in the narrowed one (mean at the port
-  registers), with 0.50 and 0.56 ns of spread over the registers without derates, against an aim of about 3.5 and
-  0.3 ns (`runs/clock_top_level.rst`).
-- A stall in a frame's last input line delays the flush only by what the pause before each line does not take up.
-  The interface and the bench state that, as the RTL gives it; the plan and design review EC-2 have the flush
-  delayed by the whole stall. The choice stays open (`eco2_last_line_flush`).
+`make views` and `make check-views` were started on both layouts of the recorded run; their result is not recorded
+here.
 
 ## Targets
 
-Figures of release 2.2, the ECO levels of the recorded run at commit 988e918. Where they differ from release 2.1's, by
-less than 1 ps of slack, the table gives 2.2's.
+Figures of release 2.3, the recorded run at commit 57713c2.
 
 | Target | Specification | Base revision | Narrowed revision |
 |---|---|---|---|
-| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.911 ns (func), +1.958 ns (shift), no TNS; +3.170 ns through the ECO's gate | +0.775 ns (func), +1.941 ns (shift), no TNS; +2.479 ns through the ECO's gate |
-| Hold, also at ff | no violation, 50 ps uncertainty | +0.144 ns at ff, +0.280 ns at tt, +0.640 ns at ss | +0.069 ns at ff, +0.177 ns at tt, +0.393 ns at ss |
-| Register ring clock | 20 MHz, asynchronous | met; crossings judged | met; crossings judged |
+| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.682 ns (func), +1.873 ns (shift), no TNS | +0.609 ns (func), +1.426 ns (shift), no TNS |
+| Hold, also at ff | no violation, 50 ps uncertainty | +0.121 ns at ff, +0.233 ns at tt, +0.525 ns at ss | +0.124 ns at ff, +0.235 ns at tt, +0.519 ns at ss |
+| Register ring clock | 20 MHz, asynchronous | met; crossings judged; handshake legs +2.49 ns of their 4 ns bound | met; +2.47 ns |
 | Scan shift | 25 MHz, full scan | shift met at every corner; 17 chains shift in simulation | the same chains, flop for flop; all shift |
-| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.381 ns (limit 0.5) | met; 0.267 ns |
-| Clock insertion (aim) | about 3.5 ns at ss, 0.3 ns spread before derate | 4.266 ns mean at the port registers; 0.502 ns spread | 4.300 ns; 0.557 ns |
-| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 108.6 ps at tt (limit 150) | 19 of 19; 100.2 ps |
-| Outline | 1.6:1, 40% starting utilization; narrowed about 47%, at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.2% (38.9% with the spares) | 2288.5 x 1375.3 um; 43.6% (44.3% with the spares) |
+| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.215 ns (limit 0.5) | met; 0.200 ns |
+| Clock insertion (aim) | about 3.5 ns at ss, 0.3 ns spread before derate | 4.162 ns mean at the port registers; 0.419 ns spread | 4.126 ns; 0.577 ns |
+| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 108.2 ps at tt (limit 150) | 19 of 19; 113.0 ps |
+| Outline | 1.6:1, 40% starting utilization; narrowed about 47%, at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.2% | 2288.5 x 1375.3 um; 43.5% |
 | Pins | W, E, N, S as specified; W, E, S kept and N in order in the narrowed revision | floorplan check passes | `make compare-pins`: 0 differences over 240 pins |
 | Layers | met1 to met4; met5 is the chip's | no wire or pin above met4 | the same |
-| Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 29.7 mV (1.65%), VSS 7.2 mV (0.40%) (estimate) | VDD 31.0 mV (1.72%), VSS 7.2 mV (0.40%) (estimate) |
+| Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 35.0 mV (1.94%), VSS 6.9 mV (0.38%) (estimate) | VDD 30.0 mV (1.67%), VSS 5.4 mV (0.30%) (estimate) |
 | DRC, LVS, antennas | clean | DRC 0; antennas clean; LVS clean but for the supply pieces (tool row) | DRC 0; antennas clean; LVS as base |
-| Latency | fixed, at most 28 stripe lines | 14 lines: every pixel at 14 P + 5 cycles for every source, over frames of several stripes that change kind back to back (bench: 1,797 at P = 128, 2,105 at 150, 2,007 at 143 with gaps, 2,245 at 160, 8,433 at 602; spread 0) | same netlist |
-| Throughput | 1000 pixels per kilocycle in and out | 1000 in and 1000 out within stripes and over a frame (goal of the limits met) | same netlist |
-| Cells | about 36,000 (limit 72,000) | 29,062 synthesized (2.1's netlist, which the ECO keeps), 401,410 um2 with scan flops; 475,268 um2 placed and routed, spares included | 478,137 um2 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.6% lines and branches of the patched RTL; mutants 100% and 100% (control) | same RTL |
-| Power | (workload) | 83.7 mW, of which the clock network 12.8 mW | 83.7 mW; clock network 13.0 mW |
+| Latency | fixed, at most 28 stripe lines | 14 lines: every pixel at 14 P + 5 cycles for P up to 65,535, over frames that change kind (spread 0) | same netlist |
+| Throughput | 1000 pixels per kilocycle in and out | 1000 in and 1000 out within stripes and over a frame | same netlist |
+| Cells | about 36,000 (limit 72,000) | 28,906 synthesized, 400,943 um2 with scan flops; 482,057 um2 placed and routed | 478,989 um2 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines and branches; mutants 30 of 30 and 20 of 20 (control) | same RTL |
+| Power | (workload) | 84.6 mW, of which the clock network 13.2 mW | 83.0 mW; clock network 12.2 mW |
 
 Slack and slew are from the sign-off command with extracted parasitics; SRAM-side paths rest on the SRAMs'
 typical-only timing views with a 10% derate and are estimates. The IR figures are the project's own
@@ -102,22 +86,19 @@ constraints that match nothing, illegal macros, open supplies, and the floorplan
 through every scan chain, checks that no control output is unknown after reset, proves the placed netlist equal to
 the RTL, and runs the early sign-off on the placed design. The narrowed revision's placement is built in CI too,
 since the base revision takes its scan chains from it, and gets the same placement checks and its own early sign-off
-run. It also builds the ECO 2 copy and runs the bench on the patched RTL through the sign-off command, and proves the
-ECO's reference netlist equal to the patched RTL. The floorplan check reports a miss that `signoff/pending` lists
+run. The floorplan check reports a miss that `signoff/pending` lists
 under its key without failing, and fails when a listed key's check passes. CI closes with a line `N passed, N
-failed` (12 checks) and took 11 minutes on a clean clone of commit ce8eadb. `.ci/run` installs what is missing
+failed` (10 checks); it took 11 minutes on a clean clone of release 2.2, and its time on this release is not recorded here. `.ci/run` installs what is missing
 and calls it.
 
-`make signoff` rebuilds both revisions of release 2.1 from a clean flow folder to GDS, checks each against the digest
-of its released layout (`make released-check`), makes ECO 2 on each (`make eco2`, `make eco2 VARIANT=narrow`),
-regenerates the supply feed points, runs the whole sign-off command on the four levels side by side
-(`signoff/mce.toml`, `signoff/mce_narrow.toml`, `signoff/mce_eco2.toml`, `signoff/mce_narrow_eco2.toml`) and then the
-project's own checks on the four layouts: floorplan and scan targets, scan shift through every chain, four-state
-reset, supply feed points, static IR drop (`make check-ir`), clock figures (`make clocks`) and the pin comparisons
-(`make compare-pins`) between the revisions and between each ECO layout and its 2.1 layout. It took 43 minutes at
-commit 988e918 with `THREADS=8` and runs outside CI. `make eco2-equivalence` proves the ECO's reference netlist equal
-to the patched RTL, and `make bench-four-state` (with `DESIGN=build/eco2/design.json` for the patched RTL) runs every
-bench run in the four-state simulator. `make spares` reports the spare clusters of a layout, and `make sram-slew` the
+`make signoff` rebuilds both revisions from a clean flow folder to GDS, regenerates the supply feed points, runs the
+whole sign-off command on both levels side by side (`signoff/mce.toml`, `signoff/mce_narrow.toml`) and then the
+project's own checks on both layouts: floorplan and scan targets, scan shift through every chain, four-state reset,
+the reset crossing check (`make reset-crossing`: each reset asserted in the other clock's low phase during a ring
+access), supply feed points, static IR drop (`make check-ir`), clock figures and ring handshake legs (`make clocks`)
+and the pin comparison (`make compare-pins`). It took 26 minutes at commit 57713c2 with `THREADS=8` and runs outside
+CI. `make bench-case CASE=NAME` runs one bench case that stays out of the sign-off runs (the listed misses
+`prior_restart_256` and `prior_late_half_end`), and `make bench-four-state` runs every bench run in the four-state simulator. `make spares` reports the spare clusters of a layout, and `make sram-slew` the
 slew at the SRAM inputs. `make views` and `make check-views` (with `VARIANT=narrow` for the narrowed revision, and
 `LAYOUT=` an ECO layout's stage folder) build the hand-off views and read them back (doc/integration.rst). `make
 compare-rtl` runs every bench run on the RTL of a reference commit (`COMPARE_REF`, 39bd68e by default) and on the
