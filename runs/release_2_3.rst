@@ -120,5 +120,4 @@ Figures
      - 31.0
      - 30.0
 
-Not run in this release: the hand-off views were started after the recorded run and their check is not recorded
-here; CI on a clean clone of this commit; RV-3 (``cut_frame_replay``) has no test.
+``make views`` and ``make check-views`` passed on both layouts of the recorded run. Not run in this release: CI on a clean clone of this commit; RV-3 (``cut_frame_replay``) has no test.

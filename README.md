@@ -42,8 +42,7 @@ Neither revision is signed off. What stays open is listed in `signoff/pending` w
 - The narrowed revision's routing-stage global route keeps 28 tracks of overflow (goal 0), which detailed routing
   clears, and clock insertion at ss is 4.16 ns (base) and 4.13 ns (narrowed) against an aim of about 3.5 ns.
 
-`make views` and `make check-views` were started on both layouts of the recorded run; their result is not recorded
-here.
+`make views` and `make check-views` ran on both layouts of the recorded run at 57713c2 and passed.
 
 ## Targets
 
