@@ -325,6 +325,24 @@ sees change:
   recorded run at 988e918); take the 2.2 views. The abstracts, pin lists, clock latencies, power and the supply feed
   points are those of 2.1.
 
+Release 2.3 at the ports
+------------------------
+
+Release 2.3 is a new layout of both revisions, so every mask, the abstracts, the timing models and the clock
+latencies are new; take the 2.3 views. The outline, pins, macro places and supply pins stay. What the chip sees
+change:
+
+- Clock latency. The mean arrival of ``clk`` at the port registers is 4.162 / 2.311 / 1.542 ns at ss / tt / ff in the
+  base revision and 4.126 / 2.295 / 1.533 ns in the narrowed one, and of ``ring_clk`` 1.727 / 0.973 / 0.655 and
+  1.879 / 1.058 / 0.712 ns (recorded run at 57713c2). The table in section Clocks gives release 2.1's.
+- Stalls. A stall inside a frame no longer moves the flush, ``pix_in_ready`` stays high in a pause while steps are
+  held, and a line period above 65,535 cycles sets ``LINE_PATTERN`` (Interface of babahoyo-mce, section Pixel
+  streams).
+- Frame store. About 200 cycles of read latency are hidden at a frame start, where 2.2 hid about 20 (section Port
+  budgets).
+- Ring. A register write is performed whole or not at all whichever reset asserts, and each handshake leg meets a
+  4 ns bound, so the response time is fixed at every phase of the clocks.
+
 Spare cells
 -----------
 
