@@ -499,3 +499,23 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - 81 base, 28 narrowed at routing
      - 0
      - 400,943
+   * - First layout of the repaired RTL
+     - Release 2.3
+     - b04bab2
+     - whole sign-off of the base revision (stopped after the layout checks)
+     - +0.560 base (flow, ss)
+     - 0
+     - +0.147 (flow, ff)
+     - 19 base at routing
+     - 0; electrical failed on AL1 dout0[3] (48.21 fF of 27.56)
+     - 401,123
+   * - First whole sign-off of release 2.3
+     - Release 2.3
+     - d134889
+     - whole sign-off of both revisions
+     - +0.682 base, +0.609 narrowed
+     - 0
+     - +0.121 base, +0.124 narrowed (ff)
+     - 81 base, 28 narrowed at routing
+     - 0; bench failed on prior_restart_256, and coverage, mutants and gate-level simulation with it
+     - 400,943
