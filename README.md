@@ -23,7 +23,7 @@ pixels, so it stays high in a pause while steps are held; line periods and gaps 
 a pixel waits; a line period above 65,535 cycles setting `LINE_PATTERN`; ping-pong reads ahead of writes while the
 fill writes a frame's first half; the ring reset reaching the core through a plain synchronizer, so a register write
 is performed whole or not at all; and a 4 ns bound on each ring handshake leg, which holds the fixed response time
-(leg slack +2.49 ns at ss in both revisions, `make clocks`). The layouts and figures below come from `make signoff
+(leg slack +2.47 to +2.50 ns at ss in both revisions, `make clocks`). The layouts and figures below come from `make signoff
 RECORD=1` at commit 57713c2 (26 minutes at `THREADS=8` from an empty build folder): SIGNOFF OPEN on both levels,
 with only the `tool:` rows open, and every own check passed. ECO 2's scripts, patches and configurations stay in the
 tree and run at commit fb41a73. Releases 2.2, 2.1 and 2.0 stay buildable from fb41a73, e6a5490 and 39bd68e.
