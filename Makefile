@@ -252,7 +252,7 @@ include tools/bench.mk
 
 # ONE BENCH CASE
 # One case of tests/cases, named by CASE, through the bench as the sign-off command builds it, for the cases that
-# stay out of the design description's runs (prior_restart_256 and prior_late_half_end, which fail). BENCH_CASE_ARGS
+# stay out of the design description's runs (prior_late_mid, which fails, and prior_restart_200). BENCH_CASE_ARGS
 # adds plusargs. It passes only when the run exits 0 with BENCH PASS as its last line, the simulator's closing
 # report aside.
 include tools/bench_case.mk

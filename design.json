@@ -69,11 +69,11 @@
       "+test=stalls,held_steps,held_last_line,held_mid_frame +seed=2",
       "+test=gains,prior_restart +seed=3",
       "+test=latency,replay,held_mid_frame_burst",
-      "+test=core_reset,prior_late_start,prior_late_pause +seed=4",
+      "+test=core_reset,prior_late_start,prior_late_pause,prior_late_half_end,prior_late_early +seed=4",
       "+test=ring_reset,held_pause_ready,held_gaps +seed=5",
       "+test=registers,held_line_end +seed=6",
       "+test=filler_unmeasured,stripe_errors +seed=7",
-      "+test=prior_cases,prior_restart_200 +seed=8",
+      "+test=prior_cases,prior_restart_256 +seed=8",
       "+test=stalls +seed=9 +latency=256",
       "+test=line_gap,line_pattern,long_period +seed=10"
     ]

@@ -862,10 +862,21 @@ def case_prior_late_pause():
 
 
 def case_prior_late_half_end():
-    """The store stops offering for 600 cycles once, after 1,000 of the frame's 2,688 words, when the fill has
-    written all but the last 92 coefficients of the frame's fourth half. The drain reaches that point, waits for the
-    rest of the half and reads it, and then finds the next half barely begun instead of running a half behind."""
+    """The store stops offering for 600 cycles once, after 1,000 of the frame's 2,688 words."""
     return prior_late("prior_late_half_end", 2828, 1001, 600)
+
+
+def case_prior_late_early():
+    """The store stops offering for 600 cycles once, after 200 of the frame's 2,688 words, while the fill writes the
+    frame's first half. The drain reaches PP1 with more than 128 of PP1's words still to write, so a write goes
+    first there, and the drain waits once for PP1 to fill and then runs a half behind."""
+    return prior_late("prior_late_early", 2929, 201, 600)
+
+
+def case_prior_late_mid():
+    """The store stops offering for 600 cycles once, after 1,400 of the frame's 2,688 words. The drain catches up,
+    waits for the rest of the half, and finds the next half barely begun."""
+    return prior_late("prior_late_mid", 3131, 1401, 600)
 
 
 def case_prior_restart():
@@ -879,7 +890,7 @@ def case_prior_restart_256():
 
 
 def case_prior_restart_200():
-    """A read latency of 200 cycles, the figure that the integration notes give at a frame start."""
+    """A read latency of 200 cycles."""
     return prior_restart("prior_restart_200", 3030, 200)
 
 def case_core_reset():
@@ -1314,7 +1325,7 @@ CASES = [case_identity, case_workload, case_stalls, case_gains, case_latency, ca
          case_line_gap, case_frame_stripes, case_line_pattern, case_held_mid_frame, case_held_mid_frame_burst,
          case_held_pause_ready, case_long_period, case_prior_restart, case_prior_restart_256, case_held_line_end,
          case_held_gaps, case_filler_unmeasured, case_prior_late_start, case_prior_late_pause,
-         case_prior_late_half_end, case_prior_restart_200]
+         case_prior_late_half_end, case_prior_restart_200, case_prior_late_early, case_prior_late_mid]
 
 
 def main(selected):
@@ -1427,7 +1438,8 @@ def check_case(case, result):
         line, column = divmod(index + 2 - frames[0].start_index, model.COLUMNS)
         assert kind == 9 and model.LINE_DELAY <= line < frames[0].height - 1 and 0 < column < 100, (line, column)
         assert result["registers"].status == gap and case.periods == [384]
-    if case.name in ("prior_late_start", "prior_late_pause", "prior_late_half_end"):
+    if case.name in ("prior_late_start", "prior_late_pause", "prior_late_half_end", "prior_late_early",
+                     "prior_late_mid"):
         assert frames[1].continuing and [s.prior_count for s in frames[1].stripes] == [168 * 64]
         assert len(result["writeback"]) == 2 * 42 * 64 and result["registers"].status == 0
     if case.name == "filler_unmeasured":

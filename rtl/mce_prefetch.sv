@@ -45,6 +45,7 @@ module mce_prefetch
   localparam int TAIL_WORDS = 48;                                      // words of a stripe's last three L1 rows
   localparam int WORD_COUNT_BITS = 16;
   localparam int POINTER_BITS = 11;                                    // both halves and a wrap bit
+  localparam logic [POINTER_BITS-1:0] START_WORD = 11'd256;            // first word after a flush, in PP0
   localparam int UNPACK_DEPTH = 16;
   localparam int UNPACK_BITS = $clog2(UNPACK_DEPTH);
   localparam int BAND_POINTER_BITS = $clog2(BAND_DEPTH);
@@ -132,7 +133,7 @@ module mce_prefetch
   logic                    write_blocked;     // a read takes the macro that the stage would write
   logic                    write_go;
   logic                    macro_clash;       // the stage and the drain want the same macro
-  logic                    reads_first;       // the fill is in the frame's first half
+  logic                    reads_first;       // a read goes ahead of a write to the same macro
   logic [POINTER_BITS-1:1] reserve_pointer;                            // words land in pairs, bit 0 is always 0
   logic [POINTER_BITS-1:1] reserve_pointer_next;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -531,11 +532,15 @@ module mce_prefetch
   assign ahead_handover = !frame_started && (fill_state == FILL_AHEAD || fill_state == FILL_AHEAD_DONE);
 
   // PING-PONG WRITES
-  // A 64-bit word takes an even address and the one after it, written from the stage in two cycles. While the fill
-  // writes the frame's first half, a read goes ahead of a write to the same macro, which waits in the stage, so the
-  // drain takes the frame's first priors as they arrive. Later a write goes first: a drain that has caught up with
-  // the fill then waits for the half to fill and runs a half behind again, where sharing the macro would keep both
-  // at half rate to the frame's end.
+  // A 64-bit word takes an even address and the one after it, written from the stage in two cycles. After a flush
+  // the fill and the drain start at word 256 of PP0, so the first half holds 256 words: the fill writes them before
+  // the drain's demand begins in line-time 4 and goes on into PP1 while the drain still reads PP0. In the first half
+  // a read goes ahead of a write to the same macro, which waits in the stage, so the drain takes the first priors as
+  // they arrive. When the drain reaches PP1 with at most 128 of PP1's words still to write, a read also goes first in
+  // PP1, so the drain reads on while the fill writes those words in the cycles left to it; the fill enters the third
+  // half only once the drain has entered PP1, and gets a half ahead while the drain reads PP1. Otherwise, and from
+  // the third half on, a write goes first: a drain that has caught up with the fill then waits for the half to fill
+  // and runs a half behind again, where sharing the macro would keep both at half rate to the frame's end.
   assign macro_clash = stage_valid && stage_address[9] == read_macro;
   assign write_blocked = macro_clash && read_wanted && reads_first;
   assign write_go = stage_valid && !write_blocked;
@@ -575,18 +580,18 @@ module mce_prefetch
       stage_valid <= 1'b0;
       stage_half <= 1'b0;
       reads_first <= 1'b1;
-      reserve_pointer <= '0;
-      write_pointer <= '0;
-      current_end <= '0;
-      ahead_end <= '0;
+      reserve_pointer <= START_WORD[POINTER_BITS-1:1];
+      write_pointer <= START_WORD;
+      current_end <= START_WORD[POINTER_BITS-1:1];
+      ahead_end <= START_WORD[POINTER_BITS-1:1];
     end else if (flush) begin
       stage_valid <= 1'b0;
       stage_half <= 1'b0;
       reads_first <= 1'b1;
-      reserve_pointer <= '0;
-      write_pointer <= '0;
-      current_end <= '0;
-      ahead_end <= '0;
+      reserve_pointer <= START_WORD[POINTER_BITS-1:1];
+      write_pointer <= START_WORD;
+      current_end <= START_WORD[POINTER_BITS-1:1];
+      ahead_end <= START_WORD[POINTER_BITS-1:1];
     end else begin
       stage_valid <= accept || stage_valid && !(write_go && stage_half);
       if (accept) begin
@@ -597,7 +602,9 @@ module mce_prefetch
       if (accept) begin
         reserve_pointer <= reserve_pointer_next;
       end
-      if (accept && reserve_pointer[10:9] != 2'd0) begin
+      if (accept && reserve_pointer[10:9] == 2'd2) begin
+        reads_first <= 1'b0;
+      end else if (read_issue && read_pointer == 11'd511 && write_pointer < 11'd896) begin  // reaches PP1
         reads_first <= 1'b0;
       end
       if (write_go) begin
@@ -660,11 +667,11 @@ module mce_prefetch
   // Read data reaches the wrapper's output flops two cycles after the read is issued.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pointer <= '0;
+      read_pointer <= START_WORD;
       read_pending <= '0;
       read_pending_macro <= '0;
     end else if (flush) begin
-      read_pointer <= '0;
+      read_pointer <= START_WORD;
       read_pending <= '0;
     end else begin
       if (read_issue) begin
