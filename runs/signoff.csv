@@ -8,19 +8,19 @@ mce,bench_out_pixels_per_kcycle,1000
 mce,bench_out_pixels_per_kcycle_frame,1000
 mce,bench_stream_end_ns,653424
 mce,bench_stream_start_ns,90104
-mce,cell_area_um2,482057
+mce,cell_area_um2,484491
 mce,core_area_um2,3.23291e+06
 mce,die_area_um2,3.27841e+06
 mce,excepted_endpoints,13592
 mce,exceptions,12
-mce,hold_slack_ns,0.120625
+mce,hold_slack_ns,0.142018
 mce,max_delays_ns,17.333
 mce,period_ns,13.333
-mce,power_mw,84.5718
-mce,setup_slack_ns,0.682428
-mce,synth_cells,28898
-mce,timed_endpoints,44225
-mce,wire_length_um,2.42596e+06
+mce,power_mw,83.5726
+mce,setup_slack_ns,0.640558
+mce,synth_cells,29205
+mce,timed_endpoints,44159
+mce,wire_length_um,2.34689e+06
 mce_eco2,bench_cycles,51351
 mce_eco2,bench_in_pixels_per_kcycle,1000
 mce_eco2,bench_in_pixels_per_kcycle_frame,1000
@@ -52,19 +52,19 @@ mce_narrow,bench_out_pixels_per_kcycle,1000
 mce_narrow,bench_out_pixels_per_kcycle_frame,1000
 mce_narrow,bench_stream_end_ns,653424
 mce_narrow,bench_stream_start_ns,90104
-mce_narrow,cell_area_um2,478989
+mce_narrow,cell_area_um2,473051
 mce_narrow,core_area_um2,3.10334e+06
 mce_narrow,die_area_um2,3.14728e+06
 mce_narrow,excepted_endpoints,13592
 mce_narrow,exceptions,12
-mce_narrow,hold_slack_ns,0.123785
+mce_narrow,hold_slack_ns,0.123795
 mce_narrow,max_delays_ns,17.333
 mce_narrow,period_ns,13.333
-mce_narrow,power_mw,82.9671
-mce_narrow,setup_slack_ns,0.609361
-mce_narrow,synth_cells,28898
-mce_narrow,timed_endpoints,44225
-mce_narrow,wire_length_um,2.12415e+06
+mce_narrow,power_mw,82.8524
+mce_narrow,setup_slack_ns,0.679997
+mce_narrow,synth_cells,29205
+mce_narrow,timed_endpoints,44159
+mce_narrow,wire_length_um,2.09903e+06
 mce_narrow_eco2,bench_cycles,51351
 mce_narrow_eco2,bench_in_pixels_per_kcycle,1000
 mce_narrow_eco2,bench_in_pixels_per_kcycle_frame,1000
