@@ -565,14 +565,16 @@ release order, and a short core reset) and the 10 ns derivation held. Four fault
        and the same repeats in every later half, 9,510 stall cycles over an H = 256 frame in the model, against 285
        with writes first.
      - serious
-     - Reads go ahead of writes only while the fill writes the frame's first half. From the second half a write
-       goes first, and a drain that caught up waits for the rest of that half, once more at the start of the next
-       if it caught up near a half's end, and then runs a half behind.
-     - ``prior_late_start`` and ``prior_late_pause`` (the store's first word of a reading frame 300 cycles late,
-       and a 600-cycle pause after 2,000 words): one stretch of ``pix_in_ready`` low per late event, 181 and 88
-       cycles, against 838 and 78 stretches on the reads-first RTL of commit 564a604. A pause after 1,000 words
-       (``prior_late_half_end``, ``make bench-case``) stalls in two stretches, 40 and 20 cycles, as the plan now
-       states; it stays out of the runs and in the pending list.
+     - Reads go ahead of writes only in the frame's first half, which holds 256 words, and in PP1 when the drain
+       reaches it with at most 128 of PP1's words still to write. Otherwise a write goes first, and a drain that
+       caught up waits for the rest of that half, possibly once more at the start of the next, and then runs a half
+       behind (plan, section Frame store).
+     - ``prior_late_start``, ``prior_late_early``, ``prior_late_half_end`` and ``prior_late_pause`` (the store's
+       first word of a reading frame 300 cycles late, and 600-cycle pauses after 200, 1,000 and 2,000 words): at
+       most one stretch of ``pix_in_ready`` low per late event (0, 357, 288 and 313 cycles), where the reads-first
+       RTL of commit 564a604 stalled in 838 and 78 stretches in the first and last. A pause after 1,400 words
+       (``prior_late_mid``, ``make bench-case``) stalls in two stretches, 9 and 34 cycles, as the plan states; it
+       stays out of the runs and in the pending list.
    * - RV-2
      - P = 150, H = 64, the output holding k steps from the cycle in which the port takes the last pixel of line
        62: four pixels wait, ``pix_in_ready`` is low for k cycles of the source's pause, the port counts a period

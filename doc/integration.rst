@@ -1,9 +1,9 @@
 Integration of babahoyo-mce
 ===========================
 
-``mce`` is a hard block on sky130hd in two revisions with one netlist. Release 2.0, described here, runs the stripes
+``mce`` is a hard block on sky130hd in two revisions with one netlist. Release 2.4, described here, runs the stripes
 of a frame back to back and is a new all-layer release of both revisions on release 1.2's outline, macro places and
-pins (section Release 2.0 at the ports). The base revision is 2288.5 by 1432.56 um;
+pins (sections Release 2.0 to Release 2.4 at the ports). The base revision is 2288.5 by 1432.56 um;
 the narrowed revision gives the neighbour to the north a strip of 57.3 um and is 2288.5 by 1375.26 um. Signals and
 the block's own supply grid use met1 to met4. Met5 over the whole block belongs to the chip, and the block cannot be
 powered without it. All positions are in um from the lower-left corner of the block's die.
@@ -44,8 +44,8 @@ Views
 
 Each timing model is written in a session with only its own corner loaded, from the routed database with that
 corner's extraction (the kit's rules at their maximum for ss, nominal for tt, minimum for ff). On the recorded
-layouts of release 2.0 the models' port timing matched the netlist's with its SPEF within 0.010 ns at ss and
-0.004 ns at tt and ff, in both revisions (``make check-views``).
+layouts of release 2.4 the models' port timing matched the netlist's with its SPEF within 0.010 ns at ss, 0.005 ns at tt
+and 0.002 ns at ff, in both revisions (``make check-views``).
 
 The constraints count port budgets from the mean clock arrival at the block's registers, through the clock-arrival
 script of the sign-off installation (``at_mean_arrival``), which ``mce.sdc`` sources. They serve the netlist with its
@@ -161,50 +161,43 @@ Clocks
 
 ``clk`` (75 MHz) and ``ring_clk`` (20 MHz) enter at the south edge and are asynchronous to each other. Each has its
 own tree from a root buffer where its south gap opens into the band. The chip must balance its own clock to the
-block's insertion delay at each corner. Each release so far has moved it, since each built the trees again on a new
-placement: a chip balanced to release 2.0 would clock the base revision's port registers 0.31 ns early at ss in 2.1,
-which takes that much from the budget of every input port and from the hold margin of every output. Release 2.1 has
-389 clock gates where 2.0 had 293, so more registers sit one gate deeper in the tree.
+block's insertion delay at each corner, which each new layout moves, since the trees are built again on a new
+placement; balance to the figures of the layout delivered.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - Clock
-     - Mean arrival at the port registers, ss / tt / ff (ns), release 2.1
-     - Release 2.0
-     - Change from 2.0
-     - Earliest to latest register at ss, at ff (ns), release 2.1
+     - Mean arrival at the port registers, ss / tt / ff (ns)
+     - Change from release 2.3
+     - Earliest to latest register at ss, at ff (ns)
    * - base
      - ``clk``
-     - 4.266 / 2.369 / 1.578
-     - 3.955 / 2.198 / 1.466
-     - +0.311 / +0.171 / +0.112
-     - 3.631 to 4.541; 1.335 to 1.661
+     - 4.224 / 2.345 / 1.566
+     - +0.062 / +0.034 / +0.024
+     - 3.727 to 4.633; 1.375 to 1.687
    * - base
      - ``ring_clk``
-     - 2.443 / 1.370 / 0.924
-     - 2.119 / 1.192 / 0.807
-     - +0.324 / +0.178 / +0.117
-     - 2.227 to 2.508; 0.824 to 0.929
+     - 1.836 / 1.038 / 0.702
+     - +0.109 / +0.065 / +0.047
+     - 1.665 to 1.891; 0.624 to 0.707
    * - narrowed
      - ``clk``
-     - 4.300 / 2.395 / 1.600
-     - 4.213 / 2.353 / 1.572
-     - +0.087 / +0.042 / +0.028
-     - 3.679 to 4.651; 1.358 to 1.709
+     - 4.395 / 2.434 / 1.617
+     - +0.269 / +0.139 / +0.084
+     - 3.789 to 4.720; 1.380 to 1.692
    * - narrowed
      - ``ring_clk``
-     - 1.788 / 1.012 / 0.684
-     - 1.753 / 0.989 / 0.667
-     - +0.035 / +0.023 / +0.017
-     - 1.613 to 1.849; 0.607 to 0.688
+     - 1.763 / 0.995 / 0.670
+     - -0.116 / -0.063 / -0.042
+     - 1.594 to 1.813; 0.596 to 0.677
 
-The means are the sign-off command's mean arrival at the port registers, which the port budgets count from, from the
-recorded runs of each release (commits 39bd68e and e6a5490). The ranges are from ``make clocks`` on the 2.1 layouts,
-each corner extracted with the kit's rules, and hold the 5% derate on both sides. The timing models of 2.1 were built
-from the 2.1 layouts and carry these latencies. The tree's latency was not brought to the 3.5 ns aimed at (Designed
-top level of the clk tree, in the runs).
+The means are the sign-off command's mean arrival at the port registers, which the port budgets count from, in the
+recorded run of release 2.4 (commit 5727c0b). The ranges are from ``make clocks`` on the same layouts, each corner
+extracted with the kit's rules, and hold the 5% derate on both sides. The timing models of release 2.4 were built from
+these layouts and carry these latencies. The tree's latency was not brought to the 3.5 ns aimed at (Designed top level
+of the clk tree, in the runs).
 
 Port budgets
 ------------
@@ -231,9 +224,8 @@ arrival at the block's registers. Inside the block each port goes straight to or
      - both, in shift mode at 25 MHz
      - 5.3 ns
 
-The frame-store DMA may take up to about 256 cycles to answer at peak demand without stalling the pipeline, and up
-to about 200 cycles at a frame start, counted from the frame's first pixel to its second prior word (plan, section
-Frame store). ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through synchronizers;
+The frame-store DMA may take up to about 256 cycles to answer without stalling the pipeline, at peak demand and at a
+frame start, where it is counted from the frame's first pixel to its second prior word (plan, section Frame store). ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through synchronizers;
 their timing to the registers is bounded by a maximum delay of one period.
 
 Display line timing
@@ -332,16 +324,25 @@ Release 2.3 is a new layout of both revisions, so every mask, the abstracts, the
 latencies are new; take the 2.3 views. The outline, pins, macro places and supply pins stay. What the chip sees
 change:
 
-- Clock latency. The mean arrival of ``clk`` at the port registers is 4.162 / 2.311 / 1.542 ns at ss / tt / ff in the
-  base revision and 4.126 / 2.295 / 1.533 ns in the narrowed one, and of ``ring_clk`` 1.727 / 0.973 / 0.655 and
-  1.879 / 1.058 / 0.712 ns (recorded run at 57713c2). The table in section Clocks gives release 2.1's.
+- Clock latency. The latencies moved (section Clocks).
 - Stalls. A stall inside a frame no longer moves the flush, ``pix_in_ready`` stays high in a pause while steps are
-  held, and a line period above 65,535 cycles sets ``LINE_PATTERN`` (Interface of babahoyo-mce, section Pixel
-  streams).
-- Frame store. About 200 cycles of read latency are hidden at a frame start, where 2.2 hid about 20 (section Port
+  held and three pixels or fewer wait, and a line period above 65,535 cycles sets ``LINE_PATTERN`` (Interface of
+  babahoyo-mce, section Pixel streams).
+- Frame store. More read latency is hidden at a frame start than in 2.2, which hid about 20 cycles (section Port
   budgets).
 - Ring. A register write is performed whole or not at all whichever reset asserts, and each handshake leg meets a
   4 ns bound, so the response time is fixed at every phase of the clocks.
+
+Release 2.4 at the ports
+------------------------
+
+Release 2.4 is a new layout of both revisions from a new synthesis, so every mask, the abstracts, the timing models
+and the clock latencies are new; take the 2.4 views. The outline, pins, macro places and supply pins stay. What the
+chip sees change:
+
+- Clock latency. The latencies moved (section Clocks).
+- Frame store. About 256 cycles of read latency are hidden at a frame start as at peak demand (section Port
+  budgets). A store slower than that stalls the step at other points of a frame than in 2.3.
 
 Spare cells
 -----------
@@ -487,7 +488,7 @@ written by ``make spares``:
 What was checked
 ----------------
 
-On the recorded layouts of both revisions of release 2.0 (commit 39bd68e), by ``make signoff`` and the checks after
+On the recorded layouts of both revisions of release 2.4 (commit 5727c0b), by ``make signoff`` and the checks after
 it:
 
 - The sign-off command on both levels: bench, coverage and mutants; gate-level simulation of the bench on the final
@@ -496,10 +497,10 @@ it:
   placement, routing and antennas; DRC and LVS; power. Both end SIGNOFF OPEN. Grid, IR drop, LVS opens and the
   SRAMs' supply reach are open in each under ``tool:`` rows (``signoff/pending``).
 - The narrowed revision against the base under ``[frozen]``: logic, ports and pin order kept.
-- Own checks: floorplan and scan targets (the base revision's starting utilization of 41.32% is a listed miss), scan
-  shift through all 17 chains, no unknown control output after reset in the RTL and the netlist, every supply island
-  fed, static IR drop, clock figures, pin comparison between the revisions and with release 1.2, the slew at the
-  SRAM inputs (``make sram-slew``), and the read-back of all views of both layouts (``make check-views``).
+- Own checks: floorplan and scan targets, scan shift through all 17 chains, no unknown control output after reset
+  in the RTL and the netlist, each reset asserted in the other clock's low phase during a ring access (``make
+  reset-crossing``), every supply island fed, static IR drop, clock figures and the ring handshake legs, the pin
+  comparison between the revisions, and the read-back of all views of both layouts (``make check-views``).
 
 Not checked: the SRAMs inside (black boxes in DRC and LVS, typical-only timing views, so every SRAM-side timing
 figure is an estimate); the chip's met5 and everything above it; scan shift against the timing model (there is

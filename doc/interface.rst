@@ -334,8 +334,8 @@ Prior cases:
    * - The frame store never offers the expected frame mark
      - The pipeline waits for it. The frame store must offer every frame written back, in order.
    * - The prior stream is slower than the pipeline
-     - The pipeline waits, no data is lost. The prefetch buffers hide about 256 cycles of read latency at peak demand,
-       and about 200 at a frame start (Integration of babahoyo-mce, section Port budgets).
+     - The pipeline waits, no data is lost. The prefetch buffers hide about 256 cycles of read latency, at a frame
+       start as at peak demand (Integration of babahoyo-mce, section Port budgets).
    * - The write-back sink is not ready
      - The pipeline waits once the write-back buffer is full.
 

@@ -261,15 +261,18 @@ input for the next frame start. Every other word that is not expected is discard
 still queued in a slow frame store or left over from before a reset, from being taken for the previous one.
 
 The fill enters a half only when that half is empty, and writes one 32-bit word a cycle at most, from a stage that
-holds the whole 64-bit word. While the fill writes the frame's first half, where the fill and the drain both begin,
-a read goes ahead of a write to the same half, and the write waits in the stage, so the frame's first priors are
-drained as they arrive. Reads never outrun the words written, so the fill gets every cycle that the drain leaves.
-From the second half on a write goes first, and the drain reads a half in the cycles in which it is not written: a
-drain that has caught up with the fill, because the store was slower than the figure below, then waits until the
-rest of that half is written. If it caught up near the end of a half, it finds the next half barely begun and waits
-once more there, and it then runs a half behind again. Sharing the macro from there on would hold both to half
-a word a cycle, below the peak demand, to the end of the frame. Each macro takes one access a cycle. The cases of words out of step are listed in
-Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
+holds the whole 64-bit word. After a frame start, and after a segment cut short, the fill and the drain both begin
+at word 256 of PP0, so the first half holds 256 words (512 coefficients), which the fill writes before the first
+priors are due; it then fills PP1 while the drain reads PP0. In the first half a read goes ahead of a write to the
+same macro, and the write waits in the stage, so the first priors are drained as they arrive. When the drain reaches
+PP1 with at most 128 of PP1's words still to write, a read goes first in PP1 as well, and the fill writes those words
+in the cycles that the drain leaves; the fill enters the third half only once the drain is in PP1. Reads never
+outrun the words written. Otherwise, and from the third half on, a write goes first, and the drain reads a half in
+the cycles in which it is not written: a drain that has caught up with the fill, because the store was slower than
+the figure below, then waits until the rest of that half is written. It may then reach the next half before the fill
+is far enough into it and wait once more there, and it then runs a half behind again. Sharing the macro from there on
+would hold both to half a word a cycle, below the peak demand, to the end of the frame. Each macro takes one access a
+cycle. The cases of words out of step are listed in Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
 for good while the frame store offers every frame that was written back, and every segment either uses exactly its
 own priors or runs from some coefficient on without priors, unless the frame store loses words inside a segment,
 which no mark can show, or sets ``prior_first`` on a word that starts no stripe. By the rule for a held mark, the
@@ -279,11 +282,11 @@ set, and the next frame is in step again.
 
 A ping-pong half fills at one 32-bit word (two coefficients) a cycle, 1.52 times the average demand. A half can drain
 in 768 steps at peak and refills in 512 cycles, so about 256 cycles of read latency are hidden at peak demand. At a
-frame start both halves are empty and the first one must take its 512 writes and the drain's first reads through
-its one port before the second can fill, which it must have done when the drain reaches it in about line-time 11.
-The first priors are due about 530 steps after the frame's first pixel, and about 200 cycles of read latency are
-hidden there (the frame's second prior word within 200 cycles of its first pixel; the bench finds the limit between
-200 and 220). A longer latency stalls the step without losing data.
+frame start the first priors are due about 530 steps after the frame's first pixel; the fill writes the 256 words of
+the first half by then if the frame's second prior word comes within about 256 cycles of its first pixel, and is
+through PP1's first 384 words when the drain reaches PP1 in line-time 7, so about 256 cycles are hidden there too.
+With a store that answers 256 cycles after each stop the bench holds every pixel to its latency; a longer latency
+stalls the step without losing data, first at peak demand (Release 2.4, in the runs).
 
 Register ring
 -------------
@@ -556,7 +559,8 @@ Input pacing
 
 - The input buffer holds four pixels after the pin register. pix_in_ready is high for the next cycle when the
   words held after this cycle, plus one if a pixel is accepted now, are at most three, and the port is not holding
-  after a frame's last pixel. Ready therefore stays high in a pause while steps are held.
+  after a frame's last pixel. Ready therefore stays high in a pause while steps are held and three pixels or fewer
+  wait.
 - The port keeps its own count of the pixels accepted into the open stripe, the stripe's number in the frame and
   the latched H and S, and applies the input cases of the interface to each accepted pixel as the input unit will
   when the pixel reaches the head of the buffer. When the pixel that it accepts is the frame's last, ready goes low
