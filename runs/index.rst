@@ -519,3 +519,23 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - 81 base, 28 narrowed at routing
      - 0; bench failed on prior_restart_256, and coverage, mutants and gate-level simulation with it
      - 400,943
+   * - Prefetch drafts for the frame-start latency
+     - Release 2.4, section The change
+     - scratch bench builds of the working tree before 5727c0b
+     - bench cases and 30 pause positions on five drafts; the final rule passes every case in the runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release 2.4 recorded sign-off
+     - Release 2.4
+     - 5727c0b
+     - whole sign-off of both revisions, from an empty build folder
+     - +0.641 base, +0.680 narrowed (signed off, ss)
+     - 0
+     - +0.142 base, +0.124 narrowed (ff)
+     - 519 base, 80 narrowed at routing
+     - 0
+     - 401,586

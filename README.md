@@ -12,61 +12,62 @@ Both have the same RTL, netlist, latency and west, east and south pins.
 
 ![Placed base revision: AL0, PP0, AL2 in the north row, AL1, PP1, AL3 in the south row, DLB and RLB in the band](doc/images/mce_placed.png)
 
-The picture is the placed base revision of release 2.3 (commit 57713c2), made by `make readme-picture`.
+The picture is the placed base revision of release 2.4 (commit 5727c0b), made by `make readme-picture`.
 
 ## Status
 
-Release 2.3 is the state of this repository: a new layout of both revisions from a new synthesis, with ECO 2's
-one-latency input unit taken into `rtl/` and these repairs (`runs/release_2_3.rst`): flush and filler line-times
-paced by the port's line period, so a stall no longer stretches the flush; `pix_in_ready` counting only accepted
-pixels, so it stays high in a pause while steps are held; line periods and gaps that leave out only cycles in which
-a pixel waits; a line period above 65,535 cycles setting `LINE_PATTERN`; ping-pong reads ahead of writes while the
-fill writes a frame's first half; the ring reset reaching the core through a plain synchronizer, so a register write
-is performed whole or not at all; and a 4 ns bound on each ring handshake leg, which holds the fixed response time
-(leg slack +2.47 to +2.50 ns at ss in both revisions, `make clocks`). The layouts and figures below come from `make signoff
-RECORD=1` at commit 57713c2 (26 minutes at `THREADS=8` from an empty build folder): SIGNOFF OPEN on both levels,
-with only the `tool:` rows open, and every own check passed. ECO 2's scripts, patches and configurations stay in the
-tree and run at commit fb41a73. Releases 2.2, 2.1 and 2.0 stay buildable from fb41a73, e6a5490 and 39bd68e.
+Release 2.4 is the state of this repository: a new layout of both revisions from a new synthesis, with one change in
+the prefetch from release 2.3. A frame's prior words now start at word 256 of PP0, so the frame's first ping-pong half
+holds 256 words, and the drain reads ahead of the fill's writes in PP1 when it reaches PP1 with at most 128 words
+left to write there. A frame start therefore hides about 256 cycles of store latency, as peak demand does (bench case
+`prior_restart_256`, which failed on release 2.3; Release 2.4, in the runs). Release 2.3's repairs stand: flush and
+filler line-times paced by the port's line period; `pix_in_ready` counting only accepted pixels, so it stays high in a
+pause while steps are held and three pixels or fewer wait; line periods and gaps that leave out only cycles in which
+a pixel waits; a line period above 65,535 cycles setting `LINE_PATTERN`; the ring reset reaching the core through a
+plain synchronizer; and a 4 ns bound on each ring handshake leg (leg slack +2.01 to +2.53 ns at ss in both revisions,
+`make clocks`). The layouts and figures below come from `make signoff RECORD=1` at commit 5727c0b (30 minutes at
+`THREADS=8` from an empty build folder): SIGNOFF OPEN on both levels, with only the `tool:` rows open, and every own
+check passed. ECO 2's scripts, patches and configurations stay in the tree and run at commit fb41a73. Releases 2.3,
+2.2, 2.1 and 2.0 stay buildable from 57713c2, fb41a73, e6a5490 and 39bd68e.
 
 Neither revision is signed off. What stays open is listed in `signoff/pending` with its figure:
 
 - Grid, IR drop, LVS opens and the macros' supply reach, under `tool:` rows: each supply is the block grid plus eight
   SRAM rings, which only the chip's met5 joins (plan, section Power), and the command's grid walk starts from one
   node and does not read the feed points. `make check-power-sources` and `make check-ir` stand in.
-- At a frame start the prefetch hides about 219 cycles of store latency, not the 256 of peak demand
-  (`frame_start_prior_latency`; `make bench-case CASE=prior_restart_256` fails); the documents give about 200.
-- A store pause that lets the drain catch the fill near a half's end stalls in two stretches
-  (`prior_late_half_end`).
+- A store pause that lets the drain catch the fill can stall in two stretches where the bench allows one
+  (`prior_late_mid`; `make bench-case CASE=prior_late_mid` fails).
 - A frame start after a stripe that is not the frame's last lets up to four new pixels into the old flush
   (`cut_frame_replay`, from release 2.0, not mended).
-- The narrowed revision's routing-stage global route keeps 28 tracks of overflow (goal 0), which detailed routing
-  clears, and clock insertion at ss is 4.16 ns (base) and 4.13 ns (narrowed) against an aim of about 3.5 ns.
+- The routing stage's global route keeps 80 tracks of overflow in the narrowed revision and 519 in the base one
+  (goal 0), which detailed routing clears, and clock insertion at ss is 4.22 ns (base) and 4.40 ns (narrowed) against
+  an aim of about 3.5 ns.
 
-`make views` and `make check-views` ran on both layouts of the recorded run at 57713c2 and passed.
+`make views` and `make check-views` ran on both layouts of the recorded run at 5727c0b and passed.
 
 ## Targets
 
-Figures of release 2.3, the recorded run at commit 57713c2.
+Figures of release 2.4, the recorded run at commit 5727c0b.
 
 | Target | Specification | Base revision | Narrowed revision |
 |---|---|---|---|
-| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.682 ns (func), +1.873 ns (shift), no TNS | +0.609 ns (func), +1.426 ns (shift), no TNS |
-| Hold, also at ff | no violation, 50 ps uncertainty | +0.121 ns at ff, +0.233 ns at tt, +0.525 ns at ss | +0.124 ns at ff, +0.235 ns at tt, +0.519 ns at ss |
-| Register ring clock | 20 MHz, asynchronous | met; crossings judged; handshake legs +2.49 ns of their 4 ns bound | met; +2.47 ns |
+| Main clock | 75 MHz at ss, 1.60 V, 100 C, 5% OCV, 0.4 ns setup uncertainty | setup slack +0.641 ns (func), +1.655 ns (shift), no TNS | +0.680 ns (func), +1.835 ns (shift), no TNS |
+| Hold, also at ff | no violation, 50 ps uncertainty | +0.142 ns at ff, +0.274 ns at tt, +0.627 ns at ss | +0.124 ns at ff, +0.234 ns at tt, +0.523 ns at ss |
+| Register ring clock | 20 MHz, asynchronous | met; crossings judged; handshake legs +2.01 ns of their 4 ns bound | met; +2.27 ns |
 | Scan shift | 25 MHz, full scan | shift met at every corner; 17 chains shift in simulation | the same chains, flop for flop; all shift |
-| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.215 ns (limit 0.5) | met; 0.200 ns |
-| Clock insertion (aim) | about 3.5 ns at ss, 0.3 ns spread before derate | 4.162 ns mean at the port registers; 0.419 ns spread | 4.126 ns; 0.577 ns |
-| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 108.2 ps at tt (limit 150) | 19 of 19; 113.0 ps |
-| Outline | 1.6:1, 40% starting utilization; narrowed about 47%, at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.2% | 2288.5 x 1375.3 um; 43.5% |
+| Port budgets | pixels 5.3 ns, prior and write-back 6.7 ns, ring 20 ns | met; port-register skew 0.229 ns (limit 0.5) | met; 0.266 ns |
+| Clock insertion (aim) | about 3.5 ns at ss, 0.3 ns spread before derate | 4.224 ns mean at the port registers; 0.489 ns spread | 4.395 ns; 0.507 ns |
+| Slew, capacitance, fanout | the library's and the SDC's | 19 of 19 items; clock-pin slew 104.8 ps at tt (limit 150) | 19 of 19; 111.7 ps |
+| Outline | 1.6:1, 40% starting utilization; narrowed about 47%, at most 48% | 2288.5 x 1432.6 um (1.597:1), die area 3,278,414 um2 (limit 3,280,000); 38.2% | 2288.5 x 1375.3 um; 43.6% |
 | Pins | W, E, N, S as specified; W, E, S kept and N in order in the narrowed revision | floorplan check passes | `make compare-pins`: 0 differences over 240 pins |
 | Layers | met1 to met4; met5 is the chip's | no wire or pin above met4 | the same |
-| Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 35.0 mV (1.94%), VSS 6.9 mV (0.38%) (estimate) | VDD 30.0 mV (1.67%), VSS 5.4 mV (0.30%) (estimate) |
+| Static IR drop | 3% per rail, SRAMs at 4 mW | own check: VDD 30.8 mV (1.71%), VSS 6.9 mV (0.38%) (estimate) | VDD 30.8 mV (1.71%), VSS 7.0 mV (0.39%) (estimate) |
 | DRC, LVS, antennas | clean | DRC 0; antennas clean; LVS clean but for the supply pieces (tool row) | DRC 0; antennas clean; LVS as base |
-| Latency | fixed, at most 28 stripe lines | 14 lines: every pixel at 14 P + 5 cycles for P up to 65,535, over frames that change kind (spread 0) | same netlist |
+| Latency | fixed, at most 28 stripe lines | 14 lines: every pixel at 14 P + 5 cycles for P up to 65,535, over frames that change kind (spread 0), with a store that answers within about 256 cycles | same netlist |
 | Throughput | 1000 pixels per kilocycle in and out | 1000 in and 1000 out within stripes and over a frame | same netlist |
-| Cells | about 36,000 (limit 72,000) | 28,906 synthesized, 400,943 um2 with scan flops; 482,057 um2 placed and routed | 478,989 um2 |
+| Cells | about 36,000 (limit 72,000) | 29,205 synthesized, 401,586 um2 with scan flops; 484,491 um2 placed and routed | 473,051 um2 |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 98.7% lines and branches; mutants 30 of 30 and 20 of 20 (control) | same RTL |
-| Power | (workload) | 84.6 mW, of which the clock network 13.2 mW | 83.0 mW; clock network 12.2 mW |
+| Power | (workload) | 83.6 mW, of which the clock network 12.5 mW | 82.9 mW; clock network 12.1 mW |
 
 Slack and slew are from the sign-off command with extracted parasitics; SRAM-side paths rest on the SRAMs'
 typical-only timing views with a 10% derate and are estimates. The IR figures are the project's own
@@ -95,11 +96,11 @@ whole sign-off command on both levels side by side (`signoff/mce.toml`, `signoff
 project's own checks on both layouts: floorplan and scan targets, scan shift through every chain, four-state reset,
 the reset crossing check (`make reset-crossing`: each reset asserted in the other clock's low phase during a ring
 access), supply feed points, static IR drop (`make check-ir`), clock figures and ring handshake legs (`make clocks`)
-and the pin comparison (`make compare-pins`). It took 26 minutes at commit 57713c2 with `THREADS=8` and runs outside
-CI. `make bench-case CASE=NAME` runs one bench case that stays out of the sign-off runs (the listed misses
-`prior_restart_256` and `prior_late_half_end`), and `make bench-four-state` runs every bench run in the four-state simulator. `make spares` reports the spare clusters of a layout, and `make sram-slew` the
+and the pin comparison (`make compare-pins`). It took 30 minutes at commit 5727c0b with `THREADS=8` and runs outside
+CI. `make bench-case CASE=NAME` runs one bench case that stays out of the sign-off runs (the listed miss
+`prior_late_mid`, and `prior_restart_200`), and `make bench-four-state` runs every bench run in the four-state simulator. `make spares` reports the spare clusters of a layout, and `make sram-slew` the
 slew at the SRAM inputs. `make views` and `make check-views` (with `VARIANT=narrow` for the narrowed revision, and
-`LAYOUT=` an ECO layout's stage folder) build the hand-off views and read them back (doc/integration.rst). `make
+`LAYOUT=` an ECO layout's stage folder) build the hand-off views and read them back (Integration of babahoyo-mce, section Views). `make
 compare-rtl` runs every bench run on the RTL of a reference commit (`COMPARE_REF`, 39bd68e by default) and on the
 working tree's, and compares every port at every clock edge; it needs the git history. `scripts/area_report` gives a
 synthesized netlist's area by unit and cell class, against another netlist.
