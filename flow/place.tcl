@@ -19,11 +19,7 @@ foreach box [channels_elsewhere $empty_channels_beside] {
     set box [list [expr {max($x0 - $mouth, [$core xMin])}] $y0 [expr {min($x1 + $mouth, [$core xMax])}] $y1]
     lappend channels [create_blockage -max_density $channel_density -region [lmap value $box {microns $value}]]
 }
-# A gap's limit reaches channel_mouth past its ends too, into the band where its nets turn; register tables drawn to
-# the ring pins over the gap between PP0 and AL2 would otherwise fill that gap's mouth.
 foreach box [macro_gaps] {
-    lassign $box x0 y0 x1 y1
-    set box [list $x0 [expr {max($y0 - $mouth, [$core yMin])}] $x1 [expr {min($y1 + $mouth, [$core yMax])}]]
     lappend channels [create_blockage -max_density $gap_density -region [lmap value $box {microns $value}]]
 }
 # The strips beside DLB keep room for the repairs to come: a flop that repair sizes up in a full strip is moved

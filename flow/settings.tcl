@@ -46,7 +46,7 @@ set padded_modules {u_config}   ;# modules whose cells keep padded_sites free on
 set padded_sites 2
 set channel_limit 150.0         ;# um; narrower space between macros is a channel
 set channel_density 30          ;# percent allowed in the channels along macros
-set channel_mouth 60.0          ;# um past each end of such a channel or gap, held to the same density
+set channel_mouth 60.0          ;# um past each end of such a channel, held to the same density
 set empty_channels_beside {*u_decompose?u_dlb?u_macro}  ;# channels without rows: the west pins pass here
 set strip_density 50            ;# percent allowed in the row strips of those channels
 set gap_density 30              ;# percent allowed in the gaps between row macros
