@@ -539,3 +539,23 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - 519 base, 80 narrowed at routing
      - 0
      - 401,586
+   * - Gap mouths held to the gap density
+     - Release 2.4, section Routing
+     - 515fd5f
+     - whole sign-off of both revisions, stopped after the base level's electrical check
+     - not taken (base +0.687 after routing, flow)
+     - 0
+     - not taken
+     - 9 base, 53 narrowed at routing
+     - 0; electrical failed on port prior_data[18] (343 fF of 198.7, 2.8 ns slew of 1.5)
+     - 401,586
+   * - Gap under the ring pins held to the gap density
+     - Release 2.4, section Routing
+     - scratch build of 25ed4b9 with the change
+     - base to GDS; narrowed stopped in the routing repair (placement check)
+     - +0.842 base after the routing repair (flow)
+     - 0
+     - not taken
+     - 13 base, 28 narrowed at routing
+     - not taken
+     - 401,586

@@ -98,7 +98,24 @@ the clock tree and before repair, overflowed more than in 2.3: base 519 tracks i
 in 55 (2.3: 28); the narrowed placement check read 8. The base revision's congestion report (243 entries, 343 tracks
 by its own count) has three places: 158 entries at the south mouth of the north row's gap between PP0 and AL2, where
 the config unit's gain-table registers of band 0 and their clock gates were placed; 68 at the east end of AL1 and DLB
-on the prior-data path, as in 2.3; 17 at RLB's west edge. No placement change was tried.
+on the prior-data path, as in 2.3; 17 at RLB's west edge; the ring pins stand over the gap between PP0 and AL2.
+
+Two placement changes were tried and not kept:
+
+- Each gap between row macros held to its density for 60 um past its ends into the band, as the channels along the
+  macros are (commit 515fd5f, ``make signoff RECORD=1``, stopped after the base level's electrical check failed):
+  the routing stage's overflow fell to 9 tracks in the base revision and 53 in the narrowed one, and the base
+  setup slack after routing rose from +0.631 to +0.687 ns, but the base revision's prior pin registers were placed
+  east of DLB instead of at the west pins. Port ``prior_data[18]`` then reached its register through a chain of
+  repair buffers whose hop of about 390 um along DLB's rowless south channel left a ``buf_2`` driving 343 fF (limit
+  198.7 at ss) and a 2.8 ns slew at the next buffer (limit 1.5): electrical failed 8 of 19 items at ss and tt.
+  Commit 25ed4b9 reverts it.
+- Only the gap under the ring pins held so (scratch build, not committed): base 13 tracks at the routing stage and no
+  electrical miss after the routing repair, narrowed 16 at the placement check and 28 at the routing stage, but the
+  narrowed revision's routing repair stopped on a failed placement check (one overlap, after a buffer at an AL1
+  output was moved 105 um from its row) and no GDS was written.
+
+The recorded layouts are those of commit 5727c0b, whose flow files the revert restores.
 
 Figures
 -------
