@@ -551,7 +551,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - 401,586
    * - Gap under the ring pins held to the gap density
      - Release 2.4, section Routing
-     - scratch build of 25ed4b9 with the change
+     - scratch build of a6ca691 with the change
      - base to GDS; narrowed stopped in the routing repair (placement check)
      - +0.842 base after the routing repair (flow)
      - 0
