@@ -272,8 +272,8 @@ the cycles in which it is not written: a drain that has caught up with the fill,
 the figure below, then waits until the rest of that half is written. It may then reach the next half before the fill
 is far enough into it and wait once more there, and it then runs a half behind again. Sharing the macro from there on
 would hold both to half a word a cycle, below the peak demand, to the end of the frame. Each macro takes one access a
-cycle. The cases of words out of step are listed in Interface of babahoyo-mce (section Frame store streams). Each is counted in ``STATUS``, none stops the pipeline
-for good while the frame store offers every frame that was written back, and every segment either uses exactly its
+cycle. The cases of words out of step are listed in Interface of babahoyo-mce (section Frame store streams). Each is
+counted in ``STATUS``, none stops the pipeline for good while the frame store offers every frame that was written back, and every segment either uses exactly its
 own priors or runs from some coefficient on without priors, unless the frame store loses words inside a segment,
 which no mark can show, or sets ``prior_first`` on a word that starts no stripe. By the rule for a held mark, the
 next segment then takes the rest of that word's segment as its priors, and every later segment of the frame the
