@@ -226,7 +226,8 @@ arrival at the block's registers. Inside the block each port goes straight to or
 
 The frame-store DMA may take up to about 256 cycles to answer without stalling the pipeline, at peak demand and at a
 frame start, where it is counted from the frame's first pixel to its second prior word (plan, section Frame store).
-``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through synchronizers; their timing to the registers is bounded by a maximum delay of one period.
+``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through synchronizers; their timing to the
+registers is bounded by a maximum delay of one period.
 
 Display line timing
 -------------------
