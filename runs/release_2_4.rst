@@ -115,7 +115,9 @@ Two placement changes were tried and not kept:
   narrowed revision's routing repair stopped on a failed placement check (one overlap, after a buffer at an AL1
   output was moved 105 um from its row) and no GDS was written.
 
-The recorded layouts are those of commit 5727c0b, whose flow files the revert restores.
+The recorded layouts are those of commit 5727c0b, whose flow files the revert restores. A rebuild of both layouts at
+commit 2be4029 (``make gds`` and ``make narrow``, ``THREADS=8``) gave the recorded run's flow figures again: overflow
+519, 8 and 80 tracks, setup at ss after routing +0.631 and +0.482 ns.
 
 Figures
 -------
