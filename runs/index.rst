@@ -522,7 +522,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
    * - Prefetch drafts for the frame-start latency
      - Release 2.4, section The change
      - scratch bench builds of the working tree before 5727c0b
-     - bench cases and 30 pause positions on five drafts; the final rule passes every case in the runs
+     - bench cases and 30 pause positions on seven drafts; the final rule passes every case in the runs
      - n/a
      - n/a
      - n/a

@@ -52,6 +52,12 @@ the late-store case (before stored word 100, 200, ... 2,600, and before words 23
      - fails, 23 cycles at frame line 7: the drain waits in PP1 for the fill's last words
      - not run
      - not run
+   * - start at 256, reads first in every half, until the drain has read every written word while the step waits,
+       and again from the fill's first word of each new half
+     - passes
+     - not run; ``prior_late_pause`` and ``prior_late_half_end`` fail in 4 stretches (239 and 336 cycles): with
+       reads first the fill got one word in 16 cycles after the pause
+     - not run
    * - start at 256, reads first in both first halves
      - passes
      - 5: 100 and 200 in 41 and 10 stretches; 1,400, 1,900, 2,400 in two
@@ -59,6 +65,10 @@ the late-store case (before stored word 100, 200, ... 2,600, and before words 23
    * - as above, with a write first once the drain catches up in PP1, or anywhere in the first two halves
      - passes
      - 5: 100 and 200 in three stretches; 1,400, 1,900, 2,400 in two
+     - fails, 3 stretches, 472 cycles
+   * - start at 256, a write first on any catch-up, reads first again once the fill opens PP1
+     - passes
+     - 7: 100 and 200 in three stretches; 1,200, 2,200, 2,281, 2,300 in three; 1,900 in two
      - fails, 3 stretches, 472 cycles
    * - start at 256, reads first in PP1 while the words written ahead of the drain are at least those left to write
      - passes
