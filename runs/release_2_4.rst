@@ -35,8 +35,8 @@ at most 128 of PP1's words still to write, a read goes first there too; otherwis
 write goes first as before (plan, section Frame store).
 
 Drafts tried in scratch bench builds on the way, with ``prior_restart_256``, and all bench cases or 30 positions of
-a 600-cycle pause in the late-store case where the table gives them (before stored word 100, 200, ... 2,600, and before words 233, 745, 1,769
-and 2,281):
+a 600-cycle pause in the late-store case where the table gives them (before stored word 100, 200, ... 2,600, and
+before words 233, 745, 1,769 and 2,281):
 
 .. list-table::
    :header-rows: 1
