@@ -553,7 +553,7 @@ Area is the standard-cell area with scan flops, without taps or fill.
      - Release 2.4, section Routing
      - scratch build of a6ca691 with the change
      - base to GDS; narrowed stopped in the routing repair (placement check)
-     - +0.842 base after the routing repair (flow)
+     - +0.842 base at the final stage (flow)
      - 0
      - not taken
      - 13 base, 28 narrowed at routing

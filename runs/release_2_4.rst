@@ -85,9 +85,9 @@ start up to 300 cycles (310 stalls 121 cycles at frame line 7, where the drain r
 to write); at peak demand up to 262 (264 stalls 2 cycles at frame line 57, 300 stalls 32 cycles at frame line 20).
 Release 2.3 hid about 219 at a frame start. ``prior_late_early`` (before word 201) on the drafts: one stretch of 277
 cycles in 2.3, three stretches of 474 cycles with the write first once the drain catches up in PP1, one stretch of 357
-cycles on the final rule. (The message of commit 5727c0b counts 29 pause positions; there were 30.) A draft with one more clause (a write first once the drain in PP1 had read every written
-word while the step waited) gave the same results in every case and probe and left its line uncovered, and was
-dropped before the commit.
+cycles on the final rule. (The message of commit 5727c0b counts 29 pause positions; there were 30.) A draft with
+one more clause (a write first once the drain in PP1 had read every written word while the step waited) gave the
+same results in every case and probe and left its line uncovered, and was dropped before the commit.
 
 Bench and tests
 ---------------
@@ -98,8 +98,10 @@ stretch of 357 cycles) join run 6. The new ``prior_late_mid`` (pause after 1,400
 and 34 cycles, where the bench allows one, and stays out of the runs (``make bench-case``, pending list). The other
 late-store cases: ``prior_late_start`` no stall (181 cycles in 2.3), ``prior_late_pause`` one stretch of 313 cycles
 (88 in 2.3; the stall is the rest of the half that the drain caught up in, and the pause now falls earlier in a
-half). The bench (12 runs, 16 of 16 items), coverage (98.7% of lines and branches) and mutants (30 of 30, 20 of 20)
-pass on both levels, as do gate-level simulation and equivalence.
+half). These stretch figures, and ``prior_restart_256`` passing, were taken again with ``make bench-case`` at
+commit d4d28bf, whose RTL and bench are those of 5727c0b; ``make bench-case CASE=prior_late_mid`` fails there. In the
+recorded run the bench (12 runs, 16 of 16 items), coverage (98.7% of lines and branches) and mutants (30 of 30, 20 of
+20) pass on both levels, as do gate-level simulation and equivalence.
 
 Routing
 -------
