@@ -40,7 +40,8 @@ Neither revision is signed off. What stays open is listed in `signoff/pending` w
 - A frame start after a stripe that is not the frame's last lets up to four new pixels into the old flush
   (`cut_frame_replay`, from release 2.0, not mended).
 - The routing stage's global route keeps 80 tracks of overflow in the narrowed revision and 519 in the base one
-  (goal 0), which detailed routing clears, and clock insertion at ss is 4.22 ns (base) and 4.40 ns (narrowed) against
+  (goal 0; 28 and 81 in release 2.3), which detailed routing clears; two placement changes against it were tried and
+  not kept (Release 2.4, in the runs). Clock insertion at ss is 4.22 ns (base) and 4.40 ns (narrowed) against
   an aim of about 3.5 ns.
 
 `make views` and `make check-views` ran on both layouts of the recorded run at 5727c0b and passed.
